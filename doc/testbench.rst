@@ -61,6 +61,19 @@ packet with its cycle.
        with ``ring_out_ready`` high, low or random. It checks every packet that
        leaves against the one that was sent.
 
+In a cycle where a link's valid is low, the agents drive its data and id
+inputs (every ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*`` input other
+than the valid) with new random values, so a design that uses data without its
+valid is caught. With ``+quiet_inputs`` these inputs keep their previous value
+instead. The random values are still drawn, so the rest of the run is the same
+as without the option. The power runs (``make power-ratios``) use
+``+quiet_inputs`` because a neighbour's output registers hold their value
+while valid is low. Random data there toggles the block's input buffers and
+input register pins, which measures the neighbour rather than the block.
+``make power-ratios POWER_INPUTS=random`` gives the figures with random idle
+inputs. The activity files and logs of the two settings are kept apart in
+``build/power/gl/quiet`` and ``build/power/gl/random``.
+
 Addresses are built as ``{23'd0, tag, set, slot}``, whose partial tag is the
 12-bit ``tag``, or with chosen upper bits and the low bits set so that the
 partial tag still comes out as chosen. Runnable code uses tag 0x5a6, code that

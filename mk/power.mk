@@ -4,6 +4,7 @@ POWER_NETLIST ?= build/route/final.v
 POWER_SPEF ?= build/route/views/melanite_btb_slow.spef
 POWER_THREADS ?= 4
 POWER_TOP := melanite_btb_power
+POWER_INPUTS ?= quiet
 
 .PHONY: power-ratios power-ratios-selftest
 
@@ -36,20 +37,33 @@ $(POWER_WORK)/gl/obj/V$(POWER_TOP): $(POWER_WORK)/gl/files.f
 	  -j $(POWER_THREADS) -f $< > $(POWER_WORK)/gl/build.log 2>&1 \
 	  || { tail -30 $(POWER_WORK)/gl/build.log; exit 1; }
 
-# activity of each run's window
-$(POWER_WORK)/gl/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
-	$< +verilator+quiet +test=$* +seed=1 +period_ns=1.25 +power_vcd=$@ > $(POWER_WORK)/gl/$*.log 2>&1 \
-	  || { rm -f $@; tail -20 $(POWER_WORK)/gl/$*.log; exit 1; }
-	grep -q '^POWER RUN DONE' $(POWER_WORK)/gl/$*.log || { rm -f $@; exit 1; }
+# Data and id inputs either hold while their valid is low, as behind a
+# neighbour's output register, or take a random value in every such cycle.
+POWER_INPUT_FLAGS.quiet := +quiet_inputs
+POWER_INPUT_NOTE.quiet := data inputs hold while their valid is low
+POWER_INPUT_FLAGS.random :=
+POWER_INPUT_NOTE.random := data inputs take random values while their valid is low
+ifeq ($(filter quiet random,$(POWER_INPUTS)),)
+  $(error POWER_INPUTS must be quiet or random, not '$(POWER_INPUTS)')
+endif
+POWER_DUMP := $(POWER_WORK)/gl/$(POWER_INPUTS)
 
-power-ratios: $(addprefix $(POWER_WORK)/gl/,$(addsuffix .vcd,$(POWER_RUNS)))
+# activity of each run's window
+$(POWER_DUMP)/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
+	mkdir -p $(@D)
+	$< +verilator+quiet +test=$* +seed=1 +period_ns=1.25 $(POWER_INPUT_FLAGS.$(POWER_INPUTS)) +power_vcd=$@ \
+	  > $(@D)/$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/$*.log; exit 1; }
+	grep -q '^POWER RUN DONE' $(@D)/$*.log || { rm -f $@; exit 1; }
+
+power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	@echo "activity: gate-level simulation of $(POWER_NETLIST), dumped in these windows"
-	@grep -h '^POWER WINDOW' $(addprefix $(POWER_WORK)/gl/,$(addsuffix .log,$(POWER_RUNS)))
+	@echo "inputs: $(POWER_INPUTS) ($(POWER_INPUT_NOTE.$(POWER_INPUTS)))" | tee $(POWER_DUMP)/power_ratios.log
+	@grep -h '^POWER WINDOW' $(addprefix $(POWER_DUMP)/,$(addsuffix .log,$(POWER_RUNS)))
 	set -o pipefail; POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
-	  POWER_VCD_WORKLOAD=$(POWER_WORK)/gl/workload.vcd POWER_VCD_IDLE=$(POWER_WORK)/gl/idle.vcd \
-	  POWER_VCD_HALF=$(POWER_WORK)/gl/half.vcd \
+	  POWER_VCD_WORKLOAD=$(POWER_DUMP)/workload.vcd POWER_VCD_IDLE=$(POWER_DUMP)/idle.vcd \
+	  POWER_VCD_HALF=$(POWER_DUMP)/half.vcd \
 	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_ratios.tcl 2>&1 \
-	  | grep -v '^Warning 1212' | tee $(POWER_WORK)/power_ratios.log
+	  | grep -v '^Warning 1212' | tee -a $(POWER_DUMP)/power_ratios.log
 
 # A missing activity file must stop the script with an error of its own.
 power-ratios-selftest:

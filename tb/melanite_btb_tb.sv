@@ -177,6 +177,7 @@ module melanite_btb_tb;
   longint        ring_cycle;
   int unsigned   bench_errors;
   bit            trace;
+  bit            quiet_inputs;
 
   typedef struct {
     bit [5:0] id;
@@ -323,6 +324,12 @@ module melanite_btb_tb;
   // an address with the given upper bits A[45:23] whose partial tag is tag
   function address_t pattern_address(bit [22:0] upper, bit [11:0] tag, int set, int slot);
     return {upper, tag ^ upper[11:0] ^ {1'b0, upper[22:12]}, 8'(set), 3'(slot)};
+  endfunction
+
+  // With +quiet_inputs an input whose valid is low keeps its value. The random
+  // value is still drawn, so the rest of the run's random sequence is unchanged.
+  function automatic logic [63:0] idle_input(logic [63:0] held, logic [63:0] fresh);
+    return quiet_inputs ? held : fresh;
   endfunction
 
   function bit younger(bit [5:0] id, bit [5:0] named);
@@ -557,8 +564,8 @@ module melanite_btb_tb;
     end
     else begin
       next_redir_valid = 1'b0;
-      next_redir_id = 6'($urandom);
-      next_redir_target = {$urandom, $urandom};
+      next_redir_id = idle_input(next_redir_id, 6'($urandom));
+      next_redir_target = idle_input(next_redir_target, {$urandom, $urandom});
     end
 
     if (override_queue.size() > 0 && !hold_requests) begin
@@ -569,9 +576,9 @@ module melanite_btb_tb;
     end
     else begin
       next_ovr_valid = 1'b0;
-      next_ovr_id = 6'($urandom);
-      next_ovr_slot = 3'($urandom);
-      next_ovr_taken = 1'($urandom);
+      next_ovr_id = idle_input(next_ovr_id, 6'($urandom));
+      next_ovr_slot = idle_input(next_ovr_slot, 3'($urandom));
+      next_ovr_taken = idle_input(next_ovr_taken, 1'($urandom));
     end
 
     if (update_queue.size() > 0 && !hold_requests && cycle + 1 >= last_update_transfer + update_spacing) begin
@@ -583,10 +590,10 @@ module melanite_btb_tb;
     end
     else begin
       next_upd_valid = 1'b0;
-      next_upd_pc = {$urandom, $urandom};
-      next_upd_target = {$urandom, $urandom};
-      next_upd_type = 2'($urandom);
-      next_upd_taken = 1'($urandom);
+      next_upd_pc = idle_input(next_upd_pc, {$urandom, $urandom});
+      next_upd_target = idle_input(next_upd_target, {$urandom, $urandom});
+      next_upd_type = idle_input(next_upd_type, 2'($urandom));
+      next_upd_taken = idle_input(next_upd_taken, 1'($urandom));
     end
 
     case (probe_ready_mode)
@@ -690,10 +697,10 @@ module melanite_btb_tb;
     end
     else begin
       next_ring_in_valid = 1'b0;
-      next_ring_in_write = 1'($urandom);
-      next_ring_in_status = 1'($urandom);
-      next_ring_in_addr = 16'($urandom);
-      next_ring_in_data = $urandom;
+      next_ring_in_write = idle_input(next_ring_in_write, 1'($urandom));
+      next_ring_in_status = idle_input(next_ring_in_status, 1'($urandom));
+      next_ring_in_addr = idle_input(next_ring_in_addr, 16'($urandom));
+      next_ring_in_data = idle_input(next_ring_in_data, $urandom);
     end
 
     case (ring_ready_mode)
@@ -2301,6 +2308,7 @@ module melanite_btb_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    quiet_inputs = $test$plusargs("quiet_inputs");
     if ($value$plusargs("full_target_depth=%d", board.tables.full_depth))
       $display("bench: model full-target table of %0d entries", board.tables.full_depth);
     if (!$value$plusargs("seed=%d", seed))
