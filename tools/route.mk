@@ -28,15 +28,16 @@ FINAL_SCRIPTS := flow/final.tcl flow/final_timing.tcl flow/final_def.tcl
 .PHONY: cts global-route route final gds views eco route-picture clock-report clock-report-selftest \
   fill-check-selftest
 
-$(FLOW_RESULTS)/3_place.odb:
+# Placement is asked for on every call, so that a change of the RTL, the constraints or
+# a placement script reaches the routed database. It does nothing when they are unchanged.
+$(FLOW_RESULTS)/3_place.odb: FORCE
 	$(MAKE) place
 
 # The placed database is copied in only when it differs, and then every later stage goes.
 $(ROUTE_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(ROUTE_RESULTS) $(ROUTE_LOGS) $(ROUTE_REPORTS)
-	cmp -s $< $@ || (cp $< $@ && rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_*)
-	for file in 3_place.sdc 1_2_yosys.v 1_2_yosys.sdc; do cp $(FLOW_RESULTS)/$$file $(ROUTE_RESULTS)/; done
-	touch $@
+	cmp -s $< $@ || { cp $< $@ && rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* \
+	  && for file in 3_place.sdc 1_2_yosys.v 1_2_yosys.sdc; do cp $(FLOW_RESULTS)/$$file $(ROUTE_RESULTS)/; done; }
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	/usr/bin/time -f "cts %e s" -o $(ROUTE_LOGS)/cts.time $(ROUTE_MAKE) do-cts
