@@ -378,11 +378,16 @@ infers further gates from register enables inside each branch.
        stack
      - A lookup, a table or LRU access or the sweep is due
    * - update
-     - Update queue, victim logic, hit register
-     - The update queue holds an update or one arrives
+     - Update queue with its input registers and ``upd_ready``, victim logic,
+       hit register
+     - The update queue holds an update, ``upd_valid`` is high, or
+       ``upd_ready`` is to change
    * - queue
-     - Queue flops, both queue macros, east output registers
-     - An entry is written, sent or discarded, or a credit returns
+     - Queue flops, both queue macros, west input registers, ready registers,
+       credit counter, east output registers
+     - An entry is written, sent or discarded, ``redir_valid``, ``ovr_valid``
+       or ``fq_credit`` is high, a taken request or credit is held, or a ready
+       is to change
    * - prefetch
      - Scan pointer, recent-line filter, probe register
      - An entry waits to be scanned or a probe is offered
@@ -390,16 +395,20 @@ infers further gates from register enables inside each branch.
      - BIST controller
      - ``mbist`` mode
 
-The west and east input registers, the ready registers, the credit counter,
-the synchronizers and the ring registers stay on the ungated clock, where
-synthesis may still gate them by their enables. In the idle case (queue full,
-no updates) the lookup, update and prefetch branches are stopped and no macro
-is enabled, which is what the 15% idle budget needs.
+Each macro wrapper has a gate of its own below its branch's root gate, enabled
+by the macro's enable (read or write for the queue macros, the BIST enable in
+``mbist`` mode). A macro's clock pin therefore toggles only in the cycles that
+access it, and at half load its clock branch runs every other cycle.
+
+Only the synchronizers and the ring node's core-side registers stay on the
+ungated clock. A request or credit at the ports opens its unit's gate for the
+edge that takes it. In the idle case (queue full, no updates) every root gate
+is closed and no macro is clocked, which is what the 15% idle budget needs.
 
 Clock gates near the root add insertion delay on the macro clocks of the
-lookup loop. Launch and capture in that loop are on the same gated branch, so
-the common part of the path cancels and only the skew between the eight macro
-clock pins costs loop time.
+lookup loop. Launch and capture in that loop are on the same branch through
+one macro gate each, so the common part of the path cancels and only the skew
+between the eight macro clock pins costs loop time.
 
 
 Ports

@@ -1,7 +1,6 @@
 module btb_fetch_queue
   import btb_pkg::*;
 (
-  input  logic        clk,
   input  logic        queue_clk,
   input  logic        core_reset,
   input  logic        running,
@@ -240,7 +239,7 @@ module btb_fetch_queue
   assign redirect_taken = redir_valid & redir_ready;
   assign override_taken_now = ovr_valid & ovr_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (core_reset) begin
       redirect_held <= 1'b0;
       override_held <= 1'b0;
@@ -266,7 +265,7 @@ module btb_fetch_queue
   end
 
   // credits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (core_reset) begin
       credits <= 3'd5;
     end else begin
@@ -390,6 +389,6 @@ module btb_fetch_queue
   assign restart_pending = redirect_held | override_held | override_active;
 
   assign busy = pred_valid | read_pending | fq_valid | override_active | override_held | redirect_held
-              | (stage_valid & credit_held) | ((write_count != send_count) & ~stage_valid);
+              | credit_held | (redir_ready ^ running) | ((write_count != send_count) & ~stage_valid);
 
 endmodule

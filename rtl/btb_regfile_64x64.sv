@@ -1,5 +1,6 @@
 module btb_regfile_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -29,9 +30,19 @@ module btb_regfile_64x64 (
   assign macro_write_address = bist_active ? bist_address : write_address;
   assign macro_write_data = bist_active ? {64{bist_data}} : write_data;
 
+  // macro clock, gated by a read or a write
+  logic macro_clk;
+
+  btb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_read_enable | macro_write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (macro_clk),
+    .wclk      (macro_clk),
     .ren_in    (macro_read_enable),
     .raddr_in  (macro_read_address),
     .rdata_out (read_data),

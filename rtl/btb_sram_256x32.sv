@@ -1,5 +1,6 @@
 module btb_sram_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -26,8 +27,18 @@ module btb_sram_256x32 (
   assign macro_address = bist_active ? bist_address : address;
   assign macro_write_data = bist_active ? {32{bist_data}} : write_data;
 
+  // macro clock, gated by the macro's own enable
+  logic macro_clk;
+
+  btb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_address),

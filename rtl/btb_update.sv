@@ -1,7 +1,6 @@
 module btb_update
   import btb_pkg::*;
 (
-  input  logic             clk,
   input  logic             update_clk,
   input  logic             core_reset,
   input  logic             bist_mode,
@@ -72,7 +71,7 @@ module btb_update
   logic       sweeping;
   logic [7:0] sweep_set;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (core_reset | bist_mode) begin
       sweeping <= 1'b1;
       sweep_set <= 8'd0;
@@ -99,7 +98,7 @@ module btb_update
   assign push = upd_valid & upd_ready & upd_taken;
   assign queue_count_next = queue_count + 4'(push) - 4'(pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (~running) begin
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
@@ -149,7 +148,7 @@ module btb_update
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     class_valid <= running & (queue_count != 4'd0) & ~pop;
     class_full <= ~head_return & (|difference[45:25]);
     class_eligible <= head_eligible;
@@ -400,6 +399,6 @@ module btb_update
   end
 
   assign busy = (step != STEP_IDLE) | (queue_count != 4'd0) | hit_held | hit_reading | (|hit_ways)
-              | count_table_write | count_hit_recorded;
+              | count_table_write | count_hit_recorded | (upd_ready ^ (running & (queue_count_next != 4'd8)));
 
 endmodule

@@ -233,10 +233,12 @@ module melanite_btb (
   logic prefetch_clock_enable;
   logic mbist_clock_enable;
 
+  // a request or credit at the ports opens its unit's gate for the edge that
+  // takes it, so only the synchronizers and the ring node run ungated
   assign force_clocks = core_reset | bist_mode | flush;
   assign lookup_clock_enable = force_clocks | lookup_busy | update_busy | restart_pending;
-  assign update_clock_enable = force_clocks | update_busy;
-  assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable;
+  assign update_clock_enable = force_clocks | update_busy | upd_valid;
+  assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable | redir_valid | ovr_valid | fq_credit;
   assign prefetch_clock_enable = force_clocks | prefetch_busy;
   // the bist branch runs on after mbist mode ends until its controller has
   // stopped, so that a later start finds it idle
@@ -283,6 +285,7 @@ module melanite_btb (
 
     btb_sram_256x32 u_way (
       .clk           (lookup_clk),
+      .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
       .address       (way_address),
@@ -304,6 +307,7 @@ module melanite_btb (
 
     btb_sram_256x64 u_way (
       .clk           (lookup_clk),
+      .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
       .address       (way_address),
@@ -323,6 +327,7 @@ module melanite_btb (
   // lru ages
   btb_sram_256x32 u_lru (
     .clk           (lookup_clk),
+    .test_enable   (test_mode),
     .enable        (lru_enable),
     .write         (lru_write),
     .address       (lru_address),
@@ -351,6 +356,7 @@ module melanite_btb (
 
   btb_regfile_64x64 u_fetch_copy (
     .clk               (queue_clk),
+    .test_enable       (test_mode),
     .read_enable       (fetch_read_enable),
     .read_address      (fetch_read_address),
     .read_data         (fetch_read_data),
@@ -369,6 +375,7 @@ module melanite_btb (
 
   btb_regfile_64x64 u_prefetch_copy (
     .clk               (queue_clk),
+    .test_enable       (test_mode),
     .read_enable       (prefetch_copy_read),
     .read_address      (prefetch_copy_address),
     .read_data         (prefetch_read_data),
@@ -475,7 +482,6 @@ module melanite_btb (
   );
 
   btb_update u_update (
-    .clk                 (clk),
     .update_clk          (update_clk),
     .core_reset          (core_reset),
     .bist_mode           (bist_mode),
@@ -515,7 +521,6 @@ module melanite_btb (
   );
 
   btb_fetch_queue u_fetch_queue (
-    .clk                   (clk),
     .queue_clk             (queue_clk),
     .core_reset            (core_reset),
     .running               (running),
