@@ -59,11 +59,16 @@ power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	@echo "activity: gate-level simulation of $(POWER_NETLIST), dumped in these windows"
 	@echo "inputs: $(POWER_INPUTS) ($(POWER_INPUT_NOTE.$(POWER_INPUTS)))" | tee $(POWER_DUMP)/power_ratios.log
 	@grep -h '^POWER WINDOW' $(addprefix $(POWER_DUMP)/,$(addsuffix .log,$(POWER_RUNS)))
-	set -o pipefail; POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
+	set -o pipefail; status=0; rm -f $(POWER_DUMP)/instances_*.txt; \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_INSTANCES=$(POWER_DUMP) \
 	  POWER_VCD_WORKLOAD=$(POWER_DUMP)/workload.vcd POWER_VCD_IDLE=$(POWER_DUMP)/idle.vcd \
 	  POWER_VCD_HALF=$(POWER_DUMP)/half.vcd \
 	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_ratios.tcl 2>&1 \
-	  | grep -v '^Warning 1212' | tee -a $(POWER_DUMP)/power_ratios.log
+	  | grep -v '^Warning 1212' | tee -a $(POWER_DUMP)/power_ratios.log || status=1; \
+	echo "standard-cell power by clock branch and cell kind, mW" | tee -a $(POWER_DUMP)/power_ratios.log; \
+	python3 scripts/power_groups.py $(POWER_NETLIST) $(addprefix $(POWER_DUMP)/instances_,workload.txt half.txt idle.txt) \
+	  | tee -a $(POWER_DUMP)/power_ratios.log || status=1; \
+	exit $$status
 
 # A missing activity file must stop the script with an error of its own.
 power-ratios-selftest:
@@ -73,4 +78,7 @@ power-ratios-selftest:
 	  POWER_VCD_HALF=$(POWER_WORK)/selftest/missing.vcd \
 	  sta -no_init -no_splash -exit scripts/power_ratios.tcl > $(POWER_WORK)/selftest/missing.log 2>&1
 	grep -q 'POWER FAIL cannot read .*missing.vcd' $(POWER_WORK)/selftest/missing.log
-	@echo "pass power-ratios-selftest (the missing activity file fails as it must)"
+	! python3 scripts/power_groups.py $(POWER_NETLIST) $(addprefix $(POWER_WORK)/selftest/missing_,workload.txt half.txt idle.txt) \
+	  > $(POWER_WORK)/selftest/groups_missing.log 2>&1
+	grep -q 'POWER GROUPS FAIL cannot read' $(POWER_WORK)/selftest/groups_missing.log
+	@echo "pass power-ratios-selftest (the missing activity and instance files fail as they must)"

@@ -125,6 +125,9 @@ foreach run {workload idle half} {
         fail [format "%s activity annotates %.2f%% of pins, below %s%%" $run $annotated $min_annotated_pct]
     }
     report_power -digits 4
+    if {[info exists ::env(POWER_INSTANCES)]} {
+        report_power -instances [get_cells *] -digits 7 > $::env(POWER_INSTANCES)/instances_$run.txt
+    }
     lassign [group_power_mw] cells macros
     dict set power $run $cells
     dict set macro_power $run $macros

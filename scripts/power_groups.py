@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the routed netlist by clock branch and cell kind."""
+
+import collections
+import re
+import sys
+
+RUNS = ("workload", "half", "idle")
+ROOT_GATES = ("lookup", "update", "queue", "prefetch", "mbist")
+CLOCK_BUFFER = re.compile(r"^(clkbuf|clkload|macro_clock)")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+REPAIR_BUFFER = re.compile(r"^(rebuffer|split|clone|wire|max_|fanout|load_slew|place)")
+
+
+def fail(message):
+    print(f"POWER GROUPS FAIL {message}")
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_netlist(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    cells = {}
+    driven = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
+    instance = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\?[^\s()]+)\s*\)")
+    for match in instance.finditer(text):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        name = plain(name)
+        cells[name] = master
+        for pin, net in connection.findall(body):
+            net = plain(net)
+            if pin in ("Y", "GCLK", "Q", "QN"):
+                driven[name].append(net)
+            else:
+                loads[net].append((name, master))
+    if not cells:
+        fail(f"no cell instances in {path}")
+    return cells, driven, loads
+
+
+def read_power(path):
+    rows = {}
+    number = re.compile(r"^-?[0-9.]+e[-+][0-9]+$")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 5 and all(number.match(field) for field in fields[:4]):
+            rows[plain(fields[4])] = float(fields[3])
+    if not rows:
+        fail(f"no instance rows in {path}")
+    return rows
+
+
+def branch(cells, driven, loads, source):
+    """Clock buffers below source up to the next gate, and the gates and sinks there."""
+    buffers, gates, sinks = [], [], []
+    pending = [source]
+    seen = set()
+    while pending:
+        name = pending.pop()
+        for net in driven.get(name, []):
+            for load, master in loads.get(net, []):
+                if load in seen:
+                    continue
+                seen.add(load)
+                if master.startswith(("BUF", "INV")) and CLOCK_BUFFER.match(load):
+                    buffers.append(load)
+                    pending.append(load)
+                elif master.startswith("ICG"):
+                    gates.append(load)
+                else:
+                    sinks.append(load)
+    return buffers, gates, sinks
+
+
+def main():
+    if len(sys.argv) != 2 + len(RUNS):
+        fail("usage: power_groups.py NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
+    cells, driven, loads = read_netlist(sys.argv[1])
+    power = {run: read_power(path) for run, path in zip(RUNS, sys.argv[2:])}
+    for run in RUNS:
+        missing = [name for name in cells if name not in power[run]]
+        if missing:
+            fail(f"{len(missing)} cells of the netlist have no {run} power, {missing[0]} first")
+
+    group = {}
+
+    # port clock: free-running buffers, the root gates and the gates on the port
+    port_net_drivers = [name for name, master in cells.items()
+                        if any(net == "clk" for net in driven.get(name, []))]
+    if port_net_drivers:
+        fail("the net clk has a driver inside the block")
+    driven["clk port"] = ["clk"]
+    buffers, port_gates, _ = branch(cells, driven, loads, "clk port")
+    for name in buffers:
+        group[name] = "clock, free-running"
+    roots = {}
+    for gate in port_gates:
+        unit = next((unit for unit in ROOT_GATES if gate.startswith(f"u_{unit}_gate.")), None)
+        if unit:
+            roots[unit] = gate
+    if sorted(roots) != sorted(ROOT_GATES):
+        fail(f"root gates on the clock port: found {sorted(roots)}")
+
+    def gate_with_branch(gate, label):
+        group[gate] = label
+        below, deeper, _ = branch(cells, driven, loads, gate)
+        for name in below:
+            group[name] = label
+        for inner in deeper:
+            gate_with_branch(inner, label)
+
+    for gate in port_gates:
+        if gate not in roots.values():
+            gate_with_branch(gate, "inferred gates, free-running clock")
+    for unit, gate in roots.items():
+        group[gate] = f"clock, {unit} root branch"
+        buffers, gates, _ = branch(cells, driven, loads, gate)
+        for name in buffers:
+            group[name] = f"clock, {unit} root branch"
+        for inner in gates:
+            label = "macro gates and their branches" if "u_clock_gate" in inner \
+                else f"inferred gates, {unit} branch"
+            gate_with_branch(inner, label)
+
+    for name, master in cells.items():
+        if name in group or ".u_macro" in name:
+            continue
+        if REGISTER.match(master):
+            group[name] = "registers, " + (name.split(".")[0] if "." in name else "top")
+        elif name.startswith("hold"):
+            group[name] = "hold buffers"
+        elif name.startswith(("input", "output")):
+            group[name] = "port buffers"
+        elif CLOCK_BUFFER.match(name):
+            group[name] = "clock, ring_clk and other"
+        elif REPAIR_BUFFER.match(name):
+            group[name] = "repair buffers"
+        else:
+            group[name] = "logic"
+
+    totals = collections.defaultdict(lambda: [0] + [0.0] * len(RUNS))
+    for name, label in group.items():
+        totals[label][0] += 1
+        for index, run in enumerate(RUNS):
+            totals[label][index + 1] += power[run][name] * 1e3
+
+    print(f"{'group':40} {'cells':>6} " + " ".join(f"{run:>9}" for run in RUNS) + "   half/full")
+    for label, row in sorted(totals.items(), key=lambda item: -item[1][1]):
+        ratio = f"{100 * row[2] / row[1]:9.0f}%" if row[1] > 0 else "        -"
+        print(f"{label:40} {row[0]:6d} " + " ".join(f"{value:9.4f}" for value in row[1:]) + ratio)
+    sums = [sum(row[index] for row in totals.values()) for index in range(1, len(RUNS) + 1)]
+    print(f"{'standard cells':40} {len(group):6d} " + " ".join(f"{value:9.4f}" for value in sums))
+
+
+if __name__ == "__main__":
+    main()
