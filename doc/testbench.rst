@@ -311,6 +311,44 @@ four-state simulator. ``make xcheck-selftest`` adds
 the checked outputs, and passes only when that run fails.
 
 
+Clock gating
+============
+
+A clock gate that opens too often changes power and nothing at the ports, so
+the gates are watched from inside the design.
+``tests/clock_gating/clock_monitors.sv`` binds a monitor to the output of
+every clock gate cell (``ICGx1_ASAP7_75t_R``) and to every clock pin of the
+macros. The monitors leave their faults in the package
+``btb_clock_watch_pkg``, and the bench prints each as a ``BENCH ERROR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Check
+   * - Idle
+     - In the ``idle`` run, over the 2,000 cycles between the two
+       ``LOOKUP_COUNT`` reads (queue full, no updates), no gate output and no
+       macro clock pin rises.
+   * - Macro enable
+     - From the end of the first sweep on, a macro clock pin rises only while
+       the macro is enabled (``ce_in``, or ``ren_in`` or ``wen_in`` on a
+       register file).
+
+The monitors are compiled with the bench's own files, on the RTL only, and
+run in the ``idle`` and ``half`` runs with ``+clock_gating``. That option also
+fails the run unless monitors were found at 16 gates (five root gates and one
+in each macro wrapper) and 13 macro clock pins (two on each register file).
+They are bound by cell and macro type rather than by instance name, so they
+also attach to the flattened RTL that the sign-off command's mutant check
+simulates. The bench itself never reaches inside the design, because the
+sign-off command does not allow it and runs the same bench on the synthesized
+and routed netlists. There the monitors are absent, the package stays empty
+and the runs check the ports alone. ``make bench`` does not build the
+monitors.
+
+
 Coverage of the design review
 =============================
 
@@ -404,3 +442,43 @@ takes, within the redirect latency limit.
 Whether an invalidation write also enables the ways that it does not clear
 cannot be seen at the ports, because their read data in the next cycle reaches
 no output.
+
+
+Mutants
+=======
+
+The sign-off command's mutant check (``make signoff-function``) draws 30
+mutants over all modules and 20 more in control logic. With the bench alone it
+reports 28 of 30 caught over all modules and 18 of 20 in control logic. The
+clock gating runs count for that check once the sign-off configuration lists
+them as an extra bench (``[[extra_bench]]`` with the bench's files,
+``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
++clock_gating`` and ``+test=half +clock_gating``). A copy of the project with
+that entry gave 30 of 30 and 18 of 20. The project's sign-off configuration
+does not list it yet. The command does not count an extra bench at a release,
+where the bench alone must still catch 26 of 30 and 14 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 6 (all)
+     - ``force_clocks | queue_busy | scan_read_enable`` stuck at 1 in
+       ``queue_clock_enable``, so the queue's root gate is always open
+     - Caught by the idle rule of the clock gating runs
+   * - 7 (all)
+     - Test enable of way 2's macro clock gate stuck at 1
+     - Caught by the macro enable rule of the clock gating runs
+   * - 93 (control)
+     - ``cmd_alt_next`` stuck at 1 as the condition of ``held_index <=
+       alt_pc[10:3]``, in the logic of ``write_reads_q`` (``btb_lookup``)
+     - Survives. It changes only which ways a table write enables for
+       reading, and that read data reaches no output (see the limits above).
+   * - 99 (control)
+     - ``stage_valid | read_pending`` stuck at 0 at a restart, in the logic of
+       ``stage_valid`` (``btb_fetch_queue``)
+     - Survives. The corrected entry is read again and sent one cycle later,
+       which the interface allows (see the limits above).

@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 
+// clock monitors, bound only in the RTL build with tests/clock_gating/clock_monitors.sv
+package btb_clock_watch_pkg;
+  bit    idle_window;
+  bit    enable_rule;
+  int    gates;
+  int    macro_clock_pins;
+  string faults [$];
+endpackage
+
 module melanite_btb_tb;
 
   import btb_ref_pkg::*;
@@ -9,6 +18,10 @@ module melanite_btb_tb;
   localparam int SWEEP_LIMIT = 264;
   localparam int BIST_LIMIT = 4000;
   localparam int NAMING_WINDOW = 28;
+
+  // five root gates and one gate for each macro, and two clock pins on each register file
+  localparam int CLOCK_GATES = 16;
+  localparam int MACRO_CLOCK_PINS = 13;
 
   localparam bit [8:0] REG_CONTROL = 9'h000;
   localparam bit [8:0] REG_BIST_STATUS = 9'h001;
@@ -354,6 +367,10 @@ module melanite_btb_tb;
 
     cycle++;
 
+    // faults seen by the clock monitors
+    while (btb_clock_watch_pkg::faults.size() > 0)
+      error(btb_clock_watch_pkg::faults.pop_front());
+
     // inputs the design saw at this edge
     redirect_transfer = redir_valid && redir_ready === 1'b1;
     override_transfer = ovr_valid && ovr_ready === 1'b1;
@@ -395,6 +412,7 @@ module melanite_btb_tb;
         awaiting_ready = 0;
         ready_rise_cycle = cycle;
         xcheck_armed = 1;
+        btb_clock_watch_pkg::enable_rule = 1;
         if (!(redir_ready === 1'b1 && upd_ready === 1'b1 && ovr_ready === 1'b1))
           error($sformatf("ready outputs did not rise together after the sweep: %b%b%b", redir_ready, upd_ready, ovr_ready));
         if (since > SWEEP_LIMIT + 1)
@@ -939,6 +957,15 @@ module melanite_btb_tb;
              board.overrides_dropped, ring_packets_out);
     if (board.override_latency_max > 0)
       $display("bench: corrected entries reached fq at most %0d cycles after their override", board.override_latency_max);
+
+    // the clock gating runs must have found every gate and macro clock pin
+    if (btb_clock_watch_pkg::gates + btb_clock_watch_pkg::macro_clock_pins > 0)
+      $display("bench: clock edges watched at %0d clock gates and %0d macro clock pins",
+               btb_clock_watch_pkg::gates, btb_clock_watch_pkg::macro_clock_pins);
+    if ($test$plusargs("clock_gating")
+        && (btb_clock_watch_pkg::gates != CLOCK_GATES || btb_clock_watch_pkg::macro_clock_pins != MACRO_CLOCK_PINS))
+      error($sformatf("clock monitors at %0d gates and %0d macro clock pins, expected %0d and %0d",
+                      btb_clock_watch_pkg::gates, btb_clock_watch_pkg::macro_clock_pins, CLOCK_GATES, MACRO_CLOCK_PINS));
     if (bench_errors + board.errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, bench_errors + board.errors);
       $fatal(1, "testbench errors");
@@ -1078,7 +1105,9 @@ module melanite_btb_tb;
     ring_read(REG_LOOKUP_COUNT, lookups_first);
     probes_before = probes_seen;
     entries_before = board.entries;
+    btb_clock_watch_pkg::idle_window = 1;
     wait_cycles(2000);
+    btb_clock_watch_pkg::idle_window = 0;
     ring_read(REG_LOOKUP_COUNT, lookups_second);
     if (lookups_second != lookups_first)
       error($sformatf("LOOKUP_COUNT moved from %0d to %0d while the queue was full", lookups_first, lookups_second));
