@@ -20,9 +20,51 @@ if {[llength $::macro_clock_pins] != 13} {
   utl::error FLW 20 "expected 13 macro clock pins, found [llength $::macro_clock_pins]"
 }
 
+# macro clock gates off the tree
+# Each macro has a gate of its own, which would become a sink of its branch and add
+# its delay to the macro's arrival. It is taken off the tree as well and hung beside
+# a register leaf once the tree is built.
+set ::macro_clock_gates [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      dict set ::macro_clock_gates $inst_name [list [$gate getName] [[$clock_pin getNet] getName]]
+      $clock_pin disconnect
+    } elseif {![dict exists $::macro_clock_gates $inst_name]} {
+      utl::error FLW 22 "the clock gate of $inst_name has no clock input"
+    }
+  }
+}
+puts "macro clock gates held off the tree: [dict size $::macro_clock_gates]"
+if {[dict size $::macro_clock_gates] != 11} {
+  utl::error FLW 21 "expected 11 macro clock gates, found [dict size $::macro_clock_gates]"
+}
+
 # port cells kept
 # Timing repair folds a port's inverter into the gate behind it (ovr_id[0] ended on an
-# AO22), and sign-off wants a buffer at every port, so the cells at the ports stay as placed.
+# AO22), and sign-off wants a buffer at every port. A port that already meets logic gets a
+# buffer here, and the cells at the ports stay as placed from now on.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk ring_clk}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name port_buffer -net_name port_buffered
+  puts "port [$bterm getName] met logic and got a buffer"
+}
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

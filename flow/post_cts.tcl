@@ -1,3 +1,4 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 proc clock_leaf_nets {root} {
@@ -54,6 +55,12 @@ dict for {inst_name pin_names} $macro_pins {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set root [$block findNet [dict get $macro_roots $inst_name]]
+  set gate ""
+  if {[dict exists $::macro_clock_gates $inst_name]} {
+    lassign [dict get $::macro_clock_gates $inst_name] gate_name gate_root
+    set gate [$block findInst $gate_name]
+    set root [$block findNet $gate_root]
+  }
   set best ""
   set best_distance -1
   foreach net [clock_leaf_nets $root] {
@@ -67,6 +74,10 @@ dict for {inst_name pin_names} $macro_pins {
     }
   }
   if {$best eq ""} {
+    if {$gate ne ""} {
+      [$gate findITerm CLK] connect $root
+      set root [$block findNet [dict get $macro_roots $inst_name]]
+    }
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $root
     }
@@ -78,6 +89,20 @@ dict for {inst_name pin_names} $macro_pins {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       set parent [$iterm getNet]
     }
+  }
+  # A gated macro keeps its gate, which takes the place of the macro's own buffer: it
+  # is moved beside the leaf, driven from the leaf's input net and sized like it.
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect $parent
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect [$block findNet [dict get $macro_roots $inst_name]]
+    }
+    $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+    lassign [$best getLocation] leaf_x leaf_y
+    $gate setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
+    puts [format "macro clock %s through its gate beside %s, %.1f um from the pin" $inst_name \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
+    continue
   }
   set loads {}
   foreach pin_name $pin_names {
