@@ -448,15 +448,15 @@ Mutants
 =======
 
 The sign-off command's mutant check (``make signoff-function``) draws 30
-mutants over all modules and 20 more in control logic. With the bench alone it
-reports 28 of 30 caught over all modules and 18 of 20 in control logic. The
-clock gating runs count for that check once the sign-off configuration lists
-them as an extra bench (``[[extra_bench]]`` with the bench's files,
+mutants over all modules and 20 more in control logic. The sign-off
+configuration lists the clock gating runs as an extra bench
+(``[[extra_bench]]`` with the bench's files,
 ``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
-+clock_gating`` and ``+test=half +clock_gating``). A copy of the project with
-that entry gave 30 of 30 and 18 of 20. The project's sign-off configuration
-does not list it yet. The command does not count an extra bench at a release,
-where the bench alone must still catch 26 of 30 and 14 of 20.
++clock_gating`` and ``+test=half +clock_gating``), which counts for coverage
+and mutants on the RTL. With it the check caught 30 of 30 over all modules and
+18 of 20 in control logic in the whole sign-off run SO3. The bench alone
+catches 28 of 30 and 18 of 20, and the command counts only the bench at a
+release, where it must still catch 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
