@@ -21,8 +21,19 @@ $(POWER_WORK)/cells/cells.v: $(POWER_CELL_LIBS)
 	echo "write_verilog -noattr $@" >> $(@D)/cells.ys
 	TMPDIR=/tmp yosys -q -s $(@D)/cells.ys > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
 
+# Layout sizes some clock gates up, so the gate model is repeated under the name
+# of every other clock gate cell in the netlist.
+$(POWER_WORK)/cells/clock_gates.sv: sim/ICGx1_ASAP7_75t_R.sv $(POWER_NETLIST)
+	mkdir -p $(@D)
+	rm -f $@
+	for master in $$(grep -oE '^ *ICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $(POWER_NETLIST) | sort -u); do \
+	  test $$master = ICGx1_ASAP7_75t_R || sed "s/^module ICGx1_ASAP7_75t_R /module $$master /" $< >> $@; \
+	done
+	touch $@
+
 # gate-level bench
-POWER_SOURCES := $(POWER_WORK)/cells/cells.v sim/ICGx1_ASAP7_75t_R.sv sim/btb_macro_fault_pkg.sv \
+POWER_SOURCES := $(POWER_WORK)/cells/cells.v sim/ICGx1_ASAP7_75t_R.sv $(POWER_WORK)/cells/clock_gates.sv \
+  sim/btb_macro_fault_pkg.sv \
   sim/fakeregfile_64x64.sv $(BENCH_WORK)/macros/fakeram7_256x32.v $(BENCH_WORK)/macros/fakeram_256x64.v \
   $(POWER_NETLIST) model/btb_ref_pkg.sv tb/melanite_btb_tb.sv tests/power/$(POWER_TOP).sv
 
