@@ -39,20 +39,33 @@ $(ROUTE_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb
 	cmp -s $< $@ || { cp $< $@ && rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_* \
 	  && for file in 3_place.sdc 1_2_yosys.v 1_2_yosys.sdc; do cp $(FLOW_RESULTS)/$$file $(ROUTE_RESULTS)/; done; }
 
-$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+# A new checkout gives every script a new date, so each stage follows the content of its
+# scripts through a stamp that is rewritten only when a hash changes.
+define route_scripts
+$(ROUTE_WORK)/$(1).sha256: FORCE
+	mkdir -p $(ROUTE_WORK)
+	sha256sum $(2) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call route_scripts,cts,$(CTS_SCRIPTS)))
+$(eval $(call route_scripts,global_route,$(GLOBAL_ROUTE_SCRIPTS)))
+$(eval $(call route_scripts,detail_route,$(DETAIL_ROUTE_SCRIPTS)))
+$(eval $(call route_scripts,final,$(FINAL_SCRIPTS)))
+
+$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_WORK)/cts.sha256
 	/usr/bin/time -f "cts %e s" -o $(ROUTE_LOGS)/cts.time $(ROUTE_MAKE) do-cts
 	@cat $(ROUTE_LOGS)/cts.time
 
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS)
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_WORK)/global_route.sha256
 	/usr/bin/time -f "global route %e s" -o $(ROUTE_LOGS)/grt.time $(ROUTE_MAKE) do-5_1_grt
 	@cat $(ROUTE_LOGS)/grt.time
 
-$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(DETAIL_ROUTE_SCRIPTS)
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_WORK)/detail_route.sha256
 	/usr/bin/time -f "detailed route %e s" -o $(ROUTE_LOGS)/route.time \
 	  $(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@cat $(ROUTE_LOGS)/route.time
 
-$(ROUTE_RESULTS)/6_final.odb: $(ROUTE_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+$(ROUTE_RESULTS)/6_final.odb: $(ROUTE_RESULTS)/5_route.odb $(ROUTE_WORK)/final.sha256
 	/usr/bin/time -f "final %e s" -o $(ROUTE_LOGS)/final.time $(ROUTE_MAKE) do-finish
 	@cat $(ROUTE_LOGS)/final.time
 
