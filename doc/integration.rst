@@ -249,11 +249,25 @@ that include the SRAM macros rest on their single typical view and are
 estimates.
 
 
-Not yet delivered
-=================
+Power
+=====
 
-No view has been delivered, and the block is not signed off. The RTL is being
-written, and RTL freeze has not been declared, so the outline is not yet
-fixed. The scan chains are not stitched and ``scan_out`` is tied low. BIST has
-not been run on a netlist, and no power figure has been measured. The depth of
-the full-target table is still open between 16 and 32 entries.
+In idle (queue full, no updates) every root clock gate is closed and no macro
+is clocked. What remains is the short free-running clock to the root gates,
+the synchronizers, the ring node and leakage. The idle budget of 15% of
+full-load standard-cell power holds only while the neighbours keep each data
+and id input stable in the cycles where its valid is low (``redir_target``,
+``redir_id``, ``ovr_id``, ``ovr_slot``, ``ovr_taken``, ``upd_pc``,
+``upd_target``, ``upd_type``, ``upd_taken`` and the ``ring_in_*`` fields), as
+an output register does. The interface document states this with the
+transfer rules. Inputs that change in every such cycle drive the
+port and hold buffers and the input registers' data pins, and take idle to
+17.3% of full load (run PW6 in the run records).
+
+
+Open items
+==========
+
+The block is not signed off: the half-load standard-cell power misses its
+limit of 60% of full load (``signoff/pending``). The figures of the sign-off
+run and the power runs are listed in the README and the run records.

@@ -945,6 +945,33 @@ I to M.
 RTL freeze
 ==========
 
-RTL freeze has not been declared. At freeze the outline is fixed from the
-measured area and joins the locked limits, and coverage is added to the checks
-run on every change.
+The RTL is frozen at the content of commit 1ae67ce. Every later RTL change
+needs a reason from a report, a review or a failing test, and its commit
+message gives that reason. The testbench, coverage and mutants run on every
+change in ``make ci``, and coverage stands at 680 of 682 lines and 329 of 334
+branches.
+
+The outline follows from 54% utilization of the frozen netlist's area at
+floorplan and an aspect of 1.6 to 1 (layout F3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 157.734
+     - 100.170
+     - 15,800
+   * - Core
+     - 153.414
+     - 95.850
+     - 14,705
+
+The half-load power ratio is open at freeze (79.3% of full load against at
+most 60%, run PW5). Gating by pipeline stage in the lookup and queue units
+would be such a later change. By the run record's estimate it would bring the
+ratio to about 65%, so it would not close the gap alone.

@@ -91,15 +91,36 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 1 edge
      - 0
      - 4,934
+   * - F2, SO2
+     - commit 1ae67ce: input registers on gated clocks, a gate per SRAM
+     - routed, whole sign-off (FAIL: electrical, record)
+     - +62.1
+     - 0
+     - +9.9
+     - not recorded
+     - 0
+     - 5,146
+   * - F3, SO3
+     - commit 7ee12d1: macro gates hung beside register leaves, port buffers
+     - routed, whole sign-off (PASS)
+     - +62.2
+     - 0
+     - +8.5
+     - 1 edge
+     - 0
+     - 4,960
 
-PW1 is the power-ratio run (``make power-ratios``) on the routed netlist of F1:
-standard-cell power without the macros at the typical corner, full load
-3.80 mW, idle 1.01 mW (26.5%, limit 15%), half load 3.35 mW (88.0%, limit 60%),
-from gate-level activity of the workload, idle and half runs over
-steady-state windows of 3,000, 1,600 and 2,400 cycles. Both ratios miss.
+PW1 to PW6 are power-ratio runs (``make power-ratios``) on the routed
+netlists of F1, F2 and F3, with the idle data inputs held or random. Their
+figures and the diagnosis are in ``power_ratios.rst``, with X1, a trial of
+clock gates placed at the root, and X2, a trial of forcing idle inputs low
+inside the block, neither of them adopted. F3 with held inputs
+(PW5): idle 5.0% (limit 15%), half load 79.3% (limit 60%).
 
-R1 and R2 used the old power grid; G1 and F1 the present one. The flow's own
-figures for F1 after the final report were setup +56.8 ps and hold +11.4 ps.
-The records: ``placement_floorplan.rst`` (P1 to P4), ``route_clock_tree.rst``
-(R1, R2), ``power_grid.rst`` (G1) and ``signoff_so1.rst`` (F1, SO1).
-``signoff.csv`` holds the figures recorded by SO1.
+R1 and R2 used the old power grid; G1 and F1 to F3 the present one. The flow's
+own figures for F3 after the final report were setup +47.4 ps and hold
++7.3 ps. The records: ``placement_floorplan.rst`` (P1 to P4),
+``route_clock_tree.rst`` (R1, R2), ``power_grid.rst`` (G1),
+``signoff_so1.rst`` (F1, SO1), ``power_ratios.rst`` (PW1 to PW6, X1, X2, F2, F3)
+and ``signoff_so3.rst`` (SO2, SO3). ``signoff.csv`` holds the figures recorded
+by SO3, which replaced those of SO1.

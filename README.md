@@ -10,42 +10,52 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![routed layout](runs/melanite_btb_routed.png)
 
-The design is **not signed off**. The sign-off command passes: the whole run
-SO1 on the layout that `make` builds ended with SIGNOFF PASS. Two of the
-project's own checks miss their targets, the idle and half-load power ratios,
-and they stand in `signoff/pending` with the placed cell count.
+The design is **not signed off**. The sign-off command's whole run SO3 on
+the layout that `make` builds (F3) ended with SIGNOFF PASS. The
+project's own half-load power check misses its target, and it stands in
+`signoff/pending` with the placed cell count. The RTL is frozen (see the
+specification, "RTL freeze").
 
 ## Targets and results
 
-Runs are named in `runs/runs.rst`. F1 is the layout built by `make` at commit
-77074ac, SO1 the whole sign-off run on it, PW1 the power-ratio run on its
-routed netlist, and the bench figures come from SO1's testbench runs on the
-RTL. Power figures rest on the macros' typical-only Liberty and the
-specification's macro power, so they are estimates.
+Runs are named in `runs/runs.rst`. F3 is the layout built by `make` at commit
+7ee12d1 from the frozen RTL, SO3 the whole sign-off run on it, and PW5 and
+PW6 the power-ratio runs on its routed netlist with idle data inputs held and
+random. The bench figures come from SO3's testbench runs on the RTL. Power
+figures rest on the macros' typical-only Liberty and the specification's
+macro power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +67.1 ps (func, mbist), +876 ps (shift) | SO1 |
-| Hold, fast corner | slack >= 0 | +10.9 ps in every mode | SO1 |
-| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO1 bench `workload` |
-| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO1 bench |
-| Table read to next lookup index | 1 cycle | 1 cycle | SO1 bench |
-| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.12% (VDD), 1.83% (VSS) | SO1 |
-| Idle standard-cell power | at most 15% of full load | 26.5% (1.01 of 3.80 mW), **missed** | PW1, `make power-ratios` |
-| Half-load standard-cell power | at most 60% of full load | 88.0% (3.35 of 3.80 mW), **missed** | PW1, `make power-ratios` |
-| SLVT cells | at most 35% | 2.3% | F1, `make cell-figures` |
-| Placed cells | about 50,000 | 28,261, **short of the plan** | F1, `make cell-figures` |
-| Outline | 1.6:1, 54% starting utilization | core 153.36 x 95.85 um (1.600), 53.9% | F1 floorplan |
-| Signal layers | M1 to M7, M8 and M9 power only | met | SO1 routing |
-| Scan chains | full scan | 9 chains, 7,062 flops, all shift | F1, `make scan-shift` |
-| MBIST | passes in simulation on the final netlist | passes | SO1 gatesim, bench `mbist` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +62.2 ps (func, mbist), +871 ps (shift) | SO3 |
+| Hold, fast corner | slack >= 0 | +8.5 ps in every mode | SO3 |
+| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO3 bench `workload` |
+| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO3 bench |
+| Table read to next lookup index | 1 cycle | 1 cycle | SO3 bench |
+| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.09% (VDD), 1.77% (VSS) | SO3 |
+| Idle standard-cell power | at most 15% of full load | 5.0% (0.166 of 3.347 mW) with data inputs held while invalid; 17.3% (0.661 of 3.821 mW, **missed**) with random data inputs | PW5, PW6, `make power-ratios` |
+| Half-load standard-cell power | at most 60% of full load | 79.3% (2.655 of 3.347 mW), **missed** | PW5, `make power-ratios` |
+| SLVT cells | at most 35% | 0.9% | F3, `make cell-figures` |
+| Placed cells | about 50,000 | 28,183, **short of the plan** | F3, `make cell-figures` |
+| Outline | 1.6:1, 54% starting utilization | die 157.734 x 100.170 um, core 153.414 x 95.850 um (1.601), 54.1% | F3 floorplan |
+| Signal layers | M1 to M7, M8 and M9 power only | met | SO3 routing |
+| Scan chains | full scan | 9 chains, 7,062 flops, all shift | F3, `make scan-shift` |
+| MBIST | passes in simulation on the final netlist | passes | SO3 gatesim, bench `mbist` |
+| Clock at the macros | lookup macros with the loop's registers | lookup macros 20 to 25 ps after the registers' mean, queue macros 38 to 42 ps | F3, `make clock-report` |
+
+The idle figure holds only while the neighbours keep data and id inputs
+stable in cycles where their valid is low, which the interface document
+requires for power.
+The half-load figure misses because a lookup every other cycle keeps one of
+the three lookup stages, and the queue's send path, busy in every cycle, so
+their clock branches never stop (`runs/power_ratios.rst`).
 
 The placed design holds far fewer cells than the plan's estimate of about
 50,000, with the full-target table already at its largest accepted depth (32
 entries). The ASAP7 complex gates (AO, OA) absorb more logic per cell than
-the estimate assumed: synthesis gives 20,162 cells and 7,062 flops, and
-placement, the clock tree and repair bring that to 28,261. The design is not
-padded to reach the estimate.
+the estimate assumed: synthesis gives 20,254 cells and 7,062 flops, and
+placement, the clock tree and repair bring that to 28,183. The design is
+not padded to reach the estimate.
 
 ## Building and testing
 
@@ -103,11 +113,17 @@ installs.
 
 ## Open items
 
-- Idle and half-load standard-cell power miss their limits (26.5% against
-  15%, 88.0% against 60%, run PW1). At half load the SRAMs are enabled about
-  as often as at full load, and in idle the clocks behind the root gates do
-  not stop fully. The cause is in the RTL's clock and macro enables.
-- The placed design has 28,261 cells against the plan's estimate of about
+- Half-load standard-cell power misses its limit (79.3% against
+  60%, run PW5). The lookup, queue and prefetch root branches run in every
+  cycle at half load. Gating by pipeline stage would save about half of
+  those branches' 0.95 mW by the run record's estimate and still leave about
+  65%.
+- The idle figure passes only with data and id inputs held while their valid
+  is low (5.0%, run PW5); with random values there it reads
+  17.3% (PW6). The interface document makes holding them a requirement,
+  for power only. Forcing them low inside the block was tried and undone by
+  synthesis (X2 in the power record).
+- The placed design has 28,183 cells against the plan's estimate of about
   50,000, with the full-target table at its largest depth.
 - The band between the macro rows is 10.9 um tall, not the plan's 25 um,
   because the measured cell area is below the estimate. The lookup loop's
@@ -117,9 +133,10 @@ installs.
   timing and no macros.
 - Two mutants survive (a reads-only change in an invalidation write, and a
   one-cycle-later resend that the interface allows); the testbench document
-  gives the argument for each.
-- The power-ratio check's own bad case is a missing activity file only.
+  gives the argument for each. Two more, a root gate and a macro gate left
+  open, are caught only by the clock gating runs, which the sign-off command
+  counts on the RTL and not at a release.
+- The power-ratio check's own bad cases are missing activity and instance
+  files only.
 - The DRC deck of the sign-off command ran on a sample of 36 of the die's
   176 windows.
-
-RTL freeze has not been declared, because the power misses call for RTL changes.
