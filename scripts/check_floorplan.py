@@ -477,7 +477,7 @@ def check_scan(design, masters, failures):
             master = masters[components[component]["master"]]
             if pin == "SE":
                 reached.add(component)
-            elif components[component]["master"].startswith(("BUF", "INV", "HB")):
+            elif components[component]["master"].startswith(("BUF", "INV", "CKINV", "HB")):
                 for out_pin, data in master["pins"].items():
                     if data["direction"] == "OUTPUT" and (component, out_pin) in pin_net:
                         frontier.append(pin_net[(component, out_pin)])
