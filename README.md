@@ -80,6 +80,9 @@ Other targets:
 | `make model` | the Murphi models of the east link (outside CI, about six minutes) |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC under `build/route/views/` |
 | `make eco` | the ECO stage on the routed database |
+| `make power-ratios` | idle and half-load standard-cell power of the routed netlist, by clock branch and cell kind (`POWER_INPUTS=random` for random idle inputs) |
+| `make clock-report` | clock insertion and skew at the registers, port registers and macros |
+| `make scan-shift`, `make cell-figures` | the scan shift simulation through every chain; cell counts, SLVT share and outline |
 
 `build/` may be a link to a cache folder. Each stage reruns when the content
 of its inputs changes.
