@@ -7,7 +7,7 @@ BENCH_THREADS ?= 2
 
 # packages ahead of the modules that import them
 BENCH_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_SOURCES := sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv \
+BENCH_SOURCES := sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv \
   $(BENCH_WORK)/macros/fakeram7_256x32.v $(BENCH_WORK)/macros/fakeram_256x64.v \
   $(BENCH_RTL) model/btb_ref_pkg.sv tb/melanite_btb_tb.sv
 

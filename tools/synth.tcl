@@ -46,8 +46,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # what placement and the clock tree take.
 set_timing_derate -late -cell_delay 1.10
 
-# An instantiated gate whose enable is constant would be removed.
+# An instantiated gate whose enable is constant would be removed, and an input
+# isolation cell would be folded into the enables behind it.
 set_dont_touch [get_cells *u_icg]
+set_dont_touch [get_cells *u_and]
 
 # build
 synthesize -stages $out_dir/stages
