@@ -6,6 +6,17 @@ set core_margin 2.16
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# input isolation cells stay as synthesized
+# Repair would fold them into the logic behind them, as synthesis would have.
+set isolation_cells 0
+foreach inst [$block getInsts] {
+  if {[string match *u_and [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr isolation_cells
+  }
+}
+puts "input isolation cells held: $isolation_cells"
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

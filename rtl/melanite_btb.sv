@@ -220,6 +220,128 @@ module melanite_btb (
 
   assign flush = ~running;
 
+  // input isolation
+  // data and id inputs are forced low while their valid is low, so that a neighbour's
+  // idle values stop at the port buffers and reach no hold buffer or register
+  logic [45:0] gated_redir_target;
+  logic [5:0]  gated_redir_id;
+  logic [5:0]  gated_ovr_id;
+  logic [2:0]  gated_ovr_slot;
+  logic        gated_ovr_taken;
+  logic [45:0] gated_upd_pc;
+  logic [45:0] gated_upd_target;
+  logic [1:0]  gated_upd_type;
+  logic        gated_upd_taken;
+  logic        gated_ring_in_write;
+  logic        gated_ring_in_status;
+  logic [15:0] gated_ring_in_addr;
+  logic [31:0] gated_ring_in_data;
+
+  btb_input_gate #(
+    .WIDTH (46)
+  ) u_redirect_target_gate (
+    .valid (redir_valid),
+    .data  (redir_target),
+    .gated (gated_redir_target)
+  );
+
+  btb_input_gate #(
+    .WIDTH (6)
+  ) u_redirect_id_gate (
+    .valid (redir_valid),
+    .data  (redir_id),
+    .gated (gated_redir_id)
+  );
+
+  btb_input_gate #(
+    .WIDTH (6)
+  ) u_override_id_gate (
+    .valid (ovr_valid),
+    .data  (ovr_id),
+    .gated (gated_ovr_id)
+  );
+
+  btb_input_gate #(
+    .WIDTH (3)
+  ) u_override_slot_gate (
+    .valid (ovr_valid),
+    .data  (ovr_slot),
+    .gated (gated_ovr_slot)
+  );
+
+  btb_input_gate #(
+    .WIDTH (1)
+  ) u_override_taken_gate (
+    .valid (ovr_valid),
+    .data  (ovr_taken),
+    .gated (gated_ovr_taken)
+  );
+
+  btb_input_gate #(
+    .WIDTH (46)
+  ) u_update_pc_gate (
+    .valid (upd_valid),
+    .data  (upd_pc),
+    .gated (gated_upd_pc)
+  );
+
+  btb_input_gate #(
+    .WIDTH (46)
+  ) u_update_target_gate (
+    .valid (upd_valid),
+    .data  (upd_target),
+    .gated (gated_upd_target)
+  );
+
+  btb_input_gate #(
+    .WIDTH (2)
+  ) u_update_type_gate (
+    .valid (upd_valid),
+    .data  (upd_type),
+    .gated (gated_upd_type)
+  );
+
+  btb_input_gate #(
+    .WIDTH (1)
+  ) u_update_taken_gate (
+    .valid (upd_valid),
+    .data  (upd_taken),
+    .gated (gated_upd_taken)
+  );
+
+  btb_input_gate #(
+    .WIDTH (1)
+  ) u_ring_write_gate (
+    .valid (ring_in_valid),
+    .data  (ring_in_write),
+    .gated (gated_ring_in_write)
+  );
+
+  btb_input_gate #(
+    .WIDTH (1)
+  ) u_ring_status_gate (
+    .valid (ring_in_valid),
+    .data  (ring_in_status),
+    .gated (gated_ring_in_status)
+  );
+
+  btb_input_gate #(
+    .WIDTH (16)
+  ) u_ring_addr_gate (
+    .valid (ring_in_valid),
+    .data  (ring_in_addr),
+    .gated (gated_ring_in_addr)
+  );
+
+  btb_input_gate #(
+    .WIDTH (32)
+  ) u_ring_data_gate (
+    .valid (ring_in_valid),
+    .data  (ring_in_data),
+    .gated (gated_ring_in_data)
+  );
+
+
   // root clock gates
   logic lookup_clk;
   logic update_clk;
@@ -488,10 +610,10 @@ module melanite_btb (
     .running             (running),
     .upd_valid           (upd_valid),
     .upd_ready           (upd_ready),
-    .upd_pc              (upd_pc),
-    .upd_target          (upd_target),
-    .upd_type            (upd_type),
-    .upd_taken           (upd_taken),
+    .upd_pc              (gated_upd_pc),
+    .upd_target          (gated_upd_target),
+    .upd_type            (gated_upd_type),
+    .upd_taken           (gated_upd_taken),
     .write_request       (write_request),
     .write_set           (write_set),
     .write_ways          (write_ways),
@@ -526,13 +648,13 @@ module melanite_btb (
     .running               (running),
     .redir_valid           (redir_valid),
     .redir_ready           (redir_ready),
-    .redir_target          (redir_target),
-    .redir_id              (redir_id),
+    .redir_target          (gated_redir_target),
+    .redir_id              (gated_redir_id),
     .ovr_valid             (ovr_valid),
     .ovr_ready             (ovr_ready),
-    .ovr_id                (ovr_id),
-    .ovr_slot              (ovr_slot),
-    .ovr_taken             (ovr_taken),
+    .ovr_id                (gated_ovr_id),
+    .ovr_slot              (gated_ovr_slot),
+    .ovr_taken             (gated_ovr_taken),
     .fq_valid              (fq_valid),
     .fq_start              (fq_start),
     .fq_end_slot           (fq_end_slot),
@@ -605,10 +727,10 @@ module melanite_btb (
     .ring_reset         (ring_reset),
     .ring_in_valid      (ring_in_valid),
     .ring_in_ready      (ring_in_ready),
-    .ring_in_write      (ring_in_write),
-    .ring_in_status     (ring_in_status),
-    .ring_in_addr       (ring_in_addr),
-    .ring_in_data       (ring_in_data),
+    .ring_in_write      (gated_ring_in_write),
+    .ring_in_status     (gated_ring_in_status),
+    .ring_in_addr       (gated_ring_in_addr),
+    .ring_in_data       (gated_ring_in_data),
     .ring_out_valid     (ring_out_valid),
     .ring_out_ready     (ring_out_ready),
     .ring_out_write     (ring_out_write),
