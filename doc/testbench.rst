@@ -318,8 +318,10 @@ A clock gate that opens too often changes power and nothing at the ports, so
 the gates are watched from inside the design.
 ``tests/clock_gating/clock_monitors.sv`` binds a monitor to the output of
 every clock gate cell (``ICGx1_ASAP7_75t_R``) and to every clock pin of the
-macros. The monitors leave their faults in the package
-``btb_clock_watch_pkg``, and the bench prints each as a ``BENCH ERROR``.
+macros, and a third kind to the output of every input isolation cell
+(``AND2x2_ASAP7_75t_R``, a cell type that the RTL uses for nothing else). The
+monitors leave their faults in the package ``btb_clock_watch_pkg``, and the
+bench prints each as a ``BENCH ERROR``.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +333,10 @@ macros. The monitors leave their faults in the package
      - In the ``idle`` run, over the 2,000 cycles between the two
        ``LOOKUP_COUNT`` reads (queue full, no updates), no gate output and no
        macro clock pin rises.
+   * - Isolation
+     - In the same window of the ``idle`` run, no isolation cell output
+       changes. Every valid is low there while the bench drives random data
+       and ids, so a cell whose valid term is broken toggles.
    * - Macro enable
      - From the end of the first sweep on, a macro clock pin rises only while
        the macro is enabled (``ce_in``, or ``ren_in`` or ``wen_in`` on a
@@ -339,10 +345,11 @@ macros. The monitors leave their faults in the package
 The monitors are compiled with the bench's own files, on the RTL only, and
 run in the ``idle`` and ``half`` runs with ``+clock_gating``. That option also
 fails the run unless monitors were found at 16 gates (five root gates and one
-in each macro wrapper) and 13 macro clock pins (two on each register file).
-They are bound by cell and macro type rather than by instance name, so they
-also attach to the flattened RTL that the sign-off command's mutant check
-simulates. The bench itself never reaches inside the design, because the
+in each macro wrapper), 13 macro clock pins (two on each register file) and
+207 isolation cells (one on each data and id bit of ``redir_*``, ``ovr_*``,
+``upd_*`` and ``ring_in_*``). They are bound by cell and macro type rather
+than by instance name, so they also attach to the flattened RTL that the
+sign-off command's mutant check simulates. The bench itself never reaches inside the design, because the
 sign-off command does not allow it and runs the same bench on the synthesized
 and routed netlists. There the monitors are absent, the package stays empty
 and the runs check the ports alone. ``make bench`` does not build the

@@ -6,6 +6,7 @@ package btb_clock_watch_pkg;
   bit    enable_rule;
   int    gates;
   int    macro_clock_pins;
+  int    isolation_cells;
   string faults [$];
 endpackage
 
@@ -22,6 +23,9 @@ module melanite_btb_tb;
   // five root gates and one gate for each macro, and two clock pins on each register file
   localparam int CLOCK_GATES = 16;
   localparam int MACRO_CLOCK_PINS = 13;
+
+  // one isolation cell on each data and id bit of redir, ovr, upd and ring_in
+  localparam int ISOLATION_CELLS = 207;
 
   localparam bit [8:0] REG_CONTROL = 9'h000;
   localparam bit [8:0] REG_BIST_STATUS = 9'h001;
@@ -966,6 +970,10 @@ module melanite_btb_tb;
         && (btb_clock_watch_pkg::gates != CLOCK_GATES || btb_clock_watch_pkg::macro_clock_pins != MACRO_CLOCK_PINS))
       error($sformatf("clock monitors at %0d gates and %0d macro clock pins, expected %0d and %0d",
                       btb_clock_watch_pkg::gates, btb_clock_watch_pkg::macro_clock_pins, CLOCK_GATES, MACRO_CLOCK_PINS));
+    if (btb_clock_watch_pkg::isolation_cells > 0)
+      $display("bench: outputs watched at %0d input isolation cells", btb_clock_watch_pkg::isolation_cells);
+    if ($test$plusargs("clock_gating") && btb_clock_watch_pkg::isolation_cells != ISOLATION_CELLS)
+      error($sformatf("isolation monitors at %0d cells, expected %0d", btb_clock_watch_pkg::isolation_cells, ISOLATION_CELLS));
     if (bench_errors + board.errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, bench_errors + board.errors);
       $fatal(1, "testbench errors");
