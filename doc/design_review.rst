@@ -11,9 +11,9 @@ and H were found while the interface was written down. Their first fixes were
 replaced when the east link protocol model showed them unsafe, and rows I to M
 are the model's other counterexamples. Every fix is part of the current plan,
 and the interface document states the resulting rules. Results name runs of
-the run table in ``runs/runs.rst``: SO3 is the whole sign-off run on the
-frozen RTL, whose testbench runs cover the cases, P4 a placement run and PW5
-and PW6 the power runs. Row N comes from a review of the clock gating change
+the run table in ``runs/runs.rst``: SO4 is the whole sign-off run on the
+final RTL, whose testbench runs cover the cases, P4 a placement run and PW6
+to PW8 power runs. Row N comes from a review of the clock gating change
 (commits 1ae67ce and 7ee12d1). That review also worked lost clock edges at
 every moved register, capture of unqualified inputs, the timing of gate
 enables from the ports, the macros' edges in every mode and the skew of the
@@ -37,7 +37,7 @@ lookup loop's macros, and found no fault there.
      - The push or pop takes effect at the end of the predicting lookup cycle,
        so the next lookup sees the new top.
      - ``update``
-     - passes, SO3
+     - passes, SO4
    * - 2
      - A branch whose target grew past 25 bits went to the full-target table,
        but its old way copy stayed, won the tie at the same slot, was made
@@ -46,7 +46,7 @@ lookup loop's macros, and found no fault there.
      - The full-target table wins a tie. A way write clears a full-target
        entry with the same tag and slot.
      - ``update``
-     - passes, SO3
+     - passes, SO4
    * - 3
      - A full queue reused ids that the back end could still name. A redirect
        for an old id then kept 62 wrong-path entries ahead of the target and
@@ -56,7 +56,7 @@ lookup loop's macros, and found no fault there.
        discarded, the unsent entries are capped so that no live id is reused,
        and a redirect discards every unsent entry.
      - ``window``, east link model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - 4
      - A redirect with no credit left waited until fetch consumed a
        wrong-path entry, which could take as long as a cache miss. Discarded
@@ -66,7 +66,7 @@ lookup loop's macros, and found no fault there.
        after a redirect or override. Fetch returns a credit for every entry
        it discards.
      - ``redirect``, east link model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - 5
      - An update write and its duplicate invalidation in the cycles after a
        redirect delayed the first entry to 7 cycles.
@@ -74,7 +74,7 @@ lookup loop's macros, and found no fault there.
      - The lookup keeps the ways for the four cycles after a redirect or
        override, and table writes wait.
      - ``redirect``
-     - passes, SO3
+     - passes, SO4
    * - 6
      - No logic initialized the macros. After reset the first lookup read
        unknown valid bits, which reached the macro addresses through the loop
@@ -85,7 +85,7 @@ lookup loop's macros, and found no fault there.
        after every core reset and on leaving ``mbist`` mode. The ready
        outputs, ``fq_valid`` and ``pf_valid`` stay low meanwhile.
      - ``reset``, ``mbist``, four-state reset simulation
-     - passes, SO3 and the four-state check
+     - passes, SO4 and the four-state check
    * - 7
      - The victim choice saw only the ages and evicted a valid branch while an
        eligible way was invalid.
@@ -93,7 +93,7 @@ lookup loop's macros, and found no fault there.
      - The LRU word also holds the eight valid bits, and an invalid eligible
        way is chosen first.
      - ``update``
-     - passes, SO3
+     - passes, SO4
    * - 8
      - A reset of the ring domain alone reset the prediction and prefetch
        enables in the core, and a ring read waited for ever on a core held
@@ -103,7 +103,7 @@ lookup loop's macros, and found no fault there.
        core is in reset the node answers at once with zero and the status
        bit, and either reset returns the handshake to idle.
      - ``reset``, ``ring``
-     - passes, SO3
+     - passes, SO4
    * - 9
      - The single-port LRU macro cannot record a hit in every cycle. At full
        load that would need 8 port cycles in every 4.
@@ -113,7 +113,7 @@ lookup loop's macros, and found no fault there.
        write makes its way youngest, and a hit is recorded when the port is
        free or merged into an update's write-back.
      - ``workload`` (share of hits recorded)
-     - passes, SO3; 61.1% of hits recorded
+     - passes, SO4; 61.1% of hits recorded
    * - 10
      - The band between the two macro rows (about 25 by 87 um) could not hold
        the select logic, the full-target table and the return stack, which
@@ -123,7 +123,7 @@ lookup loop's macros, and found no fault there.
        in the band. The full-target table and the return stack sit directly
        east of the macro cluster.
      - placement run, floor plan check
-     - P4: loop +200 ps at placement; SO3 setup +62.2 ps; floor plan check passes
+     - P4: loop +200 ps at placement; SO4 setup +61.9 ps; floor plan check passes
    * - 11
      - An override for an entry that a redirect had just discarded ran the
        lookup again on a dead or reused entry.
@@ -132,7 +132,7 @@ lookup loop's macros, and found no fault there.
        redirect and an override in one cycle, the one naming the older id
        goes first, and the redirect wins a tie.
      - ``override``
-     - passes, SO3
+     - passes, SO4
    * - A
      - After a redirect naming ``r``, fetch had already passed on ``r+1`` and
        held only younger wrong-path entries. Discarding only on receipt of an
@@ -143,7 +143,7 @@ lookup loop's macros, and found no fault there.
        or a younger one, in modulo-64 order within the live window of 32,
        and returns a credit for each.
      - ``window``, east link model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - B
      - A disagreeing override produced a corrected entry under the same id,
        so fetch and the back end could hold two different entries with one
@@ -152,7 +152,7 @@ lookup loop's macros, and found no fault there.
      - The corrected entry is sent again under ``ovr_id``. Fetch and the back
        end discard their old copy and everything younger when it arrives.
      - ``override``
-     - passes, SO3
+     - passes, SO4
    * - C
      - After a redirect or a disagreeing override, the requesters could still
        send redirects and overrides that named discarded ids, and later ones
@@ -163,7 +163,7 @@ lookup loop's macros, and found no fault there.
        and an override in one cycle, the older id goes first and the
        redirect wins a tie.
      - ``override``
-     - passes, SO3
+     - passes, SO4
    * - D
      - "The override's slot forced to its direction" left open which hits the
        new lookup may use. With two conditional branches in one block, an
@@ -175,7 +175,7 @@ lookup loop's macros, and found no fault there.
        ``ovr_slot`` when it is low. The override agrees when the result has
        the entry's end slot and taken bit, and then nothing changes.
      - ``override``
-     - passes, SO3
+     - passes, SO4
    * - E
      - Entering ``mbist`` mode left queue entries and a lookup pointing at
        macros that BIST then overwrote. After a reset or BIST no id was live,
@@ -188,7 +188,7 @@ lookup loop's macros, and found no fault there.
        first redirect is accepted with any id and leaves the return stack
        empty.
      - ``mbist``, ``reset``
-     - passes, SO3
+     - passes, SO4
    * - F
      - The ring links had no back-pressure, so a packet that arrived while the
        node was in its handshake with the core, or while the next node was
@@ -197,7 +197,7 @@ lookup loop's macros, and found no fault there.
      - ``ring_in_ready`` and ``ring_out_ready`` are added, with a status bit
        on each link. A transfer happens where valid and ready are both high.
      - ``ring``
-     - passes, SO3
+     - passes, SO4
    * - G
      - An override naming an older id than a redirect in the same cycle wins
        and the redirect is dropped. When the override agrees it discards
@@ -211,7 +211,7 @@ lookup loop's macros, and found no fault there.
        ``redir_ready`` low. It is withdrawn, because a request that waits can
        see its entry leave the live window (row K).
      - ``override``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - H
      - After a disagreeing override the block sent the corrected entry and
        then new entries with the ids that followed it at once. The back end
@@ -229,7 +229,7 @@ lookup loop's macros, and found no fault there.
        entry of a restart, failed in the model because that entry itself
        reuses an id, and is withdrawn.
      - ``override``, ``window``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - I
      - The back end redirected on an entry, and the predictor then sent an
        override for the same entry. The override disagreed, so the block
@@ -240,7 +240,7 @@ lookup loop's macros, and found no fault there.
        the predictor sends none for that id while the entry is live, its
        copy sent again included.
      - ``override``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - J
      - Requesters named any entry they still held. With 4 entries between the
        block and the back end, the oldest held entry had already left the
@@ -250,7 +250,7 @@ lookup loop's macros, and found no fault there.
        dropped, the live window of 32 less the 4 ordinary entries that can be
        in transit.
      - ``window``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - K
      - A request that waited for its ready while the block went on sending
        could name an entry that had left the live window by the time it was
@@ -260,7 +260,7 @@ lookup loop's macros, and found no fault there.
        and ``mbist`` mode, so a request is taken in the cycle it is
        presented.
      - ``window``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - L
      - A redirect named the old copy of an entry whose corrected copy, after
        a disagreeing override, had not yet reached the back end. Whether the
@@ -271,7 +271,7 @@ lookup loop's macros, and found no fault there.
        block. A request naming either copy applies to it, also while the
        corrected copy waits to be sent.
      - ``override``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - M
      - A redirect named a corrected entry that was being read from the queue.
        The rewind cancelled the read, which left a gap in the stream before
@@ -280,16 +280,16 @@ lookup loop's macros, and found no fault there.
      - A rewind cancels the queue read in flight only when that entry is
        younger than the named id.
      - ``override``, protocol model
-     - passes, SO3 and make model
+     - passes, SO4 and make model
    * - N
      - Idle with the queue full and no updates, while the neighbours change
-       data and id inputs whose valid is low, as the transfer rules allowed:
+       data and id inputs whose valid is low, as the transfer rules allow:
        the port and hold buffers and the update queue's data pins switch, and
        idle reaches 17.3% of full load (PW6).
      - medium
-     - The interface now requires the payload of every input link to be held
-       while its valid is low, for power only. Forcing the payload low behind
-       the port buffers was tried, but synthesis removed the gates as
-       redundant under the registers' enables and idle stayed at 18.0%.
-     - power runs with held and with random inputs
-     - PW5 5.0% with held inputs; PW6 17.3% with random inputs, open
+     - Every data and id input bit passes an isolation cell enabled by its
+       valid bit, right behind the port buffer. The cells are instantiated,
+       because synthesis removed a plain AND there as redundant under the
+       registers' enables (trial X2).
+     - power runs with random inputs; isolation rule of the clock gating runs
+     - PW8 13.6% with random inputs, PW7 7.2% with held inputs

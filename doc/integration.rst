@@ -254,15 +254,12 @@ Power
 
 In idle (queue full, no updates) every root clock gate is closed and no macro
 is clocked. What remains is the short free-running clock to the root gates,
-the synchronizers, the ring node and leakage. The idle budget of 15% of
-full-load standard-cell power holds only while the neighbours keep each data
-and id input stable in the cycles where its valid is low (``redir_target``,
-``redir_id``, ``ovr_id``, ``ovr_slot``, ``ovr_taken``, ``upd_pc``,
-``upd_target``, ``upd_type``, ``upd_taken`` and the ``ring_in_*`` fields), as
-an output register does. The interface document states this with the
-transfer rules. Inputs that change in every such cycle drive the
-port and hold buffers and the input registers' data pins, and take idle to
-17.3% of full load (run PW6 in the run records).
+the synchronizers, the ring node and leakage. Each data and id input bit of
+the redirect, override, update and ring links passes an isolation cell that
+its valid bit enables, right behind its port buffer, so the neighbours need
+not hold those inputs while valid is low. Values that change there still
+switch the port buffers and the isolation cells' inputs, which the idle
+figures with random inputs include (run PW8 in the run records).
 
 
 Open items

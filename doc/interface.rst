@@ -446,12 +446,8 @@ the payload unchanged until the transfer. The only exception is entry into
 the other side to hold an offered request, and no input is looked at while its
 valid bit is low.
 
-For power, the other side must hold every data and id input (the payload of
-``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``) steady in the cycles
-where its valid bit is low, as an output register does. The function does not
-depend on it, but the idle power budget does: values that change in every such
-cycle switch the port and hold buffers and the data pins of the input
-registers, and take idle standard-cell power above 15% of full load.
+The data and id inputs of every input link are forced low inside the block
+while their valid bit is low, so values there do not reach its registers.
 
 The east queue link has no ready signal. Each cycle with ``fq_valid`` high
 transfers one entry, and fetch must take it. Flow control is by credits, as

@@ -90,7 +90,8 @@ Units
    * - Module
      - Function
    * - ``melanite_btb``
-     - Top. Units, root clock gates, reset and mode synchronizers.
+     - Top. Units, root clock gates, input isolation, reset and mode
+       synchronizers.
    * - ``btb_lookup``
      - Way read, tag and slot compare, first-taken select, next index and
        next address.
@@ -111,11 +112,14 @@ Units
    * - ``btb_mbist``
      - March C- controller for the 11 macros.
    * - ``btb_sram_256x32``, ``btb_sram_256x64``, ``btb_regfile_64x64``
-     - Macro wrappers with the BIST multiplexers and a mismatch compare.
+     - Macro wrappers with the BIST multiplexers, a mismatch compare and the
+       macro's own clock gate.
    * - ``btb_clock_gate``
      - Wrapper of ``ICGx1_ASAP7_75t_R``.
    * - ``btb_sync``
      - Two-flop synchronizer.
+   * - ``btb_input_gate``
+     - Input isolation, one ``AND2x2_ASAP7_75t_R`` a bit.
 
 
 Pipeline
@@ -404,6 +408,14 @@ Only the synchronizers and the ring node's core-side registers stay on the
 ungated clock. A request or credit at the ports opens its unit's gate for the
 edge that takes it. In the idle case (queue full, no updates) every root gate
 is closed and no macro is clocked, which is what the 15% idle budget needs.
+
+Each data and id input bit of the redirect, override, update and ring links
+passes a ``btb_input_gate`` cell, an AND with its link's valid bit, right
+behind the port buffer. Values that a neighbour leaves on those inputs while
+valid is low then stop at the cell and do not switch hold buffers or the data
+pins of the input registers in idle. The cells are instantiated and kept
+through synthesis and repair, since synthesis removes a plain AND there as
+redundant under the registers' enables.
 
 Clock gates near the root add insertion delay on the macro clocks of the
 lookup loop. Launch and capture in that loop are on the same branch through
@@ -945,14 +957,16 @@ I to M.
 RTL freeze
 ==========
 
-The RTL is frozen at the content of commit 1ae67ce. Every later RTL change
+The RTL was frozen at the content of commit 1ae67ce. Every later RTL change
 needs a reason from a report, a review or a failing test, and its commit
 message gives that reason. The testbench, coverage and mutants run on every
-change in ``make ci``, and coverage stands at 680 of 682 lines and 329 of 334
-branches.
+change in ``make ci``. One change followed: the input isolation cells
+(commit e5b1342), for design review row N.
 
 The outline follows from 54% utilization of the frozen netlist's area at
-floorplan and an aspect of 1.6 to 1 (layout F3):
+floorplan and an aspect of 1.6 to 1 (layout F3). It is fixed in the flow
+configuration from then on, and the netlist with the isolation cells fills
+54.3% of the core:
 
 .. list-table::
    :header-rows: 1

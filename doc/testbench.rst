@@ -461,7 +461,7 @@ configuration lists the clock gating runs as an extra bench
 ``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
 +clock_gating`` and ``+test=half +clock_gating``), which counts for coverage
 and mutants on the RTL. With it the check caught 30 of 30 over all modules and
-18 of 20 in control logic in the whole sign-off run SO3. The bench alone
+18 of 20 in control logic in the whole sign-off runs SO3 and SO4. The bench alone
 catches 28 of 30 and 18 of 20, and the command counts only the bench at a
 release, where it must still catch 26 of 30 and 14 of 20.
 

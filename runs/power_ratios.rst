@@ -1,6 +1,6 @@
-========================================
-Power ratios: PW1 to PW6, X1, X2, F2, F3
-========================================
+=============================================
+Power ratios: PW1 to PW8, X1, X2, F2, F3, F4
+=============================================
 
 Standard-cell power is that of the routed netlist at the typical corner, the
 macros' own power left out, from gate-level activity of the bench's
@@ -68,6 +68,22 @@ idle and 60% at half load.
      - 3.151
      - 17.3%
      - 82.5%
+   * - PW7
+     - F4 (commit e5b1342)
+     - held
+     - 3.322
+     - 0.240
+     - 2.642
+     - 7.2%
+     - 79.5%
+   * - PW8
+     - F4
+     - random
+     - 3.562
+     - 0.486
+     - 2.889
+     - 13.6%
+     - 81.1%
 
 
 Idle
@@ -93,17 +109,23 @@ gated clocks, whose gates also open on ``upd_valid``, ``redir_valid``,
 idle fell to 5.7% (PW3).
 
 With random idle inputs the same layout reads 17.6% (PW4), and F3 17.3%
-(PW6). The idle budget therefore holds only if the neighbours keep data inputs
-stable while valid is low. The interface document requires that, for power
-only, since its transfer rules had allowed any value there.
+(PW6), because the port and hold buffers and the update queue's data pins
+switch. A review of the clock gating change found the same (design review row
+N): the interface allows any value on an input whose valid is low.
 
-A trial (X2) forced each data and id input low behind its port buffer while
-its valid was low, in RTL, to make idle independent of the neighbours. Synthesis
-removed the gates as redundant under the enables of the input registers (the
-netlist had 161 cells fewer than F3's), and idle with random inputs stayed at
-0.684 of 3.802 mW (18.0%), with the update queue's registers at 0.15 mW as
-before. Keeping such gates would need instantiated cells held through
-synthesis and repair. The trial was dropped.
+A first trial (X2) forced each data and id input low behind its port buffer
+while its valid was low, written as a plain AND in the RTL. Synthesis removed
+the gates as redundant under the enables of the input registers (the netlist
+had 161 cells fewer than F3's), and idle with random inputs stayed at 0.684 of
+3.802 mW (18.0%), with the update queue's registers at 0.15 mW as before.
+F4 (commit e5b1342) instantiates one AND2x2 cell a bit (207 cells), which
+synthesis and the layout's repair keep. With random inputs idle is then
+13.6% (PW8), and with held inputs 7.2% (PW7). The rest of the
+difference still switches ahead of the isolation cells: the cells' own inputs
+(0.16 mW of logic in idle, against 0.01 mW with held inputs) and the hold
+buffers that repair put between port and cell (0.09 mW). F4's free-running clock drew 0.19 mW (27 buffers) against F3's 0.12 mW
+(14 buffers). The registers on that clock did not change, so the difference
+lies in the tree that the layout built to the root gates.
 
 
 Half load
@@ -148,7 +170,9 @@ cycles. The lookup unit would need one root gate each for its issue, L and R
 stages and the queue one for its read and send stages. By the table above
 this could save about half of those 0.95 mW at half load, which would still
 leave about 65%. It is
-not done, and the half-load ratio stays open in ``signoff/pending``.
+not done, and the half-load ratio stays open in ``signoff/pending``. F4 gives
+the same picture (PW7, 79.5%), with the three root branches at 0.85 mW, 32% of
+the half-load figure.
 
 
 Clock gates placed at the root (X1, not adopted)

@@ -109,18 +109,28 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 1 edge
      - 0
      - 4,960
+   * - F4, SO4
+     - commit e5b1342: input isolation cells, outline fixed at freeze
+     - routed, whole sign-off (PASS)
+     - +61.9
+     - 0
+     - +8.1
+     - 1 edge
+     - 0
+     - 5,049
 
-PW1 to PW6 are power-ratio runs (``make power-ratios``) on the routed
-netlists of F1, F2 and F3, with the idle data inputs held or random. Their
-figures and the diagnosis are in ``power_ratios.rst``, with X1, a trial of
-clock gates placed at the root, and X2, a trial of forcing idle inputs low
-inside the block, neither of them adopted. F3 with held inputs
-(PW5): idle 5.0% (limit 15%), half load 79.3% (limit 60%).
+PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
+netlists of F1 to F4, with the idle data inputs held or random. Their figures
+and the diagnosis are in ``power_ratios.rst``, with X1, a trial of clock gates
+placed at the root, and X2, a first trial of forcing idle inputs low inside
+the block, neither of them adopted. F4 (PW7 and PW8): idle 7.2% with held
+inputs and 13.6% with random ones (limit 15%), half load 79.5%
+(limit 60%).
 
-R1 and R2 used the old power grid; G1 and F1 to F3 the present one. The flow's
-own figures for F3 after the final report were setup +47.4 ps and hold
-+7.3 ps. The records: ``placement_floorplan.rst`` (P1 to P4),
+R1 and R2 used the old power grid; G1 and F1 to F4 the present one. The flow's
+own figures for F4 after the final report were setup +46.8 ps and hold
++4.4 ps. The records: ``placement_floorplan.rst`` (P1 to P4),
 ``route_clock_tree.rst`` (R1, R2), ``power_grid.rst`` (G1),
-``signoff_so1.rst`` (F1, SO1), ``power_ratios.rst`` (PW1 to PW6, X1, X2, F2, F3)
-and ``signoff_so3.rst`` (SO2, SO3). ``signoff.csv`` holds the figures recorded
-by SO3, which replaced those of SO1.
+``signoff_so1.rst`` (F1, SO1), ``power_ratios.rst`` (PW1 to PW8, X1, X2, F2
+to F4) and ``signoff_so3.rst`` (SO2 to SO4). ``signoff.csv`` holds the figures
+recorded by SO4, which replaced those of SO1 and SO3.

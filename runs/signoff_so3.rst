@@ -1,6 +1,6 @@
-===========================================
-Sign-off runs SO2 and SO3 on layouts F2, F3
-===========================================
+============================================
+Sign-off runs SO2 to SO4 on layouts F2 to F4
+============================================
 
 F2 is the layout that ``make gds views`` built from commit 1ae67ce, whose RTL
 moved the update unit and the queue's input registers onto gated clocks and
@@ -107,3 +107,60 @@ sample). Paths that touch the macros and the IR drop rest on the macros'
 typical-only Liberty and the specification's macro power, so they are
 estimates. The flow's own figures for F3 were setup +47.4 ps and hold
 +7.3 ps. The figures of this run are in ``signoff.csv``.
+
+
+SO4 on F4
+=========
+
+F4 is the layout of commit e5b1342, which adds the input isolation cells and
+takes the outline fixed at RTL freeze. SO4 is ``signoff run
+signoff/melanite_btb.toml -j 4 --record`` on it, 25 minutes, with the clock
+gating runs' isolation rule in the extra bench. It ended with SIGNOFF PASS:
+28 checks passed, and the same six were not applicable.
+
+::
+
+    PASS  slack        54 of 54 items passed
+    PASS  bench        16 of 16 items passed, 830 s
+    PASS  ir           2 of 2 items passed, 1120 s
+    PASS  coverage     3 of 3 items passed, 1240 s
+    PASS  clocks       24 of 24 items passed, 1483 s
+    SIGNOFF PASS melanite_btb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SO3 (F3)
+     - SO4 (F4)
+   * - Setup slack, SS (func, mbist / shift)
+     - 62.2 / 871.2 ps
+     - 61.9 / 870.8 ps
+   * - Hold slack, SS / TT / FF
+     - 26.8 / 15.3 / 8.5 ps
+     - 32.6 / 17.9 / 8.1 ps
+   * - Static IR drop, VDD / VSS
+     - 1.09% / 1.77%
+     - 1.09% / 1.77%
+   * - Power of the workload run (macros' estimate)
+     - 82.9 mW (79.1 mW)
+     - 82.6 mW (79.1 mW)
+   * - Clock latency at SS, worst port skew
+     - 274 ps, 12.7 ps
+     - 285 ps, 16.6 ps
+   * - Router violations, DRC violations
+     - 0, 0
+     - 0, 0 (43,595 markers of the stock classes, not judged)
+   * - Coverage, lines / branches
+     - 99.7% / 98.5%
+     - 99.7% / 98.5%
+   * - Mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+   * - Cell area, wire length
+     - 4,960 um2, 221,423 um
+     - 5,049 um2, 223,702 um
+
+The worst setup path at SS is now in the lookup loop, from
+``u_lookup.lookup_pc[9]`` to way 3's ``addr_in[6]``; the worst hold is a scan
+input of the ring node. The figures of this run are in ``signoff.csv``.

@@ -10,42 +10,39 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![routed layout](runs/melanite_btb_routed.png)
 
-The design is **not signed off**. The sign-off command's whole run SO3 on
-the layout that `make` builds (F3) ended with SIGNOFF PASS. The
+The design is **not signed off**. The sign-off command's whole run SO4 on
+the layout that `make` builds (F4) ended with SIGNOFF PASS. The
 project's own half-load power check misses its target, and it stands in
 `signoff/pending` with the placed cell count. The RTL is frozen (see the
 specification, "RTL freeze").
 
 ## Targets and results
 
-Runs are named in `runs/runs.rst`. F3 is the layout built by `make` at commit
-7ee12d1 from the frozen RTL, SO3 the whole sign-off run on it, and PW5 and
-PW6 the power-ratio runs on its routed netlist with idle data inputs held and
-random. The bench figures come from SO3's testbench runs on the RTL. Power
-figures rest on the macros' typical-only Liberty and the specification's
-macro power, so they are estimates.
+Runs are named in `runs/runs.rst`. F4 is the layout built by `make` at commit
+e5b1342, SO4 the whole sign-off run on it, and PW7 and PW8 the power-ratio
+runs on its routed netlist with idle data inputs held and random. The bench
+figures come from SO4's testbench runs on the RTL. Power figures rest on the
+macros' typical-only Liberty and the specification's macro power, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +62.2 ps (func, mbist), +871 ps (shift) | SO3 |
-| Hold, fast corner | slack >= 0 | +8.5 ps in every mode | SO3 |
-| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO3 bench `workload` |
-| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO3 bench |
-| Table read to next lookup index | 1 cycle | 1 cycle | SO3 bench |
-| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.09% (VDD), 1.77% (VSS) | SO3 |
-| Idle standard-cell power | at most 15% of full load | 5.0% (0.166 of 3.347 mW) with data inputs held while invalid; 17.3% (0.661 of 3.821 mW, **missed**) with random data inputs | PW5, PW6, `make power-ratios` |
-| Half-load standard-cell power | at most 60% of full load | 79.3% (2.655 of 3.347 mW), **missed** | PW5, `make power-ratios` |
-| SLVT cells | at most 35% | 0.9% | F3, `make cell-figures` |
-| Placed cells | about 50,000 | 28,183, **short of the plan** | F3, `make cell-figures` |
-| Outline | 1.6:1, 54% starting utilization | die 157.734 x 100.170 um, core 153.414 x 95.850 um (1.601), 54.1% | F3 floorplan |
-| Signal layers | M1 to M7, M8 and M9 power only | met | SO3 routing |
-| Scan chains | full scan | 9 chains, 7,062 flops, all shift | F3, `make scan-shift` |
-| MBIST | passes in simulation on the final netlist | passes | SO3 gatesim, bench `mbist` |
-| Clock at the macros | lookup macros with the loop's registers | lookup macros 20 to 25 ps after the registers' mean, queue macros 38 to 42 ps | F3, `make clock-report` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.9 ps (func, mbist), +871 ps (shift) | SO4 |
+| Hold, fast corner | slack >= 0 | +8.1 ps in every mode | SO4 |
+| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO4 bench `workload` |
+| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO4 bench |
+| Table read to next lookup index | 1 cycle | 1 cycle | SO4 bench |
+| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.09% (VDD), 1.77% (VSS) | SO4 |
+| Idle standard-cell power | at most 15% of full load | 13.6% (0.486 of 3.562 mW) with random data inputs while invalid; 7.2% (0.240 of 3.322 mW) with them held | PW8, PW7, `make power-ratios` |
+| Half-load standard-cell power | at most 60% of full load | 79.5% (2.642 of 3.322 mW), **missed** | PW7, `make power-ratios` |
+| SLVT cells | at most 35% | 1.4% | F4, `make cell-figures` |
+| Placed cells | about 50,000 | 29,374, **short of the plan** | F4, `make cell-figures` |
+| Outline | 1.6:1, 54% starting utilization | die 157.734 x 100.170 um, core 153.414 x 95.850 um (1.601), fixed at freeze at 54.1% (F3); 54.3% with the isolation cells | F3, F4 floorplan |
+| Signal layers | M1 to M7, M8 and M9 power only | met | SO4 routing |
+| Scan chains | full scan | 9 chains, 7,062 flops, all shift | F4, `make scan-shift` |
+| MBIST | passes in simulation on the final netlist | passes | SO4 gatesim, bench `mbist` |
+| Clock at the macros | lookup macros with the loop's registers | lookup macros 9 to 21 ps after the registers' mean, queue macros 31 to 34 ps | F4, `make clock-report` |
 
-The idle figure holds only while the neighbours keep data and id inputs
-stable in cycles where their valid is low, which the interface document
-requires for power.
 The half-load figure misses because a lookup every other cycle keeps one of
 the three lookup stages, and the queue's send path, busy in every cycle, so
 their clock branches never stop (`runs/power_ratios.rst`).
@@ -53,8 +50,8 @@ their clock branches never stop (`runs/power_ratios.rst`).
 The placed design holds far fewer cells than the plan's estimate of about
 50,000, with the full-target table already at its largest accepted depth (32
 entries). The ASAP7 complex gates (AO, OA) absorb more logic per cell than
-the estimate assumed: synthesis gives 20,254 cells and 7,062 flops, and
-placement, the clock tree and repair bring that to 28,183. The design is
+the estimate assumed: synthesis gives 20,640 cells and 7,062 flops, and
+placement, the clock tree and repair bring that to 29,374. The design is
 not padded to reach the estimate.
 
 ## Building and testing
@@ -102,7 +99,7 @@ installs.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, macros, clock gates and synchronizers behind wrappers |
-| `sim/` | simulation models of the register-file macro and the clock gate, and a fault hook for BIST tests |
+| `sim/` | simulation models of the register-file macro, the clock gate and the isolation cell, and a fault hook for BIST tests |
 | `model/` | the reference model and the Murphi protocol models |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC by mode |
@@ -116,17 +113,11 @@ installs.
 
 ## Open items
 
-- Half-load standard-cell power misses its limit (79.3% against
-  60%, run PW5). The lookup, queue and prefetch root branches run in every
-  cycle at half load. Gating by pipeline stage would save about half of
-  those branches' 0.95 mW by the run record's estimate and still leave about
-  65%.
-- The idle figure passes only with data and id inputs held while their valid
-  is low (5.0%, run PW5); with random values there it reads
-  17.3% (PW6). The interface document makes holding them a requirement,
-  for power only. Forcing them low inside the block was tried and undone by
-  synthesis (X2 in the power record).
-- The placed design has 28,183 cells against the plan's estimate of about
+- Half-load standard-cell power misses its limit (79.5% against 60%, run
+  PW7). The lookup, queue and prefetch root branches run in every cycle at
+  half load. Gating by pipeline stage would save about half of those
+  branches' power by the run record's estimate and still leave about 65%.
+- The placed design has 29,374 cells against the plan's estimate of about
   50,000, with the full-target table at its largest depth.
 - The band between the macro rows is 10.9 um tall, not the plan's 25 um,
   because the measured cell area is below the estimate. The lookup loop's
@@ -136,9 +127,11 @@ installs.
   timing and no macros.
 - Two mutants survive (a reads-only change in an invalidation write, and a
   one-cycle-later resend that the interface allows); the testbench document
-  gives the argument for each. Two more, a root gate and a macro gate left
-  open, are caught only by the clock gating runs, which the sign-off command
-  counts on the RTL and not at a release.
+  gives the argument for each. Mutants that leave a clock gate open or
+  break an isolation cell are caught only by the clock gating runs, which the
+  sign-off command counts on the RTL and not at a release.
+- The isolation rule of the clock gating runs does not catch a gated net
+  driven straight from the data input while the cell stays in place.
 - The power-ratio check's own bad cases are missing activity and instance
   files only.
 - The DRC deck of the sign-off command ran on a sample of 36 of the die's
