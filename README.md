@@ -64,7 +64,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state reset check, synthesis, floorplan and placement with
 the flow's own stops, the floorplan and scan check, the equivalence proof of
 the placed netlist with the RTL, early sign-off on the placed DEF, and the
-bad case of each of the project's own checks. It took 17 minutes on a clean
+bad case of each of the project's own checks. It took 11 minutes on a clean
 clone.
 
 Other targets:
