@@ -13,7 +13,7 @@ BENCH_SOURCES := sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_A
 
 VERILATOR_BENCH := $(BENCH_WORK)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-verilator bench-poppy bench-always xcheck xcheck-selftest $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-verilator bench-poppy bench-always bench-clock-gating xcheck xcheck-selftest $(addprefix bench-,$(BENCH_RUNS))
 
 bench: bench-verilator bench-poppy
 
@@ -68,6 +68,30 @@ bench-poppy: $(addprefix $(BENCH_WORK)/logs/poppy-,$(addsuffix .log,$(BENCH_RUNS
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_WORK)/logs/verilator-%.log $(BENCH_WORK)/logs/poppy-%.log
 	$(call bench_verdicts,verilator,$*)
 	$(call bench_verdicts,poppy,$*)
+
+# clock gating runs: the bench with the monitors bound to the clock gate, macro
+# clock and isolation cells, in the runs that the sign-off configuration lists
+# as an extra bench
+GATING_RUNS := idle half
+
+$(BENCH_WORK)/gating/files.f: $(BENCH_WORK)/files.f tests/clock_gating/clock_monitors.sv
+	mkdir -p $(@D)
+	cat $< > $@
+	echo tests/clock_gating/clock_monitors.sv >> $@
+
+$(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top $(BENCH_TOP) -Mdir $(BENCH_WORK)/gating/verilator -j $(BENCH_THREADS) \
+	  -f $< > $(BENCH_WORK)/gating/verilator-build.log 2>&1 \
+	  || { tail -30 $(BENCH_WORK)/gating/verilator-build.log; exit 1; }
+
+bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
+	mkdir -p $(BENCH_WORK)/logs
+	for run in $(GATING_RUNS); do \
+	  $< +verilator+quiet +test=$$run +clock_gating +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
+	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
+	done
+	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS)))
 
 # Four states from power-up, no two-state start: no control output may be
 # unknown once reset has acted and the sweep is over.
