@@ -349,11 +349,13 @@ in each macro wrapper), 13 macro clock pins (two on each register file) and
 207 isolation cells (one on each data and id bit of ``redir_*``, ``ovr_*``,
 ``upd_*`` and ``ring_in_*``). They are bound by cell and macro type rather
 than by instance name, so they also attach to the flattened RTL that the
-sign-off command's mutant check simulates. The bench itself never reaches inside the design, because the
+sign-off command's mutant check simulates. The bench itself never reaches
+inside the design, because the
 sign-off command does not allow it and runs the same bench on the synthesized
 and routed netlists. There the monitors are absent, the package stays empty
 and the runs check the ports alone. ``make bench`` does not build the
-monitors.
+monitors; ``make bench-clock-gating`` builds them and runs ``idle`` and
+``half`` with ``+clock_gating`` in Verilator.
 
 
 Coverage of the design review

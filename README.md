@@ -74,6 +74,7 @@ Other targets:
 | `make` | netlist, placed and routed layout, GDS, hand-off views and pictures |
 | `make signoff` | all of the above, the project's own layout checks and the whole sign-off run |
 | `make bench` | every testbench run in the simulator and in Verilator |
+| `make bench-clock-gating` | the idle and half runs with the clock gate, macro clock and isolation monitors |
 | `make model` | the Murphi models of the east link (outside CI, about six minutes) |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC under `build/route/views/` |
 | `make eco` | the ECO stage on the routed database |
