@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells as placed; this is a ceiling at twice that, since synthesis settings alone move the count by half
-cells = 100000
+# about 21,000 cells at synthesis (29,000 as placed) with the full-target table at 32 entries, the largest
+# accepted depth; the specification's 50,000 was an estimate. This is a ceiling at twice the measured size,
+# since synthesis settings alone move the count by half
+cells = 42000
 
 [limits]
 # static drop at most 3% per rail at 1.25 times full-load power, which is 2.4% at the full-load power that the workload gives
@@ -127,3 +129,8 @@ macro_mw.fakeregfile_64x64 = 6.0
 [[goal]]
 figure = "bench_prediction_rate_pct"
 min = 99.0
+
+# outline fixed at RTL freeze: a 1.6:1 rectangle at 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 15850
