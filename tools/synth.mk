@@ -18,6 +18,14 @@ equivalence-selftest: eqcheck-selftest
 
 synth: $(SYNTH_NETLIST)
 
+# cell report by unit, from a second synthesis that keeps the units apart
+SYNTH_UNITS_REPORT := $(SYNTH_DIR)/units/cells_by_module.txt
+
+$(SYNTH_UNITS_REPORT): $(SYNTH_DIR)/inputs.sha256 tools/synth_units.tcl
+	mkdir -p $(@D)
+	gatesyn tools/synth_units.tcl $(@D) $(FLOW_SDC) $(SYNTH_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
 # The checkout is laid anew each session, so synthesis follows the content of its
 # inputs, not their dates: the stamp is rewritten only when a hash changes.
 $(SYNTH_DIR)/inputs.sha256: FORCE
