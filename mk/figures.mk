@@ -1,7 +1,7 @@
 CELL_FIGURES_DEF ?= build/route/final.def
 CELL_FIGURES_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: cell-figures cell-figures-selftest
+.PHONY: cell-figures cell-figures-selftest cells-by-unit cells-by-unit-selftest
 
 # placed cells against the plan, threshold-voltage mix and areas of the routed design
 cell-figures: $(CELL_FIGURES_DEF)
@@ -14,3 +14,15 @@ cell-figures-selftest: $(CELL_FIGURES_DEF)
 	  cat build/slvt_heavy.log; echo "cell_figures passed an SLVT-heavy design"; exit 1; fi
 	grep "FAIL slvt_pct" build/slvt_heavy.log
 	@echo "cell_figures fails the SLVT-heavy design, as it must"
+
+# synthesized cells and registers by unit
+cells-by-unit: $(SYNTH_UNITS_REPORT)
+	python3 scripts/cells_by_unit.py $(SYNTH_UNITS_REPORT) | tee build/cells_by_unit.txt
+
+# a report cut short must fail
+cells-by-unit-selftest: $(SYNTH_UNITS_REPORT)
+	head -c 3000 $(SYNTH_UNITS_REPORT) > build/cells_by_module_cut.txt
+	if python3 scripts/cells_by_unit.py build/cells_by_module_cut.txt > build/cells_by_unit_cut.log; then \
+	  cat build/cells_by_unit_cut.log; echo "cells_by_unit passed a report cut short"; exit 1; fi
+	grep "CELLS BY UNIT FAIL" build/cells_by_unit_cut.log
+	@echo "cells_by_unit fails a report cut short, as it must"
