@@ -96,19 +96,24 @@ check-floorplan: $(FLOW_WORK)/placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_WORK)/placed.def --netlist $(SYNTH_NETLIST) \
 	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
 
-# The bad case is the placed DEF with the edits of tests/cases/floorplan_bad.sed; the check
-# must fail on it, and on each fault listed in floorplan_bad.expect.
+# Each bad case is the placed DEF with the edits of tests/cases/floorplan_bad*.sed; the check
+# must fail on it, and on each fault listed in the case's .expect file.
+FLOORPLAN_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_bad*.sed)))
+
 check-floorplan-selftest: $(FLOW_WORK)/placed.def
-	sed -f tests/cases/floorplan_bad.sed $(FLOW_WORK)/placed.def > $(FLOW_WORK)/floorplan_bad.def
-	! cmp -s $(FLOW_WORK)/placed.def $(FLOW_WORK)/floorplan_bad.def
-	python3 scripts/check_floorplan.py --def $(FLOW_WORK)/floorplan_bad.def --netlist $(SYNTH_NETLIST) \
-	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 > $(FLOW_WORK)/floorplan_bad.log; \
-	  status=$$?; cat $(FLOW_WORK)/floorplan_bad.log; \
-	  if [ $$status -ne 1 ]; then echo "check_floorplan passed the bad case (exit $$status)"; exit 1; fi
-	missing=$$(while read -r fault; do grep -qF -- "$$fault" $(FLOW_WORK)/floorplan_bad.log || echo "$$fault"; \
-	    done < tests/cases/floorplan_bad.expect); \
-	  if [ -n "$$missing" ]; then echo "check_floorplan missed: $$missing"; exit 1; fi
-	@echo "check_floorplan fails on the bad case, as it must"
+	test -n "$(FLOORPLAN_BAD_CASES)"
+	for case in $(FLOORPLAN_BAD_CASES); do \
+	  sed -f tests/cases/$$case.sed $(FLOW_WORK)/placed.def > $(FLOW_WORK)/$$case.def; \
+	  if cmp -s $(FLOW_WORK)/placed.def $(FLOW_WORK)/$$case.def; then echo "$$case changes nothing"; exit 1; fi; \
+	  python3 scripts/check_floorplan.py --def $(FLOW_WORK)/$$case.def --netlist $(SYNTH_NETLIST) \
+	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 > $(FLOW_WORK)/$$case.log; \
+	  status=$$?; cat $(FLOW_WORK)/$$case.log; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan passed $$case (exit $$status)"; exit 1; fi; \
+	  missing=$$(while read -r fault; do grep -qF -- "$$fault" $(FLOW_WORK)/$$case.log || echo "$$fault"; \
+	    done < tests/cases/$$case.expect); \
+	  if [ -n "$$missing" ]; then echo "check_floorplan missed in $$case: $$missing"; exit 1; fi; \
+	  echo "check_floorplan fails on $$case, as it must"; \
+	done
 
 clean-layout:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
