@@ -14,9 +14,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 # this list after the design configuration is read, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# outline fixed at RTL freeze: 54% of the frozen netlist's area at 1.6:1 (layout F3)
-export CORE_AREA = 2.160 2.160 155.574 98.010
-export DIE_AREA = 0 0 157.734 100.170
+# outline fixed at RTL freeze: a 1.6:1 die, core at 54.3% of the frozen netlist's area
+export CORE_AREA = 2.160 2.160 156.816 97.200
+export DIE_AREA = 0 0 158.976 99.360
 
 # floorplan and scan flops
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl

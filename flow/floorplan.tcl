@@ -1,7 +1,9 @@
-# outline from the measured netlist area: 54% utilization, 1.6:1 long west to east
+# outline from the measured netlist area: a 1.6:1 die long west to east, the core inset on
+# every side and near 54% utilization, within the locked die-area goal
 set target_utilization 0.54
 set aspect_ratio 1.6
 set core_margin 2.16
+set die_area_goal 15850.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,22 +45,27 @@ if {[env_var_exists_and_non_empty CORE_AREA]} {
   set core_width [expr {$core_x1 - $core_x0}]
   set core_height [expr {$core_y1 - $core_y0}]
 } else {
-  # whole rows and sites next to the exact outline, the one nearest the target utilization
+  # Whole rows set the die's height, and the die's width is the whole number of sites nearest
+  # 1.6 times that height. Of the row counts around the target, the one nearest 54% whose die
+  # stays within the goal is taken.
   set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-  set rows [expr {sqrt($core_area / $aspect_ratio) / $row_height}]
-  set best 1.0
-  foreach row_count [list [expr {floor($rows)}] [expr {ceil($rows)}]] {
-    set height [expr {$row_count * $row_height}]
-    set sites [expr {$height * $aspect_ratio / $site_width}]
-    foreach site_count [list [expr {floor($sites)}] [expr {ceil($sites)}]] {
-      set width [expr {$site_count * $site_width}]
-      set miss [expr {abs(($cell_area + $macro_area) / ($width * $height) - $target_utilization)}]
-      if {$miss < $best} {
-        set best $miss
-        set core_width $width
-        set core_height $height
-      }
+  set rows [expr {int(sqrt($core_area / $aspect_ratio) / $row_height)}]
+  set best ""
+  for {set row_count [expr {$rows - 8}]} {$row_count <= $rows + 8} {incr row_count} {
+    set die_height [expr {$row_count * $row_height + 2 * $core_margin}]
+    set die_width [expr {round($die_height * $aspect_ratio / $site_width) * $site_width}]
+    if {$die_width * $die_height > $die_area_goal} continue
+    set width [expr {$die_width - 2 * $core_margin}]
+    set height [expr {$die_height - 2 * $core_margin}]
+    set miss [expr {abs(($cell_area + $macro_area) / ($width * $height) - $target_utilization)}]
+    if {$best eq "" || $miss < $best} {
+      set best $miss
+      set core_width $width
+      set core_height $height
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1 "no 1.6:1 die within $die_area_goal um2"
   }
   set core_x0 $core_margin
   set core_y0 $core_margin
@@ -71,7 +78,10 @@ if {[env_var_exists_and_non_empty CORE_AREA]} {
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.0f um2), aspect %.3f, utilization %.1f%%" \
-  $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {$core_width / $core_height}] [expr {100.0 * $utilization}]]
+puts [format "floorplan: core %.3f x %.3f um (%.0f um2), utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {100.0 * $utilization}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), aspect %.4f" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+  [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}] [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]]
 puts "floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

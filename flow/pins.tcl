@@ -38,10 +38,12 @@ set_io_pin_constraint -region [region left [expr {$core_y1 - $third}] $core_y1] 
   -pin_names [get_ports ovr_*]
 
 # east: the queue above the queue macros, the probe below them
+# The 58 queue pins take every second M4 track, and above the macros of the 1.6:1 die
+# they fit only with a margin of half a micron.
 lassign [macro_span fakeregfile_*] queue_low queue_high
-set_io_pin_constraint -region [region right [expr {$queue_high + 1}] $core_y1] \
+set_io_pin_constraint -region [region right [expr {$queue_high + 0.5}] $core_y1] \
   -pin_names [get_ports fq_*]
-set_io_pin_constraint -region [region right $core_y0 [expr {$queue_low - 1}]] \
+set_io_pin_constraint -region [region right $core_y0 [expr {$queue_low - 0.5}]] \
   -pin_names [get_ports pf_*]
 
 # north, west to east: scan, memory test, core clock and reset, ring

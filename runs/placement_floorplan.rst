@@ -87,7 +87,82 @@ path of P4), mostly two 40 um runs along the macros' pin edges that no
 orientation avoids; the loop still has 200 ps of slack at placement.
 
 The measured cell area (3,599 um2) is well below the plan's estimate
-(6,000 um2), so the 54% rule gives a core of 153.4 by 95.9 um and a band of
+(6,000 um2), so the 54% rule gives a core of about 154 by 95 um and a band of
 10.9 um between the macro rows, not 25 um.
 
 Not checked at placement: propagated clocks and hold.
+
+Outline at 1.6:1 (P5)
+=====================
+
+Up to F4 the core was the 1.6:1 rectangle (153.414 by 95.850 um), and the
+die around it, with the same 2.16 um inset on every side, came to 157.734 by
+100.170 um, which is 1.575:1. The die is the outline that integration
+receives, so it is now the die that is 1.6:1.
+
+The frozen netlist holds 3,650.9 um2 of cells (isolation cells included) and
+4,330.5 um2 of macros. The die's height is a whole number of rows (0.270 um)
+plus twice the inset, and its width a whole number of sites (0.054 um). With
+a height of 352 rows, 1.6 times the die's height is exactly a whole number of
+sites, so the die is 1.6:1 with no rounding at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Utilization
+   * - 352
+     - 158.976 x 99.360
+     - 15,796
+     - 154.656 x 95.040
+     - 54.3%
+   * - 353
+     - 159.408 x 99.630
+     - 15,882
+     - 155.088 x 95.310
+     - 54.0%
+
+The row of 353 would be nearer 54% but breaks the locked die-area goal of
+15,850 um2, so 352 rows were taken, at the same 54.3% as F4. The floorplan
+script derives the same outline when no area is given. The floorplan check
+now holds the die to 1.6:1 within half a site of width (0.027 um), the most
+by which a width in whole sites can miss, and the core inset to the same
+value on every side. Its bad case ``floorplan_bad_outline`` narrows the die
+by 8 sites (aspect 1.596, which the old tolerance of 0.01 on the core would
+have passed) and fails on both.
+
+The top macro row still lands on the same M4 track row (y 55.08 um), so the
+band keeps its 10.9 um. The 58 queue pins above the queue macros had 57
+slots on the shorter east edge, so their region now starts half a micron
+above the macros instead of one. The bump sources, regenerated from the
+routed DEF of P5, are the same 109 feed points as before, because the straps
+keep their offsets from the core and the top VSS bump row (y 91 um) still
+lies whole inside the shorter die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (slow)
+     - Hold (fast)
+     - Overflow
+     - Router markers
+   * - F4
+     - +46.8 ps
+     - +4.4 ps
+     - 0
+     - 0
+   * - P5
+     - +42.4 ps
+     - +11.6 ps
+     - 0
+     - 0
+
+The flow's figures above are from its own final timing. The sign-off
+command's placement, grid, macro, electrical, slack and IR checks passed on
+P5 (run ``o1``), with a static drop of 1.08% on VDD and 1.74% on VSS, against
+1.09% and 1.77% on F4 (SO4).
+

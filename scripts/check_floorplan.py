@@ -10,7 +10,6 @@ from pathlib import Path
 TARGET_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 TARGET_ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
 MIN_ROW_WIDTH = 14.0
 FLUSH_TOLERANCE = 2.2
 CLOCK_CHAINS = {"clk": 8, "ring_clk": 1}
@@ -182,15 +181,29 @@ def check_outline(design, area, failures):
             max(row[0] + row[2] for row in rows), heights[-1] + row_height)
     width = core[2] - core[0]
     height = core[3] - core[1]
-    aspect = width / height
     utilization = (area["cells"] + area["macros"]) / (width * height)
-    print(f"outline: core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, "
+    print(f"outline: core {width:.3f} x {height:.3f} um, "
           f"utilization at synthesis {100 * utilization:.1f}% "
           f"(cells {area['cells']:.1f} um2, macros {area['macros']:.1f} um2)")
-    failures.check(abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE,
-                   f"outline: aspect {aspect:.3f}, not {TARGET_ASPECT} long west to east")
     failures.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"outline: utilization {100 * utilization:.1f}%, not {100 * TARGET_UTILIZATION:.0f}%")
+
+    # The die is the outline handed on, so the ratio holds for the die. Its height is a
+    # whole number of rows and its width a whole number of sites, so the width can miss
+    # 1.6 times the height by half a site and no more.
+    die = design["die"]
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    tolerance = design["site_width"] / 2
+    print(f"outline: die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.1f} um2), "
+          f"aspect {die_width / die_height:.4f}")
+    failures.check(abs(die_width - TARGET_ASPECT * die_height) <= tolerance + 1e-6,
+                   f"outline: die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f}, "
+                   f"not {TARGET_ASPECT} long west to east within half a site ({tolerance:.3f} um)")
+    insets = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    failures.check(max(insets) - min(insets) < 1e-3,
+                   "outline: core inset not equal on every side (west, south, east, north: "
+                   + ", ".join(f"{inset:.3f}" for inset in insets) + " um)")
     short = [row for row in rows if row[2] < MIN_ROW_WIDTH - 1e-6]
     failures.check(not short, f"rows: {len(short)} rows shorter than {MIN_ROW_WIDTH} um, "
                               f"such as one at ({short[0][0]}, {short[0][1]})" if short else "")
