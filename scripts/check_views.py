@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+LINKS = ("redir", "upd", "ovr", "fq", "pf", "ring")
+SIGNAL_PIN_LAYERS = {"M4", "M5"}
+GRID = 0.0005
+
+
+class CheckError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+
+
+# routed DEF
+
+def def_sections(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise CheckError("DEF: no UNITS or DIEAREA line")
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+        found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.M | re.S)
+        if not found:
+            raise CheckError(f"DEF: no {name} section")
+        sections[name] = found.group(1)
+    scale = int(units.group(1))
+    return scale, [int(value) / scale for value in die.groups()], sections
+
+
+def orient(x, y, orientation):
+    return {
+        "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x),
+    }[orientation]
+
+
+def rectangle(points):
+    (x1, y1), (x2, y2) = points
+    return (round(min(x1, x2), 3), round(min(y1, y2), 3), round(max(x1, x2), 3), round(max(y1, y2), 3))
+
+
+def def_pins(section, scale):
+    pins = {}
+    for entry in re.split(r"^\s*- ", section, flags=re.M)[1:]:
+        tokens = entry.replace(";", " ; ").split()
+        name = tokens[0]
+        pin = {"direction": None, "use": None, "special": "SPECIAL" in tokens, "shapes": []}
+        pending = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "DIRECTION":
+                pin["direction"] = tokens[index + 1]
+            elif token == "USE":
+                pin["use"] = tokens[index + 1]
+            elif token == "LAYER":
+                layer = tokens[index + 1]
+                numbers = [int(value) for value in tokens[index + 2:index + 10] if value.lstrip("-").isdigit()]
+                pending.append((layer, numbers[:4]))
+            elif token in ("PLACED", "FIXED", "COVER"):
+                x, y, orientation = int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5]
+                for layer, (x1, y1, x2, y2) in pending:
+                    corners = [orient(x1, y1, orientation), orient(x2, y2, orientation)]
+                    pin["shapes"].append((layer, rectangle([((x + cx) / scale, (y + cy) / scale) for cx, cy in corners])))
+                pending = []
+            index += 1
+        if pending:
+            raise CheckError(f"DEF: pin {name} has shapes without a placement")
+        pins[name] = pin
+    return pins
+
+
+def def_components(section):
+    components = {}
+    for line in section.splitlines():
+        found = re.match(r"^\s*- (\S+) (\S+)", line)
+        if found:
+            components[found.group(1).replace("\\", "")] = found.group(2)
+    return components
+
+
+def def_wiring_layers(*sections):
+    layers = set()
+    for section in sections:
+        layers.update(re.findall(r"\b(?:ROUTED|NEW|FIXED) (M\d+)\b", section))
+    return layers
+
+
+# abstract LEF
+
+def lef_macro(text):
+    macro = re.search(r"^MACRO (\S+)\n(.*?)^END \1$", text, re.M | re.S)
+    if not macro:
+        raise CheckError("LEF: no MACRO")
+    body = macro.group(2)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    if not size:
+        raise CheckError("LEF: no SIZE")
+    pins = {}
+    for found in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.M | re.S):
+        direction = re.search(r"DIRECTION (\S+) ;", found.group(2))
+        use = re.search(r"USE (\S+) ;", found.group(2))
+        pins[found.group(1)] = {
+            "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else None,
+            "shapes": layer_rectangles(found.group(2)),
+        }
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", body, re.M | re.S)
+    obstructions = layer_rectangles(obstruction.group(1)) if obstruction else []
+    return macro.group(1), (float(size.group(1)), float(size.group(2))), pins, obstructions
+
+
+def layer_rectangles(text):
+    shapes = []
+    layer = None
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            numbers = [float(value) for value in words[1:5]]
+            shapes.append((layer, rectangle([numbers[:2], numbers[2:]])))
+    return shapes
+
+
+def check_abstract(lef_text, def_text):
+    faults = []
+    scale, die, sections = def_sections(def_text)
+    macro, size, lef_pins, obstructions = lef_macro(lef_text)
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(size[0] - width) > GRID or abs(size[1] - height) > GRID:
+        faults.append(f"LEF size {size[0]} by {size[1]} um, DEF die {width:.3f} by {height:.3f} um")
+    origin = (die[0], die[1])
+
+    pins = def_pins(sections["PINS"], scale)
+    for pin in pins.values():
+        pin["shapes"] = [(layer, (x1 - origin[0], y1 - origin[1], x2 - origin[0], y2 - origin[1]))
+                         for layer, (x1, y1, x2, y2) in pin["shapes"]]
+    for missing in sorted(set(pins) - set(lef_pins)):
+        faults.append(f"pin {missing} is in the DEF but not in the LEF")
+    for extra in sorted(set(lef_pins) - set(pins)):
+        faults.append(f"pin {extra} is in the LEF but not in the DEF")
+    moved = []
+    for name in sorted(set(pins) & set(lef_pins)):
+        routed, abstract = pins[name], lef_pins[name]
+        if routed["direction"] != abstract["direction"] or routed["use"] != abstract["use"]:
+            faults.append(f"pin {name}: {abstract['direction']} {abstract['use']} in the LEF, "
+                          f"{routed['direction']} {routed['use']} in the DEF")
+        if not same_shapes(routed["shapes"], abstract["shapes"]):
+            moved.append(name)
+        if routed["use"] == "SIGNAL" and {layer for layer, _ in abstract["shapes"]} - SIGNAL_PIN_LAYERS:
+            faults.append(f"signal pin {name} lies on {sorted({layer for layer, _ in abstract['shapes']})}")
+    if moved:
+        faults.append(f"{len(moved)} pins differ in layer or shape between LEF and DEF: {', '.join(moved[:5])}")
+
+    supplies = {name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
+    if supplies != {"VDD", "VSS"}:
+        faults.append(f"LEF supply pins {sorted(supplies)}, expected VDD and VSS")
+
+    used = def_wiring_layers(sections["NETS"], sections["SPECIALNETS"])
+    blocked = {layer for layer, _ in obstructions}
+    for layer in sorted(used - blocked, key=lambda layer: int(layer[1:])):
+        faults.append(f"layer {layer} carries wires in the DEF but has no obstruction in the LEF")
+    whole = (0.0, 0.0, round(width, 3), round(height, 3))
+    open_layers = [layer for layer in sorted(used & blocked) if (layer, whole) not in obstructions]
+    if open_layers:
+        faults.append(f"layers {open_layers} are not blocked over the whole die")
+
+    signal = sum(1 for pin in pins.values() if pin["use"] == "SIGNAL")
+    summary = (f"LEF {macro}: {size[0]} by {size[1]} um, {signal} signal pins and "
+               f"{len(pins) - signal} supply pins as in the DEF, obstructions on {len(blocked)} layers "
+               f"({', '.join(sorted(used, key=lambda layer: int(layer[1:])))} carry wires)")
+    return summary, faults
+
+
+def same_shapes(first, second):
+    def key(shapes):
+        return sorted((layer, tuple(round(value / GRID) for value in box)) for layer, box in shapes)
+    return key(first) == key(second)
+
+
+# netlist
+
+def netlist_instances(text):
+    instances = {}
+    body = text.split(");", 1)[1] if ");" in text else ""
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M):
+        master, name = found.groups()
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        instances[name.lstrip("\\")] = master
+    return instances
+
+
+def netlist_ports(text):
+    ports = {}
+    for found in re.finditer(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", text, re.M):
+        direction, high, low, names = found.groups()
+        for name in names.split(","):
+            ports[name.strip()] = (direction, high, low)
+    return ports
+
+
+def check_netlist(netlist_text, def_text, proof_netlist_text, proof_report):
+    faults = []
+    _, _, sections = def_sections(def_text)
+    components = def_components(sections["COMPONENTS"])
+    logical = {name: master for name, master in components.items() if not PHYSICAL_ONLY.match(master)}
+    instances = netlist_instances(netlist_text)
+    if not instances:
+        raise CheckError("netlist: no instance found")
+    missing = sorted(set(logical) - set(instances))
+    extra = sorted(set(instances) - set(logical))
+    if missing:
+        faults.append(f"{len(missing)} DEF instances missing from the netlist: {', '.join(missing[:5])}")
+    if extra:
+        faults.append(f"{len(extra)} netlist instances not in the DEF: {', '.join(extra[:5])}")
+    swapped = sorted(name for name in set(logical) & set(instances) if logical[name] != instances[name])
+    if swapped:
+        faults.append(f"{len(swapped)} instances with another cell than in the DEF: {', '.join(swapped[:5])}")
+
+    bits = set()
+    for name, (direction, high, low) in netlist_ports(netlist_text).items():
+        if high is None:
+            bits.add(name)
+        else:
+            bits.update(f"{name}[{index}]" for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1))
+    pins = {name for name, pin in def_pins(sections["PINS"], 1).items() if pin["use"] == "SIGNAL"}
+    if bits != pins:
+        faults.append(f"netlist port bits and DEF signal pins differ: {sorted(bits ^ pins)[:5]}")
+
+    proved = netlist_instances(proof_netlist_text)
+    if proved != instances:
+        faults.append("the netlist proved equivalent is not the netlist view")
+    try:
+        report = json.loads(proof_report)
+    except json.JSONDecodeError:
+        raise CheckError("equivalence report: not JSON")
+    verdict = report.get("verdict")
+    differences = report.get("comparison", {}).get("differences_found")
+    if verdict != "EQUIVALENT" or report.get("exit_code") != 0 or differences != 0:
+        faults.append(f"equivalence with the RTL: {verdict}, exit {report.get('exit_code')}, "
+                      f"{differences} differences")
+
+    physical = len(components) - len(logical)
+    summary = (f"netlist: {len(instances)} instances and {len(bits)} port bits as in the DEF "
+               f"({physical} fill, decap and tap cells left out); equivalence with the RTL: {verdict}")
+    return summary, faults
+
+
+# port timing of the model against the routed block
+
+def read_port_timing(text, source):
+    rows = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 6 or words[3] not in ("input", "output"):
+            raise CheckError(f"{source}:{number}: cannot read '{line}'")
+        link, clock, port, direction, setup, hold = words
+        try:
+            values = [None if value == "none" else float(value) for value in (setup, hold)]
+        except ValueError:
+            raise CheckError(f"{source}:{number}: cannot read '{line}'")
+        rows[port] = (link, clock, direction, *values)
+    if not rows:
+        raise CheckError(f"{source}: no port timing")
+    return rows
+
+
+def check_timing(corner, routed, model, tolerance):
+    faults = []
+    worst = {}
+    for port in sorted(set(routed) - set(model)):
+        faults.append(f"{corner}: port {port} is timed in the routed block but not in the model")
+    for port in sorted(set(model) - set(routed)):
+        faults.append(f"{corner}: port {port} is timed in the model but not in the routed block")
+    for port in sorted(set(routed) & set(model)):
+        link, _, direction = routed[port][:3]
+        for check, routed_slack, model_slack in zip(("setup", "hold"), routed[port][3:], model[port][3:]):
+            if routed_slack is None and model_slack is None:
+                continue
+            if routed_slack is None or model_slack is None:
+                faults.append(f"{corner}: {port} {check}: routed {routed_slack}, model {model_slack}")
+                continue
+            difference = model_slack - routed_slack
+            key = (link, direction, check)
+            if key not in worst or abs(difference) > abs(worst[key][1]):
+                worst[key] = (port, difference, routed_slack, model_slack)
+            if abs(difference) > tolerance:
+                faults.append(f"{corner}: {port} {check} slack {model_slack} ps in the model, "
+                              f"{routed_slack} ps in the routed block")
+    for link in LINKS:
+        if not any(key[0] == link for key in worst):
+            faults.append(f"{corner}: no timed port of link {link}")
+    lines = [f"{corner}: {len(routed)} ports, largest model minus routed slack by link (ps):"]
+    for (link, direction, check), (port, difference, routed_slack, model_slack) in sorted(worst.items()):
+        lines.append(f"  {link:6s} {direction:6s} {check:5s} {difference:+7.2f}  {port} "
+                     f"(routed {routed_slack:.2f}, model {model_slack:.2f})")
+    return "\n".join(lines), faults
+
+
+def write_wrapper(netlist_text, target):
+    ports = netlist_ports(netlist_text)
+    if not ports:
+        raise CheckError("netlist: no port found")
+    lines = [f"module melanite_btb_wrapper ({', '.join(ports)});"]
+    for name, (direction, high, low) in ports.items():
+        width = f" [{high}:{low}]" if high is not None else ""
+        lines.append(f"  {direction}{width} {name};")
+    connections = ", ".join(f".{name}({name})" for name in ports)
+    lines.append(f"  melanite_btb block ({connections});")
+    lines.append("endmodule")
+    Path(target).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off views against the routed database.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    wrapper = commands.add_parser("wrapper", help="a top that holds the block as one Liberty cell")
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--output", required=True)
+    check = commands.add_parser("check")
+    check.add_argument("--def", dest="def_file", required=True)
+    check.add_argument("--lef", required=True)
+    check.add_argument("--netlist", required=True)
+    check.add_argument("--proof-netlist", required=True)
+    check.add_argument("--proof-report", required=True)
+    check.add_argument("--timing", nargs=3, action="append", metavar=("CORNER", "ROUTED", "MODEL"), required=True)
+    check.add_argument("--tolerance", type=float, default=3.0, help="ps")
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "wrapper":
+            write_wrapper(read(arguments.netlist), arguments.output)
+            return 0
+        def_text = read(arguments.def_file)
+        results = [
+            check_abstract(read(arguments.lef), def_text),
+            check_netlist(read(arguments.netlist), def_text, read(arguments.proof_netlist),
+                          read(arguments.proof_report)),
+        ]
+        for corner, routed, model in arguments.timing:
+            results.append(check_timing(corner, read_port_timing(read(routed), routed),
+                                        read_port_timing(read(model), model), arguments.tolerance))
+    except CheckError as error:
+        print(f"check_views: {error}")
+        return 2
+
+    faults = [fault for _, found in results for fault in found]
+    for summary, _ in results:
+        print(summary)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print(f"check_views: {'fail' if faults else 'pass'}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
