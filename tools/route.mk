@@ -25,7 +25,7 @@ GLOBAL_ROUTE_SCRIPTS := flow/route_global.tcl flow/route_global_report.tcl
 DETAIL_ROUTE_SCRIPTS := flow/route_detail.tcl flow/fill.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/final_timing.tcl flow/final_def.tcl
 
-.PHONY: cts global-route route final gds views eco route-picture clock-report clock-report-selftest \
+.PHONY: cts global-route route final gds views views-check views-check-selftest eco route-picture clock-report clock-report-selftest \
   fill-check-selftest
 
 # Placement is asked for on every call, so that a change of the RTL, the constraints or
@@ -102,25 +102,94 @@ clock-report-selftest: $(ROUTE_RESULTS)/3_place.odb
 	@echo "clock_report stops on the placed database, as it must"
 
 # hand-off views
-# Each corner's Liberty is written in a session that loads that corner alone, from the
-# final SDC without its driving cells, which would otherwise enter every arc of the model.
+# Each corner's Liberty is written in a session that loads that corner alone, since with
+# several loaded the fast model takes the slow delays. It is written from the final SDC
+# without its driving cells, which would otherwise enter every arc of the model. The kit
+# has one set of extraction rules, so the SPEF of every corner holds the same parasitics.
 VIEWS := $(ROUTE_WORK)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func mbist shift
+VIEWS_MAKE = $(ROUTE_MAKE) run VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+  SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 $(ROUTE_RESULTS)/6_final_views.sdc: $(ROUTE_RESULTS)/6_final.odb
 	grep -v '^set_driving_cell' $(ROUTE_RESULTS)/6_final.sdc > $@
 
-views: $(ROUTE_WORK)/final.gds $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl flow/views_abstract.tcl
+views: $(ROUTE_WORK)/final.gds $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl flow/views_sdc.tcl \
+  flow/views_abstract.tcl
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	  cp $(ROUTE_RESULTS)/6_final.spef $(VIEWS)/melanite_btb_$$corner.spef || exit 1; done
+	for mode in $(VIEW_MODES); do \
+	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
+	    CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_TIMING_SDC=$(CURDIR)/$(ROUTE_RESULTS)/6_final_views.sdc \
+	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef || exit 1; \
 	done
 	$(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract \
 	  VIEWS_DIR=$(CURDIR)/$(VIEWS)
 	cp $(ROUTE_WORK)/final.gds $(VIEWS)/melanite_btb.gds
-	cp $(ROUTE_RESULTS)/6_final.sdc $(VIEWS)/melanite_btb.sdc
 	ls -l $(VIEWS)
+
+# Views against the routed database: the LEF's size, pins and layers against the DEF, the
+# netlist's instances against the DEF and its equivalence with the RTL, and each corner's
+# Liberty against the routed block's own timing with SPEF at the link ports. The model is
+# timed by OpenSTA as one cell in a top that only wires it to its ports. Its setup and hold
+# arcs carry the block's derates and its clock-to-output arcs do not, so that top derates
+# the model's cell delays as it would every other cell's.
+VIEWS_CHECK := $(ROUTE_WORK)/views_check
+VIEWS_TOLERANCE_PS ?= 3
+
+views-check: views
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	grep -v -E '^set_(input|output)_delay' $(ROUTE_RESULTS)/6_final_views.sdc > $(VIEWS_CHECK)/routed.sdc
+	grep -E '^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load) |^set_timing_derate -(early|late) [0-9.]+$$' \
+	  $(ROUTE_RESULTS)/6_final_views.sdc > $(VIEWS_CHECK)/model.sdc
+	python3 scripts/check_views.py wrapper --netlist $(VIEWS)/melanite_btb.v --output $(VIEWS_CHECK)/wrapper.v
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl RUN_LOG_NAME_STEM=7_views_check_$$corner \
+	    CORNERS=$$corner VIEWS_CHECK_SIDE=routed VIEWS_CHECK_SDC=$(CURDIR)/$(VIEWS_CHECK)/routed.sdc \
+	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef \
+	    VIEWS_CHECK_REPORT=$(CURDIR)/$(VIEWS_CHECK)/routed_$$corner.txt || exit 1; \
+	  VIEWS_CHECK_SIDE=model VIEWS_MODEL=$(VIEWS)/melanite_btb_$$corner.lib VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper.v \
+	    VIEWS_CHECK_SDC=$(VIEWS_CHECK)/model.sdc VIEWS_CHECK_REPORT=$(VIEWS_CHECK)/model_$$corner.txt \
+	    sta -no_init -exit scripts/views_ports.tcl > $(VIEWS_CHECK)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK)/model_$$corner.log; exit 1; }; \
+	done
+	$(call prove,$(EQCHECK_DIR)/views,$(VIEWS)/melanite_btb.v)
+	-$(call run_eqcheck,$(EQCHECK_DIR)/views)
+	python3 scripts/check_views.py check --def $(ROUTE_WORK)/final.def --lef $(VIEWS)/melanite_btb.lef \
+	  --netlist $(VIEWS)/melanite_btb.v --proof-netlist $(EQCHECK_DIR)/views/in/net.v \
+	  --proof-report $(EQCHECK_DIR)/views/report.json --tolerance $(VIEWS_TOLERANCE_PS) \
+	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEWS_CHECK)/routed_$(corner).txt $(VIEWS_CHECK)/model_$(corner).txt) \
+	  | tee $(VIEWS_CHECK)/check.txt; exit $${PIPESTATUS[0]}
+
+# The bad case takes a LEF with another size and one pin on another layer, a netlist with one
+# cell swapped, and the fast corner's model in place of the slow one; the check must fail on
+# each fault listed in views_bad.expect.
+views-check-selftest: views-check
+	sed -f tests/cases/views_abstract_bad.sed $(VIEWS)/melanite_btb.lef > $(VIEWS_CHECK)/bad.lef
+	sed -f tests/cases/views_netlist_bad.sed $(VIEWS)/melanite_btb.v > $(VIEWS_CHECK)/bad.v
+	! cmp -s $(VIEWS)/melanite_btb.lef $(VIEWS_CHECK)/bad.lef
+	! cmp -s $(VIEWS)/melanite_btb.v $(VIEWS_CHECK)/bad.v
+	python3 scripts/check_views.py check --def $(ROUTE_WORK)/final.def --lef $(VIEWS_CHECK)/bad.lef \
+	  --netlist $(VIEWS_CHECK)/bad.v --proof-netlist $(EQCHECK_DIR)/views/in/net.v \
+	  --proof-report $(EQCHECK_DIR)/views/report.json --tolerance $(VIEWS_TOLERANCE_PS) \
+	  --timing ss $(VIEWS_CHECK)/routed_ss.txt $(VIEWS_CHECK)/model_ff.txt > $(VIEWS_CHECK)/bad.log; \
+	  status=$$?; grep -v "^FAIL" $(VIEWS_CHECK)/bad.log; \
+	  if [ $$status -ne 1 ]; then echo "check_views passed the bad case (exit $$status)"; exit 1; fi
+	missing=$$(while read -r fault; do grep -qF -- "$$fault" $(VIEWS_CHECK)/bad.log || echo "$$fault"; \
+	    done < tests/cases/views_bad.expect); \
+	  if [ -n "$$missing" ]; then echo "check_views missed: $$missing"; exit 1; fi
+	@echo "check_views fails on the bad case, as it must"
 
 # laypnr draws no pictures, so the layouts go to openroad's offscreen renderer as DEF.
 $(ROUTE_WORK)/grt.def: $(ROUTE_RESULTS)/5_1_grt.odb
