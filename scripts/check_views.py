@@ -313,6 +313,68 @@ def check_timing(corner, routed, model, tolerance):
     return "\n".join(lines), faults
 
 
+# figures for the integration notes
+
+INTERFACES = (
+    ("redirect", ("redir_",)),
+    ("retire update", ("upd_",)),
+    ("direction override", ("ovr_",)),
+    ("queue entry and credit", ("fq_",)),
+    ("prefetch probe", ("pf_",)),
+    ("ring", ("ring_in_", "ring_out_", "ring_node_id")),
+    ("scan", ("scan_", "test_mode")),
+    ("BIST", ("mbist_mode", "bist_")),
+    ("clocks and resets", ("clk", "ring_clk", "rst_n", "ring_rst_n")),
+)
+
+
+def side(box, width, height):
+    x1, y1, x2, y2 = box
+    if x1 <= GRID:
+        return "west", (y1 + y2) / 2
+    if x2 >= width - GRID:
+        return "east", (y1 + y2) / 2
+    if y2 >= height - GRID:
+        return "north", (x1 + x2) / 2
+    if y1 <= GRID:
+        return "south", (x1 + x2) / 2
+    return "inside", 0.0
+
+
+def figures(lef_text):
+    _, (width, height), pins, _ = lef_macro(lef_text)
+    print(f"outline: {width} by {height} um ({width / height:.3f}:1)")
+    print("interface, pins, side, layers, span along the edge (um)")
+    placed = set()
+    for interface, prefixes in INTERFACES:
+        members = [name for name in pins if pins[name]["use"] == "SIGNAL" and name not in placed
+                   and any(name == prefix or name.startswith(prefix) for prefix in prefixes)]
+        placed.update(members)
+        sides = {}
+        for name in members:
+            for layer, box in pins[name]["shapes"]:
+                edge, position = side(box, width, height)
+                sides.setdefault(edge, {"layers": set(), "positions": [], "pins": set()})
+                sides[edge]["layers"].add(layer)
+                sides[edge]["positions"].append(position)
+                sides[edge]["pins"].add(name)
+        for edge, found in sorted(sides.items()):
+            print(f"  {interface}, {len(found['pins'])}, {edge}, {' '.join(sorted(found['layers']))}, "
+                  f"{min(found['positions']):.1f} to {max(found['positions']):.1f}")
+    left = sorted(name for name in pins if pins[name]["use"] == "SIGNAL" and name not in placed)
+    if left:
+        raise CheckError(f"pins in no interface: {', '.join(left)}")
+    print("supply, layer, straps, width (um), pitch (um)")
+    for name in ("VDD", "VSS"):
+        for layer in sorted({layer for layer, _ in pins[name]["shapes"]}):
+            boxes = sorted(box for shape_layer, box in pins[name]["shapes"] if shape_layer == layer)
+            widths = sorted({round(box[2] - box[0], 3) for box in boxes})
+            starts = [box[0] for box in boxes]
+            pitches = sorted({round(after - before, 3) for before, after in zip(starts, starts[1:])})
+            print(f"  {name}, {layer}, {len(boxes)}, {' '.join(map(str, widths))}, "
+                  f"{' '.join(map(str, pitches))}, x {starts[0]} to {starts[-1]}")
+
+
 def write_wrapper(netlist_text, target):
     ports = netlist_ports(netlist_text)
     if not ports:
@@ -333,6 +395,8 @@ def main():
     wrapper = commands.add_parser("wrapper", help="a top that holds the block as one Liberty cell")
     wrapper.add_argument("--netlist", required=True)
     wrapper.add_argument("--output", required=True)
+    figure = commands.add_parser("figures", help="pins by interface and supply straps of the LEF")
+    figure.add_argument("--lef", required=True)
     check = commands.add_parser("check")
     check.add_argument("--def", dest="def_file", required=True)
     check.add_argument("--lef", required=True)
@@ -346,6 +410,9 @@ def main():
     try:
         if arguments.command == "wrapper":
             write_wrapper(read(arguments.netlist), arguments.output)
+            return 0
+        if arguments.command == "figures":
+            figures(read(arguments.lef))
             return 0
         def_text = read(arguments.def_file)
         results = [
