@@ -25,7 +25,7 @@ GLOBAL_ROUTE_SCRIPTS := flow/route_global.tcl flow/route_global_report.tcl
 DETAIL_ROUTE_SCRIPTS := flow/route_detail.tcl flow/fill.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/final_timing.tcl flow/final_def.tcl
 
-.PHONY: cts global-route route final gds views views-check views-check-selftest eco route-picture clock-report clock-report-selftest \
+.PHONY: cts global-route route final gds views views-check views-check-selftest views-figures eco route-picture clock-report clock-report-selftest \
   fill-check-selftest
 
 # Placement is asked for on every call, so that a change of the RTL, the constraints or
@@ -190,6 +190,14 @@ views-check-selftest: views-check
 	    done < tests/cases/views_bad.expect); \
 	  if [ -n "$$missing" ]; then echo "check_views missed: $$missing"; exit 1; fi
 	@echo "check_views fails on the bad case, as it must"
+
+# pins by interface, supply straps, and clock latency at every corner with the view's SPEF
+views-figures: views
+	python3 scripts/check_views.py figures --lef $(VIEWS)/melanite_btb.lef > $(ROUTE_WORK)/views_figures.txt
+	$(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_clock.tcl RUN_LOG_NAME_STEM=7_views_clock \
+	  CORNERS="$(VIEW_CORNERS)" VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef \
+	  CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_FILE=$(CURDIR)/$(ROUTE_WORK)/views_clock.rpt
+	cat $(ROUTE_WORK)/views_figures.txt $(ROUTE_WORK)/views_clock.rpt
 
 # laypnr draws no pictures, so the layouts go to openroad's offscreen renderer as DEF.
 $(ROUTE_WORK)/grt.def: $(ROUTE_RESULTS)/5_1_grt.odb
