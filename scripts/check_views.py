@@ -179,9 +179,9 @@ def check_abstract(lef_text, def_text):
         faults.append(f"layers {open_layers} are not blocked over the whole die")
 
     signal = sum(1 for pin in pins.values() if pin["use"] == "SIGNAL")
-    summary = (f"LEF {macro}: {size[0]} by {size[1]} um, {signal} signal pins and "
-               f"{len(pins) - signal} supply pins as in the DEF, obstructions on {len(blocked)} layers "
-               f"({', '.join(sorted(used, key=lambda layer: int(layer[1:])))} carry wires)")
+    summary = (f"LEF {macro}: {size[0]} by {size[1]} um, {len(lef_pins)} pins against {signal} signal and "
+               f"{len(pins) - signal} supply pins in the DEF, obstructions on {len(blocked)} layers, "
+               f"wires in the DEF on {', '.join(sorted(used, key=lambda layer: int(layer[1:])))}")
     return summary, faults
 
 
@@ -255,8 +255,9 @@ def check_netlist(netlist_text, def_text, proof_netlist_text, proof_report):
                       f"{differences} differences")
 
     physical = len(components) - len(logical)
-    summary = (f"netlist: {len(instances)} instances and {len(bits)} port bits as in the DEF "
-               f"({physical} fill, decap and tap cells left out); equivalence with the RTL: {verdict}")
+    summary = (f"netlist: {len(instances)} instances and {len(bits)} port bits against {len(logical)} "
+               f"components and {len(pins)} signal pins in the DEF, whose {physical} fill, decap and tap "
+               f"cells are left out; equivalence with the RTL: {verdict}")
     return summary, faults
 
 
