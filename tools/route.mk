@@ -106,6 +106,7 @@ clock-report-selftest: $(ROUTE_RESULTS)/3_place.odb
 # several loaded the fast model takes the slow delays. It is written from the final SDC
 # without its driving cells, which would otherwise enter every arc of the model. The kit
 # has one set of extraction rules, so the SPEF of every corner holds the same parasitics.
+# The mode SDCs name their driving cell without its library, so that they read at any corner.
 VIEWS := $(ROUTE_WORK)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func mbist shift
@@ -127,6 +128,7 @@ views: $(ROUTE_WORK)/final.gds $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl
 	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
 	    CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef || exit 1; \
+	  sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS)/melanite_btb_$$mode.sdc || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
 	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
@@ -138,8 +140,9 @@ views: $(ROUTE_WORK)/final.gds $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl
 	cp $(ROUTE_WORK)/final.gds $(VIEWS)/melanite_btb.gds
 	ls -l $(VIEWS)
 
-# Views against the routed database: the LEF's size, pins and layers against the DEF, the
-# netlist's instances against the DEF and its equivalence with the RTL, and each corner's
+# Views against the routed database: each mode's SDC read at every corner with its slack
+# recorded, the LEF's size, pins and layers against the DEF, the netlist's instances against
+# the DEF and its equivalence with the RTL, and each corner's
 # Liberty against the routed block's own timing with SPEF at the link ports. The model is
 # timed by OpenSTA as one cell in a top that only wires it to its ports. Its setup and hold
 # arcs carry the block's derates and its clock-to-output arcs do not, so that top derates
@@ -164,6 +167,13 @@ views-check: views
 	    sta -no_init -exit scripts/views_ports.tcl > $(VIEWS_CHECK)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_CHECK)/model_$$corner.log; exit 1; }; \
 	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_modes.tcl RUN_LOG_NAME_STEM=7_views_check_$${mode}_$$corner \
+	    CORNERS=$$corner VIEW_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/$(VIEWS)/melanite_btb_$$mode.sdc \
+	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef \
+	    VIEWS_MODES_REPORT=$(CURDIR)/$(VIEWS_CHECK)/modes.txt || exit 1; \
+	done; done
+	cat $(VIEWS_CHECK)/modes.txt
 	$(call prove,$(EQCHECK_DIR)/views,$(VIEWS)/melanite_btb.v)
 	-$(call run_eqcheck,$(EQCHECK_DIR)/views)
 	python3 scripts/check_views.py check --def $(ROUTE_WORK)/final.def --lef $(VIEWS)/melanite_btb.lef \
@@ -174,8 +184,16 @@ views-check: views
 
 # The bad case takes a LEF with another size and one pin on another layer, a netlist with one
 # cell swapped, and the fast corner's model in place of the slow one; the check must fail on
-# each fault listed in views_bad.expect.
+# each fault listed in views_bad.expect. A mode SDC that names the slow library must not read
+# at the fast corner.
 views-check-selftest: views-check
+	sed 's/^set_driving_cell /&-library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 /' $(VIEWS)/melanite_btb_func.sdc \
+	  > $(VIEWS_CHECK)/bad_func.sdc
+	if $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_modes.tcl RUN_LOG_NAME_STEM=7_views_check_bad \
+	  CORNERS=ff VIEW_MODE=func VIEWS_MODE_SDC=$(CURDIR)/$(VIEWS_CHECK)/bad_func.sdc \
+	  VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ff.spef VIEWS_MODES_REPORT=$(CURDIR)/$(VIEWS_CHECK)/bad_modes.txt \
+	  > $(VIEWS_CHECK)/bad_modes.log 2>&1; then echo "a mode SDC naming the slow library read at FF"; exit 1; fi
+	grep -F "no library is named asap7sc7p5t_INVBUF_RVT_SS_nldm_211120" $(VIEWS_CHECK)/bad_modes.log
 	sed -f tests/cases/views_abstract_bad.sed $(VIEWS)/melanite_btb.lef > $(VIEWS_CHECK)/bad.lef
 	sed -f tests/cases/views_netlist_bad.sed $(VIEWS)/melanite_btb.v > $(VIEWS_CHECK)/bad.v
 	! cmp -s $(VIEWS)/melanite_btb.lef $(VIEWS_CHECK)/bad.lef
