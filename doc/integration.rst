@@ -1,172 +1,267 @@
-================================
+==============================
 Melanite-BTB integration notes
-================================
+==============================
 
 ``melanite_btb`` is the branch target buffer and fetch target queue of one
-core. It takes redirects, retire updates and direction overrides on its west
-edge, sends fetch block predictions and prefetch probes from its east edge, and
-has the register ring, scan and BIST on its north edge. Each of the 96 cores
-has one instance. The port list, transfer rules, reset values, register map
-and every collision rule are in the Melanite-BTB interface document. These
-notes cover what the surrounding core and chip must provide.
+core, and each of the chip's 96 cores has one instance. It is a hard block
+with 11 SRAM macros, clocked by the core clock ``clk`` and the ring clock
+``ring_clk``. The block takes redirects, retire updates and direction
+overrides on its west edge, sends queue entries and prefetch probes from its
+east edge, and has the register ring, scan, BIST, clocks and resets on its
+north edge. The south edge has no pins. Ports, transfer rules, reset values,
+the register map and the rules of each link are defined in the Melanite-BTB
+interface document. These notes give what the chip must provide around the
+block.
+
+Figures come from layout F4 (RTL of commit e5b1342), its whole sign-off run
+SO4, the grid run G1 and the views run V1, as named in each table. ``make
+views-figures`` regenerates the pin, strap and clock figures, and ``make
+views-check`` the view comparisons, on whatever layout ``make`` builds.
 
 
-Ports and edges
-===============
+Outline and pins
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 14 54
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value
+     - Run
+   * - Die (the LEF's size), west to east by south to north
+     - 157.734 by 100.170 um
+     - F4
+   * - Core
+     - 153.414 by 95.850 um, 2.16 um inside the die
+     - F4
+   * - Signal pins, supply pins
+     - 402 on M4 and M5, VDD and VSS on M9
+     - F4, V1
+
+Each signal pin is a 0.024 by 0.084 um shape that touches the die edge, on M4
+on the west and east edges and on M5 on the north edge. Inside the die all
+layers are blocked, so the chip's wires reach a pin from outside the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 7 8 6 13 10 10
 
    * - Interface
+     - Ports
+     - Pins
      - Side
-     - Clock
-     - Budget at the port (ns)
-   * - Redirect ``redir_*``
+     - Layer
+     - Span (um)
+     - In (ns)
+     - Out (ns)
+   * - Redirect
+     - ``redir_*``
+     - 54
      - west
-     - ``clk``
-     - 0.60 in and out
-   * - Retire update ``upd_*``
+     - M4
+     - y 34.3 to 53.9
+     - 0.60
+     - 0.60
+   * - Retire update
+     - ``upd_*``
+     - 97
      - west
-     - ``clk``
-     - 0.50 in and out
-   * - Direction override ``ovr_*``
+     - M4
+     - y 6.3 to 34.0
+     - 0.50
+     - 0.50
+   * - Direction override
+     - ``ovr_*``
+     - 12
      - west
-     - ``clk``
-     - 0.55 in and out
-   * - Queue entry ``fq_*``
+     - M4
+     - y 66.3 to 69.4
+     - 0.55
+     - 0.55
+   * - Queue entry and credit
+     - ``fq_*``
+     - 58
      - east
-     - ``clk``
-     - 0.55 out, 0.45 in (``fq_credit``)
-   * - Prefetch probe ``pf_*``
+     - M4
+     - y 80.9 to 97.4
+     - 0.45 (``fq_credit``)
+     - 0.55
+   * - Prefetch probe
+     - ``pf_*``
+     - 42
      - east
-     - ``clk``
-     - 0.45 in and out
-   * - Ring ``ring_*``
+     - M4
+     - y 8.7 to 20.5
+     - 0.45 (``pf_ready``)
+     - 0.45
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - 111
      - north
-     - ``ring_clk``
-     - 4.0 in and out
+     - M5
+     - x 91.6 to 123.6
+     - 4.0
+     - 4.0
    * - Scan
+     - ``scan_*``, ``test_mode``
+     - 20
      - north
-     - both, in ``shift``
-     - 4.0 in and out
-   * - BIST, clocks, resets
+     - M5
+     - x 5.5 to 25.6
+     - 4.0 in ``shift``
+     - 4.0 in ``shift``
+   * - BIST
+     - ``mbist_mode``, ``bist_*``
+     - 4
      - north
+     - M5
+     - x 73.7 to 74.6
      - asynchronous
-     - none
+     - asynchronous
+   * - Clocks and resets
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - 4
+     - north
+     - M5
+     - x 82.4 to 123.9
+     - asynchronous
+     -
 
-Every output comes straight from a register, and every link input is
-registered before use. A budget is the external delay that the core may use,
-counted from the mean clock arrival at the block's port registers, with a
-``BUFx4_ASAP7_75t_R`` driver and a 10 fF load assumed at each port. The ready
-outputs take their link's budget.
+Pin positions are from F4 (``make views-figures``). A budget is the external
+delay that the chip may use, counted from the mean clock arrival at the
+block's port registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and
+10 fF on each output. The least external delay is 0 in both directions. The
+outputs come straight from registers, the link inputs are registered before
+use, and each ready output takes its link's budget. The register ring's
+budgets count on ``ring_clk``, all others on ``clk``. In ``func`` and ``mbist``
+modes the scan ports on ``clk`` carry 0.5 ns each way and ``scan_in[8]`` and
+``scan_out[8]`` 4.0 ns.
+
+``rst_n``, ``ring_rst_n``, ``bist_start`` and ``mbist_mode`` each enter a
+two-flop synchronizer. Only their wire to the first stage is bounded, to
+1.25 ns, and they have no hold check. ``bist_done`` and ``bist_fail`` are held
+from the end of a run to the next start and are read asynchronously, with
+their wire bounded to 1.25 ns. The chip's SDC must carry these bounds itself,
+because the Liberty models leave them out.
 
 
-Clocks and resets
-=================
+Clocks and latency
+==================
 
 ``clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns, asynchronous to each other.
-In ``shift`` mode both clock ports carry the 10 ns scan clock. The block
-contains every crossing between its two clocks, so the chip needs no
-constraint between them beyond the block's own.
+In ``shift`` mode both clock ports carry the 10 ns scan clock. All crossings
+between the two clocks are inside the block, so the chip needs no constraint
+between them.
 
-``rst_n`` and ``ring_rst_n`` may be asserted and released asynchronously. Each
-must stay low for at least 4 cycles of its own clock with that clock running.
-The block synchronizes them and uses them as synchronous resets inside. A
-reset of one domain alone leaves the other running, as the interface document
-describes. After the core reset the block sweeps its tables for 256 cycles,
-keeps every west ready low until then, and waits for a first redirect, which
-may carry any id.
+The budgets count from the mean arrival at the port registers, which lies
+behind the clock pin by the block's own tree. The chip's tree must therefore
+reach the block's clock pin earlier than its neighbours' registers by that
+latency, so that the port registers and the neighbours' registers see the same
+edge. The chip's tree builder must treat the block's clock pin as a sink with
+this insertion delay. The Liberty models also give the block's tree as clock
+tree arcs on each clock pin.
 
-Fetch must be reset together with the block's core domain, so that it holds no
-entry and returns no credit after the reset. The back end and the direction
-predictor must hold no entry and no request from before the reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
+   * - Latency at the port registers (ps), mean (skew)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, 931 port registers
+     - 286.5 (27.1)
+     - 206.3 (13.4)
+     - 162.1 (10.5)
+   * - ``ring_clk``, 54 port registers
+     - 92.7 (2.5)
+     - 67.4 (5.2)
+     - 53.6 (6.4)
 
-Obligations of fetch
-====================
-
-* Take every entry sent with ``fq_valid``. The link has no ready signal.
-* Hold at most 5 entries, and return one credit on ``fq_credit`` for every
-  entry that leaves the buffer, consumed, discarded or flushed. Credits are
-  returned one per cycle, from the cycle after the entry leaves.
-* Watch the west ports. At every edge where a redirect or an override is
-  transferred, drop every held entry younger than the named id, and drop an
-  entry arriving at that edge or the next one when it is younger. Return a
-  credit for each.
-* On receiving an entry with id ``r``, discard every held entry whose id ``x``
-  has ``(x - r) mod 64 < 32`` and return a credit for each. This applies
-  whether or not an entry with id ``r`` is held. After the flush above it
-  matters only for an entry sent again after a disagreeing override.
-* Flush the buffer, returning the credits, when the block enters ``mbist``
-  mode.
-
-The block keeps one credit in reserve for the first entry after a redirect or
-an override. Together with the flush, this puts the first entry after a
-redirect on the east port 4 cycles after the redirect is accepted, also while
-fetch is stalled. With credits returned in the cycle after each entry arrives,
-the link carries one entry per cycle.
+These figures are from V1, with the routed parasitics and a
+``BUFx4_ASAP7_75t_R`` driving the clock port. SO4 measured 285 ps at SS and a
+worst port skew of 16.6 ps against a limit of 62.5 ps.
 
 
-Obligations of the back end and the direction predictor
-=======================================================
+Resets
+======
 
-Both name queue entries by the 6-bit id that fetch passes on with each entry.
-Each keeps a list of the newest 28 entries it has received and not dropped,
-and names only ids in that list. An entry received with the list full pushes
-out the oldest, which is never named again. The margin of 4 below the live
-window of 32 covers the entries that can be in fetch or on the link. The
-block drops a redirect or override that names an id which is no longer live,
-without notice.
+Each domain has its own active-low reset, synchronized inside and used as a
+synchronous reset. Each must be held low for at least 4 cycles of its own
+clock with that clock running.
 
-``redir_ready`` and ``ovr_ready`` are high in every cycle outside reset, the
-initialization sweep and ``mbist`` mode, so a request is taken in the cycle in
-which it is presented and nothing is held at the port. Both requesters watch
-both west ports. At every edge where a redirect or an override is
-transferred, each drops every entry younger than the named id and cancels its
-pending requests that name those ids. This applies to overrides that agree as
-well, because the block discards the younger entries of every override it
-accepts and predicts them again. The requesters cannot see whether an
-override changed its entry.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-When an entry arrives whose id does not follow the last one received, it is an
-entry sent again after a disagreeing override. Every earlier copy of that id
-and of the younger ids is then dropped, with the pending requests that name
-the younger ids. A request naming the arriving id itself stays valid, because
-both copies are the same fetch block.
+   * - Reset
+     - Alone it does
+     - Meanwhile the other domain
+   * - ``rst_n``
+     - Returns every west and east output, the credits (5) and the
+       registers to their reset values. After its release the block sweeps
+       its tables, with the west ready outputs low, for at most 264 ``clk``
+       cycles, and then waits for a first redirect, which may carry any id.
+     - The ring runs on. Packets for this node leave at once with data 0 and
+       the status bit set, and a write is dropped.
+   * - ``ring_rst_n``
+     - Lowers ``ring_in_ready`` and ``ring_out_valid`` and loses a packet
+       held in the node. ``ring_in_ready`` rises within 4 ring clock cycles of
+       the release.
+     - Prediction, updates and probes go on, and the registers keep their
+       values.
 
-When a redirect naming ``r`` is transferred, the direction predictor must
-cancel a pending override of ``r``, and it must not override ``r`` while that
-entry is live, its copy sent again included. An override that disagreed would
-otherwise undo the redirect.
+At power-up both resets are asserted with both clocks running, and they may
+be released in either order. Fetch is reset together with the core domain,
+so that it holds no entry and returns no credit afterwards, and the back end
+and the direction predictor drop all entries and requests from before the
+reset. A ring access that arrives within 3 ring clock cycles of a change of
+``rst_n`` may get either answer, so the ring's master waits that long after
+releasing ``rst_n`` before it counts on a normal answer.
 
-A redirect and an override may arrive in the same cycle. The one naming the
-older id takes effect and the other is dropped, and the redirect wins a tie.
-The dropped request names an entry that the winner discards.
 
-On a core reset and on entering ``mbist`` mode, both drop every entry and
-every pending request. After the sweep that follows, the block takes the first
-redirect with any id, and the ids start again from it.
+Neighbours
+==========
 
-The back end sends, through ``upd_*``, each retired taken branch that the
-block did not predict with the right target. A correctly predicted branch
-needs no update. Updates with ``upd_taken`` low are accepted and ignored. For
-a return, ``upd_target`` is not used.
-
-The direction predictor overrides conditional branches only. An override
-that repeats one already applied agrees, and a second branch of the same block
-may be overridden after the first.
+Fetch, the back end and the direction predictor must keep the rules of the
+interface document's sections "Obligations of fetch" and "Obligations of the
+back end and the direction predictor". In short, fetch takes every entry sent
+with ``fq_valid`` (the queue link has no ready signal), holds at most 5
+entries and returns a credit for each entry that leaves its buffer, and both
+requesters name only the 28 newest entries that they have received and not
+dropped. All three drop their entries and requests on a core reset and on
+entry into ``mbist`` mode.
 
 
 Register ring
 =============
 
-The node sits on a 100 MHz valid and ready ring. ``ring_node_id`` must be
-static and may change only while ``ring_rst_n`` is low. A packet addressed to
-another node passes after one ring clock. A packet for this node is answered
-within 8 ring clock cycles, and while the core is in reset it is answered at
-once with data 0 and the status bit set. CONTROL (address 0x000) holds the
-prediction and prefetch enables, both on after reset.
+The node sits on a 100 MHz valid and ready ring. Its input link
+(``ring_in_*``) has the ready output ``ring_in_ready``, and its output link
+(``ring_out_*``) takes the ready input ``ring_out_ready``. A transfer happens
+at a ``ring_clk`` edge at which valid and ready are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Behaviour
+     - Rule
+   * - Packet for another node
+     - Leaves on ``ring_out_*`` one ring clock after it was taken, when the
+       output register is free, in arrival order.
+   * - Packet for this node (``addr[15:9]`` equals ``ring_node_id``)
+     - Answered within 8 ring clock cycles while ``ring_out_ready`` is high.
+   * - ``ring_in_ready`` low
+     - During the ring reset, while an access is in its handshake with the
+       core domain, and while the output register holds a packet that
+       ``ring_out_ready`` has not taken.
+   * - ``ring_node_id``
+     - A strap. It may change only while ``ring_rst_n`` is low.
+
+CONTROL (address 0x000) holds the prediction and prefetch enables, both on
+after reset. The ring node works in all modes except ``shift``.
 
 
 Scan
@@ -174,7 +269,7 @@ Scan
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 15 15 35
+   :widths: 16 14 14 16 40
 
    * - Mode
      - ``scan_en``
@@ -185,86 +280,292 @@ Scan
      - 0
      - 0
      - 0
-     - 1.25 ns and 10 ns
+     - ``clk`` 1.25 ns, ``ring_clk`` 10 ns
    * - ``mbist``
      - 0
      - 0
      - 1
-     - 1.25 ns and 10 ns
+     - ``clk`` 1.25 ns, ``ring_clk`` 10 ns
    * - ``shift``
      - 1
      - 1
      - 0
      - Both 10 ns
 
-There are 9 chains. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
-``ring_clk``, so no chain crosses a domain. ``test_mode`` opens every clock
-gate.
+Each flop is on one of 9 chains, and no chain crosses a clock domain, so
+none needs a lockup latch. ``test_mode`` opens all clock gates. Each scan
+flop passes on the complement of its data, so a chain of odd length returns
+the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 14 14 16
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 875
+     - inverted
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 875
+     - inverted
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 876
+     - true
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 875
+     - inverted
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 875
+     - inverted
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 876
+     - true
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 875
+     - inverted
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk``
+     - 876
+     - true
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``ring_clk``
+     - 59
+     - inverted
+
+The lengths are those of F4 (7,062 flops) and follow the netlist, and the
+chain report of each layout gives them. The scan shift simulation
+(``make scan-shift``) has shifted all nine chains of F4 from end to end. No
+capture cycle and no test pattern has been run.
 
 
 Memory BIST
 ===========
 
-1. Raise ``mbist_mode``. The block drops its queue and holds every ready
-   output, ``fq_valid`` and ``pf_valid`` low. Fetch, the back end and the
+1. Raise ``mbist_mode``. The block drops its queue and holds the ready
+   outputs, ``fq_valid`` and ``pf_valid`` low. Fetch, the back end and the
    direction predictor drop their entries and requests.
 2. After at least 4 ``clk`` cycles, raise ``bist_start`` for at least 3
-   cycles.
-3. Wait for ``bist_done``, at most 4,000 ``clk`` cycles. ``bist_fail`` is then
-   the result, and BIST_STATUS (address 0x001) on the ring gives the result
-   of each macro.
+   cycles, then lower it for at least 3.
+3. Wait for ``bist_done``, at most 4,000 ``clk`` cycles (5 us). ``bist_fail``
+   is then the result.
 4. Lower ``mbist_mode``. The block sweeps its tables and waits for a first
    redirect.
 
-The results stay valid until the next start or core reset.
-
-
-Hand-off views
-==============
+All 11 macros run March C- in parallel at the core clock. ``bist_done``,
+``bist_fail`` and the result of each macro hold until the next start or core
+reset, and leaving ``mbist`` mode during a run stops it with ``bist_done`` at
+0. The ring also reads the result in ``mbist`` and ``func`` mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout with the macros merged
-   * - LEF
-     - Abstract with pins, obstructions and supply pins
-   * - Liberty
-     - Timing model of the block at the slow and the fast corner
-   * - Netlist
-     - Final Verilog netlist, scan stitched
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - Constraints of each mode (``func``, ``mbist``, ``shift``)
-   * - Power
-     - Full-load, half-load and idle figures, with the SRAM parts marked as
-       estimates
+   * - BIST_STATUS (ring address 0x001) bits
+     - Meaning
+   * - 0
+     - Done
+   * - 1
+     - Fail, the OR of bits 12 to 2
+   * - 2 to 9
+     - Fail of way 0 to way 7
+   * - 10
+     - Fail of the LRU macro
+   * - 11, 12
+     - Fail of the queue's fetch copy and prefetch copy
 
-The Makefile builds every view from a clean checkout. Timing and power figures
-that include the SRAM macros rest on their single typical view and are
-estimates.
+BIST passes in the sign-off command's simulation of the final netlist (SO4).
+
+
+Supplies and bumps
+==================
+
+M1 to M7 carry the block's signals and its lower grid. M8 and M9 carry only
+power: M8 as 0.48 um straps on a 1.056 um pitch, and M9 as north-south straps
+that are the block's supply pins. The chip lands its VDD and VSS bumps on
+those M9 straps and adds no wire of its own on M8 or M9 over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - VDD
+     - VSS
+   * - M9 straps (pins), width, pitch
+     - 30, 1.6 um, 5.2 um, x 1.86 to 152.66 um
+     - 29, 1.6 um, 5.2 um, x 4.46 to 150.06 um
+   * - Bump pads, 16 um, on a 50 um pitch
+     - centres at x 49.5, 99.5, 149.5 um and y 16, 66 um
+     - centres at x 24.5, 74.5, 124.5 um and y 41, 91 um
+   * - Static drop at full-load power (SO4)
+     - 1.09% (7.7 mV)
+     - 1.77% (12.4 mV)
+   * - The same at 1.25 times full load
+     - 1.36%
+     - 2.21%
+   * - Share of the 3% limit, left for the chip
+     - 45%, 1.64% of the supply
+     - 74%, 0.79% of the supply
+
+Strap and pad positions are from F4 and G1, relative to the die's lower left
+corner. The drop is the block's own, from the M9 points under each pad to the
+cells, in SO4's analysis of the workload run (82.6 mW, of which 79.1 mW is the
+macros' estimate). The chip's drop in the bumps, the package and its own grid
+adds to it and must stay within what is left of the 3% limit. The drop
+figures rest on the estimated macro power.
+
+
+Keep-outs
+=========
+
+The LEF blocks M1 to M9 over the whole die, so the chip places no cell and
+routes no wire over the block. The only connections made inside the outline
+are the bumps on the M9 supply straps. The signal pins are reached from
+outside the west, east and north edges, on the pins' own layers.
 
 
 Power
 =====
 
-In idle (queue full, no updates) every root clock gate is closed and no macro
-is clocked. What remains is the short free-running clock to the root gates,
-the synchronizers, the ring node and leakage. Each data and id input bit of
-the redirect, override, update and ring links passes an isolation cell that
-its valid bit enables, right behind its port buffer, so the neighbours need
-not hold those inputs while valid is low. Values that change there still
-switch the port buffers and the isolation cells' inputs, which the idle
-figures with random inputs include (run PW8 in the run records).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 16 16 18
+
+   * - Workload
+     - Standard cells (mW)
+     - Macros, estimate (mW)
+     - Total (mW)
+     - Cells against full load
+     - Run
+   * - Full load
+     -
+     -
+     -
+     -
+     -
+   * - Half load
+     -
+     -
+     -
+     -
+     -
+   * - Idle
+     -
+     -
+     -
+     -
+     -
+
+The power runs of the final layout fill this table. The workloads are those
+of the specification's section "Power", and macro power is an estimate.
 
 
-Open items
-==========
+Views
+=====
 
-The block is not signed off: the half-load standard-cell power misses its
-limit of 60% of full load (``signoff/pending``). The figures of the sign-off
-run and the power runs are listed in the README and the run records.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 20 22
+
+   * - View
+     - File (``build/route/views/``)
+     - Corner or mode
+     - Target
+   * - Layout
+     - ``melanite_btb.gds``
+     - none
+     - ``make views``
+   * - Abstract
+     - ``melanite_btb.lef``
+     - none
+     - ``make views``
+   * - Timing model
+     - ``melanite_btb_ss.lib``, ``melanite_btb_tt.lib``, ``melanite_btb_ff.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``make views``
+   * - Netlist
+     - ``melanite_btb.v``
+     - none
+     - ``make views``
+   * - Parasitics
+     - ``melanite_btb_ss.spef``, ``melanite_btb_tt.spef``, ``melanite_btb_ff.spef``
+     - SS, TT, FF
+     - ``make views``
+   * - Constraints
+     - ``melanite_btb_func.sdc``, ``melanite_btb_mbist.sdc``,
+       ``melanite_btb_shift.sdc``
+     - ``func``, ``mbist``, ``shift``
+     - ``make views``
+
+``make views-check`` compares each view with the routed database, and V1 in
+the run records gives the results on F4.
+
+Each timing model is written in a session that loads its corner alone. It
+holds the ports' setup, hold and clock-to-output arcs on ``clk`` and
+``ring_clk``, and the clock tree's least and greatest delay. The models are
+written with ``scan_en``, ``test_mode`` and ``mbist_mode`` free, so each arc
+is the worst over the three modes, and without a driving cell on any port.
+Their setup and hold arcs include the block's 5% on-chip variation, and their
+clock-to-output arcs do not. The chip must therefore derate the
+model's cell delays by 5% early and late, as it derates its own cells, and
+must not derate its timing checks. With that derate the models matched the
+routed block at all 374 link ports to within 0.6 ps at each corner (V1). They
+leave out the asynchronous inputs' bounds, which the chip's SDC carries.
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics. The SDC of each mode is written from the routed database,
+and its port budgets count from a register clock pin inside the block, so it
+serves with the netlist and SPEF, not with the models. The netlist has no
+fill, decap or tap cells and no supply connections, and it is proved
+equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V1). The scan
+path and the macros' insides are outside that proof.
+
+
+Not signed off
+==============
+
+The block is not signed off. The half-load standard-cell power is 79.5% of
+full load against a limit of 60% (PW7), and the placed cell count is below the
+plan's estimate. Both stand in the sign-off configuration's pending list. In
+addition:
+
+* All figures here are from F4. The final layout (die of 1.6:1) has not been
+  built, checked or measured.
+* Timing and power through the macros rest on their typical-only Liberty and
+  on estimated macro power, in all views and figures.
+* The sign-off command's DRC ran on its sample of 36 of the die's 176
+  windows (SO3).
+* Scan has only been shifted in simulation. No capture and no test pattern
+  has been run.
+* The block has not been timed within a chip, and its hold margin at FF is
+  8.1 ps (SO4).
