@@ -175,10 +175,10 @@ is no link port and is no longer compared. The chip's SDC must carry that
 bound.
 
 The mode SDCs are written with all three corners loaded, and their
-``set_driving_cell`` lines named the slow buffer library. At the fast corner
-the SDC then stopped with ``set_driving_cell: no library is named
-asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``. The library is now left out of those
-lines, and that SDC is the read-back's bad case.
+``set_driving_cell`` lines named the slow buffer library. At the fast corner,
+where that library is not loaded, reading the SDC stopped at its first
+``set_driving_cell`` line. The library is now left out of those lines, and an
+SDC with it put back is the read-back's bad case.
 
 The clock report run on the final stage (``make clock-report
 CLOCK_STAGE=6_final``) gives 204.3 ps at the port registers at SS, because its
@@ -232,7 +232,8 @@ Bad cases
    * - FF model against SS timing
      - 726 slack faults, ``fq_valid`` setup 939 ps in the model against 688 ps
    * - func SDC naming the slow library, read at FF
-     - ``set_driving_cell: no library is named ...``, the session fails
+     - The read stops at the first ``set_driving_cell`` line and the run
+       fails
 
 
 Not checked
