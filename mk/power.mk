@@ -1,7 +1,7 @@
 POWER_WORK := build/power
 POWER_RUNS := workload idle half
 POWER_NETLIST ?= build/route/final.v
-POWER_SPEF ?= build/route/views/melanite_btb_slow.spef
+POWER_SPEF ?= build/route/views/melanite_btb_tt.spef
 POWER_THREADS ?= 4
 POWER_TOP := melanite_btb_power
 POWER_INPUTS ?= quiet

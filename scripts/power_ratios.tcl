@@ -22,8 +22,7 @@ proc readable {path} {
 # inputs
 set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set netlist [readable [setting POWER_NETLIST $root/build/route/final.v]]
-# The layout writes no typical SPEF, so the slow extraction stands in for it.
-set spef [readable [setting POWER_SPEF $root/build/route/views/melanite_btb_slow.spef]]
+set spef [readable [setting POWER_SPEF $root/build/route/views/melanite_btb_tt.spef]]
 set sdc [readable [setting POWER_SDC $root/constraints/func.sdc]]
 set scope [setting POWER_VCD_SCOPE melanite_btb_power/bench/dut]
 set min_annotated_pct [setting POWER_MIN_ANNOTATED_PCT 99.9]
