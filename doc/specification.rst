@@ -473,8 +473,8 @@ Ports
 
 The 402 pins come to 163 on the west edge, 100 on the east and 139 on the
 north. The busiest edge, the west, then has one pin per 0.67 um, which is
-about 14 tracks of M4. Pins are placed on M4 and M6 on the west and east edges
-and on M5 on the north edge. The detailed port list, transfer
+about 14 tracks of M4. Pins are placed on M4 on the west and east edges and on
+M5 on the north edge. The detailed port list, transfer
 rules, reset values and register map are in the interface document.
 
 
