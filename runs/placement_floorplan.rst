@@ -162,7 +162,9 @@ lies whole inside the shorter die.
      - 0
 
 The flow's figures above are from its own final timing. The sign-off
-command's placement, grid, macro, electrical, slack and IR checks passed on
-P5 (run ``o1``), with a static drop of 1.08% on VDD and 1.74% on VSS, against
-1.09% and 1.77% on F4 (SO4).
+command's placement, grid, macro, clock, electrical, slack and IR checks
+passed on P5 (run ``o1``): die area 15,796 um2, worst setup slack +54.4 ps at
+SS and hold +11.0 ps at FF, port register skew 15.9 ps, and a static drop of
+1.08% on VDD and 1.74% on VSS, against +61.9 ps, +8.1 ps, 1.09% and 1.77% on
+F4 (SO4).
 
