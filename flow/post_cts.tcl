@@ -37,6 +37,98 @@ proc driver_of {net} {
   return ""
 }
 
+# delay behind the gates at the top of the tree
+# The tree builder balances a short gated branch with a chain of buffers in front of its
+# gate, and that chain runs whenever the branch above it does. A chain that feeds one gate
+# alone is moved behind that gate, so that it stops with the branch. This is done for the
+# gates on the free-running tree and for the gates fixed at the clock port. The chain goes
+# to the far end of the gate's wire, so that the gate still drives that wire and the branch
+# arrives as before.
+proc top_gates {} {
+  set gates {}
+  set pending [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set fixed [expr {[$inst getPlacementStatus] eq "FIRM"}]
+      if {[string match BUF* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $gated]
+          }
+        }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {!$gated || $fixed} {
+          lappend gates $inst
+        }
+        if {$fixed && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+proc buffer_io {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+set moved 0
+foreach gate [top_gates] {
+  set clock_pin [$gate findITerm CLK]
+  set chain {}
+  set net [$clock_pin getNet]
+  while {[llength [$net getITerms]] == 2 && [$net getBTerms] eq ""} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set net [[lindex [buffer_io $driver] 0] getNet]
+  }
+  if {![llength $chain]} continue
+  set top_net $net
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  foreach buffer $chain {
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  set last_output [[lindex [buffer_io [lindex $chain 0]] 1] getNet]
+  set first_input [lindex [buffer_io [lindex $chain end]] 0]
+  $clock_pin disconnect
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $last_output
+    }
+  }
+  $first_input disconnect
+  $first_input connect $gated_net
+  $clock_pin connect $top_net
+  incr moved [llength $chain]
+  puts "clock gate [$gate getName]: [llength $chain] buffers moved behind it"
+}
+puts "buffers moved behind the gates at the top of the tree: $moved"
+
 # macro clock pins onto the register tree
 # Each macro gets a buffer of its own beside the nearest leaf buffer of its branch that
 # clocks registers directly, driven from that leaf's input net. The macro then arrives with

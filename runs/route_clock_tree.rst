@@ -82,3 +82,181 @@ The ECO stage found nothing to repair on R2 and wrote no database. Run once
 on a copy with a forced hold target of 20 ps, it inserted 4,121 hold buffers,
 raised hold at the fast corner from 11.4 to 26.3 ps, kept setup at 75.2 ps
 and ended with no router marker. That layout was not kept.
+
+
+Clock tree runs C0 to C4: unit gates at the clock port
+======================================================
+
+In F4 the five unit gates (``u_lookup_gate`` and the rest) were ordinary
+placed cells, and the tree builder treats a movable clock gate like a buffer
+of its own tree. C0 repeats trial X1 of the power record inside the clock
+tree stage: the gates were put beside the clock port and left movable, and
+the built tree was the same as P5's. Read right after the tree was built,
+before any later step, the lookup gate stood at (74.5, 51.0) um, 0.2 um from
+where placement had put it, and was still movable. The gates had not drifted
+back through legalization or clustering; the builder had placed them again. With the gates in the middle of the die, the free-running part of the
+tree in P5 is the trunk from the port down to the root buffer near the
+centre (83.7, 51.8) and the chains that delay the short branches: the mbist
+gate, the seven inferred gates of the ring node and the 16 registers on the
+clock itself (synchronizers and ring node) all need the 270 ps that the
+deepest gated branch takes.
+
+Every clock gate that the RTL instantiates for a unit, a stage or a register
+bank (instance name ``u_*_gate.u_icg``, the macro gates aside) is now put on
+free sites beside the clock port and marked firm before the tree is built
+(C1). The gates stayed there::
+
+   clock gate u_lookup_gate.u_icg fixed at (84.02, 96.93), 3.5 um from the clock port
+   clock gate u_mbist_gate.u_icg fixed at (84.02, 95.58), 4.8 um from the clock port
+   clock gates at the clock port: 5
+
+The builder then balanced the short branches by chains in front of their
+gates, which still run in every cycle: the mbist gate sat behind eight
+free-running buffers, and the free-running tree grew to 42 buffers, with a
+skew of 39 ps in the builder's own report. After the tree is built, a chain
+that feeds one gate alone is moved behind that gate (C2)::
+
+   clock gate u_queue_gate.u_icg: 1 buffers moved behind it
+   clock gate u_mbist_gate.u_icg: 5 buffers moved behind it
+   buffers moved behind the gates at the top of the tree: 17
+
+In C2 the chain stayed beside the gate, so the weak gate no longer drove the
+long wire to its branch, and the mbist registers arrived 24 ps early (235 ps
+against 259 ps at SS), which put the port registers 37 ps from their mean.
+C4 moves the chain to the far end of the gate's wire, and the registers
+arrive at 260 ps again. The same step applies to gates fixed at the port
+below another such gate, which the stage gates of the lookup and queue work
+are. No buffer other than the builder's own sits on a clock net of the
+routed netlist of C4, and the enables of the gates at the port, which
+started at -132 ps before repair after the tree, end with positive slack.
+
+.. list-table:: Standard-cell power at the typical corner in mW, clock branches at full load (cells in brackets)
+   :header-rows: 1
+
+   * - Group
+     - F4, PW7 (held)
+     - P5, held
+     - C4, held
+     - F4, PW8 (random)
+     - C4, random
+   * - Free-running clock
+     - 0.187 (27)
+     - 0.155 (21)
+     - 0.161 (25)
+     - 0.187 (27)
+     - 0.161 (25)
+   * - Lookup root branch
+     - 0.464 (51)
+     - 0.498 (59)
+     - 0.504 (60)
+     - 0.464 (51)
+     - 0.504 (60)
+   * - Queue root branch
+     - 0.273 (31)
+     - 0.275 (31)
+     - 0.294 (33)
+     - 0.273 (31)
+     - 0.294 (33)
+   * - Prefetch root branch
+     - 0.113 (16)
+     - 0.161 (24)
+     - 0.174 (25)
+     - 0.113 (16)
+     - 0.174 (25)
+   * - Update root branch
+     - 0.129 (16)
+     - 0.185 (26)
+     - 0.199 (27)
+     - 0.129 (16)
+     - 0.199 (27)
+   * - Full load
+     - 3.322
+     - 3.437
+     - 3.516
+     - 3.562
+     - 3.758
+   * - Idle
+     - 0.240 (7.2%)
+     - 0.206 (6.0%)
+     - 0.213 (6.1%)
+     - 0.486 (13.6%)
+     - 0.461 (12.3%)
+   * - Half load
+     - 2.642 (79.5%)
+     - 2.702 (78.6%)
+     - 2.761 (78.5%)
+     - 2.889 (81.1%)
+     - 3.010 (80.1%)
+
+P5 is the 1.6:1 outline with the F4 tree scripts. On the RTL of the freeze
+the change does not pay. The gated branches in C4 each run their own trunk
+from the port, and the free-running tree keeps what the ring node and the
+synchronizers need (a chain of about 20 buffers to the north edge), so full
+load rose by 0.08 mW and half load by 0.06 mW over P5, and both ratios stayed
+where they were. The lookup, queue and prefetch root branches still run in
+every cycle at half load, as they did in F4.
+
+The flow's final timing of C4 gave setup +50.8 ps at SS and hold +12.7 ps at
+FF, with no overflow at global route and no router marker. The sign-off
+command's slack, clock and electrical checks passed on it (run ``c4``):
+setup +63.9 ps, hold +11.5 ps, port register skew 19.4 ps, clock slew
+32.9 ps (P5, run ``o1``: +54.4 ps, +11.0 ps, 15.9 ps and 34.4 ps). The
+lookup macros arrive 24 to 32 ps after the registers' mean at SS
+(``make clock-report`` after the tree), against 19 to 31 ps in P5 and 9 to
+21 ps in F4; the ways 2, 5, 6 and 7 are beyond the aim of about 25 ps in
+both 1.6:1 layouts.
+
+The same scripts were run once on a scratch merge of the stage and bank
+gates of the lookup and queue work (their first versions, not part of this
+repository), with the tree scripts of P5 (M0) and of C4 (M). The name
+pattern picked up all 19 gates of that RTL, and 12 buffers were moved behind
+five of them. Power is from ``make power-ratios`` with held inputs:
+
+.. list-table:: Merged RTL, standard-cell power in mW
+   :header-rows: 1
+
+   * - Figure
+     - M0, tree of P5
+     - M, tree of C4
+   * - Free-running clock
+     - 0.213 (30 cells)
+     - 0.146 (22 cells)
+   * - Full load
+     - 3.008
+     - 3.116
+   * - Idle
+     - 0.267 (8.9%)
+     - 0.198 (6.4%)
+   * - Half load
+     - 2.269 (75.4%)
+     - 2.327 (74.7%)
+   * - Setup, hold (flow, SS and FF)
+     - +48.8 ps, +5.8 ps
+     - +66.5 ps, +10.9 ps
+   * - Overflow at global route
+     - 4
+     - 2
+
+With stage gates the trade is plain. Idle falls by 0.07 mW, because every
+branch stops at the port, but each stage gate at the port drives its own
+trunk out to its registers, where in M0 the stages shared the trunk of their
+unit, so full load rises by 0.11 mW and half load by 0.06 mW. The half-load
+ratio moves by less than a point in either RTL, and only because full load
+rises with it. The tree alone does not close the half-load target.
+
+Trials that were not kept:
+
+- Adding ``BUFx4f`` to the tree's buffer list (C3), so that the delay chains
+  would use smaller cells, gave 1,141 clock buffers instead of 1,021, with 76
+  buffers on the lookup root branch and 57 on the queue root branch, and an
+  overflow of 4 at global route.
+- The router's own tree repair after the chains were moved (on C2) judged
+  its rounds by setup slack before timing repair and left the mbist
+  registers 24 ps early.
+- Hanging the macro gates at the macro pin instead of halfway from the leaf
+  moved the lookup macros to 20 to 31 ps after the registers' mean, too
+  little to keep.
+
+Not run on C4 or M: the whole sign-off, the equivalence proof and the
+testbench on the routed netlist. The merged RTL was not checked beyond the
+flow's own timing and the power runs.
