@@ -94,8 +94,9 @@ tree stage: the gates were put beside the clock port and left movable, and
 the built tree was the same as P5's. Read right after the tree was built,
 before any later step, the lookup gate stood at (74.5, 51.0) um, 0.2 um from
 where placement had put it, and was still movable. The gates had not drifted
-back through legalization or clustering; the builder had placed them again. With the gates in the middle of the die, the free-running part of the
-tree in P5 is the trunk from the port down to the root buffer near the
+back through legalization or clustering; the builder had placed them again.
+With the gates in the middle of the die, the free-running part of the tree
+in P5 is the trunk from the port down to the root buffer near the
 centre (83.7, 51.8) and the chains that delay the short branches: the mbist
 gate, the seven inferred gates of the ring node and the 16 registers on the
 clock itself (synchronizers and ring node) all need the 270 ps that the
@@ -243,6 +244,12 @@ trunk out to its registers, where in M0 the stages shared the trunk of their
 unit, so full load rises by 0.11 mW and half load by 0.06 mW. The half-load
 ratio moves by less than a point in either RTL, and only because full load
 rises with it. The tree alone does not close the half-load target.
+
+A third merge layout (M1) fixed only the five unit gates at the port and left
+the stage and bank gates to the builder. It routed with setup +48.2 ps and
+hold +6.0 ps, 22 free-running buffers and an overflow of 5 at global route.
+Its power run stopped while the timer read the parasitics (``Error: stoll``,
+twice, also with the SPEF written again), so M1 has no power figures.
 
 Trials that were not kept:
 
