@@ -248,8 +248,9 @@ rises with it. The tree alone does not close the half-load target.
 A third merge layout (M1) fixed only the five unit gates at the port and left
 the stage and bank gates to the builder. It routed with setup +48.2 ps and
 hold +6.0 ps, 22 free-running buffers and an overflow of 5 at global route.
-Its power run stopped while the timer read the parasitics (``Error: stoll``,
-twice, also with the SPEF written again), so M1 has no power figures.
+Its power run stopped while the timer read the activity of the full-load run
+(``Error: stoll``, twice), so M1 has no power figures. The cause was not
+looked into.
 
 Trials that were not kept:
 
