@@ -96,9 +96,9 @@ foreach gate [top_gates] {
     lappend chain $driver
     set net [[lindex [buffer_io $driver] 0] getNet]
   }
-  if {![llength $chain]} continue
-  set top_net $net
   set gated_net [[$gate findITerm GCLK] getNet]
+  if {![llength $chain] || $gated_net eq "NULL"} continue
+  set top_net $net
   set sum_x 0
   set sum_y 0
   set count 0
@@ -109,8 +109,10 @@ foreach gate [top_gates] {
     incr sum_y $y
     incr count
   }
-  foreach buffer $chain {
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  if {$count} {
+    foreach buffer $chain {
+      $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
   }
   set last_output [[lindex [buffer_io [lindex $chain 0]] 1] getNet]
   set first_input [lindex [buffer_io [lindex $chain end]] 0]
