@@ -84,8 +84,8 @@ raised hold at the fast corner from 11.4 to 26.3 ps, kept setup at 75.2 ps
 and ended with no router marker. That layout was not kept.
 
 
-Clock tree runs C0 to C4: unit gates at the clock port
-======================================================
+Clock tree runs C0 to C4: unit gates at the clock port (not kept)
+=================================================================
 
 In F4 the five unit gates (``u_lookup_gate`` and the rest) were ordinary
 placed cells, and the tree builder treats a movable clock gate like a buffer
@@ -103,8 +103,8 @@ clock itself (synchronizers and ring node) all need the 270 ps that the
 deepest gated branch takes.
 
 Every clock gate that the RTL instantiates for a unit, a stage or a register
-bank (instance name ``u_*_gate.u_icg``, the macro gates aside) is now put on
-free sites beside the clock port and marked firm before the tree is built
+bank (instance name ``u_*_gate.u_icg``, the macro gates aside) was put on
+free sites beside the clock port and marked firm before the tree was built
 (C1). The gates stayed there::
 
    clock gate u_lookup_gate.u_icg fixed at (84.02, 96.93), 3.5 um from the clock port
@@ -114,8 +114,8 @@ free sites beside the clock port and marked firm before the tree is built
 The builder then balanced the short branches by chains in front of their
 gates, which still run in every cycle: the mbist gate sat behind eight
 free-running buffers, and the free-running tree grew to 42 buffers, with a
-skew of 39 ps in the builder's own report. After the tree is built, a chain
-that feeds one gate alone is moved behind that gate (C2)::
+skew of 39 ps in the builder's own report. After the tree was built, a chain
+that fed one gate alone was moved behind that gate (C2)::
 
    clock gate u_queue_gate.u_icg: 1 buffers moved behind it
    clock gate u_mbist_gate.u_icg: 5 buffers moved behind it
@@ -124,8 +124,8 @@ that feeds one gate alone is moved behind that gate (C2)::
 In C2 the chain stayed beside the gate, so the weak gate no longer drove the
 long wire to its branch, and the mbist registers arrived 24 ps early (235 ps
 against 259 ps at SS), which put the port registers 37 ps from their mean.
-C4 moves the chain to the far end of the gate's wire, and the registers
-arrive at 260 ps again. The same step applies to gates fixed at the port
+C4 moved the chain to the far end of the gate's wire, and the registers
+arrived at 260 ps again. The same step applied to gates fixed at the port
 below another such gate, which the stage gates of the lookup and queue work
 are. No buffer other than the builder's own sits on a clock net of the
 routed netlist of C4, and the enables of the gates at the port, which
@@ -139,58 +139,67 @@ started at -132 ps before repair after the tree, end with positive slack.
      - P5, held
      - C4, held
      - F4, PW8 (random)
+     - P5, random
      - C4, random
    * - Free-running clock
      - 0.187 (27)
      - 0.155 (21)
      - 0.161 (25)
      - 0.187 (27)
+     - 0.155 (21)
      - 0.161 (25)
    * - Lookup root branch
      - 0.464 (51)
      - 0.498 (59)
      - 0.504 (60)
      - 0.464 (51)
+     - 0.498 (59)
      - 0.504 (60)
    * - Queue root branch
      - 0.273 (31)
      - 0.275 (31)
      - 0.294 (33)
      - 0.273 (31)
+     - 0.275 (31)
      - 0.294 (33)
    * - Prefetch root branch
      - 0.113 (16)
      - 0.161 (24)
      - 0.174 (25)
      - 0.113 (16)
+     - 0.161 (24)
      - 0.174 (25)
    * - Update root branch
      - 0.129 (16)
      - 0.185 (26)
      - 0.199 (27)
      - 0.129 (16)
+     - 0.185 (26)
      - 0.199 (27)
    * - Full load
      - 3.322
      - 3.437
      - 3.516
      - 3.562
+     - 3.630
      - 3.758
    * - Idle
      - 0.240 (7.2%)
      - 0.206 (6.0%)
      - 0.213 (6.1%)
      - 0.486 (13.6%)
+     - 0.403 (11.1%)
      - 0.461 (12.3%)
    * - Half load
      - 2.642 (79.5%)
      - 2.702 (78.6%)
      - 2.761 (78.5%)
      - 2.889 (81.1%)
+     - 2.900 (79.9%)
      - 3.010 (80.1%)
 
 P5 is the 1.6:1 outline with the F4 tree scripts. On the RTL of the freeze
-the change does not pay. The gated branches in C4 each run their own trunk
+the change does not pay, with held or with random idle inputs. The gated branches in C4 each run their own trunk
 from the port, and the free-running tree keeps what the ring node and the
 synchronizers need (a chain of about 20 buffers to the north edge), so full
 load rose by 0.08 mW and half load by 0.06 mW over P5, and both ratios stayed
@@ -244,6 +253,13 @@ trunk out to its registers, where in M0 the stages shared the trunk of their
 unit, so full load rises by 0.11 mW and half load by 0.06 mW. The half-load
 ratio moves by less than a point in either RTL, and only because full load
 rises with it. The tree alone does not close the half-load target.
+
+The scripts of C4 (commits fe24b20 and 3ab4607) were taken out of the flow
+again, which builds the tree of P5. On the RTL of the freeze they raise
+power at every load, by 0.08 mW at full load and 0.06 mW at half load with
+held inputs, and idle with random inputs from 11.1% to 12.3% of full load.
+With stage gates they trade 0.07 mW of idle for 0.06 mW at half load, while
+idle already meets its limit and half load does not.
 
 A third merge layout (M1) fixed only the five unit gates at the port and left
 the stage and bank gates to the builder. It routed with setup +48.2 ps and
