@@ -11,6 +11,7 @@ module melanite_btb_power;
   realtime window_start;
   longint start_cycle;
   int unsigned errors;
+  bit     whole_run;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -41,9 +42,13 @@ module melanite_btb_power;
         settle_cycles = 400;
         window_cycles = 2400;
       end
+      // Every other run is measured whole, from the release of the first
+      // core reset to the bench's own end.
       default: begin
-        $display("POWER FAIL no power window for test %s", test_name);
-        $fatal(1, "power harness");
+        whole_run = 1'b1;
+        @(posedge bench.rst_n);
+        settle_cycles = 0;
+        window_cycles = 0;
       end
     endcase
 
@@ -52,6 +57,9 @@ module melanite_btb_power;
     start_cycle = bench.cycle;
     $dumpfile(dump_file);
     $dumpvars(0, bench.dut);
+
+    if (whole_run)
+      forever @(posedge bench.clk);
 
     // end the run with the window, because $dumpoff has no effect in this
     // simulator and the dump would otherwise run on to the end of the test
@@ -65,6 +73,19 @@ module melanite_btb_power;
     end
     $display("POWER RUN DONE");
     $finish;
+  end
+
+  // A whole run ends with the bench's $finish, after its own verdict.
+  final begin
+    if (whole_run) begin
+      errors = bench.bench_errors + bench.board.errors;
+      $display("POWER WINDOW %s %0.3f %0.3f ns cycles %0d to %0d", test_name, window_start, $realtime,
+               start_cycle, bench.cycle);
+      if (errors != 0)
+        $display("POWER FAIL %0d bench errors in the run", errors);
+      else
+        $display("POWER RUN DONE");
+    end
   end
 
 endmodule
