@@ -6,7 +6,7 @@ POWER_THREADS ?= 4
 POWER_TOP := melanite_btb_power
 POWER_INPUTS ?= quiet
 
-.PHONY: power-ratios power-ratios-selftest
+.PHONY: power-ratios power-ratios-selftest power-figures power-figures-selftest
 
 # cell models from the typical Liberty
 POWER_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -59,12 +59,16 @@ ifeq ($(filter quiet random,$(POWER_INPUTS)),)
 endif
 POWER_DUMP := $(POWER_WORK)/gl/$(POWER_INPUTS)
 
-# activity of each run's window
-$(POWER_DUMP)/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
-	mkdir -p $(@D)
-	$< +verilator+quiet +test=$* +seed=1 +period_ns=1.25 $(POWER_INPUT_FLAGS.$(POWER_INPUTS)) +power_vcd=$@ \
-	  > $(@D)/$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/$*.log; exit 1; }
-	grep -q '^POWER RUN DONE' $(@D)/$*.log || { rm -f $@; exit 1; }
+# activity of each run's window, with either stimulus
+define power_dump
+$(POWER_WORK)/gl/$(1)/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
+	mkdir -p $$(@D)
+	$$< +verilator+quiet +test=$$* +seed=1 +period_ns=1.25 $(POWER_INPUT_FLAGS.$(1)) +power_vcd=$$@ \
+	  > $$(@D)/$$*.log 2>&1 || { rm -f $$@; tail -20 $$(@D)/$$*.log; exit 1; }
+	grep -q '^POWER RUN DONE' $$(@D)/$$*.log || { rm -f $$@; exit 1; }
+endef
+$(foreach inputs,quiet random,$(eval $(call power_dump,$(inputs))))
+.PRECIOUS: $(POWER_WORK)/gl/%.vcd
 
 power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	@echo "activity: gate-level simulation of $(POWER_NETLIST), dumped in these windows"
@@ -93,3 +97,59 @@ power-ratios-selftest:
 	  > $(POWER_WORK)/selftest/groups_missing.log 2>&1
 	grep -q 'POWER GROUPS FAIL cannot read' $(POWER_WORK)/selftest/groups_missing.log
 	@echo "pass power-ratios-selftest (the missing activity and instance files fail as they must)"
+
+# measure only, no ratios: runs, folder of their activity files, log
+power_measure = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_RATIOS=0 POWER_RUN_LIST="$(1)" \
+  $(foreach run,$(1),POWER_VCD_$(shell echo $(run) | tr a-z A-Z)=$(2)/$(run).vcd) \
+  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_ratios.tcl > $(3).new 2>&1 \
+  || { grep 'POWER FAIL' $(3).new || tail -5 $(3).new; exit 1; }; \
+  mv $(3).new $(3)
+
+# standard cells and the macro estimate of the three workloads, with either stimulus
+POWER_FIGURES := $(POWER_WORK)/figures
+
+$(POWER_FIGURES)/%.log: $(addprefix $(POWER_WORK)/gl/%/,$(addsuffix .vcd,$(POWER_RUNS))) $(POWER_SPEF) scripts/power_ratios.tcl
+	mkdir -p $(@D)
+	rm -f $(POWER_FIGURES)/power_figures.rst
+	$(call power_measure,$(POWER_RUNS),$(POWER_WORK)/gl/$*,$@)
+
+power-figures: $(POWER_FIGURES)/quiet.log $(POWER_FIGURES)/random.log
+	rm -f $(POWER_FIGURES)/power_figures.rst
+	python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --out $(POWER_FIGURES)/power_figures.rst \
+	  quiet=$(POWER_FIGURES)/quiet.log random=$(POWER_FIGURES)/random.log
+
+# Each bad report, activity file or window must fail with its own message, and
+# so must a comparison with a run that draws less than the others.
+POWER_SELFTEST := $(POWER_WORK)/selftest/figures
+
+define power_figures_case
+	! python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --out $(POWER_SELFTEST)/$(1).rst $(4) quiet=$(2) \
+	  > $(POWER_SELFTEST)/$(1).out 2>&1
+	grep -q '$(3)' $(POWER_SELFTEST)/$(1).out
+endef
+
+power-figures-selftest: $(POWER_FIGURES)/quiet.log
+	rm -rf $(POWER_SELFTEST)
+	mkdir -p $(POWER_SELFTEST)/novcd $(POWER_SELFTEST)/undone $(POWER_SELFTEST)/pins
+	! POWER_RATIOS=0 POWER_RUN_LIST="workload half" POWER_VCD_WORKLOAD=$(POWER_WORK)/gl/quiet/workload.vcd \
+	  sta -no_init -no_splash -exit scripts/power_ratios.tcl > $(POWER_SELFTEST)/no_run.out 2>&1
+	grep -q 'POWER FAIL POWER_VCD_HALF names no activity file' $(POWER_SELFTEST)/no_run.out
+	grep -v '^power split half' $< > $(POWER_SELFTEST)/no_split.log
+	$(call power_figures_case,no_split,$(POWER_SELFTEST)/no_split.log,split line of run half)
+	sed 's/^POWER MEASURED .*/POWER MEASURED workload half/' $< > $(POWER_SELFTEST)/no_idle.log
+	$(call power_figures_case,no_idle,$(POWER_SELFTEST)/no_idle.log,holds the runs half workload)
+	grep -v '^POWER MEASURED' $< > $(POWER_SELFTEST)/truncated.log
+	$(call power_figures_case,truncated,$(POWER_SELFTEST)/truncated.log,does not end with POWER MEASURED)
+	cp $(POWER_WORK)/gl/quiet/idle.log $(POWER_SELFTEST)/novcd/idle.log
+	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/novcd/idle.vcd#' $< > $(POWER_SELFTEST)/novcd.log
+	$(call power_figures_case,novcd,$(POWER_SELFTEST)/novcd.log,cannot read $(POWER_SELFTEST)/novcd/idle.vcd)
+	grep -v '^POWER RUN DONE' $(POWER_WORK)/gl/quiet/idle.log > $(POWER_SELFTEST)/undone/idle.log
+	ln -s $(CURDIR)/$(POWER_WORK)/gl/quiet/idle.vcd $(POWER_SELFTEST)/undone/idle.vcd
+	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/undone/idle.vcd#' $< > $(POWER_SELFTEST)/undone.log
+	$(call power_figures_case,undone,$(POWER_SELFTEST)/undone.log,has no complete power window)
+	cp $(POWER_WORK)/gl/quiet/idle.log $(POWER_SELFTEST)/pins/idle.log
+	sed '/ ce_in \$$end/d' $(POWER_WORK)/gl/quiet/idle.vcd > $(POWER_SELFTEST)/pins/idle.vcd
+	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/pins/idle.vcd#' $< > $(POWER_SELFTEST)/pins.log
+	$(call power_figures_case,pins,$(POWER_SELFTEST)/pins.log,lacks the enable pins of 9 macros)
+	$(call power_figures_case,less,$<,FAIL run workload draws more standard-cell power than idle,--compare-with idle)
+	@echo "pass power-figures-selftest (the bad reports, activity files and comparison fail as they must)"

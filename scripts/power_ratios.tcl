@@ -30,8 +30,15 @@ set min_annotated_pct [setting POWER_MIN_ANNOTATED_PCT 99.9]
 set idle_limit_pct 15.0
 set half_limit_pct 60.0
 
+# Other runs can be measured alone, without the ratios, which need all three.
+set runs [setting POWER_RUN_LIST {workload idle half}]
+set ratios [setting POWER_RATIOS 1]
+if {$ratios && [lsort $runs] ne {half idle workload}} {
+    fail "the ratios need the runs workload, idle and half, not $runs"
+}
+
 set activity [dict create]
-foreach run {workload idle half} {
+foreach run $runs {
     set variable POWER_VCD_[string toupper $run]
     if {![info exists ::env($variable)]} {
         fail "$variable names no activity file"
@@ -56,6 +63,9 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
 foreach library $libraries {
     read_liberty $library
 }
+puts "corner typical (TT), [llength $libraries] Liberty files"
+puts "netlist $netlist"
+puts "parasitics $spef"
 
 # routed design
 read_verilog $netlist
@@ -114,9 +124,21 @@ proc group_power_mw {} {
     return [list [expr {($total - $macro - $pad) * 1e3}] [expr {$macro_internal * 1e3}]]
 }
 
+# standard cells' internal, switching and leakage power in mW
+proc cell_split_mw {} {
+    set power [sta::design_power [sta::cmd_scene]]
+    set split {}
+    foreach kind {0 1 2} {
+        set cells [expr {[lindex $power $kind] - [lindex $power [expr {16 + $kind}]] \
+            - [lindex $power [expr {20 + $kind}]]}]
+        lappend split [expr {$cells * 1e3}]
+    }
+    return $split
+}
+
 set power [dict create]
 set macro_power [dict create]
-foreach run {workload idle half} {
+foreach run $runs {
     set count [read_activity $scope [dict get $activity $run]]
     set total [pin_total]
     set annotated [expr {100.0 * $count / $total}]
@@ -132,6 +154,14 @@ foreach run {workload idle half} {
     dict set power $run $cells
     dict set macro_power $run $macros
     puts [format "power %s: standard cells %.4f mW, macro internal %.4f mW" $run $cells $macros]
+    lassign [cell_split_mw] internal switching leakage
+    puts [format "power split %s: internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
+        $run $internal $switching $leakage]
+}
+
+if {!$ratios} {
+    puts "POWER MEASURED [join $runs]"
+    exit 0
 }
 
 # figures and limits
