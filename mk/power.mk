@@ -6,7 +6,7 @@ POWER_THREADS ?= 4
 POWER_TOP := melanite_btb_power
 POWER_INPUTS ?= quiet
 
-.PHONY: power-ratios power-ratios-selftest power-figures power-figures-selftest
+.PHONY: power-ratios power-ratios-selftest power-figures power-figures-selftest power-runs
 
 # cell models from the typical Liberty
 POWER_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -68,7 +68,7 @@ $(POWER_WORK)/gl/$(1)/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
 	grep -q '^POWER RUN DONE' $$(@D)/$$*.log || { rm -f $$@; exit 1; }
 endef
 $(foreach inputs,quiet random,$(eval $(call power_dump,$(inputs))))
-.PRECIOUS: $(POWER_WORK)/gl/%.vcd
+.PRECIOUS: $(POWER_WORK)/gl/%.vcd $(POWER_WORK)/busiest/%.vcd
 
 power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	@echo "activity: gate-level simulation of $(POWER_NETLIST), dumped in these windows"
@@ -118,6 +118,31 @@ power-figures: $(POWER_FIGURES)/quiet.log $(POWER_FIGURES)/random.log
 	python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --out $(POWER_FIGURES)/power_figures.rst \
 	  quiet=$(POWER_FIGURES)/quiet.log random=$(POWER_FIGURES)/random.log
 
+# every run of the bench against the full-load run, over the bench's windows and
+# over the busiest stretch of each run by the count of net changes
+POWER_RUNS_WORK := $(POWER_WORK)/runs
+POWER_BUSIEST_CYCLES := 1000
+
+$(POWER_RUNS_WORK)/bench_%.log: $(addprefix $(POWER_WORK)/gl/%/,$(addsuffix .vcd,$(BENCH_RUNS))) $(POWER_SPEF) \
+  scripts/power_ratios.tcl
+	mkdir -p $(@D)
+	rm -f $(POWER_RUNS_WORK)/power_runs_$*.rst
+	$(call power_measure,$(BENCH_RUNS),$(POWER_WORK)/gl/$*,$@)
+
+$(POWER_WORK)/busiest/%.vcd: $(POWER_WORK)/gl/%.vcd scripts/power_window.py
+	python3 scripts/power_window.py --cycles $(POWER_BUSIEST_CYCLES) $< $@
+
+$(POWER_RUNS_WORK)/busiest_%.log: $(addprefix $(POWER_WORK)/busiest/%/,$(addsuffix .vcd,$(BENCH_RUNS))) $(POWER_SPEF) \
+  scripts/power_ratios.tcl
+	mkdir -p $(@D)
+	rm -f $(POWER_RUNS_WORK)/power_runs_$*.rst
+	$(call power_measure,$(BENCH_RUNS),$(POWER_WORK)/busiest/$*,$@)
+
+power-runs: $(POWER_RUNS_WORK)/bench_$(POWER_INPUTS).log $(POWER_RUNS_WORK)/busiest_$(POWER_INPUTS).log
+	rm -f $(POWER_RUNS_WORK)/power_runs_$(POWER_INPUTS).rst
+	python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --compare-with workload \
+	  --out $(POWER_RUNS_WORK)/power_runs_$(POWER_INPUTS).rst $(addprefix $(POWER_INPUTS)=,$^)
+
 # Each bad report, activity file or window must fail with its own message, and
 # so must a comparison with a run that draws less than the others.
 POWER_SELFTEST := $(POWER_WORK)/selftest/figures
@@ -152,4 +177,10 @@ power-figures-selftest: $(POWER_FIGURES)/quiet.log
 	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/pins/idle.vcd#' $< > $(POWER_SELFTEST)/pins.log
 	$(call power_figures_case,pins,$(POWER_SELFTEST)/pins.log,lacks the enable pins of 9 macros)
 	$(call power_figures_case,less,$<,FAIL run workload draws more standard-cell power than idle,--compare-with idle)
-	@echo "pass power-figures-selftest (the bad reports, activity files and comparison fail as they must)"
+	! python3 scripts/power_window.py --cycles 1000 $(POWER_SELFTEST)/undone/idle.vcd $(POWER_SELFTEST)/cut.vcd \
+	  > $(POWER_SELFTEST)/cut_undone.out 2>&1
+	grep -q 'has no complete power window' $(POWER_SELFTEST)/cut_undone.out
+	! python3 scripts/power_window.py --cycles 2000 $(POWER_WORK)/gl/quiet/idle.vcd $(POWER_SELFTEST)/cut.vcd \
+	  > $(POWER_SELFTEST)/cut_long.out 2>&1
+	grep -q 'not more than 2000' $(POWER_SELFTEST)/cut_long.out
+	@echo "pass power-figures-selftest (the bad reports, activity files, windows and comparison fail as they must)"
