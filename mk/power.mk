@@ -5,8 +5,9 @@ POWER_SPEF ?= build/route/views/melanite_btb_slow.spef
 POWER_THREADS ?= 4
 POWER_TOP := melanite_btb_power
 POWER_INPUTS ?= quiet
+POWER_BUDGET ?= signoff/power_budget.txt
 
-.PHONY: power-ratios power-ratios-selftest power-figures power-figures-selftest power-runs
+.PHONY: power-ratios power-ratios-selftest power-figures power-figures-selftest power-runs power-budget-selftest
 
 # cell models from the typical Liberty
 POWER_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -81,7 +82,8 @@ power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_ratios.tcl 2>&1 \
 	  | grep -v '^Warning 1212' | tee -a $(POWER_DUMP)/power_ratios.log || status=1; \
 	echo "standard-cell power by clock branch and cell kind, mW" | tee -a $(POWER_DUMP)/power_ratios.log; \
-	python3 scripts/power_groups.py $(POWER_NETLIST) $(addprefix $(POWER_DUMP)/instances_,workload.txt half.txt idle.txt) \
+	python3 scripts/power_groups.py --budget $(POWER_BUDGET) $(POWER_NETLIST) \
+	  $(addprefix $(POWER_DUMP)/instances_,workload.txt half.txt idle.txt) \
 	  | tee -a $(POWER_DUMP)/power_ratios.log || status=1; \
 	exit $$status
 
@@ -184,3 +186,32 @@ power-figures-selftest: $(POWER_FIGURES)/quiet.log
 	  > $(POWER_SELFTEST)/cut_long.out 2>&1
 	grep -q 'not more than 2000' $(POWER_SELFTEST)/cut_long.out
 	@echo "pass power-figures-selftest (the bad reports, activity files, windows and comparison fail as they must)"
+
+# The example budget carries the group figures of layout F4 (run PW7) as
+# placeholders. Without a group's row, with a row of no group, with an
+# unparsed line or with zero budgets the comparison must fail.
+POWER_BUDGET_EXAMPLE := tests/power/budget_example.txt
+POWER_BUDGET_TEST := $(POWER_WORK)/selftest/budget
+
+define power_budget_case
+	! python3 scripts/power_groups.py --budget $(POWER_BUDGET_TEST)/$(1).txt $(POWER_NETLIST) \
+	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/$(1).out 2>&1
+	grep -q '$(2)' $(POWER_BUDGET_TEST)/$(1).out
+endef
+
+power-budget-selftest:
+	rm -rf $(POWER_BUDGET_TEST)
+	mkdir -p $(POWER_BUDGET_TEST)
+	python3 scripts/power_groups.py --budget $(POWER_BUDGET_EXAMPLE) $(POWER_NETLIST) \
+	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/example.out 2>&1 || true
+	! grep 'POWER GROUPS FAIL' $(POWER_BUDGET_TEST)/example.out
+	grep 'POWER BUDGET' $(POWER_BUDGET_TEST)/example.out
+	grep -v '^logic |' $(POWER_BUDGET_EXAMPLE) > $(POWER_BUDGET_TEST)/no_row.txt
+	$(call power_budget_case,no_row,has no row for the group logic)
+	{ cat $(POWER_BUDGET_EXAMPLE); echo 'clock, no such branch | 0.1 | 0.1'; } > $(POWER_BUDGET_TEST)/no_group.txt
+	$(call power_budget_case,no_group,no such branch of .* is not in)
+	{ cat $(POWER_BUDGET_EXAMPLE); echo 'logic 0.60 0.50'; } > $(POWER_BUDGET_TEST)/unparsed.txt
+	$(call power_budget_case,unparsed,unparsed line)
+	sed -E 's/[0-9]+\.[0-9]+/0.0/g' $(POWER_BUDGET_EXAMPLE) > $(POWER_BUDGET_TEST)/zero.txt
+	$(call power_budget_case,zero,POWER BUDGET FAIL)
+	@echo "pass power-budget-selftest (the example budget is compared, and the bad budgets fail as they must)"

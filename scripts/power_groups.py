@@ -86,11 +86,74 @@ def branch(cells, driven, loads, source):
     return buffers, gates, sinks
 
 
+def read_budget(path):
+    """Group budgets in mW at full and half load, from lines of GROUP | FULL | HALF."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    budget = {}
+    row = re.compile(r"^([^|#]*[^|#\s])\s*\|\s*([0-9]+(?:\.[0-9]+)?)\s*\|\s*([0-9]+(?:\.[0-9]+)?)\s*$")
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = row.match(text)
+        if not match:
+            fail(f"unparsed line {number} of {path}: {text}")
+        group = match.group(1).strip()
+        if group in budget:
+            fail(f"group {group} appears twice in {path}")
+        budget[group] = (float(match.group(2)), float(match.group(3)))
+    if not budget:
+        fail(f"no budget rows in {path}")
+    return budget
+
+
+def compare_budget(path, totals):
+    budget = read_budget(path)
+    measured = {label: (row[1], row[2]) for label, row in totals.items()}
+    measured["standard cells"] = tuple(sum(row[index] for row in totals.values()) for index in (1, 2))
+    unbudgeted = [label for label in measured if label not in budget and label != "standard cells"]
+    if unbudgeted:
+        more = f" and {len(unbudgeted) - 1} more" if len(unbudgeted) > 1 else ""
+        fail(f"{path} has no row for the group {unbudgeted[0]}{more}")
+    unmeasured = [label for label in budget if label not in measured]
+    if unmeasured:
+        fail(f"the group {unmeasured[0]} of {path} is not in the netlist's groups")
+
+    over = 0
+    print(f"budget of standard-cell power from {path}, mW")
+    print(f"{'group':40} {'full':>8} {'budget':>8} {'margin':>8}   {'half':>8} {'budget':>8} {'margin':>8}")
+    for label in sorted(budget, key=lambda name: (name == "standard cells", -budget[name][0])):
+        full, half = measured[label]
+        full_budget, half_budget = budget[label]
+        marks = [value > limit + 5e-5 for value, limit in ((full, full_budget), (half, half_budget))]
+        over += any(marks)
+        note = "  over" if any(marks) else ""
+        full_margin, half_margin = (round(limit - value, 4) + 0.0 for value, limit in
+                                    ((full, full_budget), (half, half_budget)))
+        print(f"{label:40} {full:8.4f} {full_budget:8.4f} {full_margin:8.4f}   "
+              f"{half:8.4f} {half_budget:8.4f} {half_margin:8.4f}{note}")
+    if over:
+        print(f"POWER BUDGET FAIL {over} of {len(budget)} groups over budget")
+        return 1
+    print(f"POWER BUDGET PASS {len(budget)} groups within budget")
+    return 0
+
+
 def main():
-    if len(sys.argv) != 2 + len(RUNS):
-        fail("usage: power_groups.py NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
-    cells, driven, loads = read_netlist(sys.argv[1])
-    power = {run: read_power(path) for run, path in zip(RUNS, sys.argv[2:])}
+    arguments = sys.argv[1:]
+    budget = None
+    if arguments[:1] == ["--budget"]:
+        if len(arguments) < 2:
+            fail("--budget names no file")
+        budget = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1 + len(RUNS):
+        fail("usage: power_groups.py [--budget FILE] NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
+    cells, driven, loads = read_netlist(arguments[0])
+    power = {run: read_power(path) for run, path in zip(RUNS, arguments[1:])}
     for run in RUNS:
         missing = [name for name in cells if name not in power[run]]
         if missing:
@@ -164,7 +227,10 @@ def main():
         print(f"{label:40} {row[0]:6d} " + " ".join(f"{value:9.4f}" for value in row[1:]) + ratio)
     sums = [sum(row[index] for row in totals.values()) for index in range(1, len(RUNS) + 1)]
     print(f"{'standard cells':40} {len(group):6d} " + " ".join(f"{value:9.4f}" for value in sums))
+    if budget:
+        return compare_budget(budget, totals)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
