@@ -5,8 +5,9 @@ POWER_SPEF ?= build/route/views/melanite_btb_tt.spef
 POWER_THREADS ?= 4
 POWER_TOP := melanite_btb_power
 POWER_INPUTS ?= quiet
+POWER_BUDGET ?= signoff/power_budget.txt
 
-.PHONY: power-ratios power-ratios-selftest
+.PHONY: power-ratios power-ratios-selftest power-figures power-figures-selftest power-runs power-budget-selftest
 
 # cell models from the typical Liberty
 POWER_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -59,12 +60,16 @@ ifeq ($(filter quiet random,$(POWER_INPUTS)),)
 endif
 POWER_DUMP := $(POWER_WORK)/gl/$(POWER_INPUTS)
 
-# activity of each run's window
-$(POWER_DUMP)/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
-	mkdir -p $(@D)
-	$< +verilator+quiet +test=$* +seed=1 +period_ns=1.25 $(POWER_INPUT_FLAGS.$(POWER_INPUTS)) +power_vcd=$@ \
-	  > $(@D)/$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/$*.log; exit 1; }
-	grep -q '^POWER RUN DONE' $(@D)/$*.log || { rm -f $@; exit 1; }
+# activity of each run's window, with either stimulus
+define power_dump
+$(POWER_WORK)/gl/$(1)/%.vcd: $(POWER_WORK)/gl/obj/V$(POWER_TOP)
+	mkdir -p $$(@D)
+	$$< +verilator+quiet +test=$$* +seed=1 +period_ns=1.25 $(POWER_INPUT_FLAGS.$(1)) +power_vcd=$$@ \
+	  > $$(@D)/$$*.log 2>&1 || { rm -f $$@; tail -20 $$(@D)/$$*.log; exit 1; }
+	grep -q '^POWER RUN DONE' $$(@D)/$$*.log || { rm -f $$@; exit 1; }
+endef
+$(foreach inputs,quiet random,$(eval $(call power_dump,$(inputs))))
+.PRECIOUS: $(POWER_WORK)/gl/%.vcd $(POWER_WORK)/busiest/%.vcd
 
 power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	@echo "activity: gate-level simulation of $(POWER_NETLIST), dumped in these windows"
@@ -77,7 +82,8 @@ power-ratios: $(addprefix $(POWER_DUMP)/,$(addsuffix .vcd,$(POWER_RUNS)))
 	  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_ratios.tcl 2>&1 \
 	  | grep -v '^Warning 1212' | tee -a $(POWER_DUMP)/power_ratios.log || status=1; \
 	echo "standard-cell power by clock branch and cell kind, mW" | tee -a $(POWER_DUMP)/power_ratios.log; \
-	python3 scripts/power_groups.py $(POWER_NETLIST) $(addprefix $(POWER_DUMP)/instances_,workload.txt half.txt idle.txt) \
+	python3 scripts/power_groups.py --budget $(POWER_BUDGET) $(POWER_NETLIST) \
+	  $(addprefix $(POWER_DUMP)/instances_,workload.txt half.txt idle.txt) \
 	  | tee -a $(POWER_DUMP)/power_ratios.log || status=1; \
 	exit $$status
 
@@ -93,3 +99,119 @@ power-ratios-selftest:
 	  > $(POWER_WORK)/selftest/groups_missing.log 2>&1
 	grep -q 'POWER GROUPS FAIL cannot read' $(POWER_WORK)/selftest/groups_missing.log
 	@echo "pass power-ratios-selftest (the missing activity and instance files fail as they must)"
+
+# measure only, no ratios: runs, folder of their activity files, log
+power_measure = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_RATIOS=0 POWER_RUN_LIST="$(1)" \
+  $(foreach run,$(1),POWER_VCD_$(shell echo $(run) | tr a-z A-Z)=$(2)/$(run).vcd) \
+  sta -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_ratios.tcl > $(3).new 2>&1 \
+  || { grep 'POWER FAIL' $(3).new || tail -5 $(3).new; exit 1; }; \
+  mv $(3).new $(3)
+
+# standard cells and the macro estimate of the three workloads, with either stimulus
+POWER_FIGURES := $(POWER_WORK)/figures
+
+$(POWER_FIGURES)/%.log: $(addprefix $(POWER_WORK)/gl/%/,$(addsuffix .vcd,$(POWER_RUNS))) $(POWER_SPEF) scripts/power_ratios.tcl
+	mkdir -p $(@D)
+	rm -f $(POWER_FIGURES)/power_figures.rst
+	$(call power_measure,$(POWER_RUNS),$(POWER_WORK)/gl/$*,$@)
+
+power-figures: $(POWER_FIGURES)/quiet.log $(POWER_FIGURES)/random.log
+	rm -f $(POWER_FIGURES)/power_figures.rst
+	python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --out $(POWER_FIGURES)/power_figures.rst \
+	  quiet=$(POWER_FIGURES)/quiet.log random=$(POWER_FIGURES)/random.log
+
+# every run of the bench against the full-load run, over the bench's windows and
+# over the busiest stretch of each run by the count of net changes
+POWER_RUNS_WORK := $(POWER_WORK)/runs
+POWER_BUSIEST_CYCLES := 1000
+
+$(POWER_RUNS_WORK)/bench_%.log: $(addprefix $(POWER_WORK)/gl/%/,$(addsuffix .vcd,$(BENCH_RUNS))) $(POWER_SPEF) \
+  scripts/power_ratios.tcl
+	mkdir -p $(@D)
+	rm -f $(POWER_RUNS_WORK)/power_runs_$*.rst
+	$(call power_measure,$(BENCH_RUNS),$(POWER_WORK)/gl/$*,$@)
+
+$(POWER_WORK)/busiest/%.vcd: $(POWER_WORK)/gl/%.vcd scripts/power_window.py
+	python3 scripts/power_window.py --cycles $(POWER_BUSIEST_CYCLES) $< $@
+
+$(POWER_RUNS_WORK)/busiest_%.log: $(addprefix $(POWER_WORK)/busiest/%/,$(addsuffix .vcd,$(BENCH_RUNS))) $(POWER_SPEF) \
+  scripts/power_ratios.tcl
+	mkdir -p $(@D)
+	rm -f $(POWER_RUNS_WORK)/power_runs_$*.rst
+	$(call power_measure,$(BENCH_RUNS),$(POWER_WORK)/busiest/$*,$@)
+
+power-runs: $(POWER_RUNS_WORK)/bench_$(POWER_INPUTS).log $(POWER_RUNS_WORK)/busiest_$(POWER_INPUTS).log
+	rm -f $(POWER_RUNS_WORK)/power_runs_$(POWER_INPUTS).rst
+	python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --compare-with workload \
+	  --out $(POWER_RUNS_WORK)/power_runs_$(POWER_INPUTS).rst $(addprefix $(POWER_INPUTS)=,$^)
+
+# Each bad report, activity file or window must fail with its own message, and
+# so must a comparison with a run that draws less than the others.
+POWER_SELFTEST := $(POWER_WORK)/selftest/figures
+
+define power_figures_case
+	! python3 scripts/power_figures.py --netlist $(POWER_NETLIST) --out $(POWER_SELFTEST)/$(1).rst $(4) quiet=$(2) \
+	  > $(POWER_SELFTEST)/$(1).out 2>&1
+	grep -q '$(3)' $(POWER_SELFTEST)/$(1).out
+endef
+
+power-figures-selftest: $(POWER_FIGURES)/quiet.log
+	rm -rf $(POWER_SELFTEST)
+	mkdir -p $(POWER_SELFTEST)/novcd $(POWER_SELFTEST)/undone $(POWER_SELFTEST)/pins
+	! POWER_RATIOS=0 POWER_RUN_LIST="workload half" POWER_VCD_WORKLOAD=$(POWER_WORK)/gl/quiet/workload.vcd \
+	  sta -no_init -no_splash -exit scripts/power_ratios.tcl > $(POWER_SELFTEST)/no_run.out 2>&1
+	grep -q 'POWER FAIL POWER_VCD_HALF names no activity file' $(POWER_SELFTEST)/no_run.out
+	grep -v '^power split half' $< > $(POWER_SELFTEST)/no_split.log
+	$(call power_figures_case,no_split,$(POWER_SELFTEST)/no_split.log,split line of run half)
+	sed 's/^POWER MEASURED .*/POWER MEASURED workload half/' $< > $(POWER_SELFTEST)/no_idle.log
+	$(call power_figures_case,no_idle,$(POWER_SELFTEST)/no_idle.log,holds the runs half workload)
+	grep -v '^POWER MEASURED' $< > $(POWER_SELFTEST)/truncated.log
+	$(call power_figures_case,truncated,$(POWER_SELFTEST)/truncated.log,does not end with POWER MEASURED)
+	cp $(POWER_WORK)/gl/quiet/idle.log $(POWER_SELFTEST)/novcd/idle.log
+	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/novcd/idle.vcd#' $< > $(POWER_SELFTEST)/novcd.log
+	$(call power_figures_case,novcd,$(POWER_SELFTEST)/novcd.log,cannot read $(POWER_SELFTEST)/novcd/idle.vcd)
+	grep -v '^POWER RUN DONE' $(POWER_WORK)/gl/quiet/idle.log > $(POWER_SELFTEST)/undone/idle.log
+	ln -s $(CURDIR)/$(POWER_WORK)/gl/quiet/idle.vcd $(POWER_SELFTEST)/undone/idle.vcd
+	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/undone/idle.vcd#' $< > $(POWER_SELFTEST)/undone.log
+	$(call power_figures_case,undone,$(POWER_SELFTEST)/undone.log,has no complete power window)
+	cp $(POWER_WORK)/gl/quiet/idle.log $(POWER_SELFTEST)/pins/idle.log
+	sed '/ ce_in \$$end/d' $(POWER_WORK)/gl/quiet/idle.vcd > $(POWER_SELFTEST)/pins/idle.vcd
+	sed 's#$(POWER_WORK)/gl/quiet/idle.vcd#$(POWER_SELFTEST)/pins/idle.vcd#' $< > $(POWER_SELFTEST)/pins.log
+	$(call power_figures_case,pins,$(POWER_SELFTEST)/pins.log,lacks the enable pins of 9 macros)
+	$(call power_figures_case,less,$<,FAIL run workload draws more standard-cell power than idle,--compare-with idle)
+	! python3 scripts/power_window.py --cycles 1000 $(POWER_SELFTEST)/undone/idle.vcd $(POWER_SELFTEST)/cut.vcd \
+	  > $(POWER_SELFTEST)/cut_undone.out 2>&1
+	grep -q 'has no complete power window' $(POWER_SELFTEST)/cut_undone.out
+	! python3 scripts/power_window.py --cycles 2000 $(POWER_WORK)/gl/quiet/idle.vcd $(POWER_SELFTEST)/cut.vcd \
+	  > $(POWER_SELFTEST)/cut_long.out 2>&1
+	grep -q 'not more than 2000' $(POWER_SELFTEST)/cut_long.out
+	@echo "pass power-figures-selftest (the bad reports, activity files, windows and comparison fail as they must)"
+
+# The example budget carries the group figures of layout F4 (run PW7) as
+# placeholders. Without a group's row, with a row of no group, with an
+# unparsed line or with zero budgets the comparison must fail.
+POWER_BUDGET_EXAMPLE := tests/power/budget_example.txt
+POWER_BUDGET_TEST := $(POWER_WORK)/selftest/budget
+
+define power_budget_case
+	! python3 scripts/power_groups.py --budget $(POWER_BUDGET_TEST)/$(1).txt $(POWER_NETLIST) \
+	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/$(1).out 2>&1
+	grep -q '$(2)' $(POWER_BUDGET_TEST)/$(1).out
+endef
+
+power-budget-selftest:
+	rm -rf $(POWER_BUDGET_TEST)
+	mkdir -p $(POWER_BUDGET_TEST)
+	python3 scripts/power_groups.py --budget $(POWER_BUDGET_EXAMPLE) $(POWER_NETLIST) \
+	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/example.out 2>&1 || true
+	! grep 'POWER GROUPS FAIL' $(POWER_BUDGET_TEST)/example.out
+	grep 'POWER BUDGET' $(POWER_BUDGET_TEST)/example.out
+	grep -v '^logic |' $(POWER_BUDGET_EXAMPLE) > $(POWER_BUDGET_TEST)/no_row.txt
+	$(call power_budget_case,no_row,has no row for the group logic)
+	{ cat $(POWER_BUDGET_EXAMPLE); echo 'clock, no such branch | 0.1 | 0.1'; } > $(POWER_BUDGET_TEST)/no_group.txt
+	$(call power_budget_case,no_group,no such branch of .* is not in)
+	{ cat $(POWER_BUDGET_EXAMPLE); echo 'logic 0.60 0.50'; } > $(POWER_BUDGET_TEST)/unparsed.txt
+	$(call power_budget_case,unparsed,unparsed line)
+	sed -E 's/[0-9]+\.[0-9]+/0.0/g' $(POWER_BUDGET_EXAMPLE) > $(POWER_BUDGET_TEST)/zero.txt
+	$(call power_budget_case,zero,POWER BUDGET FAIL)
+	@echo "pass power-budget-selftest (the example budget is compared, and the bad budgets fail as they must)"
