@@ -178,26 +178,34 @@ def main():
     if sorted(roots) != sorted(ROOT_GATES):
         fail(f"root gates on the clock port: found {sorted(roots)}")
 
-    def gate_with_branch(gate, label):
+    # instantiated gates below a root gate are the stage and bank gates, and those
+    # in the SRAM wrappers the macro gates; synthesis names the gates it infers
+    def gate_label(gate, unit):
+        if "u_clock_gate" in gate:
+            return "macro gates and their branches"
+        if gate.endswith(".u_icg"):
+            return f"clock, {unit} stage and bank gates"
+        return "inferred gates, free-running clock" if unit == "free-running" else f"inferred gates, {unit} branch"
+
+    def gate_with_branch(gate, unit):
+        label = gate_label(gate, unit)
         group[gate] = label
         below, deeper, _ = branch(cells, driven, loads, gate)
         for name in below:
             group[name] = label
         for inner in deeper:
-            gate_with_branch(inner, label)
+            gate_with_branch(inner, unit)
 
     for gate in port_gates:
         if gate not in roots.values():
-            gate_with_branch(gate, "inferred gates, free-running clock")
+            gate_with_branch(gate, "free-running")
     for unit, gate in roots.items():
         group[gate] = f"clock, {unit} root branch"
         buffers, gates, _ = branch(cells, driven, loads, gate)
         for name in buffers:
             group[name] = f"clock, {unit} root branch"
         for inner in gates:
-            label = "macro gates and their branches" if "u_clock_gate" in inner \
-                else f"inferred gates, {unit} branch"
-            gate_with_branch(inner, label)
+            gate_with_branch(inner, unit)
 
     for name, master in cells.items():
         if name in group or ".u_macro" in name:
