@@ -4,6 +4,7 @@ module btb_full_target
   parameter int FULL_TARGET_DEPTH = 32
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        flush,
 
   // lookup
@@ -77,7 +78,23 @@ module btb_full_target
                    & (entry_tag[clear_index] == {clear_branch[11:0], clear_set[7:INDEX_BITS]})
                    & (entry_slot[clear_index] == clear_branch[14:12]);
 
-  always_ff @(posedge clk) begin
+  // table clock
+  // the entries change only on a flush, a write or a clear, so the gates that
+  // synthesis infers for each entry hang below one gate that stays closed in
+  // every other cycle
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = flush | write_valid | clear_valid;
+
+  btb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (flush) begin
       entry_valid <= '0;
     end else begin

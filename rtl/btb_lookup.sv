@@ -2,10 +2,13 @@ module btb_lookup
   import btb_pkg::*;
 (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             flush,
+  input  logic             bist_mode,
   input  logic             predict_enable,
 
   // ways
+  output logic             way_clk,
   output logic [7:0]       way_enable,
   output logic [7:0]       way_write,
   output logic [7:0]       way_address,
@@ -278,7 +281,48 @@ module btb_lookup
 
   assign write_take = cmd_write_next;
 
-  always_ff @(posedge clk) begin
+  // stage clock gates
+  // each enable is the OR of every condition under which a register behind the
+  // gate may change. the ways take their clock from the stage L gate, so that the
+  // macros and lookup_pc sit on one gated net and the loop keeps its skew.
+  logic issue_enable;
+  logic lookup_stage_enable;
+  logic result_enable;
+  logic issue_clk;
+  logic result_clk;
+
+  assign issue_enable = hold_set | (hold != 2'd0)
+                      | cmd_loop | cmd_alt | cmd_write
+                      | cmd_loop_next | cmd_alt_next | cmd_write_next
+                      | (lookup_valid & lookup_reprobe);
+  assign lookup_stage_enable = flush | bist_mode | lookup_issue | cmd_write
+                             | lookup_valid | lookup_reprobe
+                             | (resume_valid & (override_accept | reprobe_done | alt_from_pending));
+  assign result_enable = flush | lookup_issue | lookup_valid
+                       | pred_valid | (|pred_hit_ways) | count_lookup | count_hit;
+
+  btb_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  btb_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_stage_enable),
+    .test_enable (test_enable),
+    .gated_clk   (way_clk)
+  );
+
+  btb_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     cmd_loop <= cmd_loop_next;
     cmd_alt <= cmd_alt_next;
     cmd_write <= cmd_write_next;
@@ -291,7 +335,7 @@ module btb_lookup
   end
 
   // alternative index and address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     if (lookup_valid & lookup_reprobe) begin
       alt_pc <= next_pc;
       alt_slots <= slots_from(next_pc[2:0]);
@@ -319,7 +363,10 @@ module btb_lookup
   end
 
   // stage L registers
-  always_ff @(posedge clk) begin
+  // lookup_pc loads in every cycle that its gate opens, so that it needs no gate
+  // of its own below it. its value counts only with lookup_valid, and next_pc in a
+  // cycle that ends a stream is the address that the stream resumes at.
+  always_ff @(posedge way_clk) begin
     if (flush) begin
       lookup_valid <= 1'b0;
       lookup_read <= 1'b0;
@@ -332,17 +379,17 @@ module btb_lookup
     if (redirect) begin
       lookup_pc <= redirect_target;
       lookup_slots <= slots_from(redirect_target[2:0]);
-    end else if (cmd_loop) begin
-      lookup_pc <= next_pc;
-      lookup_slots <= slots_from(next_pc[2:0]);
     end else if (cmd_alt) begin
       lookup_pc <= alt_pc;
       lookup_slots <= alt_slots;
+    end else begin
+      lookup_pc <= next_pc;
+      lookup_slots <= slots_from(next_pc[2:0]);
     end
   end
 
   // pending stream address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge way_clk) begin
     if (flush | redirect | override_accept | reprobe_done) begin
       resume_valid <= 1'b0;
     end else if (alt_from_pending) begin
@@ -356,7 +403,7 @@ module btb_lookup
   end
 
   // stage R
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     pred_valid <= ~flush & lookup_valid & ~redirect & ~override_accept & ~reprobe_done;
     pred_hit_ways <= way_wins & {8{lookup_valid & ~lookup_reprobe & ~flush}};
     count_lookup <= ~flush & lookup_issue & predict_enable;

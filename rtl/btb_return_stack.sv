@@ -1,5 +1,6 @@
 module btb_return_stack (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        flush,
 
   // stage R operation
@@ -74,7 +75,22 @@ module btb_return_stack (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stack clock
+  // every register of the stack changes only on a flush, a move or an override
+  // load, which the gate's enable lists
+  logic stack_enable;
+  logic stack_clk;
+
+  assign stack_enable = flush | moved | reprobe_load;
+
+  btb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stack_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stack_clk)
+  );
+
+  always_ff @(posedge stack_clk) begin
     if (flush) begin
       pointer <= 5'd0;
       depth <= 6'd0;

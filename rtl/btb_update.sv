@@ -2,6 +2,7 @@ module btb_update
   import btb_pkg::*;
 (
   input  logic             update_clk,
+  input  logic             test_enable,
   input  logic             core_reset,
   input  logic             bist_mode,
   output logic             running,
@@ -114,6 +115,21 @@ module btb_update
       queue_count <= queue_count_next;
       upd_ready <= queue_count_next != 4'd8;
     end
+  end
+
+  // queue entries
+  // written only on a push, so the gates that synthesis infers for each entry
+  // hang below one gate that stays closed while no update is taken
+  logic entry_clk;
+
+  btb_clock_gate u_write_gate (
+    .clk         (update_clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (push) begin
       queue_pc[queue_tail] <= upd_pc;
       queue_target[queue_tail] <= upd_target;

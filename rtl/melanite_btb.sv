@@ -112,6 +112,7 @@ module melanite_btb (
   logic             predict_enable;
   logic             prefetch_enable;
 
+  logic             way_clk;
   logic [7:0]       way_enable;
   logic [7:0]       way_write;
   logic [7:0]       way_address;
@@ -406,7 +407,7 @@ module melanite_btb (
     localparam int USED = ENTRY_OFFSET + int'(OFFSET_WIDTH[way]);
 
     btb_sram_256x32 u_way (
-      .clk           (lookup_clk),
+      .clk           (way_clk),
       .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
@@ -428,7 +429,7 @@ module melanite_btb (
     localparam int USED = ENTRY_OFFSET + int'(OFFSET_WIDTH[way]);
 
     btb_sram_256x64 u_way (
-      .clk           (lookup_clk),
+      .clk           (way_clk),
       .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
@@ -447,8 +448,10 @@ module melanite_btb (
   end
 
   // lru ages
+  // only the update unit and the bist reach this macro, so it is clocked with the
+  // update unit's registers
   btb_sram_256x32 u_lru (
-    .clk           (lookup_clk),
+    .clk           (update_clk),
     .test_enable   (test_mode),
     .enable        (lru_enable),
     .write         (lru_write),
@@ -517,8 +520,11 @@ module melanite_btb (
   // prediction units
   btb_lookup u_lookup (
     .clk               (lookup_clk),
+    .test_enable       (test_mode),
     .flush             (flush),
+    .bist_mode         (bist_mode),
     .predict_enable    (predict_enable),
+    .way_clk           (way_clk),
     .way_enable        (way_enable),
     .way_write         (way_write),
     .way_address       (way_address),
@@ -567,6 +573,7 @@ module melanite_btb (
     .FULL_TARGET_DEPTH (FULL_TARGET_DEPTH)
   ) u_full_target (
     .clk            (lookup_clk),
+    .test_enable    (test_mode),
     .flush          (flush),
     .lookup_pc      (lookup_pc),
     .target_match   (target_match),
@@ -584,6 +591,7 @@ module melanite_btb (
 
   btb_return_stack u_return_stack (
     .clk             (lookup_clk),
+    .test_enable     (test_mode),
     .flush           (flush),
     .pending         (pred_valid & ~pred_reprobe),
     .apply           (stack_apply),
@@ -605,6 +613,7 @@ module melanite_btb (
 
   btb_update u_update (
     .update_clk          (update_clk),
+    .test_enable         (test_mode),
     .core_reset          (core_reset),
     .bist_mode           (bist_mode),
     .running             (running),
