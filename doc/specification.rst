@@ -378,12 +378,12 @@ infers further gates from register enables inside each branch.
      - Branch
      - Enabled while
    * - lookup
-     - Way and LRU macros, PC and index registers, full-target table, return
+     - Stage and bank gates of the lookup unit, full-target table and return
        stack
-     - A lookup, a table or LRU access or the sweep is due
+     - A lookup, a table access or the sweep is due
    * - update
      - Update queue with its input registers and ``upd_ready``, victim logic,
-       hit register
+       hit register, LRU macro
      - The update queue holds an update, ``upd_valid`` is high, or
        ``upd_ready`` is to change
    * - queue
@@ -399,10 +399,52 @@ infers further gates from register enables inside each branch.
      - BIST controller
      - ``mbist`` mode
 
-Each macro wrapper has a gate of its own below its branch's root gate, enabled
+Each macro wrapper has a gate of its own below its branch's gate, enabled
 by the macro's enable (read or write for the queue macros, the BIST enable in
 ``mbist`` mode). A macro's clock pin therefore toggles only in the cycles that
 access it, and at half load its clock branch runs every other cycle.
+
+Below the lookup root gate, each pipeline stage and each register bank has a
+gate of its own. An enable is the OR of every condition under which a
+register behind the gate may change, so it may open in a cycle where nothing
+changes but never misses one. The gates that synthesis infers for single
+entries of the tables hang below the bank gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Gate
+     - Registers
+     - Enabled while
+   * - ``u_lookup.u_issue_gate``
+     - ``cmd_*``, ``hold``, held index, alternative address, write data
+     - A command is held or due, ``hold`` is set or counting, or an override
+       lookup ends
+   * - ``u_lookup.u_lookup_gate``
+     - ``lookup_valid``, ``lookup_read``, ``lookup_reprobe``, ``lookup_pc``,
+       ``lookup_slots``, resume state, and the gates of the eight way macros
+     - A lookup or table write is issued, stage L holds a lookup, the resume
+       state is to be cleared, a flush, or ``mbist`` mode
+   * - ``u_lookup.u_result_gate``
+     - ``pred_*``, ``count_lookup``, ``count_hit``
+     - A lookup is issued or in stage L, stage R or a count is to be cleared,
+       or a flush
+   * - ``u_full_target.u_write_gate``
+     - Full-target table entries
+     - A flush, a write or a clear of the table
+   * - ``u_return_stack.u_write_gate``
+     - Stack entries, top registers, pointer and depth
+     - A flush, a push or pop applied, a restore or an override load
+   * - ``u_update.u_write_gate``
+     - Update queue entries
+     - An update is pushed
+
+The way macros take their clock from the stage L gate. The lookup loop runs
+from ``lookup_pc`` and the macros' read data back to the macros' address pins
+and to ``lookup_pc``, so those registers and the macro clocks are kept on one
+gated net. ``lookup_pc`` loads in every cycle that its gate opens, which keeps
+it off any inferred gate. Its value counts only while ``lookup_valid`` is set.
 
 Only the synchronizers and the ring node's core-side registers stay on the
 ungated clock. A request or credit at the ports opens its unit's gate for the
