@@ -1,6 +1,7 @@
 module btb_update
   import btb_pkg::*;
 (
+  input  logic             clk,
   input  logic             update_clk,
   input  logic             test_enable,
   input  logic             core_reset,
@@ -119,11 +120,13 @@ module btb_update
 
   // queue entries
   // written only on a push, so the gates that synthesis infers for each entry
-  // hang below one gate that stays closed while no update is taken
+  // hang below one gate that stays closed while no update is taken. the gate
+  // takes the ungated clock, so that the entries stay within two gates of the
+  // clock port.
   logic entry_clk;
 
   btb_clock_gate u_write_gate (
-    .clk         (update_clk),
+    .clk         (clk),
     .enable      (push),
     .test_enable (test_enable),
     .gated_clk   (entry_clk)
