@@ -2,14 +2,13 @@ module btb_lookup
   import btb_pkg::*;
 (
   input  logic             clk,
-  input  logic             lookup_clk,
-  output logic             lookup_clock_enable,
   input  logic             test_enable,
   input  logic             flush,
   input  logic             bist_mode,
   input  logic             predict_enable,
 
   // ways
+  output logic             way_clk,
   output logic [7:0]       way_enable,
   output logic [7:0]       way_write,
   output logic [7:0]       way_address,
@@ -61,7 +60,8 @@ module btb_lookup
   output logic [7:0]       pred_hit_ways,
 
   output logic             count_lookup,
-  output logic             count_hit
+  output logic             count_hit,
+  output logic             busy
 );
 
   // command for the ways in this cycle
@@ -282,22 +282,22 @@ module btb_lookup
   assign write_take = cmd_write_next;
 
   // stage clock gates
-  // each enable is the OR of every condition under which a register behind it
-  // may change. stage L and the ways are clocked by the root gate in the top,
-  // which takes lookup_clock_enable, so that lookup_pc and the macro clocks sit
-  // on one gated net. the issue and R gates take the ungated clock, which keeps
-  // every register within two gates of the clock port.
+  // each enable is the OR of every condition under which a register behind the
+  // gate may change. the ways take their clock from the stage L gate, so that the
+  // macros and lookup_pc sit on one gated net and the loop keeps its skew.
   logic issue_enable;
+  logic lookup_stage_enable;
   logic result_enable;
   logic issue_clk;
   logic result_clk;
 
-  assign issue_enable = flush | redirect | reprobe_start | reprobe_done | write_request
-                      | cmd_loop | cmd_alt | cmd_write | (hold != 2'd0)
-                      | (lookup_valid & (space | lookup_reprobe)) | (resume_valid & space);
-  assign lookup_clock_enable = flush | bist_mode | lookup_issue | cmd_write
+  assign issue_enable = hold_set | (hold != 2'd0)
+                      | cmd_loop | cmd_alt | cmd_write
+                      | cmd_loop_next | cmd_alt_next | cmd_write_next
+                      | (lookup_valid & lookup_reprobe);
+  assign lookup_stage_enable = flush | bist_mode | lookup_issue | cmd_write
                              | lookup_valid | lookup_reprobe
-                             | (resume_valid & (override_accept | reprobe_done | space));
+                             | (resume_valid & (override_accept | reprobe_done | alt_from_pending));
   assign result_enable = flush | lookup_issue | lookup_valid
                        | pred_valid | (|pred_hit_ways) | count_lookup | count_hit;
 
@@ -306,6 +306,13 @@ module btb_lookup
     .enable      (issue_enable),
     .test_enable (test_enable),
     .gated_clk   (issue_clk)
+  );
+
+  btb_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_stage_enable),
+    .test_enable (test_enable),
+    .gated_clk   (way_clk)
   );
 
   btb_clock_gate u_result_gate (
@@ -359,7 +366,7 @@ module btb_lookup
   // lookup_pc loads in every cycle that its gate opens, so that it needs no gate
   // of its own below it. its value counts only with lookup_valid. outside a
   // lookup it takes alt_pc, which after a resumed lookup is its own value.
-  always_ff @(posedge lookup_clk) begin
+  always_ff @(posedge way_clk) begin
     if (flush) begin
       lookup_valid <= 1'b0;
       lookup_read <= 1'b0;
@@ -382,7 +389,7 @@ module btb_lookup
   end
 
   // pending stream address
-  always_ff @(posedge lookup_clk) begin
+  always_ff @(posedge way_clk) begin
     if (flush | redirect | override_accept | reprobe_done) begin
       resume_valid <= 1'b0;
     end else if (alt_from_pending) begin
@@ -411,5 +418,8 @@ module btb_lookup
       pred_return <= end_slot == 3'd7 ? sequential_pc : {lookup_pc[45:3], end_slot + 3'd1};
     end
   end
+
+  assign busy = lookup_valid | pred_valid | cmd_loop | cmd_alt | cmd_write
+              | (hold != 2'd0) | (resume_valid & space) | count_lookup | count_hit;
 
 endmodule

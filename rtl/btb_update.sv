@@ -1,7 +1,6 @@
 module btb_update
   import btb_pkg::*;
 (
-  input  logic             clk,
   input  logic             update_clk,
   input  logic             test_enable,
   input  logic             core_reset,
@@ -120,13 +119,11 @@ module btb_update
 
   // queue entries
   // written only on a push, so the gates that synthesis infers for each entry
-  // hang below one gate that stays closed while no update is taken. the gate
-  // takes the ungated clock, so that the entries stay within two gates of the
-  // clock port.
+  // hang below one gate that stays closed while no update is taken
   logic entry_clk;
 
   btb_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (update_clk),
     .enable      (push),
     .test_enable (test_enable),
     .gated_clk   (entry_clk)

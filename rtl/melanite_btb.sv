@@ -112,6 +112,7 @@ module melanite_btb (
   logic             predict_enable;
   logic             prefetch_enable;
 
+  logic             way_clk;
   logic [7:0]       way_enable;
   logic [7:0]       way_write;
   logic [7:0]       way_address;
@@ -201,8 +202,10 @@ module melanite_btb (
   logic             count_probe;
   logic             count_hit_recorded;
 
+  logic             lookup_busy;
   logic             update_busy;
   logic             queue_busy;
+  logic             restart_pending;
   logic             prefetch_busy;
 
   logic             bist_active;
@@ -348,7 +351,6 @@ module melanite_btb (
   logic mbist_clk;
   logic force_clocks;
   logic lookup_clock_enable;
-  logic lookup_stage_enable;
   logic update_clock_enable;
   logic queue_clock_enable;
   logic prefetch_clock_enable;
@@ -357,10 +359,7 @@ module melanite_btb (
   // a request or credit at the ports opens its unit's gate for the edge that
   // takes it, so only the synchronizers and the ring node run ungated
   assign force_clocks = core_reset | bist_mode | flush;
-  // the lookup root gate clocks stage L and the way macros, with the enable that
-  // the lookup unit gives for them. its issue and R stages and the table banks
-  // have gates of their own on the ungated clock.
-  assign lookup_clock_enable = force_clocks | lookup_stage_enable;
+  assign lookup_clock_enable = force_clocks | lookup_busy | update_busy | restart_pending;
   assign update_clock_enable = force_clocks | update_busy | upd_valid;
   assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable | redir_valid | ovr_valid | fq_credit;
   assign prefetch_clock_enable = force_clocks | prefetch_busy;
@@ -408,7 +407,7 @@ module melanite_btb (
     localparam int USED = ENTRY_OFFSET + int'(OFFSET_WIDTH[way]);
 
     btb_sram_256x32 u_way (
-      .clk           (lookup_clk),
+      .clk           (way_clk),
       .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
@@ -430,7 +429,7 @@ module melanite_btb (
     localparam int USED = ENTRY_OFFSET + int'(OFFSET_WIDTH[way]);
 
     btb_sram_256x64 u_way (
-      .clk           (lookup_clk),
+      .clk           (way_clk),
       .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
@@ -520,60 +519,60 @@ module melanite_btb (
 
   // prediction units
   btb_lookup u_lookup (
-    .clk                 (clk),
-    .lookup_clk          (lookup_clk),
-    .lookup_clock_enable (lookup_stage_enable),
-    .test_enable         (test_mode),
-    .flush               (flush),
-    .bist_mode           (bist_mode),
-    .predict_enable      (predict_enable),
-    .way_enable          (way_enable),
-    .way_write           (way_write),
-    .way_address         (way_address),
-    .way_write_data      (way_write_data),
-    .narrow_read_data    (narrow_read_data),
-    .wide_read_data      (wide_read_data),
-    .lookup_pc           (lookup_pc),
-    .target_match        (target_match),
-    .target_slot         (target_slot),
-    .target_type         (target_type),
-    .target_address      (target_address),
-    .lookup_reprobe      (lookup_reprobe),
-    .return_address      (return_address),
-    .return_empty        (return_empty),
-    .redirect            (redirect),
-    .redirect_target     (redirect_target),
-    .reprobe_start       (reprobe_start),
-    .reprobe_pc          (reprobe_pc),
-    .reprobe_slots       (reprobe_slots),
-    .override_accept     (override_accept),
-    .reprobe_done        (reprobe_done),
-    .space               (space),
-    .lookups_in_flight   (lookups_in_flight),
-    .write_request       (write_request),
-    .write_set           (write_set),
-    .write_ways          (write_ways),
-    .write_reads         (write_reads),
-    .write_data          (write_data),
-    .write_take          (write_take),
-    .write_cancel        (write_cancel),
-    .pred_valid          (pred_valid),
-    .pred_reprobe        (pred_reprobe),
-    .pred_start          (pred_start),
-    .pred_end_slot       (pred_end_slot),
-    .pred_taken          (pred_taken),
-    .pred_push           (pred_push),
-    .pred_pop            (pred_pop),
-    .pred_return         (pred_return),
-    .pred_hit_ways       (pred_hit_ways),
-    .count_lookup        (count_lookup),
-    .count_hit           (count_hit)
+    .clk               (lookup_clk),
+    .test_enable       (test_mode),
+    .flush             (flush),
+    .bist_mode         (bist_mode),
+    .predict_enable    (predict_enable),
+    .way_clk           (way_clk),
+    .way_enable        (way_enable),
+    .way_write         (way_write),
+    .way_address       (way_address),
+    .way_write_data    (way_write_data),
+    .narrow_read_data  (narrow_read_data),
+    .wide_read_data    (wide_read_data),
+    .lookup_pc         (lookup_pc),
+    .target_match      (target_match),
+    .target_slot       (target_slot),
+    .target_type       (target_type),
+    .target_address    (target_address),
+    .lookup_reprobe    (lookup_reprobe),
+    .return_address    (return_address),
+    .return_empty      (return_empty),
+    .redirect          (redirect),
+    .redirect_target   (redirect_target),
+    .reprobe_start     (reprobe_start),
+    .reprobe_pc        (reprobe_pc),
+    .reprobe_slots     (reprobe_slots),
+    .override_accept   (override_accept),
+    .reprobe_done      (reprobe_done),
+    .space             (space),
+    .lookups_in_flight (lookups_in_flight),
+    .write_request     (write_request),
+    .write_set         (write_set),
+    .write_ways        (write_ways),
+    .write_reads       (write_reads),
+    .write_data        (write_data),
+    .write_take        (write_take),
+    .write_cancel      (write_cancel),
+    .pred_valid        (pred_valid),
+    .pred_reprobe      (pred_reprobe),
+    .pred_start        (pred_start),
+    .pred_end_slot     (pred_end_slot),
+    .pred_taken        (pred_taken),
+    .pred_push         (pred_push),
+    .pred_pop          (pred_pop),
+    .pred_return       (pred_return),
+    .pred_hit_ways     (pred_hit_ways),
+    .count_lookup      (count_lookup),
+    .count_hit         (count_hit),
+    .busy              (lookup_busy)
   );
 
   btb_full_target #(
     .FULL_TARGET_DEPTH (FULL_TARGET_DEPTH)
   ) u_full_target (
-    .clk            (clk),
+    .clk            (lookup_clk),
     .test_enable    (test_mode),
     .flush          (flush),
     .lookup_pc      (lookup_pc),
@@ -591,7 +590,7 @@ module melanite_btb (
   );
 
   btb_return_stack u_return_stack (
-    .clk             (clk),
+    .clk             (lookup_clk),
     .test_enable     (test_mode),
     .flush           (flush),
     .pending         (pred_valid & ~pred_reprobe),
@@ -613,7 +612,6 @@ module melanite_btb (
   );
 
   btb_update u_update (
-    .clk                 (clk),
     .update_clk          (update_clk),
     .test_enable         (test_mode),
     .core_reset          (core_reset),
@@ -707,7 +705,7 @@ module melanite_btb (
     .oldest_count          (oldest_count),
     .rewind                (rewind),
     .rewind_count          (rewind_count),
-    .restart_pending       (),
+    .restart_pending       (restart_pending),
     .busy                  (queue_busy)
   );
 
