@@ -284,7 +284,10 @@ module btb_lookup
   // stage clock gates
   // each enable is the OR of every condition under which a register behind the
   // gate may change. the ways take their clock from the stage L gate, so that the
-  // macros and lookup_pc sit on one gated net and the loop keeps its skew.
+  // macros and lookup_pc sit on one gated net and the loop keeps its skew. that
+  // gate opens only when the ways are read or written, and the stage L valid
+  // bits and resume state are on the R gate, so that the compare and select
+  // logic holds still between lookups.
   logic issue_enable;
   logic lookup_stage_enable;
   logic result_enable;
@@ -295,10 +298,9 @@ module btb_lookup
                       | cmd_loop | cmd_alt | cmd_write
                       | cmd_loop_next | cmd_alt_next | cmd_write_next
                       | (lookup_valid & lookup_reprobe);
-  assign lookup_stage_enable = flush | bist_mode | lookup_issue | cmd_write
-                             | lookup_valid | lookup_reprobe
-                             | (resume_valid & (override_accept | reprobe_done | alt_from_pending));
-  assign result_enable = flush | lookup_issue | lookup_valid
+  assign lookup_stage_enable = flush | bist_mode | lookup_issue | cmd_write;
+  assign result_enable = flush | lookup_issue | lookup_valid | lookup_reprobe
+                       | (resume_valid & (override_accept | reprobe_done | alt_from_pending))
                        | pred_valid | (|pred_hit_ways) | count_lookup | count_hit;
 
   btb_clock_gate u_issue_gate (
@@ -362,19 +364,18 @@ module btb_lookup
     end
   end
 
-  // stage L registers
-  // lookup_pc loads in every cycle that its gate opens, so that it needs no gate
-  // of its own below it. its value counts only with lookup_valid. outside a
-  // lookup it takes alt_pc, which after a resumed lookup is its own value.
+  // stage L operands
+  // these load only when the ways are read or written. lookup_read keeps its
+  // value after a lookup has left stage L, so a hit also needs lookup_valid
+  // wherever it is used. lookup_pc loads in every cycle that its gate opens,
+  // so that it needs no gate of its own below it, and counts only with
+  // lookup_valid. outside a lookup it takes alt_pc, which after a resumed
+  // lookup is its own value.
   always_ff @(posedge way_clk) begin
     if (flush) begin
-      lookup_valid <= 1'b0;
       lookup_read <= 1'b0;
-      lookup_reprobe <= 1'b0;
     end else begin
-      lookup_valid <= redirect | ((cmd_loop | cmd_alt) & ~override_accept & ~reprobe_done);
       lookup_read <= (redirect | ((cmd_loop | cmd_alt) & ~override_accept & ~reprobe_done)) & predict_enable;
-      lookup_reprobe <= cmd_alt & ~alt_stream & ~redirect & ~override_accept;
     end
     if (redirect) begin
       lookup_pc <= redirect_target;
@@ -388,8 +389,15 @@ module btb_lookup
     end
   end
 
-  // pending stream address
-  always_ff @(posedge way_clk) begin
+  // stage L valid bits and pending stream address
+  always_ff @(posedge result_clk) begin
+    if (flush) begin
+      lookup_valid <= 1'b0;
+      lookup_reprobe <= 1'b0;
+    end else begin
+      lookup_valid <= redirect | ((cmd_loop | cmd_alt) & ~override_accept & ~reprobe_done);
+      lookup_reprobe <= cmd_alt & ~alt_stream & ~redirect & ~override_accept;
+    end
     if (flush | redirect | override_accept | reprobe_done) begin
       resume_valid <= 1'b0;
     end else if (alt_from_pending) begin
@@ -407,7 +415,7 @@ module btb_lookup
     pred_valid <= ~flush & lookup_valid & ~redirect & ~override_accept & ~reprobe_done;
     pred_hit_ways <= way_wins & {8{lookup_valid & ~lookup_reprobe & ~flush}};
     count_lookup <= ~flush & lookup_issue & predict_enable;
-    count_hit <= ~flush & hit;
+    count_hit <= ~flush & lookup_valid & hit;
     if (lookup_valid) begin
       pred_reprobe <= lookup_reprobe;
       pred_start <= lookup_pc;
