@@ -24,6 +24,7 @@ module btb_lookup
   input  logic [45:0]      target_address,
 
   // return stack
+  output logic             lookup_valid,
   output logic             lookup_reprobe,
   input  logic [45:0]      return_address,
   input  logic             return_empty,
@@ -77,7 +78,6 @@ module btb_lookup
   logic [42:0] write_data_q;
 
   // stage L
-  logic        lookup_valid;
   logic        lookup_read;
   logic [7:0]  lookup_slots;
 

@@ -121,6 +121,7 @@ module melanite_btb (
   logic [1:0][63:0] wide_read_data;
 
   logic [45:0]      lookup_pc;
+  logic             lookup_valid;
   logic             target_match;
   logic [2:0]       target_slot;
   logic [1:0]       target_type;
@@ -536,6 +537,7 @@ module melanite_btb (
     .target_slot       (target_slot),
     .target_type       (target_type),
     .target_address    (target_address),
+    .lookup_valid      (lookup_valid),
     .lookup_reprobe    (lookup_reprobe),
     .return_address    (return_address),
     .return_empty      (return_empty),
@@ -589,11 +591,13 @@ module melanite_btb (
     .clear_branch   (target_clear_branch)
   );
 
+  // stage R forwards its push or pop only to a lookup in stage L, so that the
+  // return address holds still in a cycle without one
   btb_return_stack u_return_stack (
     .clk             (lookup_clk),
     .test_enable     (test_mode),
     .flush           (flush),
-    .pending         (pred_valid & ~pred_reprobe),
+    .pending         (pred_valid & ~pred_reprobe & lookup_valid),
     .apply           (stack_apply),
     .push            (pred_push),
     .pop             (pred_pop),
