@@ -422,14 +422,15 @@ entries of the tables hang below the bank gates.
      - A command is held or due, ``hold`` is set or counting, or an override
        lookup ends
    * - ``u_lookup.u_lookup_gate``
-     - ``lookup_valid``, ``lookup_read``, ``lookup_reprobe``, ``lookup_pc``,
-       ``lookup_slots``, resume state, and the gates of the eight way macros
-     - A lookup or table write is issued, stage L holds a lookup, the resume
-       state is to be cleared, a flush, or ``mbist`` mode
+     - ``lookup_pc``, ``lookup_slots``, ``lookup_read``, and the gates of the
+       eight way macros
+     - A lookup or table write is issued, a flush, or ``mbist`` mode
    * - ``u_lookup.u_result_gate``
-     - ``pred_*``, ``count_lookup``, ``count_hit``
-     - A lookup is issued or in stage L, stage R or a count is to be cleared,
-       or a flush
+     - ``lookup_valid``, ``lookup_reprobe``, resume state, ``pred_*``,
+       ``count_lookup``, ``count_hit``
+     - A lookup is issued or in stage L, an override lookup or the resume
+       state is to be cleared, stage R or a count is to be cleared, or a
+       flush
    * - ``u_full_target.u_write_gate``
      - Full-target table entries
      - A flush, a write or a clear of the table
@@ -445,6 +446,15 @@ from ``lookup_pc`` and the macros' read data back to the macros' address pins
 and to ``lookup_pc``, so those registers and the macro clocks are kept on one
 gated net. ``lookup_pc`` loads in every cycle that its gate opens, which keeps
 it off any inferred gate. Its value counts only while ``lookup_valid`` is set.
+
+The compare, select and target logic of stage L switches only when a lookup
+enters the stage. Its operands (``lookup_pc``, ``lookup_slots`` and
+``lookup_read``) load only when the ways are accessed, and the way read data
+holds while a macro is not clocked. ``lookup_read`` therefore stays set after
+a lookup has left stage L, and every use of a hit is also qualified by
+``lookup_valid``. Stage R forwards a push or pop to the return stack's output
+only while a lookup is in stage L, so that the return address also holds
+between lookups.
 
 Only the synchronizers and the ring node's core-side registers stay on the
 ungated clock. A request or credit at the ports opens its unit's gate for the
