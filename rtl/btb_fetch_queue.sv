@@ -2,6 +2,7 @@ module btb_fetch_queue
   import btb_pkg::*;
 (
   input  logic        queue_clk,
+  input  logic        test_enable,
   input  logic        core_reset,
   input  logic        running,
 
@@ -239,19 +240,100 @@ module btb_fetch_queue
   assign redirect_taken = redir_valid & redir_ready;
   assign override_taken_now = ovr_valid & ovr_ready;
 
+  // east sources
+  logic        load_read;
+  logic        load_bypass;
+  logic [49:0] read_word;
+
+  assign load_read = send_stage | send_read;
+  assign load_bypass = bypass | resend_bypass;
+  assign read_word = stage_valid ? stage_word : fetch_read_data[49:0];
+
+  // stage clock gates
+  // Each enable is taken from registered state where it can be, so that it sets
+  // up ahead of the gate, and may open more often than its registers change.
+  logic west_clk;
+  logic write_clk;
+  logic checkpoint_clk;
+  logic read_clk;
+  logic send_clk;
+  logic west_clock_enable;
+  logic write_clock_enable;
+  logic checkpoint_clock_enable;
+  logic read_clock_enable;
+  logic send_clock_enable;
+  logic request_held;
+
+  assign request_held = redirect_held | override_held | override_active;
+  assign west_clock_enable = core_reset | flush | redir_valid | ovr_valid | request_held
+                           | (redir_ready ^ running) | (ovr_ready ^ running);
+  assign write_clock_enable = flush | pred_valid | request_held;
+  assign checkpoint_clock_enable = running & pred_valid & ~pred_reprobe;
+  assign read_clock_enable = flush | request_held | read_pending | (stage_valid & credit_ok)
+                           | (~stage_valid & (write_count != send_count));
+  assign send_clock_enable = core_reset | flush | credit_held | request_held
+                           | (credit_ok & (stage_valid | read_pending | pred_valid));
+
+  btb_clock_gate u_west_gate (
+    .clk         (queue_clk),
+    .enable      (west_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (west_clk)
+  );
+
+  btb_clock_gate u_write_gate (
+    .clk         (queue_clk),
+    .enable      (write_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  btb_clock_gate u_checkpoint_gate (
+    .clk         (queue_clk),
+    .enable      (checkpoint_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (checkpoint_clk)
+  );
+
+  btb_clock_gate u_read_gate (
+    .clk         (queue_clk),
+    .enable      (read_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  btb_clock_gate u_send_gate (
+    .clk         (queue_clk),
+    .enable      (send_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (send_clk)
+  );
+
+  // credit and east valid, on the unit clock
   always_ff @(posedge queue_clk) begin
+    if (core_reset) begin
+      credit_held <= 1'b0;
+    end else begin
+      credit_held <= fq_credit;
+    end
+    if (flush) begin
+      fq_valid <= 1'b0;
+    end else begin
+      fq_valid <= load_read | load_bypass;
+    end
+  end
+
+  always_ff @(posedge west_clk) begin
     if (core_reset) begin
       redirect_held <= 1'b0;
       override_held <= 1'b0;
       redir_ready <= 1'b0;
       ovr_ready <= 1'b0;
-      credit_held <= 1'b0;
     end else begin
       redirect_held <= redirect_taken;
       override_held <= override_taken_now;
       redir_ready <= running;
       ovr_ready <= running;
-      credit_held <= fq_credit;
     end
     if (redirect_taken) begin
       redirect_held_target <= redir_target;
@@ -265,7 +347,7 @@ module btb_fetch_queue
   end
 
   // credits
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge send_clk) begin
     if (core_reset) begin
       credits <= 3'd5;
     end else begin
@@ -274,7 +356,12 @@ module btb_fetch_queue
   end
 
   // override phases
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge west_clk) begin
+    if (flush) begin
+      started <= 1'b0;
+    end else if (restart) begin
+      started <= 1'b1;
+    end
     if (flush | redirect) begin
       override_phase <= OVERRIDE_IDLE;
     end else if (override_accept) begin
@@ -300,52 +387,63 @@ module btb_fetch_queue
   // pointers and window
   // a restart keeps only a read in flight of an entry that waits to be sent
   // again and is named by the request, since that entry is not discarded
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge write_clk) begin
     if (flush) begin
-      started <= 1'b0;
+      write_count <= 7'd0;
+    end else if (restart) begin
+      write_count <= resume_count;
+    end else if (resend) begin
+      write_count <= override_count + 7'd1;
+    end else if (write_now) begin
+      write_count <= write_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge send_clk) begin
+    if (flush) begin
       live_count <= 6'd0;
-      read_pending <= 1'b0;
-      stage_valid <= 1'b0;
       reserve <= 1'b1;
       resend_pending <= 1'b0;
-      write_count <= 7'd0;
       send_count <= 7'd0;
     end else if (restart) begin
-      started <= 1'b1;
       live_count <= started ? live_count - named_distance : 6'd0;
-      read_pending <= 1'b0;
-      stage_valid <= keeps_resend & (stage_valid | read_pending);
       reserve <= 1'b1;
       resend_pending <= keeps_resend;
-      write_count <= resume_count;
       send_count <= keeps_resend ? send_count : resume_count;
+    end else if (resend) begin
+      reserve <= ~resend_bypass;
+      resend_pending <= ~resend_bypass;
+      send_count <= resend_bypass ? override_count + 7'd1 : override_count;
+    end else if (commit) begin
+      reserve <= 1'b0;
+      send_count <= send_count + 7'd1;
+      resend_pending <= 1'b0;
+      if (~resend_pending) begin
+        live_count <= live_count == 6'd32 ? 6'd32 : live_count + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (flush) begin
+      read_pending <= 1'b0;
+      stage_valid <= 1'b0;
+    end else if (restart) begin
+      read_pending <= 1'b0;
+      stage_valid <= keeps_resend & (stage_valid | read_pending);
     end else if (resend) begin
       read_pending <= 1'b0;
       stage_valid <= 1'b0;
-      reserve <= ~resend_bypass;
-      resend_pending <= ~resend_bypass;
-      write_count <= override_count + 7'd1;
-      send_count <= resend_bypass ? override_count + 7'd1 : override_count;
     end else begin
       read_pending <= read_issue;
       stage_valid <= to_stage | (stage_valid & ~send_stage);
-      if (commit) begin
-        reserve <= 1'b0;
-      end
-      if (write_now) begin
-        write_count <= write_count + 7'd1;
-      end
-      if (commit) begin
-        send_count <= send_count + 7'd1;
-        resend_pending <= 1'b0;
-        if (~resend_pending) begin
-          live_count <= live_count == 6'd32 ? 6'd32 : live_count + 6'd1;
-        end
-      end
     end
     if (to_stage | (restart & keeps_resend & read_pending & ~stage_valid)) begin
       stage_word <= fetch_read_data[49:0];
     end
+  end
+
+  always_ff @(posedge checkpoint_clk) begin
     if (write_now) begin
       checkpoint_pointer[write_pointer] <= stack_pointer;
       checkpoint_depth[write_pointer] <= stack_depth;
@@ -353,31 +451,19 @@ module btb_fetch_queue
   end
 
   // east output registers
-  logic        load_read;
-  logic        load_bypass;
-  logic [49:0] read_word;
-
-  assign load_read = send_stage | send_read;
-  assign load_bypass = bypass | resend_bypass;
-  assign read_word = stage_valid ? stage_word : fetch_read_data[49:0];
-
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge send_clk) begin
     if (flush) begin
-      fq_valid <= 1'b0;
       fq_end_slot <= 3'd0;
       fq_taken <= 1'b0;
       fq_id <= 6'd0;
-    end else begin
-      fq_valid <= load_read | load_bypass;
-      if (load_read) begin
-        fq_end_slot <= read_word[48:46];
-        fq_taken <= read_word[49];
-        fq_id <= send_pointer;
-      end else if (load_bypass) begin
-        fq_end_slot <= pred_end_slot;
-        fq_taken <= pred_taken;
-        fq_id <= resend ? override_id : write_pointer;
-      end
+    end else if (load_read) begin
+      fq_end_slot <= read_word[48:46];
+      fq_taken <= read_word[49];
+      fq_id <= send_pointer;
+    end else if (load_bypass) begin
+      fq_end_slot <= pred_end_slot;
+      fq_taken <= pred_taken;
+      fq_id <= resend ? override_id : write_pointer;
     end
     // the start is loaded from any waiting source, sent or not, so that its
     // enable is a few registered bits and not the late send decision

@@ -1,5 +1,6 @@
 module btb_prefetch (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        running,
   input  logic        prefetch_enable,
 
@@ -49,7 +50,27 @@ module btb_prefetch (
                      & ~held_valid & ~(read_pending & pf_valid);
   assign read_address = scan_now[5:0];
 
-  always_ff @(posedge clk) begin
+  // scan clock
+  // no read is made and the scan position stands still while the scan has
+  // reached the newest entry
+  logic scan_clk;
+  logic scan_clock_enable;
+
+  assign scan_clock_enable = ~running | rewind | read_pending | (scan_count != write_count);
+
+  btb_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (scan_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (~running) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+    end
     if (~running | ~prefetch_enable) begin
       scan_count <= write_count;
     end else if (rewind) begin
@@ -81,20 +102,50 @@ module btb_prefetch (
 
   assign load_probe = candidate_valid & ~pf_valid & ~in_filter;
 
-  always_ff @(posedge clk) begin
+  // filter and probe clocks
+  logic filter_clk;
+  logic probe_clk;
+  logic filter_clock_enable;
+  logic probe_clock_enable;
+
+  assign filter_clock_enable = ~running | load_probe;
+  assign probe_clock_enable = ~running | candidate_valid | pf_valid | count_probe;
+
+  btb_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (filter_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (filter_clk)
+  );
+
+  btb_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (probe_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
     if (~running) begin
-      read_pending <= 1'b0;
-      held_valid <= 1'b0;
       filter_valid <= '0;
       filter_next <= 4'd0;
+    end else if (load_probe) begin
+      filter_valid[filter_next] <= 1'b1;
+      filter_next <= filter_next + 4'd1;
+    end
+    if (load_probe) begin
+      filter_line[filter_next] <= candidate_line;
+    end
+  end
+
+  always_ff @(posedge probe_clk) begin
+    if (~running) begin
+      held_valid <= 1'b0;
       pf_valid <= 1'b0;
       count_probe <= 1'b0;
     end else begin
-      read_pending <= read_enable;
       held_valid <= candidate_valid & pf_valid;
       if (load_probe) begin
-        filter_valid[filter_next] <= 1'b1;
-        filter_next <= filter_next + 4'd1;
         pf_valid <= 1'b1;
       end else if (pf_ready) begin
         pf_valid <= 1'b0;
@@ -105,7 +156,6 @@ module btb_prefetch (
       held_line <= read_data[45:6];
     end
     if (load_probe) begin
-      filter_line[filter_next] <= candidate_line;
       pf_line <= candidate_line;
     end
   end
