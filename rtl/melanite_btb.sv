@@ -644,6 +644,7 @@ module melanite_btb (
 
   btb_fetch_queue u_fetch_queue (
     .queue_clk             (queue_clk),
+    .test_enable           (test_mode),
     .core_reset            (core_reset),
     .running               (running),
     .redir_valid           (redir_valid),
@@ -702,6 +703,7 @@ module melanite_btb (
 
   btb_prefetch u_prefetch (
     .clk             (prefetch_clk),
+    .test_enable     (test_mode),
     .running         (running),
     .prefetch_enable (prefetch_enable),
     .write_count     (write_count),
