@@ -56,7 +56,7 @@ module btb_prefetch (
   logic scan_clk;
   logic scan_clock_enable;
 
-  assign scan_clock_enable = ~running | rewind | read_pending | (scan_count != write_count);
+  assign scan_clock_enable = ~running | rewind | (scan_count != write_count);
 
   btb_clock_gate u_scan_gate (
     .clk         (clk),
@@ -65,12 +65,15 @@ module btb_prefetch (
     .gated_clk   (scan_clk)
   );
 
-  always_ff @(posedge scan_clk) begin
+  always_ff @(posedge clk) begin
     if (~running) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= read_enable;
     end
+  end
+
+  always_ff @(posedge scan_clk) begin
     if (~running | ~prefetch_enable) begin
       scan_count <= write_count;
     end else if (rewind) begin
@@ -91,7 +94,10 @@ module btb_prefetch (
   logic        load_probe;
 
   assign candidate_valid = held_valid | read_pending;
-  assign candidate_line = held_valid ? held_line : read_data[45:6];
+  // The filter compares the held line unless a read has just returned, and the
+  // held line is loaded from that compare input, so neither moves between
+  // candidates when the macro output does.
+  assign candidate_line = read_pending & ~held_valid ? read_data[45:6] : held_line;
 
   always_comb begin
     in_filter = 1'b0;
@@ -153,7 +159,7 @@ module btb_prefetch (
       count_probe <= pf_valid & pf_ready;
     end
     if (~held_valid & read_pending) begin
-      held_line <= read_data[45:6];
+      held_line <= candidate_line;
     end
     if (load_probe) begin
       pf_line <= candidate_line;
