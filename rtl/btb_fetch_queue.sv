@@ -94,7 +94,6 @@ module btb_fetch_queue
   logic [5:0]  live_count;
   logic        read_pending;
   logic        stage_valid;
-  logic [49:0] stage_word;
   logic        reserve;
   logic        resend_pending;
   logic [2:0]  credits;
@@ -241,13 +240,19 @@ module btb_fetch_queue
   assign override_taken_now = ovr_valid & ovr_ready;
 
   // east sources
+  // The east start, end slot and taken bit also serve as the stage. A word read
+  // ahead of its credit is loaded there while fq_valid is low, and is sent by
+  // raising fq_valid alone, so an entry from the queue macro is loaded once,
+  // as one that passes by the bypass is.
   logic        load_read;
   logic        load_bypass;
-  logic [49:0] read_word;
+  logic        load_word;
+  logic        word_from_read;
 
   assign load_read = send_stage | send_read;
   assign load_bypass = bypass | resend_bypass;
-  assign read_word = stage_valid ? stage_word : fetch_read_data[49:0];
+  assign load_word = flush | read_pending | (pred_valid & (~stage_valid | resend));
+  assign word_from_read = read_pending & ~resend;
 
   // stage clock gates
   // Each enable is taken from registered state where it can be, so that it sets
@@ -255,12 +260,11 @@ module btb_fetch_queue
   logic west_clk;
   logic write_clk;
   logic checkpoint_clk;
-  logic read_clk;
+  logic word_clk;
   logic send_clk;
   logic west_clock_enable;
   logic write_clock_enable;
   logic checkpoint_clock_enable;
-  logic read_clock_enable;
   logic send_clock_enable;
   logic request_held;
 
@@ -269,8 +273,6 @@ module btb_fetch_queue
                            | (redir_ready ^ running) | (ovr_ready ^ running);
   assign write_clock_enable = flush | pred_valid | request_held;
   assign checkpoint_clock_enable = running & pred_valid & ~pred_reprobe;
-  assign read_clock_enable = flush | request_held | read_pending | (stage_valid & credit_ok)
-                           | (~stage_valid & (write_count != send_count));
   assign send_clock_enable = core_reset | flush | credit_held | request_held
                            | (credit_ok & (stage_valid | read_pending | pred_valid));
 
@@ -295,11 +297,11 @@ module btb_fetch_queue
     .gated_clk   (checkpoint_clk)
   );
 
-  btb_clock_gate u_read_gate (
+  btb_clock_gate u_word_gate (
     .clk         (queue_clk),
-    .enable      (read_clock_enable),
+    .enable      (load_word),
     .test_enable (test_enable),
-    .gated_clk   (read_clk)
+    .gated_clk   (word_clk)
   );
 
   btb_clock_gate u_send_gate (
@@ -424,7 +426,7 @@ module btb_fetch_queue
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge queue_clk) begin
     if (flush) begin
       read_pending <= 1'b0;
       stage_valid <= 1'b0;
@@ -438,9 +440,6 @@ module btb_fetch_queue
       read_pending <= read_issue;
       stage_valid <= to_stage | (stage_valid & ~send_stage);
     end
-    if (to_stage | (restart & keeps_resend & read_pending & ~stage_valid)) begin
-      stage_word <= fetch_read_data[49:0];
-    end
   end
 
   always_ff @(posedge checkpoint_clk) begin
@@ -453,23 +452,26 @@ module btb_fetch_queue
   // east output registers
   always_ff @(posedge send_clk) begin
     if (flush) begin
-      fq_end_slot <= 3'd0;
-      fq_taken <= 1'b0;
       fq_id <= 6'd0;
     end else if (load_read) begin
-      fq_end_slot <= read_word[48:46];
-      fq_taken <= read_word[49];
       fq_id <= send_pointer;
     end else if (load_bypass) begin
-      fq_end_slot <= pred_end_slot;
-      fq_taken <= pred_taken;
       fq_id <= resend ? override_id : write_pointer;
     end
-    // the start is loaded from any waiting source, sent or not, so that its
-    // enable is a few registered bits and not the late send decision
-    if (stage_valid | read_pending | pred_valid) begin
-      fq_start <= (stage_valid | read_pending) & ~resend ? read_word[45:0] : pred_start;
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (flush) begin
+      fq_end_slot <= 3'd0;
+      fq_taken <= 1'b0;
+    end else if (word_from_read) begin
+      fq_end_slot <= fetch_read_data[48:46];
+      fq_taken <= fetch_read_data[49];
+    end else begin
+      fq_end_slot <= pred_end_slot;
+      fq_taken <= pred_taken;
     end
+    fq_start <= word_from_read ? fetch_read_data[45:0] : pred_start;
   end
 
   assign restart_pending = redirect_held | override_held | override_active;
