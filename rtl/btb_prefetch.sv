@@ -96,8 +96,9 @@ module btb_prefetch (
   assign candidate_valid = held_valid | read_pending;
   // The filter compares the held line unless a read has just returned, and the
   // held line is loaded from that compare input, so neither moves between
-  // candidates when the macro output does.
-  assign candidate_line = read_pending & ~held_valid ? read_data[45:6] : held_line;
+  // candidates when the macro output does. No read is made while a line is
+  // held, so read_pending and held_valid are never set together.
+  assign candidate_line = read_pending ? read_data[45:6] : held_line;
 
   always_comb begin
     in_filter = 1'b0;
