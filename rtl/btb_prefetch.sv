@@ -1,5 +1,6 @@
 module btb_prefetch (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        running,
   input  logic        prefetch_enable,
 
@@ -49,7 +50,30 @@ module btb_prefetch (
                      & ~held_valid & ~(read_pending & pf_valid);
   assign read_address = scan_now[5:0];
 
+  // scan clock
+  // no read is made and the scan position stands still while the scan has
+  // reached the newest entry
+  logic scan_clk;
+  logic scan_clock_enable;
+
+  assign scan_clock_enable = ~running | rewind | (scan_count != write_count);
+
+  btb_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (scan_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scan_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (~running) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+    end
+  end
+
+  always_ff @(posedge scan_clk) begin
     if (~running | ~prefetch_enable) begin
       scan_count <= write_count;
     end else if (rewind) begin
@@ -70,7 +94,11 @@ module btb_prefetch (
   logic        load_probe;
 
   assign candidate_valid = held_valid | read_pending;
-  assign candidate_line = held_valid ? held_line : read_data[45:6];
+  // The filter compares the held line unless a read has just returned, and the
+  // held line is loaded from that compare input, so neither moves between
+  // candidates when the macro output does. No read is made while a line is
+  // held, so read_pending and held_valid are never set together.
+  assign candidate_line = read_pending ? read_data[45:6] : held_line;
 
   always_comb begin
     in_filter = 1'b0;
@@ -81,20 +109,50 @@ module btb_prefetch (
 
   assign load_probe = candidate_valid & ~pf_valid & ~in_filter;
 
-  always_ff @(posedge clk) begin
+  // filter and probe clocks
+  logic filter_clk;
+  logic probe_clk;
+  logic filter_clock_enable;
+  logic probe_clock_enable;
+
+  assign filter_clock_enable = ~running | load_probe;
+  assign probe_clock_enable = ~running | candidate_valid | pf_valid | count_probe;
+
+  btb_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (filter_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (filter_clk)
+  );
+
+  btb_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (probe_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
     if (~running) begin
-      read_pending <= 1'b0;
-      held_valid <= 1'b0;
       filter_valid <= '0;
       filter_next <= 4'd0;
+    end else if (load_probe) begin
+      filter_valid[filter_next] <= 1'b1;
+      filter_next <= filter_next + 4'd1;
+    end
+    if (load_probe) begin
+      filter_line[filter_next] <= candidate_line;
+    end
+  end
+
+  always_ff @(posedge probe_clk) begin
+    if (~running) begin
+      held_valid <= 1'b0;
       pf_valid <= 1'b0;
       count_probe <= 1'b0;
     end else begin
-      read_pending <= read_enable;
       held_valid <= candidate_valid & pf_valid;
       if (load_probe) begin
-        filter_valid[filter_next] <= 1'b1;
-        filter_next <= filter_next + 4'd1;
         pf_valid <= 1'b1;
       end else if (pf_ready) begin
         pf_valid <= 1'b0;
@@ -102,10 +160,9 @@ module btb_prefetch (
       count_probe <= pf_valid & pf_ready;
     end
     if (~held_valid & read_pending) begin
-      held_line <= read_data[45:6];
+      held_line <= candidate_line;
     end
     if (load_probe) begin
-      filter_line[filter_next] <= candidate_line;
       pf_line <= candidate_line;
     end
   end
