@@ -311,6 +311,124 @@ four-state simulator. ``make xcheck-selftest`` adds
 the checked outputs, and passes only when that run fails.
 
 
+Power runs
+==========
+
+``make power-ratios`` takes gate-level activity from the ``workload``,
+``idle`` and ``half`` runs of this bench, each over a window that opens a
+fixed number of cycles after the run's own phase change. The harness is
+``tests/power/melanite_btb_power.sv``. The clock gating build counts the same
+windows on the RTL (``make bench-clock-gating``, table in
+``build/tb/logs/gating-table.txt``), and its windows fall on exactly the bench
+cycles of the gate-level runs PW7 and PW8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Run
+     - Window opens
+     - Cycles
+     - Bench cycles
+   * - ``workload``
+     - 800 cycles after the steady updates begin
+     - 3,000
+     - 2,566 to 5,566
+   * - ``idle``
+     - 400 cycles after fetch stalls
+     - 1,600
+     - 1,156 to 2,756
+   * - ``half``
+     - 400 cycles after fetch goes to one entry every other cycle
+     - 2,400
+     - 856 to 3,256
+
+Work per cycle in each window, on the RTL of commit e5b1342 (the layout F4
+of PW7 and PW8). Lookups are counted as ``LOOKUP_COUNT`` counts them, table
+writes as ``TABLE_WRITE_COUNT``, probes as transfers on the probe link and
+fetch credits as cycles with ``fq_credit`` high, one for each entry that fetch
+takes at the east port. The counts are the same with ``+quiet_inputs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Work per cycle
+     - ``workload``
+     - ``half``
+     - ``idle``
+   * - Lookups
+     - 0.750
+     - 0.500
+     - 0
+   * - Table writes
+     - 0.250
+     - 0
+     - 0
+   * - Prefetch probes
+     - 0
+     - 0
+     - 0
+   * - Fetch credits
+     - 0.750
+     - 0.500
+     - 0
+
+Macro enables per cycle in the same windows, with the read and write shares
+(a register file can read and write in one cycle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Macro
+     - ``workload``
+     - ``half``
+     - ``idle``
+   * - Ways 0 to 6 (``g_narrow_way``, ``g_wide_way[6]``)
+     - 1.000 (read 1.000)
+     - 0.500 (read 0.500)
+     - 0
+   * - Way 7 (``g_wide_way[7]``)
+     - 1.000 (read 0.750, write 0.250)
+     - 0.500 (read 0.500)
+     - 0
+   * - LRU ages (``u_lru``)
+     - 0.627 (read 0.314, write 0.314)
+     - 0.093 (read 0.047, write 0.047)
+     - 0
+   * - Fetch copy (``u_fetch_copy``)
+     - 0.750 (write 0.750)
+     - 0.500 (read 0.500, write 0.500)
+     - 0
+   * - Prefetch copy (``u_prefetch_copy``)
+     - 1.000 (read 0.750, write 0.750)
+     - 1.000 (read 0.500, write 0.500)
+     - 0
+
+The specification defines full load as the bench's heaviest run, with a
+lookup in every cycle that no table write takes, every way valid, an update
+every fourth cycle and prefetch on. In the ``workload`` window lookups and
+table writes add up to one per cycle, every update is a write into way 7 (its
+targets need 22 bits), and the loop's sets have all eight ways valid. Prefetch
+is on in all three runs, but no probe falls in any window, because the loop
+program's blocks lie on few enough lines to stay in the 16-line filter once
+probed. The prefetcher's work there is the scan read of each entry written.
+Half load is a lookup every other cycle with the SRAM enables in proportion.
+The ``half`` window has no updates, so the ways are read at exactly half the
+full-load rate and the LRU macro only records hits. The queue copies follow
+the entries rather than the lookups: at full load the queue is empty and
+every entry bypasses the fetch copy, while at half load it is full and every
+entry is read from it. Idle is the queue full with no updates and no macro
+enabled, which the ``idle`` window meets.
+
+These three runs, their windows and the harness stay unchanged while clock
+gates are added for the half-load ratio (PW7, 79.5%), so that the power
+figures of every attempt compare with PW7 and with each other. A design change
+that moved the work counts above would show in the table of ``make
+bench-clock-gating``.
+
+
 Clock gating
 ============
 
