@@ -70,9 +70,9 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_WORK)/logs/verilator-%.log $
 	$(call bench_verdicts,poppy,$*)
 
 # clock gating runs: the bench with the monitors bound to the clock gate, macro
-# clock and isolation cells, in the runs that the sign-off configuration lists
-# as an extra bench
-GATING_RUNS := idle half
+# clock and isolation cells and to the units, in the three runs of the power
+# figures (the sign-off configuration lists idle and half as an extra bench)
+GATING_RUNS := idle half workload
 
 $(BENCH_WORK)/gating/files.f: $(BENCH_WORK)/files.f tests/clock_gating/clock_monitors.sv
 	mkdir -p $(@D)
@@ -85,6 +85,7 @@ $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 	  -f $< > $(BENCH_WORK)/gating/verilator-build.log 2>&1 \
 	  || { tail -30 $(BENCH_WORK)/gating/verilator-build.log; exit 1; }
 
+# open fractions and work of the three windows, one line a gate
 bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_WORK)/logs
 	for run in $(GATING_RUNS); do \
@@ -92,6 +93,9 @@ bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
 	done
 	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS)))
+	set -o pipefail; python3 tests/clock_gating/gating_table.py \
+	  $(foreach run,$(GATING_RUNS),--$(run) $(BENCH_WORK)/logs/verilator-gating-$(run).log) \
+	  | tee $(BENCH_WORK)/logs/gating-table.txt
 
 # Four states from power-up, no two-state start: no control output may be
 # unknown once reset has acted and the sweep is over.
