@@ -15,6 +15,9 @@ package btb_gating_pkg;
   int unsigned lookups;
   int unsigned table_writes;
 
+  // cycles in which a stage has work, by the name of its rule
+  int unsigned work [string];
+
   // rising edges at each clock gate output, and accesses at each macro
   int unsigned gate_edges [string];
   int unsigned macro_accesses [string];
@@ -37,6 +40,70 @@ package btb_gating_pkg;
     return name;
   endfunction
 
+  // Stage and bank gates by instance name, since every gate is the same cell.
+  // Each names the work that may open it at half load.
+  function automatic string rule(int index);
+    case (index)
+      0: return "u_fetch_queue.u_west_gate=queue west";
+      1: return "u_fetch_queue.u_write_gate=queue write";
+      2: return "u_fetch_queue.u_checkpoint_gate=queue checkpoint bank";
+      3: return "u_fetch_queue.u_read_gate=queue read";
+      4: return "u_fetch_queue.u_send_gate=queue send";
+      5: return "u_prefetch.u_scan_gate=prefetch scan";
+      6: return "u_prefetch.u_filter_gate=prefetch filter bank";
+      7: return "u_prefetch.u_probe_gate=prefetch probe";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string rule_gate(int index);
+    string text;
+    text = rule(index);
+    for (int position = 0; position < text.len(); position++)
+      if (text[position] == "=")
+        return text.substr(0, position - 1);
+    return "";
+  endfunction
+
+  function automatic string rule_stage(int index);
+    string text;
+    text = rule(index);
+    for (int position = 0; position < text.len(); position++)
+      if (text[position] == "=")
+        return text.substr(position + 1, text.len() - 1);
+    return "";
+  endfunction
+
+  function automatic string stage_of(string gate);
+    for (int index = 0; rule(index) != ""; index++)
+      if (rule_gate(index) == gate)
+        return rule_stage(index);
+    return "";
+  endfunction
+
+  // the queue branch brings the queue's and the prefetcher's gates, the lookup
+  // branch all others, and each must come whole
+  function automatic string group_of(string gate);
+    if (gate.len() > 14 && gate.substr(0, 13) == "u_fetch_queue.")
+      return "queue";
+    if (gate.len() > 11 && gate.substr(0, 10) == "u_prefetch.")
+      return "queue";
+    return "lookup";
+  endfunction
+
+  function automatic bit is_root(string gate);
+    return gate inside {"u_lookup_gate", "u_update_gate", "u_queue_gate", "u_prefetch_gate", "u_mbist_gate"};
+  endfunction
+
+  // the macro wrapper's gate, named after the macro's own instance
+  function automatic string macro_of(string gate);
+    string suffix;
+    suffix = ".u_clock_gate";
+    if (gate.len() > suffix.len() && gate.substr(gate.len() - suffix.len(), gate.len() - 1) == suffix)
+      return gate.substr(0, gate.len() - suffix.len() - 1);
+    return "";
+  endfunction
+
   function automatic string fraction(int unsigned count);
     return $sformatf("%0.4f", real'(count) / real'(window_cycles));
   endfunction
@@ -49,10 +116,13 @@ module btb_gate_monitor (
 
   string name;
 
+  // the bench's own count is of the root and macro gates, and stage and bank
+  // gates are counted against their rules at the end of the window
   initial begin
-    btb_clock_watch_pkg::gates++;
     name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_icg.u_gate_monitor");
     btb_gating_pkg::gate_edges[name] = 0;
+    if (btb_gating_pkg::stage_of(name) == "")
+      btb_clock_watch_pkg::gates++;
   end
 
   always @(posedge gated_clock) begin
@@ -143,6 +213,88 @@ module btb_update_work_monitor (
 
 endmodule
 
+// Work of the queue's and the prefetcher's stages: the cycles in which a stage
+// takes a request, an entry, a read, a credit or a probe, or in which one of
+// its valid and state bits changes. A change shows only at the next edge, so
+// each edge is counted one edge late, with the window flag it had.
+module btb_queue_work_monitor (
+  input logic       clock,
+  input logic       flush,
+  input logic       request,
+  input logic       restart,
+  input logic       resend,
+  input logic       write,
+  input logic       read,
+  input logic       credit,
+  input logic       commit,
+  input logic [6:0] west_state,
+  input logic [1:0] read_state
+);
+
+  bit         counted;
+  logic [4:0] events;
+  logic [6:0] west_before;
+  logic [1:0] read_before;
+
+  always @(posedge clock) begin
+    if (counted) begin
+      if (events[0] | (west_before != west_state))
+        btb_gating_pkg::work["queue west"]++;
+      if (events[1])
+        btb_gating_pkg::work["queue write"]++;
+      if (events[2])
+        btb_gating_pkg::work["queue checkpoint bank"]++;
+      if (events[3] | (read_before != read_state))
+        btb_gating_pkg::work["queue read"]++;
+      if (events[4])
+        btb_gating_pkg::work["queue send"]++;
+    end
+    counted = btb_gating_pkg::window_open;
+    events[0] = flush | request;
+    events[1] = flush | restart | resend | write;
+    events[2] = write;
+    events[3] = flush | restart | resend | read;
+    events[4] = flush | restart | resend | credit | commit;
+    west_before = west_state;
+    read_before = read_state;
+  end
+
+endmodule
+
+module btb_prefetch_work_monitor (
+  input logic       clock,
+  input logic       running,
+  input logic       rewind,
+  input logic       read,
+  input logic       load_probe,
+  input logic [7:0] scan_state,
+  input logic [2:0] probe_state
+);
+
+  bit         counted;
+  logic [2:0] events;
+  logic [7:0] scan_before;
+  logic [2:0] probe_before;
+
+  always @(posedge clock) begin
+    if (counted) begin
+      if (events[0] | (scan_before != scan_state))
+        btb_gating_pkg::work["prefetch scan"]++;
+      if (events[1])
+        btb_gating_pkg::work["prefetch filter bank"]++;
+      if (events[2] | (probe_before != probe_state))
+        btb_gating_pkg::work["prefetch probe"]++;
+    end
+    counted = btb_gating_pkg::window_open;
+    events[0] = ~running | rewind | read;
+    events[1] = ~running | load_probe;
+    events[2] = ~running | load_probe;
+    scan_before = scan_state;
+    probe_before = probe_state;
+  end
+
+endmodule
+
 // The windows of make power-ratios: each opens a fixed number of cycles after
 // the run's own phase change and lasts as long as in the power harness, so the
 // counts here describe the activity that the power figures were taken from.
@@ -222,7 +374,63 @@ module btb_power_window (
                btb_gating_pkg::fraction(btb_gating_pkg::macro_reads[name]),
                btb_gating_pkg::fraction(btb_gating_pkg::macro_writes[name]));
     foreach (btb_gating_pkg::gate_edges[name])
-      $display("GATING GATE %s %s open %s", run, name, btb_gating_pkg::fraction(btb_gating_pkg::gate_edges[name]));
+      judge(name);
+    complete("queue");
+    complete("lookup");
+  endtask
+
+  // Half load: a stage gate opens at most in the cycles of its stage's work, a
+  // bank gate only where the bank is written, and a macro gate only where the
+  // macro is enabled. Root gates keep the idle rule alone.
+  task automatic judge(string gate);
+    string       stage;
+    string       macro;
+    string       rule_text;
+    int unsigned edges;
+    int unsigned bound;
+    bit          bounded;
+    edges = btb_gating_pkg::gate_edges[gate];
+    stage = btb_gating_pkg::stage_of(gate);
+    macro = btb_gating_pkg::macro_of(gate);
+    bounded = 1;
+    if (stage != "") begin
+      bound = btb_gating_pkg::work.exists(stage) ? btb_gating_pkg::work[stage] : 0;
+      rule_text = $sformatf("bound %s (%s)", btb_gating_pkg::fraction(bound), stage);
+    end
+    else if (macro != "" && btb_gating_pkg::macro_accesses.exists(macro)) begin
+      bound = btb_gating_pkg::macro_accesses[macro];
+      rule_text = $sformatf("bound %s (macro enables)", btb_gating_pkg::fraction(bound));
+    end
+    else if (btb_gating_pkg::is_root(gate)) begin
+      bounded = 0;
+      rule_text = "root gate, idle rule only";
+    end
+    else begin
+      bounded = 0;
+      rule_text = "no rule";
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s has no rule", gate));
+    end
+    $display("GATING GATE %s %s open %s %s", btb_gating_pkg::run, gate, btb_gating_pkg::fraction(edges), rule_text);
+    if (bounded && btb_gating_pkg::run == "half" && edges > bound)
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s open in %0d cycles of the half-load window, its %s work needs %0d",
+                                                      gate, edges, stage != "" ? stage : "macro's", bound));
+  endtask
+
+  // a branch's stage and bank gates are all present or all absent
+  task automatic complete(string group);
+    int found;
+    int listed;
+    found = 0;
+    listed = 0;
+    for (int index = 0; btb_gating_pkg::rule(index) != ""; index++)
+      if (btb_gating_pkg::group_of(btb_gating_pkg::rule_gate(index)) == group) begin
+        listed++;
+        if (btb_gating_pkg::gate_edges.exists(btb_gating_pkg::rule_gate(index)))
+          found++;
+      end
+    $display("GATING RULES %s %s stage and bank gates %0d of %0d", btb_gating_pkg::run, group, found, listed);
+    if (found != 0 && found != listed)
+      btb_clock_watch_pkg::faults.push_back($sformatf("%0d of the %0d stage and bank gates of the %s branch found", found, listed, group));
   endtask
 
 endmodule
@@ -242,6 +450,28 @@ bind fakeregfile_64x64 btb_macro_access_monitor u_access_monitor (.clock(rclk), 
 // and the work counts stay at zero.
 bind btb_lookup btb_lookup_work_monitor u_work_monitor (.clock(clk), .count_lookup(count_lookup));
 bind btb_update btb_update_work_monitor u_work_monitor (.clock(update_clk), .count_table_write(count_table_write));
+bind btb_fetch_queue btb_queue_work_monitor u_work_monitor (
+  .clock      (queue_clk),
+  .flush      (flush),
+  .request    (redir_valid | ovr_valid),
+  .restart    (restart),
+  .resend     (resend),
+  .write      (write_now),
+  .read       (fetch_read_enable),
+  .credit     (credit_held),
+  .commit     (commit),
+  .west_state ({redirect_held, override_held, override_phase, started, redir_ready, ovr_ready}),
+  .read_state ({read_pending, stage_valid})
+);
+bind btb_prefetch btb_prefetch_work_monitor u_work_monitor (
+  .clock       (clk),
+  .running     (running),
+  .rewind      (rewind),
+  .read        (read_enable),
+  .load_probe  (load_probe),
+  .scan_state  ({read_pending, scan_count}),
+  .probe_state ({pf_valid, held_valid, count_probe})
+);
 bind melanite_btb_tb btb_power_window u_power_window (
   .clk            (clk),
   .cycle          (cycle),

@@ -23,6 +23,7 @@ def read_log(path, run):
     work = {}
     macros = {}
     gates = {}
+    rules = []
     for line in lines:
         if not line.startswith("GATING "):
             continue
@@ -43,11 +44,13 @@ def read_log(path, run):
             macros[fields[3]] = (float(fields[5]), float(fields[7]), float(fields[9]))
         elif fields[1] == "GATE" and len(fields) >= 6 and fields[4] == "open":
             gates[fields[3]] = (float(fields[5]), " ".join(fields[6:]))
-        elif fields[1] not in ("BOUND",):
+        elif fields[1] == "RULES" and len(fields) == 11:
+            rules.append(" ".join(fields[3:]))
+        else:
             fail(f"{path}: unparsed line: {line}")
-    if window is None or not work or not macros or not gates:
+    if window is None or not work or not macros or not gates or not rules:
         fail(f"{path}: no complete window report for the {run} run")
-    return window, work, macros, gates
+    return window, work, macros, gates, rules
 
 
 def main():
@@ -81,7 +84,7 @@ def main():
         print(f"{name:36} " + "".join(f"{cell:>26}" for cell in cells))
 
     print()
-    print("gate open fraction                   " + "".join(f"{run:>10}" for run in RUNS) + "  half-load bound")
+    print("gate open fraction                   " + "".join(f"{run:>10}" for run in RUNS) + "  half-load rule")
     names = sorted(set().union(*(logs[run][3] for run in RUNS)))
     for name in names:
         cells = []
@@ -90,6 +93,10 @@ def main():
                 fail(f"gate {name} missing from the {run} run")
             cells.append(f"{logs[run][3][name][0]:10.4f}")
         print(f"{name:36} " + "".join(cells) + "  " + logs["half"][3][name][1])
+
+    print()
+    for rule in logs["half"][4]:
+        print(rule)
 
 
 if __name__ == "__main__":
