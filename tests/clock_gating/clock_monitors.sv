@@ -4,6 +4,7 @@ package btb_gating_pkg;
   string       run;
   bit          window_open;
   bit          window_done;
+  event        window_closing;
   int unsigned window_cycles;
   longint      window_first;
   longint      window_last;
@@ -236,7 +237,7 @@ module btb_queue_work_monitor (
   logic [6:0] west_before;
   logic [1:0] read_before;
 
-  always @(posedge clock) begin
+  task automatic count_last();
     if (counted) begin
       if (events[0] | (west_before != west_state))
         btb_gating_pkg::work["queue west"]++;
@@ -249,6 +250,15 @@ module btb_queue_work_monitor (
       if (events[4])
         btb_gating_pkg::work["queue send"]++;
     end
+    counted = 0;
+  endtask
+
+  // the window's last edge is counted as the window closes
+  always @(btb_gating_pkg::window_closing)
+    count_last();
+
+  always @(posedge clock) begin
+    count_last();
     counted = btb_gating_pkg::window_open;
     events[0] = flush | request;
     events[1] = flush | restart | resend | write;
@@ -276,7 +286,7 @@ module btb_prefetch_work_monitor (
   logic [7:0] scan_before;
   logic [2:0] probe_before;
 
-  always @(posedge clock) begin
+  task automatic count_last();
     if (counted) begin
       if (events[0] | (scan_before != scan_state))
         btb_gating_pkg::work["prefetch scan"]++;
@@ -285,6 +295,14 @@ module btb_prefetch_work_monitor (
       if (events[2] | (probe_before != probe_state))
         btb_gating_pkg::work["prefetch probe"]++;
     end
+    counted = 0;
+  endtask
+
+  always @(btb_gating_pkg::window_closing)
+    count_last();
+
+  always @(posedge clock) begin
+    count_last();
     counted = btb_gating_pkg::window_open;
     events[0] = ~running | rewind | read;
     events[1] = ~running | load_probe;
@@ -345,6 +363,8 @@ module btb_power_window (
       @(negedge clk);
       btb_gating_pkg::window_open = 0;
       btb_gating_pkg::window_done = 1;
+      -> btb_gating_pkg::window_closing;
+      @(posedge clk);
       report();
     end
   end
