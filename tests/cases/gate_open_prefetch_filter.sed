@@ -1,0 +1,3 @@
+# gate u_prefetch.u_filter_gate
+# expect monitors
+/^  assign filter_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}

@@ -1,0 +1,3 @@
+# gate u_prefetch.u_scan_gate
+# expect monitors
+/^  assign scan_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}

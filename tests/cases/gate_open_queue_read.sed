@@ -1,0 +1,3 @@
+# gate u_fetch_queue.u_read_gate
+# expect monitors
+/^  assign read_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}

@@ -1,0 +1,3 @@
+# gate u_prefetch.u_scan_gate
+# expect bench
+/^  assign scan_clock_enable = /,/;/s/ | (scan_count != write_count);/;/

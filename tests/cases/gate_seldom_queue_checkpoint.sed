@@ -1,0 +1,3 @@
+# gate u_fetch_queue.u_checkpoint_gate
+# expect bench
+/^  assign checkpoint_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b0;/}
