@@ -113,3 +113,17 @@ xcheck-selftest: $(BENCH_WORK)/files.f
 	  --seed $(BENCH_SEED) +test=xcheck $(BENCH_PERIOD) > $(BENCH_WORK)/logs/xcheck-selftest.log 2>&1
 	grep -q 'unknown control output: never_driven' $(BENCH_WORK)/logs/xcheck-selftest.log
 	@echo "pass xcheck-selftest (the bad input fails as it must)"
+
+# Clock gate mutants: each case in tests/cases/gate_*.sed changes one gate's
+# enable in a copy of the RTL, and must fail the monitors (an enable stuck
+# open) or the bench (a term taken out of the enable).
+GATE_CASES ?= $(sort $(wildcard tests/cases/gate_*.sed))
+GATE_SIM := poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) --seed $(BENCH_SEED) \
+  +seed=$(BENCH_SEED) $(BENCH_PERIOD)
+
+.PHONY: bench-gate-mutants
+
+bench-gate-mutants: $(BENCH_WORK)/files.f $(BENCH_WORK)/gating/files.f
+	SIM="$(GATE_SIM)" BENCH_FILES=$(BENCH_WORK)/files.f GATING_FILES=$(BENCH_WORK)/gating/files.f \
+	  BENCH_RUNS="$(BENCH_RUNS)" GATING_RUNS="$(GATING_RUNS)" \
+	  tests/clock_gating/gate_mutants.sh $(BENCH_WORK)/gate_mutants $(GATE_CASES)
