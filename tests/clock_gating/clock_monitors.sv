@@ -3,6 +3,7 @@ package btb_gating_pkg;
 
   string       run;
   bit          window_open;
+  bit          run_open;
   bit          window_done;
   event        window_closing;
   int unsigned window_cycles;
@@ -16,11 +17,14 @@ package btb_gating_pkg;
   int unsigned lookups;
   int unsigned table_writes;
 
-  // cycles in which a stage has work, by the name of its rule
+  // cycles in which a stage has work, by the name of its rule, in the window
+  // and from the end of the first sweep
   int unsigned work [string];
+  int unsigned run_work [string];
 
   // rising edges at each clock gate output, and accesses at each macro
   int unsigned gate_edges [string];
+  int unsigned run_gate_edges [string];
   int unsigned macro_accesses [string];
   int unsigned macro_reads [string];
   int unsigned macro_writes [string];
@@ -105,6 +109,13 @@ package btb_gating_pkg;
     return "";
   endfunction
 
+  function automatic void add_work(string stage, bit in_window, bit in_run);
+    if (in_window)
+      work[stage]++;
+    if (in_run)
+      run_work[stage]++;
+  endfunction
+
   function automatic string fraction(int unsigned count);
     return $sformatf("%0.4f", real'(count) / real'(window_cycles));
   endfunction
@@ -122,6 +133,7 @@ module btb_gate_monitor (
   initial begin
     name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_icg.u_gate_monitor");
     btb_gating_pkg::gate_edges[name] = 0;
+    btb_gating_pkg::run_gate_edges[name] = 0;
     if (btb_gating_pkg::stage_of(name) == "")
       btb_clock_watch_pkg::gates++;
   end
@@ -131,6 +143,8 @@ module btb_gate_monitor (
       btb_clock_watch_pkg::faults.push_back($sformatf("clock edge in the idle window at %m"));
     if (btb_gating_pkg::window_open)
       btb_gating_pkg::gate_edges[name]++;
+    if (btb_gating_pkg::run_open)
+      btb_gating_pkg::run_gate_edges[name]++;
   end
 
 endmodule
@@ -233,24 +247,26 @@ module btb_queue_work_monitor (
 );
 
   bit         counted;
+  bit         counted_run;
   logic [4:0] events;
   logic [6:0] west_before;
   logic [1:0] read_before;
 
   task automatic count_last();
-    if (counted) begin
+    if (counted | counted_run) begin
       if (events[0] | (west_before != west_state))
-        btb_gating_pkg::work["queue west"]++;
+        btb_gating_pkg::add_work("queue west", counted, counted_run);
       if (events[1])
-        btb_gating_pkg::work["queue write"]++;
+        btb_gating_pkg::add_work("queue write", counted, counted_run);
       if (events[2])
-        btb_gating_pkg::work["queue checkpoint bank"]++;
+        btb_gating_pkg::add_work("queue checkpoint bank", counted, counted_run);
       if (events[3] | (read_before != read_state))
-        btb_gating_pkg::work["queue read"]++;
+        btb_gating_pkg::add_work("queue read", counted, counted_run);
       if (events[4])
-        btb_gating_pkg::work["queue send"]++;
+        btb_gating_pkg::add_work("queue send", counted, counted_run);
     end
     counted = 0;
+    counted_run = 0;
   endtask
 
   // the window's last edge is counted as the window closes
@@ -260,6 +276,7 @@ module btb_queue_work_monitor (
   always @(posedge clock) begin
     count_last();
     counted = btb_gating_pkg::window_open;
+    counted_run = btb_gating_pkg::run_open;
     events[0] = flush | request;
     events[1] = flush | restart | resend | write;
     events[2] = write;
@@ -282,20 +299,22 @@ module btb_prefetch_work_monitor (
 );
 
   bit         counted;
+  bit         counted_run;
   logic [2:0] events;
   logic [7:0] scan_before;
   logic [2:0] probe_before;
 
   task automatic count_last();
-    if (counted) begin
+    if (counted | counted_run) begin
       if (events[0] | (scan_before != scan_state))
-        btb_gating_pkg::work["prefetch scan"]++;
+        btb_gating_pkg::add_work("prefetch scan", counted, counted_run);
       if (events[1])
-        btb_gating_pkg::work["prefetch filter bank"]++;
+        btb_gating_pkg::add_work("prefetch filter bank", counted, counted_run);
       if (events[2] | (probe_before != probe_state))
-        btb_gating_pkg::work["prefetch probe"]++;
+        btb_gating_pkg::add_work("prefetch probe", counted, counted_run);
     end
     counted = 0;
+    counted_run = 0;
   endtask
 
   always @(btb_gating_pkg::window_closing)
@@ -304,6 +323,7 @@ module btb_prefetch_work_monitor (
   always @(posedge clock) begin
     count_last();
     counted = btb_gating_pkg::window_open;
+    counted_run = btb_gating_pkg::run_open;
     events[0] = ~running | rewind | read;
     events[1] = ~running | load_probe;
     events[2] = ~running | load_probe;
@@ -328,6 +348,14 @@ module btb_power_window (
 );
 
   int unsigned settle_cycles;
+
+  // from the end of the first sweep to the end of the window
+  initial begin
+    wait (btb_clock_watch_pkg::enable_rule == 1'b1);
+    @(negedge clk);
+    if (!btb_gating_pkg::window_done)
+      btb_gating_pkg::run_open = 1;
+  end
 
   initial begin
     if (!$value$plusargs("test=%s", btb_gating_pkg::run))
@@ -362,6 +390,7 @@ module btb_power_window (
       btb_gating_pkg::window_last = cycle;
       @(negedge clk);
       btb_gating_pkg::window_open = 0;
+      btb_gating_pkg::run_open = 0;
       btb_gating_pkg::window_done = 1;
       -> btb_gating_pkg::window_closing;
       @(posedge clk);
@@ -399,15 +428,19 @@ module btb_power_window (
     complete("lookup");
   endtask
 
-  // Half load: a stage gate opens at most in the cycles of its stage's work, a
-  // bank gate only where the bank is written, and a macro gate only where the
-  // macro is enabled. Root gates keep the idle rule alone.
+  // Half and full load: a stage gate opens at most in the cycles of its stage's
+  // work, a bank gate only where the bank is written, and a macro gate only
+  // where the macro is enabled. Root gates keep the idle rule alone. The count
+  // since the first sweep is printed and not judged, because the enables are
+  // built from registered state and may open in a cycle that brings nothing.
   task automatic judge(string gate);
     string       stage;
     string       macro;
     string       rule_text;
     int unsigned edges;
     int unsigned bound;
+    int unsigned run_edges;
+    int unsigned run_bound;
     bit          bounded;
     edges = btb_gating_pkg::gate_edges[gate];
     stage = btb_gating_pkg::stage_of(gate);
@@ -431,9 +464,14 @@ module btb_power_window (
       btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s has no rule", gate));
     end
     $display("GATING GATE %s %s open %s %s", btb_gating_pkg::run, gate, btb_gating_pkg::fraction(edges), rule_text);
-    if (bounded && btb_gating_pkg::run == "half" && edges > bound)
-      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s open in %0d cycles of the half-load window, its %s work needs %0d",
-                                                      gate, edges, stage != "" ? stage : "macro's", bound));
+    if (stage != "") begin
+      run_edges = btb_gating_pkg::run_gate_edges[gate];
+      run_bound = btb_gating_pkg::run_work.exists(stage) ? btb_gating_pkg::run_work[stage] : 0;
+      $display("GATING SINCE %s %s open %0d work %0d", btb_gating_pkg::run, gate, run_edges, run_bound);
+    end
+    if (bounded && btb_gating_pkg::run != "idle" && edges > bound)
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s open in %0d cycles of the %s window, its %s work needs %0d",
+                                                      gate, edges, btb_gating_pkg::run, stage != "" ? stage : "macro's", bound));
   endtask
 
   // a branch's stage and bank gates are all present or all absent

@@ -15,15 +15,43 @@ say() {
   echo "$*" | tee -a "$summary"
 }
 
-# first line that tells why a run failed
-why() {
-  grep -m 1 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal\|FATAL\|error:' "$1" | cut -c 1-160
-}
-
-# passes exactly when the last line other than the simulator's is BENCH PASS
 passed() {
   grep -v '^- ' "$1" | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$1"
 }
+
+# faults of the monitors' own rules, without the cycle, for one gate
+gate_faults() {
+  grep 'BENCH ERROR' "$1" | grep -F "$2" \
+    | grep 'clock edge in the idle window\|cycles of the [a-z]* window' | sed 's/ cycle [0-9]*:/:/' | sort -u
+}
+
+run_all() {
+  local dir=$1 files=$2 runs=$3 plusargs=$4
+  for run in $runs; do
+    timeout 600 $SIM -f "$files" +test=$run $plusargs > "$dir/$run.log" 2>&1
+  done
+}
+
+# The unchanged RTL first: the bench must pass on it, and a monitor case is
+# caught only by a fault that the unchanged RTL does not give.
+base=$work/base
+rm -rf "$base"
+mkdir -p "$base/bench" "$base/gating"
+run_all "$base/bench" "$BENCH_FILES" "$BENCH_RUNS" ""
+run_all "$base/gating" "$GATING_FILES" "$GATING_RUNS" +clock_gating
+for run in $BENCH_RUNS; do
+  if ! passed "$base/bench/$run.log"; then
+    say "FAIL the bench fails run $run on the unchanged RTL"
+    exit 1
+  fi
+done
+for run in $GATING_RUNS; do
+  if ! grep -q '^GATING WINDOW' "$base/gating/$run.log"; then
+    say "FAIL the clock gating run $run gives no window on the unchanged RTL"
+    exit 1
+  fi
+  grep 'BENCH ERROR' "$base/gating/$run.log" | sed 's/^/  unchanged RTL: /' | tee -a "$summary"
+done
 
 for case in "$@"; do
   name=$(basename "$case" .sed)
@@ -54,42 +82,38 @@ for case in "$@"; do
   fi
   diff -r rtl "$dir/rtl" > "$dir/change.diff"
 
-  if [ "$expect" = monitors ]; then
-    files=$GATING_FILES
-    runs=$GATING_RUNS
-    plusargs=+clock_gating
-  else
-    files=$BENCH_FILES
-    runs=$BENCH_RUNS
-    plusargs=
-  fi
-  sed "s#^rtl/#$dir/rtl/#" "$files" > "$dir/files.f"
-
   caught=
-  for run in $runs; do
-    log=$dir/$run.log
-    timeout 600 $SIM -f "$dir/files.f" +test=$run $plusargs > "$log" 2>&1
-    if ! passed "$log"; then
-      # a monitor case counts only a failure of the monitors' own rules
-      if [ "$expect" = monitors ] && ! grep -q 'BENCH ERROR.*\(clock edge in the idle window\|half-load window\)' "$log"; then
-        continue
+  if [ "$expect" = monitors ]; then
+    sed "s#^rtl/#$dir/rtl/#" "$GATING_FILES" > "$dir/files.f"
+    run_all "$dir" "$dir/files.f" "$GATING_RUNS" +clock_gating
+    for run in $GATING_RUNS; do
+      new=$(comm -13 <(gate_faults "$base/gating/$run.log" "$gate") <(gate_faults "$dir/$run.log" "$gate"))
+      if [ -n "$new" ]; then
+        caught="$caught $run"
+        say "  $name $run: $(echo "$new" | head -n 1 | cut -c 1-170)"
       fi
-      caught="$caught $run"
-      reason=$(why "$log")
-      [ -n "$reason" ] || reason="no BENCH PASS"
-      say "  $name $run: $reason"
-    fi
-  done
+    done
+  else
+    sed "s#^rtl/#$dir/rtl/#" "$BENCH_FILES" > "$dir/files.f"
+    run_all "$dir" "$dir/files.f" "$BENCH_RUNS" ""
+    for run in $BENCH_RUNS; do
+      if ! passed "$dir/$run.log"; then
+        caught="$caught $run"
+        reason=$(grep -m 1 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal\|FATAL\|error:' "$dir/$run.log" | cut -c 1-150)
+        say "  $name $run: ${reason:-no BENCH PASS}"
+      fi
+    done
+  fi
+
   if [ -n "$caught" ]; then
     say "caught $name by the $expect in:$caught"
   else
-    say "MISSED $name: every run passes"
+    say "MISSED $name: no run fails"
     status=1
   fi
 done
 
 echo
-grep -c '^caught' "$summary" | xargs echo "caught:"
-grep -c '^MISSED' "$summary" | xargs echo "missed:"
-grep -c '^absent' "$summary" | xargs echo "absent:"
+echo "caught: $(grep -c '^caught' "$summary"), missed: $(grep -c '^MISSED' "$summary"), absent: $(grep -c '^absent' "$summary")" \
+  | tee -a "$summary"
 exit $status

@@ -24,6 +24,7 @@ def read_log(path, run):
     macros = {}
     gates = {}
     rules = []
+    since = {}
     for line in lines:
         if not line.startswith("GATING "):
             continue
@@ -44,13 +45,15 @@ def read_log(path, run):
             macros[fields[3]] = (float(fields[5]), float(fields[7]), float(fields[9]))
         elif fields[1] == "GATE" and len(fields) >= 6 and fields[4] == "open":
             gates[fields[3]] = (float(fields[5]), " ".join(fields[6:]))
+        elif fields[1] == "SINCE" and len(fields) == 8 and fields[4] == "open" and fields[6] == "work":
+            since[fields[3]] = (int(fields[5]), int(fields[7]))
         elif fields[1] == "RULES" and len(fields) == 11:
             rules.append(" ".join(fields[3:]))
         else:
             fail(f"{path}: unparsed line: {line}")
     if window is None or not work or not macros or not gates or not rules:
         fail(f"{path}: no complete window report for the {run} run")
-    return window, work, macros, gates, rules
+    return window, work, macros, gates, rules, since
 
 
 def main():
@@ -93,6 +96,16 @@ def main():
                 fail(f"gate {name} missing from the {run} run")
             cells.append(f"{logs[run][3][name][0]:10.4f}")
         print(f"{name:36} " + "".join(cells) + "  " + logs["half"][3][name][1])
+
+    print()
+    print("stage gates from the first sweep to the window's end, open cycles / work cycles")
+    names = sorted(set().union(*(logs[run][5] for run in RUNS)))
+    for name in names:
+        cells = []
+        for run in RUNS:
+            open_cycles, work_cycles = logs[run][5].get(name, (0, 0))
+            cells.append(f"{open_cycles:>6} /{work_cycles:>6}")
+        print(f"{name:36} " + "".join(f"{cell:>16}" for cell in cells))
 
     print()
     for rule in logs["half"][4]:
