@@ -4,6 +4,7 @@ package btb_gating_pkg;
   string       run;
   bit          window_open;
   bit          run_open;
+  logic        core_clock;
   bit          window_done;
   event        window_closing;
   int unsigned window_cycles;
@@ -57,6 +58,12 @@ package btb_gating_pkg;
       5: return "u_prefetch.u_scan_gate=prefetch scan";
       6: return "u_prefetch.u_filter_gate=prefetch filter bank";
       7: return "u_prefetch.u_probe_gate=prefetch probe";
+      8: return "u_lookup.u_issue_gate=lookup issue";
+      9: return "u_lookup.u_lookup_gate=lookup L";
+      10: return "u_lookup.u_result_gate=lookup R";
+      11: return "u_full_target.u_write_gate=full-target bank";
+      12: return "u_return_stack.u_write_gate=return stack bank";
+      13: return "u_update.u_write_gate=update queue bank";
       default: return "";
     endcase
   endfunction
@@ -123,7 +130,8 @@ package btb_gating_pkg;
 endpackage
 
 module btb_gate_monitor (
-  input logic gated_clock
+  input logic gated_clock,
+  input logic enable
 );
 
   string name;
@@ -146,6 +154,17 @@ module btb_gate_monitor (
     if (btb_gating_pkg::run_open)
       btb_gating_pkg::run_gate_edges[name]++;
   end
+
+  // A stage gate below a closed root gate gives no edge whatever its enable,
+  // so the enable itself must be low in the idle window too. It is sampled at
+  // the core clock's edges, as the gate's latch takes it.
+  bit reported;
+
+  always @(posedge btb_gating_pkg::core_clock)
+    if (btb_clock_watch_pkg::idle_window && enable !== 1'b0 && !reported) begin
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate enabled in the idle window at %m"));
+      reported = 1;
+    end
 
 endmodule
 
@@ -206,14 +225,74 @@ module btb_macro_access_monitor (
 
 endmodule
 
+// Work of the lookup unit's stages: a command, lookup or table write issued,
+// a result taken, a restart or hold, or a valid or command bit that clears.
+// Counted one edge late, as for the queue below.
 module btb_lookup_work_monitor (
+  input logic       clock,
+  input logic       flush,
+  input logic       count_lookup,
+  input logic       issue,
+  input logic       hold,
+  input logic       capture,
+  input logic       lookup,
+  input logic       write,
+  input logic       result,
+  input logic [4:0] issue_state,
+  input logic [3:0] lookup_state,
+  input logic [3:0] result_state
+);
+
+  bit         counted;
+  bit         counted_run;
+  logic [2:0] events;
+  logic [4:0] issue_before;
+  logic [3:0] lookup_before;
+  logic [3:0] result_before;
+
+  task automatic count_last();
+    if (counted | counted_run) begin
+      if (events[0] | (issue_before != issue_state))
+        btb_gating_pkg::add_work("lookup issue", counted, counted_run);
+      if (events[1] | (lookup_before != lookup_state))
+        btb_gating_pkg::add_work("lookup L", counted, counted_run);
+      if (events[2] | (result_before != result_state))
+        btb_gating_pkg::add_work("lookup R", counted, counted_run);
+    end
+    counted = 0;
+    counted_run = 0;
+  endtask
+
+  always @(btb_gating_pkg::window_closing)
+    count_last();
+
+  always @(posedge clock) begin
+    count_last();
+    counted = btb_gating_pkg::window_open;
+    counted_run = btb_gating_pkg::run_open;
+    events[0] = flush | issue | hold | capture;
+    events[1] = flush | lookup | write;
+    events[2] = flush | lookup | result;
+    issue_before = issue_state;
+    lookup_before = lookup_state;
+    result_before = result_state;
+    if (btb_gating_pkg::window_open && count_lookup === 1'b1)
+      btb_gating_pkg::lookups++;
+  end
+
+endmodule
+
+// a bank is written when an entry may change
+module btb_bank_work_monitor #(
+  parameter string BANK = ""
+) (
   input logic clock,
-  input logic count_lookup
+  input logic write
 );
 
   always @(posedge clock)
-    if (btb_gating_pkg::window_open && count_lookup === 1'b1)
-      btb_gating_pkg::lookups++;
+    if (write === 1'b1)
+      btb_gating_pkg::add_work(BANK, btb_gating_pkg::window_open, btb_gating_pkg::run_open);
 
 endmodule
 
@@ -348,6 +427,9 @@ module btb_power_window (
 );
 
   int unsigned settle_cycles;
+
+  always @(clk)
+    btb_gating_pkg::core_clock = clk;
 
   // from the end of the first sweep to the end of the window
   initial begin
@@ -494,7 +576,7 @@ module btb_power_window (
 endmodule
 
 // bound by cell and macro type, so the flattened RTL of the mutant runs gets them too
-bind ICGx1_ASAP7_75t_R btb_gate_monitor u_gate_monitor (.gated_clock(GCLK));
+bind ICGx1_ASAP7_75t_R btb_gate_monitor u_gate_monitor (.gated_clock(GCLK), .enable(ENA | SE));
 bind AND2x2_ASAP7_75t_R btb_isolation_monitor u_isolation_monitor (.isolated(Y));
 bind fakeram7_256x32 btb_macro_clock_monitor u_clock_monitor (.clock(clk), .enable(ce_in));
 bind fakeram_256x64 btb_macro_clock_monitor u_clock_monitor (.clock(clk), .enable(ce_in));
@@ -506,7 +588,32 @@ bind fakeregfile_64x64 btb_macro_access_monitor u_access_monitor (.clock(rclk), 
 
 // The units are gone in the flattened RTL, where these binds find no target
 // and the work counts stay at zero.
-bind btb_lookup btb_lookup_work_monitor u_work_monitor (.clock(clk), .count_lookup(count_lookup));
+bind btb_lookup btb_lookup_work_monitor u_work_monitor (
+  .clock        (clk),
+  .flush        (flush),
+  .count_lookup (count_lookup),
+  .issue        (cmd_loop_next | cmd_alt_next | cmd_write_next),
+  .hold         (hold_set),
+  .capture      (lookup_valid & lookup_reprobe),
+  .lookup       (redirect | cmd_loop | cmd_alt),
+  .write        (cmd_write),
+  .result       (lookup_valid),
+  .issue_state  ({cmd_loop, cmd_alt, cmd_write, hold}),
+  .lookup_state ({lookup_valid, lookup_read, lookup_reprobe, resume_valid}),
+  .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit})
+);
+bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_work_monitor (
+  .clock (clk),
+  .write (flush | write_valid | clear_hit)
+);
+bind btb_return_stack btb_bank_work_monitor #(.BANK("return stack bank")) u_work_monitor (
+  .clock (clk),
+  .write (flush | restore | (apply & (push | pop)) | reprobe_load)
+);
+bind btb_update btb_bank_work_monitor #(.BANK("update queue bank")) u_bank_monitor (
+  .clock (update_clk),
+  .write (push)
+);
 bind btb_update btb_update_work_monitor u_work_monitor (.clock(update_clk), .count_table_write(count_table_write));
 bind btb_fetch_queue btb_queue_work_monitor u_work_monitor (
   .clock      (queue_clk),
