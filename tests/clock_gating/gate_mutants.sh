@@ -22,7 +22,7 @@ passed() {
 # faults of the monitors' own rules, without the cycle, for one gate
 gate_faults() {
   grep 'BENCH ERROR' "$1" | grep -F "$2" \
-    | grep 'clock edge in the idle window\|cycles of the [a-z]* window' | sed 's/ cycle [0-9]*:/:/' | sort -u
+    | grep 'in the idle window\|cycles of the [a-z]* window' | sed 's/ cycle [0-9]*:/:/' | sort -u
 }
 
 run_all() {
@@ -56,16 +56,16 @@ done
 for case in "$@"; do
   name=$(basename "$case" .sed)
   gate=$(sed -n 's/^# gate //p' "$case")
+  file=$(sed -n 's/^# file //p' "$case")
   expect=$(sed -n 's/^# expect //p' "$case")
-  if [ -z "$gate" ] || { [ "$expect" != monitors ] && [ "$expect" != bench ]; }; then
-    say "FAIL $name: no '# gate' or '# expect monitors|bench' line"
+  if [ -z "$gate" ] || [ ! -f "$file" ] || { [ "$expect" != monitors ] && [ "$expect" != bench ]; }; then
+    say "FAIL $name: no '# gate', '# file' of the RTL or '# expect monitors|bench' line"
     status=1
     continue
   fi
 
-  # the gate's own instance, found in the RTL by its last name
-  instance=${gate##*.}
-  if ! grep -q "^ *btb_clock_gate $instance (" rtl/*.sv; then
+  # the gate's own instance in its unit's file
+  if ! grep -q "^ *btb_clock_gate ${gate##*.} (" "$file"; then
     say "absent $name: $gate is not in this RTL"
     continue
   fi

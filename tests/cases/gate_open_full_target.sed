@@ -1,0 +1,4 @@
+# gate u_full_target.u_write_gate
+# file rtl/btb_full_target.sv
+# expect monitors
+/^  assign table_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}

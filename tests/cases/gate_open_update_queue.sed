@@ -1,0 +1,4 @@
+# gate u_update.u_write_gate
+# file rtl/btb_update.sv
+# expect monitors
+/^  btb_clock_gate u_write_gate (/,/);/s/\.enable      (push)/.enable      (1'b1)/

@@ -1,0 +1,4 @@
+# gate u_return_stack.u_write_gate
+# file rtl/btb_return_stack.sv
+# expect bench
+/^  assign stack_enable = /{:a;/;/!{N;ba};s/ | moved | / | /}
