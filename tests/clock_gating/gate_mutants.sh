@@ -21,7 +21,7 @@ passed() {
 
 # faults of the monitors' own rules, without the cycle, for one gate
 gate_faults() {
-  grep 'BENCH ERROR' "$1" | grep -F "$2" \
+  grep 'BENCH ERROR' "$1" | grep -F -e "dut.$2.u_icg" -e "clock gate $2 open" \
     | grep 'in the idle window\|cycles of the [a-z]* window' | sed 's/ cycle [0-9]*:/:/' | sort -u
 }
 
