@@ -85,17 +85,19 @@ $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 	  -f $< > $(BENCH_WORK)/gating/verilator-build.log 2>&1 \
 	  || { tail -30 $(BENCH_WORK)/gating/verilator-build.log; exit 1; }
 
-# open fractions and work of the three windows, one line a gate
+# open fractions and work of the three windows, one line a gate, printed
+# ahead of the verdicts so that a failing run still shows them
 bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_WORK)/logs
 	for run in $(GATING_RUNS); do \
 	  $< +verilator+quiet +test=$$run +clock_gating +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
 	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
 	done
-	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS)))
-	set -o pipefail; python3 tests/clock_gating/gating_table.py \
+	python3 tests/clock_gating/gating_table.py \
 	  $(foreach run,$(GATING_RUNS),--$(run) $(BENCH_WORK)/logs/verilator-gating-$(run).log) \
-	  | tee $(BENCH_WORK)/logs/gating-table.txt
+	  | tee $(BENCH_WORK)/logs/gating-table.txt; echo $${PIPESTATUS[0]} > $(BENCH_WORK)/logs/gating-table.status
+	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS)))
+	test "$$(cat $(BENCH_WORK)/logs/gating-table.status)" = 0
 
 # Four states from power-up, no two-state start: no control output may be
 # unknown once reset has acted and the sweep is over.
