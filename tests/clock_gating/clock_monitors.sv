@@ -18,6 +18,9 @@ package btb_gating_pkg;
   int unsigned lookups;
   int unsigned table_writes;
 
+  // units whose work is counted, by instance name
+  bit watched [string];
+
   // cycles in which a stage has work, by the name of its rule, in the window
   // and from the end of the first sweep
   int unsigned work [string];
@@ -114,6 +117,13 @@ package btb_gating_pkg;
     if (gate.len() > suffix.len() && gate.substr(gate.len() - suffix.len(), gate.len() - 1) == suffix)
       return gate.substr(0, gate.len() - suffix.len() - 1);
     return "";
+  endfunction
+
+  function automatic string unit_of(string gate);
+    for (int position = 0; position < gate.len(); position++)
+      if (gate[position] == ".")
+        return gate.substr(0, position - 1);
+    return gate;
   endfunction
 
   function automatic void add_work(string stage, bit in_window, bit in_run);
@@ -247,6 +257,8 @@ module btb_lookup_work_monitor (
   bit         counted_run;
   logic [2:0] events;
   logic [4:0] issue_before;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
   logic [3:0] lookup_before;
   logic [3:0] result_before;
 
@@ -290,6 +302,8 @@ module btb_bank_work_monitor #(
   input logic write
 );
 
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_bank_monitor")] = 1;
+
   always @(posedge clock)
     if (write === 1'b1)
       btb_gating_pkg::add_work(BANK, btb_gating_pkg::window_open, btb_gating_pkg::run_open);
@@ -328,6 +342,8 @@ module btb_queue_work_monitor (
   bit         counted;
   bit         counted_run;
   logic [4:0] events;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
   logic [6:0] west_before;
   logic [1:0] read_before;
 
@@ -381,6 +397,8 @@ module btb_prefetch_work_monitor (
   bit         counted_run;
   logic [2:0] events;
   logic [7:0] scan_before;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
   logic [2:0] probe_before;
 
   task automatic count_last();
@@ -528,7 +546,15 @@ module btb_power_window (
     stage = btb_gating_pkg::stage_of(gate);
     macro = btb_gating_pkg::macro_of(gate);
     bounded = 1;
-    if (stage != "") begin
+    if (stage != "" && !btb_gating_pkg::watched.exists(btb_gating_pkg::unit_of(gate))) begin
+      // the flattened RTL of the sign-off command's runs has no units to bind to
+      bounded = 0;
+      rule_text = $sformatf("not judged, no unit %s to count its work", btb_gating_pkg::unit_of(gate));
+      if ($test$plusargs("gating_work"))
+        btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s: the work of unit %s is not counted", gate,
+                                                        btb_gating_pkg::unit_of(gate)));
+    end
+    else if (stage != "") begin
       bound = btb_gating_pkg::work.exists(stage) ? btb_gating_pkg::work[stage] : 0;
       rule_text = $sformatf("bound %s (%s)", btb_gating_pkg::fraction(bound), stage);
     end
@@ -546,7 +572,7 @@ module btb_power_window (
       btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s has no rule", gate));
     end
     $display("GATING GATE %s %s open %s %s", btb_gating_pkg::run, gate, btb_gating_pkg::fraction(edges), rule_text);
-    if (stage != "") begin
+    if (stage != "" && bounded) begin
       run_edges = btb_gating_pkg::run_gate_edges[gate];
       run_bound = btb_gating_pkg::run_work.exists(stage) ? btb_gating_pkg::run_work[stage] : 0;
       $display("GATING SINCE %s %s open %0d work %0d", btb_gating_pkg::run, gate, run_edges, run_bound);
@@ -602,11 +628,11 @@ bind btb_lookup btb_lookup_work_monitor u_work_monitor (
   .lookup_state ({lookup_valid, lookup_read, lookup_reprobe, resume_valid}),
   .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit})
 );
-bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_work_monitor (
+bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_bank_monitor (
   .clock (clk),
   .write (flush | write_valid | clear_hit)
 );
-bind btb_return_stack btb_bank_work_monitor #(.BANK("return stack bank")) u_work_monitor (
+bind btb_return_stack btb_bank_work_monitor #(.BANK("return stack bank")) u_bank_monitor (
   .clock (clk),
   .write (flush | restore | (apply & (push | pop)) | reprobe_load)
 );

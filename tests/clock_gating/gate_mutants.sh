@@ -38,7 +38,7 @@ base=$work/base
 rm -rf "$base"
 mkdir -p "$base/bench" "$base/gating"
 run_all "$base/bench" "$BENCH_FILES" "$BENCH_RUNS" ""
-run_all "$base/gating" "$GATING_FILES" "$GATING_RUNS" +clock_gating
+run_all "$base/gating" "$GATING_FILES" "$GATING_RUNS" "+clock_gating +gating_work"
 for run in $BENCH_RUNS; do
   if ! passed "$base/bench/$run.log"; then
     say "FAIL the bench fails run $run on the unchanged RTL"
@@ -85,7 +85,7 @@ for case in "$@"; do
   caught=
   if [ "$expect" = monitors ]; then
     sed "s#^rtl/#$dir/rtl/#" "$GATING_FILES" > "$dir/files.f"
-    run_all "$dir" "$dir/files.f" "$GATING_RUNS" +clock_gating
+    run_all "$dir" "$dir/files.f" "$GATING_RUNS" "+clock_gating +gating_work"
     for run in $GATING_RUNS; do
       new=$(comm -13 <(gate_faults "$base/gating/$run.log" "$gate") <(gate_faults "$dir/$run.log" "$gate"))
       if [ -n "$new" ]; then

@@ -87,7 +87,7 @@ def main():
         print(f"{name:36} " + "".join(f"{cell:>26}" for cell in cells))
 
     print()
-    print("gate open fraction                   " + "".join(f"{run:>10}" for run in RUNS) + "  half-load rule")
+    print("gate open fraction                   " + "".join(f"{run:>10}" for run in RUNS) + "  rule in the loaded windows")
     names = sorted(set().union(*(logs[run][3] for run in RUNS)))
     for name in names:
         cells = []
