@@ -90,7 +90,7 @@ $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_WORK)/logs
 	for run in $(GATING_RUNS); do \
-	  $< +verilator+quiet +test=$$run +clock_gating +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
+	  $< +verilator+quiet +test=$$run +clock_gating +gating_work +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
 	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
 	done
 	python3 tests/clock_gating/gating_table.py \
