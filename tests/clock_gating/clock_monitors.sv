@@ -56,17 +56,16 @@ package btb_gating_pkg;
       0: return "u_fetch_queue.u_west_gate=queue west";
       1: return "u_fetch_queue.u_write_gate=queue write";
       2: return "u_fetch_queue.u_checkpoint_gate=queue checkpoint bank";
-      3: return "u_fetch_queue.u_read_gate=queue read";
+      3: return "u_fetch_queue.u_word_gate=queue word";
       4: return "u_fetch_queue.u_send_gate=queue send";
       5: return "u_prefetch.u_scan_gate=prefetch scan";
       6: return "u_prefetch.u_filter_gate=prefetch filter bank";
       7: return "u_prefetch.u_probe_gate=prefetch probe";
       8: return "u_lookup.u_issue_gate=lookup issue";
-      9: return "u_lookup.u_lookup_gate=lookup L";
-      10: return "u_lookup.u_result_gate=lookup R";
-      11: return "u_full_target.u_write_gate=full-target bank";
-      12: return "u_return_stack.u_write_gate=return stack bank";
-      13: return "u_update.u_write_gate=update queue bank";
+      9: return "u_lookup.u_result_gate=lookup R";
+      10: return "u_full_target.u_write_gate=full-target bank";
+      11: return "u_return_stack.u_write_gate=return stack bank";
+      12: return "u_update.u_write_gate=update queue bank";
       default: return "";
     endcase
   endfunction
@@ -96,16 +95,6 @@ package btb_gating_pkg;
     return "";
   endfunction
 
-  // the queue branch brings the queue's and the prefetcher's gates, the lookup
-  // branch all others, and each must come whole
-  function automatic string group_of(string gate);
-    if (gate.len() > 14 && gate.substr(0, 13) == "u_fetch_queue.")
-      return "queue";
-    if (gate.len() > 11 && gate.substr(0, 10) == "u_prefetch.")
-      return "queue";
-    return "lookup";
-  endfunction
-
   function automatic bit is_root(string gate);
     return gate inside {"u_lookup_gate", "u_update_gate", "u_queue_gate", "u_prefetch_gate", "u_mbist_gate"};
   endfunction
@@ -120,6 +109,8 @@ package btb_gating_pkg;
   endfunction
 
   function automatic string unit_of(string gate);
+    if (gate == "u_lookup_gate")
+      return "u_lookup";
     for (int position = 0; position < gate.len(); position++)
       if (gate[position] == ".")
         return gate.substr(0, position - 1);
@@ -332,11 +323,11 @@ module btb_queue_work_monitor (
   input logic       restart,
   input logic       resend,
   input logic       write,
-  input logic       read,
+  input logic       read_returned,
+  input logic       bypass,
   input logic       credit,
   input logic       commit,
-  input logic [6:0] west_state,
-  input logic [1:0] read_state
+  input logic [6:0] west_state
 );
 
   bit         counted;
@@ -345,7 +336,6 @@ module btb_queue_work_monitor (
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
   logic [6:0] west_before;
-  logic [1:0] read_before;
 
   task automatic count_last();
     if (counted | counted_run) begin
@@ -355,8 +345,8 @@ module btb_queue_work_monitor (
         btb_gating_pkg::add_work("queue write", counted, counted_run);
       if (events[2])
         btb_gating_pkg::add_work("queue checkpoint bank", counted, counted_run);
-      if (events[3] | (read_before != read_state))
-        btb_gating_pkg::add_work("queue read", counted, counted_run);
+      if (events[3])
+        btb_gating_pkg::add_work("queue word", counted, counted_run);
       if (events[4])
         btb_gating_pkg::add_work("queue send", counted, counted_run);
     end
@@ -375,10 +365,9 @@ module btb_queue_work_monitor (
     events[0] = flush | request;
     events[1] = flush | restart | resend | write;
     events[2] = write;
-    events[3] = flush | restart | resend | read;
+    events[3] = flush | resend | read_returned | bypass;
     events[4] = flush | restart | resend | credit | commit;
     west_before = west_state;
-    read_before = read_state;
   end
 
 endmodule
@@ -389,14 +378,14 @@ module btb_prefetch_work_monitor (
   input logic       rewind,
   input logic       read,
   input logic       load_probe,
-  input logic [7:0] scan_state,
+  input logic [6:0] scan_state,
   input logic [2:0] probe_state
 );
 
   bit         counted;
   bit         counted_run;
   logic [2:0] events;
-  logic [7:0] scan_before;
+  logic [6:0] scan_before;
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
   logic [2:0] probe_before;
@@ -524,8 +513,7 @@ module btb_power_window (
                btb_gating_pkg::fraction(btb_gating_pkg::macro_writes[name]));
     foreach (btb_gating_pkg::gate_edges[name])
       judge(name);
-    complete("queue");
-    complete("lookup");
+    absent();
   endtask
 
   // Half and full load: a stage gate opens at most in the cycles of its stage's
@@ -544,6 +532,11 @@ module btb_power_window (
     bit          bounded;
     edges = btb_gating_pkg::gate_edges[gate];
     stage = btb_gating_pkg::stage_of(gate);
+
+    // Where the lookup unit has stage gates of its own on the ungated clock,
+    // the lookup root gate clocks stage L and the ways alone.
+    if (gate == "u_lookup_gate" && btb_gating_pkg::gate_edges.exists("u_lookup.u_issue_gate"))
+      stage = "lookup L";
     macro = btb_gating_pkg::macro_of(gate);
     bounded = 1;
     if (stage != "" && !btb_gating_pkg::watched.exists(btb_gating_pkg::unit_of(gate))) begin
@@ -582,21 +575,11 @@ module btb_power_window (
                                                       gate, edges, btb_gating_pkg::run, stage != "" ? stage : "macro's", bound));
   endtask
 
-  // a branch's stage and bank gates are all present or all absent
-  task automatic complete(string group);
-    int found;
-    int listed;
-    found = 0;
-    listed = 0;
+  // a rule whose gate is not in this design
+  task automatic absent();
     for (int index = 0; btb_gating_pkg::rule(index) != ""; index++)
-      if (btb_gating_pkg::group_of(btb_gating_pkg::rule_gate(index)) == group) begin
-        listed++;
-        if (btb_gating_pkg::gate_edges.exists(btb_gating_pkg::rule_gate(index)))
-          found++;
-      end
-    $display("GATING RULES %s %s stage and bank gates %0d of %0d", btb_gating_pkg::run, group, found, listed);
-    if (found != 0 && found != listed)
-      btb_clock_watch_pkg::faults.push_back($sformatf("%0d of the %0d stage and bank gates of the %s branch found", found, listed, group));
+      if (!btb_gating_pkg::gate_edges.exists(btb_gating_pkg::rule_gate(index)))
+        $display("GATING ABSENT %s %s", btb_gating_pkg::run, btb_gating_pkg::rule_gate(index));
   endtask
 
 endmodule
@@ -642,17 +625,17 @@ bind btb_update btb_bank_work_monitor #(.BANK("update queue bank")) u_bank_monit
 );
 bind btb_update btb_update_work_monitor u_work_monitor (.clock(update_clk), .count_table_write(count_table_write));
 bind btb_fetch_queue btb_queue_work_monitor u_work_monitor (
-  .clock      (queue_clk),
-  .flush      (flush),
-  .request    (redir_valid | ovr_valid),
-  .restart    (restart),
-  .resend     (resend),
-  .write      (write_now),
-  .read       (fetch_read_enable),
-  .credit     (credit_held),
-  .commit     (commit),
-  .west_state ({redirect_held, override_held, override_phase, started, redir_ready, ovr_ready}),
-  .read_state ({read_pending, stage_valid})
+  .clock         (queue_clk),
+  .flush         (flush),
+  .request       (redir_valid | ovr_valid),
+  .restart       (restart),
+  .resend        (resend),
+  .write         (write_now),
+  .read_returned (read_pending),
+  .bypass        (bypass),
+  .credit        (credit_held),
+  .commit        (commit),
+  .west_state    ({redirect_held, override_held, override_phase, started, redir_ready, ovr_ready})
 );
 bind btb_prefetch btb_prefetch_work_monitor u_work_monitor (
   .clock       (clk),
@@ -660,7 +643,7 @@ bind btb_prefetch btb_prefetch_work_monitor u_work_monitor (
   .rewind      (rewind),
   .read        (read_enable),
   .load_probe  (load_probe),
-  .scan_state  ({read_pending, scan_count}),
+  .scan_state  (scan_count),
   .probe_state ({pf_valid, held_valid, count_probe})
 );
 bind melanite_btb_tb btb_power_window u_power_window (

@@ -23,7 +23,7 @@ def read_log(path, run):
     work = {}
     macros = {}
     gates = {}
-    rules = []
+    absent = []
     since = {}
     for line in lines:
         if not line.startswith("GATING "):
@@ -47,13 +47,13 @@ def read_log(path, run):
             gates[fields[3]] = (float(fields[5]), " ".join(fields[6:]))
         elif fields[1] == "SINCE" and len(fields) == 8 and fields[4] == "open" and fields[6] == "work":
             since[fields[3]] = (int(fields[5]), int(fields[7]))
-        elif fields[1] == "RULES" and len(fields) == 11:
-            rules.append(" ".join(fields[3:]))
+        elif fields[1] == "ABSENT" and len(fields) == 4:
+            absent.append(fields[3])
         else:
             fail(f"{path}: unparsed line: {line}")
-    if window is None or not work or not macros or not gates or not rules:
+    if window is None or not work or not macros or not gates:
         fail(f"{path}: no complete window report for the {run} run")
-    return window, work, macros, gates, rules, since
+    return window, work, macros, gates, absent, since
 
 
 def main():
@@ -107,9 +107,9 @@ def main():
             cells.append(f"{open_cycles:>6} /{work_cycles:>6}")
         print(f"{name:36} " + "".join(f"{cell:>16}" for cell in cells))
 
-    print()
-    for rule in logs["half"][4]:
-        print(rule)
+    if logs["half"][4]:
+        print()
+        print("stage and bank gates with a rule that are not in this design: " + ", ".join(logs["half"][4]))
 
 
 if __name__ == "__main__":

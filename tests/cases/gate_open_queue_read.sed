@@ -1,4 +1,0 @@
-# gate u_fetch_queue.u_read_gate
-# file rtl/btb_fetch_queue.sv
-# expect monitors
-/^  assign read_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}
