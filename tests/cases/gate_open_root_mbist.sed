@@ -1,4 +1,4 @@
 # gate u_mbist_gate
 # file rtl/melanite_btb.sv
 # expect monitors
-/^  assign mbist_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}
+/^  assign mbist_clock_enable = core_reset /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}

@@ -1,4 +1,4 @@
 # gate u_update_gate
 # file rtl/melanite_btb.sv
 # expect monitors
-/^  assign update_clock_enable = /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}
+/^  assign update_clock_enable = force_clocks /{:a;/;/!{N;ba};s/= [^;]*;/= 1'b1;/}

@@ -64,8 +64,11 @@ for case in "$@"; do
     continue
   fi
 
-  # the gate's own instance in its unit's file
-  if ! grep -q "^ *btb_clock_gate ${gate##*.} (" "$file"; then
+  # the gate's own instance in its unit's file, or the line that a '# when'
+  # names where the gate stands in another file
+  when=$(sed -n 's/^# when //p' "$case")
+  [ -n "$when" ] || when="^ *btb_clock_gate ${gate##*.} ("
+  if ! grep -q "$when" "$file"; then
     say "absent $name: $gate is not in this RTL"
     continue
   fi
