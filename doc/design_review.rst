@@ -19,6 +19,25 @@ every moved register, capture of unqualified inputs, the timing of gate
 enables from the ports, the macros' edges in every mode and the skew of the
 lookup loop's macros, and found no fault there.
 
+Rows O to AB come from a review by reading of the stage and bank clock gates
+added for the half-load ratio of PW7, one row for each gate. The review read
+both rounds of each side: on the lookup side commits e54b1a9 and f02146a, on
+the queue side commits 4653dcb and 4fffa4d, then 64005c4, 1d77a29 and
+aadf37b. It read their changes against the RTL of commit e5b1342 and the whole
+of each changed module. For every register moved behind a new gate it checked
+each condition under which the register changes against the gate's enable (a
+lost edge), and each term of the enable against the work it serves (an edge
+that brings nothing), with the half-load case worked through for every gate.
+It did not read or check the timing of the enables into the gates, the layout
+flow's handling of the new gates (the clock tree and the hook that places each
+macro gate beside a register leaf, which for the LRU macro is now on the
+update branch), the test path beyond the ``test_enable`` connections, or
+power, since no power run was made on this RTL here. The rows describe the
+second round. Results come from ``make bench``, ``make bench-clock-gating``
+and ``make bench-gate-mutants`` on a merge of both second rounds (commits
+f02146a and aadf37b) with the bench of this review. Open and work fractions
+are those of the power windows in the clock gating runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -293,3 +312,150 @@ lookup loop's macros, and found no fault there.
        registers' enables (trial X2).
      - power runs with random inputs; isolation rule of the clock gating runs
      - PW8 13.6% with random inputs, PW7 7.2% with held inputs
+   * - O
+     - ``u_lookup.u_issue_gate`` at half load, a lookup every other cycle:
+       ``cmd_loop`` is set in one cycle and cleared in the next, so the gate
+       opens in every cycle (1.000 of the half window). No command, hold or
+       held-index register misses a change.
+     - medium
+     - None in the enable, which opens only for work. The stage cuts no edge
+       at half load while its command bits sit behind the gate.
+     - stage work rule; ``gate_open_lookup_issue``, ``gate_seldom_lookup_issue``
+     - open 1.000, work 1.000 in the half window
+   * - P
+     - ``u_lookup_gate`` now clocks stage L and the ways alone, with the enable
+       from the lookup unit. ``lookup_valid`` is set and cleared in alternate
+       cycles at half load, so it opens in every cycle (1.000). The way macros'
+       gates below it open only with the ways' enables (0.500). Outside a
+       lookup ``lookup_pc`` takes ``alt_pc``, a value that counts only with
+       ``lookup_valid``.
+     - medium
+     - None in the enable. Keeping ``lookup_valid`` and ``lookup_read`` off
+       this gate would let it open for loads alone.
+     - stage work rule; ``gate_open_lookup_l``, ``gate_seldom_lookup_l``
+     - open 1.000, work 1.000 in the half window; ``make bench`` passes
+   * - Q
+     - ``u_lookup.u_result_gate`` at half load: ``pred_valid`` and
+       ``count_lookup`` are set and cleared in alternate cycles, so the gate
+       opens in every cycle (1.000).
+     - medium
+     - As row P.
+     - stage work rule; ``gate_open_lookup_r``, ``gate_seldom_lookup_r``
+     - open 1.000, work 1.000 in the half window
+   * - R
+     - ``u_full_target.u_write_gate`` opens on every clear request, which
+       every way write of an update makes, although the table changes only
+       when the clear finds the branch. At full load that is 0.250 of the
+       cycles with no entry written. At half load there are no updates and
+       the gate stays closed.
+     - low
+     - None for the half-load ratio. An enable from the clear's hit would put
+       the entry compare in front of the gate.
+     - stage work rule in the ``workload`` window; ``gate_open_full_target``,
+       ``gate_seldom_full_target``
+     - fails the ``workload`` rule, open 0.250 against 0
+   * - S
+     - ``u_return_stack.u_write_gate``: every register of the stack changes
+       only on a flush, a restore, a push or pop applied or an override load,
+       which is exactly the enable. The loop program's call and return open
+       it and nothing else does.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_return_stack``,
+       ``gate_seldom_return_stack``
+     - open 0.023, work 0.023 in the half window
+   * - T
+     - ``u_update.u_write_gate`` opens on a push alone, from the port's
+       ``upd_valid``. The LRU macro moved to the update root branch. A hit
+       recorded with no update queued keeps that root open through
+       ``hit_held`` and ``hit_reading``, and BIST and the sweep through
+       ``force_clocks``, so no LRU access loses its edge.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_update_queue``,
+       ``gate_seldom_update_queue``
+     - open 0, work 0 in the half window; ``mbist`` run passes
+   * - U
+     - ``u_fetch_queue.u_west_gate``: a redirect or override at the port, a
+       held request, an override in progress and a ready output that is to
+       change each open it, which covers every change of the west registers,
+       ``started`` and the override state.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_queue_west``, ``gate_seldom_queue_west``
+     - open 0, work 0 in the half window
+   * - V
+     - ``u_fetch_queue.u_write_gate``: ``write_count`` changes on an entry
+       written, a restart or a corrected entry, all within ``pred_valid`` or
+       a held request.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_queue_write``, ``gate_seldom_queue_write``
+     - open 0.500, work 0.500 in the half window
+   * - W
+     - ``u_fetch_queue.u_checkpoint_gate`` opens on a prediction in stage R
+       that a restart in the same cycle discards, since its enable has no
+       ``~restart`` term: one edge for each restart, none in the power
+       windows.
+     - low
+     - None: the enable stays on registered state so that it sets up ahead of
+       the gate.
+     - stage work rule; ``gate_open_queue_checkpoint``,
+       ``gate_seldom_queue_checkpoint``
+     - open 0.500, writes 0.500 in the half window; 1,572 against 1,571 over
+       the ``half`` run
+   * - X
+     - ``u_fetch_queue.u_word_gate`` (second round) loads the east word
+       registers, which also hold a word read ahead of its credit, and is
+       their only load enable. The first round's read gate opened in every
+       cycle at half load (``read_pending`` set and cleared in turn); the word
+       gate opens for a word read back, a bypass, a corrected entry or a
+       prediction while no word waits. A waiting word is held because no such
+       term is set while ``stage_valid`` is, and a word is staged only in a
+       cycle that sends nothing, so the word beside a high ``fq_valid`` is
+       always the entry sent.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_queue_word``, ``gate_seldom_queue_word``
+     - open 0.500, work 0.500 in the half window
+   * - Y
+     - ``u_fetch_queue.u_send_gate``: credits, send count, live window and
+       ``fq_id`` change on a credit, a send or a restart, all in the enable.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_queue_send``, ``gate_seldom_queue_send``
+     - open 0.500, work 0.500 in the half window
+   * - Z
+     - ``u_prefetch.u_scan_gate`` (second round, ``read_pending`` on the unit
+       clock) opens while the scan is behind the write count. It also opens
+       while a candidate waits behind a probe and the scan cannot read,
+       although ``scan_count`` differs from ``write_count``.
+     - low
+     - None: the extra edges fall outside the power windows (47 over the
+       ``half`` run, 171 over the ``workload`` run).
+     - stage work rule; ``gate_open_prefetch_scan``; ``gate_seldom_prefetch_scan``
+       survives (a miss of the bench, see the testbench document)
+     - open 0.500, work 0.500 in the half window
+   * - AA
+     - ``u_prefetch.u_filter_gate`` opens on a probe loaded or with prefetch
+       stopped, which are the only changes of the filter.
+     - none
+     - No fault found.
+     - stage work rule; ``gate_open_prefetch_filter``,
+       ``gate_seldom_prefetch_filter``
+     - open 0, work 0 in the half window
+   * - AB
+     - ``u_prefetch.u_probe_gate`` opens for every candidate read from the
+       prefetch copy (``candidate_valid``), and ``held_line`` loads it, even
+       when no probe is pending and the filter drops the line. Only a
+       candidate that waits behind a pending probe needs ``held_line``. At
+       half load every entry is such a candidate and no probe is sent, so the
+       gate opens in 0.500 of the cycles with no work, and 0.750 at full load.
+       Both rounds have it.
+     - medium
+     - Open the gate on ``pf_valid``, ``count_probe``, ``held_valid``, a probe
+       loaded and prefetch stopped, and load ``held_line`` only while
+       ``pf_valid`` is set.
+     - stage work rule
+     - fails: open 0.500 against 0 in the half window, 0.750 against 0 in the
+       ``workload`` window

@@ -347,7 +347,10 @@ Work per cycle in each window, on the RTL of commit e5b1342 (the layout F4
 of PW7 and PW8). Lookups are counted as ``LOOKUP_COUNT`` counts them, table
 writes as ``TABLE_WRITE_COUNT``, probes as transfers on the probe link and
 fetch credits as cycles with ``fq_credit`` high, one for each entry that fetch
-takes at the east port. The counts are the same with ``+quiet_inputs``.
+takes at the east port. The counts are the same with ``+quiet_inputs``, and
+the same on the merge of the stage gates' second rounds (lookup side at
+commit f02146a, queue side at commit aadf37b), whose changes leave the runs
+as they were.
 
 .. list-table::
    :header-rows: 1
@@ -434,12 +437,17 @@ Clock gating
 
 A clock gate that opens too often changes power and nothing at the ports, so
 the gates are watched from inside the design.
-``tests/clock_gating/clock_monitors.sv`` binds a monitor to the output of
-every clock gate cell (``ICGx1_ASAP7_75t_R``) and to every clock pin of the
-macros, and a third kind to the output of every input isolation cell
-(``AND2x2_ASAP7_75t_R``, a cell type that the RTL uses for nothing else). The
-monitors leave their faults in the package ``btb_clock_watch_pkg``, and the
-bench prints each as a ``BENCH ERROR``.
+``tests/clock_gating/clock_monitors.sv`` binds a monitor to every clock gate
+cell (``ICGx1_ASAP7_75t_R``, its output and its enable), to every clock pin of
+the macros and to the output of every input isolation cell
+(``AND2x2_ASAP7_75t_R``, a cell type that the RTL uses for nothing else).
+Every gate is the same cell, so a gate monitor finds its gate's role from its
+own instance name. Further monitors are bound to the units (``btb_lookup``,
+``btb_full_target``, ``btb_return_stack``, ``btb_update``,
+``btb_fetch_queue``, ``btb_prefetch``) and count each stage's work, and one is
+bound to the bench and opens the three power windows. The monitors leave their
+faults in the package ``btb_clock_watch_pkg``, and the bench prints each as a
+``BENCH ERROR``.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +458,9 @@ bench prints each as a ``BENCH ERROR``.
    * - Idle
      - In the ``idle`` run, over the 2,000 cycles between the two
        ``LOOKUP_COUNT`` reads (queue full, no updates), no gate output and no
-       macro clock pin rises.
+       macro clock pin rises, and no gate's enable (``ENA`` or ``SE``) is high
+       at a core clock edge. A stage gate below a closed root gate gives no
+       edge whatever its enable, so only the enable shows it.
    * - Isolation
      - In the same window of the ``idle`` run, no isolation cell output
        changes. Every valid is low there while the bench drives random data
@@ -459,21 +469,202 @@ bench prints each as a ``BENCH ERROR``.
      - From the end of the first sweep on, a macro clock pin rises only while
        the macro is enabled (``ce_in``, or ``ren_in`` or ``wen_in`` on a
        register file).
+   * - Stage work
+     - In the ``half`` and ``workload`` power windows, a stage gate opens in
+       at most as many cycles as its stage has work in the same window, a bank
+       gate in at most as many as the bank is written, and a macro gate in at
+       most as many as the macro is enabled.
+   * - Gate list
+     - Every gate is a root gate, a macro gate or a stage or bank gate of the
+       table below. A gate of the table that the design does not have is
+       printed as absent (``GATING ABSENT``).
 
-The monitors are compiled with the bench's own files, on the RTL only, and
-run in the ``idle`` and ``half`` runs with ``+clock_gating``. That option also
-fails the run unless monitors were found at 16 gates (five root gates and one
-in each macro wrapper), 13 macro clock pins (two on each register file) and
-207 isolation cells (one on each data and id bit of ``redir_*``, ``ovr_*``,
-``upd_*`` and ``ring_in_*``). They are bound by cell and macro type rather
-than by instance name, so they also attach to the flattened RTL that the
-sign-off command's mutant check simulates. The bench itself never reaches
-inside the design, because the
-sign-off command does not allow it and runs the same bench on the synthesized
-and routed netlists. There the monitors are absent, the package stays empty
-and the runs check the ports alone. ``make bench`` does not build the
-monitors; ``make bench-clock-gating`` builds them and runs ``idle`` and
-``half`` with ``+clock_gating`` in Verilator.
+A cycle of work is one in which the stage takes something, or in which one of
+its valid or state bits changes. Data registers count only through the event
+that loads them. Each count is made at the unit's own clock, one edge late,
+because a state change shows only at the next edge. The bound is always the
+count of the same window, never a fixed number. The half window is the one
+that the half-load limit is about. The ``workload`` window is judged as well
+because the queue is empty there, so a queue gate held open shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Gate
+     - Work counted
+   * - ``u_lookup.u_issue_gate``
+     - A command issued (loop lookup, override lookup or table write),
+       ``hold`` set, the override lookup's next address captured, a change
+       of ``cmd_loop``, ``cmd_alt``, ``cmd_write`` or ``hold``
+   * - ``u_lookup_gate``, where the lookup unit has its own issue gate and
+       the root gate clocks stage L and the ways alone
+     - A lookup issued (``redirect``, ``cmd_loop`` or ``cmd_alt``), a table
+       write in the ways (``cmd_write``), a flush, a change of
+       ``lookup_valid``, ``lookup_read``, ``lookup_reprobe`` or
+       ``resume_valid``
+   * - ``u_lookup.u_result_gate``
+     - A lookup issued or in stage L, a flush, a change of ``pred_valid``,
+       the hit ways, ``count_lookup`` or ``count_hit``
+   * - ``u_full_target.u_write_gate``
+     - A flush, a write, or a clear that hits an entry
+   * - ``u_return_stack.u_write_gate``
+     - A flush, a restore, a push or pop applied, an override load
+   * - ``u_update.u_write_gate``
+     - An update pushed
+   * - ``u_fetch_queue.u_west_gate``
+     - A flush, a redirect or override at the port, a change of the held
+       requests, the override phase, ``started`` or the ready outputs
+   * - ``u_fetch_queue.u_write_gate``
+     - A flush, a restart, a corrected entry, an entry written
+   * - ``u_fetch_queue.u_checkpoint_gate``
+     - An entry written
+   * - ``u_fetch_queue.u_word_gate``
+     - A flush, a corrected entry, a word read back from the fetch copy
+       (``read_pending``), an entry passed by the bypass
+   * - ``u_fetch_queue.u_send_gate``
+     - A flush, a restart, a corrected entry, a credit taken, an entry sent
+   * - ``u_prefetch.u_scan_gate``
+     - Prefetch stopped, a rewind, a scan read, a change of ``scan_count``
+   * - ``u_prefetch.u_filter_gate``
+     - Prefetch stopped, a probe loaded
+   * - ``u_prefetch.u_probe_gate``
+     - Prefetch stopped, a probe loaded, a change of ``pf_valid``,
+       ``held_valid`` or ``count_probe``
+
+At the end of each window the monitors print the window's work (``GATING
+WORK``), each macro's enables (``GATING MACRO``), one line per gate with its
+open fraction and bound (``GATING GATE``) and, for the stage and bank gates,
+the open and work cycles from the end of the first sweep to the window's end
+(``GATING SINCE``). The last figures are printed and not judged, because the
+enables are built from registered state and may open in a cycle that brings
+nothing, for example at a restart.
+
+``make bench-clock-gating`` builds the monitors with the bench's own files
+and runs ``idle``, ``half`` and ``workload`` with ``+clock_gating
++gating_work``. It collects the three windows into
+``build/tb/logs/gating-table.txt``, one line per gate with its open fraction in
+each window, and fails if a run fails or a window report is missing.
+``+clock_gating`` also fails the run unless monitors were found at 16 root and
+macro gates (five root gates and one in each macro wrapper), 13 macro clock
+pins (two on each register file) and 207 isolation cells (one on each data and
+id bit of ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``).
+``+gating_work`` fails a stage gate whose unit's work is not counted.
+
+The gate, macro and isolation monitors are bound by cell and macro type, so
+they also attach to the flattened RTL that the sign-off command's coverage and
+mutant checks simulate, where the configuration lists ``idle`` and ``half``
+with ``+clock_gating`` as an extra bench. The units are gone there, so the
+stage work is not counted and the stage and bank gates are printed as not
+judged. The idle, isolation, macro enable and gate list rules still apply.
+The bench itself never reaches inside the design, because the sign-off
+command does not allow it and runs the same bench on the synthesized and
+routed netlists. There the monitors are absent, the package stays empty and
+the runs check the ports alone. ``make bench`` does not build the monitors.
+
+
+Clock gate mutants
+------------------
+
+``make bench-gate-mutants`` applies each case ``tests/cases/gate_*.sed`` to a
+copy of the RTL in ``build/tb/gate_mutants`` and runs it in the four-state
+simulator. A case names its gate and the RTL file of the gate's unit, and
+expects one of two failures. An ``open`` case holds the gate's enable at 1,
+and a monitor rule must then fail for that gate in at least one of the clock
+gating runs with a fault that the unchanged RTL does not give. A ``seldom``
+case takes one term out of the enable, and a run of the bench (all eleven
+runs, without the monitors) must then fail. The unchanged RTL runs first, and
+the bench must pass on it. A case whose gate is not in the RTL is listed as
+absent, a case that changes nothing in a present gate fails the target, and
+so does a case that survives. The summary is in
+``build/tb/gate_mutants/summary.txt``.
+
+The removed term is the one that carries the stage's own work: a request,
+entry, command, read or credit term. An enable that is a single product (the
+queue checkpoint bank) or a single signal (the update queue bank) is replaced
+by 0. The lookup root gate has two sets of cases: where it clocks the whole
+lookup unit, and where it clocks stage L and the ways alone (the ``lookup_l``
+cases, whose enable is formed in ``btb_lookup``).
+
+On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
+fail as they must. On the merge of the lookup side at commit f02146a and the
+queue side at commit aadf37b with this bench, 36 of the 37 cases that apply
+fail as they must:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Gate
+     - Enable at 1
+     - Term taken out, and the first fault
+   * - ``u_lookup.u_issue_gate``
+     - idle (enable)
+     - ``write_request``: ``mixed``, a table write lost
+   * - ``u_lookup_gate`` (stage L)
+     - idle (enable)
+     - ``lookup_valid``: ``idle``, ``half``, ``window``, ``mixed``,
+       ``LOOKUP_COUNT`` moves with the queue full
+   * - ``u_lookup.u_result_gate``
+     - idle (enable)
+     - ``pred_valid``: ``idle``, ``mixed``
+   * - ``u_full_target.u_write_gate``
+     - idle, half, workload
+     - ``write_valid``: every run, a full-target jump mispredicted
+   * - ``u_return_stack.u_write_gate``
+     - idle, half, workload
+     - ``moved``: every run, a return to the wrong address
+   * - ``u_update.u_write_gate``
+     - idle, half, workload
+     - enable 0: every run, table contents wrong
+   * - ``u_fetch_queue.u_west_gate``
+     - idle, half, workload
+     - ``redir_valid``: every run, redirects lost
+   * - ``u_fetch_queue.u_write_gate``
+     - idle, half, workload
+     - ``pred_valid``: every run, unknown ``fq_taken`` (four-state check)
+   * - ``u_fetch_queue.u_checkpoint_gate``
+     - idle, half, workload
+     - enable 0: every run, unknown ``fq_taken`` (four-state check)
+   * - ``u_fetch_queue.u_word_gate``
+     - idle, half, workload
+     - ``read_pending``: ``idle``, ``half``, ``mixed``, an entry with a
+       wrong start
+   * - ``u_fetch_queue.u_send_gate``
+     - idle, half
+     - ``credit_held``: every run, credits lost
+   * - ``u_prefetch.u_scan_gate``
+     - idle, half, workload
+     - ``scan_count != write_count``: **survives**
+   * - ``u_prefetch.u_filter_gate``
+     - idle, half, workload
+     - ``load_probe``: every run, a probe repeated
+   * - ``u_prefetch.u_probe_gate``
+     - idle, half, workload
+     - ``candidate_valid``: ``reset``, no probe during the ring reset
+   * - root gates (five)
+     - idle (output)
+     - ``update_busy``, ``upd_valid``, ``fq_credit``, ``prefetch_busy``,
+       ``bist_mode``: caught, the lookup one only where it clocks the whole
+       unit (on e5b1342)
+
+The open cases of the issue, stage L and R gates are caught only by the idle
+rule on the enable, because those stages have work in every cycle of both
+loaded windows (one lookup every other cycle sets and clears their valid
+bits), so an always-open gate there looks like the design's own.
+
+Listed misses:
+
+- ``gate_seldom_prefetch_scan``: with the scan gate open only for prefetch
+  stopped or a rewind, the scan position stands still and the prefetcher
+  probes only the lines where a restart puts it. No run checks that every new
+  line is probed, so every run passes. The first round's scan gate (commit
+  4653dcb), which also held ``read_pending``, failed the ``reset`` run here.
+  A better test is a check that, with prefetch on and ``pf_ready`` high,
+  every line of a sent entry that is not among the last 16 probed is probed
+  within a bound number of cycles.
+- The queue write and checkpoint cases are caught through unknown values
+  that the two-state simulator does not have.
 
 
 Coverage of the design review
