@@ -653,18 +653,22 @@ rule on the enable, because those stages have work in every cycle of both
 loaded windows (one lookup every other cycle sets and clears their valid
 bits), so an always-open gate there looks like the design's own.
 
-Listed misses:
+One case survives and stays in as a listed miss. In
+``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch stopped
+or at a rewind, so the scan position moves only then, and the prefetcher
+sends fewer probes (111 against 147 in the ``workload`` run, 35 against 72 in
+``mixed``). Every probe it sends is still correct, and no run checks that a
+new line is probed, so every run passes. The first round's scan gate (commit
+4653dcb), which also held ``read_pending``, failed the ``reset`` run here. A
+better test is a check that, with prefetch on and ``pf_ready`` high, every
+line of a sent entry that is not among the last 16 probed is probed within a
+bound number of cycles.
 
-- ``gate_seldom_prefetch_scan``: with the scan gate open only for prefetch
-  stopped or a rewind, the scan position stands still and the prefetcher
-  probes only the lines where a restart puts it. No run checks that every new
-  line is probed, so every run passes. The first round's scan gate (commit
-  4653dcb), which also held ``read_pending``, failed the ``reset`` run here.
-  A better test is a check that, with prefetch on and ``pf_ready`` high,
-  every line of a sent entry that is not among the last 16 probed is probed
-  within a bound number of cycles.
-- The queue write and checkpoint cases are caught through unknown values
-  that the two-state simulator does not have.
+The queue write and checkpoint cases fail the four-state runs first through
+unknown values. Built in the two-state simulator as well, they still fail:
+the write case every run (an entry's start does not follow), the checkpoint
+case the ``redirect``, ``override`` and ``update`` runs (a return after a
+restart goes to the wrong address).
 
 
 Coverage of the design review
