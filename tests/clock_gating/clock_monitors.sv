@@ -50,7 +50,7 @@ package btb_gating_pkg;
   endfunction
 
   // Stage and bank gates by instance name, since every gate is the same cell.
-  // Each names the work that may open it at half load.
+  // Each names the work that may open it in the loaded windows.
   function automatic string rule(int index);
     case (index)
       0: return "u_fetch_queue.u_west_gate=queue west";
@@ -248,10 +248,10 @@ module btb_lookup_work_monitor (
   bit         counted_run;
   logic [2:0] events;
   logic [4:0] issue_before;
-
-  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
   logic [3:0] lookup_before;
   logic [3:0] result_before;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
 
   task automatic count_last();
     if (counted | counted_run) begin
@@ -333,9 +333,9 @@ module btb_queue_work_monitor (
   bit         counted;
   bit         counted_run;
   logic [4:0] events;
+  logic [6:0] west_before;
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
-  logic [6:0] west_before;
 
   task automatic count_last();
     if (counted | counted_run) begin
@@ -386,9 +386,9 @@ module btb_prefetch_work_monitor (
   bit         counted_run;
   logic [2:0] events;
   logic [6:0] scan_before;
+  logic [2:0] probe_before;
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
-  logic [2:0] probe_before;
 
   task automatic count_last();
     if (counted | counted_run) begin
