@@ -470,10 +470,10 @@ faults in the package ``btb_clock_watch_pkg``, and the bench prints each as a
        the macro is enabled (``ce_in``, or ``ren_in`` or ``wen_in`` on a
        register file).
    * - Stage work
-     - In the ``half`` and ``workload`` power windows, a stage gate opens in
-       at most as many cycles as its stage has work in the same window, a bank
-       gate in at most as many as the bank is written, and a macro gate in at
-       most as many as the macro is enabled.
+     - With ``+gating_work``, in the ``half`` and ``workload`` power windows,
+       a stage gate opens in at most as many cycles as its stage has work in
+       the same window, a bank gate in at most as many as the bank is written,
+       and a macro gate in at most as many as the macro is enabled.
    * - Gate list
      - Every gate is a root gate, a macro gate or a stage or bank gate of the
        table below. A gate of the table that the design does not have is
@@ -549,14 +549,17 @@ each window, and fails if a run fails or a window report is missing.
 macro gates (five root gates and one in each macro wrapper), 13 macro clock
 pins (two on each register file) and 207 isolation cells (one on each data and
 id bit of ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``).
-``+gating_work`` fails a stage gate whose unit's work is not counted.
+``+gating_work`` judges the stage work rule and fails a stage gate whose
+unit's work is not counted.
 
-The gate, macro and isolation monitors are bound by cell and macro type, so
-they also attach to the flattened RTL that the sign-off command's coverage and
-mutant checks simulate, where the configuration lists ``idle`` and ``half``
-with ``+clock_gating`` as an extra bench. The units are gone there, so the
-stage work is not counted and the stage and bank gates are printed as not
-judged. The idle, isolation, macro enable and gate list rules still apply.
+The sign-off configuration lists ``idle`` and ``half`` with ``+clock_gating``
+as an extra bench, which its coverage check runs on the RTL and its mutant
+check on the flattened RTL. Without ``+gating_work`` the bounds are printed
+there and not judged, so the sign-off command keeps the idle, isolation, macro
+enable and gate list rules that its configuration was set up with. The gate,
+macro and isolation monitors are bound by cell and macro type, so they also
+attach to the flattened RTL. The units are gone there, and the stage and bank
+gates are printed as not judged for want of a work count.
 The bench itself never reaches inside the design, because the sign-off
 command does not allow it and runs the same bench on the synthesized and
 routed netlists. There the monitors are absent, the package stays empty and

@@ -521,6 +521,8 @@ module btb_power_window (
   // where the macro is enabled. Root gates keep the idle rule alone. The count
   // since the first sweep is printed and not judged, because the enables are
   // built from registered state and may open in a cycle that brings nothing.
+  // The bounds are judged with +gating_work only, so that the sign-off
+  // command's extra bench keeps the rules that its configuration lists.
   task automatic judge(string gate);
     string       stage;
     string       macro;
@@ -570,7 +572,7 @@ module btb_power_window (
       run_bound = btb_gating_pkg::run_work.exists(stage) ? btb_gating_pkg::run_work[stage] : 0;
       $display("GATING SINCE %s %s open %0d work %0d", btb_gating_pkg::run, gate, run_edges, run_bound);
     end
-    if (bounded && btb_gating_pkg::run != "idle" && edges > bound)
+    if (bounded && btb_gating_pkg::run != "idle" && edges > bound && $test$plusargs("gating_work"))
       btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s open in %0d cycles of the %s window, its %s work needs %0d",
                                                       gate, edges, btb_gating_pkg::run, stage != "" ? stage : "macro's", bound));
   endtask
