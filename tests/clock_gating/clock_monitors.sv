@@ -62,10 +62,11 @@ package btb_gating_pkg;
       6: return "u_prefetch.u_filter_gate=prefetch filter bank";
       7: return "u_prefetch.u_probe_gate=prefetch probe";
       8: return "u_lookup.u_issue_gate=lookup issue";
-      9: return "u_lookup.u_result_gate=lookup R";
-      10: return "u_full_target.u_write_gate=full-target bank";
-      11: return "u_return_stack.u_write_gate=return stack bank";
-      12: return "u_update.u_write_gate=update queue bank";
+      9: return "u_lookup.u_lookup_gate=lookup L";
+      10: return "u_lookup.u_result_gate=lookup R";
+      11: return "u_full_target.u_write_gate=full-target bank";
+      12: return "u_return_stack.u_write_gate=return stack bank";
+      13: return "u_update.u_write_gate=update queue bank";
       default: return "";
     endcase
   endfunction
@@ -535,9 +536,10 @@ module btb_power_window (
     edges = btb_gating_pkg::gate_edges[gate];
     stage = btb_gating_pkg::stage_of(gate);
 
-    // Where the lookup unit has stage gates of its own on the ungated clock,
+    // Where the lookup unit has an issue gate but no stage L gate of its own,
     // the lookup root gate clocks stage L and the ways alone.
-    if (gate == "u_lookup_gate" && btb_gating_pkg::gate_edges.exists("u_lookup.u_issue_gate"))
+    if (gate == "u_lookup_gate" && btb_gating_pkg::gate_edges.exists("u_lookup.u_issue_gate")
+        && !btb_gating_pkg::gate_edges.exists("u_lookup.u_lookup_gate"))
       stage = "lookup L";
     macro = btb_gating_pkg::macro_of(gate);
     bounded = 1;
