@@ -21,8 +21,9 @@ lookup loop's macros, and found no fault there.
 
 Rows O to AB come from a review by reading of the stage and bank clock gates
 added for the half-load ratio of PW7, one row for each gate. The review read
-both rounds of each side: on the lookup side commits e54b1a9 and f02146a, on
-the queue side commits 4653dcb and 4fffa4d, then 64005c4, 1d77a29 and
+every round of each side: on the lookup side commits e54b1a9, f02146a (stage
+and bank gates on the ungated clock) and 55fadbb (back below the root gates),
+on the queue side commits 4653dcb and 4fffa4d, then 64005c4, 1d77a29 and
 aadf37b. It read their changes against the RTL of commit e5b1342 and the whole
 of each changed module. For every register moved behind a new gate it checked
 each condition under which the register changes against the gate's enable (a
@@ -33,9 +34,9 @@ flow's handling of the new gates (the clock tree and the hook that places each
 macro gate beside a register leaf, which for the LRU macro is now on the
 update branch), the test path beyond the ``test_enable`` connections, or
 power, since no power run was made on this RTL here. The rows describe the
-second round. Results come from ``make bench``, ``make bench-clock-gating``
-and ``make bench-gate-mutants`` on a merge of both second rounds (commits
-f02146a and aadf37b) with the bench of this review. Open and work fractions
+last round of each side. Results come from ``make bench``, ``make
+bench-clock-gating`` and ``make bench-gate-mutants`` on a merge of both
+(commits 55fadbb and aadf37b) with the bench of this review. Open and work fractions
 are those of the power windows in the clock gating runs.
 
 .. list-table::
@@ -323,12 +324,13 @@ are those of the power windows in the clock gating runs.
      - stage work rule; ``gate_open_lookup_issue``, ``gate_seldom_lookup_issue``
      - open 1.000, work 1.000 in the half window
    * - P
-     - ``u_lookup_gate`` now clocks stage L and the ways alone, with the enable
-       from the lookup unit. ``lookup_valid`` is set and cleared in alternate
-       cycles at half load, so it opens in every cycle (1.000). The way macros'
-       gates below it open only with the ways' enables (0.500). Outside a
-       lookup ``lookup_pc`` takes ``alt_pc``, a value that counts only with
-       ``lookup_valid``.
+     - ``u_lookup.u_lookup_gate`` clocks stage L and the way macros' gates.
+       ``lookup_valid`` is set and cleared in alternate cycles at half load,
+       so it opens in every cycle (1.000). The way macros' gates below it open
+       only with the ways' enables (0.500). Outside a lookup ``lookup_pc``
+       takes ``alt_pc``, a value that counts only with ``lookup_valid``. In
+       commit f02146a the lookup root gate played this part, with the same
+       result.
      - medium
      - None in the enable. Keeping ``lookup_valid`` and ``lookup_read`` off
        this gate would let it open for loads alone.

@@ -585,14 +585,18 @@ so does a case that survives. The summary is in
 The removed term is the one that carries the stage's own work: a request,
 entry, command, read or credit term. An enable that is a single product (the
 queue checkpoint bank) or a single signal (the update queue bank) is replaced
-by 0. The lookup root gate has two sets of cases: where it clocks the whole
-lookup unit, and where it clocks stage L and the ways alone (the ``lookup_l``
-cases, whose enable is formed in ``btb_lookup``).
+by 0. The lookup side has been built in two arrangements: with a stage L gate
+of its own below the root gate (commits e54b1a9 and 55fadbb), and with the
+root gate as the stage L gate and the other stage gates on the ungated clock
+(commit f02146a). The cases of the second arrangement (``lookup_root_l`` and
+``lookup_issue_request``) apply only where their enables are found, and the
+root lookup case applies only where the root gate clocks the whole unit.
 
 On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
-fail as they must. On the merge of the lookup side at commit f02146a and the
-queue side at commit aadf37b with this bench, 36 of the 37 cases that apply
-fail as they must:
+fail as they must. On the merge of the lookup side at commit 55fadbb and the
+queue side at commit aadf37b with this bench, 37 of the 38 cases that apply
+fail as they must (on the merge with commit f02146a instead, with the cases
+of commit 458315e, 36 of 37 with the same miss):
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +607,8 @@ fail as they must:
      - Term taken out, and the first fault
    * - ``u_lookup.u_issue_gate``
      - idle (enable)
-     - ``write_request``: ``mixed``, a table write lost
-   * - ``u_lookup_gate`` (stage L)
+     - ``cmd_write_next``: ``mixed``, a table write lost
+   * - ``u_lookup.u_lookup_gate``
      - idle (enable)
      - ``lookup_valid``: ``idle``, ``half``, ``window``, ``mixed``,
        ``LOOKUP_COUNT`` moves with the queue full
@@ -648,8 +652,8 @@ fail as they must:
    * - root gates (five)
      - idle (output)
      - ``update_busy``, ``upd_valid``, ``fq_credit``, ``prefetch_busy``,
-       ``bist_mode``: caught, the lookup one only where it clocks the whole
-       unit (on e5b1342)
+       ``bist_mode``: ``mixed``, every run, ``idle``, ``reset`` and ``mbist``
+       in turn
 
 The open cases of the issue, stage L and R gates are caught only by the idle
 rule on the enable, because those stages have work in every cycle of both
