@@ -348,9 +348,9 @@ of PW7 and PW8). Lookups are counted as ``LOOKUP_COUNT`` counts them, table
 writes as ``TABLE_WRITE_COUNT``, probes as transfers on the probe link and
 fetch credits as cycles with ``fq_credit`` high, one for each entry that fetch
 takes at the east port. The counts are the same with ``+quiet_inputs``, and
-the same on the merge of the stage gates' second rounds (lookup side at
-commit f02146a, queue side at commit aadf37b), whose changes leave the runs
-as they were.
+the same on the merges of the stage gates' later rounds (lookup side at
+commit f02146a or 55fadbb, queue side at commit aadf37b), whose changes leave
+the runs as they were.
 
 .. list-table::
    :header-rows: 1
