@@ -229,7 +229,9 @@ endmodule
 
 // Work of the lookup unit's stages: a command, lookup or table write issued,
 // a result taken, a restart or hold, or a valid or command bit that clears.
-// Counted one edge late, as for the queue below.
+// Stage L's valid bits and resume state count toward stage R, whose gate
+// holds them once stage L's gate opens only for the ways. Counted one edge
+// late, as for the queue below.
 module btb_lookup_work_monitor (
   input logic       clock,
   input logic       flush,
@@ -241,16 +243,16 @@ module btb_lookup_work_monitor (
   input logic       write,
   input logic       result,
   input logic [4:0] issue_state,
-  input logic [3:0] lookup_state,
-  input logic [3:0] result_state
+  input logic       lookup_state,
+  input logic [6:0] result_state
 );
 
   bit         counted;
   bit         counted_run;
   logic [2:0] events;
   logic [4:0] issue_before;
-  logic [3:0] lookup_before;
-  logic [3:0] result_before;
+  logic       lookup_before;
+  logic [6:0] result_before;
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
 
@@ -612,8 +614,8 @@ bind btb_lookup btb_lookup_work_monitor u_work_monitor (
   .write        (cmd_write),
   .result       (lookup_valid),
   .issue_state  ({cmd_loop, cmd_alt, cmd_write, hold}),
-  .lookup_state ({lookup_valid, lookup_read, lookup_reprobe, resume_valid}),
-  .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit})
+  .lookup_state (lookup_read),
+  .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit, lookup_valid, lookup_reprobe, resume_valid})
 );
 bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_bank_monitor (
   .clock (clk),
