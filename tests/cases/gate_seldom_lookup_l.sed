@@ -1,4 +1,4 @@
 # gate u_lookup.u_lookup_gate
 # file rtl/btb_lookup.sv
 # expect bench
-/^  assign lookup_stage_enable = /{:a;/;/!{N;ba};s/\n *| lookup_valid | / | /}
+/^  assign lookup_stage_enable = /{:a;/;/!{N;ba};s/ | lookup_issue//}
