@@ -229,9 +229,10 @@ endmodule
 
 // Work of the lookup unit's stages: a command, lookup or table write issued,
 // a result taken, a restart or hold, or a valid or command bit that clears.
-// Stage L's valid bits and resume state count toward stage R, whose gate
-// holds them once stage L's gate opens only for the ways. Counted one edge
-// late, as for the queue below.
+// Stage L's gate serves the ways' reads and writes alone, and its valid bits
+// and resume state count toward stage R, whose gate holds them. lookup_read
+// keeps its value between lookups and is no work of its own. Counted one
+// edge late, as for the queue below.
 module btb_lookup_work_monitor (
   input logic       clock,
   input logic       flush,
@@ -243,7 +244,6 @@ module btb_lookup_work_monitor (
   input logic       write,
   input logic       result,
   input logic [4:0] issue_state,
-  input logic       lookup_state,
   input logic [6:0] result_state
 );
 
@@ -251,7 +251,6 @@ module btb_lookup_work_monitor (
   bit         counted_run;
   logic [2:0] events;
   logic [4:0] issue_before;
-  logic       lookup_before;
   logic [6:0] result_before;
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
@@ -260,7 +259,7 @@ module btb_lookup_work_monitor (
     if (counted | counted_run) begin
       if (events[0] | (issue_before != issue_state))
         btb_gating_pkg::add_work("lookup issue", counted, counted_run);
-      if (events[1] | (lookup_before != lookup_state))
+      if (events[1])
         btb_gating_pkg::add_work("lookup L", counted, counted_run);
       if (events[2] | (result_before != result_state))
         btb_gating_pkg::add_work("lookup R", counted, counted_run);
@@ -280,7 +279,6 @@ module btb_lookup_work_monitor (
     events[1] = flush | lookup | write;
     events[2] = flush | lookup | result;
     issue_before = issue_state;
-    lookup_before = lookup_state;
     result_before = result_state;
     if (btb_gating_pkg::window_open && count_lookup === 1'b1)
       btb_gating_pkg::lookups++;
@@ -614,7 +612,6 @@ bind btb_lookup btb_lookup_work_monitor u_work_monitor (
   .write        (cmd_write),
   .result       (lookup_valid),
   .issue_state  ({cmd_loop, cmd_alt, cmd_write, hold}),
-  .lookup_state (lookup_read),
   .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit, lookup_valid, lookup_reprobe, resume_valid})
 );
 bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_bank_monitor (
