@@ -22,9 +22,10 @@ lookup loop's macros, and found no fault there.
 Rows O to AB come from a review by reading of the stage and bank clock gates
 added for the half-load ratio of PW7, one row for each gate. The review read
 every round of each side: on the lookup side commits e54b1a9, f02146a (stage
-and bank gates on the ungated clock) and 55fadbb (back below the root gates),
-on the queue side commits 4653dcb and 4fffa4d, then 64005c4, 1d77a29 and
-aadf37b. It read their changes against the RTL of commit e5b1342 and the whole
+and bank gates on the ungated clock), 55fadbb (back below the root gates),
+50d4e2e and c14162b (stage L's gate for the ways alone, the return address
+held between lookups), on the queue side commits 4653dcb and 4fffa4d, then
+64005c4, 1d77a29 and aadf37b. It read their changes against the RTL of commit e5b1342 and the whole
 of each changed module. For every register moved behind a new gate it checked
 each condition under which the register changes against the gate's enable (a
 lost edge), and each term of the enable against the work it serves (an edge
@@ -36,7 +37,7 @@ update branch), the test path beyond the ``test_enable`` connections, or
 power, since no power run was made on this RTL here. The rows describe the
 last round of each side. Results come from ``make bench``, ``make
 bench-clock-gating`` and ``make bench-gate-mutants`` on a merge of both
-(commits 55fadbb and aadf37b) with the bench of this review. Open and work fractions
+(commits 6988ade and aadf37b) with the bench of this review. Open and work fractions
 are those of the power windows in the clock gating runs.
 
 .. list-table::
@@ -320,28 +321,32 @@ are those of the power windows in the clock gating runs.
        held-index register misses a change.
      - medium
      - None in the enable, which opens only for work. The stage cuts no edge
-       at half load while its command bits sit behind the gate.
+       at half load while its command bits sit behind the gate, as stage L
+       did before commit 50d4e2e.
      - stage work rule; ``gate_open_lookup_issue``, ``gate_seldom_lookup_issue``
      - open 1.000, work 1.000 in the half window
    * - P
-     - ``u_lookup.u_lookup_gate`` clocks stage L and the way macros' gates.
-       ``lookup_valid`` is set and cleared in alternate cycles at half load,
-       so it opens in every cycle (1.000). The way macros' gates below it open
-       only with the ways' enables (0.500). Outside a lookup ``lookup_pc``
-       takes ``alt_pc``, a value that counts only with ``lookup_valid``. In
-       commit f02146a the lookup root gate played this part, with the same
-       result.
+     - ``u_lookup.u_lookup_gate`` clocked stage L's valid bits as well as its
+       operands and the way macros' gates, so at half load ``lookup_valid``
+       was set and cleared in alternate cycles and the gate opened in every
+       cycle (1.000, commits e54b1a9 and 55fadbb, and the root gate in
+       f02146a). Since commit 50d4e2e it opens only when the ways are read or
+       written, the valid bits and resume state are on the R gate, and
+       ``lookup_read`` keeps its value between lookups, so every use of a hit
+       is qualified by ``lookup_valid``, ``count_hit`` included. Outside a
+       lookup ``lookup_pc`` takes ``alt_pc``, a value that counts only with
+       ``lookup_valid``.
      - medium
-     - None in the enable. Keeping ``lookup_valid`` and ``lookup_read`` off
-       this gate would let it open for loads alone.
+     - Fixed in commit 50d4e2e.
      - stage work rule; ``gate_open_lookup_l``, ``gate_seldom_lookup_l``
-     - open 1.000, work 1.000 in the half window; ``make bench`` passes
+     - open 0.500, work 0.500 in the half window; ``make bench`` passes
    * - Q
-     - ``u_lookup.u_result_gate`` at half load: ``pred_valid`` and
-       ``count_lookup`` are set and cleared in alternate cycles, so the gate
-       opens in every cycle (1.000).
+     - ``u_lookup.u_result_gate`` at half load: ``pred_valid``,
+       ``count_lookup`` and, since commit 50d4e2e, ``lookup_valid`` are set
+       and cleared in alternate cycles, so the gate opens in every cycle
+       (1.000). No register behind it misses a change.
      - medium
-     - As row P.
+     - None in the enable. The valid bits on the gated clock keep it open.
      - stage work rule; ``gate_open_lookup_r``, ``gate_seldom_lookup_r``
      - open 1.000, work 1.000 in the half window
    * - R

@@ -349,8 +349,8 @@ writes as ``TABLE_WRITE_COUNT``, probes as transfers on the probe link and
 fetch credits as cycles with ``fq_credit`` high, one for each entry that fetch
 takes at the east port. The counts are the same with ``+quiet_inputs``, and
 the same on the merges of the stage gates' later rounds (lookup side at
-commit f02146a or 55fadbb, queue side at commit aadf37b), whose changes leave
-the runs as they were.
+commits f02146a, 55fadbb and 6988ade, queue side at commit aadf37b), whose
+changes leave the runs as they were.
 
 .. list-table::
    :header-rows: 1
@@ -497,15 +497,14 @@ because the queue is empty there, so a queue gate held open shows.
      - A command issued (loop lookup, override lookup or table write),
        ``hold`` set, the override lookup's next address captured, a change
        of ``cmd_loop``, ``cmd_alt``, ``cmd_write`` or ``hold``
-   * - ``u_lookup_gate``, where the lookup unit has its own issue gate and
-       the root gate clocks stage L and the ways alone
+   * - ``u_lookup.u_lookup_gate`` (or ``u_lookup_gate`` where the lookup
+       unit has an issue gate and no stage L gate of its own)
      - A lookup issued (``redirect``, ``cmd_loop`` or ``cmd_alt``), a table
-       write in the ways (``cmd_write``), a flush, a change of
-       ``lookup_valid``, ``lookup_read``, ``lookup_reprobe`` or
-       ``resume_valid``
+       write in the ways (``cmd_write``), a flush
    * - ``u_lookup.u_result_gate``
      - A lookup issued or in stage L, a flush, a change of ``pred_valid``,
-       the hit ways, ``count_lookup`` or ``count_hit``
+       the hit ways, ``count_lookup``, ``count_hit``, ``lookup_valid``,
+       ``lookup_reprobe`` or ``resume_valid``
    * - ``u_full_target.u_write_gate``
      - A flush, a write, or a clear that hits an entry
    * - ``u_return_stack.u_write_gate``
@@ -586,17 +585,16 @@ The removed term is the one that carries the stage's own work: a request,
 entry, command, read or credit term. An enable that is a single product (the
 queue checkpoint bank) or a single signal (the update queue bank) is replaced
 by 0. The lookup side has been built in two arrangements: with a stage L gate
-of its own below the root gate (commits e54b1a9 and 55fadbb), and with the
-root gate as the stage L gate and the other stage gates on the ungated clock
-(commit f02146a). The cases of the second arrangement (``lookup_root_l`` and
+of its own below the root gate (commits e54b1a9, 55fadbb and 6988ade), and
+with the root gate as the stage L gate and the other stage gates on the
+ungated clock (commit f02146a). The cases of the second arrangement (``lookup_root_l`` and
 ``lookup_issue_request``) apply only where their enables are found, and the
 root lookup case applies only where the root gate clocks the whole unit.
 
 On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
-fail as they must. On the merge of the lookup side at commit 55fadbb and the
+fail as they must. On the merge of the lookup side at commit 6988ade and the
 queue side at commit aadf37b with this bench, 37 of the 38 cases that apply
-fail as they must (on the merge with commit f02146a instead, with the cases
-of commit 458315e, 36 of 37 with the same miss):
+fail as they must:
 
 .. list-table::
    :header-rows: 1
@@ -609,12 +607,12 @@ of commit 458315e, 36 of 37 with the same miss):
      - idle (enable)
      - ``cmd_write_next``: ``mixed``, a table write lost
    * - ``u_lookup.u_lookup_gate``
-     - idle (enable)
-     - ``lookup_valid``: ``idle``, ``half``, ``window``, ``mixed``,
-       ``LOOKUP_COUNT`` moves with the queue full
+     - idle (enable), half
+     - ``lookup_issue``: every run, the first entry after a redirect starts
+       at a stale address
    * - ``u_lookup.u_result_gate``
      - idle (enable)
-     - ``pred_valid``: ``idle``, ``mixed``
+     - ``pred_valid``: ``idle``, ``window``, ``mixed``
    * - ``u_full_target.u_write_gate``
      - idle, half, workload
      - ``write_valid``: every run, a full-target jump mispredicted
@@ -655,10 +653,10 @@ of commit 458315e, 36 of 37 with the same miss):
        ``bist_mode``: ``mixed``, every run, ``idle``, ``reset`` and ``mbist``
        in turn
 
-The open cases of the issue, stage L and R gates are caught only by the idle
-rule on the enable, because those stages have work in every cycle of both
-loaded windows (one lookup every other cycle sets and clears their valid
-bits), so an always-open gate there looks like the design's own.
+The open cases of the issue and R gates are caught only by the idle rule on
+the enable. Those stages have work in every cycle of both loaded windows (one
+lookup every other cycle sets and clears their valid bits), so an always-open
+gate there looks like the design's own.
 
 One case survives and stays in as a listed miss. In
 ``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch stopped
