@@ -649,9 +649,9 @@ fail as they must:
      - ``candidate_valid``: ``reset``, no probe during the ring reset
    * - root gates (five)
      - idle (output)
-     - ``update_busy``, ``upd_valid``, ``fq_credit``, ``prefetch_busy``,
-       ``bist_mode``: ``mixed``, every run, ``idle``, ``reset`` and ``mbist``
-       in turn
+     - ``update_busy`` (lookup): ``mixed``; ``upd_valid``: every run;
+       ``fq_credit``: ``idle``, ``override``, ``window``, ``mixed``;
+       ``prefetch_busy``: ``reset``; ``bist_mode``: ``mbist``
 
 The open cases of the issue and R gates are caught only by the idle rule on
 the enable. Those stages have work in every cycle of both loaded windows (one
