@@ -74,10 +74,10 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_WORK)/logs/verilator-%.log $
 # figures (the sign-off configuration lists idle and half as an extra bench)
 GATING_RUNS := idle half workload
 
+# written whole and then moved, since two targets may make it at once
 $(BENCH_WORK)/gating/files.f: $(BENCH_WORK)/files.f tests/clock_gating/clock_monitors.sv
 	mkdir -p $(@D)
-	cat $< > $@
-	echo tests/clock_gating/clock_monitors.sv >> $@
+	{ cat $<; echo tests/clock_gating/clock_monitors.sv; } > $@.$$$$ && mv $@.$$$$ $@
 
 $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
