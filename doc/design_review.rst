@@ -25,20 +25,21 @@ every round of each side: on the lookup side commits e54b1a9, f02146a (stage
 and bank gates on the ungated clock), 55fadbb (back below the root gates),
 50d4e2e and c14162b (stage L's gate for the ways alone, the return address
 held between lookups), on the queue side commits 4653dcb and 4fffa4d, then
-64005c4, 1d77a29 and aadf37b. It read their changes against the RTL of commit e5b1342 and the whole
-of each changed module. For every register moved behind a new gate it checked
-each condition under which the register changes against the gate's enable (a
-lost edge), and each term of the enable against the work it serves (an edge
-that brings nothing), with the half-load case worked through for every gate.
-It did not read or check the timing of the enables into the gates, the layout
-flow's handling of the new gates (the clock tree and the hook that places each
-macro gate beside a register leaf, which for the LRU macro is now on the
-update branch), the test path beyond the ``test_enable`` connections, or
-power, since no power run was made on this RTL here. The rows describe the
-last round of each side. Results come from ``make bench``, ``make
-bench-clock-gating`` and ``make bench-gate-mutants`` on a merge of both
-(commits 6988ade and aadf37b) with the bench of this review. Open and work fractions
-are those of the power windows in the clock gating runs.
+64005c4, 1d77a29 and aadf37b. It read their changes against the RTL of commit
+e5b1342 and the whole of each changed module. For every register moved behind
+a new gate it checked each condition under which the register changes against
+the gate's enable (a lost edge), and each term of the enable against the work
+it serves (an edge that brings nothing), with the half-load case worked
+through for every gate. It did not read or check the timing of the enables
+into the gates, the layout flow's handling of the new gates (the clock tree
+and the hook that places each macro gate beside a register leaf, which for the
+LRU macro is now on the update branch), the test path beyond the
+``test_enable`` connections, or power, since no power run was made on this RTL
+here. The rows describe the last round of each side. Results come from ``make
+bench``, ``make bench-clock-gating`` and ``make bench-gate-mutants`` on a
+merge of both (commits 6988ade and aadf37b) with the bench of this review.
+Open and work fractions are those of the power windows in the clock gating
+runs.
 
 .. list-table::
    :header-rows: 1
