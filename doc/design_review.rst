@@ -324,7 +324,8 @@ runs.
      - None in the enable, which opens only for work. The stage cuts no edge
        at half load while its command bits sit behind the gate, as stage L
        did before commit 50d4e2e.
-     - stage work rule; ``gate_open_lookup_issue``, ``gate_seldom_lookup_issue``
+     - stage work rule; ``gate_open_lookup_issue``,
+       ``gate_seldom_lookup_issue``
      - open 1.000, work 1.000 in the half window
    * - P
      - ``u_lookup.u_lookup_gate`` clocked stage L's valid bits as well as its
@@ -441,8 +442,9 @@ runs.
      - low
      - None: the extra edges fall outside the power windows (47 over the
        ``half`` run, 171 over the ``workload`` run).
-     - stage work rule; ``gate_open_prefetch_scan``; ``gate_seldom_prefetch_scan``
-       survives (a miss of the bench, see the testbench document)
+     - stage work rule; ``gate_open_prefetch_scan``;
+       ``gate_seldom_prefetch_scan`` survives (a miss of the bench, see the
+       testbench document)
      - open 0.500, work 0.500 in the half window
    * - AA
      - ``u_prefetch.u_filter_gate`` opens on a probe loaded or with prefetch

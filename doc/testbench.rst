@@ -587,9 +587,10 @@ queue checkpoint bank) or a single signal (the update queue bank) is replaced
 by 0. The lookup side has been built in two arrangements: with a stage L gate
 of its own below the root gate (commits e54b1a9, 55fadbb and 6988ade), and
 with the root gate as the stage L gate and the other stage gates on the
-ungated clock (commit f02146a). The cases of the second arrangement (``lookup_root_l`` and
-``lookup_issue_request``) apply only where their enables are found, and the
-root lookup case applies only where the root gate clocks the whole unit.
+ungated clock (commit f02146a). The cases of the second arrangement
+(``lookup_root_l`` and ``lookup_issue_request``) apply only where their
+enables are found, and the root lookup case applies only where the root gate
+clocks the whole unit.
 
 On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
 fail as they must. On the merge of the lookup side at commit 6988ade and the
