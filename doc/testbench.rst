@@ -311,17 +311,143 @@ four-state simulator. ``make xcheck-selftest`` adds
 the checked outputs, and passes only when that run fails.
 
 
+Power runs
+==========
+
+``make power-ratios`` takes gate-level activity from the ``workload``,
+``idle`` and ``half`` runs of this bench, each over a window that opens a
+fixed number of cycles after the run's own phase change. The harness is
+``tests/power/melanite_btb_power.sv``. The clock gating build counts the same
+windows on the RTL (``make bench-clock-gating``, table in
+``build/tb/logs/gating-table.txt``), and its windows fall on exactly the bench
+cycles of the gate-level runs PW7 and PW8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Run
+     - Window opens
+     - Cycles
+     - Bench cycles
+   * - ``workload``
+     - 800 cycles after the steady updates begin
+     - 3,000
+     - 2,566 to 5,566
+   * - ``idle``
+     - 400 cycles after fetch stalls
+     - 1,600
+     - 1,156 to 2,756
+   * - ``half``
+     - 400 cycles after fetch goes to one entry every other cycle
+     - 2,400
+     - 856 to 3,256
+
+Work per cycle in each window, on the RTL of commit e5b1342 (the layout F4
+of PW7 and PW8). Lookups are counted as ``LOOKUP_COUNT`` counts them, table
+writes as ``TABLE_WRITE_COUNT``, probes as transfers on the probe link and
+fetch credits as cycles with ``fq_credit`` high, one for each entry that fetch
+takes at the east port. The counts are the same with ``+quiet_inputs``, and
+the same on the merges of the stage gates' later rounds (lookup side at
+commits f02146a, 55fadbb and 6988ade, queue side at commit aadf37b), whose
+changes leave the runs as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Work per cycle
+     - ``workload``
+     - ``half``
+     - ``idle``
+   * - Lookups
+     - 0.750
+     - 0.500
+     - 0
+   * - Table writes
+     - 0.250
+     - 0
+     - 0
+   * - Prefetch probes
+     - 0
+     - 0
+     - 0
+   * - Fetch credits
+     - 0.750
+     - 0.500
+     - 0
+
+Macro enables per cycle in the same windows, with the read and write shares
+(a register file can read and write in one cycle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Macro
+     - ``workload``
+     - ``half``
+     - ``idle``
+   * - Ways 0 to 6 (``g_narrow_way``, ``g_wide_way[6]``)
+     - 1.000 (read 1.000)
+     - 0.500 (read 0.500)
+     - 0
+   * - Way 7 (``g_wide_way[7]``)
+     - 1.000 (read 0.750, write 0.250)
+     - 0.500 (read 0.500)
+     - 0
+   * - LRU ages (``u_lru``)
+     - 0.627 (read 0.314, write 0.314)
+     - 0.093 (read 0.047, write 0.047)
+     - 0
+   * - Fetch copy (``u_fetch_copy``)
+     - 0.750 (write 0.750)
+     - 0.500 (read 0.500, write 0.500)
+     - 0
+   * - Prefetch copy (``u_prefetch_copy``)
+     - 1.000 (read 0.750, write 0.750)
+     - 1.000 (read 0.500, write 0.500)
+     - 0
+
+The specification defines full load as the bench's heaviest run, with a
+lookup in every cycle that no table write takes, every way valid, an update
+every fourth cycle and prefetch on. In the ``workload`` window lookups and
+table writes add up to one per cycle, every update is a write into way 7 (its
+targets need 22 bits), and the loop's sets have all eight ways valid. Prefetch
+is on in all three runs, but no probe falls in any window, because the loop
+program's blocks lie on few enough lines to stay in the 16-line filter once
+probed. The prefetcher's work there is the scan read of each entry written.
+Half load is a lookup every other cycle with the SRAM enables in proportion.
+The ``half`` window has no updates, so the ways are read at exactly half the
+full-load rate and the LRU macro only records hits. The queue copies follow
+the entries rather than the lookups: at full load the queue is empty and
+every entry bypasses the fetch copy, while at half load it is full and every
+entry is read from it. Idle is the queue full with no updates and no macro
+enabled, which the ``idle`` window meets.
+
+These three runs, their windows and the harness stay unchanged while clock
+gates are added for the half-load ratio (PW7, 79.5%), so that the power
+figures of every attempt compare with PW7 and with each other. A design change
+that moved the work counts above would show in the table of ``make
+bench-clock-gating``.
+
+
 Clock gating
 ============
 
 A clock gate that opens too often changes power and nothing at the ports, so
 the gates are watched from inside the design.
-``tests/clock_gating/clock_monitors.sv`` binds a monitor to the output of
-every clock gate cell (``ICGx1_ASAP7_75t_R``) and to every clock pin of the
-macros, and a third kind to the output of every input isolation cell
-(``AND2x2_ASAP7_75t_R``, a cell type that the RTL uses for nothing else). The
-monitors leave their faults in the package ``btb_clock_watch_pkg``, and the
-bench prints each as a ``BENCH ERROR``.
+``tests/clock_gating/clock_monitors.sv`` binds a monitor to every clock gate
+cell (``ICGx1_ASAP7_75t_R``, its output and its enable), to every clock pin of
+the macros and to the output of every input isolation cell
+(``AND2x2_ASAP7_75t_R``, a cell type that the RTL uses for nothing else).
+Every gate is the same cell, so a gate monitor finds its gate's role from its
+own instance name. Further monitors are bound to the units (``btb_lookup``,
+``btb_full_target``, ``btb_return_stack``, ``btb_update``,
+``btb_fetch_queue``, ``btb_prefetch``) and count each stage's work, and one is
+bound to the bench and opens the three power windows. The monitors leave their
+faults in the package ``btb_clock_watch_pkg``, and the bench prints each as a
+``BENCH ERROR``.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +458,9 @@ bench prints each as a ``BENCH ERROR``.
    * - Idle
      - In the ``idle`` run, over the 2,000 cycles between the two
        ``LOOKUP_COUNT`` reads (queue full, no updates), no gate output and no
-       macro clock pin rises.
+       macro clock pin rises, and no gate's enable (``ENA`` or ``SE``) is high
+       at a core clock edge. A stage gate below a closed root gate gives no
+       edge whatever its enable, so only the enable shows it.
    * - Isolation
      - In the same window of the ``idle`` run, no isolation cell output
        changes. Every valid is low there while the bench drives random data
@@ -341,21 +469,212 @@ bench prints each as a ``BENCH ERROR``.
      - From the end of the first sweep on, a macro clock pin rises only while
        the macro is enabled (``ce_in``, or ``ren_in`` or ``wen_in`` on a
        register file).
+   * - Stage work
+     - With ``+gating_work``, in the ``half`` and ``workload`` power windows,
+       a stage gate opens in at most as many cycles as its stage has work in
+       the same window, a bank gate in at most as many as the bank is written,
+       and a macro gate in at most as many as the macro is enabled.
+   * - Gate list
+     - Every gate is a root gate, a macro gate or a stage or bank gate of the
+       table below. A gate of the table that the design does not have is
+       printed as absent (``GATING ABSENT``).
 
-The monitors are compiled with the bench's own files, on the RTL only, and
-run in the ``idle`` and ``half`` runs with ``+clock_gating``. That option also
-fails the run unless monitors were found at 16 gates (five root gates and one
-in each macro wrapper), 13 macro clock pins (two on each register file) and
-207 isolation cells (one on each data and id bit of ``redir_*``, ``ovr_*``,
-``upd_*`` and ``ring_in_*``). They are bound by cell and macro type rather
-than by instance name, so they also attach to the flattened RTL that the
-sign-off command's mutant check simulates. The bench itself never reaches
-inside the design, because the
-sign-off command does not allow it and runs the same bench on the synthesized
-and routed netlists. There the monitors are absent, the package stays empty
-and the runs check the ports alone. ``make bench`` does not build the
-monitors; ``make bench-clock-gating`` builds them and runs ``idle`` and
-``half`` with ``+clock_gating`` in Verilator.
+A cycle of work is one in which the stage takes something, or in which one of
+its valid or state bits changes. Data registers count only through the event
+that loads them. Each count is made at the unit's own clock, one edge late,
+because a state change shows only at the next edge. The bound is always the
+count of the same window, never a fixed number. The half window is the one
+that the half-load limit is about. The ``workload`` window is judged as well
+because the queue is empty there, so a queue gate held open shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Gate
+     - Work counted
+   * - ``u_lookup.u_issue_gate``
+     - A command issued (loop lookup, override lookup or table write),
+       ``hold`` set, the override lookup's next address captured, a change
+       of ``cmd_loop``, ``cmd_alt``, ``cmd_write`` or ``hold``
+   * - ``u_lookup.u_lookup_gate`` (or ``u_lookup_gate`` where the lookup
+       unit has an issue gate and no stage L gate of its own)
+     - A lookup issued (``redirect``, ``cmd_loop`` or ``cmd_alt``), a table
+       write in the ways (``cmd_write``), a flush
+   * - ``u_lookup.u_result_gate``
+     - A lookup issued or in stage L, a flush, a change of ``pred_valid``,
+       the hit ways, ``count_lookup``, ``count_hit``, ``lookup_valid``,
+       ``lookup_reprobe`` or ``resume_valid``
+   * - ``u_full_target.u_write_gate``
+     - A flush, a write, or a clear that hits an entry
+   * - ``u_return_stack.u_write_gate``
+     - A flush, a restore, a push or pop applied, an override load
+   * - ``u_update.u_write_gate``
+     - An update pushed
+   * - ``u_fetch_queue.u_west_gate``
+     - A flush, a redirect or override at the port, a change of the held
+       requests, the override phase, ``started`` or the ready outputs
+   * - ``u_fetch_queue.u_write_gate``
+     - A flush, a restart, a corrected entry, an entry written
+   * - ``u_fetch_queue.u_checkpoint_gate``
+     - An entry written
+   * - ``u_fetch_queue.u_word_gate``
+     - A flush, a corrected entry, a word read back from the fetch copy
+       (``read_pending``), an entry passed by the bypass
+   * - ``u_fetch_queue.u_send_gate``
+     - A flush, a restart, a corrected entry, a credit taken, an entry sent
+   * - ``u_prefetch.u_scan_gate``
+     - Prefetch stopped, a rewind, a scan read, a change of ``scan_count``
+   * - ``u_prefetch.u_filter_gate``
+     - Prefetch stopped, a probe loaded
+   * - ``u_prefetch.u_probe_gate``
+     - Prefetch stopped, a probe loaded, a change of ``pf_valid``,
+       ``held_valid`` or ``count_probe``
+
+At the end of each window the monitors print the window's work (``GATING
+WORK``), each macro's enables (``GATING MACRO``), one line per gate with its
+open fraction and bound (``GATING GATE``) and, for the stage and bank gates,
+the open and work cycles from the end of the first sweep to the window's end
+(``GATING SINCE``). The last figures are printed and not judged, because the
+enables are built from registered state and may open in a cycle that brings
+nothing, for example at a restart.
+
+``make bench-clock-gating`` builds the monitors with the bench's own files
+and runs ``idle``, ``half`` and ``workload`` with ``+clock_gating
++gating_work``. It collects the three windows into
+``build/tb/logs/gating-table.txt``, one line per gate with its open fraction in
+each window, and fails if a run fails or a window report is missing.
+``+clock_gating`` also fails the run unless monitors were found at 16 root and
+macro gates (five root gates and one in each macro wrapper), 13 macro clock
+pins (two on each register file) and 207 isolation cells (one on each data and
+id bit of ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``).
+``+gating_work`` judges the stage work rule and fails a stage gate whose
+unit's work is not counted.
+
+The sign-off configuration lists ``idle`` and ``half`` with ``+clock_gating``
+as an extra bench, which its coverage check runs on the RTL and its mutant
+check on the flattened RTL. Without ``+gating_work`` the bounds are printed
+there and not judged, so the sign-off command keeps the idle, isolation, macro
+enable and gate list rules that its configuration was set up with. The gate,
+macro and isolation monitors are bound by cell and macro type, so they also
+attach to the flattened RTL. The units are gone there, and the stage and bank
+gates are printed as not judged for want of a work count.
+The bench itself never reaches inside the design, because the sign-off
+command does not allow it and runs the same bench on the synthesized and
+routed netlists. There the monitors are absent, the package stays empty and
+the runs check the ports alone. ``make bench`` does not build the monitors.
+
+
+Clock gate mutants
+------------------
+
+``make bench-gate-mutants`` applies each case ``tests/cases/gate_*.sed`` to a
+copy of the RTL in ``build/tb/gate_mutants`` and runs it in the four-state
+simulator. A case names its gate and the RTL file of the gate's unit, and
+expects one of two failures. An ``open`` case holds the gate's enable at 1,
+and a monitor rule must then fail for that gate in at least one of the clock
+gating runs with a fault that the unchanged RTL does not give. A ``seldom``
+case takes one term out of the enable, and a run of the bench (all eleven
+runs, without the monitors) must then fail. The unchanged RTL runs first, and
+the bench must pass on it. A case whose gate is not in the RTL is listed as
+absent, a case that changes nothing in a present gate fails the target, and
+so does a case that survives. The summary is in
+``build/tb/gate_mutants/summary.txt``.
+
+The removed term is the one that carries the stage's own work: a request,
+entry, command, read or credit term. An enable that is a single product (the
+queue checkpoint bank) or a single signal (the update queue bank) is replaced
+by 0. The lookup side has been built in two arrangements: with a stage L gate
+of its own below the root gate (commits e54b1a9, 55fadbb and 6988ade), and
+with the root gate as the stage L gate and the other stage gates on the
+ungated clock (commit f02146a). The cases of the second arrangement
+(``lookup_root_l`` and ``lookup_issue_request``) apply only where their
+enables are found, and the root lookup case applies only where the root gate
+clocks the whole unit.
+
+On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
+fail as they must. On the merge of the lookup side at commit 6988ade and the
+queue side at commit aadf37b with this bench, 37 of the 38 cases that apply
+fail as they must:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Gate
+     - Enable at 1
+     - Term taken out, and the first fault
+   * - ``u_lookup.u_issue_gate``
+     - idle (enable)
+     - ``cmd_write_next``: ``mixed``, a table write lost
+   * - ``u_lookup.u_lookup_gate``
+     - idle (enable), half
+     - ``lookup_issue``: every run, the first entry after a redirect starts
+       at a stale address
+   * - ``u_lookup.u_result_gate``
+     - idle (enable)
+     - ``pred_valid``: ``idle``, ``window``, ``mixed``
+   * - ``u_full_target.u_write_gate``
+     - idle, half, workload
+     - ``write_valid``: every run, a full-target jump mispredicted
+   * - ``u_return_stack.u_write_gate``
+     - idle, half, workload
+     - ``moved``: every run, a return to the wrong address
+   * - ``u_update.u_write_gate``
+     - idle, half, workload
+     - enable 0: every run, table contents wrong
+   * - ``u_fetch_queue.u_west_gate``
+     - idle, half, workload
+     - ``redir_valid``: every run, redirects lost
+   * - ``u_fetch_queue.u_write_gate``
+     - idle, half, workload
+     - ``pred_valid``: every run, unknown ``fq_taken`` (four-state check)
+   * - ``u_fetch_queue.u_checkpoint_gate``
+     - idle, half, workload
+     - enable 0: every run, unknown ``fq_taken`` (four-state check)
+   * - ``u_fetch_queue.u_word_gate``
+     - idle, half, workload
+     - ``read_pending``: ``idle``, ``half``, ``mixed``, an entry with a
+       wrong start
+   * - ``u_fetch_queue.u_send_gate``
+     - idle, half
+     - ``credit_held``: every run, credits lost
+   * - ``u_prefetch.u_scan_gate``
+     - idle, half, workload
+     - ``scan_count != write_count``: **survives**
+   * - ``u_prefetch.u_filter_gate``
+     - idle, half, workload
+     - ``load_probe``: every run, a probe repeated
+   * - ``u_prefetch.u_probe_gate``
+     - idle, half, workload
+     - ``candidate_valid``: ``reset``, no probe during the ring reset
+   * - root gates (five)
+     - idle (output)
+     - ``update_busy`` (lookup): ``mixed``; ``upd_valid``: every run;
+       ``fq_credit``: ``idle``, ``override``, ``window``, ``mixed``;
+       ``prefetch_busy``: ``reset``; ``bist_mode``: ``mbist``
+
+The open cases of the issue and R gates are caught only by the idle rule on
+the enable. Those stages have work in every cycle of both loaded windows (one
+lookup every other cycle sets and clears their valid bits), so an always-open
+gate there looks like the design's own.
+
+One case survives and stays in as a listed miss. In
+``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch stopped
+or at a rewind, so the scan position moves only then, and the prefetcher
+sends fewer probes (111 against 147 in the ``workload`` run, 35 against 72 in
+``mixed``). Every probe it sends is still correct, and no run checks that a
+new line is probed, so every run passes. The first round's scan gate (commit
+4653dcb), which also held ``read_pending``, failed the ``reset`` run here. A
+better test is a check that, with prefetch on and ``pf_ready`` high, every
+line of a sent entry that is not among the last 16 probed is probed within a
+bound number of cycles.
+
+The queue write and checkpoint cases fail the four-state runs first through
+unknown values. Built in the two-state simulator as well, they still fail:
+the write case every run (an entry's start does not follow), the checkpoint
+case the ``redirect``, ``override`` and ``update`` runs (a return after a
+restart goes to the wrong address).
 
 
 Coverage of the design review

@@ -70,14 +70,14 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_WORK)/logs/verilator-%.log $
 	$(call bench_verdicts,poppy,$*)
 
 # clock gating runs: the bench with the monitors bound to the clock gate, macro
-# clock and isolation cells, in the runs that the sign-off configuration lists
-# as an extra bench
-GATING_RUNS := idle half
+# clock and isolation cells and to the units, in the three runs of the power
+# figures (the sign-off configuration lists idle and half as an extra bench)
+GATING_RUNS := idle half workload
 
+# written whole and then moved, since two targets may make it at once
 $(BENCH_WORK)/gating/files.f: $(BENCH_WORK)/files.f tests/clock_gating/clock_monitors.sv
 	mkdir -p $(@D)
-	cat $< > $@
-	echo tests/clock_gating/clock_monitors.sv >> $@
+	{ cat $<; echo tests/clock_gating/clock_monitors.sv; } > $@.$$$$ && mv $@.$$$$ $@
 
 $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -85,13 +85,19 @@ $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 	  -f $< > $(BENCH_WORK)/gating/verilator-build.log 2>&1 \
 	  || { tail -30 $(BENCH_WORK)/gating/verilator-build.log; exit 1; }
 
+# open fractions and work of the three windows, one line a gate, printed
+# ahead of the verdicts so that a failing run still shows them
 bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_WORK)/logs
 	for run in $(GATING_RUNS); do \
-	  $< +verilator+quiet +test=$$run +clock_gating +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
+	  $< +verilator+quiet +test=$$run +clock_gating +gating_work +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
 	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
 	done
+	python3 tests/clock_gating/gating_table.py \
+	  $(foreach run,$(GATING_RUNS),--$(run) $(BENCH_WORK)/logs/verilator-gating-$(run).log) \
+	  | tee $(BENCH_WORK)/logs/gating-table.txt; echo $${PIPESTATUS[0]} > $(BENCH_WORK)/logs/gating-table.status
 	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS)))
+	test "$$(cat $(BENCH_WORK)/logs/gating-table.status)" = 0
 
 # Four states from power-up, no two-state start: no control output may be
 # unknown once reset has acted and the sweep is over.
@@ -109,3 +115,17 @@ xcheck-selftest: $(BENCH_WORK)/files.f
 	  --seed $(BENCH_SEED) +test=xcheck $(BENCH_PERIOD) > $(BENCH_WORK)/logs/xcheck-selftest.log 2>&1
 	grep -q 'unknown control output: never_driven' $(BENCH_WORK)/logs/xcheck-selftest.log
 	@echo "pass xcheck-selftest (the bad input fails as it must)"
+
+# Clock gate mutants: each case in tests/cases/gate_*.sed changes one gate's
+# enable in a copy of the RTL, and must fail the monitors (an enable stuck
+# open) or the bench (a term taken out of the enable).
+GATE_CASES ?= $(sort $(wildcard tests/cases/gate_*.sed))
+GATE_SIM := poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) --seed $(BENCH_SEED) \
+  +seed=$(BENCH_SEED) $(BENCH_PERIOD)
+
+.PHONY: bench-gate-mutants
+
+bench-gate-mutants: $(BENCH_WORK)/files.f $(BENCH_WORK)/gating/files.f
+	SIM="$(GATE_SIM)" BENCH_FILES=$(BENCH_WORK)/files.f GATING_FILES=$(BENCH_WORK)/gating/files.f \
+	  BENCH_RUNS="$(BENCH_RUNS)" GATING_RUNS="$(GATING_RUNS)" \
+	  tests/clock_gating/gate_mutants.sh $(BENCH_WORK)/gate_mutants $(GATE_CASES)

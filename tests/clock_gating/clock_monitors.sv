@@ -1,12 +1,172 @@
+// counts of the power runs' windows
+package btb_gating_pkg;
+
+  string       run;
+  bit          window_open;
+  bit          run_open;
+  logic        core_clock;
+  bit          window_done;
+  event        window_closing;
+  int unsigned window_cycles;
+  longint      window_first;
+  longint      window_last;
+
+  // work at the ports and in the units
+  int unsigned credits;
+  int unsigned entries;
+  int unsigned probes;
+  int unsigned lookups;
+  int unsigned table_writes;
+
+  // units whose work is counted, by instance name
+  bit watched [string];
+
+  // cycles in which a stage has work, by the name of its rule, in the window
+  // and from the end of the first sweep
+  int unsigned work [string];
+  int unsigned run_work [string];
+
+  // rising edges at each clock gate output, and accesses at each macro
+  int unsigned gate_edges [string];
+  int unsigned run_gate_edges [string];
+  int unsigned macro_accesses [string];
+  int unsigned macro_reads [string];
+  int unsigned macro_writes [string];
+
+  // instance name below dut, also for the escaped names of a flattened design
+  function automatic string instance_name(string path, string suffix);
+    string name;
+    string prefix;
+    name = "";
+    for (int index = 0; index < path.len(); index++)
+      if (path[index] != "\\" && path[index] != " ")
+        name = {name, string'(path[index])};
+    prefix = "melanite_btb_tb.dut.";
+    if (name.len() > prefix.len() && name.substr(0, prefix.len() - 1) == prefix)
+      name = name.substr(prefix.len(), name.len() - 1);
+    if (name.len() > suffix.len() && name.substr(name.len() - suffix.len(), name.len() - 1) == suffix)
+      name = name.substr(0, name.len() - suffix.len() - 1);
+    return name;
+  endfunction
+
+  // Stage and bank gates by instance name, since every gate is the same cell.
+  // Each names the work that may open it in the loaded windows.
+  function automatic string rule(int index);
+    case (index)
+      0: return "u_fetch_queue.u_west_gate=queue west";
+      1: return "u_fetch_queue.u_write_gate=queue write";
+      2: return "u_fetch_queue.u_checkpoint_gate=queue checkpoint bank";
+      3: return "u_fetch_queue.u_word_gate=queue word";
+      4: return "u_fetch_queue.u_send_gate=queue send";
+      5: return "u_prefetch.u_scan_gate=prefetch scan";
+      6: return "u_prefetch.u_filter_gate=prefetch filter bank";
+      7: return "u_prefetch.u_probe_gate=prefetch probe";
+      8: return "u_lookup.u_issue_gate=lookup issue";
+      9: return "u_lookup.u_lookup_gate=lookup L";
+      10: return "u_lookup.u_result_gate=lookup R";
+      11: return "u_full_target.u_write_gate=full-target bank";
+      12: return "u_return_stack.u_write_gate=return stack bank";
+      13: return "u_update.u_write_gate=update queue bank";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string rule_gate(int index);
+    string text;
+    text = rule(index);
+    for (int position = 0; position < text.len(); position++)
+      if (text[position] == "=")
+        return text.substr(0, position - 1);
+    return "";
+  endfunction
+
+  function automatic string rule_stage(int index);
+    string text;
+    text = rule(index);
+    for (int position = 0; position < text.len(); position++)
+      if (text[position] == "=")
+        return text.substr(position + 1, text.len() - 1);
+    return "";
+  endfunction
+
+  function automatic string stage_of(string gate);
+    for (int index = 0; rule(index) != ""; index++)
+      if (rule_gate(index) == gate)
+        return rule_stage(index);
+    return "";
+  endfunction
+
+  function automatic bit is_root(string gate);
+    return gate inside {"u_lookup_gate", "u_update_gate", "u_queue_gate", "u_prefetch_gate", "u_mbist_gate"};
+  endfunction
+
+  // the macro wrapper's gate, named after the macro's own instance
+  function automatic string macro_of(string gate);
+    string suffix;
+    suffix = ".u_clock_gate";
+    if (gate.len() > suffix.len() && gate.substr(gate.len() - suffix.len(), gate.len() - 1) == suffix)
+      return gate.substr(0, gate.len() - suffix.len() - 1);
+    return "";
+  endfunction
+
+  function automatic string unit_of(string gate);
+    if (gate == "u_lookup_gate")
+      return "u_lookup";
+    for (int position = 0; position < gate.len(); position++)
+      if (gate[position] == ".")
+        return gate.substr(0, position - 1);
+    return gate;
+  endfunction
+
+  function automatic void add_work(string stage, bit in_window, bit in_run);
+    if (in_window)
+      work[stage]++;
+    if (in_run)
+      run_work[stage]++;
+  endfunction
+
+  function automatic string fraction(int unsigned count);
+    return $sformatf("%0.4f", real'(count) / real'(window_cycles));
+  endfunction
+
+endpackage
+
 module btb_gate_monitor (
-  input logic gated_clock
+  input logic gated_clock,
+  input logic enable
 );
 
-  initial btb_clock_watch_pkg::gates++;
+  string name;
 
-  always @(posedge gated_clock)
+  // the bench's own count is of the root and macro gates, and stage and bank
+  // gates are counted against their rules at the end of the window
+  initial begin
+    name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_icg.u_gate_monitor");
+    btb_gating_pkg::gate_edges[name] = 0;
+    btb_gating_pkg::run_gate_edges[name] = 0;
+    if (btb_gating_pkg::stage_of(name) == "")
+      btb_clock_watch_pkg::gates++;
+  end
+
+  always @(posedge gated_clock) begin
     if (btb_clock_watch_pkg::idle_window)
       btb_clock_watch_pkg::faults.push_back($sformatf("clock edge in the idle window at %m"));
+    if (btb_gating_pkg::window_open)
+      btb_gating_pkg::gate_edges[name]++;
+    if (btb_gating_pkg::run_open)
+      btb_gating_pkg::run_gate_edges[name]++;
+  end
+
+  // A stage gate below a closed root gate gives no edge whatever its enable,
+  // so the enable itself must be low in the idle window too. It is sampled at
+  // the core clock's edges, as the gate's latch takes it.
+  bit reported;
+
+  always @(posedge btb_gating_pkg::core_clock)
+    if (btb_clock_watch_pkg::idle_window && enable !== 1'b0 && !reported) begin
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate enabled in the idle window at %m"));
+      reported = 1;
+    end
 
 endmodule
 
@@ -40,10 +200,462 @@ module btb_isolation_monitor (
 
 endmodule
 
+// accesses in the power window, one per edge of the gated macro clock
+module btb_macro_access_monitor (
+  input logic clock,
+  input logic read,
+  input logic write
+);
+
+  string name;
+
+  initial begin
+    name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_macro.u_access_monitor");
+    btb_gating_pkg::macro_accesses[name] = 0;
+    btb_gating_pkg::macro_reads[name] = 0;
+    btb_gating_pkg::macro_writes[name] = 0;
+  end
+
+  always @(posedge clock)
+    if (btb_gating_pkg::window_open && (read === 1'b1 || write === 1'b1)) begin
+      btb_gating_pkg::macro_accesses[name]++;
+      if (read === 1'b1)
+        btb_gating_pkg::macro_reads[name]++;
+      if (write === 1'b1)
+        btb_gating_pkg::macro_writes[name]++;
+    end
+
+endmodule
+
+// Work of the lookup unit's stages: a command, lookup or table write issued,
+// a result taken, a restart or hold, or a valid or command bit that clears.
+// Stage L's gate serves the ways' reads and writes alone, and its valid bits
+// and resume state count toward stage R, whose gate holds them. lookup_read
+// keeps its value between lookups and is no work of its own. Counted one
+// edge late, as for the queue below.
+module btb_lookup_work_monitor (
+  input logic       clock,
+  input logic       flush,
+  input logic       count_lookup,
+  input logic       issue,
+  input logic       hold,
+  input logic       capture,
+  input logic       lookup,
+  input logic       write,
+  input logic       result,
+  input logic [4:0] issue_state,
+  input logic [6:0] result_state
+);
+
+  bit         counted;
+  bit         counted_run;
+  logic [2:0] events;
+  logic [4:0] issue_before;
+  logic [6:0] result_before;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
+
+  task automatic count_last();
+    if (counted | counted_run) begin
+      if (events[0] | (issue_before != issue_state))
+        btb_gating_pkg::add_work("lookup issue", counted, counted_run);
+      if (events[1])
+        btb_gating_pkg::add_work("lookup L", counted, counted_run);
+      if (events[2] | (result_before != result_state))
+        btb_gating_pkg::add_work("lookup R", counted, counted_run);
+    end
+    counted = 0;
+    counted_run = 0;
+  endtask
+
+  always @(btb_gating_pkg::window_closing)
+    count_last();
+
+  always @(posedge clock) begin
+    count_last();
+    counted = btb_gating_pkg::window_open;
+    counted_run = btb_gating_pkg::run_open;
+    events[0] = flush | issue | hold | capture;
+    events[1] = flush | lookup | write;
+    events[2] = flush | lookup | result;
+    issue_before = issue_state;
+    result_before = result_state;
+    if (btb_gating_pkg::window_open && count_lookup === 1'b1)
+      btb_gating_pkg::lookups++;
+  end
+
+endmodule
+
+// a bank is written when an entry may change
+module btb_bank_work_monitor #(
+  parameter string BANK = ""
+) (
+  input logic clock,
+  input logic write
+);
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_bank_monitor")] = 1;
+
+  always @(posedge clock)
+    if (write === 1'b1)
+      btb_gating_pkg::add_work(BANK, btb_gating_pkg::window_open, btb_gating_pkg::run_open);
+
+endmodule
+
+module btb_update_work_monitor (
+  input logic clock,
+  input logic count_table_write
+);
+
+  always @(posedge clock)
+    if (btb_gating_pkg::window_open && count_table_write === 1'b1)
+      btb_gating_pkg::table_writes++;
+
+endmodule
+
+// Work of the queue's and the prefetcher's stages: the cycles in which a stage
+// takes a request, an entry, a read, a credit or a probe, or in which one of
+// its valid and state bits changes. A change shows only at the next edge, so
+// each edge is counted one edge late, with the window flag it had.
+module btb_queue_work_monitor (
+  input logic       clock,
+  input logic       flush,
+  input logic       request,
+  input logic       restart,
+  input logic       resend,
+  input logic       write,
+  input logic       read_returned,
+  input logic       bypass,
+  input logic       credit,
+  input logic       commit,
+  input logic [6:0] west_state
+);
+
+  bit         counted;
+  bit         counted_run;
+  logic [4:0] events;
+  logic [6:0] west_before;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
+
+  task automatic count_last();
+    if (counted | counted_run) begin
+      if (events[0] | (west_before != west_state))
+        btb_gating_pkg::add_work("queue west", counted, counted_run);
+      if (events[1])
+        btb_gating_pkg::add_work("queue write", counted, counted_run);
+      if (events[2])
+        btb_gating_pkg::add_work("queue checkpoint bank", counted, counted_run);
+      if (events[3])
+        btb_gating_pkg::add_work("queue word", counted, counted_run);
+      if (events[4])
+        btb_gating_pkg::add_work("queue send", counted, counted_run);
+    end
+    counted = 0;
+    counted_run = 0;
+  endtask
+
+  // the window's last edge is counted as the window closes
+  always @(btb_gating_pkg::window_closing)
+    count_last();
+
+  always @(posedge clock) begin
+    count_last();
+    counted = btb_gating_pkg::window_open;
+    counted_run = btb_gating_pkg::run_open;
+    events[0] = flush | request;
+    events[1] = flush | restart | resend | write;
+    events[2] = write;
+    events[3] = flush | resend | read_returned | bypass;
+    events[4] = flush | restart | resend | credit | commit;
+    west_before = west_state;
+  end
+
+endmodule
+
+module btb_prefetch_work_monitor (
+  input logic       clock,
+  input logic       running,
+  input logic       rewind,
+  input logic       read,
+  input logic       load_probe,
+  input logic [6:0] scan_state,
+  input logic [2:0] probe_state
+);
+
+  bit         counted;
+  bit         counted_run;
+  logic [2:0] events;
+  logic [6:0] scan_before;
+  logic [2:0] probe_before;
+
+  initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
+
+  task automatic count_last();
+    if (counted | counted_run) begin
+      if (events[0] | (scan_before != scan_state))
+        btb_gating_pkg::add_work("prefetch scan", counted, counted_run);
+      if (events[1])
+        btb_gating_pkg::add_work("prefetch filter bank", counted, counted_run);
+      if (events[2] | (probe_before != probe_state))
+        btb_gating_pkg::add_work("prefetch probe", counted, counted_run);
+    end
+    counted = 0;
+    counted_run = 0;
+  endtask
+
+  always @(btb_gating_pkg::window_closing)
+    count_last();
+
+  always @(posedge clock) begin
+    count_last();
+    counted = btb_gating_pkg::window_open;
+    counted_run = btb_gating_pkg::run_open;
+    events[0] = ~running | rewind | read;
+    events[1] = ~running | load_probe;
+    events[2] = ~running | load_probe;
+    scan_before = scan_state;
+    probe_before = probe_state;
+  end
+
+endmodule
+
+// The windows of make power-ratios: each opens a fixed number of cycles after
+// the run's own phase change and lasts as long as in the power harness, so the
+// counts here describe the activity that the power figures were taken from.
+module btb_power_window (
+  input logic   clk,
+  input longint cycle,
+  input int     fetch_mode,
+  input bit     steady_updates,
+  input logic   fq_credit,
+  input logic   fq_valid,
+  input logic   pf_valid,
+  input logic   pf_ready
+);
+
+  int unsigned settle_cycles;
+
+  always @(clk)
+    btb_gating_pkg::core_clock = clk;
+
+  // from the end of the first sweep to the end of the window
+  initial begin
+    wait (btb_clock_watch_pkg::enable_rule == 1'b1);
+    @(negedge clk);
+    if (!btb_gating_pkg::window_done)
+      btb_gating_pkg::run_open = 1;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", btb_gating_pkg::run))
+      btb_gating_pkg::run = "";
+    case (btb_gating_pkg::run)
+      "workload": begin
+        wait (steady_updates == 1'b1);
+        settle_cycles = 800;
+        btb_gating_pkg::window_cycles = 3000;
+      end
+      "idle": begin
+        wait (fetch_mode == 1);
+        wait (fetch_mode == 0);
+        settle_cycles = 400;
+        btb_gating_pkg::window_cycles = 1600;
+      end
+      "half": begin
+        wait (fetch_mode == 2);
+        settle_cycles = 400;
+        btb_gating_pkg::window_cycles = 2400;
+      end
+      default: settle_cycles = 0;
+    endcase
+
+    // the flag changes at falling edges, away from the rising edges it counts
+    if (settle_cycles > 0) begin
+      repeat (settle_cycles) @(posedge clk);
+      btb_gating_pkg::window_first = cycle;
+      @(negedge clk);
+      btb_gating_pkg::window_open = 1;
+      repeat (btb_gating_pkg::window_cycles) @(posedge clk);
+      btb_gating_pkg::window_last = cycle;
+      @(negedge clk);
+      btb_gating_pkg::window_open = 0;
+      btb_gating_pkg::run_open = 0;
+      btb_gating_pkg::window_done = 1;
+      -> btb_gating_pkg::window_closing;
+      @(posedge clk);
+      report();
+    end
+  end
+
+  always @(posedge clk)
+    if (btb_gating_pkg::window_open) begin
+      if (fq_credit === 1'b1)
+        btb_gating_pkg::credits++;
+      if (fq_valid === 1'b1)
+        btb_gating_pkg::entries++;
+      if (pf_valid === 1'b1 && pf_ready === 1'b1)
+        btb_gating_pkg::probes++;
+    end
+
+  task automatic report();
+    string run;
+    run = btb_gating_pkg::run;
+    $display("GATING WINDOW %s cycles %0d to %0d, %0d cycles", run, btb_gating_pkg::window_first,
+             btb_gating_pkg::window_last, btb_gating_pkg::window_cycles);
+    $display("GATING WORK %s lookup %s write %s probe %s credit %s entry %s", run,
+             btb_gating_pkg::fraction(btb_gating_pkg::lookups), btb_gating_pkg::fraction(btb_gating_pkg::table_writes),
+             btb_gating_pkg::fraction(btb_gating_pkg::probes), btb_gating_pkg::fraction(btb_gating_pkg::credits),
+             btb_gating_pkg::fraction(btb_gating_pkg::entries));
+    foreach (btb_gating_pkg::macro_accesses[name])
+      $display("GATING MACRO %s %s enable %s read %s write %s", run, name,
+               btb_gating_pkg::fraction(btb_gating_pkg::macro_accesses[name]),
+               btb_gating_pkg::fraction(btb_gating_pkg::macro_reads[name]),
+               btb_gating_pkg::fraction(btb_gating_pkg::macro_writes[name]));
+    foreach (btb_gating_pkg::gate_edges[name])
+      judge(name);
+    absent();
+  endtask
+
+  // Half and full load: a stage gate opens at most in the cycles of its stage's
+  // work, a bank gate only where the bank is written, and a macro gate only
+  // where the macro is enabled. Root gates keep the idle rule alone. The count
+  // since the first sweep is printed and not judged, because the enables are
+  // built from registered state and may open in a cycle that brings nothing.
+  // The bounds are judged with +gating_work only, so that the sign-off
+  // command's extra bench keeps the rules that its configuration lists.
+  task automatic judge(string gate);
+    string       stage;
+    string       macro;
+    string       rule_text;
+    int unsigned edges;
+    int unsigned bound;
+    int unsigned run_edges;
+    int unsigned run_bound;
+    bit          bounded;
+    edges = btb_gating_pkg::gate_edges[gate];
+    stage = btb_gating_pkg::stage_of(gate);
+
+    // Where the lookup unit has an issue gate but no stage L gate of its own,
+    // the lookup root gate clocks stage L and the ways alone.
+    if (gate == "u_lookup_gate" && btb_gating_pkg::gate_edges.exists("u_lookup.u_issue_gate")
+        && !btb_gating_pkg::gate_edges.exists("u_lookup.u_lookup_gate"))
+      stage = "lookup L";
+    macro = btb_gating_pkg::macro_of(gate);
+    bounded = 1;
+    if (stage != "" && !btb_gating_pkg::watched.exists(btb_gating_pkg::unit_of(gate))) begin
+      // the flattened RTL of the sign-off command's runs has no units to bind to
+      bounded = 0;
+      rule_text = $sformatf("not judged, no unit %s to count its work", btb_gating_pkg::unit_of(gate));
+      if ($test$plusargs("gating_work"))
+        btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s: the work of unit %s is not counted", gate,
+                                                        btb_gating_pkg::unit_of(gate)));
+    end
+    else if (stage != "") begin
+      bound = btb_gating_pkg::work.exists(stage) ? btb_gating_pkg::work[stage] : 0;
+      rule_text = $sformatf("bound %s (%s)", btb_gating_pkg::fraction(bound), stage);
+    end
+    else if (macro != "" && btb_gating_pkg::macro_accesses.exists(macro)) begin
+      bound = btb_gating_pkg::macro_accesses[macro];
+      rule_text = $sformatf("bound %s (macro enables)", btb_gating_pkg::fraction(bound));
+    end
+    else if (btb_gating_pkg::is_root(gate)) begin
+      bounded = 0;
+      rule_text = "root gate, idle rule only";
+    end
+    else begin
+      bounded = 0;
+      rule_text = "no rule";
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s has no rule", gate));
+    end
+    $display("GATING GATE %s %s open %s %s", btb_gating_pkg::run, gate, btb_gating_pkg::fraction(edges), rule_text);
+    if (stage != "" && bounded) begin
+      run_edges = btb_gating_pkg::run_gate_edges[gate];
+      run_bound = btb_gating_pkg::run_work.exists(stage) ? btb_gating_pkg::run_work[stage] : 0;
+      $display("GATING SINCE %s %s open %0d work %0d", btb_gating_pkg::run, gate, run_edges, run_bound);
+    end
+    if (bounded && btb_gating_pkg::run != "idle" && edges > bound && $test$plusargs("gating_work"))
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s open in %0d cycles of the %s window, its %s work needs %0d",
+                                                      gate, edges, btb_gating_pkg::run, stage != "" ? stage : "macro's", bound));
+  endtask
+
+  // a rule whose gate is not in this design
+  task automatic absent();
+    for (int index = 0; btb_gating_pkg::rule(index) != ""; index++)
+      if (!btb_gating_pkg::gate_edges.exists(btb_gating_pkg::rule_gate(index)))
+        $display("GATING ABSENT %s %s", btb_gating_pkg::run, btb_gating_pkg::rule_gate(index));
+  endtask
+
+endmodule
+
 // bound by cell and macro type, so the flattened RTL of the mutant runs gets them too
-bind ICGx1_ASAP7_75t_R btb_gate_monitor u_gate_monitor (.gated_clock(GCLK));
+bind ICGx1_ASAP7_75t_R btb_gate_monitor u_gate_monitor (.gated_clock(GCLK), .enable(ENA | SE));
 bind AND2x2_ASAP7_75t_R btb_isolation_monitor u_isolation_monitor (.isolated(Y));
 bind fakeram7_256x32 btb_macro_clock_monitor u_clock_monitor (.clock(clk), .enable(ce_in));
 bind fakeram_256x64 btb_macro_clock_monitor u_clock_monitor (.clock(clk), .enable(ce_in));
 bind fakeregfile_64x64 btb_macro_clock_monitor u_read_clock_monitor (.clock(rclk), .enable(ren_in | wen_in));
 bind fakeregfile_64x64 btb_macro_clock_monitor u_write_clock_monitor (.clock(wclk), .enable(ren_in | wen_in));
+bind fakeram7_256x32 btb_macro_access_monitor u_access_monitor (.clock(clk), .read(ce_in & ~we_in), .write(ce_in & we_in));
+bind fakeram_256x64 btb_macro_access_monitor u_access_monitor (.clock(clk), .read(ce_in & ~we_in), .write(ce_in & we_in));
+bind fakeregfile_64x64 btb_macro_access_monitor u_access_monitor (.clock(rclk), .read(ren_in), .write(wen_in));
+
+// The units are gone in the flattened RTL, where these binds find no target
+// and the work counts stay at zero.
+bind btb_lookup btb_lookup_work_monitor u_work_monitor (
+  .clock        (clk),
+  .flush        (flush),
+  .count_lookup (count_lookup),
+  .issue        (cmd_loop_next | cmd_alt_next | cmd_write_next),
+  .hold         (hold_set),
+  .capture      (lookup_valid & lookup_reprobe),
+  .lookup       (redirect | cmd_loop | cmd_alt),
+  .write        (cmd_write),
+  .result       (lookup_valid),
+  .issue_state  ({cmd_loop, cmd_alt, cmd_write, hold}),
+  .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit, lookup_valid, lookup_reprobe, resume_valid})
+);
+bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_bank_monitor (
+  .clock (clk),
+  .write (flush | write_valid | clear_hit)
+);
+bind btb_return_stack btb_bank_work_monitor #(.BANK("return stack bank")) u_bank_monitor (
+  .clock (clk),
+  .write (flush | restore | (apply & (push | pop)) | reprobe_load)
+);
+bind btb_update btb_bank_work_monitor #(.BANK("update queue bank")) u_bank_monitor (
+  .clock (update_clk),
+  .write (push)
+);
+bind btb_update btb_update_work_monitor u_work_monitor (.clock(update_clk), .count_table_write(count_table_write));
+bind btb_fetch_queue btb_queue_work_monitor u_work_monitor (
+  .clock         (queue_clk),
+  .flush         (flush),
+  .request       (redir_valid | ovr_valid),
+  .restart       (restart),
+  .resend        (resend),
+  .write         (write_now),
+  .read_returned (read_pending),
+  .bypass        (bypass),
+  .credit        (credit_held),
+  .commit        (commit),
+  .west_state    ({redirect_held, override_held, override_phase, started, redir_ready, ovr_ready})
+);
+bind btb_prefetch btb_prefetch_work_monitor u_work_monitor (
+  .clock       (clk),
+  .running     (running),
+  .rewind      (rewind),
+  .read        (read_enable),
+  .load_probe  (load_probe),
+  .scan_state  (scan_count),
+  .probe_state ({pf_valid, held_valid, count_probe})
+);
+bind melanite_btb_tb btb_power_window u_power_window (
+  .clk            (clk),
+  .cycle          (cycle),
+  .fetch_mode     (fetch_mode),
+  .steady_updates (steady_updates),
+  .fq_credit      (fq_credit),
+  .fq_valid       (fq_valid),
+  .pf_valid       (pf_valid),
+  .pf_ready       (pf_ready)
+);

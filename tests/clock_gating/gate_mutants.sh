@@ -1,0 +1,122 @@
+#!/bin/bash
+# usage: gate_mutants.sh WORK CASE.sed...
+# with SIM (a command taking -f FILES and plusargs), BENCH_FILES, GATING_FILES,
+# BENCH_RUNS and GATING_RUNS from the environment
+
+set -u
+work=$1
+shift
+mkdir -p "$work"
+summary=$work/summary.txt
+: > "$summary"
+status=0
+
+say() {
+  echo "$*" | tee -a "$summary"
+}
+
+passed() {
+  grep -v '^- ' "$1" | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$1"
+}
+
+# faults of the monitors' own rules, without the cycle, for one gate
+gate_faults() {
+  grep 'BENCH ERROR' "$1" | grep -F -e "dut.$2.u_icg" -e "clock gate $2 open" \
+    | grep 'in the idle window\|cycles of the [a-z]* window' | sed 's/ cycle [0-9]*:/:/' | sort -u
+}
+
+run_all() {
+  local dir=$1 files=$2 runs=$3 plusargs=$4
+  for run in $runs; do
+    timeout 600 $SIM -f "$files" +test=$run $plusargs > "$dir/$run.log" 2>&1
+  done
+}
+
+# The unchanged RTL first: the bench must pass on it, and a monitor case is
+# caught only by a fault that the unchanged RTL does not give.
+base=$work/base
+rm -rf "$base"
+mkdir -p "$base/bench" "$base/gating"
+run_all "$base/bench" "$BENCH_FILES" "$BENCH_RUNS" ""
+run_all "$base/gating" "$GATING_FILES" "$GATING_RUNS" "+clock_gating +gating_work"
+for run in $BENCH_RUNS; do
+  if ! passed "$base/bench/$run.log"; then
+    say "FAIL the bench fails run $run on the unchanged RTL"
+    exit 1
+  fi
+done
+for run in $GATING_RUNS; do
+  if ! grep -q '^GATING WINDOW' "$base/gating/$run.log"; then
+    say "FAIL the clock gating run $run gives no window on the unchanged RTL"
+    exit 1
+  fi
+  grep 'BENCH ERROR' "$base/gating/$run.log" | sed 's/^/  unchanged RTL: /' | tee -a "$summary"
+done
+
+for case in "$@"; do
+  name=$(basename "$case" .sed)
+  gate=$(sed -n 's/^# gate //p' "$case")
+  file=$(sed -n 's/^# file //p' "$case")
+  expect=$(sed -n 's/^# expect //p' "$case")
+  if [ -z "$gate" ] || [ ! -f "$file" ] || { [ "$expect" != monitors ] && [ "$expect" != bench ]; }; then
+    say "FAIL $name: no '# gate', '# file' of the RTL or '# expect monitors|bench' line"
+    status=1
+    continue
+  fi
+
+  # the gate's own instance in its unit's file, or the line that a '# when'
+  # names where the gate stands in another file
+  when=$(sed -n 's/^# when //p' "$case")
+  [ -n "$when" ] || when="^ *btb_clock_gate ${gate##*.} ("
+  if ! grep -q "$when" "$file"; then
+    say "absent $name: $gate is not in this RTL"
+    continue
+  fi
+
+  dir=$work/$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp rtl/*.sv "$dir/rtl/"
+  sed -i -f "$case" "$dir"/rtl/*.sv
+  if diff -rq rtl "$dir/rtl" > /dev/null; then
+    say "FAIL $name: the case changes nothing in this RTL"
+    status=1
+    continue
+  fi
+  diff -r rtl "$dir/rtl" > "$dir/change.diff"
+
+  caught=
+  if [ "$expect" = monitors ]; then
+    sed "s#^rtl/#$dir/rtl/#" "$GATING_FILES" > "$dir/files.f"
+    run_all "$dir" "$dir/files.f" "$GATING_RUNS" "+clock_gating +gating_work"
+    for run in $GATING_RUNS; do
+      new=$(comm -13 <(gate_faults "$base/gating/$run.log" "$gate") <(gate_faults "$dir/$run.log" "$gate"))
+      if [ -n "$new" ]; then
+        caught="$caught $run"
+        say "  $name $run: $(echo "$new" | head -n 1 | cut -c 1-170)"
+      fi
+    done
+  else
+    sed "s#^rtl/#$dir/rtl/#" "$BENCH_FILES" > "$dir/files.f"
+    run_all "$dir" "$dir/files.f" "$BENCH_RUNS" ""
+    for run in $BENCH_RUNS; do
+      if ! passed "$dir/$run.log"; then
+        caught="$caught $run"
+        reason=$(grep -m 1 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal\|FATAL\|error:' "$dir/$run.log" | cut -c 1-150)
+        say "  $name $run: ${reason:-no BENCH PASS}"
+      fi
+    done
+  fi
+
+  if [ -n "$caught" ]; then
+    say "caught $name by the $expect in:$caught"
+  else
+    say "MISSED $name: no run fails"
+    status=1
+  fi
+done
+
+echo
+echo "caught: $(grep -c '^caught' "$summary"), missed: $(grep -c '^MISSED' "$summary"), absent: $(grep -c '^absent' "$summary")" \
+  | tee -a "$summary"
+exit $status
