@@ -112,6 +112,7 @@ module melanite_btb (
   logic             predict_enable;
   logic             prefetch_enable;
 
+  logic             way_clk;
   logic [7:0]       way_enable;
   logic [7:0]       way_write;
   logic [7:0]       way_address;
@@ -120,6 +121,7 @@ module melanite_btb (
   logic [1:0][63:0] wide_read_data;
 
   logic [45:0]      lookup_pc;
+  logic             lookup_valid;
   logic             target_match;
   logic [2:0]       target_slot;
   logic [1:0]       target_type;
@@ -406,7 +408,7 @@ module melanite_btb (
     localparam int USED = ENTRY_OFFSET + int'(OFFSET_WIDTH[way]);
 
     btb_sram_256x32 u_way (
-      .clk           (lookup_clk),
+      .clk           (way_clk),
       .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
@@ -428,7 +430,7 @@ module melanite_btb (
     localparam int USED = ENTRY_OFFSET + int'(OFFSET_WIDTH[way]);
 
     btb_sram_256x64 u_way (
-      .clk           (lookup_clk),
+      .clk           (way_clk),
       .test_enable   (test_mode),
       .enable        (way_enable[way]),
       .write         (way_write[way]),
@@ -447,8 +449,10 @@ module melanite_btb (
   end
 
   // lru ages
+  // only the update unit and the bist reach this macro, so it is clocked with the
+  // update unit's registers
   btb_sram_256x32 u_lru (
-    .clk           (lookup_clk),
+    .clk           (update_clk),
     .test_enable   (test_mode),
     .enable        (lru_enable),
     .write         (lru_write),
@@ -517,8 +521,11 @@ module melanite_btb (
   // prediction units
   btb_lookup u_lookup (
     .clk               (lookup_clk),
+    .test_enable       (test_mode),
     .flush             (flush),
+    .bist_mode         (bist_mode),
     .predict_enable    (predict_enable),
+    .way_clk           (way_clk),
     .way_enable        (way_enable),
     .way_write         (way_write),
     .way_address       (way_address),
@@ -530,6 +537,7 @@ module melanite_btb (
     .target_slot       (target_slot),
     .target_type       (target_type),
     .target_address    (target_address),
+    .lookup_valid      (lookup_valid),
     .lookup_reprobe    (lookup_reprobe),
     .return_address    (return_address),
     .return_empty      (return_empty),
@@ -567,6 +575,7 @@ module melanite_btb (
     .FULL_TARGET_DEPTH (FULL_TARGET_DEPTH)
   ) u_full_target (
     .clk            (lookup_clk),
+    .test_enable    (test_mode),
     .flush          (flush),
     .lookup_pc      (lookup_pc),
     .target_match   (target_match),
@@ -582,10 +591,13 @@ module melanite_btb (
     .clear_branch   (target_clear_branch)
   );
 
+  // stage R forwards its push or pop only to a lookup in stage L, so that the
+  // return address holds still in a cycle without one
   btb_return_stack u_return_stack (
     .clk             (lookup_clk),
+    .test_enable     (test_mode),
     .flush           (flush),
-    .pending         (pred_valid & ~pred_reprobe),
+    .pending         (pred_valid & ~pred_reprobe & lookup_valid),
     .apply           (stack_apply),
     .push            (pred_push),
     .pop             (pred_pop),
@@ -605,6 +617,7 @@ module melanite_btb (
 
   btb_update u_update (
     .update_clk          (update_clk),
+    .test_enable         (test_mode),
     .core_reset          (core_reset),
     .bist_mode           (bist_mode),
     .running             (running),
