@@ -117,6 +117,30 @@ dict for {inst_name pin_names} $macro_pins {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# delay chains downsized
+# The tree builder balances short branches with chains of its one buffer, the
+# BUFx12f, which toggle in every cycle that their branch runs. A chain link drives
+# only the next clock buffer, so it is swapped for a BUFx4f, which draws about a
+# third of the power for a similar delay. The repair below then sees the new
+# arrivals.
+set chain_links 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] != 1} continue
+  if {![string match BUF* [[[lindex $sinks 0] getMaster] getName]]} continue
+  $inst swapMaster [$db findMaster BUFx4f_ASAP7_75t_L]
+  incr chain_links
+}
+puts "clock delay chain links downsized: $chain_links"
+
 # constraints with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
