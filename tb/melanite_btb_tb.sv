@@ -1130,6 +1130,13 @@ module melanite_btb_tb;
     fetch_mode = 1;
     watch(1);
     wait_entry_count(200);
+
+    // lookups with prediction off open the stage L gate, while every way macro
+    // stays disabled and must see no clock edge
+    set_control(1'b0, board.prefetch_enable);
+    wait_entry_count(100);
+    set_control(1'b1, board.prefetch_enable);
+    wait_entry_count(50);
     watch(0);
   endtask
 
