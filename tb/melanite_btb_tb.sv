@@ -1673,6 +1673,29 @@ module melanite_btb_tb;
       end
     end
 
+    // nested call from an address with bit 39 set: the outer return takes the
+    // address that the inner return uncovers on the stack, two blocks later so
+    // that the pop has reached the top register
+    begin
+      address_t    outer;
+      address_t    middle;
+      address_t    inner;
+      int unsigned checks_before;
+      outer = pattern_address(23'h555555, 12'h3c3, 212, 2);
+      middle = pattern_address(23'h2aaaaa, 12'hc3c, 214, 0);
+      inner = pattern_address(23'h2aaaaa, 12'hc3c, 218, 0);
+      install(outer, middle, KIND_CALL);
+      install(middle | 46'd1, inner, KIND_CALL);
+      install(inner, '0, KIND_RETURN);
+      install(middle + 46'd16 + 46'd1, '0, KIND_RETURN);
+      settle();
+      checks_before = board.exact_checks;
+      check_prediction(outer & ~46'd7, "nested call and return at pattern 0");
+      wait_cycles(20);
+      if (board.exact_checks < checks_before + 6)
+        error($sformatf("nested call and return: only %0d entries checked", board.exact_checks - checks_before));
+    end
+
     // full-target chains over every index, both values of every stored bit
     for (int pass = 0; pass < 4; pass++) begin
       address_t    block [16];
