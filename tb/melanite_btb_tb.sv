@@ -1696,7 +1696,9 @@ module melanite_btb_tb;
         error($sformatf("nested call and return: only %0d entries checked", board.exact_checks - checks_before));
     end
 
-    // full-target chains over every index, both values of every stored bit
+    // full-target chains over every index, both values of every stored bit.
+    // the last two passes take the complement slot, so that every index also
+    // stores both values of each slot bit.
     for (int pass = 0; pass < 4; pass++) begin
       address_t    block [16];
       int unsigned checks_before;
@@ -1710,7 +1712,7 @@ module melanite_btb_tb;
         block[step] = pattern_address(upper, tag, ((pass >= 2) ? 224 : 0) + (pass % 2) * 16 + step, 0);
       end
       for (int step = 0; step < 16; step++)
-        install(block[step] | 46'(step % 8), block[(step + 1) % 16], KIND_JUMP);
+        install(block[step] | 46'((pass >= 2) ? 7 - step % 8 : step % 8), block[(step + 1) % 16], KIND_JUMP);
       settle();
       checks_before = board.exact_checks;
       restart_at(block[0]);
