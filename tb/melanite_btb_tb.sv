@@ -1132,10 +1132,16 @@ module melanite_btb_tb;
     wait_entry_count(200);
 
     // lookups with prediction off open the stage L gate, while every way macro
-    // stays disabled and must see no clock edge
+    // stays disabled and must see no clock edge. each change of the enable is
+    // followed by a restart once it has settled, so that the model checks the
+    // entries on both sides.
     set_control(1'b0, board.prefetch_enable);
+    wait_cycles(UPDATE_SETTLE_CYCLES);
+    restart_at(loop_start());
     wait_entry_count(100);
     set_control(1'b1, board.prefetch_enable);
+    wait_cycles(UPDATE_SETTLE_CYCLES);
+    restart_at(loop_start());
     wait_entry_count(50);
     watch(0);
   endtask
