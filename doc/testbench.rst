@@ -209,8 +209,10 @@ Runs
      - The queue fills with fetch stalled and no updates. For 2,000 cycles no
        entry and no probe may appear, ``LOOKUP_COUNT`` must not move, and the
        block must hold exactly the reserve credit. Fetch then resumes and 200
-       entries must follow without a lost or repeated id. The stalled window
-       gives the idle activity for power.
+       entries must follow without a lost or repeated id. Then 100 entries
+       with prediction off and 50 with it on again, each after a restart, are
+       checked against the model. The stalled window gives the idle activity
+       for power.
    * - ``half``
      - Fetch takes an entry every other cycle. Over 3,000 cycles the block must
        send between 0.45 and 0.55 entries per cycle. Gives the half-load
@@ -253,9 +255,10 @@ Runs
        each of ways 2 to 6 is the lowest invalid eligible way of one branch,
        full-target and way hits in one block in both slot orders, calls and
        returns at
-       addresses with alternating bit patterns, and four chains of 16
-       full-target jumps that use every index with both values of every
-       stored tag and set bit.
+       addresses with alternating bit patterns, a nested call from an address
+       with bit 39 set whose outer return comes two blocks after the inner
+       one, and four chains of 16 full-target jumps that use every index with
+       both values of every stored tag, set and slot bit.
    * - ``reset``
      - Ring reset alone in mid-traffic with prefetch on (prediction and probes
        go on, a packet offered during the reset is answered after it, CONTROL
@@ -463,9 +466,12 @@ configuration lists the clock gating runs as an extra bench
 ``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
 +clock_gating`` and ``+test=half +clock_gating``), which counts for coverage
 and mutants on the RTL. With it the check caught 30 of 30 over all modules and
-18 of 20 in control logic in the whole sign-off runs SO3 and SO4. The bench alone
-catches 28 of 30 and 18 of 20, and the command counts only the bench at a
-release, where it must still catch 26 of 30 and 14 of 20.
+18 of 20 in control logic in the ``make signoff-function`` run on commit
+363054d, the RTL with the stage and bank clock gates. The bench alone catches
+28 of 30 and 18 of 20, and the command counts only the bench at a release,
+where it must still catch 26 of 30 and 14 of 20. Before the three additions
+listed below, the same draw left 27 of 30 and 18 of 20 (26 of 30 by the bench
+alone).
 
 .. list-table::
    :header-rows: 1
@@ -474,20 +480,46 @@ release, where it must still catch 26 of 30 and 14 of 20.
    * - Mutant
      - Change
      - Outcome
-   * - 6 (all)
+   * - 1 (all)
+     - Bit 0 of the slot stored in full-target entry 24 stuck at 0
+     - Caught in the ``update`` run. The last two passes of the full-target
+       chains store the complement slot, so every index holds both values of
+       each slot bit.
+   * - 8 (all)
      - ``force_clocks | queue_busy | scan_read_enable`` stuck at 1 in
        ``queue_clock_enable``, so the queue's root gate is always open
      - Caught by the idle rule of the clock gating runs
-   * - 7 (all)
+   * - 11 (all)
      - Test enable of way 2's macro clock gate stuck at 1
-     - Caught by the macro enable rule of the clock gating runs
-   * - 93 (control)
+     - Caught by the macro enable rule in the ``idle`` run with
+       ``+clock_gating``. With prediction off the stage L gate opens for
+       every lookup while the way macros stay disabled, so the way sees a
+       clock edge while disabled.
+   * - 12 (all)
+     - Bit 39 of the return stack's top register stuck at 0 where the lookup
+       takes the top with no push or pop pending
+     - Caught in the ``update`` run by the nested call from an address with
+       bit 39 set. Its outer return is predicted from the top register as the
+       inner return's pop left it.
+   * - 91 (control)
      - ``cmd_alt_next`` stuck at 1 as the condition of ``held_index <=
        alt_pc[10:3]``, in the logic of ``write_reads_q`` (``btb_lookup``)
-     - Survives. It changes only which ways a table write enables for
-       reading, and that read data reaches no output (see the limits above).
-   * - 99 (control)
+     - Survives, and no test at the ports can catch it. The register is then
+       never loaded, and it has no reset. The mutant runs start every
+       register at ones, and the loaded value differs from all ones only for
+       a duplicate invalidation write. There the mutant also enables the ways
+       that are not cleared, and their read data reaches no output (see the
+       limits above).
+   * - 97 (control)
      - ``stage_valid | read_pending`` stuck at 0 at a restart, in the logic of
        ``stage_valid`` (``btb_fetch_queue``)
-     - Survives. The corrected entry is read again and sent one cycle later,
-       which the interface allows (see the limits above).
+     - Survives. It acts only when a redirect names an entry whose corrected
+       copy waits to be sent again after an override (``keeps_resend``).
+       From the RTL, the copy is then read again and sent one cycle later,
+       which the interface allows (see the limits above), so a test that
+       fails it would reject a design that meets the interface. No run
+       reaches that case yet: with a temporary monitor on the queue, no
+       restart in the ``override``, ``window`` and ``mixed`` runs found a
+       corrected copy waiting. In the ``override`` run every disagreeing
+       verdict found the block holding at least one credit, so the copy was
+       sent at once. This case is open.
