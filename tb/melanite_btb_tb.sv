@@ -20,8 +20,10 @@ module melanite_btb_tb;
   localparam int BIST_LIMIT = 4000;
   localparam int NAMING_WINDOW = 28;
 
-  // five root gates and one gate for each macro, and two clock pins on each register file
-  localparam int CLOCK_GATES = 16;
+  // five root gates, one gate for each of the 11 macros, three lookup stage gates, three
+  // write gates (full target, return stack, update) and eight in the queue and prefetch
+  // units; two clock pins on each register file
+  localparam int CLOCK_GATES = 30;
   localparam int MACRO_CLOCK_PINS = 13;
 
   // one isolation cell on each data and id bit of redir, ovr, upd and ring_in
@@ -1128,6 +1130,19 @@ module melanite_btb_tb;
     fetch_mode = 1;
     watch(1);
     wait_entry_count(200);
+
+    // lookups with prediction off open the stage L gate, while every way macro
+    // stays disabled and must see no clock edge. each change of the enable is
+    // followed by a restart once it has settled, so that the model checks the
+    // entries on both sides.
+    set_control(1'b0, board.prefetch_enable);
+    wait_cycles(UPDATE_SETTLE_CYCLES);
+    restart_at(loop_start());
+    wait_entry_count(100);
+    set_control(1'b1, board.prefetch_enable);
+    wait_cycles(UPDATE_SETTLE_CYCLES);
+    restart_at(loop_start());
+    wait_entry_count(50);
     watch(0);
   endtask
 
@@ -1664,7 +1679,32 @@ module melanite_btb_tb;
       end
     end
 
-    // full-target chains over every index, both values of every stored bit
+    // nested call from an address with bit 39 set: the outer return takes the
+    // address that the inner return uncovers on the stack, two blocks later so
+    // that the pop has reached the top register
+    begin
+      address_t    outer;
+      address_t    middle;
+      address_t    inner;
+      int unsigned checks_before;
+      outer = pattern_address(23'h555555, 12'h3c3, 212, 2);
+      middle = pattern_address(23'h2aaaaa, 12'hc3c, 214, 0);
+      inner = pattern_address(23'h2aaaaa, 12'hc3c, 218, 0);
+      install(outer, middle, KIND_CALL);
+      install(middle | 46'd1, inner, KIND_CALL);
+      install(inner, '0, KIND_RETURN);
+      install(middle + 46'd16 + 46'd1, '0, KIND_RETURN);
+      settle();
+      checks_before = board.exact_checks;
+      check_prediction(outer & ~46'd7, "nested call and return at pattern 0");
+      wait_cycles(20);
+      if (board.exact_checks < checks_before + 6)
+        error($sformatf("nested call and return: only %0d entries checked", board.exact_checks - checks_before));
+    end
+
+    // full-target chains over every index, both values of every stored bit.
+    // the last two passes take the complement slot, so that every index also
+    // stores both values of each slot bit.
     for (int pass = 0; pass < 4; pass++) begin
       address_t    block [16];
       int unsigned checks_before;
@@ -1678,7 +1718,7 @@ module melanite_btb_tb;
         block[step] = pattern_address(upper, tag, ((pass >= 2) ? 224 : 0) + (pass % 2) * 16 + step, 0);
       end
       for (int step = 0; step < 16; step++)
-        install(block[step] | 46'(step % 8), block[(step + 1) % 16], KIND_JUMP);
+        install(block[step] | 46'((pass >= 2) ? 7 - step % 8 : step % 8), block[(step + 1) % 16], KIND_JUMP);
       settle();
       checks_before = board.exact_checks;
       restart_at(block[0]);
