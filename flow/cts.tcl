@@ -44,11 +44,44 @@ if {[dict size $::macro_clock_gates] != 11} {
   utl::error FLW 21 "expected 11 macro clock gates, found [dict size $::macro_clock_gates]"
 }
 
+# gates of the RTL at the clock port
+# The gates that the RTL instantiates for its units, stages and register banks (u_*_gate)
+# are put on free sites beside the clock port and made firm, so that every buffer of a
+# gated branch lies behind its gate. A movable gate is placed again by the tree builder,
+# among its registers, like a buffer of the tree.
+set dbu [$block getDbUnitsPerMicron]
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {(^|\.)u_\w+_gate\.u_icg$} [$inst getName]]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  lappend port_gates $inst
+}
+if {[llength $port_gates] < 5} {
+  utl::error FLW 23 "expected the five unit gates and more, found [llength $port_gates] gates of the RTL"
+}
+lassign [[$block findBTerm clk] getFirstPinLocation] found clock_x clock_y
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_y [expr {min($clock_y, [$core yMax]) - $row_height}]
+foreach inst $port_gates {
+  $inst setLocation $clock_x $gate_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $port_gates {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "clock gate %s fixed at (%.2f, %.2f), %.1f um from the clock port" [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double(abs($x - $clock_x) + abs($y - $clock_y)) / $dbu}]]
+}
+puts "clock gates at the clock port: [llength $port_gates]"
+
 # port cells kept
 # Timing repair folds a port's inverter into the gate behind it (ovr_id[0] ended on an
 # AO22), and sign-off wants a buffer at every port. A port that already meets logic gets a
 # buffer here, and the cells at the ports stay as placed from now on.
-set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk ring_clk}} continue

@@ -37,6 +37,100 @@ proc driver_of {net} {
   return ""
 }
 
+# delay behind the gates at the top of the tree
+# The tree builder balances a short gated branch with a chain of buffers in front of its
+# gate, and that chain runs whenever the branch above it does. A chain that feeds one gate
+# alone is moved behind that gate, so that it stops with the branch. This is done for the
+# gates on the free-running tree and for the gates fixed at the clock port. The chain goes
+# to the far end of the gate's wire, so that the gate still drives that wire and the branch
+# arrives as before.
+proc top_gates {} {
+  set gates {}
+  set pending [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set fixed [expr {[$inst getPlacementStatus] eq "FIRM"}]
+      if {[string match BUF* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $gated]
+          }
+        }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {!$gated || $fixed} {
+          lappend gates $inst
+        }
+        if {$fixed && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+proc buffer_io {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+set moved 0
+foreach gate [top_gates] {
+  set clock_pin [$gate findITerm CLK]
+  set chain {}
+  set net [$clock_pin getNet]
+  while {[llength [$net getITerms]] == 2 && [$net getBTerms] eq ""} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set net [[lindex [buffer_io $driver] 0] getNet]
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {![llength $chain] || $gated_net eq "NULL"} continue
+  set top_net $net
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count} {
+    foreach buffer $chain {
+      $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+  set last_output [[lindex [buffer_io [lindex $chain 0]] 1] getNet]
+  set first_input [lindex [buffer_io [lindex $chain end]] 0]
+  $clock_pin disconnect
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $last_output
+    }
+  }
+  $first_input disconnect
+  $first_input connect $gated_net
+  $clock_pin connect $top_net
+  incr moved [llength $chain]
+  puts "clock gate [$gate getName]: [llength $chain] buffers moved behind it"
+}
+puts "buffers moved behind the gates at the top of the tree: $moved"
+
 # macro clock pins onto the register tree
 # Each macro gets a buffer of its own beside the nearest leaf buffer of its branch that
 # clocks registers directly, driven from that leaf's input net. The macro then arrives with
@@ -117,29 +211,31 @@ dict for {inst_name pin_names} $macro_pins {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# delay chains downsized
-# The tree builder balances short branches with chains of its one buffer, the
-# BUFx12f, which toggle in every cycle that their branch runs. A chain link drives
-# only the next clock buffer, so it is swapped for a BUFx4f, which draws about a
-# third of the power for a similar delay. The repair below then sees the new
-# arrivals.
-set chain_links 0
+# clock buffers sized to their loads
+# The tree builder uses its one buffer, the BUFx12f (BUFx16f at the roots), for
+# every stage, and balances short branches with chains of it. Those toggle in
+# every cycle that their branch runs. A buffer that drives a single clock pin, a
+# chain link among them, is swapped for a BUFx4f, and one that drives two to four
+# pins for a BUFx6f, which draw a third and a half of the power. The repair below
+# then sees the new arrivals.
+set resized [dict create BUFx4f_ASAP7_75t_L 0 BUFx6f_ASAP7_75t_L 0]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} continue
+  if {![string match clkbuf* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}} continue
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set sinks {}
+  set sinks 0
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks [$iterm getInst]
+      incr sinks
     }
   }
-  if {[llength $sinks] != 1} continue
-  if {![string match BUF* [[[lindex $sinks 0] getMaster] getName]]} continue
-  $inst swapMaster [$db findMaster BUFx4f_ASAP7_75t_L]
-  incr chain_links
+  if {$sinks == 0 || $sinks > 4} continue
+  set master [expr {$sinks == 1 ? "BUFx4f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+  $inst swapMaster [$db findMaster $master]
+  dict incr resized $master
 }
-puts "clock delay chain links downsized: $chain_links"
+puts "clock buffers resized to their loads: $resized"
 
 # constraints with the built tree
 set ::clock_tree_built 1
