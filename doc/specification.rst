@@ -440,6 +440,33 @@ entries of the tables hang below the bank gates.
    * - ``u_update.u_write_gate``
      - Update queue entries
      - An update is pushed
+   * - ``u_fetch_queue.u_west_gate``
+     - West input registers, readies, override state, ``started``
+     - A reset or flush, ``redir_valid`` or ``ovr_valid``, a request held or
+       in progress, or a ready is to change
+   * - ``u_fetch_queue.u_write_gate``
+     - ``write_count``
+     - A flush, a prediction, or a request held or in progress
+   * - ``u_fetch_queue.u_checkpoint_gate``
+     - Return stack checkpoints of the 64 entries
+     - A prediction is written to the queue
+   * - ``u_fetch_queue.u_send_gate``
+     - Credits, send and live counts, ``reserve``, ``resend_pending``,
+       ``fq_id``
+     - A reset or flush, a credit held, a request held or in progress, or a
+       word waits with a credit available
+   * - ``u_fetch_queue.u_word_gate``
+     - ``fq_start``, ``fq_end_slot``, ``fq_taken``
+     - A flush, a read returns, or a prediction arrives with no word waiting
+   * - ``u_prefetch.u_scan_gate``
+     - ``scan_count``
+     - Not running, a rewind, or an entry waits to be scanned
+   * - ``u_prefetch.u_filter_gate``
+     - Recent-line filter
+     - Not running, or a probe is loaded
+   * - ``u_prefetch.u_probe_gate``
+     - Held line, ``pf_valid``, ``pf_line``, ``count_probe``
+     - Not running, a candidate line, a probe offered or counted
 
 The way macros take their clock from the stage L gate. The lookup loop runs
 from ``lookup_pc`` and the macros' read data back to the macros' address pins
@@ -455,6 +482,21 @@ a lookup has left stage L, and every use of a hit is also qualified by
 ``lookup_valid``. Stage R forwards a push or pop to the return stack's output
 only while a lookup is in stage L, so that the return address also holds
 between lookups.
+
+A word that the queue reads ahead of its credit is loaded into the east
+output registers while ``fq_valid`` is low and sent by raising ``fq_valid``,
+so an entry that passes through the queue macro is loaded once, like one that
+takes the bypass. The prefetcher's filter compares the held line unless a
+read has just returned, and the held line is loaded from that compare input,
+so the comparators do not follow the prefetch macro's output.
+
+The root gates and the stage and bank gates are fixed beside the clock port
+before the tree is built, since the tree builder would otherwise place each
+gate among its registers and run the ungated clock to it. After the tree is
+built, a buffer chain that only balances one gate's branch is moved behind
+that gate, and every tree buffer that drives one to four clock pins is sized
+down to a BUFx4f or BUFx6f, because the tree builder builds every stage and
+every balancing chain from BUFx12f.
 
 Only the synchronizers and the ring node's core-side registers stay on the
 ungated clock. A request or credit at the ports opens its unit's gate for the
@@ -702,6 +744,70 @@ Power
 The ratios are measured on the routed netlist with the testbench's activity of
 each run. SLVT cells may make up at most 35% of all cells. Figures that include
 macro power rest on the figures above and are estimates.
+
+Budget
+------
+
+The half-load limit is met only if each clock branch and cell group draws
+power in proportion to its work. The full-load run looks up in 75% of cycles
+and writes the table in 25%, and the half run looks up in 50% and makes no
+updates, so a group that follows the lookups may draw at most two thirds of
+its full-load power at half load. Table writes and the update unit are absent
+at half load, and the macro gates follow the macro enables, which come to 54%
+of their full-load sum (testbench document, "Power runs"). The free-running
+clock, the root branches, the synchronizers and the port buffers keep their
+full-load figure, and the ring node's inferred gates follow its traffic. The full-load column is the stage-gated design's own
+(layout A6, rounded up to 5 uW), and the budget then totals 58.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Full load (mW)
+     - Half load (mW)
+     - Share of full
+   * - Logic
+     - 0.585
+     - 0.351
+     - 60%
+   * - Repair buffers
+     - 0.275
+     - 0.165
+     - 60%
+   * - Lookup registers, stage and bank gates, inferred gates
+     - 0.545
+     - 0.363
+     - 67%
+   * - Macro gates and their branches
+     - 0.175
+     - 0.095
+     - 54%
+   * - Queue and prefetcher registers, stage and bank gates, inferred gates
+     - 0.375
+     - 0.250
+     - 67%
+   * - Update unit, full-target table
+     - 0.395
+     - 0.029
+     - 7%
+   * - Return stack and ring node registers, hold buffers
+     - 0.195
+     - 0.130
+     - 67%
+   * - Root branches, free-running clock and its inferred gates,
+       synchronizers, port buffers
+     - 0.278
+     - 0.270
+     - 97%
+   * - Standard cells
+     - 2.823
+     - 1.653
+     - 58.6%
+
+``signoff/power_budget.txt`` holds the budget by each group that ``make
+power-ratios`` prints, and the target compares every group's full and half
+figure with it.
 
 
 Size
