@@ -599,7 +599,27 @@ standard-cell area after synthesis plus the macro area over the core area.
      - 109 um
 
 These figures come from the estimate. The outline is fixed at RTL freeze from
-the area that synthesis measures, and it then joins the locked limits.
+the area that synthesis measures. As built, the frozen netlist's cells
+(3,651 um2) and the macros (4,330 um2) fill 54.3% of a core of 352 rows, and
+the die adds 2.16 um on every side and is 1.6 times as wide as it is tall.
+The next row would have given 54.0% but a die over the locked 15,850 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outline
+     - Estimate
+     - As built
+     - Area as built
+   * - Die
+     - 175 x 109 um
+     - 158.976 x 99.360 um
+     - 15,796 um2
+   * - Core
+     - (not estimated)
+     - 154.656 x 95.040 um
+     - 14,699 um2
 
 Placement of the units
 ----------------------
@@ -625,6 +645,12 @@ band. They are read from flops early in the cycle, so their wire is off the
 critical edge, but it counts in the loop budget. No loop wire from a way's read
 pins through the select logic back to any way's address pins may be longer
 than about 80 um.
+
+As built, the smaller core leaves a band of 10.9 um between the macro rows,
+not 25 um, and the loop's worst wire is 121 um, not 80 um (placement record,
+layout P4). The loop meets timing with the longer wire: its worst
+setup slack is the block's, +57.0 ps at the slow corner on F5 (sign-off run
+SO5), in the path from ``lookup_pc`` to a way's address pins.
 
 The two queue macros, the queue logic, the east output registers and the
 prefetcher sit at the east edge, with the queue macros upright and their pins
@@ -813,38 +839,77 @@ figure with it.
 Size
 ====
 
+The plan estimated about 47,500 placed cells. The design places 29,500, with
+the sizing parameter ``FULL_TARGET_DEPTH`` of ``btb_full_target`` at 32, its
+largest accepted value, and nothing added to reach the estimate. The ASAP7
+complex gates (AO and OA cells of up to eight inputs) hold more logic per cell
+than the estimate assumed. Each full-target entry holds 67 bits, and a depth
+of 16 would have saved about half of the table's cells.
+
+The measured cells by unit come from a synthesis run that keeps the units
+apart (``make cells-by-unit``), so its total is a little above the flat
+netlist's 20,428 cells. The placed count is that of layout F5
+(``make cell-figures``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
    * - Unit
-     - Cells
+     - Estimate
+     - Synthesized
+     - Registers
    * - Lookup and select
      - 7,000
+     - 1,859
+     - 341
    * - Full-target table (32 entries)
      - 8,000
+     - 4,341
+     - 2,144
    * - Return stack
      - 4,500
+     - 4,224
+     - 1,621
    * - Update path
      - 4,500
+     - 2,669
+     - 929
    * - Fetch target queue
      - 3,500
+     - 2,769
+     - 883
    * - Prefetcher and filter
      - 3,500
+     - 2,027
+     - 751
    * - Ring node
      - 2,500
+     - 1,201
+     - 301
    * - MBIST and macro wrappers
      - 4,000
+     - 1,523
+     - 34
+   * - Top level (root gates, isolation cells, synchronizers)
+     - (none)
+     - 264
+     - 8
+   * - Sum of the units
+     - 37,500
+     - 20,877
+     - 7,012
    * - Buffers, clock tree and repair
      - 10,000
+     - 9,072 (placed less synthesized)
+     -
    * - Total as placed
      - About 47,500
+     - 29,500 (F5)
+     -
 
-About 7,000 of these are flops, all scanned. ``FULL_TARGET_DEPTH`` on
-``btb_full_target`` is the sizing parameter. Each entry holds 67 bits at a
-depth of 32, so 32 entries are planned and 16 are accepted, which would save
-about 4,000 cells. The top sets the parameter, and it is chosen after the
-first synthesis count.
+Every register is scanned. The locked cell limit is 42,000, twice the
+synthesized count.
 
 
 East link protocol model
@@ -1118,13 +1183,27 @@ RTL freeze
 The RTL was frozen at the content of commit 1ae67ce. Every later RTL change
 needs a reason from a report, a review or a failing test, and its commit
 message gives that reason. The testbench, coverage and mutants run on every
-change in ``make ci``. One change followed: the input isolation cells
-(commit e5b1342), for design review row N.
+change in ``make ci``. Later changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Commits
+     - Change and reason
+   * - e5b1342
+     - Input isolation cells, for design review row N
+   * - e54b1a9, f02146a, 55fadbb, 4653dcb, 4fffa4d
+     - Clock gates by pipeline stage and register bank, for the half-load
+       power of run PW7
+   * - 50d4e2e, c14162b, 64005c4, 1d77a29, aadf37b
+     - Operands of idle stages held, the queue's east word loaded once, for
+       the half-load power of runs PW7 and PW13
 
 The outline follows from 54% utilization of the frozen netlist's area at
-floorplan and an aspect of 1.6 to 1 (layout F3). It is fixed in the flow
-configuration from then on, and the netlist with the isolation cells fills
-54.3% of the core:
+floorplan and a die of 1.6 to 1, under the locked die area of 15,850 um2
+(layout P5, "Core size"). It is fixed in the flow configuration, and the
+netlist with the isolation cells fills 54.3% of the core:
 
 .. list-table::
    :header-rows: 1
@@ -1135,15 +1214,13 @@ configuration from then on, and the netlist with the isolation cells fills
      - Height (um)
      - Area (um2)
    * - Die
-     - 157.734
-     - 100.170
-     - 15,800
+     - 158.976
+     - 99.360
+     - 15,796
    * - Core
-     - 153.414
-     - 95.850
-     - 14,705
+     - 154.656
+     - 95.040
+     - 14,699
 
-The half-load power ratio is open at freeze (79.3% of full load against at
-most 60%, run PW5). Gating by pipeline stage in the lookup and queue units
-would be such a later change. By the run record's estimate it would bring the
-ratio to about 65%, so it would not close the gap alone.
+The half-load power ratio stays open after the changes above: 60.03% of full
+load against at most 60% (run PW23, power closure record).
