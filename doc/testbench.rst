@@ -547,9 +547,9 @@ and runs ``idle``, ``half`` and ``workload`` with ``+clock_gating
 +gating_work``. It collects the three windows into
 ``build/tb/logs/gating-table.txt``, one line per gate with its open fraction in
 each window, and fails if a run fails or a window report is missing.
-``+clock_gating`` also fails the run unless monitors were found at 16 root and
-macro gates (five root gates and one in each macro wrapper, the 14 stage and
-bank gates being counted against their own rules), 13 macro clock
+``+clock_gating`` also fails the run unless monitors were found at 30 gates
+(five root gates, one in each of the 11 macro wrappers and 14 stage and bank
+gates), 13 macro clock
 pins (two on each register file) and 207 isolation cells (one on each data and
 id bit of ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``).
 ``+gating_work`` judges the stage work rule and fails a stage gate whose

@@ -20,10 +20,10 @@ module melanite_btb_tb;
   localparam int BIST_LIMIT = 4000;
   localparam int NAMING_WINDOW = 28;
 
-  // five root gates and one gate for each of the 11 macros; the 14 stage and bank gates
-  // are counted against their own rules by the monitors. two clock pins on each
-  // register file
-  localparam int CLOCK_GATES = 16;
+  // five root gates, one gate for each of the 11 macros, three lookup stage gates, three
+  // write gates (full target, return stack, update) and eight in the queue and prefetch
+  // units; two clock pins on each register file
+  localparam int CLOCK_GATES = 30;
   localparam int MACRO_CLOCK_PINS = 13;
 
   // one isolation cell on each data and id bit of redir, ovr, upd and ring_in

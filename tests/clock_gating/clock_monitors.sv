@@ -138,14 +138,13 @@ module btb_gate_monitor (
 
   string name;
 
-  // the bench's own count is of the root and macro gates, and stage and bank
-  // gates are counted against their rules at the end of the window
+  // every gate counts toward the bench's total, since the flattened RTL of the
+  // sign-off command's runs cannot tell stage gates apart by unit
   initial begin
     name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_icg.u_gate_monitor");
     btb_gating_pkg::gate_edges[name] = 0;
     btb_gating_pkg::run_gate_edges[name] = 0;
-    if (btb_gating_pkg::stage_of(name) == "")
-      btb_clock_watch_pkg::gates++;
+    btb_clock_watch_pkg::gates++;
   end
 
   always @(posedge gated_clock) begin
