@@ -187,8 +187,8 @@ def table(columns, rows, widths):
 
 
 def source_lines(header):
-    return [f"Netlist ``{header['netlist']}``, parasitics ``{header['parasitics']}`` (the layout writes "
-            f"no typical extraction, so the slow one stands in), corner {header['corner']}. Standard-cell "
+    return [f"Netlist ``{header['netlist']}``, parasitics ``{header['parasitics']}``, "
+            f"corner {header['corner']}. Standard-cell "
             f"power is that of the power report over each run's window of gate-level activity.", ""]
 
 
