@@ -13,10 +13,14 @@ the register map and the rules of each link are defined in the Melanite-BTB
 interface document. These notes give what the chip must provide around the
 block.
 
-Figures come from layout F4 (RTL of commit e5b1342), its whole sign-off run
-SO4, the grid run G1 and the views run V1, as named in each table. ``make
-views-figures`` regenerates the pin, strap and clock figures, and ``make
-views-check`` the view comparisons, on whatever layout ``make`` builds.
+Figures come from layout F5, its whole sign-off run SO5, the grid run G1, the
+views run V2 and the power runs PW23 and PW24, as named in each table. F5 is
+built by ``make`` at commit e8ca7d0, with the layout inputs of commit 42b2407.
+It has the clock gates by pipeline stage and register bank, the 1.6:1 die, and
+a clock tree in which those gates are fixed at the clock port and the lightly
+loaded clock buffers are sized down. ``make views-figures`` regenerates the
+pin, strap and clock figures, and ``make views-check`` the view comparisons,
+on whatever layout ``make`` builds.
 
 
 Outline and pins
@@ -30,14 +34,14 @@ Outline and pins
      - Value
      - Run
    * - Die (the LEF's size), west to east by south to north
-     - 157.734 by 100.170 um
-     - F4
+     - 158.976 by 99.360 um (15,796 um2)
+     - F5
    * - Core
-     - 153.414 by 95.850 um, 2.16 um inside the die
-     - F4
+     - 154.656 by 95.040 um, 2.16 um inside the die
+     - F5
    * - Signal pins, supply pins
      - 402 on M4 and M5, VDD and VSS on M9
-     - F4, V1
+     - F5, V2
 
 Each signal pin is a 0.024 by 0.084 um shape that touches the die edge, on M4
 on the west and east edges and on M5 on the north edge. Inside the die all
@@ -60,7 +64,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 54
      - west
      - M4
-     - y 34.3 to 53.9
+     - y 34.0 to 65.4
      - 0.60
      - 0.60
    * - Retire update
@@ -68,7 +72,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 97
      - west
      - M4
-     - y 6.3 to 34.0
+     - y 6.1 to 33.7
      - 0.50
      - 0.50
    * - Direction override
@@ -76,7 +80,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 12
      - west
      - M4
-     - y 66.3 to 69.4
+     - y 65.7 to 97.1
      - 0.55
      - 0.55
    * - Queue entry and credit
@@ -84,7 +88,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 58
      - east
      - M4
-     - y 80.9 to 97.4
+     - y 80.4 to 96.8
      - 0.45 (``fq_credit``)
      - 0.55
    * - Prefetch probe
@@ -92,7 +96,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 42
      - east
      - M4
-     - y 8.7 to 20.5
+     - y 6.9 to 18.7
      - 0.45 (``pf_ready``)
      - 0.45
    * - Register ring
@@ -100,7 +104,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 111
      - north
      - M5
-     - x 91.6 to 123.6
+     - x 94.2 to 126.2
      - 4.0
      - 4.0
    * - Scan
@@ -108,7 +112,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 20
      - north
      - M5
-     - x 5.5 to 25.6
+     - x 6.6 to 25.9
      - 4.0 in ``shift``
      - 4.0 in ``shift``
    * - BIST
@@ -116,7 +120,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 4
      - north
      - M5
-     - x 73.7 to 74.6
+     - x 74.6 to 75.5
      - asynchronous
      - asynchronous
    * - Clocks and resets
@@ -124,13 +128,13 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 4
      - north
      - M5
-     - x 82.4 to 123.9
+     - x 83.0 to 126.4
      - asynchronous
      -
 
-Pin positions are from F4 (``make views-figures``). A budget is the external
-delay that the chip may use, counted from the mean clock arrival at the
-block's port registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and
+Pin positions are from F5 (V2, ``make views-figures``). A budget is the
+external delay that the chip may use, counted from the mean clock arrival at
+the block's port registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and
 10 fF on each output. The least external delay is 0 in both directions. The
 outputs come straight from registers, the link inputs are registered before
 use, and each ready output takes its link's budget. The register ring's
@@ -171,17 +175,30 @@ tree arcs on each clock pin.
      - TT
      - FF
    * - ``clk``, 931 port registers
-     - 286.5 (27.1)
-     - 206.3 (13.4)
-     - 162.1 (10.5)
+     - 316.1 (49.9)
+     - 225.3 (38.2)
+     - 175.2 (31.6)
    * - ``ring_clk``, 54 port registers
-     - 92.7 (2.5)
-     - 67.4 (5.2)
-     - 53.6 (6.4)
+     - 92.4 (4.1)
+     - 66.1 (5.9)
+     - 51.6 (6.4)
 
-These figures are from V1, with the routed parasitics and a
-``BUFx4_ASAP7_75t_R`` driving the clock port. SO4 measured 285 ps at SS and a
-worst port skew of 16.6 ps against a limit of 62.5 ps.
+These figures are from V2 on F5, with the routed parasitics and a
+``BUFx4_ASAP7_75t_R`` driving the clock port. The skew is the spread from the
+earliest to the latest port register. SO5 measured a mean of 310.3 ps at SS
+and a worst port skew, from the mean to the latest register, of 34.3 ps
+against a limit of 62.5 ps.
+
+The macro clock pins are clocked well after the registers in F5. At the slow
+corner the lookup macros (the eight ways and the LRU macro) arrive 53 to 66 ps
+after the registers' mean and the queue macros 64 to 73 ps, against 9 to 21
+and 31 to 34 ps in F4 (``make clock-report`` after the tree is built). With
+the routed parasitics V2 gives 49 to 62 ps and 58 to 60 ps. The worst clock
+pin slew is 103.0 ps at ``u_fetch_copy.u_macro/rclk`` after the tree is built,
+with 8 of 7,025 clock pins over 60 ps, and 77.3 ps with 4 pins over after
+routing (V2). SO5's slew check on the 7,012 register clock pins passed at
+32.6 ps at TT. These arrivals lie inside the block and do not move the port
+budgets.
 
 
 Resets
@@ -363,9 +380,11 @@ the complement of what was shifted in.
      - inverted
 
 The lengths are those of F4 (7,062 flops) and follow the netlist, and the
-chain report of each layout gives them. The scan shift simulation
-(``make scan-shift``) has shifted all nine chains of F4 from end to end. No
-capture cycle and no test pattern has been run.
+chain report of each layout gives them. F5 has 7,012 registers (SO5), and its
+chain lengths have not been read into this table. The scan shift simulation
+(``make scan-shift``) has shifted all nine chains of F4 from end to end, and
+no shift run on F5 is recorded. No capture cycle and no test pattern has been
+run.
 
 
 Memory BIST
@@ -403,7 +422,7 @@ reset, and leaving ``mbist`` mode during a run stops it with ``bist_done`` at
    * - 11, 12
      - Fail of the queue's fetch copy and prefetch copy
 
-BIST passes in the sign-off command's simulation of the final netlist (SO4).
+BIST passes in the sign-off command's simulation of the final netlist (SO5).
 
 
 Supplies and bumps
@@ -421,27 +440,28 @@ those M9 straps and adds no wire of its own on M8 or M9 over the block.
    * - Figure
      - VDD
      - VSS
-   * - M9 straps (pins), width, pitch
+   * - M9 straps (pins), width, pitch (F5)
      - 30, 1.6 um, 5.2 um, x 1.86 to 152.66 um
-     - 29, 1.6 um, 5.2 um, x 4.46 to 150.06 um
-   * - Bump pads, 16 um, on a 50 um pitch
+     - 30, 1.6 um, 5.2 um, x 4.46 to 155.26 um
+   * - Bump pads, 16 um, on a 50 um pitch (G1)
      - centres at x 49.5, 99.5, 149.5 um and y 16, 66 um
      - centres at x 24.5, 74.5, 124.5 um and y 41, 91 um
-   * - Static drop at full-load power (SO4)
-     - 1.09% (7.7 mV)
-     - 1.77% (12.4 mV)
+   * - Static drop at full-load power (SO5)
+     - 1.07% (7.5 mV)
+     - 1.72% (12.0 mV)
    * - The same at 1.25 times full load
-     - 1.36%
-     - 2.21%
+     - 1.34%
+     - 2.15%
    * - Share of the 3% limit, left for the chip
-     - 45%, 1.64% of the supply
-     - 74%, 0.79% of the supply
+     - 45%, 1.66% of the supply
+     - 72%, 0.85% of the supply
 
-Strap and pad positions are from F4 and G1, relative to the die's lower left
-corner. The drop is the block's own, from the M9 points under each pad to the
-cells, in SO4's analysis of the workload run (82.6 mW, of which 79.1 mW is the
-macros' estimate). The chip's drop in the bumps, the package and its own grid
-adds to it and must stay within what is left of the 3% limit. The drop
+Strap positions are from F5 (V2) and pad positions from G1, relative to the
+die's lower left corner. The drop is the block's own, from the M9 points under
+each pad to the cells, in SO5's analysis of the workload run (81.9 mW, of which
+79.1 mW is the macros' estimate). The worst drop of both supplies is at the
+prefetch copy's macro. The chip's drop in the bumps, the package and its own
+grid adds to it and must stay within what is left of the 3% limit. The drop
 figures rest on the estimated macro power.
 
 
@@ -457,37 +477,109 @@ outside the west, east and north edges, on the pins' own layers.
 Power
 =====
 
+The figures below are those of ``make power-figures`` on the routed netlist
+of F5 at the typical corner (TT, 0.70 V, 25 C), over each workload's window of
+gate-level activity. The workloads are those of the specification's section
+"Power". In PW23 the data and id inputs of a link are held while its valid is
+low, and in PW24 they take random values.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 18 16 16 18
+   :widths: 14 12 12 12 12 14 14 10
 
    * - Workload
+     - Idle inputs
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
      - Standard cells (mW)
-     - Macros, estimate (mW)
-     - Total (mW)
-     - Cells against full load
+     - Against full load
      - Run
    * - Full load
-     -
-     -
-     -
-     -
-     -
+     - held
+     - 1.472
+     - 1.237
+     - 0.025
+     - 2.734
+     - 100%
+     - PW23
    * - Half load
-     -
-     -
-     -
-     -
-     -
+     - held
+     - 0.853
+     - 0.762
+     - 0.026
+     - 1.641
+     - 60.0%
+     - PW23
    * - Idle
-     -
-     -
-     -
-     -
-     -
+     - held
+     - 0.088
+     - 0.039
+     - 0.028
+     - 0.155
+     - 5.7%
+     - PW23
+   * - Full load
+     - random
+     - 1.590
+     - 1.368
+     - 0.025
+     - 2.983
+     - 100%
+     - PW24
+   * - Half load
+     - random
+     - 0.977
+     - 0.895
+     - 0.026
+     - 1.898
+     - 63.6%
+     - PW24
+   * - Idle
+     - random
+     - 0.212
+     - 0.172
+     - 0.028
+     - 0.411
+     - 13.8%
+     - PW24
 
-The power runs of the final layout fill this table. The workloads are those
-of the specification's section "Power", and macro power is an estimate.
+Each macro is taken to draw 0.3 mW when disabled and the specification's
+figure when enabled in every cycle (4 mW for ``fakeram7_256x32``, 6 mW for
+``fakeram_256x64`` and ``fakeregfile_64x64``), scaled between the two by the
+share of the window's ``clk`` edges at which its enable was high. Every figure
+below that contains macro power is therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Workload
+     - Macros, estimate (mW)
+     - Total, held inputs, estimate (mW)
+     - Total, random inputs, estimate (mW)
+     - Runs
+   * - Full load
+     - 49.20
+     - 51.93
+     - 52.18
+     - PW23, PW24
+   * - Half load
+     - 29.00
+     - 30.64
+     - 30.89
+     - PW23, PW24
+   * - Idle
+     - 3.30
+     - 3.46
+     - 3.71
+     - PW23, PW24
+
+The layout writes no typical extraction, so the slow corner's SPEF stands in.
+The kit has one set of extraction rules, so the parasitics are the same. SO5's
+power check gives 81.9 mW for the workload run at TT, of which 79.1 mW is its
+own macro estimate, and the drop figures under "Supplies and bumps" rest on
+that total.
 
 
 Views
@@ -527,8 +619,8 @@ Views
      - ``func``, ``mbist``, ``shift``
      - ``make views``
 
-``make views-check`` compares each view with the routed database, and V1 in
-the run records gives the results on F4.
+``make views-check`` compares each view with the routed database, and V2 in
+the run records gives the results on F5.
 
 Each timing model is written in a session that loads its corner alone. It
 holds the ports' setup, hold and clock-to-output arcs on ``clk`` and
@@ -539,7 +631,7 @@ Their setup and hold arcs include the block's 5% on-chip variation, and their
 clock-to-output arcs do not. The chip must therefore derate the
 model's cell delays by 5% early and late, as it derates its own cells, and
 must not derate its timing checks. With that derate the models matched the
-routed block at all 374 link ports to within 0.6 ps at each corner (V1). They
+routed block at all 374 link ports to within 0.6 ps at each corner (V2). They
 leave out the asynchronous inputs' bounds, which the chip's SDC carries.
 
 The kit has one set of extraction rules, so the three SPEF files hold the
@@ -547,25 +639,28 @@ same parasitics. The SDC of each mode is written from the routed database,
 and its port budgets count from a register clock pin inside the block, so it
 serves with the netlist and SPEF, not with the models. The netlist has no
 fill, decap or tap cells and no supply connections, and it is proved
-equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V1). The scan
+equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V2). The scan
 path and the macros' insides are outside that proof.
 
 
 Not signed off
 ==============
 
-The block is not signed off. The half-load standard-cell power is 79.5% of
-full load against a limit of 60% (PW7), and the placed cell count is below the
-plan's estimate. Both stand in the sign-off configuration's pending list. In
-addition:
+The block is not signed off. The half-load standard-cell power is 60.03% of
+full load against a limit of 60% (PW23), and 63.6% with random idle inputs
+(PW24). It stands in the sign-off configuration's pending list.
 
-* All figures here are from F4. The final layout (die of 1.6:1) has not been
-  built, checked or measured.
+SO5 ended FAIL on its coverage and mutant runs only, in which the testbench's
+clock gating monitors counted 16 gates where 30 were expected. Layout, timing,
+IR drop, DRC, power, clocks and electrical checks passed. The monitors were
+corrected after SO5, and the whole run from a clean checkout (SO6) is not
+recorded here. In addition:
+
 * Timing and power through the macros rest on their typical-only Liberty and
   on estimated macro power, in all views and figures.
-* The sign-off command's DRC ran on its sample of 36 of the die's 176
-  windows (SO3).
-* Scan has only been shifted in simulation. No capture and no test pattern
-  has been run.
+* The sign-off command's DRC ran on its sample of 36 of the die's 160 windows
+  (SO5).
+* Scan has only been shifted in simulation, on F4. No capture and no test
+  pattern has been run.
 * The block has not been timed within a chip, and its hold margin at FF is
-  8.1 ps (SO4).
+  11.4 ps (SO5).

@@ -1,6 +1,6 @@
-=========================================
-Views run V1: hand-off views of layout F4
-=========================================
+=========================================================
+Views runs V1 and V2: hand-off views of layouts F4 and F5
+=========================================================
 
 V1 is ``make views views-check views-check-selftest views-figures`` on the
 routed database of F4 (RTL of commit e5b1342, whole sign-off SO4). The views
@@ -245,3 +245,145 @@ sign-off command's own, which gave 15 ps more setup slack at SS. The models
 were compared with the routed block in one timer family only. Timing through
 the macros rests on their typical-only Liberty and is an estimate in all
 views. No view was checked on the final layout, whose die is to become 1.6:1.
+
+
+V2: the views of layout F5
+==========================
+
+V2 repeats V1's views, checks and figures on the routed database of F5, built
+by ``make`` at commit e8ca7d0 with the layout inputs of commit 42b2407 (whole
+sign-off SO5). F5 has the clock gates by pipeline stage and register bank, the
+1.6:1 die, and a tree in which those gates are fixed at the clock port and
+the lightly loaded clock buffers are sized down. The views are the same
+files as in V1, written from F5. Every check passed::
+
+    netlist: 29511 instances and 402 port bits against 29511 components and 402 signal pins in the DEF, whose 32432 fill, decap and tap cells are left out; equivalence with the RTL: EQUIVALENT
+    check_views: pass, 0 faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - V1 on F4
+     - V2 on F5
+   * - LEF size, pins, supply pins
+     - 157.734 by 100.17 um, 402 signal and 2 supply pins, all equal
+     - 158.976 by 99.36 um, 402 signal and 2 supply pins, all equal
+   * - LEF layers
+     - M1 to M9 blocked, pins on M4 (west, east) and M5 (north)
+     - M1 to M9 wired in the DEF and blocked (obstructions on 15 layers),
+       pins on M4 (west, east) and M5 (north)
+   * - Netlist instances and ports
+     - 29,385 instances and 402 port bits, all equal, 32,961 physical cells
+       left out
+     - 29,511 instances and 402 port bits, all equal, 32,432 physical cells
+       left out
+   * - Netlist equivalence
+     - Equivalent, 942 compare points
+     - Equivalent (the check's summary gives no count of compare points)
+   * - Liberty, each corner, 374 link ports
+     - Largest difference 0.57 ps (SS), 0.47 ps (TT), 0.39 ps (FF)
+     - Largest difference 0.55 ps (SS), 0.48 ps (TT), 0.32 ps (FF)
+   * - SDC, each mode
+     - All nine read
+     - All nine read
+
+The limit of the Liberty comparison is 3 ps. The largest differences of V2 by
+kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS / TT / FF (ps)
+     - Hold, SS / TT / FF (ps)
+   * - 221 inputs
+     - 0.04 / 0.03 / 0.02
+     - 0.01 / 0.01 / 0.01
+   * - 153 outputs
+     - 0.55 / 0.48 / 0.32
+     - 0.55 / 0.27 / 0.24
+
+The outputs' worst cases are the ready outputs (``redir_ready`` for setup at
+SS, ``ovr_ready`` for hold at SS and setup at FF, ``upd_ready`` for setup at
+TT) and ``pf_line[7]`` for hold at TT. The inputs' worst cases lie on the ring
+link at SS and TT.
+
+Read back on the final database with the view's SPEF, the mode SDCs give
+these worst slacks. The flow's own figures for F5 are setup +54.9 ps at SS and
+hold +11.5 ps at FF, and SO5's extraction read +57.0 ps setup in func and
+mbist, and +11.4 ps hold. The read-back gives 1.2 ps less setup slack at SS
+than the flow, and the cause was not followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS / TT / FF
+   * - func
+     - 53.7 ps
+     - 248.9 ps
+     - 346.4 ps
+     - 29.7 / 20.3 / 11.5 ps
+   * - mbist
+     - 52.2 ps
+     - 248.9 ps
+     - 346.4 ps
+     - 29.7 / 20.3 / 11.5 ps
+   * - shift
+     - 834.0 ps
+     - 958.9 ps
+     - 1028.6 ps
+     - 29.7 / 20.3 / 11.5 ps
+
+In func the worst setup endpoint at SS and TT is the enable of
+``u_lookup_gate.u_icg``, and at FF that of ``u_queue_gate.u_icg``. In mbist at
+SS it is ``u_lookup.alt_pc[40]``, 1.5 ps below func, while SO5 gave the same
+slack in both modes. The worst hold is the scan input of
+``u_full_target.entry_target[1080]`` at SS and TT and of
+``u_full_target.entry_target[192]`` at FF. In shift the worst setup is the
+first stage of the ``bist_start`` synchronizer.
+
+The clock at the port registers, with the view's SPEF and a
+``BUFx4_ASAP7_75t_R`` on the clock port (``make views-figures``), arrives
+later and spreads wider than in V1. SO5's port skew check, from the mean to the
+latest register, passed at 34.3 ps against 62.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock latency at the port registers (ps), mean (skew)
+     - V1 on F4, SS
+     - V2 on F5, SS
+     - V2 on F5, TT
+     - V2 on F5, FF
+   * - ``clk``, 931 registers
+     - 286.5 (27.1)
+     - 316.1 (49.9)
+     - 225.3 (38.2)
+     - 175.2 (31.6)
+   * - ``ring_clk``, 54 registers
+     - 92.7 (2.5)
+     - 92.4 (4.1)
+     - 66.1 (5.9)
+     - 51.6 (6.4)
+
+The macro clock pins arrive 49 to 62 ps (lookup macros) and 58 to 60 ps
+(queue macros) after the registers' mean at SS in the same report. The worst
+clock pin slew is 77.3 ps at ``u_fetch_copy.u_macro/rclk``, with 4 of 7,025
+clock pins over 60 ps.
+
+
+Not checked in V2
+=================
+
+No result of the bad cases is kept with V2's output, so they are not counted
+as run for F5. The GDS is the merged file that SO5 checked (DRC on its sample
+of 36 of 160 windows, and LVS) and is only copied. The SPEF files were not
+compared with the sign-off command's own extraction, which gave 3.3 ps more
+setup slack at SS. Timing through the macros rests on their typical-only
+Liberty and is an estimate in all views.
