@@ -646,15 +646,12 @@ path and the macros' insides are outside that proof.
 Not signed off
 ==============
 
-The block is not signed off. The half-load standard-cell power is 60.03% of
-full load against a limit of 60% (PW23), and 63.6% with random idle inputs
-(PW24). It stands in the sign-off configuration's pending list.
-
-SO5 ended FAIL on its coverage and mutant runs only, in which the testbench's
-clock gating monitors counted 16 gates where 30 were expected. Layout, timing,
-IR drop, DRC, power, clocks and electrical checks passed. The monitors were
-corrected after SO5, and the whole run from a clean checkout (SO6) is not
-recorded here. In addition:
+The whole sign-off run from a clean checkout (SO6) and the release run on
+its build (SO7) ended with SIGNOFF PASS. One target of the specification is
+open: the half-load standard-cell power is 60.03% of full load against a
+limit of 60% (PW23), and 63.6% with random idle inputs (PW24). The project's
+own check measures it, the sign-off command does not judge it, and it stands
+in the sign-off configuration's pending list. In addition:
 
 * Timing and power through the macros rest on their typical-only Liberty and
   on estimated macro power, in all views and figures.

@@ -169,10 +169,10 @@ Gating by stage would stop the stage registers' branches in their idle
 cycles. The lookup unit would need one root gate each for its issue, L and R
 stages and the queue one for its read and send stages. By the table above
 this could save about half of those 0.95 mW at half load, which would still
-leave about 65%. It is
-not done, and the half-load ratio stays open in ``signoff/pending``. F4 gives
-the same picture (PW7, 79.5%), with the three root branches at 0.85 mW, 32% of
-the half-load figure.
+leave about 65%. F4 gives the same picture (PW7, 79.5%), with the three root
+branches at 0.85 mW, 32% of the half-load figure. The attempts that followed
+(stage and bank gates, held operands, and the clock tree) are recorded in
+``power_closure.rst`` and brought the ratio to 60.03% (PW23).
 
 
 Clock gates placed at the root (X1, not adopted)

@@ -118,6 +118,106 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 1 edge
      - 0
      - 5,049
+   * - P5
+     - RTL of F4 on the 1.6:1 die (commit db0a167)
+     - routed, sign-off of slack, clocks, electrical, IR (PASS)
+     - +54.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+   * - C4
+     - P5 with the RTL gates fixed at the clock port (commit 3ab4607)
+     - routed, sign-off of slack, clocks, electrical (PASS)
+     - +63.9
+     - 0
+     - +11.5
+     - 0
+     - not run
+     - not recorded
+   * - A1
+     - stage and bank clock gates (lookup side f02146a, queue side 4fffa4d)
+     - routed
+     - +47.3 (flow)
+     - 0
+     - +7.5 (flow)
+     - not recorded
+     - not run
+     - not recorded
+   * - A2
+     - A1 and the idle-cycle logic (lookup side c14162b, queue side aadf37b)
+     - routed
+     - +49.0 (flow)
+     - 0
+     - +6.2 (flow)
+     - not recorded
+     - not run
+     - not recorded
+   * - A3
+     - A2 with the RTL gates fixed at the clock port
+     - routed
+     - +45.8 (flow)
+     - 0
+     - +10.7 (flow)
+     - not recorded
+     - not run
+     - not recorded
+   * - A4
+     - A2 with the tree's delay chains downsized
+     - routed
+     - +48.0 (flow)
+     - 0
+     - +11.0 (flow)
+     - not recorded
+     - not run
+     - not recorded
+   * - A5
+     - A3 with the delay chains downsized
+     - routed
+     - +47.9 (flow)
+     - 0
+     - +8.9 (flow)
+     - not recorded
+     - not run
+     - not recorded
+   * - A6
+     - A5 with every clock buffer of one to four pins sized to its load
+     - routed, sign-off of slack, clocks, electrical (PASS)
+     - +57.0
+     - 0
+     - +11.4
+     - not recorded
+     - not run
+     - not recorded
+   * - F5, SO5
+     - commit 42b2407, the same routed design as A6
+     - routed, whole sign-off (FAIL: coverage, mutants)
+     - +57.0
+     - 0
+     - +11.4
+     - 12 edges
+     - 0
+     - 5,024
+   * - F5, SO6
+     - commit e8ca7d0, ``make signoff`` in a new clone with an empty build
+       folder and an empty HOME
+     - routed, whole sign-off (PASS; project check power-ratios FAIL)
+     - +57.0
+     - 0
+     - +11.4
+     - 12 edges
+     - 0
+     - 5,024
+   * - F5, SO7
+     - SO6's build, ``signoff run --release``
+     - routed, release run (PASS)
+     - +57.0
+     - 0
+     - +11.4
+     - 12 edges
+     - 0
+     - 5,024
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -132,5 +232,14 @@ own figures for F4 after the final report were setup +46.8 ps and hold
 +4.4 ps. The records: ``placement_floorplan.rst`` (P1 to P4),
 ``route_clock_tree.rst`` (R1, R2), ``power_grid.rst`` (G1),
 ``signoff_so1.rst`` (F1, SO1), ``power_ratios.rst`` (PW1 to PW8, X1, X2, F2
-to F4) and ``signoff_so3.rst`` (SO2 to SO4). ``signoff.csv`` holds the figures
-recorded by SO4, which replaced those of SO1 and SO3.
+to F4), ``signoff_so3.rst`` (SO2 to SO4), ``power_runs.rst`` (PW9, PW10: the
+three workloads and every bench run on F4), ``route_clock_tree.rst`` (C0 to
+C4, M0, M, M1), ``power_closure.rst`` (P5, A1 to A6, PW11 to PW24),
+``views.rst`` (V1 on F4, V2 on F5) and ``signoff_so5.rst`` (SO5 to SO7).
+``signoff.csv`` holds the figures recorded by SO5, which replaced those of
+SO4.
+
+P5 and A1 to A6 were built in scratch checkouts at the named commits with the
+same scripts and thread count as ``make``. A6 and F5 have the same routed DEF.
+Overflow after global route is the flow's count of edges over capacity after
+repair.

@@ -10,49 +10,118 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![routed layout](runs/melanite_btb_routed.png)
 
-The design is **not signed off**. The sign-off command's whole run SO4 on
-the layout that `make` builds (F4) ended with SIGNOFF PASS. The
-project's own half-load power check misses its target, and it stands in
-`signoff/pending` with the placed cell count. The RTL is frozen (see the
-specification, "RTL freeze").
+This is release 1.0. Its figures come from the content of commit e8ca7d0,
+whose layout F5 `make` builds. The whole sign-off run of `make signoff` in a
+new clone with an empty build folder and an empty HOME (run SO6) and the
+release run of the sign-off command on that build (SO7) both ended with
+SIGNOFF PASS. One target of the specification is not met: half-load
+standard-cell power is 60.03% of full load against at most 60%. The project's
+own check measures it (`make power-ratios`, which `make signoff` runs and
+which fails), the sign-off command does not judge it, and it stands in
+`signoff/pending`. The block is handed over with that target open.
 
 ## Targets and results
 
-Runs are named in `runs/runs.rst`. F4 is the layout built by `make` at commit
-e5b1342, SO4 the whole sign-off run on it, and PW7 and PW8 the power-ratio
-runs on its routed netlist with idle data inputs held and random. The bench
-figures come from SO4's testbench runs on the RTL. Power figures rest on the
-macros' typical-only Liberty and the specification's macro power, so they are
-estimates.
+Runs are named in `runs/runs.rst`. F5 is the layout that `make` builds, SO5
+and SO6 whole sign-off runs on it, and PW23 and PW24 its power-ratio runs with
+idle data inputs held and random. Bench figures come from SO6's testbench runs
+on the RTL. Figures that touch the SRAMs rest on their typical-only Liberty
+and the specification's macro power, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.9 ps (func, mbist), +871 ps (shift) | SO4 |
-| Hold, fast corner | slack >= 0 | +8.1 ps in every mode | SO4 |
-| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO4 bench `workload` |
-| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO4 bench |
-| Table read to next lookup index | 1 cycle | 1 cycle | SO4 bench |
-| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.09% (VDD), 1.77% (VSS) | SO4 |
-| Idle standard-cell power | at most 15% of full load | 13.6% (0.486 of 3.562 mW) with random data inputs while invalid; 7.2% (0.240 of 3.322 mW) with them held | PW8, PW7, `make power-ratios` |
-| Half-load standard-cell power | at most 60% of full load | 79.5% (2.642 of 3.322 mW), **missed** | PW7, `make power-ratios` |
-| SLVT cells | at most 35% | 1.4% | F4, `make cell-figures` |
-| Placed cells | about 50,000 | 29,374, **short of the plan** | F4, `make cell-figures` |
-| Outline | 1.6:1, 54% starting utilization | die 157.734 x 100.170 um, core 153.414 x 95.850 um (1.601), fixed at freeze at 54.1% (F3); 54.3% with the isolation cells | F3, F4 floorplan |
-| Signal layers | M1 to M7, M8 and M9 power only | met | SO4 routing |
-| Scan chains | full scan | 9 chains, 7,062 flops, all shift | F4, `make scan-shift` |
-| MBIST | passes in simulation on the final netlist | passes | SO4 gatesim, bench `mbist` |
-| Clock at the macros | lookup macros with the loop's registers | lookup macros 9 to 21 ps after the registers' mean, queue macros 31 to 34 ps | F4, `make clock-report` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +57.0 ps (func, mbist), +837 ps (shift) | SO6 |
+| Hold, fast corner | slack >= 0 | +11.4 ps in every mode | SO6 |
+| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO6 bench `workload` |
+| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO6 bench |
+| Table read to next lookup index | 1 cycle | 1 cycle | SO6 bench |
+| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.07% (VDD), 1.72% (VSS) | SO6 |
+| Idle standard-cell power | at most 15% of full load | 5.7% (0.155 of 2.734 mW) with data inputs held while invalid; 13.8% (0.411 of 2.983 mW) with random values there | PW23, PW24 |
+| Half-load standard-cell power | at most 60% of full load | 60.03% (1.641 of 2.734 mW), **missed by 0.03 points**; 63.6% with random idle inputs | PW23, PW24 |
+| SLVT cells | at most 35% | 2.8% | F5, `make cell-figures` |
+| Placed cells | at most 42,000 (locked) | 29,500 | F5, SO6 |
+| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um at 54.3% | F5 |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO6 routing, drc |
+| Scan chains | full scan | 9 chains, 7,012 flops, all shift | F5, `make scan-shift` in SO6's build |
+| MBIST | passes in simulation on the final netlist | passes | SO6 gatesim, bench `mbist` |
+| Clock at the port registers | skew within the limit | latency 310 ps at SS, port skew 34.3 ps (limit 62.5 ps) | SO5 |
+| Clock at the macros | lookup macros with the loop's registers | lookup macros 53 to 66 ps after the registers' mean, queue macros 64 to 73 ps (F4: 9 to 21 and 31 to 34 ps); the loop meets timing | F5, `make clock-report` |
 
-The half-load figure misses because a lookup every other cycle keeps one of
-the three lookup stages, and the queue's send path, busy in every cycle, so
-their clock branches never stop (`runs/power_ratios.rst`).
+The half-load ratio came down from 79.5% (F4, PW7) in three attempts: clock
+gates by pipeline stage and register bank (72.6%), held operands and a single
+load per queue entry (63.1%), and a clock tree with its gates at the clock
+port and its lightly loaded buffers sized down (60.0%). The record is
+`runs/power_closure.rst`. What is left is mostly structural: the full-load
+run makes only 1.5 times the half run's lookups, so every group that follows
+the lookups can fall only to 67% of its full-load figure, and the lookup issue
+and result stages, the queue and prefetch root branches and the free-running
+tree run in every cycle at half load.
 
-The placed design holds far fewer cells than the plan's estimate of about
-50,000, with the full-target table already at its largest accepted depth (32
-entries). The ASAP7 complex gates (AO, OA) absorb more logic per cell than
-the estimate assumed: synthesis gives 20,640 cells and 7,062 flops, and
-placement, the clock tree and repair bring that to 29,374. The design is
-not padded to reach the estimate.
+The design places 29,500 cells against the specification's estimate of about
+47,500 (the plan's 50,000), with the full-target table at its largest accepted
+depth of 32 and nothing added to reach the estimate. The ASAP7 complex gates
+hold more logic per cell than the estimate assumed. Synthesis gives 20,428
+cells and 7,012 flops, and the tree, repair and hold buffers bring that to
+29,500 (specification, "Size").
+
+## Power
+
+Standard-cell power of the routed netlist of F5 at the typical corner, from
+the gate-level activity of each bench run (`make power-figures`, runs PW23 and
+PW24). Macro power is the specification's figure for each macro (4 mW for a
+256x32, 6 mW for a 256x64 or 64x64 enabled in every cycle, 0.3 mW disabled),
+scaled by its enable rate in the same run, so every figure that contains it
+is an estimate.
+
+| Workload | Idle data inputs | Internal (mW) | Switching (mW) | Leakage (mW) | Standard cells (mW) | Macros (mW, estimate) | Total (mW, estimate) |
+|---|---|---|---|---|---|---|---|
+| Full load | held | 1.472 | 1.237 | 0.026 | 2.734 | 49.20 | 51.93 |
+| Half load | held | 0.853 | 0.762 | 0.026 | 1.641 | 29.00 | 30.64 |
+| Idle | held | 0.088 | 0.039 | 0.028 | 0.155 | 3.30 | 3.46 |
+| Full load | random | 1.590 | 1.368 | 0.026 | 2.983 | 49.20 | 52.18 |
+| Half load | random | 0.977 | 0.895 | 0.026 | 1.898 | 29.00 | 30.89 |
+| Idle | random | 0.212 | 0.172 | 0.028 | 0.411 | 3.30 | 3.71 |
+
+## Closed and open
+
+Closed in this release: timing in every mode and corner, routing and DRC, IR
+drop, the idle power ratio, the SLVT share, the cell count and the outline
+under the locked limits, scan shift, four-state reset, BIST on the final
+netlist, coverage and mutants, and the hand-off views with their checks
+(`doc/integration.rst`, run V2).
+
+Open:
+
+- Half-load standard-cell power is 60.03% of full load (PW23), 0.03 points
+  over the limit, and 63.6% with random idle inputs (PW24). Seven groups draw
+  more than their half-load budget (specification, "Budget").
+- The clock gating monitors' work rule fails on two gates (`make
+  bench-clock-gating`): the prefetcher's probe gate opens on every read,
+  because its held line is loaded from each read to keep the filter's compare
+  input still, and the full-target bank gate opens on every clear request at
+  full load. Design review rows AB and R. The sign-off command's extra bench
+  runs the monitors without that rule.
+- The case `gate_seldom_prefetch_scan` of `make bench-gate-mutants` survives:
+  no run checks that a new line is probed.
+- Two mutants of the sign-off draw survive in control logic (a reads-only
+  change in an invalidation write, and a one-cycle-later resend that no run
+  reaches); the testbench document gives the argument for each.
+- The macros are clocked 53 to 73 ps after the registers' mean, against 9 to
+  34 ps on F4, because the stage L and queue nets now hold few register
+  leaves for the macro gates to hang beside. The loop meets timing with it.
+- Half-load and idle figures of the hand-off depend on the bench's idle data
+  inputs (held or random), and the full-load run draws the most standard-cell
+  power of every bench run, but `redirect`'s busiest 1,000 cycles draw 0.5 mW
+  more macro power by the estimate (`runs/power_runs.rst`, PW10).
+- The scan shift simulation covers shifting only: no capture cycle, no shift
+  timing and no macros.
+- The isolation rule of the clock gating runs does not catch a gated net
+  driven straight from the data input while the cell stays in place.
+- The DRC deck of the sign-off command ran on a sample of 36 of the die's 160
+  windows.
+- The band between the macro rows is 10.9 um, not the plan's 25 um, and the
+  loop's worst wire is 121 um, not 80 um (specification, "Placement of the
+  units").
 
 ## Building and testing
 
@@ -64,23 +133,28 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state reset check, synthesis, floorplan and placement with
 the flow's own stops, the floorplan and scan check, the equivalence proof of
 the placed netlist with the RTL, early sign-off on the placed DEF, and the
-bad case of each of the project's own checks. It took 11 minutes on a clean
-clone.
+bad case of each of the project's own checks. It took 10 minutes on a clean
+clone of commit 5263a47 with an empty HOME.
 
-Other targets:
+`make signoff` in a new clone with an empty build folder and an empty HOME
+builds everything and runs the whole sign-off and the project's own layout
+checks (run SO6, about 36 minutes, 21 of them in the sign-off run). Other targets:
 
 | Target | What it does |
 |---|---|
 | `make` | netlist, placed and routed layout, GDS, hand-off views and pictures |
 | `make signoff` | all of the above, the project's own layout checks and the whole sign-off run |
 | `make bench` | every testbench run in the simulator and in Verilator |
-| `make bench-clock-gating` | the idle and half runs with the clock gate, macro clock and isolation monitors |
+| `make bench-clock-gating` | the idle, half and full-load runs with the clock gate, macro clock and isolation monitors, and each gate's open fraction |
+| `make bench-gate-mutants` | each clock gate's enable held open or cut short, which the monitors or the bench must catch |
 | `make model` | the Murphi models of the east link (outside CI, about six minutes) |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC under `build/route/views/` |
+| `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC for each mode under `build/route/views/` |
+| `make views-check`, `make views-figures` | the views compared with the routed database; pin, strap and clock figures for integration |
 | `make eco` | the ECO stage on the routed database |
-| `make power-ratios` | idle and half-load standard-cell power of the routed netlist, by clock branch and cell kind (`POWER_INPUTS=random` for random idle inputs) |
+| `make power-ratios` | idle and half-load standard-cell power, by clock branch and cell kind against the budget (`POWER_INPUTS=random` for random idle inputs) |
+| `make power-figures`, `make power-runs` | power of the three workloads with the macro estimate; every bench run's power against the full-load run |
 | `make clock-report` | clock insertion and skew at the registers, port registers and macros |
-| `make scan-shift`, `make cell-figures` | the scan shift simulation through every chain; cell counts, SLVT share and outline |
+| `make scan-shift`, `make cell-figures`, `make cells-by-unit` | the scan shift simulation through every chain; placed cells, SLVT share and outline; synthesized cells by unit |
 
 `build/` may be a link to a cache folder. Each stage reruns when the content
 of its inputs changes.
@@ -106,34 +180,8 @@ installs.
 | `constraints/` | SDC by mode |
 | `flow/` | flow configuration and the floorplan, power grid, scan, clock tree, routing and ECO scripts |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration, locked limits, power budget and open items |
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs, run records, layout pictures, recorded sign-off figures |
 | `tests/` | the project's own test inputs and bad cases |
 | `tools/` | everything that names a particular tool |
-
-## Open items
-
-- Half-load standard-cell power misses its limit (79.5% against 60%, run
-  PW7). The lookup, queue and prefetch root branches run in every cycle at
-  half load. Gating by pipeline stage would save about half of those
-  branches' power by the run record's estimate and still leave about 65%.
-- The placed design has 29,374 cells against the plan's estimate of about
-  50,000, with the full-target table at its largest depth.
-- The band between the macro rows is 10.9 um tall, not the plan's 25 um,
-  because the measured cell area is below the estimate. The lookup loop's
-  worst wire is 121 um against the plan's aim of 80 um; the loop still meets
-  timing (+200 ps at placement, P4).
-- The scan shift simulation covers shifting only: no capture cycle, no shift
-  timing and no macros.
-- Two mutants survive (a reads-only change in an invalidation write, and a
-  one-cycle-later resend that the interface allows); the testbench document
-  gives the argument for each. Mutants that leave a clock gate open or
-  break an isolation cell are caught only by the clock gating runs, which the
-  sign-off command counts on the RTL and not at a release.
-- The isolation rule of the clock gating runs does not catch a gated net
-  driven straight from the data input while the cell stays in place.
-- The power-ratio check's own bad cases are missing activity and instance
-  files only.
-- The DRC deck of the sign-off command ran on a sample of 36 of the die's
-  176 windows.
