@@ -284,3 +284,12 @@ Trials that were not kept:
 Not run on C4 or M: the whole sign-off, the equivalence proof and the
 testbench on the routed netlist. The merged RTL was not checked beyond the
 flow's own timing and the power runs.
+
+The gates at the clock port came back in F5 (commit 42b2407), on the RTL with
+the stage and bank gates and the held operands. There, with random idle
+inputs, the older tree left idle at 17.3% of full load (PW16), over its limit,
+and the gates at the port took it to 13.7% (PW18). The same commit sizes
+every tree buffer of one to four clock pins down to a BUFx4f or BUFx6f after
+the tree is built, which does what trial C3 meant to do without changing the
+tree builder's buffer list. The power closure record gives the runs (A3 to
+A6, PW17 to PW24).
