@@ -57,9 +57,10 @@ the lookups can fall only to 67% of its full-load figure, and the lookup issue
 and result stages, the queue and prefetch root branches and the free-running
 tree run in every cycle at half load.
 
-The design places 29,500 cells against the specification's estimate of about
-47,500 (the plan's 50,000), with the full-target table at its largest accepted
-depth of 32 and nothing added to reach the estimate. The ASAP7 complex gates
+The design places about 29,500 cells against the specification's estimate of
+about 50,000, with the sizing parameter (`FULL_TARGET_DEPTH`, the depth of
+the full-target table) at its largest accepted value of 32, and nothing is
+added to reach the estimate. The ASAP7 complex gates
 hold more logic per cell than the estimate assumed. Synthesis gives 20,428
 cells and 7,012 flops, and the tree, repair and hold buffers bring that to
 29,500 (specification, "Size").
