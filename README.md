@@ -134,8 +134,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state reset check, synthesis, floorplan and placement with
 the flow's own stops, the floorplan and scan check, the equivalence proof of
 the placed netlist with the RTL, early sign-off on the placed DEF, and the
-bad case of each of the project's own checks. It took 10 minutes on a clean
-clone of commit 5263a47 with an empty HOME.
+bad case of each of the project's own checks. It took 11 minutes on a clean
+clone of commit 0b9a385 with an empty HOME.
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
 builds everything and runs the whole sign-off and the project's own layout
