@@ -4,9 +4,7 @@
 package btb_clock_watch_pkg;
   bit    idle_window;
   bit    enable_rule;
-  int    gates;
-  int    macro_clock_pins;
-  int    isolation_cells;
+  bit    census_done;
   string faults [$];
 endpackage
 
@@ -19,15 +17,6 @@ module melanite_btb_tb;
   localparam int SWEEP_LIMIT = 264;
   localparam int BIST_LIMIT = 4000;
   localparam int NAMING_WINDOW = 28;
-
-  // five root gates, one gate for each of the 11 macros, three lookup stage gates, three
-  // write gates (full target, return stack, update) and eight in the queue and prefetch
-  // units; two clock pins on each register file
-  localparam int CLOCK_GATES = 30;
-  localparam int MACRO_CLOCK_PINS = 13;
-
-  // one isolation cell on each data and id bit of redir, ovr, upd and ring_in
-  localparam int ISOLATION_CELLS = 207;
 
   localparam bit [8:0] REG_CONTROL = 9'h000;
   localparam bit [8:0] REG_BIST_STATUS = 9'h001;
@@ -964,18 +953,9 @@ module melanite_btb_tb;
     if (board.override_latency_max > 0)
       $display("bench: corrected entries reached fq at most %0d cycles after their override", board.override_latency_max);
 
-    // the clock gating runs must have found every gate and macro clock pin
-    if (btb_clock_watch_pkg::gates + btb_clock_watch_pkg::macro_clock_pins > 0)
-      $display("bench: clock edges watched at %0d clock gates and %0d macro clock pins",
-               btb_clock_watch_pkg::gates, btb_clock_watch_pkg::macro_clock_pins);
-    if ($test$plusargs("clock_gating")
-        && (btb_clock_watch_pkg::gates != CLOCK_GATES || btb_clock_watch_pkg::macro_clock_pins != MACRO_CLOCK_PINS))
-      error($sformatf("clock monitors at %0d gates and %0d macro clock pins, expected %0d and %0d",
-                      btb_clock_watch_pkg::gates, btb_clock_watch_pkg::macro_clock_pins, CLOCK_GATES, MACRO_CLOCK_PINS));
-    if (btb_clock_watch_pkg::isolation_cells > 0)
-      $display("bench: outputs watched at %0d input isolation cells", btb_clock_watch_pkg::isolation_cells);
-    if ($test$plusargs("clock_gating") && btb_clock_watch_pkg::isolation_cells != ISOLATION_CELLS)
-      error($sformatf("isolation monitors at %0d cells, expected %0d", btb_clock_watch_pkg::isolation_cells, ISOLATION_CELLS));
+    // the monitors check their own counts, so a clock gating run needs only their census
+    if ($test$plusargs("clock_gating") && !btb_clock_watch_pkg::census_done)
+      error("clock gating run without the clock monitors' census");
     if (bench_errors + board.errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, bench_errors + board.errors);
       $fatal(1, "testbench errors");

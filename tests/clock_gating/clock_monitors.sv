@@ -26,6 +26,18 @@ package btb_gating_pkg;
   int unsigned work [string];
   int unsigned run_work [string];
 
+  // cells that the monitors must find in this design: five root gates, one gate
+  // in each of the 11 macro wrappers and the 14 stage and bank gates below, two
+  // clock pins on each register file, and one isolation cell on each data and
+  // id bit of redir, ovr, upd and ring_in
+  localparam int CLOCK_GATES = 30;
+  localparam int MACRO_CLOCK_PINS = 13;
+  localparam int ISOLATION_CELLS = 207;
+
+  int gates;
+  int macro_clock_pins;
+  int isolation_cells;
+
   // rising edges at each clock gate output, and accesses at each macro
   int unsigned gate_edges [string];
   int unsigned run_gate_edges [string];
@@ -144,7 +156,7 @@ module btb_gate_monitor (
     name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_icg.u_gate_monitor");
     btb_gating_pkg::gate_edges[name] = 0;
     btb_gating_pkg::run_gate_edges[name] = 0;
-    btb_clock_watch_pkg::gates++;
+    btb_gating_pkg::gates++;
   end
 
   always @(posedge gated_clock) begin
@@ -174,7 +186,7 @@ module btb_macro_clock_monitor (
   input logic enable
 );
 
-  initial btb_clock_watch_pkg::macro_clock_pins++;
+  initial btb_gating_pkg::macro_clock_pins++;
 
   // enable is sampled as the macro samples it, before the edge's own updates
   always @(posedge clock)
@@ -189,7 +201,7 @@ module btb_isolation_monitor (
   input logic isolated
 );
 
-  initial btb_clock_watch_pkg::isolation_cells++;
+  initial btb_gating_pkg::isolation_cells++;
 
   // any change counts, because every valid stays low through the window while
   // the bench drives random data and ids behind it
@@ -223,6 +235,36 @@ module btb_macro_access_monitor (
       if (write === 1'b1)
         btb_gating_pkg::macro_writes[name]++;
     end
+
+endmodule
+
+// Counts and gate list, taken at the first clock edge once every monitor has
+// registered. The bench fails a clock gating run in which this never ran.
+module btb_census (
+  input logic clk
+);
+
+  initial begin
+    @(posedge clk);
+    $display("monitors: %0d clock gates, %0d macro clock pins, %0d isolation cells",
+             btb_gating_pkg::gates, btb_gating_pkg::macro_clock_pins, btb_gating_pkg::isolation_cells);
+    if (btb_gating_pkg::gates != btb_gating_pkg::CLOCK_GATES
+        || btb_gating_pkg::macro_clock_pins != btb_gating_pkg::MACRO_CLOCK_PINS)
+      btb_clock_watch_pkg::faults.push_back($sformatf("clock monitors at %0d gates and %0d macro clock pins, expected %0d and %0d",
+                                                      btb_gating_pkg::gates, btb_gating_pkg::macro_clock_pins,
+                                                      btb_gating_pkg::CLOCK_GATES, btb_gating_pkg::MACRO_CLOCK_PINS));
+    if (btb_gating_pkg::isolation_cells != btb_gating_pkg::ISOLATION_CELLS)
+      btb_clock_watch_pkg::faults.push_back($sformatf("isolation monitors at %0d cells, expected %0d",
+                                                      btb_gating_pkg::isolation_cells, btb_gating_pkg::ISOLATION_CELLS));
+    foreach (btb_gating_pkg::gate_edges[gate]) begin
+      string macro;
+      macro = btb_gating_pkg::macro_of(gate);
+      if (!btb_gating_pkg::is_root(gate) && btb_gating_pkg::stage_of(gate) == ""
+          && !(macro != "" && btb_gating_pkg::macro_accesses.exists(macro)))
+        btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s has no rule", gate));
+    end
+    btb_clock_watch_pkg::census_done = 1;
+  end
 
 endmodule
 
@@ -658,3 +700,4 @@ bind melanite_btb_tb btb_power_window u_power_window (
   .pf_valid       (pf_valid),
   .pf_ready       (pf_ready)
 );
+bind melanite_btb_tb btb_census u_census (.clk(clk));
