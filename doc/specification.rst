@@ -404,6 +404,37 @@ by the macro's enable (read or write for the queue macros, the BIST enable in
 ``mbist`` mode). A macro's clock pin therefore toggles only in the cycles that
 access it, and at half load its clock branch runs every other cycle.
 
+The idle and half-load budgets rest on the way macros being enabled only for
+the accesses below. A cycle makes at most one of them, and every other
+cycle, a lookup with ``predict_enable`` low included, enables no way macro.
+In ``mbist`` mode the BIST controller drives the enables of all 11 macros
+instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Access
+     - Ways enabled
+     - Ways written
+   * - Lookup with ``predict_enable`` high (stream, override or redirect
+       target)
+     - All eight
+     - None
+   * - Victim write of a way update
+     - All eight
+     - The victim, with a valid entry. The other seven are read for the
+       duplicate compare.
+   * - Invalidation write of a way update
+     - The ways it clears
+     - The same ways, with an invalid entry
+   * - Initialization sweep
+     - All eight
+     - All eight, with an invalid entry
+
+An invalidation write therefore never enables a way that it does not clear,
+although the read data of such a way would reach no output.
+
 Below the lookup root gate, each pipeline stage and each register bank has a
 gate of its own. An enable is the OR of every condition under which a
 register behind the gate may change, so it may open in a cycle where nothing
