@@ -28,15 +28,23 @@ package btb_gating_pkg;
 
   // cells that the monitors must find in this design: five root gates, one gate
   // in each of the 11 macro wrappers and the 14 stage and bank gates below, two
-  // clock pins on each register file, and one isolation cell on each data and
-  // id bit of redir, ovr, upd and ring_in
+  // clock pins on each register file, the eight way macros, and one isolation
+  // cell on each data and id bit of redir, ovr, upd and ring_in
   localparam int CLOCK_GATES = 30;
   localparam int MACRO_CLOCK_PINS = 13;
+  localparam int WAY_MACROS = 8;
   localparam int ISOLATION_CELLS = 207;
 
   int gates;
   int macro_clock_pins;
   int isolation_cells;
+  bit [7:0] way_macros;
+  int way_macro_monitors;
+
+  // way macro accesses in the current core clock cycle, by way
+  bit [7:0] way_enabled;
+  bit [7:0] way_written;
+  bit [7:0] way_written_valid;
 
   // rising edges at each clock gate output, and accesses at each macro
   int unsigned gate_edges [string];
@@ -119,6 +127,16 @@ package btb_gating_pkg;
     if (gate.len() > suffix.len() && gate.substr(gate.len() - suffix.len(), gate.len() - 1) == suffix)
       return gate.substr(0, gate.len() - suffix.len() - 1);
     return "";
+  endfunction
+
+  // way number of a way macro (g_narrow_way[K] or g_wide_way[K]), or -1
+  function automatic int way_of(string macro);
+    string key;
+    key = "_way[";
+    for (int position = 0; position + key.len() < macro.len(); position++)
+      if (macro.substr(position, position + key.len() - 1) == key)
+        return macro.substr(position + key.len(), macro.len() - 1).atoi();
+    return -1;
   endfunction
 
   function automatic string unit_of(string gate);
@@ -238,6 +256,80 @@ module btb_macro_access_monitor (
 
 endmodule
 
+// way macro pins as the macro samples them at its clock edge, judged by
+// btb_way_rule at the falling edge of the same cycle
+module btb_way_access_monitor (
+  input logic clock,
+  input logic enable,
+  input logic write,
+  input logic valid
+);
+
+  int way;
+
+  initial begin
+    way = btb_gating_pkg::way_of(btb_gating_pkg::instance_name($sformatf("%m"), ".u_way_monitor"));
+    if (way >= 0) begin
+      btb_gating_pkg::way_macro_monitors++;
+      btb_gating_pkg::way_macros[way] = 1'b1;
+    end
+  end
+
+  always @(posedge clock)
+    if (way >= 0 && enable === 1'b1) begin
+      btb_gating_pkg::way_enabled[way] = 1'b1;
+      btb_gating_pkg::way_written[way] = write === 1'b1;
+      btb_gating_pkg::way_written_valid[way] = write === 1'b1 && valid === 1'b1;
+    end
+
+endmodule
+
+// Every cycle that enables a way macro is a lookup (all eight read), a victim
+// write (the victim written with a valid entry and the other seven read), an
+// invalidation (only the cleared ways) or a sweep (all eight cleared). BIST
+// drives the macros as it likes, so mbist mode and the eight cycles after it
+// are left out.
+module btb_way_rule (
+  input logic   clk,
+  input longint cycle,
+  input logic   mbist_mode
+);
+
+  int unsigned since_mbist;
+  int unsigned invalidations;
+
+  always @(negedge clk) begin
+    bit [7:0] enabled;
+    bit [7:0] written;
+    bit [7:0] cleared;
+    enabled = btb_gating_pkg::way_enabled;
+    written = btb_gating_pkg::way_written & enabled;
+    cleared = written & ~btb_gating_pkg::way_written_valid;
+    btb_gating_pkg::way_enabled = '0;
+    btb_gating_pkg::way_written = '0;
+    btb_gating_pkg::way_written_valid = '0;
+
+    if (mbist_mode !== 1'b0)
+      since_mbist = 0;
+    else if (since_mbist < 8)
+      since_mbist++;
+
+    if (btb_clock_watch_pkg::enable_rule && since_mbist >= 8 && enabled != '0) begin
+      if (written != '0 && cleared == written && enabled == written) begin
+        if (written != '1) begin
+          invalidations++;
+          $display("monitors: invalidation write %0d in cycle %0d, ways %b", invalidations, cycle, written);
+        end
+      end
+      else if (!(enabled == '1 && (written == '0 || ($onehot(written) && cleared == '0))))
+        btb_clock_watch_pkg::faults.push_back($sformatf(
+          "way macros enabled %b, written %b, cleared %b, which is no lookup, victim write, invalidation or sweep",
+          enabled, written, cleared));
+    end
+  end
+
+endmodule
+
 // Counts and gate list, taken at the first clock edge once every monitor has
 // registered. The bench fails a clock gating run in which this never ran.
 module btb_census (
@@ -246,13 +338,19 @@ module btb_census (
 
   initial begin
     @(posedge clk);
-    $display("monitors: %0d clock gates, %0d macro clock pins, %0d isolation cells",
-             btb_gating_pkg::gates, btb_gating_pkg::macro_clock_pins, btb_gating_pkg::isolation_cells);
+    $display("monitors: %0d clock gates, %0d macro clock pins, %0d way macros, %0d isolation cells",
+             btb_gating_pkg::gates, btb_gating_pkg::macro_clock_pins, btb_gating_pkg::way_macro_monitors,
+             btb_gating_pkg::isolation_cells);
     if (btb_gating_pkg::gates != btb_gating_pkg::CLOCK_GATES
         || btb_gating_pkg::macro_clock_pins != btb_gating_pkg::MACRO_CLOCK_PINS)
       btb_clock_watch_pkg::faults.push_back($sformatf("clock monitors at %0d gates and %0d macro clock pins, expected %0d and %0d",
                                                       btb_gating_pkg::gates, btb_gating_pkg::macro_clock_pins,
                                                       btb_gating_pkg::CLOCK_GATES, btb_gating_pkg::MACRO_CLOCK_PINS));
+    if (btb_gating_pkg::way_macro_monitors != btb_gating_pkg::WAY_MACROS
+        || btb_gating_pkg::way_macros != {btb_gating_pkg::WAY_MACROS{1'b1}})
+      btb_clock_watch_pkg::faults.push_back($sformatf("way monitors at %0d macros (ways %b), expected %0d",
+                                                      btb_gating_pkg::way_macro_monitors, btb_gating_pkg::way_macros,
+                                                      btb_gating_pkg::WAY_MACROS));
     if (btb_gating_pkg::isolation_cells != btb_gating_pkg::ISOLATION_CELLS)
       btb_clock_watch_pkg::faults.push_back($sformatf("isolation monitors at %0d cells, expected %0d",
                                                       btb_gating_pkg::isolation_cells, btb_gating_pkg::ISOLATION_CELLS));
@@ -639,6 +737,8 @@ bind fakeregfile_64x64 btb_macro_clock_monitor u_write_clock_monitor (.clock(wcl
 bind fakeram7_256x32 btb_macro_access_monitor u_access_monitor (.clock(clk), .read(ce_in & ~we_in), .write(ce_in & we_in));
 bind fakeram_256x64 btb_macro_access_monitor u_access_monitor (.clock(clk), .read(ce_in & ~we_in), .write(ce_in & we_in));
 bind fakeregfile_64x64 btb_macro_access_monitor u_access_monitor (.clock(rclk), .read(ren_in), .write(wen_in));
+bind fakeram7_256x32 btb_way_access_monitor u_way_monitor (.clock(clk), .enable(ce_in), .write(we_in), .valid(wd_in[0]));
+bind fakeram_256x64 btb_way_access_monitor u_way_monitor (.clock(clk), .enable(ce_in), .write(we_in), .valid(wd_in[0]));
 
 // The units are gone in the flattened RTL, where these binds find no target
 // and the work counts stay at zero.
@@ -699,5 +799,10 @@ bind melanite_btb_tb btb_power_window u_power_window (
   .fq_valid       (fq_valid),
   .pf_valid       (pf_valid),
   .pf_ready       (pf_ready)
+);
+bind melanite_btb_tb btb_way_rule u_way_rule (
+  .clk        (clk),
+  .cycle      (cycle),
+  .mbist_mode (mbist_mode)
 );
 bind melanite_btb_tb btb_census u_census (.clk(clk));
