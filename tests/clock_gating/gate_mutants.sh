@@ -25,11 +25,27 @@ gate_faults() {
     | grep 'in the idle window\|cycles of the [a-z]* window' | sed 's/ cycle [0-9]*:/:/' | sort -u
 }
 
+# new faults of one monitor rule, named by part of their text
+rule_faults() {
+  grep 'BENCH ERROR' "$1" | grep -F -e "$2" | sed 's/ cycle [0-9]*:/:/' | sort -u
+}
+
 run_all() {
   local dir=$1 files=$2 runs=$3 plusargs=$4
   for run in $runs; do
     timeout 600 $SIM -f "$files" +test=$run $plusargs > "$dir/$run.log" 2>&1
   done
+}
+
+# a clock gating run that a case adds to the power runs, on the unchanged RTL,
+# where it must pass
+base_run() {
+  [ -f "$base/gating/$1.log" ] && return 0
+  run_all "$base/gating" "$GATING_FILES" "$1" "+clock_gating +gating_work"
+  if ! passed "$base/gating/$1.log"; then
+    say "FAIL the clock gating run $1 fails on the unchanged RTL"
+    exit 1
+  fi
 }
 
 # The unchanged RTL first: the bench must pass on it, and a monitor case is
@@ -53,51 +69,75 @@ for run in $GATING_RUNS; do
   grep 'BENCH ERROR' "$base/gating/$run.log" | sed 's/^/  unchanged RTL: /' | tee -a "$summary"
 done
 
+# A case names the gate that it changes, or else names the faults that it must
+# give ('# fault', part of their text) and the line that it changes ('# when').
+# It changes the RTL or, for a fault of the monitors' own counts, a copy of the
+# monitors, and '# runs' may name other clock gating runs than the power runs.
 for case in "$@"; do
   name=$(basename "$case" .sed)
   gate=$(sed -n 's/^# gate //p' "$case")
   file=$(sed -n 's/^# file //p' "$case")
   expect=$(sed -n 's/^# expect //p' "$case")
-  if [ -z "$gate" ] || [ ! -f "$file" ] || { [ "$expect" != monitors ] && [ "$expect" != bench ]; }; then
-    say "FAIL $name: no '# gate', '# file' of the RTL or '# expect monitors|bench' line"
+  fault=$(sed -n 's/^# fault //p' "$case")
+  when=$(sed -n 's/^# when //p' "$case")
+  runs=$(sed -n 's/^# runs //p' "$case")
+  [ -n "$runs" ] || runs=$GATING_RUNS
+  if { [ -z "$gate" ] && { [ -z "$fault" ] || [ -z "$when" ]; }; } || [ ! -f "$file" ] \
+     || { [ "$expect" != monitors ] && [ "$expect" != bench ]; } \
+     || { [ "${file#rtl/}" = "$file" ] && { [ "$expect" != monitors ] || ! grep -qx "$file" "$GATING_FILES"; }; }; then
+    say "FAIL $name: no '# gate' (or '# fault' and '# when'), '# file' of the RTL or the monitors, or '# expect monitors|bench' line"
     status=1
     continue
   fi
 
   # the gate's own instance in its unit's file, or the line that a '# when'
   # names where the gate stands in another file
-  when=$(sed -n 's/^# when //p' "$case")
   [ -n "$when" ] || when="^ *btb_clock_gate ${gate##*.} ("
   if ! grep -q "$when" "$file"; then
-    say "absent $name: $gate is not in this RTL"
+    say "absent $name: ${gate:-the changed line} is not in this RTL"
     continue
   fi
 
   dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
-  cp rtl/*.sv "$dir/rtl/"
-  sed -i -f "$case" "$dir"/rtl/*.sv
-  if diff -rq rtl "$dir/rtl" > /dev/null; then
-    say "FAIL $name: the case changes nothing in this RTL"
+  if [ "${file#rtl/}" != "$file" ]; then
+    cp rtl/*.sv "$dir/rtl/"
+    sed -i -f "$case" "$dir"/rtl/*.sv
+    diff -r rtl "$dir/rtl" > "$dir/change.diff"
+    bench_files=$(sed "s#^rtl/#$dir/rtl/#" "$BENCH_FILES")
+    gating_files=$(sed "s#^rtl/#$dir/rtl/#" "$GATING_FILES")
+  else
+    sed -f "$case" "$file" > "$dir/$(basename "$file")"
+    diff "$file" "$dir/$(basename "$file")" > "$dir/change.diff"
+    gating_files=$(sed "s#^$file\$#$dir/$(basename "$file")#" "$GATING_FILES")
+  fi
+  if [ ! -s "$dir/change.diff" ]; then
+    say "FAIL $name: the case changes nothing in $file"
     status=1
     continue
   fi
-  diff -r rtl "$dir/rtl" > "$dir/change.diff"
 
   caught=
   if [ "$expect" = monitors ]; then
-    sed "s#^rtl/#$dir/rtl/#" "$GATING_FILES" > "$dir/files.f"
-    run_all "$dir" "$dir/files.f" "$GATING_RUNS" "+clock_gating +gating_work"
-    for run in $GATING_RUNS; do
-      new=$(comm -13 <(gate_faults "$base/gating/$run.log" "$gate") <(gate_faults "$dir/$run.log" "$gate"))
+    echo "$gating_files" > "$dir/files.f"
+    for run in $runs; do
+      base_run "$run"
+    done
+    run_all "$dir" "$dir/files.f" "$runs" "+clock_gating +gating_work"
+    for run in $runs; do
+      if [ -n "$fault" ]; then
+        new=$(comm -13 <(rule_faults "$base/gating/$run.log" "$fault") <(rule_faults "$dir/$run.log" "$fault"))
+      else
+        new=$(comm -13 <(gate_faults "$base/gating/$run.log" "$gate") <(gate_faults "$dir/$run.log" "$gate"))
+      fi
       if [ -n "$new" ]; then
         caught="$caught $run"
         say "  $name $run: $(echo "$new" | head -n 1 | cut -c 1-170)"
       fi
     done
   else
-    sed "s#^rtl/#$dir/rtl/#" "$BENCH_FILES" > "$dir/files.f"
+    echo "$bench_files" > "$dir/files.f"
     run_all "$dir" "$dir/files.f" "$BENCH_RUNS" ""
     for run in $BENCH_RUNS; do
       if ! passed "$dir/$run.log"; then
