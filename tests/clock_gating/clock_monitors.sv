@@ -288,7 +288,9 @@ endmodule
 // write (the victim written with a valid entry and the other seven read), an
 // invalidation (only the cleared ways) or a sweep (all eight cleared). BIST
 // drives the macros as it likes, so mbist mode and the eight cycles after it
-// are left out.
+// are left out. A lookup needs predict_enable, which only the bench's model
+// knows. The model holds it high from the control write being sent until it
+// is acknowledged, so a low value there is certain.
 module btb_way_rule (
   input logic   clk,
   input longint cycle,
@@ -321,6 +323,8 @@ module btb_way_rule (
           $display("monitors: invalidation write %0d in cycle %0d, ways %b", invalidations, cycle, written);
         end
       end
+      else if (enabled == '1 && written == '0 && !melanite_btb_tb.board.predict_enable)
+        btb_clock_watch_pkg::faults.push_back("way macros read with predict_enable low");
       else if (!(enabled == '1 && (written == '0 || ($onehot(written) && cleared == '0))))
         btb_clock_watch_pkg::faults.push_back($sformatf(
           "way macros enabled %b, written %b, cleared %b, which is no lookup, victim write, invalidation or sweep",
