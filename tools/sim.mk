@@ -71,8 +71,11 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_WORK)/logs/verilator-%.log $
 
 # clock gating runs: the bench with the monitors bound to the clock gate, macro
 # clock and isolation cells and to the units, in the three runs of the power
-# figures (the sign-off configuration lists idle and half as an extra bench)
+# figures and in the update run, whose duplicate invalidation writes the way
+# macro rule needs (the sign-off configuration lists idle, half and update as
+# an extra bench)
 GATING_RUNS := idle half workload
+GATING_MORE_RUNS := update
 
 # written whole and then moved, since two targets may make it at once
 $(BENCH_WORK)/gating/files.f: $(BENCH_WORK)/files.f tests/clock_gating/clock_monitors.sv
@@ -89,14 +92,14 @@ $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP): $(BENCH_WORK)/gating/files.f
 # ahead of the verdicts so that a failing run still shows them
 bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_WORK)/logs
-	for run in $(GATING_RUNS); do \
+	for run in $(GATING_RUNS) $(GATING_MORE_RUNS); do \
 	  $< +verilator+quiet +test=$$run +clock_gating +gating_work +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
 	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
 	done
 	python3 tests/clock_gating/gating_table.py \
 	  $(foreach run,$(GATING_RUNS),--$(run) $(BENCH_WORK)/logs/verilator-gating-$(run).log) \
 	  | tee $(BENCH_WORK)/logs/gating-table.txt; echo $${PIPESTATUS[0]} > $(BENCH_WORK)/logs/gating-table.status
-	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS)))
+	$(call bench_verdicts,verilator,$(addprefix gating-,$(GATING_RUNS) $(GATING_MORE_RUNS)))
 	test "$$(cat $(BENCH_WORK)/logs/gating-table.status)" = 0
 
 # Four states from power-up, no two-state start: no control output may be
