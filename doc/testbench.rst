@@ -445,7 +445,9 @@ cell (``ICGx1_ASAP7_75t_R``, its output and its enable), to every clock pin of
 the macros and to the output of every input isolation cell
 (``AND2x2_ASAP7_75t_R``, a cell type that the RTL uses for nothing else).
 Every gate is the same cell, so a gate monitor finds its gate's role from its
-own instance name. Further monitors are bound to the units (``btb_lookup``,
+own instance name. A further monitor on each way macro takes its enable,
+write and written valid bit at the macro's clock edge. Further monitors are
+bound to the units (``btb_lookup``,
 ``btb_full_target``, ``btb_return_stack``, ``btb_update``,
 ``btb_fetch_queue``, ``btb_prefetch``) and count each stage's work, and one is
 bound to the bench and opens the three power windows. The monitors leave their
@@ -472,15 +474,30 @@ faults in the package ``btb_clock_watch_pkg``, and the bench prints each as a
      - From the end of the first sweep on, a macro clock pin rises only while
        the macro is enabled (``ce_in``, or ``ren_in`` or ``wen_in`` on a
        register file).
+   * - Way enables
+     - From the end of the first sweep on, outside ``mbist`` mode and the
+       eight cycles after it, every cycle that enables a way macro is one of
+       the accesses of the specification's way macro table ("Clock gating"):
+       all eight ways enabled and none written, all eight enabled and one
+       written with its valid bit (``wd_in[0]``) set, or only ways written
+       with the valid bit clear. All eight read with none written is a fault
+       while the model has ``predict_enable`` low. The model keeps it high
+       from the sending of a control write to its acknowledgement, so a low
+       value is certain. Each invalidation write is printed (``monitors:
+       invalidation write``).
    * - Stage work
      - With ``+gating_work``, in the ``half`` and ``workload`` power windows,
        a stage gate opens in at most as many cycles as its stage has work in
        the same window, a bank gate in at most as many as the bank is written,
        and a macro gate in at most as many as the macro is enabled.
    * - Gate list
-     - Every gate is a root gate, a macro gate or a stage or bank gate of the
-       table below. A gate of the table that the design does not have is
-       printed as absent (``GATING ABSENT``).
+     - At the first clock edge, every gate is a root gate, a macro gate or a
+       stage or bank gate of the table below. A gate of the table that the
+       design does not have is printed as absent (``GATING ABSENT``) at the
+       end of a power window.
+   * - Census
+     - At the first clock edge, the gates, macro clock pins, way macros and
+       isolation cells found match the monitors' own figures.
 
 A cycle of work is one in which the stage takes something, or in which one of
 its valid or state bits changes. Data registers count only through the event
@@ -546,23 +563,34 @@ nothing, for example at a restart.
 and runs ``idle``, ``half`` and ``workload`` with ``+clock_gating
 +gating_work``. It collects the three windows into
 ``build/tb/logs/gating-table.txt``, one line per gate with its open fraction in
-each window, and fails if a run fails or a window report is missing.
-``+clock_gating`` also fails the run unless monitors were found at 30 gates
-(five root gates, one in each of the 11 macro wrappers and 14 stage and bank
-gates), 13 macro clock
-pins (two on each register file) and 207 isolation cells (one on each data and
-id bit of ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``).
+each window, and fails if a run fails or a window report is missing. It also
+runs ``update`` with the same options, which has no power window but makes
+two duplicate invalidation writes for the way enable rule.
 ``+gating_work`` judges the stage work rule and fails a stage gate whose
 unit's work is not counted.
 
-The sign-off configuration lists ``idle`` and ``half`` with ``+clock_gating``
-as an extra bench, which its coverage check runs on the RTL and its mutant
-check on the flattened RTL. Without ``+gating_work`` the bounds are printed
-there and not judged, so the sign-off command keeps the idle, isolation, macro
-enable and gate list rules that its configuration was set up with. The gate,
+The census figures are set in ``tests/clock_gating/clock_monitors.sv``, not
+in the bench: 30 gates (five root gates, one in each of the 11 macro wrappers
+and 14 stage and bank gates), 13 macro clock pins (two on each register
+file), 8 way macros, and 207 isolation cells (one on each data and id bit of
+``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``). The isolation count
+follows the ports, but it is kept there with the others because the same
+monitors find the cells. A change of the gating structure is therefore made
+in the monitors alone. A monitor that
+binds to nothing leaves its count short and fails the census, and the bench
+fails any run with ``+clock_gating`` in which the census did not run, for
+example one built without the monitors.
+
+The sign-off configuration lists ``idle``, ``half`` and ``update`` with
+``+clock_gating`` as an extra bench, which its coverage check runs on the RTL
+and its mutant check on the flattened RTL. Without ``+gating_work`` the bounds
+are printed there and not judged, so the sign-off command keeps the idle,
+isolation, macro enable, way enable, gate list and census rules. The gate,
 macro and isolation monitors are bound by cell and macro type, so they also
-attach to the flattened RTL. The units are gone there, and the stage and bank
-gates are printed as not judged for want of a work count.
+attach to the flattened RTL, where the way macros keep their instance names
+(``g_narrow_way[K].u_way.u_macro``, ``g_wide_way[K].u_way.u_macro``). The
+units are gone there, and the stage and bank gates are printed as not judged
+for want of a work count.
 The bench itself never reaches inside the design, because the sign-off
 command does not allow it and runs the same bench on the synthesized and
 routed netlists. There the monitors are absent, the package stays empty and
@@ -663,6 +691,9 @@ the enable. Those stages have work in every cycle of both loaded windows (one
 lookup every other cycle sets and clears their valid bits), so an always-open
 gate there looks like the design's own.
 
+On commit 1cbd933, with the monitors' own counts and the way enable rule,
+the same 37 of the 38 gate cases fail and the same case survives.
+
 One case survives and stays in as a listed miss. In
 ``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch stopped
 or at a rewind, so the scan position moves only then, and the prefetcher
@@ -680,6 +711,37 @@ the write case every run (an entry's start does not follow), the checkpoint
 case the ``redirect``, ``override`` and ``update`` runs (a return after a
 restart goes to the wrong address).
 
+A case that checks a monitor rule other than a gate's names the text of the
+faults it must give (``# fault``) and the line it changes (``# when``)
+instead of a gate. It may change a copy of the monitors instead of the RTL,
+and it may name its own clock gating runs (``# runs``), each of which must
+then pass on the unchanged RTL. Four such cases stand beside the gate
+cases, and each fails as it must in ``make bench-gate-mutants`` on commit
+1cbd933:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Change
+     - First fault
+   * - ``gate_way_invalidation_reads``
+     - Every table write reads all eight ways (``write_reads_q`` loaded
+       with ones), as control mutant 91 leaves it
+     - ``update``: way macros enabled 11111111, written 00000010, cleared
+       00000010, which is no lookup, victim write, invalidation or sweep
+   * - ``gate_way_lookup_predict_off``
+     - ``predict_enable`` taken out of the lookup's way enable
+     - ``idle`` and ``update``: way macros read with predict_enable low
+   * - ``gate_census_gate_count``
+     - The expected gate count one higher
+     - ``idle``: clock monitors at 30 gates and 13 macro clock pins,
+       expected 31 and 13
+   * - ``gate_census_unbound_pin``
+     - The register files' write clock monitor not bound
+     - ``idle``: clock monitors at 30 gates and 11 macro clock pins,
+       expected 30 and 13
 
 Coverage of the design review
 =============================
@@ -773,7 +835,11 @@ takes, within the redirect latency limit.
 
 Whether an invalidation write also enables the ways that it does not clear
 cannot be seen at the ports, because their read data in the next cycle reaches
-no output.
+no output. Only the way enable rule of the clock gating runs sees it, in
+the two duplicate invalidation writes of the ``update`` run. The rule knows
+``predict_enable`` only from the model, so in the cycles between the sending
+of a control write that clears it and its acknowledgement a lookup may read
+the ways unjudged.
 
 
 Mutants
@@ -784,14 +850,19 @@ mutants over all modules and 20 more in control logic. The sign-off
 configuration lists the clock gating runs as an extra bench
 (``[[extra_bench]]`` with the bench's files,
 ``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
-+clock_gating`` and ``+test=half +clock_gating``), which counts for coverage
-and mutants on the RTL. With it the check caught 30 of 30 over all modules and
-18 of 20 in control logic in the ``make signoff-function`` run on commit
-363054d, the RTL with the stage and bank clock gates. The bench alone catches
-28 of 30 and 18 of 20, and the command counts only the bench at a release,
-where it must still catch 26 of 30 and 14 of 20. Before the three additions
-listed below, the same draw left 27 of 30 and 18 of 20 (26 of 30 by the bench
-alone).
++clock_gating``, ``+test=half +clock_gating`` and ``+test=update
++clock_gating``), which counts for coverage and mutants on the RTL. With it
+the check caught 30 of 30 over all modules and 18 of 20 in control logic in
+the ``make signoff-function`` run on commit 363054d, the RTL with the stage
+and bank clock gates. The bench alone catches 28 of 30 and 18 of 20, and the
+command counts only the bench at a release, where it must still catch 26 of
+30 and 14 of 20. Before the three additions listed below, the same draw left
+27 of 30 and 18 of 20 (26 of 30 by the bench alone).
+
+The same check on commit 1cbd933, which adds the ``update`` run with the way
+enable rule to the extra bench and leaves the RTL as it was, caught 30 of 30
+over all modules and 19 of 20 in control logic. The bench alone caught 27 of
+30 and 18 of 20 of that draw. Mutant 97 is the one survivor.
 
 .. list-table::
    :header-rows: 1
@@ -824,12 +895,14 @@ alone).
    * - 91 (control)
      - ``cmd_alt_next`` stuck at 1 as the condition of ``held_index <=
        alt_pc[10:3]``, in the logic of ``write_reads_q`` (``btb_lookup``)
-     - Survives, and no test at the ports can catch it. The register is then
-       never loaded, and it has no reset. The mutant runs start every
-       register at ones, and the loaded value differs from all ones only for
-       a duplicate invalidation write. There the mutant also enables the ways
-       that are not cleared, and their read data reaches no output (see the
-       limits above).
+     - Caught since commit 1cbd933 by the way enable rule in the ``update``
+       run with ``+clock_gating``, at both of its duplicate invalidation
+       writes (way macros enabled 11111111, written 00000010). The register
+       is never loaded and has no reset, and the mutant runs start every
+       register at ones, so every invalidation write also enables the ways
+       that it does not clear. Their read data reaches no output, so no test
+       at the ports can catch it (see the limits above), and the bench alone
+       still leaves it.
    * - 97 (control)
      - ``stage_valid | read_pending`` stuck at 0 at a restart, in the logic of
        ``stage_valid`` (``btb_fetch_queue``)
