@@ -416,6 +416,7 @@ package btb_ref_pkg;
     bit        resend_known;
     lookup_t   resend_expected;
     bit        resend_sent;
+    longint    override_credit_cycle;
     sent_entry_t override_entry;
 
     longint    set_change_cycle [SETS];
@@ -480,6 +481,7 @@ package btb_ref_pkg;
       superseded = 0;
       resend_pending = 0;
       resend_sent = 0;
+      override_credit_cycle = 0;
       forgive_cycle = cycle;
       entries = 0;
       exact_checks = 0;
@@ -794,6 +796,7 @@ package btb_ref_pkg;
       stack.depth_known = override_entry.depth_known_before;
       cut_path(position);
       resend_pending = 0;
+      override_credit_cycle = 0;
       lowest = taken ? int'(slot) : int'(slot) + 1;
       result = tables.lookup(override_entry.start, lowest);
       // the stack entries are not restored, so a return may now find another address
@@ -844,6 +847,13 @@ package btb_ref_pkg;
         restart_start = override_entry.start;
         restart_start_known = 1;
       end
+    endfunction
+
+    // A corrected copy waits for a credit only when fetch has kept the credits
+    // it owes, and its latency then counts from the first credit returned.
+    function void credit_returned(longint cycle);
+      if (override_credit_cycle == 0)
+        override_credit_cycle = cycle;
     endfunction
 
     function void note_redirect_latency(longint cycle, address_t start, int latency);
@@ -897,7 +907,7 @@ package btb_ref_pkg;
         resend_pending = 0;
         resend_sent = 1;
         first_after_restart = 1;
-        latency = int'(cycle - restart_cycle);
+        latency = int'(cycle - (override_credit_cycle > restart_cycle ? override_credit_cycle : restart_cycle));
         note_redirect_latency(cycle, start, latency);
         if (resend_known) begin
           exact_checks++;
