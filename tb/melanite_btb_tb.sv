@@ -258,6 +258,7 @@ module melanite_btb_tb;
   longint       flush_cycle;
   int           fetch_mode;
   int           credits_owed;
+  bit           credits_kept;
   longint       entries_sent;
   longint       credits_returned;
   longint       last_entry_cycle;
@@ -479,8 +480,10 @@ module melanite_btb_tb;
       end
     end
 
-    if (fq_credit === 1'b1)
+    if (fq_credit === 1'b1) begin
       credits_returned++;
+      board.credit_returned(cycle);
+    end
     if (trace && (redirect_transfer || override_transfer || fq_credit === 1'b1))
       $display("trace %0d: credit %b redirect %b id %0d target %h override %b id %0d slot %0d taken %b",
                cycle, fq_credit, redirect_transfer, redir_id, redir_target, override_transfer, ovr_id, ovr_slot, ovr_taken);
@@ -573,7 +576,7 @@ module melanite_btb_tb;
     end
 
     // drive
-    if (credits_owed > 0 && !core_in_reset) begin
+    if (credits_owed > 0 && !core_in_reset && !credits_kept) begin
       next_fq_credit = 1'b1;
       credits_owed--;
     end
@@ -1418,8 +1421,92 @@ module melanite_btb_tb;
     end
     if (board.redirects_dropped != 2 || board.overrides_dropped != 4)
       error($sformatf("%0d redirects and %0d overrides dropped, expected 2 and 4", board.redirects_dropped, board.overrides_dropped));
+
+    override_waiting_copy(two_branch_block);
     restart_at(loop_start());
     wait_cycles(200);
+  endtask
+
+  // Fetch keeps the credits it owes here, against its obligations, because a
+  // corrected copy can wait for a credit in no other way. The copy's queue read
+  // is issued 5 cycles after the override, so a redirect 6 or more cycles
+  // after it finds the read begun.
+  task automatic override_waiting_copy(address_t block);
+    localparam int TRIALS = 16;
+    bit [5:0] named;
+    longint   override_edge;
+    longint   redirect_edge;
+    longint   sent_edge;
+    bit       held_none;
+    int       reached;
+    int       read_begun;
+
+    reached = 0;
+    read_begun = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int distance;
+      int credit_delay;
+      distance = 5 + trial / 4;
+      credit_delay = trial % 4;
+
+      // fetch stops with the block at the reserve credit
+      restart_and_name(block, named);
+      fetch_mode = 0;
+      credits_kept = 1;
+      wait_cycles(16);
+      if (credits_held_view() != 1)
+        error($sformatf("waiting copy trial %0d: the block holds %0d credits, not the reserve", trial, credits_held_view()));
+
+      // the first correction takes the last credit
+      override_queue.push_back('{id: named, slot: 3'd2, taken: 1'b0});
+      wait_redirects();
+      wait_restart_done();
+      wait_cycles(2);
+      if (credits_held_view() != 0)
+        error($sformatf("waiting copy trial %0d: the block holds %0d credits after the first copy", trial, credits_held_view()));
+
+      // the second correction finds none
+      override_queue.push_back('{id: named, slot: 3'd5, taken: 1'b0});
+      wait_redirects();
+      override_edge = last_override_cycle;
+      held_none = 1;
+      for (longint now = override_edge + 1; now < override_edge + distance + credit_delay; now++) begin
+        @(negedge clk);
+        if (now >= override_edge + 4 && now < override_edge + distance && credits_held_view() != 0)
+          held_none = 0;
+        if (now == override_edge + distance - 2)
+          redirect_queue.push_back('{id: named, target: loop_start()});
+        if (now == override_edge + distance + credit_delay - 2)
+          credits_kept = 0;
+      end
+      wait_redirects();
+      redirect_edge = last_redirect_cycle;
+      if (redirect_edge != override_edge + distance)
+        error($sformatf("waiting copy trial %0d: redirect taken %0d cycles after the override, not %0d",
+                        trial, redirect_edge - override_edge, distance));
+      if (!board.resend_pending)
+        error($sformatf("waiting copy trial %0d: no corrected copy due after the redirect", trial));
+
+      // the copy comes first, then the redirect's entries
+      for (int waited = 0; board.resend_pending && waited < 100; waited++)
+        @(negedge clk);
+      if (board.resend_pending)
+        error($sformatf("waiting copy trial %0d: the corrected copy never came", trial));
+      sent_edge = cycle;
+      wait_restart_done();
+      if (held_none && !board.resend_pending) begin
+        reached++;
+        if (distance >= 6)
+          read_begun++;
+      end
+      $display("bench: waiting copy, redirect %0d cycles after the override, credit %0d after the redirect, copy %0d after the redirect",
+               distance, credit_delay, sent_edge - redirect_edge);
+      fetch_mode = 1;
+      wait_cycles(30);
+    end
+    $display("bench: %0d redirects named a corrected entry waiting to be sent (%0d with its read begun)", reached, read_begun);
+    if (reached != TRIALS)
+      error($sformatf("only %0d of %0d redirects found the corrected entry waiting", reached, TRIALS));
   endtask
 
   // wait until the requesters have received an entry with this id and start
