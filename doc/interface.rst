@@ -872,6 +872,23 @@ naming it is judged against the corrected contents. A redirect or an override
 cancels the queue read in flight only when the entry being read is younger
 than the named id, so a corrected entry whose read has begun is always sent.
 
+While fetch returns its credits as `Obligations of fetch`_ requires, the
+block holds at least one credit when an override's lookup disagrees, and the
+corrected copy is sent at once. Fetch then holds no entry older than the named
+one, because the requesters name only entries that fetch has passed on. The
+flush returns the credit of every entry it holds other than an old copy of the
+named entry, and the block sends nothing between the override and the end of
+its lookup. The copy waits for a credit only when fetch keeps credits that it
+owes.
+
+A redirect that names the entry while its copy waits for a credit keeps the
+order above. The copy is sent first, with the reserve credit, and the entries
+from ``redir_target`` follow it. The cycle in which fetch samples the copy is
+free, because it depends on how far the copy's queue read has gone, which the
+ports do not show. It must fall within the redirect latency limit, counted from
+the redirect's transfer or, if later, from the first edge after the override
+at which ``fq_credit`` is high.
+
 Redirect and override together
 ------------------------------
 
@@ -1235,7 +1252,9 @@ transferred to the edge at which fetch samples the resulting entry with
      - 6
      - Any credit count, fetch stalled or not, fetch returning credits as
        `Obligations of fetch`_ requires. When the redirect names an entry
-       waiting to be sent again, that entry counts as the first.
+       waiting to be sent again, that entry counts as the first, and where
+       fetch has kept credits that it owes, its count starts as
+       `Entry sent again`_ states.
    * - Lookups per cycle
      - 1
      - 1
