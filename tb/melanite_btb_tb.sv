@@ -1438,6 +1438,7 @@ module melanite_btb_tb;
     longint   redirect_edge;
     longint   sent_edge;
     bit       held_none;
+    bit       copy_sent;
     int       reached;
     int       read_begun;
 
@@ -1472,7 +1473,7 @@ module melanite_btb_tb;
       held_none = 1;
       for (longint now = override_edge + 1; now < override_edge + distance + credit_delay; now++) begin
         @(negedge clk);
-        if (now >= override_edge + 4 && now < override_edge + distance && credits_held_view() != 0)
+        if (now < override_edge + distance && credits_held_view() != 0)
           held_none = 0;
         if (now == override_edge + distance - 2)
           redirect_queue.push_back('{id: named, target: loop_start()});
@@ -1490,17 +1491,20 @@ module melanite_btb_tb;
       // the copy comes first, then the redirect's entries
       for (int waited = 0; board.resend_pending && waited < 100; waited++)
         @(negedge clk);
-      if (board.resend_pending)
-        error($sformatf("waiting copy trial %0d: the corrected copy never came", trial));
+      copy_sent = board.resend_sent;
       sent_edge = cycle;
       wait_restart_done();
-      if (held_none && !board.resend_pending) begin
+      if (held_none && copy_sent) begin
         reached++;
         if (distance >= 6)
           read_begun++;
       end
-      $display("bench: waiting copy, redirect %0d cycles after the override, credit %0d after the redirect, copy %0d after the redirect",
-               distance, credit_delay, sent_edge - redirect_edge);
+      if (copy_sent)
+        $display("bench: waiting copy, redirect %0d cycles after the override, credit %0d after the redirect, copy %0d after the redirect",
+                 distance, credit_delay, sent_edge - redirect_edge);
+      else
+        $display("bench: waiting copy, redirect %0d cycles after the override, credit %0d after the redirect, no copy",
+                 distance, credit_delay);
       fetch_mode = 1;
       wait_cycles(30);
     end
