@@ -49,9 +49,11 @@ packet with its cycle.
        held entry ``x`` with ``(x - r) mod 64 < 32``. At the edge that
        transfers a redirect or an override, and at the next one, it drops
        every entry younger than the named id. It returns a credit for each
-       entry that leaves, one per cycle. It passes on one entry per cycle, one
-       every other cycle, or none. It holds nothing after a core reset and
-       flushes its buffer when the block enters ``mbist`` mode.
+       entry that leaves, one per cycle, except in the last phase of the
+       ``override`` run, where it keeps them for a few cycles at a time. It
+       passes on one entry per cycle, one every other cycle, or none. It
+       holds nothing after a core reset and flushes its buffer when the
+       block enters ``mbist`` mode.
    * - Instruction cache
      - Takes probes always, or on random cycles in the ``half``,
        ``redirect``, ``ring``, ``window`` and ``mixed`` runs and in the
@@ -163,7 +165,9 @@ Checks made in every run:
    * - Redirect latency
      - At most 6 cycles from the transfer of the redirect to its first entry,
        whatever the credit count. A corrected entry sent ahead of the
-       redirect counts as the first.
+       redirect counts as the first. Where fetch has kept its credits, that
+       entry is timed from the first credit after the override when that
+       comes later.
    * - Ready outputs
      - Ready outputs, ``fq_valid`` and ``pf_valid`` low from 4 cycles after
        ``rst_n`` falls or ``mbist_mode`` rises until the sweep has ended. The
@@ -240,7 +244,14 @@ Runs
        override naming an id never sent, and a redirect and an override in one
        cycle in four pairings (older redirect, older disagreeing override,
        equal ids, older agreeing override). Two redirects and four overrides
-       must be dropped.
+       must be dropped. Last, 16 trials in which fetch stops at the reserve
+       credit and keeps the credits it owes: an override corrects the block
+       with branches at slots 2 and 5 and its copy takes the last credit, a
+       second override of the same entry disagrees and its copy waits, and a
+       redirect names the entry 5 to 8 cycles after the second override, with
+       the credits returned 0 to 3 cycles after the redirect. Every trial
+       must find the copy waiting, and the run prints the count and how many
+       found its queue read begun.
    * - ``update``
      - Allocation into the narrowest way and invalid ways first, a duplicate
        then an allocation into the invalidated way, ``TABLE_WRITE_COUNT``
@@ -766,10 +777,26 @@ just after an override of it may find the override's lookup done or not, so
 the model accepts the corrected copy ahead of the redirect's entries or no
 corrected copy at all.
 
-The cycle at which a corrected entry is sent is not checked when a redirect
-or an override names it while its queue read is in flight or waits in the
-stage register. The interface allows that entry one cycle more than the design
-takes, within the redirect latency limit.
+A corrected entry waits for a credit only while fetch keeps credits that it
+owes. With a temporary monitor on the queue, every disagreeing override in the
+twelve runs found the block holding a credit at the end of its lookup, except
+in the last phase of the ``override`` run, which keeps fetch's credits to
+reach the case. The interface leaves free the cycle in which a redirect's
+waiting copy is sent, so that phase holds the copy to the order of entries and
+to the redirect latency limit counted from the later of the redirect and the
+first credit after the override. Whether the copy's queue read had begun is
+inferred from the redirect's distance to the override, as the specification's
+schedule gives it, and the same monitor confirmed the three states in the 16
+trials: not read at 5 cycles, read in flight at 6, and the word in the stage
+register at 7 and 8. A trial counts only when the copy arrives, so a design
+whose lookup took longer would fail the count rather than skip the case.
+
+The phase was seen to fail on two copies of the RTL changed in the build
+folder. With ``keeps_resend`` held at 0 the redirect drops the waiting copy,
+and the count falls to 0 of 16. The model alone accepts that, as it accepts
+no copy for an override whose lookup the redirect abandoned. With the copy
+held back 7 cycles after the redirect, every trial fails the latency limit
+(8 to 11 cycles).
 
 Whether an invalidation write also enables the ways that it does not clear
 cannot be seen at the ports, because their read data in the next cycle reaches
@@ -833,13 +860,16 @@ alone).
    * - 97 (control)
      - ``stage_valid | read_pending`` stuck at 0 at a restart, in the logic of
        ``stage_valid`` (``btb_fetch_queue``)
-     - Survives. It acts only when a redirect names an entry whose corrected
-       copy waits to be sent again after an override (``keeps_resend``).
-       From the RTL, the copy is then read again and sent one cycle later,
-       which the interface allows (see the limits above), so a test that
-       fails it would reject a design that meets the interface. No run
-       reaches that case yet: with a temporary monitor on the queue, no
-       restart in the ``override``, ``window`` and ``mixed`` runs found a
-       corrected copy waiting. In the ``override`` run every disagreeing
-       verdict found the block holding at least one credit, so the copy was
-       sent at once. This case is open.
+     - Survives, because the interface leaves its effect free (see the
+       limits above). It acts only when a redirect names an entry whose
+       corrected copy waits to be sent again (``keeps_resend``). The last
+       phase of the ``override`` run reaches that case in all 16 trials, 12
+       of them with the copy's read begun. The design sends the copy 3
+       cycles after the redirect when the read has begun and 4 when it has
+       not, or 2 cycles after the first credit when that is later. The
+       mutant drops the word and reads it again, so in the 6 trials with the
+       read begun and the credit back 0 or 1 cycle after the redirect it
+       sends the copy 4 cycles after the redirect. Both meet the interface,
+       so a test that caught the mutant would reject a design that meets it.
+       The sign-off command's function draw on commit 5238dc0 catches 30 of
+       30 and 18 of 20, with survivors 91 and 97 as before.
