@@ -32,7 +32,7 @@ signoff-early: placed
 
 # the project's own checks of the routed design
 layout-checks: clock-report clock-report-selftest cell-figures cell-figures-selftest scan-shift scan-shift-selftest \
-  power-ratios power-ratios-selftest views-check views-check-selftest
+  power-ratios power-ratios-selftest power-budget-selftest views-check views-check-selftest
 
 # the whole sign-off on the routed design, and the project's own checks, each run
 # whatever the others give

@@ -187,11 +187,12 @@ power-figures-selftest: $(POWER_FIGURES)/quiet.log
 	grep -q 'not more than 2000' $(POWER_SELFTEST)/cut_long.out
 	@echo "pass power-figures-selftest (the bad reports, activity files, windows and comparison fail as they must)"
 
-# The example budget carries the group figures of layout F4 (run PW7) as
-# placeholders. Without a group's row, with a row of no group, with an
-# unparsed line or with zero budgets the comparison must fail.
-POWER_BUDGET_EXAMPLE := tests/power/budget_example.txt
+# The example budget is the layout's own measured group table, written by the
+# comparison itself, so that it follows any change of the clock gating
+# structure. It must pass, and without a group's row, with a row of no group,
+# with an unparsed line or with zero budgets the comparison must fail.
 POWER_BUDGET_TEST := $(POWER_WORK)/selftest/budget
+POWER_BUDGET_EXAMPLE := $(POWER_BUDGET_TEST)/measured.txt
 
 define power_budget_case
 	! python3 scripts/power_groups.py --budget $(POWER_BUDGET_TEST)/$(1).txt $(POWER_NETLIST) \
@@ -202,10 +203,11 @@ endef
 power-budget-selftest:
 	rm -rf $(POWER_BUDGET_TEST)
 	mkdir -p $(POWER_BUDGET_TEST)
+	python3 scripts/power_groups.py --write-budget $(POWER_BUDGET_EXAMPLE) $(POWER_NETLIST) \
+	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/measured.out 2>&1
 	python3 scripts/power_groups.py --budget $(POWER_BUDGET_EXAMPLE) $(POWER_NETLIST) \
-	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/example.out 2>&1 || true
-	! grep 'POWER GROUPS FAIL' $(POWER_BUDGET_TEST)/example.out
-	grep 'POWER BUDGET' $(POWER_BUDGET_TEST)/example.out
+	  $(addprefix $(POWER_WORK)/gl/quiet/instances_,workload.txt half.txt idle.txt) > $(POWER_BUDGET_TEST)/example.out 2>&1
+	grep 'POWER BUDGET PASS' $(POWER_BUDGET_TEST)/example.out
 	grep -v '^logic |' $(POWER_BUDGET_EXAMPLE) > $(POWER_BUDGET_TEST)/no_row.txt
 	$(call power_budget_case,no_row,has no row for the group logic)
 	{ cat $(POWER_BUDGET_EXAMPLE); echo 'clock, no such branch | 0.1 | 0.1'; } > $(POWER_BUDGET_TEST)/no_group.txt
@@ -214,4 +216,4 @@ power-budget-selftest:
 	$(call power_budget_case,unparsed,unparsed line)
 	sed -E 's/[0-9]+\.[0-9]+/0.0/g' $(POWER_BUDGET_EXAMPLE) > $(POWER_BUDGET_TEST)/zero.txt
 	$(call power_budget_case,zero,POWER BUDGET FAIL)
-	@echo "pass power-budget-selftest (the example budget is compared, and the bad budgets fail as they must)"
+	@echo "pass power-budget-selftest (the measured budget passes, and the bad budgets fail as they must)"

@@ -142,16 +142,34 @@ def compare_budget(path, totals):
     return 0
 
 
+def write_budget(path, totals):
+    lines = ["# measured full-load and half-load group figures, written by power_groups.py --write-budget",
+             "#", "# group | full mW | half mW"]
+    for label, row in sorted(totals.items(), key=lambda item: -item[1][1]):
+        lines.append(f"{label} | {row[1]:.4f} | {row[2]:.4f}")
+    sums = [sum(row[index] for row in totals.values()) for index in (1, 2)]
+    lines.append(f"standard cells | {sums[0]:.4f} | {sums[1]:.4f}")
+    try:
+        with open(path, "w") as output:
+            output.write("\n".join(lines) + "\n")
+    except OSError as error:
+        fail(f"cannot write {path}: {error}")
+
+
 def main():
     arguments = sys.argv[1:]
     budget = None
-    if arguments[:1] == ["--budget"]:
+    measured_budget = None
+    while arguments[:1] in (["--budget"], ["--write-budget"]):
         if len(arguments) < 2:
-            fail("--budget names no file")
-        budget = arguments[1]
+            fail(f"{arguments[0]} names no file")
+        if arguments[0] == "--budget":
+            budget = arguments[1]
+        else:
+            measured_budget = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 1 + len(RUNS):
-        fail("usage: power_groups.py [--budget FILE] NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
+        fail("usage: power_groups.py [--budget FILE] [--write-budget FILE] NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
     cells, driven, loads = read_netlist(arguments[0])
     power = {run: read_power(path) for run, path in zip(RUNS, arguments[1:])}
     for run in RUNS:
@@ -235,6 +253,8 @@ def main():
         print(f"{label:40} {row[0]:6d} " + " ".join(f"{value:9.4f}" for value in row[1:]) + ratio)
     sums = [sum(row[index] for row in totals.values()) for index in range(1, len(RUNS) + 1)]
     print(f"{'standard cells':40} {len(group):6d} " + " ".join(f"{value:9.4f}" for value in sums))
+    if measured_budget:
+        write_budget(measured_budget, totals)
     if budget:
         return compare_budget(budget, totals)
     return 0
