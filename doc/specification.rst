@@ -238,8 +238,9 @@ These follow from the RTL and are consistent with the interface document.
   entry is committed only when it is sent, which keeps the link at one entry
   per cycle after a stall.
 * When a redirect names an entry that waits to be sent again after an
-  override, both that entry and the redirect's first entry may use the
-  reserve credit.
+  override, that entry is sent first and may use the reserve credit. The
+  reserve is then spent, so the redirect's first entry waits for credits as
+  an ordinary entry.
 * A way update copies the head of the update queue and pops it when its LRU
   read is issued, so 8 updates wait while a ninth is in progress. The
   duplicate invalidation is the next table-write cycle, two cycles after the

@@ -1114,8 +1114,8 @@ module melanite_btb_tb;
     watch(1);
     wait_entry_count(200);
 
-    // lookups with prediction off open the stage L gate, while every way macro
-    // stays disabled and must see no clock edge. each change of the enable is
+    // lookups with prediction off leave every way macro disabled, and a
+    // disabled way must see no clock edge. each change of the enable is
     // followed by a restart once it has settled, so that the model checks the
     // entries on both sides.
     set_control(1'b0, board.prefetch_enable);
