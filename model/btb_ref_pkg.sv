@@ -18,6 +18,15 @@ package btb_ref_pkg;
   // after the request that discards it is taken.
   localparam int PROBE_DISCARD_CYCLES = 8;
 
+  // An entry is probed within 2k + 3 counted cycles of its send, for the k
+  // entries that the prefetcher still has to consider up to and including it.
+  localparam int PROBE_FILTER_DEPTH = 16;
+  localparam int PROBE_CYCLES_PER_ENTRY = 2;
+  localparam int PROBE_PIPELINE_CYCLES = 3;
+
+  // an exempt entry may still be probed, so its line is looked for this long
+  localparam int PROBE_EXEMPT_WAIT = 200;
+
   typedef bit [45:0] address_t;
   typedef bit [1:0] branch_kind_t;
 
@@ -367,6 +376,38 @@ package btb_ref_pkg;
   typedef enum int {RESTART_NONE, RESTART_REDIRECT, RESTART_OVERRIDE} restart_kind_t;
   typedef enum int {DECISION_OPEN, DECISION_AGREE, DECISION_DISAGREE} decision_t;
 
+  typedef enum int {PROBE_REQUIRED, PROBE_DISCARDED, PROBE_LEFT_WINDOW, PROBE_PASSED, PROBE_PREFETCH_OFF} probe_exempt_t;
+
+  // a sent entry, or a restart at which lines of discarded entries may be skipped
+  typedef struct {
+    bit            restart;
+    bit [39:0]     line;
+    bit [5:0]      id;
+    longint        cycle;
+    longint        counted;
+    int            visible;
+    longint        number;
+    longint        oldest_number;
+    probe_exempt_t exempt;
+    bit            left;
+    longint        left_counted;
+    bit            after_restart;
+    int            skip_below;
+    int            seen_before;
+    bit            skip_one_more;
+    bit            offer_at_second;
+    bit            settled;
+  } probe_item_t;
+
+  typedef struct {
+    bit [39:0] line;
+    longint    visible_cycle;
+    bit        taken;
+    longint    taken_cycle;
+    longint    taken_counted;
+    int        item;
+  } probe_offer_t;
+
   class btb_scoreboard;
     btb_table        tables;
     btb_return_stack stack;
@@ -427,6 +468,35 @@ package btb_ref_pkg;
     longint    seen_line_cycle [bit [39:0]];
     longint    forgive_cycle;
 
+    // Lines probed in order against the entries sent. Each state is the
+    // position in probe_offers of the next probe that the entries judged so
+    // far leave unexplained, and more than one state stands where the ports
+    // cannot tell two histories apart.
+    probe_item_t  probe_items [$];
+    probe_offer_t probe_offers [$];
+    int           probe_next;
+    int           probe_states [$];
+    int           probe_latest_restart;
+    longint       probe_counted;
+    longint       probe_rewind_cycle;
+    bit           probe_valid_last;
+    bit           probe_taken_last;
+    bit           probe_off;
+    bit           probe_control_open;
+    int           probe_enable_prefix;
+    longint       probe_enable_cycle;
+    longint       probe_next_cycle;
+
+    int unsigned  probe_judged;
+    int unsigned  probe_in_time;
+    int unsigned  probe_filtered;
+    int unsigned  probe_exempt_discarded;
+    int unsigned  probe_exempt_window;
+    int unsigned  probe_exempt_off;
+    int unsigned  probe_skipped;
+    int unsigned  probe_missed;
+    int           probe_margin_min;
+
     int unsigned errors;
     int unsigned entries;
     int unsigned exact_checks;
@@ -445,6 +515,15 @@ package btb_ref_pkg;
       stack = new();
       errors = 0;
       core_reset(0);
+      probe_judged = 0;
+      probe_in_time = 0;
+      probe_filtered = 0;
+      probe_exempt_discarded = 0;
+      probe_exempt_window = 0;
+      probe_exempt_off = 0;
+      probe_skipped = 0;
+      probe_missed = 0;
+      probe_margin_min = 1000;
     endfunction
 
     function void fail(longint cycle, string message);
@@ -465,6 +544,10 @@ package btb_ref_pkg;
       probe_history.delete();
       probe_pending_cycle.delete();
       seen_line_cycle.delete();
+      probe_clear();
+      probe_off = 0;
+      probe_control_open = 0;
+      probe_enable_prefix = 0;
       foreach (set_change_cycle[set])
         set_change_cycle[set] = -1000000;
       predict_enable = 1;
@@ -506,6 +589,7 @@ package btb_ref_pkg;
       resend_sent = 0;
       forgive_cycle = cycle;
       tables.forget();
+      probe_clear();
     endfunction
 
     // leaving mbist mode sweeps the tables and waits for a redirect
@@ -526,6 +610,8 @@ package btb_ref_pkg;
     // a CONTROL write takes effect in the core before its answer returns, and
     // both settings are allowed from the moment it is sent
     function void control_sent(longint cycle, bit predict, bit prefetch);
+      if (prefetch != prefetch_enable || !prefetch)
+        probe_control_change(prefetch);
       enable_change_cycle = cycle;
       if (predict != predict_enable)
         stack.forget();
@@ -534,6 +620,7 @@ package btb_ref_pkg;
     endfunction
 
     function void set_control(longint cycle, bit predict, bit prefetch);
+      probe_control_done(cycle, prefetch);
       if (predict != predict_enable || prefetch != prefetch_enable)
         enable_change_cycle = cycle;
       if (predict != predict_enable)
@@ -1177,6 +1264,411 @@ package btb_ref_pkg;
 
     function void forgive_probes(longint cycle);
       forgive_cycle = cycle + PROBE_DISCARD_CYCLES;
+    endfunction
+
+    // probe order and deadline
+
+    function void probe_clear();
+      probe_items.delete();
+      probe_offers.delete();
+      probe_next = 0;
+      probe_states.delete();
+      probe_states.push_back(0);
+      probe_latest_restart = -1;
+      probe_rewind_cycle = -10;
+      probe_valid_last = 0;
+      probe_taken_last = 0;
+    endfunction
+
+    function void probe_exempt_pending(probe_exempt_t reason);
+      for (int index = probe_next; index < probe_items.size(); index++)
+        if (!probe_items[index].restart && probe_items[index].exempt == PROBE_REQUIRED)
+          probe_items[index].exempt = reason;
+    endfunction
+
+    // The prefetcher drops what waits when prefetch_enable falls and starts from
+    // the newest entry written when it rises. The bench sees neither moment,
+    // so the whole write and, after an enable, the entries sent before the
+    // next restart (at most a queue's worth) are exempt.
+    function void probe_control_change(bit prefetch);
+      probe_control_open = 1;
+      if (!prefetch)
+        probe_exempt_pending(PROBE_PREFETCH_OFF);
+    endfunction
+
+    function void probe_control_done(longint cycle, bit prefetch);
+      if (!prefetch) begin
+        probe_exempt_pending(PROBE_PREFETCH_OFF);
+        probe_off = 1;
+      end
+      else if (probe_off || probe_control_open) begin
+        probe_off = 0;
+        probe_enable_prefix = QUEUE_DEPTH;
+        probe_enable_cycle = cycle;
+      end
+      probe_control_open = 0;
+    endfunction
+
+    // called after entry_observed, so restart still pending means the entry
+    // left the block before it saw the latest request
+    function void probe_entry_sent(longint cycle, address_t start, bit [5:0] id);
+      probe_item_t item;
+      bit          early;
+      item.restart = 0;
+      item.line = line_of(start);
+      item.id = id;
+      item.cycle = cycle;
+      item.counted = probe_counted;
+      item.visible = probe_offers.size();
+      item.number = sent_total - 1;
+      item.oldest_number = live.size() > 0 ? live[0].send_number : item.number;
+      item.exempt = PROBE_REQUIRED;
+      item.left = 0;
+      item.left_counted = 0;
+      item.after_restart = 0;
+      item.skip_below = 0;
+      item.seen_before = 0;
+      item.skip_one_more = 0;
+      item.offer_at_second = 0;
+      item.settled = 0;
+      early = restart != RESTART_NONE;
+      if (early && !(resend_sent && id == resend_id && start == resend_start))
+        item.exempt = PROBE_DISCARDED;
+      if (probe_off || probe_control_open || probe_enable_prefix > 0) begin
+        item.exempt = PROBE_PREFETCH_OFF;
+        if (probe_enable_prefix > 0)
+          probe_enable_prefix--;
+      end
+      if (early && probe_latest_restart >= probe_next) begin
+        probe_items.insert(probe_latest_restart, item);
+        probe_latest_restart++;
+      end
+      else begin
+        if (early)
+          item.exempt = PROBE_DISCARDED;
+        probe_items.push_back(item);
+      end
+
+      // entries pushed out of the live window
+      for (int index = probe_next; index < probe_items.size(); index++)
+        if (!probe_items[index].restart && !probe_items[index].left && probe_items[index].number < retired_below) begin
+          probe_items[index].left = 1;
+          probe_items[index].left_counted = probe_counted;
+        end
+    endfunction
+
+    // an accepted redirect or override that names a live id
+    function void probe_restart(longint cycle);
+      probe_item_t item;
+      longint      kept;
+      if (restart == RESTART_NONE || restart_cycle != cycle)
+        return;
+      kept = path.size() > 0 ? path[path.size() - 1].send_number : -1;
+      for (int index = probe_next; index < probe_items.size(); index++) begin
+        if (probe_items[index].restart)
+          continue;
+        if (probe_items[index].number > kept && probe_items[index].exempt == PROBE_REQUIRED)
+          probe_items[index].exempt = PROBE_DISCARDED;
+        else
+          probe_items[index].after_restart = 1;
+      end
+      item.restart = 1;
+      item.line = '0;
+      item.id = '0;
+      item.cycle = cycle;
+      item.counted = probe_counted;
+      item.visible = 0;
+      item.number = -1;
+      item.oldest_number = live.size() > 0 ? live[0].send_number : sent_total;
+      item.exempt = PROBE_REQUIRED;
+      item.left = 0;
+      item.left_counted = 0;
+      item.after_restart = 0;
+      item.skip_below = 0;
+      item.seen_before = 0;
+      item.skip_one_more = 0;
+      item.offer_at_second = 0;
+      item.settled = 0;
+      probe_latest_restart = probe_items.size();
+      probe_items.push_back(item);
+      probe_rewind_cycle = cycle;
+      if (cycle > probe_enable_cycle && !probe_off && !probe_control_open)
+        probe_enable_prefix = 0;
+    endfunction
+
+    // Lines loaded before the rewind that the entries up to the restart do not
+    // explain belong to discarded entries. Those are the probes offered by
+    // edge d + 3 of a request taken at edge d, and one more when a probe was
+    // still offered at d + 2: the line held behind it, offered two edges after
+    // its transfer, may be old or new.
+    function void probe_settle_restarts(longint cycle, bit valid);
+      for (int index = probe_next; index < probe_items.size(); index++) begin
+        longint request;
+        int     held;
+        if (!probe_items[index].restart || probe_items[index].settled)
+          continue;
+        request = probe_items[index].cycle;
+        if (cycle == request + 2) begin
+          probe_items[index].offer_at_second = valid;
+          probe_items[index].seen_before = probe_offers.size();
+        end
+        if (cycle == request + 3) begin
+          probe_items[index].skip_below = probe_offers.size();
+          probe_items[index].settled = !probe_items[index].offer_at_second;
+        end
+        else if (cycle > request + 3) begin
+          held = probe_items[index].skip_below - 1;
+          if (probe_offers[held].taken && cycle >= probe_offers[held].taken_cycle + 2) begin
+            probe_items[index].skip_one_more = probe_offers.size() > probe_items[index].skip_below
+              && probe_offers[probe_items[index].skip_below].visible_cycle == probe_offers[held].taken_cycle + 2;
+            probe_items[index].settled = 1;
+          end
+        end
+      end
+    endfunction
+
+    // each edge, after the entries and requests of the edge
+    function void probe_edge(longint cycle, bit running, bit valid, bit ready, bit [39:0] line);
+      bit counts;
+      if (valid && (!probe_valid_last || probe_taken_last)) begin
+        probe_offer_t offer;
+        offer.line = line;
+        offer.visible_cycle = cycle;
+        offer.taken = 0;
+        offer.taken_cycle = 0;
+        offer.taken_counted = 0;
+        offer.item = 1 << 30;
+        probe_offers.push_back(offer);
+        for (int index = probe_next; index < probe_items.size(); index++)
+          if (!probe_items[index].restart && probe_items[index].cycle == cycle)
+            probe_items[index].visible = probe_offers.size();
+      end
+
+      // a cycle counts when the prefetcher can move: prefetch on, no stall on
+      // the probe link, no rewind and no override in progress
+      counts = running && prefetch_enable && !probe_off && !probe_control_open && !(valid && !ready)
+               && cycle != probe_rewind_cycle + 1 && restart != RESTART_OVERRIDE;
+      if (counts)
+        probe_counted++;
+      if (valid && ready) begin
+        probe_offers[probe_offers.size() - 1].taken = 1;
+        probe_offers[probe_offers.size() - 1].taken_cycle = cycle;
+        probe_offers[probe_offers.size() - 1].taken_counted = probe_counted;
+      end
+      probe_valid_last = valid;
+      probe_taken_last = valid && ready;
+
+      probe_settle_restarts(cycle, valid);
+      probe_next_cycle = cycle;
+      while (probe_next < probe_items.size() && probe_step(cycle))
+        probe_next++;
+    endfunction
+
+    function bit probe_filter_holds(int position, bit [39:0] line);
+      for (int index = position - 1; index >= 0 && index >= position - PROBE_FILTER_DEPTH; index--)
+        if (probe_offers[index].line == line)
+          return 1;
+      return 0;
+    endfunction
+
+    // entries still to be considered at the send: the live ones after the
+    // entry of the last line offered by then
+    function int probe_limit(int index, int position);
+      int from;
+      int count;
+      int steps;
+      if (probe_items[index].visible > position)
+        return PROBE_PIPELINE_CYCLES;
+      from = probe_items[index].visible > 0 ? probe_offers[probe_items[index].visible - 1].item : -1;
+      count = 0;
+      steps = 0;
+      for (int other = index; other > from && count < LIVE_WINDOW && steps < 4 * QUEUE_DEPTH; other--) begin
+        steps++;
+        if (!probe_items[other].restart && probe_items[other].number >= probe_items[index].oldest_number
+            && probe_items[other].number <= probe_items[index].number)
+          count++;
+      end
+      return PROBE_CYCLES_PER_ENTRY * count + PROBE_PIPELINE_CYCLES;
+    endfunction
+
+    function probe_exempt_t probe_exemption(int index, int position, int limit);
+      if (probe_items[index].exempt != PROBE_REQUIRED)
+        return probe_items[index].exempt;
+      if (probe_items[index].left && probe_items[index].left_counted - probe_items[index].counted <= limit)
+        return PROBE_LEFT_WINDOW;
+      if (probe_items[index].after_restart && probe_behind(index, position))
+        return PROBE_PASSED;
+      return PROBE_REQUIRED;
+    endfunction
+
+    // A restart that finds the prefetcher behind the live window moves it to
+    // the first entry written after the rewind. It was not behind when a line
+    // loaded before the rewind came from the oldest live entry or a later one.
+    function bit probe_behind(int index, int position);
+      for (int other = index + 1; other < probe_items.size(); other++) begin
+        int seen;
+        int last;
+        if (!probe_items[other].restart || probe_next_cycle < probe_items[other].cycle + 2)
+          continue;
+        seen = probe_items[other].seen_before;
+        if (seen > position)
+          continue;
+        if (seen == 0)
+          return 1;
+        last = probe_offers[seen - 1].item;
+        if (last >= probe_items.size() || probe_items[last].restart
+            || probe_items[last].number < probe_items[other].oldest_number)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function void probe_skip(int from, int to, bit count);
+      for (int index = from; index < to; index++) begin
+        if (probe_offers[index].item > probe_next)
+          probe_offers[index].item = probe_next;
+        if (count)
+          probe_skipped++;
+      end
+    endfunction
+
+    function void probe_keep(ref int states [$], input int position);
+      foreach (states[index])
+        if (states[index] == position)
+          return;
+      states.push_back(position);
+    endfunction
+
+    // judge the next item in every state, or wait
+    function bit probe_step(longint cycle);
+      probe_item_t   item;
+      int            next_states [$];
+      bit            probed;
+      bit            filtered;
+      probe_exempt_t exempt;
+      int            margin;
+      string         reason;
+
+      item = probe_items[probe_next];
+      if (item.restart) begin
+        if (!item.settled)
+          return 0;
+        if (probe_next == probe_latest_restart && restart != RESTART_NONE && cycle <= item.cycle + QUEUE_DEPTH)
+          return 0;
+        foreach (probe_states[index]) begin
+          int position;
+          position = probe_states[index];
+          if (position < item.skip_below) begin
+            probe_skip(position, item.skip_below, index == 0);
+            probe_keep(next_states, item.skip_below);
+          end
+          else begin
+            probe_keep(next_states, position);
+          end
+          if (item.skip_one_more && position <= item.skip_below) begin
+            probe_skip(item.skip_below, item.skip_below + 1, 0);
+            probe_keep(next_states, item.skip_below + 1);
+          end
+        end
+        probe_states = next_states;
+        return 1;
+      end
+
+      // wait while some state can neither place the entry nor give it up
+      foreach (probe_states[index]) begin
+        int position;
+        int limit;
+        position = probe_states[index];
+        limit = probe_limit(probe_next, position);
+        if (probe_filter_holds(position, item.line))
+          continue;
+        if (position < probe_offers.size() && (probe_offers[position].taken || probe_offers[position].line != item.line))
+          continue;
+        if (probe_counted - item.counted > limit)
+          continue;
+        if (probe_exemption(probe_next, position, limit) != PROBE_REQUIRED && cycle > item.cycle + PROBE_EXEMPT_WAIT)
+          continue;
+        return 0;
+      end
+
+      probed = 0;
+      filtered = 0;
+      exempt = PROBE_REQUIRED;
+      margin = 1 << 30;
+      reason = "";
+      foreach (probe_states[index]) begin
+        int            position;
+        int            limit;
+        probe_exempt_t state_exempt;
+        position = probe_states[index];
+        limit = probe_limit(probe_next, position);
+        state_exempt = probe_exemption(probe_next, position, limit);
+        if (probe_filter_holds(position, item.line)) begin
+          filtered = 1;
+          probe_keep(next_states, position);
+          continue;
+        end
+        if (position < probe_offers.size() && probe_offers[position].taken && probe_offers[position].line == item.line) begin
+          int used;
+          used = position < item.visible ? 0 : int'(probe_offers[position].taken_counted - item.counted);
+          if (used <= limit) begin
+            probed = 1;
+            if (limit - used < margin)
+              margin = limit - used;
+            if (probe_offers[position].item > probe_next)
+              probe_offers[position].item = probe_next;
+            probe_keep(next_states, position + 1);
+          end
+          else if (reason == "") begin
+            reason = $sformatf("taken at cycle %0d, %0d counted cycles after the send, limit %0d",
+                               probe_offers[position].taken_cycle, used, limit);
+          end
+        end
+        else if (reason == "") begin
+          if (position < probe_offers.size())
+            reason = $sformatf("the next probe is line %h at cycle %0d, and the line is not among the 16 before it",
+                               probe_offers[position].line, probe_offers[position].visible_cycle);
+          else
+            reason = $sformatf("not probed within %0d counted cycles", limit);
+        end
+        if (state_exempt != PROBE_REQUIRED) begin
+          exempt = state_exempt;
+          probe_keep(next_states, position);
+        end
+      end
+
+      // where the states disagree, the entry is counted once, in this order
+      probe_judged++;
+      if (probed && margin < probe_margin_min)
+        probe_margin_min = margin;
+      if (filtered) begin
+        probe_filtered++;
+      end
+      else if (probed) begin
+        probe_in_time++;
+      end
+      else if (exempt == PROBE_DISCARDED) begin
+        probe_exempt_discarded++;
+      end
+      else if (exempt == PROBE_LEFT_WINDOW || exempt == PROBE_PASSED) begin
+        probe_exempt_window++;
+      end
+      else if (exempt == PROBE_PREFETCH_OFF) begin
+        probe_exempt_off++;
+      end
+      if (next_states.size() == 0) begin
+        probe_missed++;
+        fail(cycle, $sformatf("line %h of entry id %0d sent at cycle %0d: %s", item.line, item.id, item.cycle, reason));
+        return 1;
+      end
+      probe_states = next_states;
+      return 1;
+    endfunction
+
+    function void probe_report();
+      $display("bench: probe check judged %0d sent entries: %0d probed in time, %0d among the last 16 probes, exempt %0d discarded, %0d past the live window, %0d around a prefetch change; %0d missed; %0d probes of discarded entries passed over; least margin %0d cycles",
+               probe_judged, probe_in_time, probe_filtered, probe_exempt_discarded, probe_exempt_window, probe_exempt_off,
+               probe_missed, probe_skipped, probe_margin_min);
     endfunction
   endclass
 

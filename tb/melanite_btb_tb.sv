@@ -442,6 +442,7 @@ module melanite_btb_tb;
         $display("trace %0d: entry id %0d start %h end %0d taken %0d, credits %0d, fetch holds %0d",
                  cycle, fq_id, fq_start, fq_end_slot, fq_taken, held_view, fetch_buffer.size());
       board.entry_observed(cycle, fq_start, fq_end_slot, fq_taken, fq_id, first);
+      board.probe_entry_sent(cycle, fq_start, fq_id);
       if (held_view < 1)
         error($sformatf("entry id %0d sent with no credit held", fq_id));
       else if (held_view < 2 && !first)
@@ -490,6 +491,7 @@ module melanite_btb_tb;
       board.requests_accepted(cycle,
                               redirect_transfer, redir_id, redir_target,
                               override_transfer, ovr_id, ovr_slot, ovr_taken);
+      board.probe_restart(cycle);
       flush_ids.delete();
       if (redirect_transfer)
         flush_ids.push_back(redir_id);
@@ -536,6 +538,8 @@ module melanite_btb_tb;
         $display("trace %0d: probe %h", cycle, pf_line);
       probes_seen++;
     end
+    board.probe_edge(cycle, !core_in_reset && !in_mbist && !awaiting_ready,
+                     pf_valid === 1'b1 && !core_in_reset && !in_mbist, pf_ready === 1'b1, pf_line);
 
     // progress: a running fetch must keep receiving entries
     if (watch_progress && fetch_mode != 0 && cycle - last_entry_cycle > 200) begin
@@ -623,7 +627,7 @@ module melanite_btb_tb;
     case (probe_ready_mode)
       0: next_pf_ready = 1'b0;
       1: next_pf_ready = 1'b1;
-      default: pf_ready <= 1'($urandom);
+      default: next_pf_ready = 1'($urandom);
     endcase
   end
 
@@ -954,6 +958,7 @@ module melanite_btb_tb;
     wait_updates();
     wait_cycles(320);
     board.check_probes(cycle, 200);
+    board.probe_report();
     if (board.redirect_latency_max > 0)
       $display("FIGURE redirect_latency_cycles %0d", board.redirect_latency_max);
     $display("FIGURE cycles %0d", cycle);
