@@ -945,26 +945,89 @@ since the last update to it, for example with ``predict_enable`` low.
 Prefetch probes
 ===============
 
-The prefetcher reads the prefetch copy of the queue in id order, one entry per
-cycle, from the oldest entry it has not read up to the newest entry written. It
-reads sent entries as well as unsent ones. For each entry it forms the line
-``start[45:6]``. A line found in the 16-entry recent-line filter is dropped.
-Any other line is loaded into the probe output register and offered on
-``pf_*``, and it enters the filter at that moment, replacing the oldest line.
-The filter is empty after the sweep.
+The prefetcher reads the prefetch copy of the queue in id order, at most one
+entry per cycle, from the oldest entry it has not read up to the newest entry
+written. It reads sent entries as well as unsent ones, usually well before
+fetch receives them. For each entry it forms the line ``start[45:6]`` and
+compares it with the 16-entry recent-line filter. A line found in the filter
+is dropped. Any other line is loaded into the probe output register and
+offered on ``pf_*``, and it enters the filter at that moment, replacing the
+oldest line. The filter therefore holds the last 16 lines offered, and each
+entry is compared after every line loaded ahead of it. ``pf_valid`` is low for
+at least one cycle between two offers. The filter is empty after the sweep.
 
-Entries discarded before the prefetcher reads them are not probed. If the
-prefetcher falls so far behind that the entry it would read is no longer live
-or unsent, it moves on to the oldest entry that is. In a cycle in which an
-override reads the prefetch copy, the prefetcher reads nothing. When a
-redirect or override discards entries that the prefetcher has already read,
-its read position moves back to the first entry written after the rewind.
-For a disagreeing override that is the corrected entry, and for an agreeing
-one the entry after it. Their lines are usually still in the filter.
+Order and deadline
+------------------
 
-While ``prefetch_enable`` is low, no entry is read and the read position
-follows the newest entry written, so entries written meanwhile are never
-probed. An offered probe stays offered until it is taken.
+The order of the probes is fixed. Lines are offered in the order in which
+their entries were written, and every entry is considered once, so the line
+of a sent entry is either offered or is among the 16 lines offered last
+before it.
+
+The deadline is counted in cycles in which the prefetcher can move. A cycle
+is not counted when ``pf_valid`` is high and ``pf_ready`` low, when
+``prefetch_enable`` is low, during reset, the sweep and ``mbist`` mode, in the
+cycle after the edge that transfers a redirect or override naming a live id,
+and in the cycle in which a disagreeing override rewrites its entry.
+
+The line of a sent entry that is not among the 16 lines offered before it
+must be offered, unless one of the cases below excuses it. It is taken on the
+probe link no later than 2k + 3 counted cycles after the edge at which the
+entry is sent, counting the cycle that ends at that edge. Here k is the number of entries that the prefetcher
+still has to consider up to and including the sent one. The prefetcher reads
+nothing older than the oldest live entry, so k is at most 32 and the deadline
+at most 67 counted cycles. The read position is not seen at the ports. A check
+can take for k the live entries that follow the entry of the last line
+offered up to the send, which is never less.
+
+The figures follow from the pipeline. A read returns its line for the compare
+in the next cycle. No read is made while a line waits behind an offer, nor in
+a cycle in which a read returns while a probe is offered. An offer therefore
+holds back at most two reads, and two entries read in a row share that wait,
+so each entry costs at most two counted cycles. The last line then takes one
+cycle from the read to the compare, one to load the probe register and one to
+be taken.
+
+Restarts
+--------
+
+A redirect or override that discards entries the prefetcher has already read
+moves its read position back to the first entry written after the rewind.
+That is the corrected entry after a disagreeing override, and otherwise the
+entry after the named one. The second read of a corrected entry is normally
+dropped, because its start and so its line are unchanged. Entries discarded
+before the prefetcher reads them are not probed.
+
+Lines read before the rewind are still offered, ahead of every line of the
+new entries. For a request transferred at edge d, they are the lines offered
+up to edge d + 3. When a probe is still offered at edge d + 2, the line
+offered two edges after that probe is taken may also be one of them.
+
+Entering ``mbist`` mode discards every entry and withdraws an offered probe,
+and the sweep on leaving it or after a reset empties the filter.
+
+Falling behind
+--------------
+
+If the entry at the read position leaves the live window before it is read,
+the prefetcher moves on to the oldest live entry, or to the oldest unsent one
+when none is live. The lines of the entries it passed over are not probed.
+This can happen only to an entry that leaves the window within its deadline.
+
+A redirect or override accepted while the prefetcher is behind the live
+window moves it straight to the first entry written after the rewind. The
+live entries up to the named one that it has not read are then not probed
+either. The prefetcher was not behind when a line loaded before the rewind
+came from the oldest live entry or a later one.
+
+Prefetch disabled
+-----------------
+
+While ``prefetch_enable`` is low no entry is read, and the read position
+follows the newest entry written. Entries waiting when the enable falls and
+entries written while it is low are never probed, but a line read just before
+the fall may still be offered. When the enable rises, the prefetcher starts
+from the newest entry written.
 
 
 Register ring
@@ -1325,10 +1388,14 @@ which also assumes rule 9.
     registers, credits and BIST results.
 22. Entering ``mbist`` mode discards pending updates and withdraws an offered
     probe.
-23. The prefetcher reads sent and unsent entries in order, skips entries that
-    have left the window, and does not look back at entries written while
-    ``prefetch_enable`` was low. A line enters the filter when it is loaded
-    into the probe register.
+23. The prefetcher reads sent and unsent entries in order and offers their
+    lines in that order. A line enters the filter when it is loaded into the
+    probe register. A line that must be offered is taken within 2k + 3
+    counted cycles of its entry's send, for the k entries still to be
+    considered. The prefetcher skips entries that have left the window, moves
+    past the live entries it has not read when a restart finds it behind the
+    window, and does not look back at entries written while
+    ``prefetch_enable`` was low (`Prefetch probes`_).
 24. Counters: ``LOOKUP_COUNT`` counts override lookups, ``TABLE_WRITE_COUNT``
     counts invalidations but not the sweep, full-target hits are not recorded
     in the LRU ages. A write to a counter wins over an event in its cycle.

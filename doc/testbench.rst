@@ -174,7 +174,10 @@ Checks made in every run:
    * - Probes
      - No probe repeats a line among the last 16 probes, none while prefetch
        is disabled, and each probe's line is the line of an entry sent before
-       or after it, unless a restart discarded that entry.
+       or after it, unless a restart discarded that entry. The line of every
+       sent entry is among the 16 probes before it or is the next probe, in
+       the order of the entries, taken within its deadline (see `Probe order
+       and deadline`_).
    * - Ring
      - Packets leave in order, others' packets unchanged, this node's with the
        same write bit, address and status and, for a write, the written data.
@@ -184,6 +187,180 @@ Checks made in every run:
      - In the phases with fetch running, an entry at least every 200 cycles.
    * - Watchdog
      - Every run ends within 40,000 core cycles.
+
+
+Probe order and deadline
+------------------------
+
+The model replays the prefetcher over the sent entries, as the interface
+document states it in its section on prefetch probes. It keeps every line
+offered on ``pf_*`` since the last sweep, with the edge at which the line was
+first offered and the edge at which it was taken, and walks the entries
+through that list with a position, the first offer that the entries judged so
+far do not explain. An entry whose line is among the 16 offers before the
+position is dropped. Otherwise the offer at the position must carry its line
+and be taken within 2k + 3 counted cycles of the send. For k the model counts
+the live entries that follow the entry of the last line offered by the send.
+
+An accepted redirect or override that names a live id marks a restart among
+the entries. There the position moves past the offers that the entries ahead
+of it leave unexplained, up to the limit that the interface document gives,
+because these are lines of discarded entries. An entry that reaches fetch at
+the edge after the request, and a corrected entry sent ahead of a redirect,
+are placed ahead of the restart, because they were written before it.
+
+Where the ports cannot tell two histories apart, the model keeps more than one
+position and drops each position from which an entry cannot be placed. This
+happens for the line offered after a probe held at a restart, and for an
+exempt entry whose line is also the next offer. The check fails when no
+position is left.
+
+An entry is exempt, and may be probed or not, in these cases:
+
+* a restart discarded it,
+* it left the live window within its deadline,
+* a restart may have found the prefetcher behind the live window,
+* it was sent while a CONTROL write that changes ``prefetch_enable`` was on
+  the ring, while the enable was low, or after the enable rose and before the
+  next restart (at most 64 entries).
+
+An exempt entry with no offer is given up 200 cycles after its send. The
+counted cycles leave out the cycles that the interface document names. The
+cycle in which a disagreeing override rewrites its entry is not seen at the
+ports, so the bench counts no cycle from the transfer of an override until
+its first entry.
+
+At the end of every run the bench prints what the check judged (``bench:
+probe check``). The table gives those counts from the Verilator runs on commit
+4724cc7. An entry counts as probed when its line was the next offer, and as
+exempt only when it was neither probed nor among the last 16 probes. The
+exempt columns count entries discarded by a restart, entries past the live
+window (left it within the deadline, or passed over at a restart that found
+the prefetcher behind) and entries sent around a change of
+``prefetch_enable``. The margin is the smallest number of counted cycles left
+before a deadline when a probe was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10 8
+
+   * - Run
+     - Entries
+     - Probed
+     - In the last 16
+     - Discarded
+     - Past the window
+     - Prefetch change
+     - Probes passed over
+     - Margin
+   * - ``workload``
+     - 5,198
+     - 147
+     - 5,051
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``idle``
+     - 1,478
+     - 82
+     - 1,391
+     - 3
+     - 2
+     - 0
+     - 0
+     - 2
+   * - ``half``
+     - 2,109
+     - 21
+     - 2,061
+     - 3
+     - 24
+     - 0
+     - 0
+     - 2
+   * - ``redirect``
+     - 2,920
+     - 122
+     - 2,786
+     - 1
+     - 11
+     - 0
+     - 1
+     - 2
+   * - ``override``
+     - 1,719
+     - 71
+     - 1,632
+     - 16
+     - 0
+     - 0
+     - 0
+     - 2
+   * - ``update``
+     - 5,927
+     - 614
+     - 5,188
+     - 23
+     - 102
+     - 0
+     - 0
+     - 2
+   * - ``reset``
+     - 1,588
+     - 140
+     - 1,244
+     - 2
+     - 2
+     - 200
+     - 0
+     - 2
+   * - ``mbist``
+     - 1,259
+     - 75
+     - 1,177
+     - 5
+     - 2
+     - 0
+     - 0
+     - 2
+   * - ``ring``
+     - 6,840
+     - 129
+     - 1,442
+     - 0
+     - 2
+     - 5,267
+     - 0
+     - 2
+   * - ``window``
+     - 1,381
+     - 21
+     - 1,333
+     - 3
+     - 24
+     - 0
+     - 0
+     - 2
+   * - ``mixed`` (seed 1)
+     - 2,106
+     - 110
+     - 1,952
+     - 44
+     - 0
+     - 0
+     - 18
+     - 2
+   * - ``mixed`` (overlap, seed 2)
+     - 1,185
+     - 61
+     - 1,103
+     - 21
+     - 0
+     - 0
+     - 2
+     - 2
 
 
 Runs
@@ -599,7 +776,9 @@ clocks the whole unit.
 On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
 fail as they must. On the merge of the lookup side at commit 6988ade and the
 queue side at commit aadf37b with this bench, 37 of the 38 cases that apply
-fail as they must:
+fail as they must. The table gives each gate's first faults from that run,
+except in the three prefetcher rows and the prefetch root gate, which give
+them from the run with the probe check described below:
 
 .. list-table::
    :header-rows: 1
@@ -645,34 +824,43 @@ fail as they must:
      - ``credit_held``: every run, credits lost
    * - ``u_prefetch.u_scan_gate``
      - idle, half, workload
-     - ``scan_count != write_count``: **survives**
+     - ``scan_count != write_count``: every run, a new line not probed
+       within its deadline
    * - ``u_prefetch.u_filter_gate``
      - idle, half, workload
      - ``load_probe``: every run, a probe repeated
    * - ``u_prefetch.u_probe_gate``
      - idle, half, workload
-     - ``candidate_valid``: ``reset``, no probe during the ring reset
+     - ``candidate_valid``: every run, a new line not probed within its
+       deadline. Before the probe check only ``reset`` failed, with no
+       probe during the ring reset.
    * - root gates (five)
      - idle (output)
      - ``update_busy`` (lookup): ``mixed``; ``upd_valid``: every run;
        ``fq_credit``: ``idle``, ``override``, ``window``, ``mixed``;
-       ``prefetch_busy``: ``reset``; ``bist_mode``: ``mbist``
+       ``prefetch_busy``: every run, ``reset`` only before the probe
+       check; ``bist_mode``: ``mbist``
 
 The open cases of the issue and R gates are caught only by the idle rule on
 the enable. Those stages have work in every cycle of both loaded windows (one
 lookup every other cycle sets and clears their valid bits), so an always-open
 gate there looks like the design's own.
 
-One case survives and stays in as a listed miss. In
-``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch stopped
-or at a rewind, so the scan position moves only then, and the prefetcher
-sends fewer probes (111 against 147 in the ``workload`` run, 35 against 72 in
-``mixed``). Every probe it sends is still correct, and no run checks that a
-new line is probed, so every run passes. The first round's scan gate (commit
-4653dcb), which also held ``read_pending``, failed the ``reset`` run here. A
-better test is a check that, with prefetch on and ``pf_ready`` high, every
-line of a sent entry that is not among the last 16 probed is probed within a
-bound number of cycles.
+In ``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch
+stopped or at a rewind, so the scan position moves only then, and the
+prefetcher sends fewer probes (111 against 147 in the ``workload`` run, 35
+against 72 in ``mixed``). Every probe it sends is still correct, so the case
+survived every run until the probe order and deadline check was added. The
+first round's scan gate (commit 4653dcb), which also held ``read_pending``,
+failed the ``reset`` run here.
+
+With the probe order and deadline check (commit 4724cc7), ``make
+bench-gate-mutants`` fails all 38 cases that apply as they must, 19 through
+the monitors and 19 through the bench, and lists three cases as absent
+(``gate_open_lookup_root_l``, ``gate_seldom_lookup_issue_request`` and
+``gate_seldom_lookup_root_l``). The three prefetcher cases and the prefetch
+root case now fail every run, each first through the probe check or the
+repeated-line check.
 
 The queue write and checkpoint cases fail the four-state runs first through
 unknown values. Built in the two-state simulator as well, they still fail:
@@ -766,6 +954,15 @@ just after an override of it may find the override's lookup done or not, so
 the model accepts the corrected copy ahead of the redirect's entries or no
 corrected copy at all.
 
+The probe check cannot see the prefetcher's read position, so it takes k from
+the last line offered, which may be more than the design has left. Whether
+the prefetcher was behind the window at a restart is judged from the entry of
+the last line loaded before it. That entry is the first one with that line,
+while the line may have come from a later entry, so a restart can excuse more
+entries than the design passes over. The entries sent around a CONTROL write
+that changes ``prefetch_enable`` are exempt, and the bench does not check that
+the entries written while the enable is low stay unprobed.
+
 The cycle at which a corrected entry is sent is not checked when a redirect
 or an override names it while its queue read is in flight or waits in the
 stage register. The interface allows that entry one cycle more than the design
@@ -792,6 +989,12 @@ and mutants on the RTL. With it the check caught 30 of 30 over all modules and
 where it must still catch 26 of 30 and 14 of 20. Before the three additions
 listed below, the same draw left 27 of 30 and 18 of 20 (26 of 30 by the bench
 alone).
+
+The same command on commit 4724cc7, with the probe order and deadline check,
+caught 30 of 30 and 18 of 20, and 27 of 30 and 18 of 20 by the bench alone. Mutant 19 of that draw holds the prefetch scan gate's enable at 1. It
+changes no output, so only the idle rule of the clock gating runs catches it.
+The two survivors are mutants 91 and 97 below. Mutants 2 and 96, both in
+``btb_prefetch``, are caught by the bench.
 
 .. list-table::
    :header-rows: 1
