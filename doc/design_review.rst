@@ -41,6 +41,11 @@ merge of both (commits 6988ade and aadf37b) with the bench of this review.
 Open and work fractions are those of the power windows in the clock gating
 runs.
 
+Rows AC to AE were found while the prefetch probe rule was written down and
+checked against the RTL of layout F5, by reading and in simulation. That RTL
+is frozen for release 1.0.1, so the two design faults have no fix in it, and
+the interface document states the behaviour that integration sees.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -443,8 +448,7 @@ runs.
      - None: the extra edges fall outside the power windows (47 over the
        ``half`` run, 171 over the ``workload`` run).
      - stage work rule; ``gate_open_prefetch_scan``;
-       ``gate_seldom_prefetch_scan`` survives (a miss of the bench, see the
-       testbench document)
+       ``gate_seldom_prefetch_scan``, caught by the probe deadline check
      - open 0.500, work 0.500 in the half window
    * - AA
      - ``u_prefetch.u_filter_gate`` opens on a probe loaded or with prefetch
@@ -469,3 +473,41 @@ runs.
      - stage work rule
      - fails: open 0.500 against 0 in the half window, 0.750 against 0 in the
        ``workload`` window
+   * - AC
+     - A redirect or override accepted while the prefetcher is behind the
+       live window compares the raw scan position with the rewind position.
+       The offset wraps, the compare succeeds, and the prefetcher moves to
+       the first entry written after the rewind, passing over the kept live
+       entries that it has not read. Their lines are never probed. Seen in
+       the ``half`` run (cycle 457) and in ``mixed +overlap`` with seed 29.
+     - low
+     - None in this release. Probes are hints, and only lines of entries
+       that fetch already holds are lost. The interface states the
+       behaviour ("Falling behind"). Moving to the oldest live entry, as
+       the architecture describes, needs an RTL change.
+     - probe order and deadline check (entries excused as passed over)
+     - passes with the stated rule
+   * - AD
+     - ``prefetch_enable`` rising in the cycle after a rewind accepted while
+       it was low finds the scan position at the write count from before the
+       rewind, outside the window. The prefetcher starts from the oldest live
+       entry and may probe entries written while the enable was low, which
+       the interface rules out.
+     - low
+     - None in this release. The extra probes name lines of predicted
+       entries. The interface lists the case as open ("Prefetch
+       disabled"). A fix loads the scan position from the write count after
+       the rewind.
+     - not checked: the testbench exempts entries around a CONTROL write,
+       and no run makes the enable rise in that cycle
+     - open, seen only in a simulation with the enable forced
+   * - AE
+     - The instruction-cache agent of the testbench set its random
+       ``pf_ready`` at the rising edge, and the next falling edge overwrote
+       it, so no probe was ever held back in the runs that draw it.
+     - medium (testbench)
+     - ``pf_ready`` is driven at the falling edge like every other input,
+       from the same random draws.
+     - the runs with a random ``pf_ready``: ``half``, ``redirect``,
+       ``ring``, ``window``, ``mixed`` and the four-state reset run
+     - passes

@@ -1046,6 +1046,12 @@ entries written while it is low are never probed, but a line read just before
 the fall may still be offered. When the enable rises, the prefetcher starts
 from the newest entry written.
 
+The design departs from this rule in one case, which is open. When the enable
+rises in the cycle after a rewind accepted while it was low, the read
+position still holds the write count from before the rewind, which is then
+outside the window, so the prefetcher starts from the oldest live entry and
+may probe entries written while the enable was low.
+
 
 Register ring
 =============
