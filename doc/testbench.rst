@@ -893,13 +893,33 @@ survived every run until the probe order and deadline check was added. The
 first round's scan gate (commit 4653dcb), which also held ``read_pending``,
 failed the ``reset`` run here.
 
-With the probe order and deadline check (commit 4724cc7), ``make
-bench-gate-mutants`` fails all 38 cases that apply as they must, 19 through
-the monitors and 19 through the bench, and lists three cases as absent
-(``gate_open_lookup_root_l``, ``gate_seldom_lookup_issue_request`` and
-``gate_seldom_lookup_root_l``). The three prefetcher cases and the prefetch
-root case now fail every run, each first through the probe check or the
-repeated-line check.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Run of ``make bench-gate-mutants``
+     - Caught
+     - Missed
+     - Absent
+     - Miss
+   * - GM0, release 1.0 (commit 8af953c)
+     - 37
+     - 1
+     - 3
+     - ``gate_seldom_prefetch_scan``
+   * - GM1 (commit b1fcc5f)
+     - 42
+     - 0
+     - 3
+     -
+
+GM1 adds four cases (two for the monitors' counts, two for the way enable
+rule), and catches 23 cases through the monitors and 19 through the bench. The
+three absent cases (``gate_open_lookup_root_l``,
+``gate_seldom_lookup_issue_request`` and ``gate_seldom_lookup_root_l``) name
+lines of an earlier round of the lookup gates that the RTL no longer has. The
+three prefetcher cases and the prefetch root case now fail every run, each
+first through the probe check or the repeated-line check.
 
 The queue write and checkpoint cases fail the four-state runs first through
 unknown values. Built in the two-state simulator as well, they still fail:
@@ -1072,24 +1092,37 @@ configuration lists the clock gating runs as an extra bench
 (``[[extra_bench]]`` with the bench's files,
 ``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
 +clock_gating``, ``+test=half +clock_gating`` and ``+test=update
-+clock_gating``), which counts for coverage and mutants on the RTL. With it
-the check caught 30 of 30 over all modules and 18 of 20 in control logic in
-the ``make signoff-function`` run on commit 363054d, the RTL with the stage
-and bank clock gates. The bench alone catches 28 of 30 and 18 of 20, and the
-command counts only the bench at a release, where it must still catch 26 of
-30 and 14 of 20. Before the three additions listed below, the same draw left
-27 of 30 and 18 of 20 (26 of 30 by the bench alone).
++clock_gating``), which counts for coverage and mutants on the RTL. At a
+release the command counts the bench alone, which must catch 26 of 30 and 14
+of 20. The RTL is that of layout F5 in both draws below, so the draw is the
+same.
 
-The same check on commit 1cbd933, which adds the ``update`` run with the way
-enable rule to the extra bench and leaves the RTL as it was, caught 30 of 30
-over all modules and 19 of 20 in control logic. The bench alone caught 27 of
-30 and 18 of 20 of that draw. Mutant 97 is the one survivor.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 22 20
 
-The same command on commit 4724cc7, with the probe order and deadline check,
-caught 30 of 30 and 18 of 20, and 27 of 30 and 18 of 20 by the bench alone. Mutant 19 of that draw holds the prefetch scan gate's enable at 1. It
-changes no output, so only the idle rule of the clock gating runs catches it.
-The two survivors are mutants 91 and 97 below. Mutants 2 and 96, both in
-``btb_prefetch``, are caught by the bench.
+   * - Run
+     - All modules
+     - Control logic
+     - Bench alone
+     - Survivors
+   * - SO6, release 1.0 (commit e8ca7d0)
+     - 30 of 30
+     - 18 of 20
+     - 27 of 30, 18 of 20
+     - 91, 97
+   * - T1, ``make signoff-function`` (commit b1fcc5f)
+     - 30 of 30
+     - 19 of 20
+     - 27 of 30, 18 of 20
+     - 97
+
+In T1, mutants 8, 11 and 19 (a root gate enable, a macro gate's test enable
+and the prefetch scan gate's enable, each stuck at 1) change no output and
+are caught only by the idle and macro enable rules of the clock gating runs,
+and mutant 91 only by their way enable rule. The prefetcher's other mutants
+of the draw, 2 and 96, are caught by the bench. No mutant of the prefetcher
+survives with the probe order and deadline check.
 
 .. list-table::
    :header-rows: 1
@@ -1122,7 +1155,7 @@ The two survivors are mutants 91 and 97 below. Mutants 2 and 96, both in
    * - 91 (control)
      - ``cmd_alt_next`` stuck at 1 as the condition of ``held_index <=
        alt_pc[10:3]``, in the logic of ``write_reads_q`` (``btb_lookup``)
-     - Caught since commit 1cbd933 by the way enable rule in the ``update``
+     - Caught in T1 by the way enable rule in the ``update``
        run with ``+clock_gating``, at both of its duplicate invalidation
        writes (way macros enabled 11111111, written 00000010). The register
        is never loaded and has no reset, and the mutant runs start every
@@ -1144,5 +1177,4 @@ The two survivors are mutants 91 and 97 below. Mutants 2 and 96, both in
        read begun and the credit back 0 or 1 cycle after the redirect it
        sends the copy 4 cycles after the redirect. Both meet the interface,
        so a test that caught the mutant would reject a design that meets it.
-       The sign-off command's function draw on commit 5238dc0 catches 30 of
-       30 and 18 of 20, with survivors 91 and 97 as before.
+       It is the one survivor of T1.
