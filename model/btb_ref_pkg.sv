@@ -977,6 +977,8 @@ package btb_ref_pkg;
       sent_entry_t record;
       address_t    branch;
       bit          corrected;
+      bit [5:0]    named_id;
+      bit          early;
 
       first_after_restart = 0;
       corrected = 0;
@@ -1015,7 +1017,11 @@ package btb_ref_pkg;
       end
 
       if (restart != RESTART_NONE) begin
-        if (restart_matches(id, start)) begin
+        // fetch drops an entry younger than the named id at the edge after the
+        // request, so it is never the restart's first, even when it looks the same.
+        named_id = restart == RESTART_REDIRECT ? restart_id - 6'd1 : override_entry.id;
+        early = cycle <= restart_cycle + 1 && 6'(id - named_id) inside {[1:31]};
+        if (!early && restart_matches(id, start)) begin
           int latency;
           latency = int'(cycle - restart_cycle);
           first_after_restart = !resend_sent;
