@@ -839,9 +839,21 @@ that slot, or no hit.
 
 The override agrees with the entry when this lookup gives the entry's own
 ``end_slot`` and ``taken``. Entry ``ovr_id`` is then not sent again. Lookup
-continues from the entry's own next address with its own stack operation, and
-the entries from ``ovr_id + 1`` are predicted and sent again. Unless a table
-write came in between, they have the same contents as before.
+continues from the next address that the override's lookup gives, with the
+stack operation of that lookup, and the entries from ``ovr_id + 1`` are
+predicted and sent again. The next address and the stack operation are the
+entry's own unless a table write to its branch landed between the entry's
+lookup and the override's lookup. The branch's new target and type are then
+used, and the younger entries can differ from their first copies.
+
+The override's lookup reads the ways at the third edge after the edge that
+transfers the override, and compares them with the full-target table in the
+cycle that follows. It sees every table write made up to that third edge and
+none made later. No way write is made at the second or third edge
+(`Way updates`_), but a full-target write can be (`Full-target updates`_). A
+full-target update is written two edges after its transfer at the earliest,
+so an update transferred at the override's edge or at the next edge can
+already change the lookup's result, and one transferred later cannot.
 
 An override that disagrees changes the entry.
 
