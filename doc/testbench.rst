@@ -127,6 +127,29 @@ to the set, or to the full-target index that the set shares, was accepted
 within 128 cycles before that point and the set's contents are known. 128 cycles cover the 8-entry update queue at two table
 writes each. Other entries are held to invariants only.
 
+After an agreeing override, the next entry must start at the next address of
+the override's own lookup, as the interface document states in its section on
+overrides. The model looks the branch up again in its table, in which every
+accepted update is already written. An update of the branch accepted within the
+128 cycles before the override, or a full-target update accepted at the
+override's edge or the next, may not have been written when the override's
+lookup read the table, and the ports do not tell. The model then accepts the
+address that the branch held before the oldest such update and the address
+after each of them, and takes the return stack as unknown where the candidates
+that give the start seen differ in their stack operation. With no such update
+it accepts exactly one address. A scratch copy of the RTL keeps the next
+address of each entry's lookup by its id and, after an agreeing override,
+continues from that address instead of the override's. Its Verilator bench, run
+as ``Vmelanite_btb_tb +verilator+quiet +test=mixed +seed=228 +period_ns=1.25``,
+fails with ``BENCH ERROR cycle 2426: expected id 63 start 0000002d326d after
+the override at cycle 2417, got id 63 start 0000002d312d``. The branch was
+updated after the entry was sent and 463 cycles before the override. The copy
+fails 217 of the 2000 Verilator runs of ``+test=mixed`` and ``+test=mixed
++overlap`` at seeds 1 to 1000, and the bench runs ``override`` and ``mixed
++overlap +seed=2``. It passes ``+seed=225``, whose update came 9 cycles before
+the override, so a design that misses an update still in the queue is not
+caught.
+
 
 Checks
 ======
@@ -146,8 +169,9 @@ Checks made in every run:
    * - Restart
      - After a redirect, the first entry has id ``redir_id + 1`` and starts at
        the target. After an agreeing override it has ``ovr_id + 1`` and starts
-       at the entry's own next address, found again with the restored return
-       stack. After a disagreeing override the corrected entry comes first,
+       at the next address of the override's own lookup, made with the
+       restored return stack (see `Reference model`_). After a disagreeing
+       override the corrected entry comes first,
        with ``ovr_id`` and the entry's own start. A corrected entry may go out
        ahead of a redirect that names it. An entry of the old path is accepted
        only at the edge after the request, since it left the block before the

@@ -373,6 +373,17 @@ package btb_ref_pkg;
     branch_kind_t kind;
   } sent_entry_t;
 
+  // an accepted update, with what the table gave for its branch just before
+  typedef struct {
+    longint       cycle;
+    address_t     pc;
+    address_t     target;
+    branch_kind_t kind;
+    bit           held;
+    address_t     held_target;
+    branch_kind_t held_kind;
+  } table_write_t;
+
   typedef enum int {RESTART_NONE, RESTART_REDIRECT, RESTART_OVERRIDE} restart_kind_t;
   typedef enum int {DECISION_OPEN, DECISION_AGREE, DECISION_DISAGREE} decision_t;
 
@@ -447,10 +458,15 @@ package btb_ref_pkg;
     bit [5:0]  superseded_id;
     address_t  superseded_start;
     bit        agree_start_known;
-    address_t  agree_start;
+    address_t  agree_starts [$];
+    branch_kind_t agree_kinds [$];
+    bit        agree_kinds_known [$];
+    int        agree_lowest;
+    bit        agree_return_known;
+    address_t  agree_return_start;
     bit        superseded_other;
     bit [5:0]  superseded_other_id;
-    address_t  superseded_other_start;
+    address_t  superseded_other_starts [$];
     bit        resend_pending;
     bit [5:0]  resend_id;
     address_t  resend_start;
@@ -463,6 +479,7 @@ package btb_ref_pkg;
     longint    set_change_cycle [SETS];
     address_t  installed [address_t][$];
     branch_kind_t installed_kind [address_t][$];
+    table_write_t recent_writes [$];
 
     bit [39:0] probe_history [$];
     longint    probe_pending_cycle [bit [39:0]];
@@ -542,6 +559,7 @@ package btb_ref_pkg;
       retired_below = 0;
       installed.delete();
       installed_kind.delete();
+      recent_writes.delete();
       probe_history.delete();
       probe_pending_cycle.delete();
       seen_line_cycle.delete();
@@ -600,6 +618,7 @@ package btb_ref_pkg;
       stack.clear();
       installed.delete();
       installed_kind.delete();
+      recent_writes.delete();
       probe_history.delete();
       probe_pending_cycle.delete();
       foreach (set_change_cycle[set])
@@ -685,11 +704,16 @@ package btb_ref_pkg;
     // updates
 
     function void update_accepted(longint cycle, address_t pc, address_t target, branch_kind_t kind, bit taken);
-      bit [7:0] set;
+      bit [7:0]     set;
+      lookup_t      held;
+      table_write_t write;
       if (!taken)
         return;
       set = set_of(pc);
       spoil_ahead(cycle);
+      held = tables.lookup(pc, 0);
+      write = '{cycle: cycle, pc: pc, target: target, kind: kind, held: held.taken && held.end_slot == slot_of(pc),
+                held_target: held.target, held_kind: held.kind};
       tables.update(pc, target, kind);
       set_change_cycle[set] = cycle;
       // a full-target write also changes what every set on its index sees
@@ -699,6 +723,10 @@ package btb_ref_pkg;
             set_change_cycle[other] = cycle;
       installed[pc].push_back(target);
       installed_kind[pc].push_back(kind);
+      while (recent_writes.size() > 0 && recent_writes[0].cycle + UPDATE_SETTLE_CYCLES <= cycle)
+        void'(recent_writes.pop_front());
+      recent_writes.push_back(write);
+      late_override_write(cycle, pc, target, kind);
     endfunction
 
     // the lookup runs ahead of fetch, and hits on entries not yet seen may
@@ -827,7 +855,7 @@ package btb_ref_pkg;
         superseded_start = override_entry.start;
         superseded_other = 1;
         superseded_other_id = override_entry.id + 6'd1;
-        superseded_other_start = agree_start;
+        superseded_other_starts = agree_starts;
       end
     endfunction
 
@@ -867,6 +895,151 @@ package btb_ref_pkg;
       forgive_cycle = cycle + PROBE_DISCARD_CYCLES;
     endfunction
 
+    // same set, slot and partial tag, so the same table entries
+    function bit same_branch(address_t pc, address_t other);
+      return set_of(pc) == set_of(other) && slot_of(pc) == slot_of(other) && tag_of(pc) == tag_of(other);
+    endfunction
+
+    function void add_agree_start(address_t start, branch_kind_t kind, bit kind_known);
+      foreach (agree_starts[index])
+        if (agree_starts[index] == start && agree_kinds[index] == kind && agree_kinds_known[index] == kind_known)
+          return;
+      agree_starts.push_back(start);
+      agree_kinds.push_back(kind);
+      agree_kinds_known.push_back(kind_known);
+    endfunction
+
+    // a return takes the stack's top at the entry's checkpoint, whatever target the table holds
+    function void add_agree_branch(branch_kind_t kind, address_t target);
+      if (kind == KIND_RETURN) begin
+        if (!agree_return_known)
+          agree_start_known = 0;
+        add_agree_start(agree_return_start, kind, 1);
+      end
+      else begin
+        add_agree_start(target, kind, 1);
+      end
+    endfunction
+
+    // After an agreeing override, lookup continues from the next address of
+    // the override's own lookup, with that lookup's stack operation. The
+    // lookup sees a table write to the branch only once it has landed, and
+    // the model cannot tell whether a write still in the update queue has.
+    // It then accepts what the branch held before the oldest such write and
+    // after each of them, and nothing else.
+    function void agree_next_addresses(longint cycle, lookup_t result);
+      address_t branch;
+      address_t agree_start;
+      int       first_write;
+      bit       model_agrees;
+
+      branch = branch_address(override_entry.start, override_entry.end_slot);
+      // the stack entries are not restored, so a return may now find another address
+      agree_return_known = stack.top_known();
+      agree_return_start = stack.return_target(branch);
+      agree_start_known = override_entry.next_known;
+      agree_start = override_entry.next_start;
+      if (override_entry.taken && override_entry.kind_known && override_entry.kind == KIND_RETURN) begin
+        agree_start_known = agree_return_known;
+        agree_start = agree_return_start;
+      end
+      agree_starts.delete();
+      agree_kinds.delete();
+      agree_kinds_known.delete();
+      if (!override_entry.taken) begin
+        add_agree_start(agree_start, KIND_CONDITIONAL, 1);
+        return;
+      end
+
+      first_write = -1;
+      foreach (recent_writes[index])
+        if (first_write < 0 && same_branch(recent_writes[index].pc, branch) && recent_writes[index].cycle + UPDATE_SETTLE_CYCLES > cycle)
+          first_write = index;
+      model_agrees = result.taken && result.end_slot == override_entry.end_slot;
+
+      // what the branch held before the oldest write that may not have landed,
+      // else the entry's own next address
+      if (first_write >= 0 && recent_writes[first_write].pc == branch && recent_writes[first_write].held) begin
+        agree_start_known = 1;
+        add_agree_branch(recent_writes[first_write].held_kind, recent_writes[first_write].held_target);
+      end
+      else if (first_write >= 0 || !model_agrees) begin
+        add_agree_start(agree_start, override_entry.kind, override_entry.kind_known);
+      end
+      else begin
+        agree_start_known = 1;
+      end
+      if (first_write >= 0)
+        foreach (recent_writes[index])
+          if (index >= first_write && recent_writes[index].pc == branch)
+            add_agree_branch(recent_writes[index].kind, recent_writes[index].target);
+      if (model_agrees)
+        add_agree_branch(result.kind, result.target);
+    endfunction
+
+    // A full-target update taken in the cycle of an override or the next can
+    // still be written before the override's lookup reads the table. Where an
+    // agreement is already settled, the stack operation is then unknown.
+    function void late_override_write(longint cycle, address_t pc, address_t target, branch_kind_t kind);
+      lookup_t  result;
+      address_t branch;
+      int       known_count;
+      if (restart != RESTART_OVERRIDE || override_decision == DECISION_DISAGREE || cycle > restart_cycle + 1 || !override_entry.taken)
+        return;
+      if (kind == KIND_RETURN || needed_bits(pc, target) <= WIDEST_WAY_BITS)
+        return;
+      branch = branch_address(override_entry.start, override_entry.end_slot);
+      if (!same_branch(pc, branch))
+        return;
+      known_count = agree_starts.size();
+      if (pc == branch)
+        add_agree_branch(kind, target);
+      result = tables.lookup(override_entry.start, agree_lowest);
+      if (result.taken && result.end_slot == override_entry.end_slot)
+        add_agree_branch(result.kind, result.target);
+      if (override_decision == DECISION_AGREE && agree_starts.size() != known_count) begin
+        stack.forget();
+        stack.depth_known = 0;
+      end
+    endfunction
+
+    // push, pop or neither
+    function int stack_operation(branch_kind_t kind);
+      return kind == KIND_CALL ? 1 : kind == KIND_RETURN ? -1 : 0;
+    endfunction
+
+    // The stack operation of the candidates that give the start seen, or of
+    // every candidate when no start has been seen. Where they differ, the
+    // stack is unknown.
+    function void agree_stack(bit start_seen, address_t start);
+      int chosen [$];
+      int operation;
+      bit known;
+      foreach (agree_starts[index])
+        if (start_seen && agree_starts[index] == start)
+          chosen.push_back(index);
+      if (chosen.size() == 0)
+        foreach (agree_starts[index])
+          chosen.push_back(index);
+      known = 1;
+      operation = stack_operation(agree_kinds[chosen[0]]);
+      foreach (chosen[index])
+        if (!agree_kinds_known[chosen[index]] || stack_operation(agree_kinds[chosen[index]]) != operation)
+          known = 0;
+      if (!override_entry.taken)
+        return;
+      if (!known) begin
+        stack.forget();
+        stack.depth_known = 0;
+      end
+      else if (operation > 0) begin
+        stack.push(branch_address(override_entry.start, override_entry.end_slot) + 46'd1);
+      end
+      else if (operation < 0) begin
+        stack.pop();
+      end
+    endfunction
+
     // An accepted override discards every younger entry at once and looks its
     // entry up again. The outcome is decided here when the model knows the
     // table, otherwise by the entry that follows.
@@ -886,13 +1059,8 @@ package btb_ref_pkg;
       override_credit_cycle = 0;
       lowest = taken ? int'(slot) : int'(slot) + 1;
       result = tables.lookup(override_entry.start, lowest);
-      // the stack entries are not restored, so a return may now find another address
-      agree_start_known = override_entry.next_known;
-      agree_start = override_entry.next_start;
-      if (override_entry.taken && override_entry.kind_known && override_entry.kind == KIND_RETURN) begin
-        agree_start_known = stack.top_known();
-        agree_start = stack.return_target(branch_address(override_entry.start, override_entry.end_slot));
-      end
+      agree_lowest = lowest;
+      agree_next_addresses(cycle, result);
       restart = RESTART_OVERRIDE;
       restart_cycle = cycle;
       restart_expected = result;
@@ -901,32 +1069,23 @@ package btb_ref_pkg;
       if (lookup_known(cycle, set_of(override_entry.start)) && predict_enable) begin
         restart_expected_known = 1;
         if (result.end_slot == override_entry.end_slot && result.taken == override_entry.taken)
-          settle_override(DECISION_AGREE);
+          settle_override(DECISION_AGREE, 0, '0);
         else
-          settle_override(DECISION_DISAGREE);
+          settle_override(DECISION_DISAGREE, 0, '0);
       end
       forgive_cycle = cycle + PROBE_DISCARD_CYCLES;
     endfunction
 
     // an agreeing override sends the entries from ovr_id + 1 again, after the
-    // entry's own stack operation; a disagreeing one sends its entry again
-    function void settle_override(decision_t decision);
+    // stack operation of its lookup; a disagreeing one sends its entry again
+    function void settle_override(decision_t decision, bit start_seen, address_t start);
       override_decision = decision;
       if (decision == DECISION_AGREE) begin
         overrides_agreed++;
         restart_id = override_entry.id + 6'd1;
-        restart_start = agree_start;
+        restart_start = agree_starts[0];
         restart_start_known = agree_start_known;
-        if (override_entry.taken && override_entry.kind_known) begin
-          if (override_entry.kind == KIND_CALL)
-            stack.push(branch_address(override_entry.start, override_entry.end_slot) + 46'd1);
-          else if (override_entry.kind == KIND_RETURN)
-            stack.pop();
-        end
-        else if (override_entry.taken) begin
-          stack.forget();
-          stack.depth_known = 0;
-        end
+        agree_stack(start_seen, start);
       end
       else begin
         overrides_corrected++;
@@ -955,16 +1114,31 @@ package btb_ref_pkg;
       if (restart == RESTART_OVERRIDE && override_decision == DECISION_OPEN) begin
         if (id == override_entry.id && start == override_entry.start) begin
           restart_expected_known = 0;
-          settle_override(DECISION_DISAGREE);
+          settle_override(DECISION_DISAGREE, 0, '0);
           return 1;
         end
-        if (id == override_entry.id + 6'd1 && (!agree_start_known || start == agree_start)) begin
-          settle_override(DECISION_AGREE);
+        if (id == override_entry.id + 6'd1 && (!agree_start_known || start inside {agree_starts})) begin
+          settle_override(DECISION_AGREE, 1, start);
           return 1;
         end
         return 0;
       end
+      if (restart == RESTART_OVERRIDE && override_decision == DECISION_AGREE)
+        return id == restart_id && (!agree_start_known || start inside {agree_starts});
       return id == restart_id && (!restart_start_known || start == restart_start);
+    endfunction
+
+    function string restart_expectation();
+      string starts;
+      if (restart != RESTART_OVERRIDE || override_decision == DECISION_DISAGREE)
+        return $sformatf("id %0d start %h", restart_id, restart_start);
+      starts = "";
+      foreach (agree_starts[index])
+        starts = {starts, index > 0 ? " or " : "", $sformatf("%h", agree_starts[index])};
+      if (override_decision == DECISION_AGREE)
+        return $sformatf("id %0d start %s", restart_id, starts);
+      return $sformatf("id %0d start %h or id %0d start %s", override_entry.id, override_entry.start,
+                       override_entry.id + 6'd1, starts);
     endfunction
 
     // entries at fq
@@ -1052,7 +1226,7 @@ package btb_ref_pkg;
           // restart that this one overtook.
           old_path_sent();
           if (superseded && ((id == superseded_id && start == superseded_start)
-                             || (superseded_other && id == superseded_other_id && start == superseded_other_start))) begin
+                             || (superseded_other && id == superseded_other_id && start inside {superseded_other_starts}))) begin
             superseded = 0;
             stream_open = 1;
           end
@@ -1064,8 +1238,8 @@ package btb_ref_pkg;
           return;
         end
         else begin
-          fail(cycle, $sformatf("expected id %0d start %h after the %s at cycle %0d, got id %0d start %h",
-                                restart_id, restart_start, restart == RESTART_REDIRECT ? "redirect" : "override",
+          fail(cycle, $sformatf("expected %s after the %s at cycle %0d, got id %0d start %h",
+                                restart_expectation(), restart == RESTART_REDIRECT ? "redirect" : "override",
                                 restart_cycle, id, start));
           restart = RESTART_NONE;
           resend_pending = 0;
