@@ -192,8 +192,9 @@ push the first entry past this schedule. The limit is 6 cycles.
 
 Every accepted override discards the entries younger than the one it names,
 whether it agrees or not. When the lookup agrees, the entry stands and the
-lookup continues from its own successor, so the younger blocks are predicted
-again. When it disagrees, the entry is rewritten and sent again under its id,
+lookup continues from the next address that the override's lookup gives, so
+the younger blocks are predicted again, with a target that a table write has
+changed since the entry's own lookup. When it disagrees, the entry is rewritten and sent again under its id,
 and the lookup continues from the new result.
 
 Update path
