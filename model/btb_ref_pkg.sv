@@ -457,6 +457,7 @@ package btb_ref_pkg;
     bit        superseded;
     bit [5:0]  superseded_id;
     address_t  superseded_start;
+    bit        superseded_known;
     bit        agree_start_known;
     address_t  agree_starts [$];
     branch_kind_t agree_kinds [$];
@@ -467,6 +468,11 @@ package btb_ref_pkg;
     bit        superseded_other;
     bit [5:0]  superseded_other_id;
     address_t  superseded_other_starts [$];
+    bit        superseded_other_known;
+    bit        copy_waiting;
+    bit        copy_known;
+    bit [2:0]  copy_end_slot;
+    bit        copy_taken;
     bit        resend_pending;
     bit [5:0]  resend_id;
     address_t  resend_start;
@@ -483,6 +489,7 @@ package btb_ref_pkg;
 
     bit [39:0] probe_history [$];
     longint    probe_pending_cycle [bit [39:0]];
+    longint    probe_pending_offer [bit [39:0]];
     longint    seen_line_cycle [bit [39:0]];
     longint    forgive_cycle;
 
@@ -796,9 +803,12 @@ package btb_ref_pkg;
 
     function bit lookup_known(longint cycle, bit [7:0] set);
       longint lower_bound;
+      // an entry waits unsent for as long as fetch is stalled. it was looked up
+      // after the send of the entry 64 places before it on the path, because
+      // at most 63 entries are live or unsent ahead of a lookup.
       lower_bound = segment_cycle;
-      if (path.size() >= LIVE_WINDOW && path[path.size() - LIVE_WINDOW].cycle > lower_bound)
-        lower_bound = path[path.size() - LIVE_WINDOW].cycle;
+      if (path.size() >= QUEUE_DEPTH && path[path.size() - QUEUE_DEPTH].cycle > lower_bound)
+        lower_bound = path[path.size() - QUEUE_DEPTH].cycle;
       if (!tables.contents_known[set])
         return 0;
       if (set_change_cycle[set] + UPDATE_SETTLE_CYCLES > lower_bound)
@@ -849,13 +859,16 @@ package btb_ref_pkg;
       superseded = restart != RESTART_NONE;
       superseded_id = restart_id;
       superseded_start = restart_start;
+      superseded_known = restart_start_known;
       superseded_other = 0;
       if (restart == RESTART_OVERRIDE && override_decision == DECISION_OPEN) begin
         superseded_id = override_entry.id;
         superseded_start = override_entry.start;
+        superseded_known = 1;
         superseded_other = 1;
         superseded_other_id = override_entry.id + 6'd1;
         superseded_other_starts = agree_starts;
+        superseded_other_known = agree_start_known;
       end
     endfunction
 
@@ -1047,9 +1060,37 @@ package btb_ref_pkg;
       int      position;
       lookup_t result;
       int      lowest;
+      bit      waiting;
       keep_superseded();
       position = path_position(id);
+
+      // an entry whose corrected copy has not reached fetch is judged against
+      // the correction. that copy can still arrive, and a second copy follows
+      // it when this override disagrees with it.
+      waiting = restart == RESTART_OVERRIDE && override_decision != DECISION_AGREE && override_entry.id == id;
+      copy_known = waiting && override_decision == DECISION_DISAGREE && restart_expected_known;
+      copy_end_slot = restart_expected.end_slot;
+      copy_taken = restart_expected.taken;
       override_entry = path[position];
+      copy_waiting = waiting;
+      if (waiting) begin
+        override_entry.kind_known = 0;
+        override_entry.next_known = 0;
+        if (copy_known) begin
+          override_entry.end_slot = restart_expected.end_slot;
+          override_entry.taken = restart_expected.taken;
+          if (!restart_expected.hit) begin
+            override_entry.next_known = 1;
+            override_entry.next_start = next_block(override_entry.start);
+          end
+          else if (restart_expected.kind != KIND_RETURN) begin
+            override_entry.kind_known = 1;
+            override_entry.kind = restart_expected.kind;
+            override_entry.next_known = 1;
+            override_entry.next_start = restart_expected.target;
+          end
+        end
+      end
       spoil_ahead(cycle);
       stack.pointer = override_entry.pointer_before;
       stack.depth = override_entry.depth_before;
@@ -1066,7 +1107,7 @@ package btb_ref_pkg;
       restart_expected = result;
       restart_expected_known = 0;
       override_decision = DECISION_OPEN;
-      if (lookup_known(cycle, set_of(override_entry.start)) && predict_enable) begin
+      if (lookup_known(cycle, set_of(override_entry.start)) && predict_enable && !(waiting && !copy_known)) begin
         restart_expected_known = 1;
         if (result.end_slot == override_entry.end_slot && result.taken == override_entry.taken)
           settle_override(DECISION_AGREE, 0, '0);
@@ -1190,6 +1231,22 @@ package btb_ref_pkg;
         return;
       end
 
+      // the corrected copy that an override of the same entry overtook
+      if (restart == RESTART_OVERRIDE && copy_waiting && copy_known && id == override_entry.id
+          && start == override_entry.start && end_slot == copy_end_slot && taken == copy_taken) begin
+        copy_waiting = 0;
+        record = path[path.size() - 1];
+        record.end_slot = end_slot;
+        record.taken = taken;
+        record.cycle = cycle;
+        record.send_number = sent_total;
+        sent_total++;
+        void'(path.pop_back());
+        path.push_back(record);
+        refresh_live();
+        return;
+      end
+
       if (restart != RESTART_NONE) begin
         // fetch drops an entry younger than the named id at the edge after the
         // request, so it is never the restart's first, even when it looks the same.
@@ -1225,8 +1282,9 @@ package btb_ref_pkg;
           // the next cycle, and fetch drops them. So may the first entry of a
           // restart that this one overtook.
           old_path_sent();
-          if (superseded && ((id == superseded_id && start == superseded_start)
-                             || (superseded_other && id == superseded_other_id && start inside {superseded_other_starts}))) begin
+          if (superseded && ((id == superseded_id && (!superseded_known || start == superseded_start))
+                             || (superseded_other && id == superseded_other_id
+                                 && (!superseded_other_known || start inside {superseded_other_starts})))) begin
             superseded = 0;
             stream_open = 1;
           end
@@ -1311,7 +1369,9 @@ package btb_ref_pkg;
           follow_branch(cycle, branch, expected.kind, expected.target);
         end
         else if (!installed.exists(branch)) begin
-          fail(cycle, $sformatf("id %0d predicts a taken branch at %h, which was never installed", id, branch));
+          // tags are partial, so another installed branch of the same set, slot and tag can hit
+          if (!installed_alias(branch))
+            fail(cycle, $sformatf("id %0d predicts a taken branch at %h, which was never installed", id, branch));
           stack.forget();
           stack.depth_known = 0;
           next_known = 0;
@@ -1355,7 +1415,7 @@ package btb_ref_pkg;
       record.send_number = sent_total;
       sent_total++;
       path.push_back(record);
-      while (path.size() > QUEUE_DEPTH - 1)
+      while (path.size() > QUEUE_DEPTH)
         void'(path.pop_front());
       refresh_live();
       seen_line_cycle[line_of(start)] = cycle;
@@ -1399,6 +1459,13 @@ package btb_ref_pkg;
       end
     endfunction
 
+    function bit installed_alias(address_t branch);
+      foreach (installed[pc])
+        if (set_of(pc) == set_of(branch) && slot_of(pc) == slot_of(branch) && tag_of(pc) == tag_of(branch))
+          return 1;
+      return 0;
+    endfunction
+
     function void check_continuity(longint cycle, address_t start, bit [5:0] id);
       if (!stream_open) begin
         fail(cycle, $sformatf("entry id %0d start %h with no open stream", id, start));
@@ -1432,15 +1499,19 @@ package btb_ref_pkg;
       probe_history.push_back(probe_line);
       while (probe_history.size() > 16)
         void'(probe_history.pop_front());
-      if (!(seen_line_cycle.exists(probe_line) && seen_line_cycle[probe_line] + 1024 > cycle))
+      if (!(seen_line_cycle.exists(probe_line) && seen_line_cycle[probe_line] + 1024 > cycle)) begin
         probe_pending_cycle[probe_line] = cycle;
+        // a line offered before a rewind may wait for pf_ready well past it
+        probe_pending_offer[probe_line] = probe_valid_last && !probe_taken_last && probe_offers.size() > 0
+                                          ? probe_offers[probe_offers.size() - 1].visible_cycle : cycle;
+      end
     endfunction
 
     // probes ahead of fetch must be matched by an entry unless a restart discarded them
     function void check_probes(longint cycle, int age_limit);
       bit [39:0] settled [$];
       foreach (probe_pending_cycle[probe_line]) begin
-        if (probe_pending_cycle[probe_line] <= forgive_cycle) begin
+        if (probe_pending_offer[probe_line] <= forgive_cycle) begin
           settled.push_back(probe_line);
         end
         else if (probe_pending_cycle[probe_line] + age_limit < cycle) begin
