@@ -132,3 +132,29 @@ bench-gate-mutants: $(BENCH_WORK)/files.f $(BENCH_WORK)/gating/files.f
 	SIM="$(GATE_SIM)" BENCH_FILES=$(BENCH_WORK)/files.f GATING_FILES=$(BENCH_WORK)/gating/files.f \
 	  BENCH_RUNS="$(BENCH_RUNS)" GATING_RUNS="$(GATING_RUNS)" \
 	  tests/clock_gating/gate_mutants.sh $(BENCH_WORK)/gate_mutants $(GATE_CASES)
+
+# Seed scan: the mixed and mixed +overlap runs over many seeds, in Verilator
+# and in the simulator. The sign-off set runs seeds 1 and 2 only.
+SEED_FIRST ?= 1
+SEED_LAST ?= 1000
+SEED_JOBS ?= 4
+
+.PHONY: bench-seeds bench-seeds-poppy bench-seeds-selftest
+
+bench-seeds: $(VERILATOR_BENCH)
+	scripts/seed_scan.sh $(BENCH_WORK)/seeds/verilator $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) \
+	  $(VERILATOR_BENCH) +verilator+quiet
+
+bench-seeds-poppy: $(BENCH_WORK)/files.f
+	scripts/seed_scan.sh $(BENCH_WORK)/seeds/poppy $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) \
+	  poppy sim --threads 1 -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed @SEED@
+
+# a run that prints BENCH FAIL, and one that never ends with BENCH PASS, must
+# fail the scan
+bench-seeds-selftest:
+	! scripts/seed_scan.sh $(BENCH_WORK)/seeds/selftest_fail 1 2 2 echo BENCH FAIL > $(BENCH_WORK)/seeds-selftest.log 2>&1
+	grep -q 'SEED SCAN FAIL 4 of 4 runs' $(BENCH_WORK)/seeds-selftest.log
+	! scripts/seed_scan.sh $(BENCH_WORK)/seeds/selftest_silent 1 1 2 true > $(BENCH_WORK)/seeds-selftest.log 2>&1
+	grep -q 'SEED SCAN FAIL 2 of 2 runs' $(BENCH_WORK)/seeds-selftest.log
+	scripts/seed_scan.sh $(BENCH_WORK)/seeds/selftest_pass 1 1 2 sh -c 'echo BENCH PASS' > $(BENCH_WORK)/seeds-selftest.log 2>&1
+	@echo "pass bench-seeds-selftest (failing and silent runs fail the scan as they must)"
