@@ -121,8 +121,9 @@ full-target branches whose indices differ at either size while they are live.
 
 An entry is compared with the model exactly when the model knows the table
 state that its lookup saw. The lookup of an entry is known to come after the
-transfer of the request that began its path and after the entry 32 places
-earlier on the path was sent. The table state is known when no update
+transfer of the request that began its path and after the entry 64 places
+earlier on the path was sent, because up to 63 entries can be live or unsent
+ahead of a lookup once discards have shrunk the live window. The table state is known when no update
 to the set, or to the full-target index that the set shares, was accepted
 within 128 cycles before that point and the set's contents are known. 128 cycles cover the 8-entry update queue at two table
 writes each. Other entries are held to invariants only.
@@ -525,6 +526,27 @@ four-state simulator. ``make xcheck-selftest`` adds
 ``tests/cases/xcheck_unknown.f``, which puts a never-driven bench signal among
 the checked outputs, and passes only when that run fails.
 
+
+Seed scan
+---------
+
+The sign-off set runs ``mixed`` at seed 1 and ``mixed +overlap`` at seed 2.
+``make bench-seeds`` runs both over seeds 1 to 1000 in Verilator
+(``SEED_FIRST``, ``SEED_LAST``), and ``make bench-seeds-poppy`` in the
+simulator, whose random sequence differs, so the same seed is another test.
+The scan fails unless every run ends with ``BENCH PASS``. CI runs the
+Verilator scan, which takes about 30 s.
+
+With the testbench and model of release 1.0 (run S1), 48 of the 2,000
+Verilator runs fail. Each failure of the scans made while the model was being
+fixed, in both simulators, was traced at the ports to the reference model,
+none to the RTL or to a requester breaking its obligations, and seven faults
+were fixed in the model (commits cf07243, 82c4db0 and beb282f). The interface
+document was settled where it was ambiguous, on the next address after an
+agreeing override. After the fixes (run S3) all 2,000 Verilator runs pass,
+and the simulator passes 1,999 of its 2,000. The one that fails,
+``mixed +overlap`` at seed 501, stays in as a listed miss (see the limits
+below).
 
 Power runs
 ==========
