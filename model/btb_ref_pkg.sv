@@ -971,12 +971,14 @@ package btb_ref_pkg;
       model_agrees = result.taken && result.end_slot == override_entry.end_slot;
 
       // what the branch held before the oldest write that may not have landed,
-      // else the entry's own next address
+      // else the entry's own next address. a write to another branch of the
+      // set or of the full-target index can also still be queued, and the
+      // lookup then gives what the entry's own lookup gave.
       if (first_write >= 0 && recent_writes[first_write].pc == branch && recent_writes[first_write].held) begin
         agree_start_known = 1;
         add_agree_branch(recent_writes[first_write].held_kind, recent_writes[first_write].held_target);
       end
-      else if (first_write >= 0 || !model_agrees) begin
+      else if (first_write >= 0 || !model_agrees || set_change_cycle[set_of(branch)] + UPDATE_SETTLE_CYCLES > cycle) begin
         add_agree_start(agree_start, override_entry.kind, override_entry.kind_known);
       end
       else begin
