@@ -139,14 +139,14 @@ SEED_FIRST ?= 1
 SEED_LAST ?= 1000
 SEED_JOBS ?= 4
 
-.PHONY: bench-seeds bench-seeds-poppy bench-seeds-selftest
+.PHONY: bench-seeds bench-seeds-sim bench-seeds-selftest
 
 bench-seeds: $(VERILATOR_BENCH)
 	scripts/seed_scan.sh $(BENCH_WORK)/seeds/verilator $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) \
 	  $(VERILATOR_BENCH) +verilator+quiet
 
-bench-seeds-poppy: $(BENCH_WORK)/files.f
-	scripts/seed_scan.sh $(BENCH_WORK)/seeds/poppy $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) \
+bench-seeds-sim: $(BENCH_WORK)/files.f
+	scripts/seed_scan.sh $(BENCH_WORK)/seeds/sim $(SEED_FIRST) $(SEED_LAST) $(SEED_JOBS) \
 	  poppy sim --threads 1 -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed @SEED@
 
 # a run that prints BENCH FAIL, and one that never ends with BENCH PASS, must
