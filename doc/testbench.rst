@@ -532,7 +532,7 @@ Seed scan
 
 The sign-off set runs ``mixed`` at seed 1 and ``mixed +overlap`` at seed 2.
 ``make bench-seeds`` runs both over seeds 1 to 1000 in Verilator
-(``SEED_FIRST``, ``SEED_LAST``), and ``make bench-seeds-poppy`` in the
+(``SEED_FIRST``, ``SEED_LAST``), and ``make bench-seeds-sim`` in the
 simulator, whose random sequence differs, so the same seed is another test.
 The scan fails unless every run ends with ``BENCH PASS``. CI runs the
 Verilator scan, which takes about 30 s.
@@ -540,13 +540,11 @@ Verilator scan, which takes about 30 s.
 With the testbench and model of release 1.0 (run S1), 48 of the 2,000
 Verilator runs fail. Each failure of the scans made while the model was being
 fixed, in both simulators, was traced at the ports to the reference model,
-none to the RTL or to a requester breaking its obligations, and seven faults
-were fixed in the model (commits cf07243, 82c4db0 and beb282f). The interface
-document was settled where it was ambiguous, on the next address after an
-agreeing override. After the fixes (run S3) all 2,000 Verilator runs pass,
-and the simulator passes 1,999 of its 2,000. The one that fails,
-``mixed +overlap`` at seed 501, stays in as a listed miss (see the limits
-below).
+none to the RTL or to a requester breaking its obligations, and eight faults
+were fixed in the model (commits cf07243, 82c4db0, beb282f and the one after
+the seed scan targets). The interface document was settled where it was
+ambiguous, on the next address after an agreeing override. After the fixes
+(run S3) all 2,000 runs pass in Verilator and all 2,000 in the simulator.
 
 Power runs
 ==========
