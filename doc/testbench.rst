@@ -1138,8 +1138,8 @@ configuration lists the clock gating runs as an extra bench
 +clock_gating``, ``+test=half +clock_gating`` and ``+test=update
 +clock_gating``), which counts for coverage and mutants on the RTL. At a
 release the command counts the bench alone, which must catch 26 of 30 and 14
-of 20. The RTL is that of layout F5 in both draws below, so the draw is the
-same.
+of 20. The RTL is that of layout F5 in every draw below, so the draw is the
+same. Runs T1 and SO9 are recorded in ``runs/testbench_r101.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1156,6 +1156,11 @@ same.
      - 27 of 30, 18 of 20
      - 91, 97
    * - T1, ``make signoff-function`` (commit b1fcc5f)
+     - 30 of 30
+     - 19 of 20
+     - 27 of 30, 18 of 20
+     - 97
+   * - SO9, ``make signoff`` in a new clone (commit 5879578)
      - 30 of 30
      - 19 of 20
      - 27 of 30, 18 of 20

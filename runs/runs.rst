@@ -218,6 +218,33 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 12 edges
      - 0
      - 5,024
+   * - F5, SO8
+     - commit fc278cd (release 1.0.1 testbench before the seed-scan model fixes), ``make signoff`` in a new clone
+     - routed, whole sign-off (PASS; project check power-ratios FAIL on the budget)
+     - +57.0
+     - 0
+     - +11.4
+     - 12 edges
+     - 0
+     - 5,024
+   * - F5, SO9
+     - commit 5879578 (release 1.0.1), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - routed, whole sign-off (PASS; project check power-ratios FAIL on the budget)
+     - +57.0
+     - 0
+     - +11.4
+     - 12 edges
+     - 0
+     - 5,024
+   * - F5, SO10
+     - SO9's build, ``signoff run --release``
+     - routed, release run (PASS)
+     - +57.0
+     - 0
+     - +11.4
+     - 12 edges
+     - 0
+     - 5,024
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -235,7 +262,9 @@ own figures for F4 after the final report were setup +46.8 ps and hold
 to F4), ``signoff_so3.rst`` (SO2 to SO4), ``power_runs.rst`` (PW9, PW10: the
 three workloads and every bench run on F4), ``route_clock_tree.rst`` (C0 to
 C4, M0, M, M1), ``power_closure.rst`` (P5, A1 to A6, PW11 to PW24),
-``views.rst`` (V1 on F4, V2 on F5) and ``signoff_so5.rst`` (SO5 to SO7).
+``views.rst`` (V1 on F4, V2 on F5), ``signoff_so5.rst`` (SO5 to SO7) and
+``testbench_r101.rst`` (release 1.0.1: T1, T2, GM0 to GM2, CG1, S1, S3,
+PW25, PW26, SO8 to SO10).
 ``signoff.csv`` holds the figures recorded by SO5, which replaced those of
 SO4.
 
