@@ -178,10 +178,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the four-state reset check, synthesis, floorplan and placement with
 the flow's own stops, the floorplan and scan check, the equivalence proof of
-the placed netlist with the RTL, early sign-off on the placed DEF, and the
-seed scan of the mixed runs in Verilator, and the bad case of each of the
-project's own checks. It took 13 minutes on a clean clone of commit d0aa9b6
-with an empty HOME.
+the placed netlist with the RTL, early sign-off on the placed DEF, the seed
+scan of the mixed runs in Verilator, and the bad case of each of the
+project's own checks. It passed 13 of 13 in 14 minutes on a clean clone of
+commit 898d23c with an empty HOME.
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
 builds everything and runs the whole sign-off and the project's own layout
