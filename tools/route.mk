@@ -229,9 +229,12 @@ route-picture: $(ROUTE_WORK)/final.def $(ROUTE_WORK)/grt.def flow/route_picture.
 	QT_QPA_PLATFORM=offscreen $(ROUTE_MAKE) run OPENROAD_EXE="$(OPENROAD) -gui" \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_picture_congestion PICTURE_KIND=congestion \
 	  PICTURE_DEF=$(CURDIR)/$(ROUTE_WORK)/grt.def PICTURE=$(CURDIR)/$(ROUTE_WORK)/congestion.png
-	for picture in routed congestion; do \
+	QT_QPA_PLATFORM=offscreen $(ROUTE_MAKE) run OPENROAD_EXE="$(OPENROAD) -gui" \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_picture_overview PICTURE_KIND=overview \
+	  PICTURE_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def PICTURE=$(CURDIR)/$(ROUTE_WORK)/overview.png
+	for picture in routed congestion overview; do \
 	  convert $(ROUTE_WORK)/$$picture.png -colors 64 $(ROUTE_WORK)/$$picture.png || exit 1; done
-	ls -l $(ROUTE_WORK)/routed.png $(ROUTE_WORK)/congestion.png
+	ls -l $(ROUTE_WORK)/routed.png $(ROUTE_WORK)/congestion.png $(ROUTE_WORK)/overview.png
 
 # ECO round on the routed database; it writes a database only while violations remain,
 # and the final report and GDS of variant eco are then made from it.
