@@ -36,6 +36,7 @@ package btb_gating_pkg;
   localparam int ISOLATION_CELLS = 207;
 
   int gates;
+  bit hierarchical;
   int macro_clock_pins;
   int isolation_cells;
   bit [7:0] way_macros;
@@ -358,6 +359,9 @@ module btb_census (
     if (btb_gating_pkg::isolation_cells != btb_gating_pkg::ISOLATION_CELLS)
       btb_clock_watch_pkg::faults.push_back($sformatf("isolation monitors at %0d cells, expected %0d",
                                                       btb_gating_pkg::isolation_cells, btb_gating_pkg::ISOLATION_CELLS));
+    if (!btb_gating_pkg::hierarchical && btb_gating_pkg::watched.num() != 0)
+      btb_clock_watch_pkg::faults.push_back($sformatf("%0d units bound, but no btb_clock_gate marks the RTL as written",
+                                                      btb_gating_pkg::watched.num()));
     foreach (btb_gating_pkg::gate_edges[gate]) begin
       string macro;
       macro = btb_gating_pkg::macro_of(gate);
@@ -687,10 +691,13 @@ module btb_power_window (
     macro = btb_gating_pkg::macro_of(gate);
     bounded = 1;
     if (stage != "" && !btb_gating_pkg::watched.exists(btb_gating_pkg::unit_of(gate))) begin
-      // the flattened RTL of the sign-off command's runs has no units to bind to
+      // In the flattened copy the work cannot be counted, so the rule is left to
+      // the runs on the RTL as written. Anywhere else a missing unit fails.
       bounded = 0;
       rule_text = $sformatf("not judged, no unit %s to count its work", btb_gating_pkg::unit_of(gate));
-      if ($test$plusargs("gating_work"))
+      if (!btb_gating_pkg::hierarchical)
+        rule_text = {rule_text, " in the flattened RTL"};
+      if ($test$plusargs("gating_work") && btb_gating_pkg::hierarchical)
         btb_clock_watch_pkg::faults.push_back($sformatf("clock gate %s: the work of unit %s is not counted", gate,
                                                         btb_gating_pkg::unit_of(gate)));
     end
@@ -730,6 +737,14 @@ module btb_power_window (
   endtask
 
 endmodule
+
+// The flattened copy of the RTL that the sign-off command's mutant runs use
+// keeps the gate cells but no btb_clock_gate and no unit to count work in.
+module btb_hierarchy_flag;
+  initial btb_gating_pkg::hierarchical = 1;
+endmodule
+
+bind btb_clock_gate btb_hierarchy_flag u_hierarchy_flag ();
 
 // bound by cell and macro type, so the flattened RTL of the mutant runs gets them too
 bind ICGx1_ASAP7_75t_R btb_gate_monitor u_gate_monitor (.gated_clock(GCLK), .enable(ENA | SE));
