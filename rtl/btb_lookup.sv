@@ -70,9 +70,7 @@ module btb_lookup
   logic        cmd_alt;
   logic        cmd_write;
   logic        alt_stream;
-  logic [7:0]  held_index;
-  logic [45:0] alt_pc;
-  logic [7:0]  alt_slots;
+  logic [7:0]  write_set_q;
   logic [7:0]  write_ways_q;
   logic [7:0]  write_reads_q;
   logic [42:0] write_data_q;
@@ -83,7 +81,8 @@ module btb_lookup
 
   // stream and override state
   logic        resume_valid;
-  logic [45:0] resume_pc;
+  logic [45:0] alt_pc;
+  logic [7:0]  alt_slots;
   logic [1:0]  hold;
 
   // way read data
@@ -200,16 +199,21 @@ module btb_lookup
   // a redirect reaches the address pins straight from the queue's input
   // register, one mux level from the macros, which keeps its latency at four
   // cycles. a table write due in that cycle is cancelled and asked for again.
-  logic select_loop;
-  logic select_held;
-  logic lookup_issue;
-  logic write_now;
+  logic       select_loop;
+  logic       select_held;
+  logic       lookup_issue;
+  logic       write_now;
+  logic [7:0] held_index;
 
   assign select_loop = cmd_loop & ~redirect;
   assign select_held = ~cmd_loop & ~redirect;
   assign lookup_issue = cmd_loop | cmd_alt | redirect;
   assign write_now = cmd_write & ~redirect;
   assign write_cancel = cmd_write & redirect;
+
+  // a resumed or override lookup is issued straight from alt_pc, which also
+  // drives the pins between commands so that they hold still
+  assign held_index = cmd_write ? write_set_q : alt_pc[10:3];
 
   assign way_address = (next_pc[10:3] & {8{select_loop}})
                      | (redirect_target[10:3] & {8{redirect}})
@@ -224,14 +228,12 @@ module btb_lookup
   logic        stream_ends;
   logic        stream_issue;
   logic        pending_valid;
-  logic [45:0] pending_pc;
 
   assign stream_in_lookup = lookup_valid & ~lookup_reprobe;
   assign loop_continues = cmd_loop & ~redirect & ~override_accept;
   assign stream_ends = stream_in_lookup & ~loop_continues & ~redirect & ~override_accept;
   assign stream_issue = redirect | loop_continues | (cmd_alt & alt_stream & ~redirect & ~override_accept);
   assign pending_valid = stream_ends | resume_valid;
-  assign pending_pc = stream_ends ? next_pc : resume_pc;
   assign lookups_in_flight = {1'b0, pred_valid & ~pred_reprobe} + 2'(stream_in_lookup) + 2'(stream_issue);
 
   // next command
@@ -281,27 +283,34 @@ module btb_lookup
 
   assign write_take = cmd_write_next;
 
+  // alternative address
+  // alt_pc holds the address at which a stream resumes, loaded when the stream
+  // ends, and the address of an override lookup and of the stream after it.
+  // the override sequence starts only once the stream state is cleared, so the
+  // three never overlap.
+  logic alt_load;
+
+  assign alt_load = stream_ends | (lookup_valid & lookup_reprobe) | alt_from_reprobe;
+
+  assert property (@(posedge clk) disable iff (flush)
+    (alt_from_reprobe | (lookup_valid & lookup_reprobe)) |-> ~resume_valid & ~stream_ends);
+
   // stage clock gates
   // each enable is the OR of every condition under which a register behind the
-  // gate may change. the ways take their clock from the stage L gate, so that the
-  // macros and lookup_pc sit on one gated net and the loop keeps its skew. that
-  // gate opens only when the ways are read or written, and the stage L valid
-  // bits and resume state are on the R gate, so that the compare and select
-  // logic holds still between lookups.
+  // gate may change. the command, valid and count bits change with every
+  // lookup and run on the unit clock, so that each gate opens only when its
+  // data registers load. the ways take their clock from the stage L gate, so
+  // that the macros and lookup_pc sit on one gated net and the loop keeps its
+  // skew.
   logic issue_enable;
   logic lookup_stage_enable;
   logic result_enable;
   logic issue_clk;
   logic result_clk;
 
-  assign issue_enable = hold_set | (hold != 2'd0)
-                      | cmd_loop | cmd_alt | cmd_write
-                      | cmd_loop_next | cmd_alt_next | cmd_write_next
-                      | (lookup_valid & lookup_reprobe);
+  assign issue_enable = cmd_write_next;
   assign lookup_stage_enable = flush | bist_mode | lookup_issue | cmd_write;
-  assign result_enable = flush | lookup_issue | lookup_valid | lookup_reprobe
-                       | (resume_valid & (override_accept | reprobe_done | alt_from_pending))
-                       | pred_valid | (|pred_hit_ways) | count_lookup | count_hit;
+  assign result_enable = lookup_valid | alt_from_reprobe;
 
   btb_clock_gate u_issue_gate (
     .clk         (clk),
@@ -324,7 +333,8 @@ module btb_lookup
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge issue_clk) begin
+  // commands
+  always_ff @(posedge clk) begin
     cmd_loop <= cmd_loop_next;
     cmd_alt <= cmd_alt_next;
     cmd_write <= cmd_write_next;
@@ -334,34 +344,18 @@ module btb_lookup
     end else if (hold != 2'd0) begin
       hold <= hold - 2'd1;
     end
-  end
 
-  // alternative index and address
-  always_ff @(posedge issue_clk) begin
-    if (lookup_valid & lookup_reprobe) begin
-      alt_pc <= next_pc;
-      alt_slots <= slots_from(next_pc[2:0]);
-      held_index <= next_pc[10:3];
-    end
     if (cmd_alt_next) begin
       alt_stream <= ~alt_from_reprobe;
     end
-    if (alt_from_pending) begin
-      alt_pc <= pending_pc;
-      alt_slots <= slots_from(pending_pc[2:0]);
-      held_index <= pending_pc[10:3];
-    end else if (alt_from_reprobe) begin
-      alt_pc <= reprobe_pc;
-      alt_slots <= reprobe_slots;
-      held_index <= reprobe_pc[10:3];
-    end else if (cmd_alt_next) begin
-      held_index <= alt_pc[10:3];
-    end else if (cmd_write_next) begin
-      held_index <= write_set;
-      write_ways_q <= write_ways;
-      write_reads_q <= write_reads;
-      write_data_q <= write_data;
-    end
+  end
+
+  // table write operands
+  always_ff @(posedge issue_clk) begin
+    write_set_q <= write_set;
+    write_ways_q <= write_ways;
+    write_reads_q <= write_reads;
+    write_data_q <= write_data;
   end
 
   // stage L operands
@@ -377,20 +371,20 @@ module btb_lookup
     end else begin
       lookup_read <= (redirect | ((cmd_loop | cmd_alt) & ~override_accept & ~reprobe_done)) & predict_enable;
     end
+    lookup_pc <= (next_pc & {46{select_loop}})
+               | (redirect_target & {46{redirect}})
+               | (alt_pc & {46{select_held}});
     if (redirect) begin
-      lookup_pc <= redirect_target;
       lookup_slots <= slots_from(redirect_target[2:0]);
     end else if (cmd_loop) begin
-      lookup_pc <= next_pc;
       lookup_slots <= slots_from(next_pc[2:0]);
     end else begin
-      lookup_pc <= alt_pc;
-      lookup_slots <= alt_slots;
+      lookup_slots <= alt_stream ? slots_from(alt_pc[2:0]) : alt_slots;
     end
   end
 
-  // stage L valid bits and pending stream address
-  always_ff @(posedge result_clk) begin
+  // stage L valid bits and stream state
+  always_ff @(posedge clk) begin
     if (flush) begin
       lookup_valid <= 1'b0;
       lookup_reprobe <= 1'b0;
@@ -405,17 +399,18 @@ module btb_lookup
     end else if (stream_ends) begin
       resume_valid <= 1'b1;
     end
-    if (stream_ends) begin
-      resume_pc <= next_pc;
-    end
   end
 
-  // stage R
-  always_ff @(posedge result_clk) begin
+  // stage R valid and count bits
+  always_ff @(posedge clk) begin
     pred_valid <= ~flush & lookup_valid & ~redirect & ~override_accept & ~reprobe_done;
     pred_hit_ways <= way_wins & {8{lookup_valid & ~lookup_reprobe & ~flush}};
     count_lookup <= ~flush & lookup_issue & predict_enable;
     count_hit <= ~flush & lookup_valid & hit;
+  end
+
+  // stage R and alternative address
+  always_ff @(posedge result_clk) begin
     if (lookup_valid) begin
       pred_reprobe <= lookup_reprobe;
       pred_start <= lookup_pc;
@@ -424,6 +419,12 @@ module btb_lookup
       pred_push <= push;
       pred_pop <= pop;
       pred_return <= end_slot == 3'd7 ? sequential_pc : {lookup_pc[45:3], end_slot + 3'd1};
+    end
+    if (alt_load) begin
+      alt_pc <= alt_from_reprobe ? reprobe_pc : next_pc;
+    end
+    if (alt_from_reprobe) begin
+      alt_slots <= reprobe_slots;
     end
   end
 
