@@ -46,6 +46,13 @@ checked against the RTL of layout F5, by reading and in simulation. That RTL
 is frozen for release 1.0.1, so the two design faults have no fix in it, and
 the interface document states the behaviour that integration sees.
 
+Rows O and Q were reworked, and row AF added, for the lookup unit's change of
+commit d06c080, from the per-instance figures of the half-load power run on
+layout F5. Each was checked by reading against that commit, for every register
+of the gate (a lost edge) and every term of its enable (an edge that brings
+nothing). Their results are those of ``make bench``, ``make bench-seeds`` and
+``make equivalence`` on that commit.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -322,16 +329,20 @@ the interface document states the behaviour that integration sees.
      - PW8 13.6% with random inputs, PW7 7.2% with held inputs
    * - O
      - ``u_lookup.u_issue_gate`` at half load, a lookup every other cycle:
-       ``cmd_loop`` is set in one cycle and cleared in the next, so the gate
-       opens in every cycle (1.000 of the half window). No command, hold or
-       held-index register misses a change.
+       ``cmd_loop`` and ``cmd_alt`` were set and cleared in turn behind the
+       gate, and every resumed lookup copied its address into ``alt_pc``,
+       ``alt_slots`` and ``held_index`` (row AF), so the gate opened in every
+       cycle, although a lookup is issued in every other one.
      - medium
-     - None in the enable, which opens only for work. The stage cuts no edge
-       at half load while its command bits sit behind the gate, as stage L
-       did before commit 50d4e2e.
-     - stage work rule; ``gate_open_lookup_issue``,
-       ``gate_seldom_lookup_issue``
-     - open 1.000, work 1.000 in the half window
+     - The command and hold bits (``cmd_loop``, ``cmd_alt``, ``cmd_write``,
+       ``hold``, ``alt_stream``) run on the unit clock, and the alternative
+       address moved to the R gate. The gate clocks only the table write
+       operands, which all load on every edge, and its enable is a write
+       taken (``cmd_write_next``). It opens without work only for a write
+       that a redirect cancels in its issue cycle and that is taken again
+       later. No operand changes outside a write taken.
+     - ``make bench``, ``make bench-seeds``
+     - passes
    * - P
      - ``u_lookup.u_lookup_gate`` clocked stage L's valid bits as well as its
        operands and the way macros' gates, so at half load ``lookup_valid``
@@ -342,20 +353,30 @@ the interface document states the behaviour that integration sees.
        ``lookup_read`` keeps its value between lookups, so every use of a hit
        is qualified by ``lookup_valid``, ``count_hit`` included. Outside a
        lookup ``lookup_pc`` takes ``alt_pc``, a value that counts only with
-       ``lookup_valid``.
+       ``lookup_valid``. Since commit d06c080 the valid bits and the resume
+       state run on the unit clock (row Q).
      - medium
      - Fixed in commit 50d4e2e.
      - stage work rule; ``gate_open_lookup_l``, ``gate_seldom_lookup_l``
      - open 0.500, work 0.500 in the half window; ``make bench`` passes
    * - Q
-     - ``u_lookup.u_result_gate`` at half load: ``pred_valid``,
-       ``count_lookup`` and, since commit 50d4e2e, ``lookup_valid`` are set
-       and cleared in alternate cycles, so the gate opens in every cycle
-       (1.000). No register behind it misses a change.
+     - ``u_lookup.u_result_gate`` at half load: ``lookup_valid``,
+       ``pred_valid``, ``count_lookup`` and ``pred_hit_ways`` were set and
+       cleared in alternate cycles behind the gate, so it opened in every
+       cycle, although stage L holds a lookup in every other one.
      - medium
-     - None in the enable. The valid bits on the gated clock keep it open.
-     - stage work rule; ``gate_open_lookup_r``, ``gate_seldom_lookup_r``
-     - open 1.000, work 1.000 in the half window
+     - These bits, with ``lookup_reprobe``, ``resume_valid`` and
+       ``count_hit``, run on the unit clock. The gate clocks the stage R data
+       (``pred_start`` to ``pred_reprobe``), ``alt_pc`` and ``alt_slots``,
+       and its enable is a lookup in stage L or an override lookup taken
+       (``lookup_valid | alt_from_reprobe``). The stage R data loads in every
+       cycle with ``lookup_valid``, and ``alt_pc`` when a stream ends, an
+       override lookup is in stage L or one is taken, all inside the enable.
+       A lookup in stage L that a redirect, an override or the end of an
+       override cancels still opens the gate and loads stage R data that
+       ``pred_valid`` leaves unused.
+     - ``make bench``, ``make bench-seeds``
+     - passes
    * - R
      - ``u_full_target.u_write_gate`` opens on every clear request, which
        every way write of an update makes, although the table changes only
@@ -510,4 +531,27 @@ the interface document states the behaviour that integration sees.
        from the same random draws.
      - the runs with a random ``pf_ready``: ``half``, ``redirect``,
        ``ring``, ``window``, ``mixed`` and the four-state reset run
+     - passes
+   * - AF
+     - At half load every lookup resumes a stream that ended in stage L for
+       lack of queue space. Its next address was loaded into ``resume_pc``,
+       copied into ``alt_pc``, ``alt_slots`` and ``held_index`` when the
+       resumed lookup was chosen, and into ``lookup_pc`` at the issue, so the
+       inferred gates of ``resume_pc`` and of ``alt_pc`` opened for every
+       lookup. ``resume_pc`` also loaded when the stream resumed in the same
+       cycle and the copy in it was never used.
+     - medium
+     - ``resume_pc`` and ``alt_pc`` are one register, ``alt_pc``, and the
+       resumed lookup is issued from it. ``alt_pc[10:3]`` drives the held
+       input of the way address and-or, which keeps the loop from
+       ``lookup_pc`` and the read data to the way address and ``lookup_pc``
+       at one multiplexer level. The slots of a resumed lookup are decoded
+       from ``alt_pc[2:0]`` at the issue. Accepting an override clears the
+       stream state and cancels the lookups in flight, and the override
+       lookup is taken in the next cycle, so a stream's address and an
+       override's never meet in ``alt_pc``. An assertion in ``btb_lookup``
+       checks it. The inferred gate of ``alt_pc`` opens without work for the
+       next address of an override lookup that is cancelled in stage L.
+     - ``make bench`` (the assertion in the four-state runs),
+       ``make bench-seeds``, ``make equivalence``
      - passes

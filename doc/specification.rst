@@ -380,8 +380,8 @@ infers further gates from register enables inside each branch.
      - Branch
      - Enabled while
    * - lookup
-     - Stage and bank gates of the lookup unit, full-target table and return
-       stack
+     - Command, valid and count bits of the lookup unit, its stage and bank
+       gates, full-target table and return stack
      - A lookup, a table access or the sweep is due
    * - update
      - Update queue with its input registers and ``upd_ready``, victim logic,
@@ -451,19 +451,18 @@ entries of the tables hang below the bank gates.
      - Registers
      - Enabled while
    * - ``u_lookup.u_issue_gate``
-     - ``cmd_*``, ``hold``, held index, alternative address, write data
-     - A command is held or due, ``hold`` is set or counting, or an override
-       lookup ends
+     - Table write operands (``write_set_q``, ``write_ways_q``,
+       ``write_reads_q``, ``write_data_q``)
+     - A table write is taken (``write_take``)
    * - ``u_lookup.u_lookup_gate``
      - ``lookup_pc``, ``lookup_slots``, ``lookup_read``, and the gates of the
        eight way macros
      - A lookup or table write is issued, a flush, or ``mbist`` mode
    * - ``u_lookup.u_result_gate``
-     - ``lookup_valid``, ``lookup_reprobe``, resume state, ``pred_*``,
-       ``count_lookup``, ``count_hit``
-     - A lookup is issued or in stage L, an override lookup or the resume
-       state is to be cleared, stage R or a count is to be cleared, or a
-       flush
+     - Stage R data (``pred_start``, ``pred_end_slot``, ``pred_taken``,
+       ``pred_push``, ``pred_pop``, ``pred_return``, ``pred_reprobe``),
+       ``alt_pc``, ``alt_slots``
+     - A lookup is in stage L, or an override lookup is taken
    * - ``u_full_target.u_write_gate``
      - Full-target table entries
      - A flush, a write or a clear of the table
@@ -501,6 +500,14 @@ entries of the tables hang below the bank gates.
      - Held line, ``pf_valid``, ``pf_line``, ``count_probe``
      - Not running, a candidate line, a probe offered or counted
 
+The bits of the lookup unit that change with every lookup are clocked by the
+lookup root branch itself: ``cmd_loop``, ``cmd_alt``, ``cmd_write``,
+``hold``, ``alt_stream``, ``lookup_valid``, ``lookup_reprobe``,
+``resume_valid``, ``pred_valid``, ``pred_hit_ways``, ``count_lookup`` and
+``count_hit``. At half load each is set and cleared in alternate cycles, and a
+stage gate that clocked them would open in every cycle. The three stage gates
+of the unit open only when their data registers load.
+
 The way macros take their clock from the stage L gate. The lookup loop runs
 from ``lookup_pc`` and the macros' read data back to the macros' address pins
 and to ``lookup_pc``, so those registers and the macro clocks are kept on one
@@ -515,6 +522,21 @@ a lookup has left stage L, and every use of a hit is also qualified by
 ``lookup_valid``. Stage R forwards a push or pop to the return stack's output
 only while a lookup is in stage L, so that the return address also holds
 between lookups.
+
+A stream that ends in stage L without a lookup following in the loop leaves
+its next address in ``alt_pc``, and the resumed lookup is issued from there.
+``alt_pc[10:3]`` drives the held input of the way address multiplexer, and
+``lookup_pc`` loads ``alt_pc``. The same register holds the address of an
+override lookup and then the address at which the stream resumes after it.
+Accepting an override clears the stream state and cancels the lookups in
+flight, and the override lookup is taken in the next cycle, so these uses
+never overlap. An assertion in the lookup unit checks this. A resumed
+address is thus loaded twice per lookup, into ``alt_pc`` at the end of stage L
+and into ``lookup_pc`` at the issue. The slots of a resumed lookup are decoded
+from ``alt_pc[2:0]`` at the issue, and ``alt_slots`` holds only an override's
+slots. Between commands the way address pins show ``alt_pc[10:3]``, and the
+set of a table write while one is issued, so they change only when a new
+address is loaded.
 
 A word that the queue reads ahead of its credit is loaded into the east
 output registers while ``fq_valid`` is low and sent by raising ``fq_valid``,
