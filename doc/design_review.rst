@@ -50,8 +50,8 @@ Rows O and Q were reworked, and row AF added, for the lookup unit's change of
 commit d06c080, from the per-instance figures of the half-load power run on
 layout F5. Each was checked by reading against that commit, for every register
 of the gate (a lost edge) and every term of its enable (an edge that brings
-nothing). Their results are those of ``make bench``, ``make bench-seeds`` and
-``make equivalence`` on that commit.
+nothing). Their results are those of ``make bench``, ``make bench-seeds``,
+``make bench-seeds-sim`` and ``make equivalence`` on that commit.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +552,8 @@ nothing). Their results are those of ``make bench``, ``make bench-seeds`` and
        override's never meet in ``alt_pc``. An assertion in ``btb_lookup``
        checks it. The inferred gate of ``alt_pc`` opens without work for the
        next address of an override lookup that is cancelled in stage L.
-     - ``make bench`` (the assertion in the four-state runs),
-       ``make bench-seeds``, ``make equivalence``
-     - passes
+     - ``make bench``, ``make bench-seeds``, ``make bench-seeds-sim``,
+       ``make equivalence``. The assertion is checked only in the four-state
+       runs, and their verdict reads the bench's last line alone, so their
+       logs were searched for its failure.
+     - passes, no failure of the assertion
