@@ -35,29 +35,51 @@ $(VERILATOR_BENCH): $(BENCH_WORK)/files.f
 	  || { tail -30 $(BENCH_WORK)/verilator-build.log; exit 1; }
 
 # A run passes when its last line, after the simulator's own closing lines, is
-# BENCH PASS and no line says BENCH FAIL.
+# BENCH PASS, no line says BENCH FAIL or reports a failed assertion, and the
+# simulator exited with 0, which it does not after a failed assertion.
 # Every run is judged, and the target fails if any run failed.
 define bench_verdicts
 	@status=0; for run in $(2); do \
 	  log=$(BENCH_WORK)/logs/$(1)-$$run.log; \
-	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log \
+	     && ! grep -qi 'assertion failed' $$log && [ "$$(cat $$log.status 2>/dev/null)" = 0 ]; then \
 	    echo "pass $(1) $$run"; \
 	  else \
-	    grep -m 8 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal\|FATAL' $$log; echo "FAIL $(1) $$run"; status=1; \
+	    grep -m 8 -i 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal\|FATAL\|assertion failed' $$log; \
+	    echo "FAIL $(1) $$run (exit status $$(cat $$log.status 2>/dev/null || echo unknown))"; status=1; \
 	  fi; \
 	done; exit $$status
 endef
 
 $(BENCH_WORK)/logs/verilator-%.log: $(VERILATOR_BENCH) bench-always
 	mkdir -p $(@D)
-	/usr/bin/time -f 'seconds %e' -o $@.time $(VERILATOR_BENCH) +verilator+quiet +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $@ 2>&1 || true
+	/usr/bin/time -f 'seconds %e' -o $@.time $(VERILATOR_BENCH) +verilator+quiet +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $@ 2>&1; \
+	  echo $$? > $@.status
 	@echo "verilator $* $$(cat $@.time)"
 
 $(BENCH_WORK)/logs/poppy-%.log: $(BENCH_WORK)/files.f bench-always
 	mkdir -p $(@D)
 	/usr/bin/time -f 'seconds %e' -o $@.time poppy sim -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) \
-	  --timescale 1ns/1ps --seed $(BENCH_SEED) +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $@ 2>&1 || true
+	  --timescale 1ns/1ps --seed $(BENCH_SEED) +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $@ 2>&1; \
+	  echo $$? > $@.status
 	@echo "poppy $* $$(cat $@.time)"
+
+# A log that ends in BENCH PASS must still fail with a failed assertion in it,
+# or with a simulator that exited with an error.
+.PHONY: bench-verdict-selftest bench-verdict-one
+bench-verdict-selftest:
+	mkdir -p $(BENCH_WORK)/logs
+	printf '%s\n' '[100] %Error: btb_lookup.sv:296: Assertion failed in melanite_btb_tb.dut.u_lookup' 'BENCH PASS' \
+	  > $(BENCH_WORK)/logs/selftest-assertion.log
+	echo 0 > $(BENCH_WORK)/logs/selftest-assertion.log.status
+	printf '%s\n' 'BENCH PASS' > $(BENCH_WORK)/logs/selftest-status.log
+	echo 1 > $(BENCH_WORK)/logs/selftest-status.log.status
+	! $(MAKE) --no-print-directory bench-verdict-one VERDICT_RUN=assertion
+	! $(MAKE) --no-print-directory bench-verdict-one VERDICT_RUN=status
+	@echo "pass bench-verdict-selftest (a failed assertion and an exit status of 1 each fail the run)"
+
+bench-verdict-one:
+	$(call bench_verdicts,selftest,$(VERDICT_RUN))
 
 bench-verilator: $(addprefix $(BENCH_WORK)/logs/verilator-,$(addsuffix .log,$(BENCH_RUNS)))
 	$(call bench_verdicts,verilator,$(BENCH_RUNS))
@@ -94,7 +116,8 @@ bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 	mkdir -p $(BENCH_WORK)/logs
 	for run in $(GATING_RUNS) $(GATING_MORE_RUNS); do \
 	  $< +verilator+quiet +test=$$run +clock_gating +gating_work +seed=$(BENCH_SEED) $(BENCH_PERIOD) \
-	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1 || true; \
+	    > $(BENCH_WORK)/logs/verilator-gating-$$run.log 2>&1; \
+	  echo $$? > $(BENCH_WORK)/logs/verilator-gating-$$run.log.status; \
 	done
 	python3 tests/clock_gating/gating_table.py \
 	  $(foreach run,$(GATING_RUNS),--$(run) $(BENCH_WORK)/logs/verilator-gating-$(run).log) \
@@ -107,7 +130,8 @@ bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 xcheck: $(BENCH_WORK)/files.f
 	mkdir -p $(BENCH_WORK)/logs
 	poppy sim -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
-	  +test=xcheck $(BENCH_PERIOD) > $(BENCH_WORK)/logs/poppy-xcheck.log 2>&1 || true
+	  +test=xcheck $(BENCH_PERIOD) > $(BENCH_WORK)/logs/poppy-xcheck.log 2>&1; \
+	  echo $$? > $(BENCH_WORK)/logs/poppy-xcheck.log.status
 	$(call bench_verdicts,poppy,xcheck)
 
 # The same run with a bench signal that is never driven among the checked
