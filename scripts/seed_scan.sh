@@ -17,10 +17,12 @@ if [ "${1:-}" = --one ]; then
   [ "$variant" = overlap ] && extra=+overlap
   log=$work/$variant-$seed.log
   timeout 600 "${command[@]}" +test=mixed $extra +seed=$seed +period_ns=1.25 > "$log" 2>&1
-  if grep -v '^- ' "$log" | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$log"; then
+  code=$?
+  if grep -v '^- ' "$log" | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$log" \
+     && ! grep -qi 'assertion failed' "$log" && [ $code = 0 ]; then
     echo "pass $variant $seed"
   else
-    echo "FAIL $variant $seed $(grep -m 1 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal' "$log")"
+    echo "FAIL $variant $seed exit $code $(grep -m 1 -i 'BENCH ERROR\|BENCH FAIL\|%Error\|%Fatal\|assertion failed' "$log")"
   fi
   exit 0
 fi

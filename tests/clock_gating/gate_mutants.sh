@@ -16,7 +16,8 @@ say() {
 }
 
 passed() {
-  grep -v '^- ' "$1" | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$1"
+  grep -v '^- ' "$1" | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$1" \
+    && ! grep -qi 'assertion failed' "$1" && [ "$(cat "$1.status" 2>/dev/null)" = 0 ]
 }
 
 # faults of the monitors' own rules, without the cycle, for one gate
@@ -34,6 +35,7 @@ run_all() {
   local dir=$1 files=$2 runs=$3 plusargs=$4
   for run in $runs; do
     timeout 600 $SIM -f "$files" +test=$run $plusargs > "$dir/$run.log" 2>&1
+    echo $? > "$dir/$run.log.status"
   done
 }
 
