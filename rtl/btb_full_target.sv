@@ -74,18 +74,31 @@ module btb_full_target
 
   assign write_index = write_pc[3 +: INDEX_BITS];
   assign clear_index = clear_set[INDEX_BITS-1:0];
-  assign clear_hit = clear_valid & entry_valid[clear_index]
-                   & (entry_tag[clear_index] == {clear_branch[11:0], clear_set[7:INDEX_BITS]})
-                   & (entry_slot[clear_index] == clear_branch[14:12]);
+  logic                  clear_match;
+  logic                  clear_found;
+
+  assign clear_match = entry_valid[clear_index]
+                     & (entry_tag[clear_index] == {clear_branch[11:0], clear_set[7:INDEX_BITS]})
+                     & (entry_slot[clear_index] == clear_branch[14:12]);
+  assign clear_hit = clear_valid & clear_match;
+
+  // clear compare a cycle ahead
+  // The update unit holds the clear's set and branch from the cycle before its
+  // clear request, and no write or clear reaches the table in between, so the
+  // registered compare equals the one at the clear and keeps the entry read-out
+  // off the gate's enable.
+  always_ff @(posedge clk) begin
+    clear_found <= clear_match;
+  end
 
   // table clock
-  // the entries change only on a flush, a write or a clear, so the gates that
-  // synthesis infers for each entry hang below one gate that stays closed in
-  // every other cycle
+  // the entries change only on a flush, a write or a clear that finds its
+  // branch, so the gates that synthesis infers for each entry hang below one
+  // gate that stays closed in every other cycle
   logic table_enable;
   logic table_clk;
 
-  assign table_enable = flush | write_valid | clear_valid;
+  assign table_enable = flush | write_valid | (clear_valid & clear_found);
 
   btb_clock_gate u_write_gate (
     .clk         (clk),
