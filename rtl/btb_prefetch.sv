@@ -94,11 +94,12 @@ module btb_prefetch (
   logic        load_probe;
 
   assign candidate_valid = held_valid | read_pending;
-  // The filter compares the held line unless a read has just returned, and the
-  // held line is loaded from that compare input, so neither moves between
-  // candidates when the macro output does. No read is made while a line is
-  // held, so read_pending and held_valid are never set together.
-  assign candidate_line = read_pending ? read_data[45:6] : held_line;
+  // The prefetch copy's read data holds from one read to the next, so the
+  // filter compares it directly and follows only reads. A line that waits
+  // behind an offer is held, because an override read may replace the read data
+  // meanwhile. No read is made while a line is held, so read_pending and
+  // held_valid are never set together.
+  assign candidate_line = held_valid ? held_line : read_data[45:6];
 
   always_comb begin
     in_filter = 1'b0;
@@ -116,7 +117,8 @@ module btb_prefetch (
   logic probe_clock_enable;
 
   assign filter_clock_enable = ~running | load_probe;
-  assign probe_clock_enable = ~running | candidate_valid | pf_valid | count_probe;
+  // a held line is released in the cycle that counts the probe ahead of it
+  assign probe_clock_enable = ~running | load_probe | pf_valid | count_probe;
 
   btb_clock_gate u_filter_gate (
     .clk         (clk),
@@ -159,7 +161,7 @@ module btb_prefetch (
       end
       count_probe <= pf_valid & pf_ready;
     end
-    if (~held_valid & read_pending) begin
+    if (read_pending & pf_valid) begin
       held_line <= candidate_line;
     end
     if (load_probe) begin

@@ -1,4 +1,6 @@
-module btb_regfile_64x64 (
+module btb_regfile_64x64 #(
+  parameter bit READ_CLOCK = 1'b0
+) (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        read_enable,
@@ -30,19 +32,34 @@ module btb_regfile_64x64 (
   assign macro_write_address = bist_active ? bist_address : write_address;
   assign macro_write_data = bist_active ? {64{bist_data}} : write_data;
 
-  // macro clock, gated by a read or a write
-  logic macro_clk;
+  // macro clocks
+  // With READ_CLOCK set the write port has a gate of its own and the read port's
+  // gate opens for a read alone, so that the read data holds from one read to
+  // the next. A write edge on the read clock would leave it undefined.
+  logic read_clk;
+  logic write_clk;
 
   btb_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (macro_read_enable | macro_write_enable),
+    .enable      (macro_read_enable | (macro_write_enable & ~READ_CLOCK)),
     .test_enable (test_enable),
-    .gated_clk   (macro_clk)
+    .gated_clk   (read_clk)
   );
 
+  if (READ_CLOCK) begin : g_write_clock
+    btb_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (macro_write_enable),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+  end else begin : g_shared_clock
+    assign write_clk = read_clk;
+  end
+
   fakeregfile_64x64 u_macro (
-    .rclk      (macro_clk),
-    .wclk      (macro_clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (macro_read_enable),
     .raddr_in  (macro_read_address),
     .rdata_out (read_data),

@@ -499,7 +499,9 @@ module melanite_btb (
     .bist_mismatch     (bist_mismatch[9])
   );
 
-  btb_regfile_64x64 u_prefetch_copy (
+  btb_regfile_64x64 #(
+    .READ_CLOCK (1'b1)
+  ) u_prefetch_copy (
     .clk               (queue_clk),
     .test_enable       (test_mode),
     .read_enable       (prefetch_copy_read),
