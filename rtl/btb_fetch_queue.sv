@@ -476,7 +476,9 @@ module btb_fetch_queue
 
   assign restart_pending = redirect_held | override_held | override_active;
 
-  assign busy = pred_valid | read_pending | fq_valid | override_active | override_held | redirect_held
-              | credit_held | (redir_ready ^ running) | ((write_count != send_count) & ~stage_valid);
+  // An override waiting for its lookup changes nothing here until the result
+  // arrives with pred_valid, so only the read of its entry counts.
+  assign busy = pred_valid | read_pending | fq_valid | (override_phase == OVERRIDE_READ) | override_held
+              | redirect_held | credit_held | (redir_ready ^ running) | ((write_count != send_count) & ~stage_valid);
 
 endmodule

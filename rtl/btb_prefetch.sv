@@ -1,5 +1,6 @@
 module btb_prefetch (
   input  logic        clk,
+  input  logic        queue_clk,
   input  logic        test_enable,
   input  logic        running,
   input  logic        prefetch_enable,
@@ -22,11 +23,11 @@ module btb_prefetch (
   output logic [39:0] pf_line,
 
   output logic        count_probe,
+  output logic        read_pending,
   output logic        busy
 );
 
   logic [6:0]        scan_count;
-  logic              read_pending;
   logic              held_valid;
   logic [39:0]       held_line;
   logic [15:0]       filter_valid;
@@ -65,7 +66,11 @@ module btb_prefetch (
     .gated_clk   (scan_clk)
   );
 
-  always_ff @(posedge clk) begin
+  // read return
+  // The flag is clocked with the prefetch copy, whose branch is open in the cycle
+  // of the read and, through this flag, in the next one. The prefetcher's own
+  // branch then need not open only to clear it.
+  always_ff @(posedge queue_clk) begin
     if (~running) begin
       read_pending <= 1'b0;
     end else begin
@@ -169,7 +174,8 @@ module btb_prefetch (
     end
   end
 
-  assign busy = read_pending | held_valid | pf_valid | count_probe | rewind
+  // a returned line needs the branch only when it is loaded or held
+  assign busy = (read_pending & (pf_valid | ~in_filter)) | held_valid | pf_valid | count_probe | rewind
               | (prefetch_enable & available) | (~prefetch_enable & (scan_count != write_count));
 
 endmodule

@@ -208,6 +208,7 @@ module melanite_btb (
   logic             queue_busy;
   logic             restart_pending;
   logic             prefetch_busy;
+  logic             scan_read_pending;
 
   logic             bist_active;
   logic             bist_ram_enable;
@@ -362,7 +363,7 @@ module melanite_btb (
   assign force_clocks = core_reset | bist_mode | flush;
   assign lookup_clock_enable = force_clocks | lookup_busy | update_busy | restart_pending;
   assign update_clock_enable = force_clocks | update_busy | upd_valid;
-  assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable | redir_valid | ovr_valid | fq_credit;
+  assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable | scan_read_pending | redir_valid | ovr_valid | fq_credit;
   assign prefetch_clock_enable = force_clocks | prefetch_busy;
   // the bist branch runs on after mbist mode ends until its controller has
   // stopped, so that a later start finds it idle
@@ -718,6 +719,7 @@ module melanite_btb (
 
   btb_prefetch u_prefetch (
     .clk             (prefetch_clk),
+    .queue_clk       (queue_clk),
     .test_enable     (test_mode),
     .running         (running),
     .prefetch_enable (prefetch_enable),
@@ -733,6 +735,7 @@ module melanite_btb (
     .pf_ready        (pf_ready),
     .pf_line         (pf_line),
     .count_probe     (count_probe),
+    .read_pending    (scan_read_pending),
     .busy            (prefetch_busy)
   );
 
