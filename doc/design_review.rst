@@ -46,6 +46,18 @@ checked against the RTL of layout F5, by reading and in simulation. That RTL
 is frozen for release 1.0.1, so the two design faults have no fix in it, and
 the interface document states the behaviour that integration sees.
 
+Rows R and AB were reworked, and rows AF to AH added, when the gates that the
+per-group power tables of layout F5 showed opening without work were taken up
+again: the probe and full-target bank gates, and the queue and prefetch root
+gates. Each enable was read against every register behind its gate, and each
+term was checked in simulation for a lost edge (``make bench``, ``make
+bench-seeds``) and for an edge without work (``make bench-clock-gating`` for
+the stage and bank gates, and for the root gates a count of open edges that
+change no register below the gate, made with a monitor bound to the units'
+states outside the repository). Cases that take one term out of a changed
+enable were run with the gate mutant script and are not yet in the case list.
+Slacks are those at the gate's enable pin after placement with ideal clocks.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -357,17 +369,24 @@ the interface document states the behaviour that integration sees.
      - stage work rule; ``gate_open_lookup_r``, ``gate_seldom_lookup_r``
      - open 1.000, work 1.000 in the half window
    * - R
-     - ``u_full_target.u_write_gate`` opens on every clear request, which
+     - ``u_full_target.u_write_gate`` opened on every clear request, which
        every way write of an update makes, although the table changes only
-       when the clear finds the branch. At full load that is 0.250 of the
+       when the clear finds the branch. At full load that was 0.250 of the
        cycles with no entry written. At half load there are no updates and
        the gate stays closed.
      - low
-     - None for the half-load ratio. An enable from the clear's hit would put
-       the entry compare in front of the gate.
+     - The enable is a flush, a write, or a clear whose branch is in the
+       table. The hit comes from a compare made in the cycle before the
+       clear (``clear_found``), which gives the same result, because the
+       update unit holds the clear's set and branch from that cycle and no
+       write or clear reaches the table in between. The enable keeps the
+       registered timing of the clear request (494.1 ps of slack at the gate
+       at placement, against 489.4 ps before), and the entry read-out stays
+       off it.
      - stage work rule in the ``workload`` window; ``gate_open_full_target``,
-       ``gate_seldom_full_target``
-     - fails the ``workload`` rule, open 0.250 against 0
+       ``gate_seldom_full_target``; a case without the clear term fails the
+       ``update`` and ``mixed`` runs
+     - passes, open 0 against work 0 in the ``workload`` window
    * - S
      - ``u_return_stack.u_write_gate``: every register of the stack changes
        only on a flush, a restore, a push or pop applied or an override load,
@@ -459,20 +478,34 @@ the interface document states the behaviour that integration sees.
        ``gate_seldom_prefetch_filter``
      - open 0, work 0 in the half window
    * - AB
-     - ``u_prefetch.u_probe_gate`` opens for every candidate read from the
-       prefetch copy (``candidate_valid``), and ``held_line`` loads it, even
-       when no probe is pending and the filter drops the line. Only a
+     - ``u_prefetch.u_probe_gate`` opened for every candidate read from the
+       prefetch copy (``candidate_valid``), and ``held_line`` loaded it, even
+       when no probe was pending and the filter dropped the line. Only a
        candidate that waits behind a pending probe needs ``held_line``. At
        half load every entry is such a candidate and no probe is sent, so the
-       gate opens in 0.500 of the cycles with no work, and 0.750 at full load.
-       Both rounds have it.
+       gate opened in 0.500 of the cycles with no work, and 0.750 at full
+       load. The held line was loaded from every read only to keep the
+       filter's comparators still, because the prefetch copy's read data did
+       not hold between reads: its read and write clocks came from one gate
+       that every queue write opens, and the macro model gives unknown read
+       data after a clock edge without a read.
      - medium
-     - Open the gate on ``pf_valid``, ``count_probe``, ``held_valid``, a probe
-       loaded and prefetch stopped, and load ``held_line`` only while
-       ``pf_valid`` is set.
-     - stage work rule
-     - fails: open 0.500 against 0 in the half window, 0.750 against 0 in the
-       ``workload`` window
+     - The prefetch copy's read clock has a gate of its own, enabled by a
+       read, and its write clock another, enabled by a write, so that the
+       read data holds from one read to the next. The filter compares the read
+       data directly unless a line is held. ``held_line`` loads only when a
+       line returns while a probe is offered, because an override read may
+       replace the read data while it waits. The probe gate opens when not
+       running, for a probe loaded, offered or counted. A held line is
+       released in the cycle that counts the probe ahead of it, so it needs
+       no term of its own (a case without ``held_valid`` in the enable was
+       tried first and no run failed). The probe gate's enable now passes the
+       filter compare, like the filter gate's (334.5 ps of slack at placement,
+       761.0 ps before), and the prefetch copy's read gate has 186.2 ps
+       (196.0 ps before).
+     - stage work rule; ``make bench``; cases without ``load_probe`` and
+       without ``pf_valid`` fail every run
+     - passes, open 0 against work 0 in the half and ``workload`` windows
    * - AC
      - A redirect or override accepted while the prefetcher is behind the
        live window compares the raw scan position with the rewind position.
@@ -511,3 +544,46 @@ the interface document states the behaviour that integration sees.
      - the runs with a random ``pf_ready``: ``half``, ``redirect``,
        ``ring``, ``window``, ``mixed`` and the four-state reset run
      - passes
+   * - AF
+     - The prefetch root gate opened in every cycle at half load.
+       ``read_pending`` sat on the unit clock and fell at the edge after each
+       read, and the unit's busy term kept the root open for every returned
+       line, also for one that the filter drops. In the half window every
+       other open edge changed only ``read_pending`` and, before row AB's
+       fix, ``held_line``.
+     - medium
+     - ``read_pending`` is clocked from the queue branch, which is open at the
+       read through ``scan_read_enable``, and the queue root enable holds the
+       branch open for the edge that clears it (``scan_read_pending``). The
+       busy term takes a returned line only when it is loaded or held.
+       Enable slack at placement 303.1 ps (323.0 ps before), since the
+       filter compare now reaches the root gate.
+     - ``make bench``; a case without the returned-line term fails the
+       ``update`` and ``reset`` runs. A case without ``scan_read_pending``
+       in the queue root enable fails no run: the stale flag repeats the
+       last line, which the filter then drops, so no port sees it
+     - prefetch root open 0.500 at half load and 0.750 in ``workload``
+       (1.000 and 1.000 before); the missed case is open
+   * - AG
+     - The queue root gate stayed open through an override's wait for its
+       lookup result (``override_active`` in the queue's busy term), although
+       no register of the queue branch changes until the result arrives. The
+       ``override`` run had 86 such edges and ``mixed`` 21.
+     - low
+     - The busy term takes the override's read of its entry
+       (``OVERRIDE_READ``). The result arrives with ``pred_valid``, which the
+       term already has, and a redirect or flush ends the wait through their
+       own terms.
+     - ``make bench``; a case without the new term fails the ``override`` run
+     - no open edge without a change of the queue branch in any run
+   * - AH
+     - The queue root gate opens in every cycle at half load (1.000).
+     - none
+     - None. Every open edge of the half and ``workload`` windows changes a
+       register of the queue branch. The queue sends each entry two cycles
+       after it is written, so a write, a fetch read and a credit capture
+       fall at one edge and the east valid, the read return and the
+       prefetcher's read at the next. Fewer open edges would move the east
+       link's timing.
+     - count of open edges without a change, per run
+     - 0 of 2,400 in the half window and 0 of 3,000 in ``workload``

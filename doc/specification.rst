@@ -390,21 +390,28 @@ infers further gates from register enables inside each branch.
        ``upd_ready`` is to change
    * - queue
      - Queue flops, both queue macros, west input registers, ready registers,
-       credit counter, east output registers
+       credit counter, east output registers, the prefetcher's read-return
+       flag
      - An entry is written, sent or discarded, ``redir_valid``, ``ovr_valid``
-       or ``fq_credit`` is high, a taken request or credit is held, or a ready
-       is to change
+       or ``fq_credit`` is high, a taken request or credit is held, an
+       override reads its entry, the prefetcher reads or its read returns, or
+       a ready is to change
    * - prefetch
      - Scan pointer, recent-line filter, probe register
-     - An entry waits to be scanned or a probe is offered
+     - An entry waits to be scanned, a returned line is loaded or held, a
+       line is held, or a probe is offered or counted
    * - mbist
      - BIST controller
      - ``mbist`` mode
 
 Each macro wrapper has a gate of its own below its branch's gate, enabled
-by the macro's enable (read or write for the queue macros, the BIST enable in
+by the macro's enable (read or write for the fetch copy, the BIST enable in
 ``mbist`` mode). A macro's clock pin therefore toggles only in the cycles that
-access it, and at half load its clock branch runs every other cycle.
+access it, and at half load its clock branch runs every other cycle. The
+prefetch copy has two gates, one on its read clock enabled by a read and one
+on its write clock enabled by a write, so that its read data holds from one
+read to the next (``u_prefetch_copy.u_clock_gate`` and
+``u_prefetch_copy.g_write_clock.u_clock_gate``).
 
 The idle and half-load budgets rest on the way macros being enabled only for
 the accesses below. A cycle makes at most one of them, and every other
@@ -466,7 +473,7 @@ entries of the tables hang below the bank gates.
        flush
    * - ``u_full_target.u_write_gate``
      - Full-target table entries
-     - A flush, a write or a clear of the table
+     - A flush, a write, or a clear whose branch is in the table
    * - ``u_return_stack.u_write_gate``
      - Stack entries, top registers, pointer and depth
      - A flush, a push or pop applied, a restore or an override load
@@ -499,7 +506,7 @@ entries of the tables hang below the bank gates.
      - Not running, or a probe is loaded
    * - ``u_prefetch.u_probe_gate``
      - Held line, ``pf_valid``, ``pf_line``, ``count_probe``
-     - Not running, a candidate line, a probe offered or counted
+     - Not running, a probe loaded, offered or counted
 
 The way macros take their clock from the stage L gate. The lookup loop runs
 from ``lookup_pc`` and the macros' read data back to the macros' address pins
@@ -519,9 +526,29 @@ between lookups.
 A word that the queue reads ahead of its credit is loaded into the east
 output registers while ``fq_valid`` is low and sent by raising ``fq_valid``,
 so an entry that passes through the queue macro is loaded once, like one that
-takes the bypass. The prefetcher's filter compares the held line unless a
-read has just returned, and the held line is loaded from that compare input,
-so the comparators do not follow the prefetch macro's output.
+takes the bypass.
+
+The prefetcher's filter compares the prefetch copy's read data, which changes
+only when that copy is read, so the comparators switch only on a scan or
+override read. A line that returns while a probe is offered is loaded into
+the held line, because an override read may replace the read data before the
+line is compared again. The held line is released in the cycle in which the
+probe ahead of it is counted, so the probe gate needs no term of its own for
+it. The read-return flag ``read_pending`` is clocked from the queue branch,
+which is open at the read, and the queue root gate stays open for the next
+edge to clear it. The prefetch root then opens only for a read, a line that is
+loaded or held, a probe and a rewind, and not for a returned line that the
+filter drops.
+
+The full-target table compares a clear's set and branch against the entry a
+cycle before the clear. The update unit holds both from the cycle before its
+clear request, and no write or clear reaches the table in between, so the
+registered result (``clear_found``) equals the compare at the clear, and the
+bank gate opens only for a clear that removes an entry.
+
+An override that waits for its lookup result changes no register of the queue
+branch, so the queue root gate is enabled for the override's read of its
+entry and then only when the result arrives with ``pred_valid``.
 
 The root gates and the stage and bank gates are fixed beside the clock port
 before the tree is built, since the tree builder would otherwise place each
