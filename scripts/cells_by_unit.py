@@ -53,6 +53,12 @@ def read_report(path):
     return modules
 
 
+# Variants of one module are written as name$1, name$2 and so on, and a module
+# with parameters other than its defaults as name__ and a hash of them.
+def base_name(module):
+    return re.sub(r"__[0-9a-f]+$", "", module.split("$")[0])
+
+
 def main():
     if len(sys.argv) != 2:
         fail("usage: cells_by_unit.py CELLS_BY_MODULE.txt")
@@ -60,10 +66,9 @@ def main():
     counted = set()
     rows = []
     for unit, names in UNITS:
-        # variants of one module are written as name$1, name$2 and so on
-        found = [module for module in modules if module.split("$")[0] in names]
-        if {module.split("$")[0] for module in found} != set(names):
-            fail(f"{unit}: modules {sorted(set(names) - {m.split('$')[0] for m in found})} missing from the report")
+        found = [module for module in modules if base_name(module) in names]
+        if {base_name(module) for module in found} != set(names):
+            fail(f"{unit}: modules {sorted(set(names) - {base_name(m) for m in found})} missing from the report")
         counted.update(found)
         cells = sum(modules[module]["cells"] for module in found)
         registers = sum(modules[module]["registers"] for module in found)
