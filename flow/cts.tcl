@@ -32,16 +32,16 @@ foreach entry $::macro_clock_pins {
     if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] ne "NULL"} {
-      dict set ::macro_clock_gates $inst_name [list [$gate getName] [[$clock_pin getNet] getName]]
+      dict set ::macro_clock_gates $net_name [list [$gate getName] [[$clock_pin getNet] getName]]
       $clock_pin disconnect
-    } elseif {![dict exists $::macro_clock_gates $inst_name]} {
+    } elseif {![dict exists $::macro_clock_gates $net_name]} {
       utl::error FLW 22 "the clock gate of $inst_name has no clock input"
     }
   }
 }
 puts "macro clock gates held off the tree: [dict size $::macro_clock_gates]"
-if {[dict size $::macro_clock_gates] != 11} {
-  utl::error FLW 21 "expected 11 macro clock gates, found [dict size $::macro_clock_gates]"
+if {[dict size $::macro_clock_gates] != 12} {
+  utl::error FLW 21 "expected 12 macro clock gates, found [dict size $::macro_clock_gates]"
 }
 
 # gates of the RTL at the clock port

@@ -140,18 +140,18 @@ set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
-  dict lappend macro_pins $inst_name $pin_name
-  dict set macro_roots $inst_name $root_name
+  dict lappend macro_pins [list $inst_name $root_name] $pin_name
 }
-dict for {inst_name pin_names} $macro_pins {
+dict for {macro_clock pin_names} $macro_pins {
+  lassign $macro_clock inst_name root_name
   set inst [$block findInst $inst_name]
   set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set root [$block findNet [dict get $macro_roots $inst_name]]
+  set root [$block findNet $root_name]
   set gate ""
-  if {[dict exists $::macro_clock_gates $inst_name]} {
-    lassign [dict get $::macro_clock_gates $inst_name] gate_name gate_root
+  if {[dict exists $::macro_clock_gates $root_name]} {
+    lassign [dict get $::macro_clock_gates $root_name] gate_name gate_root
     set gate [$block findInst $gate_name]
     set root [$block findNet $gate_root]
   }
@@ -170,7 +170,7 @@ dict for {inst_name pin_names} $macro_pins {
   if {$best eq ""} {
     if {$gate ne ""} {
       [$gate findITerm CLK] connect $root
-      set root [$block findNet [dict get $macro_roots $inst_name]]
+      set root [$block findNet $root_name]
     }
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $root
@@ -189,7 +189,7 @@ dict for {inst_name pin_names} $macro_pins {
   if {$gate ne ""} {
     [$gate findITerm CLK] connect $parent
     foreach pin_name $pin_names {
-      [$inst findITerm $pin_name] connect [$block findNet [dict get $macro_roots $inst_name]]
+      [$inst findITerm $pin_name] connect [$block findNet $root_name]
     }
     $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
     lassign [$best getLocation] leaf_x leaf_y
