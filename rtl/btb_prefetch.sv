@@ -1,5 +1,6 @@
 module btb_prefetch (
   input  logic        clk,
+  input  logic        queue_clk,
   input  logic        test_enable,
   input  logic        running,
   input  logic        prefetch_enable,
@@ -22,11 +23,11 @@ module btb_prefetch (
   output logic [39:0] pf_line,
 
   output logic        count_probe,
+  output logic        read_pending,
   output logic        busy
 );
 
   logic [6:0]        scan_count;
-  logic              read_pending;
   logic              held_valid;
   logic [39:0]       held_line;
   logic [15:0]       filter_valid;
@@ -65,7 +66,11 @@ module btb_prefetch (
     .gated_clk   (scan_clk)
   );
 
-  always_ff @(posedge clk) begin
+  // read return
+  // The flag is clocked with the prefetch copy, whose branch is open in the cycle
+  // of the read and, through this flag, in the next one. The prefetcher's own
+  // branch then need not open only to clear it.
+  always_ff @(posedge queue_clk) begin
     if (~running) begin
       read_pending <= 1'b0;
     end else begin
@@ -94,11 +99,12 @@ module btb_prefetch (
   logic        load_probe;
 
   assign candidate_valid = held_valid | read_pending;
-  // The filter compares the held line unless a read has just returned, and the
-  // held line is loaded from that compare input, so neither moves between
-  // candidates when the macro output does. No read is made while a line is
-  // held, so read_pending and held_valid are never set together.
-  assign candidate_line = read_pending ? read_data[45:6] : held_line;
+  // The prefetch copy's read data holds from one read to the next, so the
+  // filter compares it directly and follows only reads. A line that waits
+  // behind an offer is held, because an override read may replace the read data
+  // meanwhile. No read is made while a line is held, so read_pending and
+  // held_valid are never set together.
+  assign candidate_line = held_valid ? held_line : read_data[45:6];
 
   always_comb begin
     in_filter = 1'b0;
@@ -116,7 +122,8 @@ module btb_prefetch (
   logic probe_clock_enable;
 
   assign filter_clock_enable = ~running | load_probe;
-  assign probe_clock_enable = ~running | candidate_valid | pf_valid | count_probe;
+  // a held line is released in the cycle that counts the probe ahead of it
+  assign probe_clock_enable = ~running | load_probe | pf_valid | count_probe;
 
   btb_clock_gate u_filter_gate (
     .clk         (clk),
@@ -159,7 +166,7 @@ module btb_prefetch (
       end
       count_probe <= pf_valid & pf_ready;
     end
-    if (~held_valid & read_pending) begin
+    if (read_pending & pf_valid) begin
       held_line <= candidate_line;
     end
     if (load_probe) begin
@@ -167,7 +174,8 @@ module btb_prefetch (
     end
   end
 
-  assign busy = read_pending | held_valid | pf_valid | count_probe | rewind
+  // a returned line needs the branch only when it is loaded or held
+  assign busy = (read_pending & (pf_valid | ~in_filter)) | held_valid | pf_valid | count_probe | rewind
               | (prefetch_enable & available) | (~prefetch_enable & (scan_count != write_count));
 
 endmodule

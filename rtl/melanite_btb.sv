@@ -208,6 +208,7 @@ module melanite_btb (
   logic             queue_busy;
   logic             restart_pending;
   logic             prefetch_busy;
+  logic             scan_read_pending;
 
   logic             bist_active;
   logic             bist_ram_enable;
@@ -362,7 +363,7 @@ module melanite_btb (
   assign force_clocks = core_reset | bist_mode | flush;
   assign lookup_clock_enable = force_clocks | lookup_busy | update_busy | restart_pending;
   assign update_clock_enable = force_clocks | update_busy | upd_valid;
-  assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable | redir_valid | ovr_valid | fq_credit;
+  assign queue_clock_enable = force_clocks | queue_busy | scan_read_enable | scan_read_pending | redir_valid | ovr_valid | fq_credit;
   assign prefetch_clock_enable = force_clocks | prefetch_busy;
   // the bist branch runs on after mbist mode ends until its controller has
   // stopped, so that a later start finds it idle
@@ -499,7 +500,9 @@ module melanite_btb (
     .bist_mismatch     (bist_mismatch[9])
   );
 
-  btb_regfile_64x64 u_prefetch_copy (
+  btb_regfile_64x64 #(
+    .READ_CLOCK (1'b1)
+  ) u_prefetch_copy (
     .clk               (queue_clk),
     .test_enable       (test_mode),
     .read_enable       (prefetch_copy_read),
@@ -716,6 +719,7 @@ module melanite_btb (
 
   btb_prefetch u_prefetch (
     .clk             (prefetch_clk),
+    .queue_clk       (queue_clk),
     .test_enable     (test_mode),
     .running         (running),
     .prefetch_enable (prefetch_enable),
@@ -731,6 +735,7 @@ module melanite_btb (
     .pf_ready        (pf_ready),
     .pf_line         (pf_line),
     .count_probe     (count_probe),
+    .read_pending    (scan_read_pending),
     .busy            (prefetch_busy)
   );
 
