@@ -1,4 +1,5 @@
 # gate u_lookup.u_result_gate
 # file rtl/btb_lookup.sv
+# when ^  assign result_enable = lookup_valid | alt_from_reprobe;
 # expect bench
-/^  assign result_enable = /{:a;/;/!{N;ba};s/ | pred_valid | / | /}
+s/^  assign result_enable = lookup_valid | alt_from_reprobe;/  assign result_enable = lookup_valid;/

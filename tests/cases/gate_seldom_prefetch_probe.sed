@@ -1,4 +1,5 @@
 # gate u_prefetch.u_probe_gate
 # file rtl/btb_prefetch.sv
+# when ^  assign probe_clock_enable = ~running | load_probe | pf_valid | count_probe;
 # expect bench
-/^  assign probe_clock_enable = /,/;/s/ | candidate_valid | / | /
+s/^  assign probe_clock_enable = ~running | load_probe | pf_valid | count_probe;/  assign probe_clock_enable = ~running | pf_valid | count_probe;/

@@ -27,10 +27,11 @@ package btb_gating_pkg;
   int unsigned run_work [string];
 
   // cells that the monitors must find in this design: five root gates, one gate
-  // in each of the 11 macro wrappers and the 14 stage and bank gates below, two
-  // clock pins on each register file, the eight way macros, and one isolation
-  // cell on each data and id bit of redir, ovr, upd and ring_in
-  localparam int CLOCK_GATES = 30;
+  // in each of the 11 macro wrappers and a second for the prefetch copy's write
+  // port, the 14 stage and bank gates below, two clock pins on each register
+  // file, the eight way macros, and one isolation cell on each data and id bit
+  // of redir, ovr, upd and ring_in
+  localparam int CLOCK_GATES = 31;
   localparam int MACRO_CLOCK_PINS = 13;
   localparam int WAY_MACROS = 8;
   localparam int ISOLATION_CELLS = 207;
@@ -121,9 +122,13 @@ package btb_gating_pkg;
     return gate inside {"u_lookup_gate", "u_update_gate", "u_queue_gate", "u_prefetch_gate", "u_mbist_gate"};
   endfunction
 
-  // the macro wrapper's gate, named after the macro's own instance
+  // the macro wrapper's gate, named after the macro's own instance; a register
+  // file with a gate of its own for the write port has it below g_write_clock
   function automatic string macro_of(string gate);
     string suffix;
+    suffix = ".g_write_clock.u_clock_gate";
+    if (gate.len() > suffix.len() && gate.substr(gate.len() - suffix.len(), gate.len() - 1) == suffix)
+      return gate.substr(0, gate.len() - suffix.len() - 1);
     suffix = ".u_clock_gate";
     if (gate.len() > suffix.len() && gate.substr(gate.len() - suffix.len(), gate.len() - 1) == suffix)
       return gate.substr(0, gate.len() - suffix.len() - 1);
@@ -257,6 +262,40 @@ module btb_macro_access_monitor (
 
 endmodule
 
+// A register file's read and write ports may have clocks of their own. An edge
+// of either counts once, with the access of each port whose clock rose.
+module btb_regfile_access_monitor (
+  input logic read_clock,
+  input logic write_clock,
+  input logic read,
+  input logic write
+);
+
+  string name;
+
+  initial begin
+    name = btb_gating_pkg::instance_name($sformatf("%m"), ".u_macro.u_access_monitor");
+    btb_gating_pkg::macro_accesses[name] = 0;
+    btb_gating_pkg::macro_reads[name] = 0;
+    btb_gating_pkg::macro_writes[name] = 0;
+  end
+
+  always @(posedge read_clock or posedge write_clock) begin
+    bit reads;
+    bit writes;
+    reads = read_clock === 1'b1 && read === 1'b1;
+    writes = write_clock === 1'b1 && write === 1'b1;
+    if (btb_gating_pkg::window_open && (reads || writes)) begin
+      btb_gating_pkg::macro_accesses[name]++;
+      if (reads)
+        btb_gating_pkg::macro_reads[name]++;
+      if (writes)
+        btb_gating_pkg::macro_writes[name]++;
+    end
+  end
+
+endmodule
+
 // way macro pins as the macro samples them at its clock edge, judged by
 // btb_way_rule at the falling edge of the same cycle
 module btb_way_access_monitor (
@@ -374,41 +413,35 @@ module btb_census (
 
 endmodule
 
-// Work of the lookup unit's stages: a command, lookup or table write issued,
-// a result taken, a restart or hold, or a valid or command bit that clears.
-// Stage L's gate serves the ways' reads and writes alone, and its valid bits
-// and resume state count toward stage R, whose gate holds them. lookup_read
-// keeps its value between lookups and is no work of its own. Counted one
-// edge late, as for the queue below.
+// Work of the lookup unit's stages: a table write taken for the issue stage,
+// whose gate holds the write operands alone, a lookup or table write for stage
+// L and the ways, and a lookup in stage L or an override lookup taken for stage
+// R, whose gate holds the result and the alternative address. The command,
+// valid and count bits run on the unit clock and are no stage's work. Counted
+// one edge late, as for the queue below.
 module btb_lookup_work_monitor (
-  input logic       clock,
-  input logic       flush,
-  input logic       count_lookup,
-  input logic       issue,
-  input logic       hold,
-  input logic       capture,
-  input logic       lookup,
-  input logic       write,
-  input logic       result,
-  input logic [4:0] issue_state,
-  input logic [6:0] result_state
+  input logic clock,
+  input logic flush,
+  input logic count_lookup,
+  input logic issue,
+  input logic lookup,
+  input logic write,
+  input logic result
 );
 
   bit         counted;
   bit         counted_run;
   logic [2:0] events;
-  logic [4:0] issue_before;
-  logic [6:0] result_before;
 
   initial btb_gating_pkg::watched[btb_gating_pkg::instance_name($sformatf("%m"), ".u_work_monitor")] = 1;
 
   task automatic count_last();
     if (counted | counted_run) begin
-      if (events[0] | (issue_before != issue_state))
+      if (events[0])
         btb_gating_pkg::add_work("lookup issue", counted, counted_run);
       if (events[1])
         btb_gating_pkg::add_work("lookup L", counted, counted_run);
-      if (events[2] | (result_before != result_state))
+      if (events[2])
         btb_gating_pkg::add_work("lookup R", counted, counted_run);
     end
     counted = 0;
@@ -422,11 +455,9 @@ module btb_lookup_work_monitor (
     count_last();
     counted = btb_gating_pkg::window_open;
     counted_run = btb_gating_pkg::run_open;
-    events[0] = flush | issue | hold | capture;
+    events[0] = issue;
     events[1] = flush | lookup | write;
-    events[2] = flush | lookup | result;
-    issue_before = issue_state;
-    result_before = result_state;
+    events[2] = result;
     if (btb_gating_pkg::window_open && count_lookup === 1'b1)
       btb_gating_pkg::lookups++;
   end
@@ -563,6 +594,31 @@ module btb_prefetch_work_monitor (
     events[2] = ~running | load_probe;
     scan_before = scan_state;
     probe_before = probe_state;
+  end
+
+endmodule
+
+// The prefetcher's read flag is clocked from the queue branch, which must be
+// open at the edge after a read for the flag to fall. It must equal the read
+// enable of the cycle before at every edge of the core clock.
+module btb_read_flag_monitor (
+  input logic running,
+  input logic read_enable,
+  input logic read_pending
+);
+
+  logic expected;
+  bit   known;
+  bit   reported;
+
+  always @(posedge btb_gating_pkg::core_clock) begin
+    if (known && (read_pending === 1'b0 || read_pending === 1'b1) && read_pending !== expected && !reported) begin
+      btb_clock_watch_pkg::faults.push_back($sformatf("prefetch read flag %b after a cycle with read enable %b at %m",
+                                                      read_pending, expected));
+      reported = 1;
+    end
+    known = (running === 1'b0) || (running === 1'b1 && (read_enable === 1'b0 || read_enable === 1'b1));
+    expected = running === 1'b1 && read_enable === 1'b1;
   end
 
 endmodule
@@ -706,8 +762,19 @@ module btb_power_window (
       rule_text = $sformatf("bound %s (%s)", btb_gating_pkg::fraction(bound), stage);
     end
     else if (macro != "" && btb_gating_pkg::macro_accesses.exists(macro)) begin
-      bound = btb_gating_pkg::macro_accesses[macro];
-      rule_text = $sformatf("bound %s (macro enables)", btb_gating_pkg::fraction(bound));
+      // a register file whose write port has its own gate: reads and writes apart
+      if (gate == {macro, ".g_write_clock.u_clock_gate"}) begin
+        bound = btb_gating_pkg::macro_writes[macro];
+        rule_text = $sformatf("bound %s (macro writes)", btb_gating_pkg::fraction(bound));
+      end
+      else if (btb_gating_pkg::gate_edges.exists({macro, ".g_write_clock.u_clock_gate"})) begin
+        bound = btb_gating_pkg::macro_reads[macro];
+        rule_text = $sformatf("bound %s (macro reads)", btb_gating_pkg::fraction(bound));
+      end
+      else begin
+        bound = btb_gating_pkg::macro_accesses[macro];
+        rule_text = $sformatf("bound %s (macro enables)", btb_gating_pkg::fraction(bound));
+      end
     end
     else if (btb_gating_pkg::is_root(gate)) begin
       bounded = 0;
@@ -755,7 +822,12 @@ bind fakeregfile_64x64 btb_macro_clock_monitor u_read_clock_monitor (.clock(rclk
 bind fakeregfile_64x64 btb_macro_clock_monitor u_write_clock_monitor (.clock(wclk), .enable(ren_in | wen_in));
 bind fakeram7_256x32 btb_macro_access_monitor u_access_monitor (.clock(clk), .read(ce_in & ~we_in), .write(ce_in & we_in));
 bind fakeram_256x64 btb_macro_access_monitor u_access_monitor (.clock(clk), .read(ce_in & ~we_in), .write(ce_in & we_in));
-bind fakeregfile_64x64 btb_macro_access_monitor u_access_monitor (.clock(rclk), .read(ren_in), .write(wen_in));
+bind fakeregfile_64x64 btb_regfile_access_monitor u_access_monitor (
+  .read_clock  (rclk),
+  .write_clock (wclk),
+  .read        (ren_in),
+  .write       (wen_in)
+);
 bind fakeram7_256x32 btb_way_access_monitor u_way_monitor (.clock(clk), .enable(ce_in), .write(we_in), .valid(wd_in[0]));
 bind fakeram_256x64 btb_way_access_monitor u_way_monitor (.clock(clk), .enable(ce_in), .write(we_in), .valid(wd_in[0]));
 
@@ -765,14 +837,10 @@ bind btb_lookup btb_lookup_work_monitor u_work_monitor (
   .clock        (clk),
   .flush        (flush),
   .count_lookup (count_lookup),
-  .issue        (cmd_loop_next | cmd_alt_next | cmd_write_next),
-  .hold         (hold_set),
-  .capture      (lookup_valid & lookup_reprobe),
+  .issue        (write_take),
   .lookup       (redirect | cmd_loop | cmd_alt),
   .write        (cmd_write),
-  .result       (lookup_valid),
-  .issue_state  ({cmd_loop, cmd_alt, cmd_write, hold}),
-  .result_state ({pred_valid, |pred_hit_ways, count_lookup, count_hit, lookup_valid, lookup_reprobe, resume_valid})
+  .result       (lookup_valid | alt_from_reprobe)
 );
 bind btb_full_target btb_bank_work_monitor #(.BANK("full-target bank")) u_bank_monitor (
   .clock (clk),
@@ -808,6 +876,11 @@ bind btb_prefetch btb_prefetch_work_monitor u_work_monitor (
   .load_probe  (load_probe),
   .scan_state  (scan_count),
   .probe_state ({pf_valid, held_valid, count_probe})
+);
+bind btb_prefetch btb_read_flag_monitor u_read_flag_monitor (
+  .running      (running),
+  .read_enable  (read_enable),
+  .read_pending (read_pending)
 );
 bind melanite_btb_tb btb_power_window u_power_window (
   .clk            (clk),
