@@ -91,6 +91,8 @@ module btb_full_target
     clear_found <= clear_match;
   end
 
+  assert property (@(posedge clk) disable iff (flush) clear_valid |-> clear_found == clear_match);
+
   // table clock
   // the entries change only on a flush, a write or a clear that finds its
   // branch, so the gates that synthesis infers for each entry hang below one
