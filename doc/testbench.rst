@@ -746,17 +746,14 @@ because the queue is empty there, so a queue gate held open shows.
    * - Gate
      - Work counted
    * - ``u_lookup.u_issue_gate``
-     - A command issued (loop lookup, override lookup or table write),
-       ``hold`` set, the override lookup's next address captured, a change
-       of ``cmd_loop``, ``cmd_alt``, ``cmd_write`` or ``hold``
-   * - ``u_lookup.u_lookup_gate`` (or ``u_lookup_gate`` where the lookup
-       unit has an issue gate and no stage L gate of its own)
+     - A table write taken (``write_take``), which loads the write operands
+   * - ``u_lookup.u_lookup_gate``
      - A lookup issued (``redirect``, ``cmd_loop`` or ``cmd_alt``), a table
        write in the ways (``cmd_write``), a flush
    * - ``u_lookup.u_result_gate``
-     - A lookup issued or in stage L, a flush, a change of ``pred_valid``,
-       the hit ways, ``count_lookup``, ``count_hit``, ``lookup_valid``,
-       ``lookup_reprobe`` or ``resume_valid``
+     - A lookup in stage L (``lookup_valid``), whose result loads stage R,
+       or an override lookup taken (``alt_from_reprobe``), which loads the
+       alternative address
    * - ``u_full_target.u_write_gate``
      - A flush, a write, or a clear that hits an entry
    * - ``u_return_stack.u_write_gate``
@@ -782,6 +779,18 @@ because the queue is empty there, so a queue gate held open shows.
    * - ``u_prefetch.u_probe_gate``
      - Prefetch stopped, a probe loaded, a change of ``pf_valid``,
        ``held_valid`` or ``count_probe``
+   * - ``u_prefetch_copy.u_clock_gate``
+     - A read of the prefetch copy (its write port has a gate of its own)
+   * - ``u_prefetch_copy.g_write_clock.u_clock_gate``
+     - A write of the prefetch copy
+
+The command, valid and count bits of the lookup unit run on its unit clock
+and are no stage's work. A register file's reads are counted at edges of its
+read clock and its writes at edges of its write clock. The root gates keep the
+idle rule alone. Beside the gate rules, the monitors check that the
+prefetcher's read flag, which is clocked from the queue branch, equals its
+read enable of the cycle before at every edge of the core clock, so that a
+queue root closed at the edge after a read shows.
 
 At the end of each window the monitors print the window's work (``GATING
 WORK``), each macro's enables (``GATING MACRO``), one line per gate with its
@@ -799,11 +808,15 @@ each window, and fails if a run fails or a window report is missing. It also
 runs ``update`` with the same options, which has no power window but makes
 two duplicate invalidation writes for the way enable rule.
 ``+gating_work`` judges the stage work rule and fails a stage gate whose
-unit's work is not counted.
+unit's work is not counted. The RTL as written is told from the flattened
+copy by the ``btb_clock_gate`` instances that only it has (a monitor bound
+to them marks it), and a unit monitor bound in a design without that mark
+fails the census.
 
 The census figures are set in ``tests/clock_gating/clock_monitors.sv``, not
-in the bench: 30 gates (five root gates, one in each of the 11 macro wrappers
-and 14 stage and bank gates), 13 macro clock pins (two on each register
+in the bench: 31 gates (five root gates, one in each of the 11 macro wrappers,
+a second for the prefetch copy's write port, and 14 stage and bank gates), 13
+macro clock pins (two on each register
 file), 8 way macros, and 207 isolation cells (one on each data and id bit of
 ``redir_*``, ``ovr_*``, ``upd_*`` and ``ring_in_*``). The isolation count
 follows the ports, but it is kept there with the others because the same
@@ -814,15 +827,15 @@ fails any run with ``+clock_gating`` in which the census did not run, for
 example one built without the monitors.
 
 The sign-off configuration lists ``idle``, ``half`` and ``update`` with
-``+clock_gating`` as an extra bench, which its coverage check runs on the RTL
-and its mutant check on the flattened RTL. Without ``+gating_work`` the bounds
-are printed there and not judged, so the sign-off command keeps the idle,
-isolation, macro enable, way enable, gate list and census rules. The gate,
+``+clock_gating +gating_work`` as an extra bench, which its coverage check
+runs on the RTL and its mutant check on the flattened RTL. On the RTL every
+rule is judged, the stage work rule included. The gate,
 macro and isolation monitors are bound by cell and macro type, so they also
 attach to the flattened RTL, where the way macros keep their instance names
 (``g_narrow_way[K].u_way.u_macro``, ``g_wide_way[K].u_way.u_macro``). The
 units are gone there, and the stage and bank gates are printed as not judged
-for want of a work count.
+"in the flattened RTL" for want of a work count, so the mutant runs keep
+every rule but the stage work rule.
 The bench itself never reaches inside the design, because the sign-off
 command does not allow it and runs the same bench on the synthesized and
 routed netlists. There the monitors are absent, the package stays empty and
@@ -848,20 +861,10 @@ so does a case that survives. The summary is in
 The removed term is the one that carries the stage's own work: a request,
 entry, command, read or credit term. An enable that is a single product (the
 queue checkpoint bank) or a single signal (the update queue bank) is replaced
-by 0. The lookup side has been built in two arrangements: with a stage L gate
-of its own below the root gate (commits e54b1a9, 55fadbb and 6988ade), and
-with the root gate as the stage L gate and the other stage gates on the
-ungated clock (commit f02146a). The cases of the second arrangement
-(``lookup_root_l`` and ``lookup_issue_request``) apply only where their
-enables are found, and the root lookup case applies only where the root gate
-clocks the whole unit.
-
-On the RTL of commit e5b1342 only the ten root gate cases apply, and all ten
-fail as they must. On the merge of the lookup side at commit 6988ade and the
-queue side at commit aadf37b with this bench, 37 of the 38 cases that apply
-fail as they must. The table gives each gate's first faults from that run,
-except in the three prefetcher rows and the prefetch root gate, which give
-them from the run with the probe check described below:
+by 0, and the lookup issue gate's single term is narrowed to half of the
+table writes. Where an enable has several terms of work, each has a case of
+its own. The table gives each gate's first faults from run GM3 (commit
+4cea0d1, the gates of release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -871,18 +874,23 @@ them from the run with the probe check described below:
      - Enable at 1
      - Term taken out, and the first fault
    * - ``u_lookup.u_issue_gate``
-     - idle (enable)
-     - ``cmd_write_next``: ``mixed``, a table write lost
+     - idle (enable), half, workload
+     - ``cmd_write_next`` narrowed: every run, unknown ``fq_taken``
+       (four-state check)
    * - ``u_lookup.u_lookup_gate``
      - idle (enable), half
      - ``lookup_issue``: every run, the first entry after a redirect starts
        at a stale address
    * - ``u_lookup.u_result_gate``
-     - idle (enable)
-     - ``pred_valid``: ``idle``, ``window``, ``mixed``
+     - idle (enable), half, workload
+     - ``lookup_valid``: every run, unknown ``fq_valid``;
+       ``alt_from_reprobe``: ``override``, ``window``, ``mixed``, the entry
+       after an override starts at a wrong address
    * - ``u_full_target.u_write_gate``
      - idle, half, workload
-     - ``write_valid``: every run, a full-target jump mispredicted
+     - ``write_valid``: every run, a full-target jump mispredicted; the
+       clear term: ``update``, ``mixed``, an entry starts where a cleared
+       branch no longer leads
    * - ``u_return_stack.u_write_gate``
      - idle, half, workload
      - ``moved``: every run, a return to the wrong address
@@ -914,20 +922,31 @@ them from the run with the probe check described below:
      - ``load_probe``: every run, a probe repeated
    * - ``u_prefetch.u_probe_gate``
      - idle, half, workload
-     - ``candidate_valid``: every run, a new line not probed within its
-       deadline. Before the probe check only ``reset`` failed, with no
-       probe during the ring reset.
+     - ``load_probe``: every run, a new line not probed within its
+       deadline; ``pf_valid``: every run, a probe repeated
+   * - ``u_prefetch_copy.u_clock_gate`` (read port)
+     - half, workload (also open for writes)
+     - ``macro_read_enable``: every run, a probe of a line that was never
+       read
+   * - ``u_prefetch_copy.g_write_clock.u_clock_gate``
+     - idle (enable), half
+     - writes of odd addresses: every run, a line probed out of order
    * - root gates (five)
      - idle (output)
      - ``update_busy`` (lookup): ``mixed``; ``upd_valid``: every run;
-       ``fq_credit``: ``idle``, ``override``, ``window``, ``mixed``;
-       ``prefetch_busy``: every run, ``reset`` only before the probe
-       check; ``bist_mode``: ``mbist``
+       ``fq_credit``: ``idle``, ``override``, ``mixed``; ``prefetch_busy``:
+       every run; the returned-line term of the prefetcher's busy:
+       ``update``, ``reset``; ``bist_mode``: ``mbist``
+   * - queue root, ``scan_read_pending``
+     - not applicable
+     - ``idle``: the read flag monitor, "prefetch read flag 1 after a cycle
+       with read enable 0". No run of the bench fails: the stale flag
+       repeats the last line, which the filter drops.
 
-The open cases of the issue and R gates are caught only by the idle rule on
-the enable. Those stages have work in every cycle of both loaded windows (one
-lookup every other cycle sets and clears their valid bits), so an always-open
-gate there looks like the design's own.
+With the command, valid and count bits of the lookup unit on its unit clock,
+the issue and R gates open only for their data registers, so their open
+cases now fail the stage work rule in the half and ``workload`` windows as
+well as the idle rule.
 
 In ``gate_seldom_prefetch_scan`` the scan gate opens only with prefetch
 stopped or at a rewind, so the scan position moves only then, and the
@@ -956,14 +975,18 @@ failed the ``reset`` run here.
      - 0
      - 3
      -
+   * - GM3, release 1.1 (commit 4cea0d1)
+     - 53
+     - 0
+     - 0
+     -
 
-GM1 adds four cases (two for the monitors' counts, two for the way enable
-rule), and catches 23 cases through the monitors and 19 through the bench. The
-three absent cases (``gate_open_lookup_root_l``,
-``gate_seldom_lookup_issue_request`` and ``gate_seldom_lookup_root_l``) name
-lines of an earlier round of the lookup gates that the RTL no longer has. The
-three prefetcher cases and the prefetch root case now fail every run, each
-first through the probe check or the repeated-line check.
+GM1 added four cases (two for the monitors' counts, two for the way enable
+rule). GM3 adds the cases of the release 1.1 gates and two census cases (a
+unit's work monitor not bound, and the mark of the RTL as written taken out),
+and drops the three cases that named lines of an earlier round of the lookup
+gates, which no RTL since has had and which GM0 and GM1 listed as absent. It
+catches 53 cases, 28 through the monitors and 25 through the bench.
 
 The queue write and checkpoint cases fail the four-state runs first through
 unknown values. Built in the two-state simulator as well, they still fail:
@@ -975,9 +998,8 @@ A case that checks a monitor rule other than a gate's names the text of the
 faults it must give (``# fault``) and the line it changes (``# when``)
 instead of a gate. It may change a copy of the monitors instead of the RTL,
 and it may name its own clock gating runs (``# runs``), each of which must
-then pass on the unchanged RTL. Four such cases stand beside the gate
-cases, and each fails as it must in ``make bench-gate-mutants`` on commit
-1cbd933:
+then pass on the unchanged RTL. Six such cases stand beside the gate
+cases, and each fails as it must in run GM3:
 
 .. list-table::
    :header-rows: 1
@@ -996,12 +1018,19 @@ cases, and each fails as it must in ``make bench-gate-mutants`` on commit
      - ``idle`` and ``update``: way macros read with predict_enable low
    * - ``gate_census_gate_count``
      - The expected gate count one higher
-     - ``idle``: clock monitors at 30 gates and 13 macro clock pins,
-       expected 31 and 13
+     - ``idle``: clock monitors at 31 gates and 13 macro clock pins,
+       expected 32 and 13
    * - ``gate_census_unbound_pin``
      - The register files' write clock monitor not bound
-     - ``idle``: clock monitors at 30 gates and 11 macro clock pins,
-       expected 30 and 13
+     - ``idle``: clock monitors at 31 gates and 11 macro clock pins,
+       expected 31 and 13
+   * - ``gate_census_unit_unbound``
+     - The prefetcher's work monitor not registered
+     - ``half``: the work of unit u_prefetch is not counted
+   * - ``gate_census_hierarchy_flag``
+     - The monitor that marks the RTL as written not bound
+     - ``idle``: 6 units bound, but no btb_clock_gate marks the RTL as
+       written
 
 Coverage of the design review
 =============================
