@@ -353,8 +353,11 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        taken (``cmd_write_next``). It opens without work only for a write
        that a redirect cancels in its issue cycle and that is taken again
        later. No operand changes outside a write taken.
-     - ``make bench``, ``make bench-seeds``
-     - passes
+     - ``make bench``, ``make bench-seeds``; stage work rule (work: a write
+       taken); ``gate_open_lookup_issue``, ``gate_seldom_lookup_issue``
+       (GM3)
+     - passes; open 0 in the half window and 0.250 in ``workload``, both
+       within the work (CG3)
    * - P
      - ``u_lookup.u_lookup_gate`` clocked stage L's valid bits as well as its
        operands and the way macros' gates, so at half load ``lookup_valid``
@@ -387,8 +390,11 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        A lookup in stage L that a redirect, an override or the end of an
        override cancels still opens the gate and loads stage R data that
        ``pred_valid`` leaves unused.
-     - ``make bench``, ``make bench-seeds``
-     - passes
+     - ``make bench``, ``make bench-seeds``; stage work rule (work: a lookup
+       in stage L or an override lookup taken); ``gate_open_lookup_r``,
+       ``gate_seldom_lookup_r``, ``gate_seldom_lookup_r_lookup`` (GM3)
+     - passes; open 0.500 in the half window and 0.750 in ``workload``,
+       both within the work (CG3)
    * - R
      - ``u_full_target.u_write_gate`` opened on every clear request, which
        every way write of an update makes, although the table changes only
@@ -405,9 +411,11 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        at placement, against 489.4 ps before), and the entry read-out stays
        off it.
      - stage work rule in the ``workload`` window; ``gate_open_full_target``,
-       ``gate_seldom_full_target``; a case without the clear term fails the
-       ``update`` and ``mixed`` runs
-     - passes, open 0 against work 0 in the ``workload`` window
+       ``gate_seldom_full_target``, ``gate_seldom_full_target_clear`` (fails
+       the ``update`` and ``mixed`` runs) (GM3); an assertion in
+       ``btb_full_target`` that the registered compare equals the compare at
+       the clear, in every run of both simulators
+     - passes, open 0 against work 0 in the ``workload`` window (CG3)
    * - S
      - ``u_return_stack.u_write_gate``: every register of the stack changes
        only on a flush, a restore, a push or pop applied or an override load,
@@ -524,9 +532,16 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        filter compare, like the filter gate's (334.5 ps of slack at placement,
        761.0 ps before), and the prefetch copy's read gate has 186.2 ps
        (196.0 ps before).
-     - stage work rule; ``make bench``; cases without ``load_probe`` and
-       without ``pf_valid`` fail every run
-     - passes, open 0 against work 0 in the half and ``workload`` windows
+     - stage work rule; ``make bench``; ``gate_open_prefetch_probe``,
+       ``gate_seldom_prefetch_probe`` (without ``load_probe``) and
+       ``gate_seldom_prefetch_probe_offer`` (without ``pf_valid``), each
+       failing every run; the two prefetch copy gates by their reads and
+       writes, ``gate_open_prefetch_copy_read``,
+       ``gate_seldom_prefetch_copy_read``, ``gate_open_prefetch_copy_write``,
+       ``gate_seldom_prefetch_copy_write`` (GM3)
+     - passes, open 0 against work 0 in the half and ``workload`` windows;
+       the copy's read and write gates each 0.500 at half load, within the
+       reads and writes (CG3)
    * - AC
      - A redirect or override accepted while the prefetcher is behind the
        live window compares the raw scan position with the rewind position.
@@ -586,9 +601,8 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        checks it. The inferred gate of ``alt_pc`` opens without work for the
        next address of an override lookup that is cancelled in stage L.
      - ``make bench``, ``make bench-seeds``, ``make bench-seeds-sim``,
-       ``make equivalence``. The assertion is checked only in the four-state
-       runs, and their verdict reads the bench's last line alone, so their
-       logs were searched for its failure.
+       ``make equivalence``. The bench verdict now also fails a run with a
+       failed assertion or a nonzero exit status of the simulator.
      - passes, no failure of the assertion
    * - AG
      - The prefetch root gate opened in every cycle at half load.
@@ -604,12 +618,16 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        busy term takes a returned line only when it is loaded or held.
        Enable slack at placement 303.1 ps (323.0 ps before), since the
        filter compare now reaches the root gate.
-     - ``make bench``; a case without the returned-line term fails the
-       ``update`` and ``reset`` runs. A case without ``scan_read_pending``
-       in the queue root enable fails no run: the stale flag repeats the
-       last line, which the filter then drops, so no port sees it
+     - ``make bench``; ``gate_seldom_root_prefetch_return`` (without the
+       returned-line term) fails the ``update`` and ``reset`` runs.
+       ``gate_seldom_root_queue_read_return`` (without
+       ``scan_read_pending`` in the queue root enable) fails no bench run,
+       since the stale flag repeats the last line and the filter drops it,
+       so the clock monitors check that the read flag equals the read
+       enable of the cycle before at every edge, which fails the ``idle``
+       run (GM3)
      - prefetch root open 0.500 at half load and 0.750 in ``workload``
-       (1.000 and 1.000 before); the missed case is open
+       (1.000 and 1.000 before) (CG3)
    * - AH
      - The queue root gate stayed open through an override's wait for its
        lookup result (``override_active`` in the queue's busy term), although
