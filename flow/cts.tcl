@@ -78,6 +78,47 @@ foreach inst $port_gates {
 }
 puts "clock gates at the clock port: [llength $port_gates]"
 
+# input isolation cells at their pins
+# A neighbour's idle data switch the wire from the pin to the isolation cell, so each
+# cell is moved to its pin, and the wire to the logic behind it switches only with work.
+proc port_behind {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return $bterm
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set isolation_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_\w+_gate\.g_bit\\?\[\d+\\?\]\.u_and$} [$inst getName]]} {
+    lappend isolation_cells $inst
+  }
+}
+set moved 0
+foreach inst $isolation_cells {
+  set bterm [port_behind [[$inst findITerm A] getNet]]
+  if {$bterm eq ""} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set pin_x [expr {max([$core xMin], min($pin_x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set pin_y [expr {max([$core yMin], min($pin_y, [$core yMax] - $row_height))}]
+  $inst setLocation $pin_x $pin_y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "isolation cells moved to their pins: $moved of [llength $isolation_cells]"
+
 # port cells kept
 # Timing repair folds a port's inverter into the gate behind it (ovr_id[0] ended on an
 # AO22), and sign-off wants a buffer at every port. A port that already meets logic gets a
@@ -111,3 +152,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port cells kept: $kept"
+
+# hold repair behind the isolation cells
+# The nets from a pin to its isolation cell are left alone by repair, so that hold
+# buffers go behind the cell, where they switch only while the input is valid.
+set quiet_nets 0
+foreach inst $isolation_cells {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    incr quiet_nets
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "nets ahead of the isolation cells kept from repair: $quiet_nets"
+
+# legalize the moved cells and the port buffers
+detailed_placement

@@ -138,6 +138,7 @@ puts "buffers moved behind the gates at the top of the tree: $moved"
 # about 80 ps early and are passed over.
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
+set gated_macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   dict lappend macro_pins $inst_name $pin_name
@@ -196,6 +197,7 @@ dict for {inst_name pin_names} $macro_pins {
     $gate setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
     puts [format "macro clock %s through its gate beside %s, %.1f um from the pin" $inst_name \
       [$best getName] [expr {$best_distance / double($dbu)}]]
+    dict lappend gated_macros [$parent getName] $gate
     continue
   }
   set loads {}
@@ -209,6 +211,40 @@ dict for {inst_name pin_names} $macro_pins {
     -buffer_name macro_clock_buffer -net_name macro_clock
   puts [format "macro clock %s on its own buffer beside %s, %.1f um from the pin" $inst_name \
     [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# one driver for the macro gates of a branch
+# On the leaf's input net each macro gate came after the buffer that also drives the register
+# leaves, and it arrived 53 to 73 ps after the registers. Each branch's macro gates get a buffer
+# of their own instead, of the same cell, driven from the net above that buffer and placed
+# among the gates, so that a gate stands where a register leaf does.
+dict for {parent_name gates} $gated_macros {
+  set parent [$block findNet $parent_name]
+  set driver [driver_of $parent]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set above [[lindex [buffer_io $driver] 0] getNet]
+  set upper [driver_of $above]
+  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+    set above [[lindex [buffer_io $upper] 0] getNet]
+  }
+  lassign [$upper getLocation] upper_x upper_y
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    lappend loads [get_pins [$gate getName]/CLK]
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $gates]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $loads \
+    -location [list [expr {($sum_x / $count + $upper_x) / 2.0 / $dbu}] [expr {($sum_y / $count + $upper_y) / 2.0 / $dbu}]] \
+    -buffer_name macro_clock_driver -net_name macro_clock_gates
+  puts "macro gates on their own driver beside [$driver getName]: $count"
 }
 
 # clock buffers sized to their loads
