@@ -81,6 +81,8 @@ puts "clock gates at the clock port: [llength $port_gates]"
 # input isolation cells at their pins
 # A neighbour's idle data switch the wire from the pin to the isolation cell, so each
 # cell is moved to its pin, and the wire to the logic behind it switches only with work.
+# The cell then drives that wire, and the valid inputs reach the root gates' enables
+# through it, so it takes the faster threshold of the same cell.
 proc port_behind {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -115,6 +117,9 @@ foreach inst $isolation_cells {
   set pin_y [expr {max([$core yMin], min($pin_y, [$core yMax] - $row_height))}]
   $inst setLocation $pin_x $pin_y
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  $inst setDoNotTouch 1
   incr moved
 }
 puts "isolation cells moved to their pins: $moved of [llength $isolation_cells]"
