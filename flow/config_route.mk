@@ -4,7 +4,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 17
 
 # clock tree
 export CLOCK_TREE_SDC = $(DESIGN_DIR)/../constraints/flow.sdc
