@@ -181,4 +181,14 @@ foreach inst $isolation_cells {
 puts "nets ahead of the isolation cells kept from repair: $quiet_nets"
 
 # legalize the moved cells and the port buffers
+# Both are then made firm, since the hold buffers that repair puts behind the isolation
+# cells would otherwise push them away from the pins at the next legalization.
 detailed_placement
+foreach inst $isolation_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -295,8 +295,17 @@ foreach port_name {clk ring_clk} {
   }
 }
 
-# repair with both corners
+# hold repair with the delay cells
+# The platform bars the hold delay cells (HB1xp67 to HB4xp67) with the weak xp cells. They
+# are freed for a first repair of hold alone, where one of them gives the delay of two or
+# three buffers for a fifth of a buffer's energy, and barred again for the rest of the flow.
 estimate_parasitics -placement
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $delay_cells
+
+# repair with both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
