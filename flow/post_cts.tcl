@@ -297,8 +297,8 @@ foreach port_name {clk ring_clk} {
 
 # hold repair with the delay cells
 # The platform bars the hold delay cells (HB1xp67 to HB4xp67) with the weak xp cells. They
-# are freed for a first repair of hold alone, where one of them gives the delay of two or
-# three buffers for a fifth of a buffer's energy, and barred again for the rest of the flow.
+# are freed for a first repair of hold alone, where an HB4xp67 gives the delay of two BUFx2
+# (about 55 ps at SS) for a third of one BUFx2's energy, and barred again for the rest of the flow.
 estimate_parasitics -placement
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
