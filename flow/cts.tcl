@@ -83,10 +83,13 @@ puts "clock gates at the clock port: [llength $port_gates]"
 # cell is moved to its pin, and the wire to the logic behind it switches only with work.
 # The cell then drives that wire, and the valid inputs reach the root gates' enables
 # through it, so it takes the faster threshold of the same cell.
-proc port_behind {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return $bterm
+# nets from a pin through buffers and inverters to a cell's input, or none without a port
+proc nets_from_port {net} {
+  set nets {}
+  while {$net ne "NULL" && ![$net isSpecial]} {
+    lappend nets $net
+    if {[llength [$net getBTerms]]} {
+      return $nets
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -95,11 +98,11 @@ proc port_behind {net} {
       }
     }
     if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return ""
+      return {}
     }
     set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return {}
 }
 
 set isolation_cells {}
@@ -110,9 +113,9 @@ foreach inst [$block getInsts] {
 }
 set moved 0
 foreach inst $isolation_cells {
-  set bterm [port_behind [[$inst findITerm A] getNet]]
-  if {$bterm eq ""} continue
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set nets [nets_from_port [[$inst findITerm A] getNet]]
+  if {![llength $nets]} continue
+  lassign [[lindex [[lindex $nets end] getBTerms] 0] getFirstPinLocation] found pin_x pin_y
   set pin_x [expr {max([$core xMin], min($pin_x, [$core xMax] - [[$inst getMaster] getWidth]))}]
   set pin_y [expr {max([$core yMin], min($pin_y, [$core yMax] - $row_height))}]
   $inst setLocation $pin_x $pin_y
@@ -163,26 +166,15 @@ puts "port cells kept: $kept"
 # buffers go behind the cell, where they switch only while the input is valid.
 set quiet_nets 0
 foreach inst $isolation_cells {
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL" && ![$net isSpecial]} {
+  foreach net [nets_from_port [[$inst findITerm A] getNet]] {
     $net setDoNotTouch 1
     incr quiet_nets
-    if {[llength [$net getBTerms]]} break
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
   }
 }
 puts "nets ahead of the isolation cells kept from repair: $quiet_nets"
 
 # legalize the moved cells and the port buffers
-# Both are then made firm, since the hold buffers that repair puts behind the isolation
-# cells would otherwise push them away from the pins at the next legalization.
+# Both are then made firm, so that the legalizations after repair keep them at the pins.
 detailed_placement
 foreach inst $isolation_cells {
   $inst setPlacementStatus FIRM

@@ -214,20 +214,21 @@ dict for {inst_name pin_names} $macro_pins {
 }
 
 # one driver for the macro gates of a branch
-# On the leaf's input net each macro gate came after the buffer that also drives the register
-# leaves, and it arrived 53 to 73 ps after the registers. Each branch's macro gates get a buffer
-# of their own instead, of the same cell, driven from the net above that buffer and placed
-# among the gates, so that a gate stands where a register leaf does.
+# On the leaf's input net a macro gate comes after the branch buffer that also drives the
+# register leaves, and its wire to the macro adds more, so the macros arrived 53 to 73 ps
+# after the registers. The macro gates of a branch get a buffer of their own instead, of the
+# branch buffer's cell, driven from the net above the buffer over it and placed halfway from
+# that buffer to the gates.
 dict for {parent_name gates} $gated_macros {
-  set parent [$block findNet $parent_name]
-  set driver [driver_of $parent]
+  set driver [driver_of [$block findNet $parent_name]]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set above [[lindex [buffer_io $driver] 0] getNet]
-  set upper [driver_of $above]
+  set top $driver
+  set upper [driver_of [[lindex [buffer_io $driver] 0] getNet]]
   if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
-    set above [[lindex [buffer_io $upper] 0] getNet]
+    set top $upper
   }
-  lassign [$upper getLocation] upper_x upper_y
+  set above [[lindex [buffer_io $top] 0] getNet]
+  lassign [$top getLocation] top_x top_y
   set loads {}
   set sum_x 0
   set sum_y 0
@@ -242,7 +243,7 @@ dict for {parent_name gates} $gated_macros {
   }
   set count [llength $gates]
   insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $loads \
-    -location [list [expr {($sum_x / $count + $upper_x) / 2.0 / $dbu}] [expr {($sum_y / $count + $upper_y) / 2.0 / $dbu}]] \
+    -location [list [expr {($sum_x / $count + $top_x) / 2.0 / $dbu}] [expr {($sum_y / $count + $top_y) / 2.0 / $dbu}]] \
     -buffer_name macro_clock_driver -net_name macro_clock_gates
   puts "macro gates on their own driver beside [$driver getName]: $count"
 }
