@@ -78,6 +78,55 @@ foreach inst $port_gates {
 }
 puts "clock gates at the clock port: [llength $port_gates]"
 
+# input isolation cells at their pins
+# A neighbour's idle data switch the wire from the pin to the isolation cell, so each
+# cell is moved to its pin, and the wire to the logic behind it switches only with work.
+# The cell then drives that wire, and the valid inputs reach the root gates' enables
+# through it, so it takes the faster threshold of the same cell.
+# nets from a pin through buffers and inverters to a cell's input, or none without a port
+proc nets_from_port {net} {
+  set nets {}
+  while {$net ne "NULL" && ![$net isSpecial]} {
+    lappend nets $net
+    if {[llength [$net getBTerms]]} {
+      return $nets
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set isolation_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_\w+_gate\.g_bit\\?\[\d+\\?\]\.u_and$} [$inst getName]]} {
+    lappend isolation_cells $inst
+  }
+}
+set moved 0
+foreach inst $isolation_cells {
+  set nets [nets_from_port [[$inst findITerm A] getNet]]
+  if {![llength $nets]} continue
+  lassign [[lindex [[lindex $nets end] getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+  set pin_x [expr {max([$core xMin], min($pin_x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set pin_y [expr {max([$core yMin], min($pin_y, [$core yMax] - $row_height))}]
+  $inst setLocation $pin_x $pin_y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  $inst setDoNotTouch 1
+  incr moved
+}
+puts "isolation cells moved to their pins: $moved of [llength $isolation_cells]"
+
 # port cells kept
 # Timing repair folds a port's inverter into the gate behind it (ovr_id[0] ended on an
 # AO22), and sign-off wants a buffer at every port. A port that already meets logic gets a
@@ -111,3 +160,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port cells kept: $kept"
+
+# hold repair behind the isolation cells
+# The nets from a pin to its isolation cell are left alone by repair, so that hold
+# buffers go behind the cell, where they switch only while the input is valid.
+set quiet_nets 0
+foreach inst $isolation_cells {
+  foreach net [nets_from_port [[$inst findITerm A] getNet]] {
+    $net setDoNotTouch 1
+    incr quiet_nets
+  }
+}
+puts "nets ahead of the isolation cells kept from repair: $quiet_nets"
+
+# legalize the moved cells and the port buffers
+# Both are then made firm, so that the legalizations after repair keep them at the pins.
+detailed_placement
+foreach inst $isolation_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}

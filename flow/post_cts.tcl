@@ -138,6 +138,7 @@ puts "buffers moved behind the gates at the top of the tree: $moved"
 # about 80 ps early and are passed over.
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
+set gated_macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   dict lappend macro_pins [list $inst_name $root_name] $pin_name
@@ -196,6 +197,7 @@ dict for {macro_clock pin_names} $macro_pins {
     $gate setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
     puts [format "macro clock %s through its gate beside %s, %.1f um from the pin" $inst_name \
       [$best getName] [expr {$best_distance / double($dbu)}]]
+    dict lappend gated_macros [$parent getName] $gate
     continue
   }
   set loads {}
@@ -209,6 +211,41 @@ dict for {macro_clock pin_names} $macro_pins {
     -buffer_name macro_clock_buffer -net_name macro_clock
   puts [format "macro clock %s on its own buffer beside %s, %.1f um from the pin" $inst_name \
     [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# one driver for the macro gates of a branch
+# On the leaf's input net a macro gate comes after the branch buffer that also drives the
+# register leaves, and its wire to the macro adds more, so the macros arrived 53 to 73 ps
+# after the registers. The macro gates of a branch get a buffer of their own instead, of the
+# branch buffer's cell, driven from the net above the buffer over it and placed halfway from
+# that buffer to the gates.
+dict for {parent_name gates} $gated_macros {
+  set driver [driver_of [$block findNet $parent_name]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set top $driver
+  set upper [driver_of [[lindex [buffer_io $driver] 0] getNet]]
+  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+    set top $upper
+  }
+  set above [[lindex [buffer_io $top] 0] getNet]
+  lassign [$top getLocation] top_x top_y
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    lappend loads [get_pins [$gate getName]/CLK]
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $gates]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $loads \
+    -location [list [expr {($sum_x / $count + $top_x) / 2.0 / $dbu}] [expr {($sum_y / $count + $top_y) / 2.0 / $dbu}]] \
+    -buffer_name macro_clock_driver -net_name macro_clock_gates
+  puts "macro gates on their own driver beside [$driver getName]: $count"
 }
 
 # clock buffers sized to their loads
@@ -259,8 +296,17 @@ foreach port_name {clk ring_clk} {
   }
 }
 
-# repair with both corners
+# hold repair with the delay cells
+# The platform bars the hold delay cells (HB1xp67 to HB4xp67) with the weak xp cells. They
+# are freed for a first repair of hold alone, where an HB4xp67 gives the delay of two BUFx2
+# (about 55 ps at SS) for a third of one BUFx2's energy, and barred again for the rest of the flow.
 estimate_parasitics -placement
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $delay_cells
+
+# repair with both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
