@@ -5,6 +5,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 17
+# hold at the fast corner that the routed block is repaired to, on its extracted wires
+export ROUTE_HOLD_MARGIN = 12
 
 # clock tree
 export CLOCK_TREE_SDC = $(DESIGN_DIR)/../constraints/flow.sdc

@@ -1,3 +1,5 @@
+source $::env(DESIGN_DIR)/route_eco.tcl
+
 # router violations
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
