@@ -22,7 +22,7 @@ ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CTS_SCRIPTS := flow/config_route.mk flow/cts.tcl flow/post_cts.tcl constraints/flow.sdc
 GLOBAL_ROUTE_SCRIPTS := flow/route_global.tcl flow/route_global_report.tcl
-DETAIL_ROUTE_SCRIPTS := flow/route_detail.tcl flow/fill.tcl
+DETAIL_ROUTE_SCRIPTS := flow/route_detail.tcl flow/route_eco.tcl flow/fill.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/final_timing.tcl flow/final_def.tcl
 
 .PHONY: cts global-route route final gds views views-check views-check-selftest views-figures eco route-picture clock-report clock-report-selftest \
