@@ -217,14 +217,15 @@ dict for {inst_name pin_names} $macro_pins {
 # On the leaf's input net a macro gate comes after the branch buffer that also drives the
 # register leaves, and its wire to the macro adds more, so the macros arrived 53 to 73 ps
 # after the registers. The macro gates of a branch get a buffer of their own instead, of the
-# branch buffer's cell, driven from the net above the buffer over it and placed halfway from
-# that buffer to the gates.
+# branch buffer's cell, tapped two buffers higher up and placed halfway from the buffer at
+# the tap to the gates. The macros then arrive with the registers that they talk to.
 dict for {parent_name gates} $gated_macros {
   set driver [driver_of [$block findNet $parent_name]]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   set top $driver
-  set upper [driver_of [[lindex [buffer_io $driver] 0] getNet]]
-  if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+  foreach level {1 2} {
+    set upper [driver_of [[lindex [buffer_io $top] 0] getNet]]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
     set top $upper
   }
   set above [[lindex [buffer_io $top] 0] getNet]
