@@ -1,8 +1,8 @@
-==========================================================
-Layout power recovery for release 1.1: layouts L1 to L5
-==========================================================
+=======================================================
+Layout power recovery for release 1.1: layouts L1 to L6
+=======================================================
 
-Layouts L1 to L5 take the RTL of F5 (release 1.0.1, commit 5879578) through
+Layouts L1 to L6 take the RTL of F5 (release 1.0.1, commit 5879578) through
 changed layout scripts, so that their power can be compared with PW25 and
 PW26 on F5 without an RTL change. Each was judged after the tree and at
 global route, then routed, and the layouts that decided something were
@@ -24,16 +24,16 @@ those hold buffers in every window. With random idle inputs that was about
 0.25 mW at every load (PW26 against PW25), which is most of the difference
 between the two stimuli.
 
-The clock tree stage now moves each isolation cell to its pin before the port
-buffers are inserted, and the cells and port buffers are legalized and made
-firm. The nets from the
-pin to the cell are marked dont_touch, so that hold repair buffers behind the
-cell, where the wire only switches while the input is valid. At the pin the
-cell drives the long wire to the logic, and ``upd_valid`` reaches the update
-and lookup root gates' enables through ``u_update_taken_gate``. That path
-lost 10 ps of setup in L1 (flow +44.3 ps), so the moved cells take the LVT
-cell of the same function (L2, flow +48.3 ps). In L2 and L5 every isolation
-cell stands within 3.1 um of its pin and no hold buffer lies ahead of one.
+The clock tree stage now moves each isolation cell to its pin before the
+port buffers are inserted, and the cells and port buffers are legalized and
+made firm. The nets from the pin to the cell are marked dont_touch, so that
+hold repair buffers behind the cell, where the wire only switches while the
+input is valid. At the pin the cell drives the long wire to the logic, and
+``upd_valid`` reaches the update and lookup root gates' enables through
+``u_update_taken_gate``. That path lost 10 ps of setup in L1 (flow +44.3
+ps), so the moved cells take the LVT cell of the same function (L2, flow
++48.3 ps). In L2, L5 and L6 every isolation cell stands within 3.1 um of its
+pin and no hold buffer lies ahead of one.
 
 Behind the cell the input returns to zero between transactions, where the
 held input kept its value, and its hold delay is repaired at each register
@@ -55,15 +55,20 @@ drove 23 to 56 um of wire to its macro. The eight way gates shared one
 BUFx12f with five register leaves, and the ways arrived 53 to 66 ps after the
 registers' mean at SS (``make clock-report``), the queue macros 64 to 73 ps.
 The macro gates of a branch now get a driver of their own, of the same cell
-as that branch buffer, tapped two levels above it and placed halfway between
-the tap and the gates. A tap one level up (a first version of L1) took only
-12 ps off. At two levels the ways arrive 23 to 35 ps after the registers'
-mean, the LRU macro 18 ps and the queue macros 30 to 38 ps (L5), against
-F4's 9 to 34 ps.
-The hold buffers on macro pins and macro gate enables fell from 228 to 102
-(L2), and their half-load power from 36.0 to 18.4 uW. The three drivers and
-their wires add 0.020 mW at full load and 0.013 mW at half load to the lookup
-stage gates' group and the queue and update root branches.
+as that branch buffer, placed halfway between the buffer at its tap and the
+gates. Tapped at the net above the branch buffer (a first version of L1),
+the ways came only 12 ps earlier. One buffer higher (L1 to L5) the ways
+arrived 23 to 35 ps after the registers' mean, the LRU macro 18 ps and the
+queue macros 30 to 38 ps. Two buffers higher (L6) the ways arrive 6 to
+18 ps after the mean, against F4's 9 to 34 ps, the queue macros 15 to 21 ps
+and the LRU macro with the mean, and setup stays at F5's +57.0 ps. The hold
+buffers on macro pins and macro gate enables fell from 228 on F5 to 102 in
+L2 and 162 in L6, and their half-load power from 36.0 to 18.4 and 22.8 uW;
+most of the rest are on the way enables, which switch every other cycle at
+half load.
+The three drivers and their wires add 0.020 mW at full load and 0.013 mW at
+half load (L2) to the lookup stage gates' group and the queue and update
+root branches.
 
 
 Hold margin and delay cells
@@ -88,7 +93,8 @@ setup and hold that follows: 5,490 hold buffers (3,949 of them delay cells)
 against L3's 6,093. The hold buffers of L5 draw 0.077 mW at full load and
 0.034 mW at half load with held inputs, against 0.097 and 0.079 mW on F5,
 and the same with random inputs, against 0.207 and 0.195 mW. The clock check
-of the sign-off (``--only clocks``) also passed on L5.
+of the sign-off (``--only clocks``) also passed on L5 and L6, with a port
+register skew of 32.6 ps and a clock-pin slew of 33.8 ps on L6.
 
 
 Layouts
@@ -151,6 +157,13 @@ routed netlist.
      - +58.6, +13.9
      - 29,538
      - 5,490
+     - kept the delay cells
+   * - L6
+     - L5 with the macro drivers tapped a buffer higher (c2459f0)
+     - +45.3, +12.5
+     - +57.0, +13.1
+     - 29,408
+     - 5,402
      - kept
 
 Standard-cell power in mW from ``make power-ratios`` (held) and
@@ -224,23 +237,37 @@ netlist and typical-corner SPEF:
      - 0.196
      - 59.37%
      - 7.1%
+   * - L6
+     - held
+     - 2.734
+     - 1.603
+     - 0.157
+     - 58.62%
+     - 5.8%
+   * - L6
+     - random
+     - 2.774
+     - 1.644
+     - 0.198
+     - 59.25%
+     - 7.1%
 
-By group, F5 against L5, in mW. Groups that changed by less than 0.002 mW
+By group, F5 against L6, in mW. Groups that changed by less than 0.002 mW
 at every load are left out, and the port buffers (``port_buffer*``) count
 under logic.
 
 .. code-block:: text
 
-                                                     F5 held                 L5 held               F5 random               L5 random
-   group                                  full   half   idle      full   half   idle      full   half   idle      full   half   idle
-   logic                               0.581  0.341  0.011   0.564  0.335  0.011   0.720  0.481  0.151   0.603  0.375  0.051
-   repair buffers                      0.271  0.153  0.006   0.283  0.155  0.005   0.271  0.153  0.006   0.283  0.155  0.005
-   clock, lookup stage and bank gates  0.226  0.140  0.000   0.234  0.142  0.000   0.226  0.140  0.000   0.234  0.142  0.000
-   macro gates and their branches      0.175  0.108  0.000   0.177  0.110  0.000   0.175  0.108  0.000   0.177  0.110  0.000
-   clock, update root branch           0.112  0.021  0.000   0.117  0.022  0.000   0.112  0.021  0.000   0.117  0.022  0.000
-   hold buffers                        0.097  0.079  0.001   0.077  0.034  0.000   0.207  0.195  0.117   0.077  0.034  0.000
-   clock, queue root branch            0.045  0.045  0.000   0.055  0.055  0.000   0.045  0.045  0.000   0.055  0.055  0.000
-   standard cells                      2.734  1.640  0.155   2.738  1.608  0.155   2.984  1.897  0.411   2.778  1.649  0.196
+                                                  F5 held               L6 held             F5 random             L6 random
+   group                               full   half   idle    full   half   idle    full   half   idle    full   half   idle
+   logic                              0.581  0.341  0.011   0.581  0.336  0.011   0.720  0.481  0.151   0.620  0.377  0.052
+   repair buffers                     0.271  0.153  0.006   0.265  0.149  0.006   0.271  0.153  0.006   0.265  0.149  0.006
+   clock, lookup stage and bank gates 0.226  0.140  0.000   0.233  0.142  0.000   0.226  0.140  0.000   0.233  0.142  0.000
+   macro gates and their branches     0.175  0.108  0.000   0.178  0.110  0.000   0.175  0.108  0.000   0.178  0.110  0.000
+   clock, update root branch          0.112  0.021  0.000   0.117  0.022  0.000   0.112  0.021  0.000   0.117  0.022  0.000
+   hold buffers                       0.097  0.079  0.001   0.075  0.033  0.001   0.207  0.195  0.117   0.075  0.033  0.001
+   clock, queue root branch           0.045  0.045  0.000   0.054  0.054  0.000   0.045  0.045  0.000   0.054  0.054  0.000
+   standard cells                     2.734  1.640  0.155   2.735  1.603  0.157   2.984  1.897  0.411   2.774  1.644  0.198
 
 
 What is open
@@ -270,6 +297,6 @@ The remaining difference between random and held idle inputs is about
 0.04 mW in the 157 port buffers, which switch their short wire to the
 isolation cell beside them.
 
-Not run on L1 to L5: the whole sign-off, the equivalence proof, the
+Not run on L1 to L6: the whole sign-off, the equivalence proof, the
 gate-level bench, the scan shift and the views check. L1 and L4 have no
 power runs.
