@@ -30,10 +30,10 @@ made firm. The nets from the pin to the cell are marked dont_touch, so that
 hold repair buffers behind the cell, where the wire only switches while the
 input is valid. At the pin the cell drives the long wire to the logic, and
 ``upd_valid`` reaches the update and lookup root gates' enables through
-``u_update_taken_gate``. That path lost 10 ps of setup in L1 (flow +44.3
-ps), so the moved cells take the LVT cell of the same function (L2, flow
-+48.3 ps). In L2, L5 and L6 every isolation cell stands within 3.1 um of its
-pin and no hold buffer lies ahead of one.
+``u_update_taken_gate``. That path lost 10 ps of setup in L1 (flow
++44.3 ps), so the moved cells take the LVT cell of the same function (L2,
+flow +48.3 ps). In L2, L5 and L6 every isolation cell stands within 3.1 um
+of its pin and no hold buffer lies ahead of one.
 
 Behind the cell the input returns to zero between transactions, where the
 held input kept its value, and its hold delay is repaired at each register
@@ -42,8 +42,8 @@ that it feeds. At full load the hold buffers behind the update inputs
 ahead of the cells did on F5 with held inputs. The hold buffers that end at
 register inputs drew 0.059 mW at full load in L2 against 0.013 mW on F5,
 while those that end at logic, the isolation cells included, fell from 0.034
-to 0.021 mW. These edges carry the update transactions,
-which the full-load run makes and the half-load run does not.
+to 0.021 mW. These edges carry the update transactions, which the full-load
+run makes and the half-load run does not.
 
 
 Macro clocks
