@@ -112,12 +112,23 @@ if {![llength $port_pins]} {
   error "clock_report: no registers found on port paths"
 }
 
+# registers of the lookup loop, which the way macros close
+set loop_pins {}
+foreach pin $register_pins {
+  if {[regexp {^u_lookup\.lookup_(pc|slots|read)} [get_full_name [$pin instance]]]} {
+    lappend loop_pins $pin
+  }
+}
+if {![llength $loop_pins]} {
+  error "clock_report: no registers of the lookup loop found"
+}
+
 set report [open $::env(CLOCK_REPORT_FILE) w]
 puts $report "clock insertion delay and skew, stage $stage, arrival midway between early and late (ps)"
 foreach corner $corners {
   puts $report "\ncorner $corner"
   set groups {}
-  foreach {group pins} [list registers $register_pins port_registers $port_pins] {
+  foreach {group pins} [list registers $register_pins port_registers $port_pins loop_registers $loop_pins] {
     foreach pin $pins {
       set found [arrival $pin $corner]
       if {![llength $found]} {
@@ -136,16 +147,18 @@ foreach corner $corners {
     puts $report [format "  %-9s %-15s %6d %8.1f %8.1f %8.1f %7.1f" $clock $group \
       [llength $values] $low $mean $high [expr {$high - $low}]]
   }
-  puts $report [format "\n  %-40s %8s %12s %12s" "macro clock pin" arrival "- registers" "- port regs"]
+  puts $report [format "\n  %-40s %8s %12s %12s %12s" "macro clock pin" arrival "- registers" "- port regs" \
+    "- loop regs"]
   foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_pins] {
     set found [arrival $pin $corner]
     if {![llength $found]} {
       error "clock_report: no clock arrival at macro pin [get_full_name $pin] in corner $corner"
     }
     lassign $found clock time
-    puts $report [format "  %-40s %8.1f %12.1f %12.1f" [get_full_name $pin] $time \
+    puts $report [format "  %-40s %8.1f %12.1f %12.1f %12.1f" [get_full_name $pin] $time \
       [expr {$time - [dict get $means $corner "$clock registers"]}] \
-      [expr {$time - [dict get $means $corner "$clock port_registers"]}]]
+      [expr {$time - [dict get $means $corner "$clock port_registers"]}] \
+      [expr {$time - [dict get $means $corner "$clock loop_registers"]}]]
   }
 }
 # clock pin slew, worst of the corners
