@@ -859,63 +859,75 @@ Budget
 The half-load limit is met only if each clock branch and cell group draws
 power in proportion to its work. The full-load run looks up in 75% of cycles
 and writes the table in 25%, and the half run looks up in 50% and makes no
-updates, so a group that follows the lookups may draw at most two thirds of
-its full-load power at half load. Table writes and the update unit are absent
-at half load, and the macro gates follow the macro enables, which come to 54%
-of their full-load sum (testbench document, "Power runs"). The free-running
-clock, the root branches, the synchronizers and the port buffers keep their
-full-load figure, and the ring node's inferred gates follow its traffic. The full-load column is the stage-gated design's own
-(layout A6, rounded up to 5 uW), and the budget then totals 58.6%.
+updates, so a group that follows the lookups draws two thirds of its
+full-load power at half load. Table writes and the update unit are absent at
+half load, and the macro gates follow the macro enables, which come to 54% of
+their full-load sum (testbench document, "Power runs"). The free-running
+clock, the root branches, the synchronizers and the port buffers run at both
+loads.
+
+The table gives the groups of layout F6 with held idle inputs (run PW31). The
+budget in ``signoff/power_budget.txt`` holds each group to these figures,
+rounded up to the next 5 uW, so that a change that raises a group shows. It
+totals 2.595 mW at full load and 1.480 mW at half load (57.0%).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 46 14 14 12 14
 
    * - Group
      - Full load (mW)
      - Half load (mW)
      - Share of full
-   * - Logic
-     - 0.585
-     - 0.351
-     - 60%
-   * - Repair buffers
-     - 0.275
-     - 0.165
-     - 60%
+     - Share of work
+   * - Logic and repair buffers
+     - 0.795
+     - 0.392
+     - 49%
+     - 67% or less
    * - Lookup registers, stage and bank gates, inferred gates
-     - 0.545
-     - 0.363
+     - 0.422
+     - 0.277
+     - 66%
      - 67%
    * - Macro gates and their branches
-     - 0.175
-     - 0.095
+     - 0.173
+     - 0.101
+     - 58%
      - 54%
    * - Queue and prefetcher registers, stage and bank gates, inferred gates
-     - 0.375
-     - 0.250
+     - 0.301
+     - 0.209
+     - 69%
      - 67%
    * - Update unit, full-target table
-     - 0.395
-     - 0.029
+     - 0.366
+     - 0.036
+     - 10%
      - 7%
    * - Return stack and ring node registers, hold buffers
-     - 0.195
-     - 0.130
-     - 67%
+     - 0.148
+     - 0.085
+     - 57%
+     - 67% or less
    * - Root branches, free-running clock and its inferred gates,
        synchronizers, port buffers
-     - 0.278
-     - 0.270
-     - 97%
+     - 0.292
+     - 0.279
+     - 96%
+     - 100%
    * - Standard cells
-     - 2.823
-     - 1.653
-     - 58.6%
+     - 2.498
+     - 1.379
+     - 55.2%
+     -
 
-``signoff/power_budget.txt`` holds the budget by each group that ``make
-power-ratios`` prints, and the target compares every group's full and half
-figure with it.
+The lookup's inferred gates draw 94% of their full-load figure at half load,
+above their work, because every half-load lookup resumes a stream that ended
+for lack of queue space, and the resumed address loads ``alt_pc`` once for
+each. At full load most lookups continue their stream and do not load it. The
+lookup root branch runs at both loads, since the unit's command and valid
+bits are clocked from it (design review rows O and Q).
 
 
 Size
