@@ -3,7 +3,7 @@
 SYNTH_NETLIST ?= build/synth/melanite_btb.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_WORK := build/flow
-LAYOUT_CORES ?= 6
+LAYOUT_CORES ?= 4
 
 LAYPNR := $(shell command -v laypnr)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/melanite_btb/base
