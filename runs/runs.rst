@@ -245,6 +245,60 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 12 edges
      - 0
      - 5,024
+   * - L1 to L6
+     - RTL of F5 with the layout changes of release 1.1 (commits 1f54f00 to c2459f0)
+     - routed, quick sign-off on L2, L3, L4, L5 and L6
+     - +57.0 (L6)
+     - 0
+     - +13.1 (L6)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - F6a
+     - RTL of release 1.1 (commit a49fb4a) with the layout scripts of F5
+     - routed, flow timing only
+     - (flow) +54.2
+     - 0
+     - (flow) +3.3
+     - not recorded
+     - 0
+     - not recorded
+   * - F6b
+     - F6a with the layout changes of L5 (commit 68eccba), quick sign-off
+     - routed, quick sign-off (slack, electrical, clocks PASS)
+     - +59.0
+     - 0
+     - +9.4
+     - not recorded
+     - not recorded
+     - not recorded
+   * - F6c
+     - F6b with a flow hold margin of 20 ps (not committed)
+     - routed, flow timing only
+     - (flow) +38.4
+     - 0
+     - (flow) +12.5
+     - not recorded
+     - not recorded
+     - not recorded
+   * - F6d
+     - F6b with the routed hold repair (commit f17406f)
+     - routed, flow timing only
+     - (flow) +52.7
+     - 0
+     - (flow) +13.9
+     - not recorded
+     - not recorded
+     - not recorded
+   * - F6
+     - F6d with L6's macro gate drivers (commit baa0d5b), quick sign-off
+     - routed, quick sign-off (slack, electrical, clocks PASS)
+     - +61.1
+     - 0
+     - +14.0
+     - 3 edges
+     - 0
+     - 4,933
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -264,7 +318,12 @@ three workloads and every bench run on F4), ``route_clock_tree.rst`` (C0 to
 C4, M0, M, M1), ``power_closure.rst`` (P5, A1 to A6, PW11 to PW24),
 ``views.rst`` (V1 on F4, V2 on F5), ``signoff_so5.rst`` (SO5 to SO7) and
 ``testbench_r101.rst`` (release 1.0.1: T1, T2, GM0 to GM2, CG1, S1, S3,
-PW25, PW26, SO8 to SO10).
+PW25, PW26, SO8 to SO10), ``flow_power_r11.rst`` (L1 to L6) and
+``power_r11.rst`` (release 1.1: F6a to F6, PW27 to PW32). For release 1.1,
+CG3 is ``make bench-clock-gating`` and GM3 ``make bench-gate-mutants`` on
+commit 4cea0d1 (every gate within its work, 53 cases caught, 0 missed, 0
+absent), and SF1 ``make signoff-function`` on the content of commit f7d8c07:
+mutants 30 of 30 and 19 of 20, survivor 96.
 ``signoff.csv`` holds the figures recorded by SO5, which replaced those of
 SO4.
 
