@@ -1163,12 +1163,14 @@ The sign-off command's mutant check (``make signoff-function``) draws 30
 mutants over all modules and 20 more in control logic. The sign-off
 configuration lists the clock gating runs as an extra bench
 (``[[extra_bench]]`` with the bench's files,
-``tests/clock_gating/clock_monitors.sv`` and the runs ``+test=idle
-+clock_gating``, ``+test=half +clock_gating`` and ``+test=update
-+clock_gating``), which counts for coverage and mutants on the RTL. At a
-release the command counts the bench alone, which must catch 26 of 30 and 14
-of 20. The RTL is that of layout F5 in every draw below, so the draw is the
-same. Runs T1 and SO9 are recorded in ``runs/testbench_r101.rst``.
+``tests/clock_gating/clock_monitors.sv`` and the runs ``idle``, ``half`` and
+``update`` with ``+clock_gating``, and from release 1.1 ``+gating_work``),
+which counts for coverage and mutants. At a release the command counts the
+bench alone, which must catch 26 of 30 and 14 of 20. The draw follows the
+RTL: SO6 to SO9 draw from the RTL of layout F5, SF1 and SO11 from that of
+release 1.1 (layout F6), whose mutants are numbered afresh. Runs T1 and SO9
+are recorded in ``runs/testbench_r101.rst``, SF1 and SO11 in
+``runs/runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1194,6 +1196,11 @@ same. Runs T1 and SO9 are recorded in ``runs/testbench_r101.rst``.
      - 19 of 20
      - 27 of 30, 18 of 20
      - 97
+   * - SF1, ``make signoff-function``, release 1.1 (commit f7d8c07)
+     - 30 of 30
+     - 19 of 20
+     - 28 of 30, 19 of 20
+     - 96
 
 In T1, mutants 8, 11 and 19 (a root gate enable, a macro gate's test enable
 and the prefetch scan gate's enable, each stuck at 1) change no output and
@@ -1255,4 +1262,10 @@ survives with the probe order and deadline check.
        read begun and the credit back 0 or 1 cycle after the redirect it
        sends the copy 4 cycles after the redirect. Both meet the interface,
        so a test that caught the mutant would reject a design that meets it.
-       It is the one survivor of T1.
+       It is the one survivor of T1. The release 1.1 draw has the same
+       mutant as 96, with the same outcome (``signoff/pending``).
+
+In the release 1.1 draw (SF1), mutants 10 (the test enable of way 2's macro
+gate stuck at 1) and 18 (the prefetch scan gate's enable stuck at 1) change
+no output and are caught only by the clock gating runs, in ``idle``. Every
+other caught mutant fails a run of the bench itself.
