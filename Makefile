@@ -43,7 +43,7 @@ signoff: gds views
 	exit $$status
 
 # the test command of the README, as CI runs it
-CI_STEPS := signoff-function xcheck xcheck-selftest bench-verdict-selftest bench-seeds bench-seeds-selftest synth placed check-constraints-selftest \
+CI_STEPS := signoff-function xcheck xcheck-selftest bench-verdict-selftest bench-clock-gating bench-gate-mutants bench-seeds bench-seeds-selftest synth placed check-constraints-selftest \
   check-floorplan check-floorplan-selftest equivalence equivalence-selftest signoff-early
 
 test ci:
