@@ -584,8 +584,8 @@ writes as ``TABLE_WRITE_COUNT``, probes as transfers on the probe link and
 fetch credits as cycles with ``fq_credit`` high, one for each entry that fetch
 takes at the east port. The counts are the same with ``+quiet_inputs``, and
 the same on the merges of the stage gates' later rounds (lookup side at
-commits f02146a, 55fadbb and 6988ade, queue side at commit aadf37b), whose
-changes leave the runs as they were.
+commits f02146a, 55fadbb and 6988ade, queue side at commit aadf37b) and on
+the RTL of release 1.1 (run CG3), whose changes leave the runs as they were.
 
 .. list-table::
    :header-rows: 1
