@@ -415,7 +415,8 @@ def check_scan(design, masters, failures):
         if drivers.get(net_name) != (component, pin):
             loads[net_name].append((component, pin))
 
-    # Repair may put buffers or pairs of inverters between a flop and the next scan input.
+    # Repair may put buffers or pairs of inverters between a flop and the next scan input,
+    # up to nine of them where a chain ends on a register with a wide functional fanout.
     def next_hops(net_name, seen_buffers=0):
         hops = []
         for component, pin in loads[net_name]:
@@ -423,7 +424,7 @@ def check_scan(design, masters, failures):
                 hops.append(("port", pin))
             elif pin == "SI":
                 hops.append(("flop", component))
-            elif seen_buffers < 8 and components[component]["master"].startswith(("BUF", "HB", "INV")):
+            elif seen_buffers < 16 and components[component]["master"].startswith(("BUF", "HB", "INV")):
                 output = [p for p, data in masters[components[component]["master"]]["pins"].items()
                           if data["direction"] == "OUTPUT"]
                 if output and (component, output[0]) in pin_net:
