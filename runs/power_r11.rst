@@ -186,6 +186,11 @@ signoff/melanite_btb.toml --only slack,electrical,clocks``), in ps.
      - +14.0
      - release 1.1
 
+``make power-figures`` on the activity files of PW31 and PW32 gives the same
+standard-cell totals, split into internal, switching and leakage power, and
+the macro estimates (49.20, 29.00 and 3.30 mW, as on F5) that the integration
+notes quote.
+
 By group, F5 against F6, in mW (full, half and idle load). Groups that moved
 by less than 0.002 mW in every column are left out; the port buffers inserted
 by the flow (``port_buffer*``) count under logic.

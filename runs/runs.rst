@@ -316,7 +316,7 @@ own figures for F4 after the final report were setup +46.8 ps and hold
 to F4), ``signoff_so3.rst`` (SO2 to SO4), ``power_runs.rst`` (PW9, PW10: the
 three workloads and every bench run on F4), ``route_clock_tree.rst`` (C0 to
 C4, M0, M, M1), ``power_closure.rst`` (P5, A1 to A6, PW11 to PW24),
-``views.rst`` (V1 on F4, V2 on F5), ``signoff_so5.rst`` (SO5 to SO7) and
+``views.rst`` (V1 on F4, V2 on F5, V3 on F6), ``signoff_so5.rst`` (SO5 to SO7) and
 ``testbench_r101.rst`` (release 1.0.1: T1, T2, GM0 to GM2, CG1, S1, S3,
 PW25, PW26, SO8 to SO10), ``flow_power_r11.rst`` (L1 to L6) and
 ``power_r11.rst`` (release 1.1: F6a to F6, PW27 to PW32). For release 1.1,

@@ -387,3 +387,193 @@ of 36 of 160 windows, and LVS) and is only copied. The SPEF files were not
 compared with the sign-off command's own extraction, which gave 3.3 ps more
 setup slack at SS. Timing through the macros rests on their typical-only
 Liberty and is an estimate in all views.
+
+
+V3: the views of layout F6
+==========================
+
+V3 repeats V2's views, checks and figures on the routed database of F6, the
+layout of release 1.1, built by ``make`` at commit baa0d5b (quick sign-off
+only). F6 has the release's clock gate enables, the isolation cells at their
+pins, drivers of their own for the macro gates and hold repair on the routed
+block. V3 is ``make views-check views-figures``, followed on the same database
+by ``make views-check-selftest``, ``make clock-report``, ``make scan-shift``
+and ``make cell-figures``. Each call named the synthesis netlist and the stage
+databases as old files (``make -o``), so that no step of the layout could run
+again, and their stamps matched their inputs in any case. The routed
+database, DEF and netlist kept the contents that the quick sign-off read. The
+views and their checks took 89 s, of which the equivalence proof took 22 s.
+Every check passed::
+
+    netlist: 29418 instances and 402 port bits against 29418 components and 402 signal pins in the DEF, whose 33939 fill, decap and tap cells are left out; equivalence with the RTL: EQUIVALENT
+    check_views: pass, 0 faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - V2 on F5
+     - V3 on F6
+   * - LEF size, pins, supply pins
+     - 158.976 by 99.36 um, 402 signal and 2 supply pins, all equal
+     - 158.976 by 99.36 um, 402 signal and 2 supply pins, all equal
+   * - LEF layers
+     - M1 to M9 wired in the DEF and blocked (obstructions on 15 layers),
+       pins on M4 (west, east) and M5 (north)
+     - The same
+   * - Netlist instances and ports
+     - 29,511 instances and 402 port bits, all equal, 32,432 physical cells
+       left out
+     - 29,418 instances and 402 port bits, all equal, 33,939 physical cells
+       left out
+   * - Netlist equivalence
+     - Equivalent
+     - Equivalent, 987 compare points
+   * - Liberty, each corner, 374 link ports
+     - Largest difference 0.55 ps (SS), 0.48 ps (TT), 0.32 ps (FF)
+     - Largest difference 0.61 ps (SS), 0.51 ps (TT), 0.31 ps (FF)
+   * - SDC, each mode
+     - All nine read
+     - All nine read
+
+The limit of the Liberty comparison is 3 ps. The largest differences of V3 by
+kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS / TT / FF (ps)
+     - Hold, SS / TT / FF (ps)
+   * - 221 inputs
+     - 0.05 / 0.03 / 0.03
+     - 0.00 / 0.00 / 0.00
+   * - 153 outputs
+     - 0.61 / 0.51 / 0.21
+     - 0.47 / 0.31 / 0.31
+
+The outputs' worst cases are on the queue link (``fq_id[3]`` for setup at SS,
+``fq_id[1]`` at TT and for hold at SS) and ``redir_ready`` for hold at FF.
+
+Read back on the final database with the view's SPEF, the mode SDCs give
+these worst slacks, the same as the flow's final report for F6 (setup
++51.4 ps at SS, hold +14.6 ps at FF). The quick sign-off's extraction read
++61.1 ps setup in func and mbist and +14.0 ps hold, so the flow's extraction
+gives 9.7 ps less setup slack at SS on F6, against 3.3 ps on F5. The cause was
+not followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS / TT / FF
+   * - func
+     - 51.4 ps
+     - 238.2 ps
+     - 324.0 ps
+     - 39.4 / 24.2 / 14.6 ps
+   * - mbist
+     - 50.9 ps
+     - 238.2 ps
+     - 324.0 ps
+     - 39.4 / 24.2 / 14.6 ps
+   * - shift
+     - 833.6 ps
+     - 959.2 ps
+     - 1028.2 ps
+     - 39.4 / 24.2 / 14.6 ps
+
+In func the worst setup endpoint at SS is ``u_lookup.lookup_pc[42]``, and at
+TT and FF a bit of ``u_fetch_queue.redirect_held_target`` behind
+``redir_valid``. In mbist at SS it is ``u_return_stack.second[8]``, 0.5 ps
+below func. The worst hold is the scan input of
+``u_fetch_queue.reprobe_depth[4]`` at SS and TT and of
+``u_return_stack.stack[824]`` at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock latency at the port registers (ps), mean (skew)
+     - V2 on F5, SS
+     - V3 on F6, SS
+     - V3 on F6, TT
+     - V3 on F6, FF
+   * - ``clk``, 931 registers
+     - 316.1 (49.9)
+     - 308.3 (42.5)
+     - 218.7 (33.0)
+     - 169.1 (26.5)
+   * - ``ring_clk``, 54 registers
+     - 92.4 (4.1)
+     - 91.4 (3.3)
+     - 65.5 (5.5)
+     - 51.3 (6.2)
+
+The macro clock pins arrive after the registers' mean at SS as below, after the
+tree is built (``make clock-report``) and with the routed parasitics (``make
+views-figures``). The 55 registers of the lookup loop sit at the end of the
+lookup root branch and arrive 53 ps after the registers' mean on the routed
+block, and the way macros follow them by 1 to 9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pins, SS (ps)
+     - After the tree, F6
+     - Routed, F5 (V2)
+     - Routed, F6 (V3)
+     - Routed, F6, after the loop registers
+   * - Ways 0 to 7
+     - 52.0 to 62.4
+     - 49 to 62
+     - 54.7 to 61.9
+     - 1.3 to 8.5
+   * - LRU macro
+     - 6.5
+     - 49 to 62 (with the ways)
+     - 1.7
+     - not in the loop
+   * - Fetch and prefetch copies
+     - 13.4 to 36.9
+     - 58 to 60
+     - 10.9 to 28.5
+     - not in the loop
+
+The worst clock pin slew is 102.2 ps at ``u_fetch_copy.u_macro/rclk`` after
+the tree is built and 77.2 ps after routing, with 2 of 6,980 clock pins over
+60 ps in both. The quick sign-off's slew check on the register clock pins
+passed at 34.2 ps at TT, and its port skew check, from the mean to the latest
+register, at 34.0 ps against 62.5 ps.
+
+The pins are placed with the cells, so their spans moved from F5. The
+override pins now lie within 65.7 to 68.8 um on the west edge, the ring pins
+within 88.7 to 120.7 um, the scan pins within 7.2 to 25.9 um, the BIST pins
+within 26.2 to 75.5 um and the clocks and resets within 83.0 to 121.0 um on
+the north edge. The M9 straps are unchanged.
+
+``make scan-shift`` shifted all nine chains of F6 from end to end, each
+through its length: 863 flops in chains 0, 2, 4 and 6, 864 in chains 1, 3, 5
+and 7, and 59 in chain 8, which are the 6,967 registers of the netlist.
+``make cell-figures`` gives 29,407 placed cells (58.8% of the plan's
+estimate), of which 3.52% are SLVT, with 4,932.5 um2 of cell area.
+
+Each bad case of V1 failed on the views of F6 as it must: the changed LEF
+(``LEF size 100.0 by 99.36 um``, ``signal pin fq_credit lies on ['M6']``), the
+netlist with one flop swapped (``1 instances with another cell than in the
+DEF``, ``the netlist proved equivalent is not the netlist view``), the FF model
+against SS timing (741 faults, ``fq_valid`` setup 897 ps in the model against
+593 ps) and the func SDC naming the slow library at FF.
+
+
+Not checked in V3
+=================
+
+The GDS is the flow's merged file and is only copied. On F6 only the whole
+sign-off checks it (DRC and LVS), and that run is not recorded here. The SPEF
+files were not compared with the sign-off command's own extraction, which gave
+9.7 ps more setup slack at SS. Timing through the macros rests on their
+typical-only Liberty and is an estimate in all views.
