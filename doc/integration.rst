@@ -13,14 +13,18 @@ the register map and the rules of each link are defined in the Melanite-BTB
 interface document. These notes give what the chip must provide around the
 block.
 
-Figures come from layout F5, its whole sign-off run SO5, the grid run G1, the
-views run V2 and the power runs PW23 and PW24, as named in each table. F5 is
-built by ``make`` at commit e8ca7d0, with the layout inputs of commit 42b2407.
-It has the clock gates by pipeline stage and register bank, the 1.6:1 die, and
-a clock tree in which those gates are fixed at the clock port and the lightly
-loaded clock buffers are sized down. ``make views-figures`` regenerates the
-pin, strap and clock figures, and ``make views-check`` the view comparisons,
-on whatever layout ``make`` builds.
+Figures come from layout F6, the layout of release 1.1, built by ``make`` at
+commit baa0d5b: its views run V3, its quick sign-off (slack, electrical and
+clock checks) and the power runs PW31 and PW32, as named in each table. F6 has
+the clock gates by pipeline stage and register bank with the enables of
+release 1.1 (31 instantiated gates), the 1.6:1 die, a clock tree in which
+those gates are fixed at the clock port, the isolation cells at their pins,
+drivers of their own for the macro gates, and hold repair on the routed block.
+The bump pads come from the grid run G1, whose grid F6 keeps. The static drop,
+the BIST result and the DRC sample come from the whole sign-off run SO5 on
+layout F5, because the quick sign-off of F6 runs none of those checks. ``make
+views-figures`` regenerates the pin, strap and clock figures, and ``make
+views-check`` the view comparisons, on whatever layout ``make`` builds.
 
 
 Outline and pins
@@ -35,13 +39,13 @@ Outline and pins
      - Run
    * - Die (the LEF's size), west to east by south to north
      - 158.976 by 99.360 um (15,796 um2)
-     - F5
+     - F6, V3
    * - Core
      - 154.656 by 95.040 um, 2.16 um inside the die
-     - F5
+     - F6
    * - Signal pins, supply pins
      - 402 on M4 and M5, VDD and VSS on M9
-     - F5, V2
+     - F6, V3
 
 Each signal pin is a 0.024 by 0.084 um shape that touches the die edge, on M4
 on the west and east edges and on M5 on the north edge. Inside the die all
@@ -80,7 +84,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 12
      - west
      - M4
-     - y 65.7 to 97.1
+     - y 65.7 to 68.8
      - 0.55
      - 0.55
    * - Queue entry and credit
@@ -104,7 +108,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 111
      - north
      - M5
-     - x 94.2 to 126.2
+     - x 88.7 to 120.7
      - 4.0
      - 4.0
    * - Scan
@@ -112,7 +116,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 20
      - north
      - M5
-     - x 6.6 to 25.9
+     - x 7.2 to 25.9
      - 4.0 in ``shift``
      - 4.0 in ``shift``
    * - BIST
@@ -120,7 +124,7 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 4
      - north
      - M5
-     - x 74.6 to 75.5
+     - x 26.2 to 75.5
      - asynchronous
      - asynchronous
    * - Clocks and resets
@@ -128,11 +132,11 @@ layers are blocked, so the chip's wires reach a pin from outside the edge.
      - 4
      - north
      - M5
-     - x 83.0 to 126.4
+     - x 83.0 to 121.0
      - asynchronous
      -
 
-Pin positions are from F5 (V2, ``make views-figures``). A budget is the
+Pin positions are from F6 (V3, ``make views-figures``). A budget is the
 external delay that the chip may use, counted from the mean clock arrival at
 the block's port registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and
 10 fF on each output. The least external delay is 0 in both directions. The
@@ -175,30 +179,32 @@ tree arcs on each clock pin.
      - TT
      - FF
    * - ``clk``, 931 port registers
-     - 316.1 (49.9)
-     - 225.3 (38.2)
-     - 175.2 (31.6)
+     - 308.3 (42.5)
+     - 218.7 (33.0)
+     - 169.1 (26.5)
    * - ``ring_clk``, 54 port registers
-     - 92.4 (4.1)
-     - 66.1 (5.9)
-     - 51.6 (6.4)
+     - 91.4 (3.3)
+     - 65.5 (5.5)
+     - 51.3 (6.2)
 
-These figures are from V2 on F5, with the routed parasitics and a
+These figures are from V3 on F6, with the routed parasitics and a
 ``BUFx4_ASAP7_75t_R`` driving the clock port. The skew is the spread from the
-earliest to the latest port register. SO5 measured a mean of 310.3 ps at SS
-and a worst port skew, from the mean to the latest register, of 34.3 ps
-against a limit of 62.5 ps.
+earliest to the latest port register. The quick sign-off of F6 measured a
+mean of 307.8 ps at SS and a worst port skew, from the mean to the latest
+register, of 34.0 ps against a limit of 62.5 ps.
 
-The macro clock pins are clocked well after the registers in F5. At the slow
-corner the lookup macros (the eight ways and the LRU macro) arrive 53 to 66 ps
-after the registers' mean and the queue macros 64 to 73 ps, against 9 to 21
-and 31 to 34 ps in F4 (``make clock-report`` after the tree is built). With
-the routed parasitics V2 gives 49 to 62 ps and 58 to 60 ps. The worst clock
-pin slew is 103.0 ps at ``u_fetch_copy.u_macro/rclk`` after the tree is built,
-with 8 of 7,025 clock pins over 60 ps, and 77.3 ps with 4 pins over after
-routing (V2). SO5's slew check on the 7,012 register clock pins passed at
-32.6 ps at TT. These arrivals lie inside the block and do not move the port
-budgets.
+The lookup loop's 55 registers sit at the end of the lookup root branch, and
+the way macros are clocked just after them. At the slow corner after the tree
+is built (``make clock-report``), the eight ways arrive 52 to 62 ps after the
+mean of all registers and 3 to 13 ps after the loop registers' mean, the LRU
+macro 7 ps after the registers' mean and the queue macros 13 to 37 ps. With
+the routed parasitics V3 gives 55 to 62 ps for the ways (1 to 9 ps after the
+loop registers), 2 ps for the LRU macro and 11 to 29 ps for the queue macros.
+The worst clock pin slew is 102.2 ps at ``u_fetch_copy.u_macro/rclk`` after the
+tree is built and 77.2 ps after routing, with 2 of 6,980 clock pins over 60 ps
+in both (V3). The quick sign-off's slew check on the 6,967 register clock pins
+passed at 34.2 ps at TT. These arrivals lie inside the block and do not move
+the port budgets.
 
 
 Resets
@@ -328,49 +334,49 @@ the complement of what was shifted in.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 875
+     - 863
      - inverted
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 875
-     - inverted
+     - 864
+     - true
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 876
-     - true
+     - 863
+     - inverted
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 875
-     - inverted
+     - 864
+     - true
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 875
+     - 863
      - inverted
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 876
+     - 864
      - true
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 875
+     - 863
      - inverted
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk``
-     - 876
+     - 864
      - true
    * - 8
      - ``scan_in[8]``
@@ -379,12 +385,10 @@ the complement of what was shifted in.
      - 59
      - inverted
 
-The lengths are those of F4 (7,062 flops) and follow the netlist, and the
-chain report of each layout gives them. F5 has 7,012 registers (SO5), and its
-chain lengths have not been read into this table. The scan shift simulation
-(``make scan-shift``) has shifted all nine chains of F4 from end to end, and
-no shift run on F5 is recorded. No capture cycle and no test pattern has been
-run.
+The lengths are those of F6 (6,967 flops). They follow the netlist, and the
+chain report of each layout gives them. The scan shift simulation (``make
+scan-shift``) has shifted all nine chains of F6 from end to end (V3). No
+capture cycle and no test pattern has been run.
 
 
 Memory BIST
@@ -422,7 +426,9 @@ reset, and leaving ``mbist`` mode during a run stops it with ``bist_done`` at
    * - 11, 12
      - Fail of the queue's fetch copy and prefetch copy
 
-BIST passes in the sign-off command's simulation of the final netlist (SO5).
+BIST passed in the sign-off command's simulation of the final netlist of F5
+(SO5). The quick sign-off of F6 does not simulate the netlist, so no BIST run
+on F6 is recorded yet.
 
 
 Supplies and bumps
@@ -440,13 +446,13 @@ those M9 straps and adds no wire of its own on M8 or M9 over the block.
    * - Figure
      - VDD
      - VSS
-   * - M9 straps (pins), width, pitch (F5)
+   * - M9 straps (pins), width, pitch (F6)
      - 30, 1.6 um, 5.2 um, x 1.86 to 152.66 um
      - 30, 1.6 um, 5.2 um, x 4.46 to 155.26 um
    * - Bump pads, 16 um, on a 50 um pitch (G1)
      - centres at x 49.5, 99.5, 149.5 um and y 16, 66 um
      - centres at x 24.5, 74.5, 124.5 um and y 41, 91 um
-   * - Static drop at full-load power (SO5)
+   * - Static drop at full-load power (SO5, on F5)
      - 1.07% (7.5 mV)
      - 1.72% (12.0 mV)
    * - The same at 1.25 times full load
@@ -456,13 +462,16 @@ those M9 straps and adds no wire of its own on M8 or M9 over the block.
      - 45%, 1.66% of the supply
      - 72%, 0.85% of the supply
 
-Strap positions are from F5 (V2) and pad positions from G1, relative to the
+Strap positions are from F6 (V3) and pad positions from G1, relative to the
 die's lower left corner. The drop is the block's own, from the M9 points under
-each pad to the cells, in SO5's analysis of the workload run (81.9 mW, of which
-79.1 mW is the macros' estimate). The worst drop of both supplies is at the
-prefetch copy's macro. The chip's drop in the bumps, the package and its own
-grid adds to it and must stay within what is left of the 3% limit. The drop
-figures rest on the estimated macro power.
+each pad to the cells, in SO5's analysis of the workload run on F5 (81.9 mW,
+of which 79.1 mW is the macros' estimate). The worst drop of both supplies is
+at the prefetch copy's macro. F6 has the same grid and straps, and its
+standard cells draw 0.24 mW less at full load (PW31 against PW23), but its
+quick sign-off does not run the drop analysis, so the figures of F5 stand. The
+chip's drop in the bumps, the package and its own grid adds to the block's and
+must stay within what is left of the 3% limit. The drop figures rest on the
+estimated macro power.
 
 
 Keep-outs
@@ -478,10 +487,10 @@ Power
 =====
 
 The figures below are those of ``make power-figures`` on the routed netlist
-of F5 at the typical corner (TT, 0.70 V, 25 C), over each workload's window of
+of F6 at the typical corner (TT, 0.70 V, 25 C), over each workload's window of
 gate-level activity. The workloads are those of the specification's section
-"Power". In PW23 the data and id inputs of a link are held while its valid is
-low, and in PW24 they take random values.
+"Power". In PW31 the data and id inputs of a link are held while its valid is
+low, and in PW32 they take random values.
 
 .. list-table::
    :header-rows: 1
@@ -497,52 +506,52 @@ low, and in PW24 they take random values.
      - Run
    * - Full load
      - held
-     - 1.472
-     - 1.237
-     - 0.025
-     - 2.734
+     - 1.334
+     - 1.136
+     - 0.028
+     - 2.497
      - 100%
-     - PW23
+     - PW31
    * - Half load
      - held
-     - 0.853
-     - 0.762
-     - 0.026
-     - 1.641
-     - 60.0%
-     - PW23
+     - 0.720
+     - 0.631
+     - 0.028
+     - 1.379
+     - 55.2%
+     - PW31
    * - Idle
      - held
-     - 0.088
-     - 0.039
-     - 0.028
-     - 0.155
-     - 5.7%
-     - PW23
+     - 0.083
+     - 0.045
+     - 0.030
+     - 0.157
+     - 6.3%
+     - PW31
    * - Full load
      - random
-     - 1.590
-     - 1.368
-     - 0.025
-     - 2.983
+     - 1.365
+     - 1.144
+     - 0.028
+     - 2.537
      - 100%
-     - PW24
+     - PW32
    * - Half load
      - random
-     - 0.977
-     - 0.895
-     - 0.026
-     - 1.898
-     - 63.6%
-     - PW24
+     - 0.752
+     - 0.640
+     - 0.028
+     - 1.420
+     - 56.0%
+     - PW32
    * - Idle
      - random
-     - 0.212
-     - 0.172
-     - 0.028
-     - 0.411
-     - 13.8%
-     - PW24
+     - 0.115
+     - 0.053
+     - 0.030
+     - 0.198
+     - 7.8%
+     - PW32
 
 Each macro is taken to draw 0.3 mW when disabled and the specification's
 figure when enabled in every cycle (4 mW for ``fakeram7_256x32``, 6 mW for
@@ -561,25 +570,25 @@ below that contains macro power is therefore an estimate.
      - Runs
    * - Full load
      - 49.20
-     - 51.93
-     - 52.18
-     - PW23, PW24
+     - 51.69
+     - 51.73
+     - PW31, PW32
    * - Half load
      - 29.00
-     - 30.64
-     - 30.89
-     - PW23, PW24
+     - 30.37
+     - 30.42
+     - PW31, PW32
    * - Idle
      - 3.30
      - 3.46
-     - 3.71
-     - PW23, PW24
+     - 3.50
+     - PW31, PW32
 
 The layout writes no typical extraction, so the slow corner's SPEF stands in.
 The kit has one set of extraction rules, so the parasitics are the same. SO5's
-power check gives 81.9 mW for the workload run at TT, of which 79.1 mW is its
-own macro estimate, and the drop figures under "Supplies and bumps" rest on
-that total.
+power check on F5 gives 81.9 mW for the workload run at TT, of which 79.1 mW
+is its own macro estimate, and the drop figures under "Supplies and bumps"
+rest on that total. The quick sign-off of F6 does not run that check.
 
 
 Views
@@ -619,8 +628,8 @@ Views
      - ``func``, ``mbist``, ``shift``
      - ``make views``
 
-``make views-check`` compares each view with the routed database, and V2 in
-the run records gives the results on F5.
+``make views-check`` compares each view with the routed database, and V3 in
+the run records gives the results on F6.
 
 Each timing model is written in a session that loads its corner alone. It
 holds the ports' setup, hold and clock-to-output arcs on ``clk`` and
@@ -631,7 +640,7 @@ Their setup and hold arcs include the block's 5% on-chip variation, and their
 clock-to-output arcs do not. The chip must therefore derate the
 model's cell delays by 5% early and late, as it derates its own cells, and
 must not derate its timing checks. With that derate the models matched the
-routed block at all 374 link ports to within 0.6 ps at each corner (V2). They
+routed block at all 374 link ports to within 0.61 ps at each corner (V3). They
 leave out the asynchronous inputs' bounds, which the chip's SDC carries.
 
 The kit has one set of extraction rules, so the three SPEF files hold the
@@ -639,25 +648,28 @@ same parasitics. The SDC of each mode is written from the routed database,
 and its port budgets count from a register clock pin inside the block, so it
 serves with the netlist and SPEF, not with the models. The netlist has no
 fill, decap or tap cells and no supply connections, and it is proved
-equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V2). The scan
+equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V3). The scan
 path and the macros' insides are outside that proof.
 
 
 Not signed off
 ==============
 
-The whole sign-off run from a clean checkout (SO6) and the release run on
-its build (SO7) ended with SIGNOFF PASS. One target of the specification is
-open: the half-load standard-cell power is 60.03% of full load against a
-limit of 60% (PW23), and 63.6% with random idle inputs (PW24). The project's
-own check measures it, the sign-off command does not judge it, and it stands
-in the sign-off configuration's pending list. In addition:
+F6 has passed the sign-off command's slack, electrical and clock checks (F6
+quick sign-off): setup +61.1 ps at SS in ``func`` and ``mbist`` and hold
++14.0 ps at FF. Its whole sign-off from a clean checkout and the release run
+on that build are not recorded here. The last of each, on F5 (SO6 and SO7),
+ended with SIGNOFF PASS. The half-load target that stayed open on F5 is met on
+F6, at 55.2% of full load with held idle inputs (PW31) and 56.0% with random
+ones (PW32). The project's own check measures it, and the sign-off command
+does not judge it. In addition:
 
 * Timing and power through the macros rest on their typical-only Liberty and
   on estimated macro power, in all views and figures.
-* The sign-off command's DRC ran on its sample of 36 of the die's 160 windows
+* The static drop, the BIST run on the final netlist and the DRC on the
+  sign-off command's sample of 36 of the die's 160 windows are those of F5
   (SO5).
-* Scan has only been shifted in simulation, on F4. No capture and no test
-  pattern has been run.
+* Scan has only been shifted in simulation, on F6 (V3). No capture and no
+  test pattern has been run.
 * The block has not been timed within a chip, and its hold margin at FF is
-  11.4 ps (SO5).
+  14.0 ps (F6 quick sign-off).
