@@ -731,8 +731,8 @@ than about 80 um.
 As built, the smaller core leaves a band of 10.9 um between the macro rows,
 not 25 um, and the loop's worst wire is 121 um, not 80 um (placement record,
 layout P4). The loop meets timing with the longer wire: its worst
-setup slack is the block's, +57.0 ps at the slow corner on F5 (sign-off run
-SO5), in the path from ``lookup_pc`` to a way's address pins.
+setup slack is the block's, +61.1 ps at the slow corner on layout F6 (F6 quick
+sign-off), in the path from ``lookup_pc[7]`` to ``lookup_pc[42]``.
 
 The two queue macros, the queue logic, the east output registers and the
 prefetcher sit at the east edge, with the queue macros upright and their pins
@@ -933,7 +933,7 @@ bits are clocked from it (design review rows O and Q).
 Size
 ====
 
-The plan estimated about 47,500 placed cells. The design places 29,500, with
+The plan estimated about 47,500 placed cells. The design places 29,407, with
 the sizing parameter ``FULL_TARGET_DEPTH`` of ``btb_full_target`` at 32, its
 largest accepted value, and nothing added to reach the estimate. The ASAP7
 complex gates (AO and OA cells of up to eight inputs) hold more logic per cell
@@ -942,8 +942,8 @@ of 16 would have saved about half of the table's cells.
 
 The measured cells by unit come from a synthesis run that keeps the units
 apart (``make cells-by-unit``), so its total is a little above the flat
-netlist's 20,428 cells. The placed count is that of layout F5
-(``make cell-figures``).
+netlist's 20,424 cells without the macros. Both are of the RTL of release
+1.1. The placed count is that of layout F6 (``make cell-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -955,51 +955,51 @@ netlist's 20,428 cells. The placed count is that of layout F5
      - Registers
    * - Lookup and select
      - 7,000
-     - 1,859
-     - 341
+     - 1,683
+     - 295
    * - Full-target table (32 entries)
      - 8,000
-     - 4,341
-     - 2,144
+     - 4,373
+     - 2,145
    * - Return stack
      - 4,500
-     - 4,224
+     - 4,702
      - 1,621
    * - Update path
      - 4,500
-     - 2,669
+     - 2,704
      - 929
    * - Fetch target queue
      - 3,500
-     - 2,769
+     - 2,755
      - 883
    * - Prefetcher and filter
      - 3,500
-     - 2,027
+     - 2,180
      - 751
    * - Ring node
      - 2,500
-     - 1,201
+     - 1,157
      - 301
    * - MBIST and macro wrappers
      - 4,000
-     - 1,523
+     - 1,534
      - 34
    * - Top level (root gates, isolation cells, synchronizers)
      - (none)
-     - 264
+     - 268
      - 8
    * - Sum of the units
      - 37,500
-     - 20,877
-     - 7,012
+     - 21,356
+     - 6,967
    * - Buffers, clock tree and repair
      - 10,000
-     - 9,072 (placed less synthesized)
+     - 8,983 (placed less synthesized)
      -
    * - Total as placed
      - About 47,500
-     - 29,500 (F5)
+     - 29,407 (F6)
      -
 
 Every register is scanned. The locked cell limit is 42,000, twice the
@@ -1293,6 +1293,13 @@ change in ``make ci``. Later changes:
    * - 50d4e2e, c14162b, 64005c4, 1d77a29, aadf37b
      - Operands of idle stages held, the queue's east word loaded once, for
        the half-load power of runs PW7 and PW13
+   * - d06c080, 4ab23e7, 7a95401, 251fe12, 16d1031
+     - Lookup issue and result gates, probe gate, full-target bank gate and
+       queue and prefetch root gates enabled by their work, the prefetch
+       copy's read and write clocks gated apart, and an assertion on the
+       full-target compare, for the half-load power of runs PW25 and PW26 and
+       the clock monitors' work rule (design review rows O, Q, R, AB and AF
+       to AI)
 
 The outline follows from 54% utilization of the frozen netlist's area at
 floorplan and a die of 1.6 to 1, under the locked die area of 15,850 um2
@@ -1316,5 +1323,6 @@ netlist with the isolation cells fills 54.3% of the core:
      - 95.040
      - 14,699
 
-The half-load power ratio stays open after the changes above: 60.03% of full
-load against at most 60% (run PW23, power closure record).
+After the changes above the half-load power ratio on layout F6 is 55.2% of
+full load with held idle inputs (run PW31) and 56.0% with random ones (run
+PW32), against at most 60% (release 1.1 power record).
