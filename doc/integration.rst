@@ -14,15 +14,13 @@ interface document. These notes give what the chip must provide around the
 block.
 
 Figures come from layout F6, the layout of release 1.1, built by ``make`` at
-commit baa0d5b: its views run V3, its quick sign-off (slack, electrical and
-clock checks) and the power runs PW31 and PW32, as named in each table. F6 has
+commit baa0d5b: its views run V3, its whole sign-off run SO11 and the power
+runs PW31 and PW32, as named in each table. F6 has
 the clock gates by pipeline stage and register bank with the enables of
 release 1.1 (31 instantiated gates), the 1.6:1 die, a clock tree in which
 those gates are fixed at the clock port, the isolation cells at their pins,
 drivers of their own for the macro gates, and hold repair on the routed block.
-The bump pads come from the grid run G1, whose grid F6 keeps. The static drop,
-the BIST result and the DRC sample come from the whole sign-off run SO5 on
-layout F5, because the quick sign-off of F6 runs none of those checks. ``make
+The bump pads come from the grid run G1, whose grid F6 keeps. ``make
 views-figures`` regenerates the pin, strap and clock figures, and ``make
 views-check`` the view comparisons, on whatever layout ``make`` builds.
 
@@ -189,9 +187,9 @@ tree arcs on each clock pin.
 
 These figures are from V3 on F6, with the routed parasitics and a
 ``BUFx4_ASAP7_75t_R`` driving the clock port. The skew is the spread from the
-earliest to the latest port register. The quick sign-off of F6 measured a
-mean of 307.8 ps at SS and a worst port skew, from the mean to the latest
-register, of 34.0 ps against a limit of 62.5 ps.
+earliest to the latest port register. SO11 measured a mean of 307.8 ps at SS
+and a worst port skew, from the mean to the latest register, of 34.0 ps
+against a limit of 62.5 ps.
 
 The lookup loop's 55 registers sit at the end of the lookup root branch, and
 the way macros are clocked just after them. At the slow corner after the tree
@@ -202,8 +200,8 @@ the routed parasitics V3 gives 55 to 62 ps for the ways (1 to 9 ps after the
 loop registers), 2 ps for the LRU macro and 11 to 29 ps for the queue macros.
 The worst clock pin slew is 102.2 ps at ``u_fetch_copy.u_macro/rclk`` after the
 tree is built and 77.2 ps after routing, with 2 of 6,980 clock pins over 60 ps
-in both (V3). The quick sign-off's slew check on the 6,967 register clock pins
-passed at 34.2 ps at TT. These arrivals lie inside the block and do not move
+in both (V3). SO11's slew check on the 6,967 register clock pins passed at
+34.2 ps at TT. These arrivals lie inside the block and do not move
 the port budgets.
 
 
@@ -426,9 +424,8 @@ reset, and leaving ``mbist`` mode during a run stops it with ``bist_done`` at
    * - 11, 12
      - Fail of the queue's fetch copy and prefetch copy
 
-BIST passed in the sign-off command's simulation of the final netlist of F5
-(SO5). The quick sign-off of F6 does not simulate the netlist, so no BIST run
-on F6 is recorded yet.
+BIST passed in the sign-off command's simulation of the final netlist of F6
+(SO11, the ``mbist`` run from three random starts and from all ones).
 
 
 Supplies and bumps
@@ -452,23 +449,21 @@ those M9 straps and adds no wire of its own on M8 or M9 over the block.
    * - Bump pads, 16 um, on a 50 um pitch (G1)
      - centres at x 49.5, 99.5, 149.5 um and y 16, 66 um
      - centres at x 24.5, 74.5, 124.5 um and y 41, 91 um
-   * - Static drop at full-load power (SO5, on F5)
-     - 1.07% (7.5 mV)
-     - 1.72% (12.0 mV)
+   * - Static drop at full-load power (SO11)
+     - 0.97% (6.8 mV)
+     - 1.59% (11.1 mV)
    * - The same at 1.25 times full load
-     - 1.34%
-     - 2.15%
+     - 1.22%
+     - 1.98%
    * - Share of the 3% limit, left for the chip
-     - 45%, 1.66% of the supply
-     - 72%, 0.85% of the supply
+     - 41%, 1.78% of the supply
+     - 66%, 1.02% of the supply
 
 Strap positions are from F6 (V3) and pad positions from G1, relative to the
 die's lower left corner. The drop is the block's own, from the M9 points under
-each pad to the cells, in SO5's analysis of the workload run on F5 (81.9 mW,
-of which 79.1 mW is the macros' estimate). The worst drop of both supplies is
-at the prefetch copy's macro. F6 has the same grid and straps, and its
-standard cells draw 0.24 mW less at full load (PW31 against PW23), but its
-quick sign-off does not run the drop analysis, so the figures of F5 stand. The
+each pad to the cells, in SO11's analysis of the workload run on F6 (80.5 mW,
+of which 78.2 mW is the macros' estimate). The worst drop of both supplies is
+at the prefetch copy's macro. The
 chip's drop in the bumps, the package and its own grid adds to the block's and
 must stay within what is left of the 3% limit. The drop figures rest on the
 estimated macro power.
@@ -585,10 +580,10 @@ below that contains macro power is therefore an estimate.
      - PW31, PW32
 
 The layout writes no typical extraction, so the slow corner's SPEF stands in.
-The kit has one set of extraction rules, so the parasitics are the same. SO5's
-power check on F5 gives 81.9 mW for the workload run at TT, of which 79.1 mW
-is its own macro estimate, and the drop figures under "Supplies and bumps"
-rest on that total. The quick sign-off of F6 does not run that check.
+The kit has one set of extraction rules, so the parasitics are the same.
+SO11's power check on F6 gives 80.5 mW for the workload run at TT, of which
+78.2 mW is its own macro estimate, and the drop figures under "Supplies and
+bumps" rest on that total.
 
 
 Views
@@ -655,21 +650,18 @@ path and the macros' insides are outside that proof.
 Not signed off
 ==============
 
-F6 has passed the sign-off command's slack, electrical and clock checks (F6
-quick sign-off): setup +61.1 ps at SS in ``func`` and ``mbist`` and hold
-+14.0 ps at FF. Its whole sign-off from a clean checkout and the release run
-on that build are not recorded here. The last of each, on F5 (SO6 and SO7),
-ended with SIGNOFF PASS. The half-load target that stayed open on F5 is met on
+F6 passed the whole sign-off from a new clone (SO11, SIGNOFF PASS) with setup
++61.1 ps at SS in ``func`` and ``mbist`` and hold +14.0 ps at FF, and the
+release run on that build (SO12). The half-load target that stayed open on F5 is met on
 F6, at 55.2% of full load with held idle inputs (PW31) and 56.0% with random
 ones (PW32). The project's own check measures it, and the sign-off command
 does not judge it. In addition:
 
 * Timing and power through the macros rest on their typical-only Liberty and
   on estimated macro power, in all views and figures.
-* The static drop, the BIST run on the final netlist and the DRC on the
-  sign-off command's sample of 36 of the die's 160 windows are those of F5
-  (SO5).
+* The DRC deck ran on the sign-off command's sample of 36 of the die's 160
+  windows (SO11).
 * Scan has only been shifted in simulation, on F6 (V3). No capture and no
   test pattern has been run.
 * The block has not been timed within a chip, and its hold margin at FF is
-  14.0 ps (F6 quick sign-off).
+  14.0 ps (SO11).

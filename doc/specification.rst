@@ -731,8 +731,8 @@ than about 80 um.
 As built, the smaller core leaves a band of 10.9 um between the macro rows,
 not 25 um, and the loop's worst wire is 121 um, not 80 um (placement record,
 layout P4). The loop meets timing with the longer wire: its worst
-setup slack is the block's, +61.1 ps at the slow corner on layout F6 (F6 quick
-sign-off), in the path from ``lookup_pc[7]`` to ``lookup_pc[42]``.
+setup slack is the block's, +61.1 ps at the slow corner on layout F6 (SO11), in
+the path from ``lookup_pc[7]`` to ``lookup_pc[42]``.
 
 The two queue macros, the queue logic, the east output registers and the
 prefetcher sit at the east edge, with the queue macros upright and their pins

@@ -393,15 +393,15 @@ V3: the views of layout F6
 ==========================
 
 V3 repeats V2's views, checks and figures on the routed database of F6, the
-layout of release 1.1, built by ``make`` at commit baa0d5b (quick sign-off
-only). F6 has the release's clock gate enables, the isolation cells at their
+layout of release 1.1, built by ``make`` at commit baa0d5b (whole sign-off
+SO11). F6 has the release's clock gate enables, the isolation cells at their
 pins, drivers of their own for the macro gates and hold repair on the routed
 block. V3 is ``make views-check views-figures``, followed on the same database
 by ``make views-check-selftest``, ``make clock-report``, ``make scan-shift``
 and ``make cell-figures``. Each call named the synthesis netlist and the stage
 databases as old files (``make -o``), so that no step of the layout could run
 again, and their stamps matched their inputs in any case. The routed
-database, DEF and netlist kept the contents that the quick sign-off read. The
+database, DEF and netlist kept the contents that SO11 read in a new clone. The
 views and their checks took 89 s, of which the equivalence proof took 22 s.
 Every check passed::
 
@@ -458,8 +458,8 @@ The outputs' worst cases are on the queue link (``fq_id[3]`` for setup at SS,
 
 Read back on the final database with the view's SPEF, the mode SDCs give
 these worst slacks, the same as the flow's final report for F6 (setup
-+51.4 ps at SS, hold +14.6 ps at FF). The quick sign-off's extraction read
-+61.1 ps setup in func and mbist and +14.0 ps hold, so the flow's extraction
++51.4 ps at SS, hold +14.6 ps at FF). The sign-off command's extraction
+(SO11) read +61.1 ps setup in func and mbist and +14.0 ps hold, so the flow's extraction
 gives 9.7 ps less setup slack at SS on F6, against 3.3 ps on F5. The cause was
 not followed.
 
@@ -545,7 +545,7 @@ block, and the way macros follow them by 1 to 9 ps.
 
 The worst clock pin slew is 102.2 ps at ``u_fetch_copy.u_macro/rclk`` after
 the tree is built and 77.2 ps after routing, with 2 of 6,980 clock pins over
-60 ps in both. The quick sign-off's slew check on the register clock pins
+60 ps in both. SO11's slew check on the register clock pins
 passed at 34.2 ps at TT, and its port skew check, from the mean to the latest
 register, at 34.0 ps against 62.5 ps.
 
@@ -572,8 +572,8 @@ against SS timing (741 faults, ``fq_valid`` setup 897 ps in the model against
 Not checked in V3
 =================
 
-The GDS is the flow's merged file and is only copied. On F6 only the whole
-sign-off checks it (DRC and LVS), and that run is not recorded here. The SPEF
+The GDS is the flow's merged file and is only copied. On F6 the whole
+sign-off SO11 checks it (DRC on its sample of windows, and LVS). The SPEF
 files were not compared with the sign-off command's own extraction, which gave
 9.7 ps more setup slack at SS. Timing through the macros rests on their
 typical-only Liberty and is an estimate in all views.
