@@ -10,7 +10,8 @@ below. Each RTL change was judged with ``make bench``, ``make bench-seeds``,
 layout change at the tree and global route, and each layout that decided
 something with ``make power-ratios`` at held and random idle inputs. The
 layout trials on the RTL of F5 (L1 to L6) are recorded in
-``runs/flow_power_r11.rst``.
+``runs/flow_power_r11.rst``. The power harness, the windows and the power
+scripts are those of release 1.0.1, unchanged, and the group names too.
 
 Causes and fixes
 ================
