@@ -1201,6 +1201,12 @@ are recorded in ``runs/testbench_r101.rst``, SF1 and SO11 in
      - 19 of 20
      - 28 of 30, 19 of 20
      - 96
+   * - SO11, ``make signoff`` in a new clone (commit baa0d5b), and the
+       release run SO12
+     - 30 of 30
+     - 19 of 20
+     - 29 of 30 in SO12 (one more proved equivalent), 19 of 20
+     - 96; 10 in SO12
 
 In T1, mutants 8, 11 and 19 (a root gate enable, a macro gate's test enable
 and the prefetch scan gate's enable, each stuck at 1) change no output and
@@ -1267,5 +1273,7 @@ survives with the probe order and deadline check.
 
 In the release 1.1 draw (SF1), mutants 10 (the test enable of way 2's macro
 gate stuck at 1) and 18 (the prefetch scan gate's enable stuck at 1) change
-no output and are caught only by the clock gating runs, in ``idle``. Every
+no output and are caught only by the clock gating runs, in ``idle``. The
+release run SO12 counts the bench alone, so 10 survives there, and 18 was
+proved equivalent and replaced. Every
 other caught mutant fails a run of the bench itself.

@@ -299,6 +299,24 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 3 edges
      - 0
      - 4,933
+   * - F6, SO11
+     - commit baa0d5b (release 1.1), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - routed, whole sign-off (PASS; every project check passes, exit 0)
+     - +61.1
+     - 0
+     - +14.0
+     - 3 edges
+     - 0
+     - 4,933
+   * - F6, SO12
+     - SO11's build, ``signoff run --release``
+     - routed, release run (PASS)
+     - +61.1
+     - 0
+     - +14.0
+     - 3 edges
+     - 0
+     - 4,933
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -319,7 +337,8 @@ C4, M0, M, M1), ``power_closure.rst`` (P5, A1 to A6, PW11 to PW24),
 ``views.rst`` (V1 on F4, V2 on F5, V3 on F6), ``signoff_so5.rst`` (SO5 to SO7) and
 ``testbench_r101.rst`` (release 1.0.1: T1, T2, GM0 to GM2, CG1, S1, S3,
 PW25, PW26, SO8 to SO10), ``flow_power_r11.rst`` (L1 to L6) and
-``power_r11.rst`` (release 1.1: F6a to F6, PW27 to PW32). For release 1.1,
+``power_r11.rst`` (release 1.1: F6a to F6, PW27 to PW32) and
+``signoff_so11.rst`` (SO11, SO12). For release 1.1,
 CG3 is ``make bench-clock-gating`` and GM3 ``make bench-gate-mutants`` on
 commit 4cea0d1 (every gate within its work, 53 cases caught, 0 missed, 0
 absent), and SF1 ``make signoff-function`` on the content of commit f7d8c07:

@@ -8,161 +8,158 @@ for fetch and for the instruction prefetcher. It is one flat ASAP7 block,
 `melanite_btb`, with 11 SRAM macros, taken through OpenROAD-flow-scripts with
 the project's own floorplan, power grid, clock tree and repair scripts.
 
-![routed layout](runs/melanite_btb_routed.png)
+![layout F6: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
 
-This is release 1.0.1. It changes the testbench, the reference model, the
-clock gating monitors and the documents of release 1.0 (commit e8ca7d0). The
-RTL, constraints and flow are unchanged, so `make` builds the same layout F5.
-The figures come from the content of commit 5879578. The whole sign-off run
-of `make signoff` in a new clone with an empty build folder and an empty HOME
-(run SO9) and the release run of the sign-off command on that build (SO10)
-both ended with SIGNOFF PASS. The half-load target of the specification is
-held open: half-load standard-cell power is 59.98% of full load against at
-most 60% with idle data inputs held, within the limit by 0.02 points only
-because the testbench's corrected stimulus no longer toggles one input twice
-in a cycle, and 63.57% with random idle inputs. Seven groups exceed their
-half-load budget, so `make power-ratios`, which `make signoff` runs, fails.
-The sign-off command does not judge the ratio, and it stands in
-`signoff/pending`.
+This is release 1.1, a power release of the design of release 1.0.1. It
+recovers half-load power at its causes in the RTL's clock gating and in the
+layout, and lays the block out again as layout F6 in the same outline. The
+ports behave exactly as before: the testbench, the reference model and the
+power harness are those of release 1.0.1. The figures come from the content
+of commit baa0d5b, whose layout `make` rebuilds bit for bit (run SO11 in a new
+clone gives the same routed DEF and netlist as F6). `make signoff` in a new
+clone with an empty build folder and an empty HOME (SO11) ended with SIGNOFF
+PASS and every project check passing, and so did the release run of the
+sign-off command on that build (SO12, `runs/signoff_so11.rst`). Release 1.0.1
+is built from its own commit, 5879578.
 
-Changes from release 1.0:
+Changes from release 1.0.1, each with its design review row:
 
-- The interface document fixes the order of the prefetch probes and a
-  deadline for each line of a sent entry, and the testbench checks both in
-  every run with prefetch on. The clock gate case
-  `gate_seldom_prefetch_scan`, which probed fewer lines and passed every run,
-  now fails every run.
-- A phase of the `override` run reaches a redirect that names an entry whose
-  corrected copy waits for a credit (16 trials). The interface leaves that
-  copy's send cycle free within the redirect latency limit.
-- The specification states when a way macro may be enabled, and the clock
-  gating monitors check it in every cycle, also in the `update` run, which the
-  sign-off configuration now runs with them. They hold the expected gate,
-  macro clock pin and isolation cell counts, so a change of the gating
-  structure needs no testbench change.
-- A seed scan (`make bench-seeds`, `make bench-seeds-sim`) runs the mixed
-  runs over seeds 1 to 1000. It found eight faults of the reference model,
-  now fixed. The interface now states that an agreeing override continues
-  from its own lookup's next address.
-- The instruction-cache agent now holds probes back as it was meant to.
-- Design review rows AC and AD record two faults of the prefetcher found
-  while the probe rule was written down (see below).
+- The lookup unit's command, valid and count bits run on the unit clock, so
+  the issue and result stage gates open only when their data registers load
+  (issue gate 1.000 to 0 of the half-load cycles, result gate 1.000 to
+  0.500), and a resumed lookup is issued from one alternative address
+  instead of copying it three times (rows O, Q and AF).
+- The prefetch copy's read port has a gate of its own, so its read data
+  holds between reads; the probe gate opens only for a probe, and the held
+  line loads only while a probe waits. The full-target bank gate opens for a
+  clear only when the clear finds its branch (rows AB and R).
+- The prefetch root gate opens for a returned line only when it is loaded or
+  held; the queue root no longer waits open through an override's lookup
+  (rows AG to AI).
+- Every clock gate now passes the clock gating monitors' work rule, which is
+  on in the sign-off configuration's extra bench. New and changed gates have
+  stuck-open and seldom-open gate mutants, all 53 caught (run GM3).
+- The isolation cells stand at their pins with hold repair behind them, hold
+  repair first uses the hold delay cells, the macro gates have drivers of
+  their own, and the detailed-route stage repairs the routed block's hold on
+  extracted wires (`runs/flow_power_r11.rst`, `runs/power_r11.rst`).
+- A bench run now also fails on a failed assertion or a nonzero exit status
+  of the simulator.
 
-## Targets and results
+## Targets of release 1.1
 
-Runs are named in `runs/runs.rst`. F5 is the layout that `make` builds, SO5,
-SO6 and SO9 whole sign-off runs on it (SO9 with this release's testbench), and
-PW25 and PW26 its power-ratio runs with this release's testbench, with idle
-data inputs held and random. Bench figures come from SO9's testbench runs on
-the RTL. Figures that touch the SRAMs rest on their typical-only Liberty
-and the specification's macro power, so they are estimates.
+Runs are named in `runs/runs.rst`. PW31 and PW32 are the power-ratio runs of
+F6 with held and random idle data inputs, SO11 the whole sign-off in a new
+clone, CG3 and GM3 the clock gating runs and gate mutants.
+
+| Item | Release 1.0.1 (F5) | Target | Release 1.1 (F6) | Run |
+|---|---|---|---|---|
+| Half-load ratio, idle data inputs held | 59.98% | at most 58.0% | 55.22% (1.379 of 2.497 mW) | PW31 |
+| Half-load ratio, random idle inputs | 63.57% | at most 60.0% | 55.97% (1.420 of 2.537 mW) | PW32 |
+| Idle ratio, held and random | 5.67%, 13.77% | at most 15%, not worse by more than a point | 6.29%, 7.80% | PW31, PW32 |
+| Clock gating work rule | fails on two gates | every gate, on in the sign-off extra bench | every gate within its work | CG3, SO11 |
+| Setup at SS, func and mbist | +57.0 ps | at least +50 ps, no new exception | +61.1 ps (+836 ps in shift) | SO11 |
+| Hold at FF, every mode | +11.4 ps | at least +10 ps | +14.0 ps | SO11 |
+| Way macros' clock after the lookup loop's registers (SS) | 53 to 66 ps after all registers' mean | near F4's 9 to 34 ps | 3 to 13 ps after the loop registers' mean (52 to 62 ps after all registers' mean, because the loop sits at the end of the lookup root branch) | F6, `make clock-report` |
+| Outline, utilization, IR drop, SLVT, cells, layers, DRC | as locked | unchanged limits | met (below) | SO11 |
+
+## Specification targets
+
+Figures that touch the SRAMs rest on their typical-only Liberty and the
+specification's macro power, so they are estimates. Bench figures come from
+SO11's testbench runs on the RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +57.0 ps (func, mbist), +837 ps (shift) | SO9 |
-| Hold, fast corner | slack >= 0 | +11.4 ps in every mode | SO9 |
-| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO9 bench `workload` |
-| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO9 bench |
-| Table read to next lookup index | 1 cycle | 1 cycle | SO9 bench |
-| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.07% (VDD), 1.72% (VSS) | SO9 |
-| Idle standard-cell power | at most 15% of full load | 5.7% (0.155 of 2.734 mW) with data inputs held while invalid; 13.8% (0.411 of 2.983 mW) with random values there | PW25, PW26 |
-| Half-load standard-cell power | at most 60% of full load | 59.98% (1.640 of 2.734 mW) with held idle inputs, within the limit by 0.02 points; **63.57% with random idle inputs, missed**; held open | PW25, PW26 |
-| SLVT cells | at most 35% | 2.8% | F5, `make cell-figures` |
-| Placed cells | at most 42,000 (locked) | 29,500 | F5, SO9 |
-| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um at 54.3% | F5 |
-| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO9 routing, drc |
-| Scan chains | full scan | 9 chains, 7,012 flops, all shift | F5, `make scan-shift` in SO9's build |
-| MBIST | passes in simulation on the final netlist | passes | SO9 gatesim, bench `mbist` |
-| Clock at the port registers | skew within the limit | latency 310 ps at SS, port skew 34.3 ps (limit 62.5 ps) | SO5 |
-| Clock at the macros | lookup macros with the loop's registers | lookup macros 53 to 66 ps after the registers' mean, queue macros 64 to 73 ps (F4: 9 to 21 and 31 to 34 ps); the loop meets timing | F5, `make clock-report` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.1 ps (func, mbist) | SO11 |
+| Hold, fast corner | slack >= 0 | +14.0 ps in every mode | SO11 |
+| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO11 bench `workload` |
+| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO11 bench |
+| Table read to next lookup index | 1 cycle | 1 cycle | SO11 bench |
+| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 0.97% (VDD), 1.59% (VSS) | SO11 |
+| Idle standard-cell power | at most 15% of full load | 6.29% with data inputs held while invalid, 7.80% with random values there | PW31, PW32 |
+| Half-load standard-cell power | at most 60% of full load | 55.22% held, 55.97% random | PW31, PW32 |
+| SLVT cells | at most 35% | 3.5% | F6, `make cell-figures` |
+| Placed cells | at most 42,000 (locked) | 29,407 | F6, `make cell-figures` |
+| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um | F6 |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO11 routing, drc |
+| Scan chains | full scan | 9 chains, all shift | F6, `make scan-shift` in SO11 |
+| MBIST | passes in simulation on the final netlist | passes | SO11 gatesim, bench `mbist` |
+| Clock at the port registers | skew within the limit | port skew 34.0 ps at SS (limit 62.5 ps) | SO11 |
 
-The half-load ratio came down from 79.5% (F4, PW7) in three attempts: clock
-gates by pipeline stage and register bank (72.6%), held operands and a single
-load per queue entry (63.1%), and a clock tree with its gates at the clock
-port and its lightly loaded buffers sized down (60.03%). The record is
-`runs/power_closure.rst`. With this release's testbench the same layout
-measures 59.98% (PW25), because the instruction-cache agent no longer toggles
-`pf_ready` twice in a cycle, which saves 1.3 uW in the half-load window. What is left is mostly structural: the full-load
-run makes only 1.5 times the half run's lookups, so every group that follows
-the lookups can fall only to 67% of its full-load figure, and the lookup issue
-and result stages, the queue and prefetch root branches and the free-running
-tree run in every cycle at half load.
-
-The design places about 29,500 cells against the specification's estimate of
+The design places about 29,400 cells against the specification's estimate of
 about 50,000, with the sizing parameter (`FULL_TARGET_DEPTH`, the depth of
 the full-target table) at its largest accepted value of 32, and nothing is
-added to reach the estimate. The ASAP7 complex gates
-hold more logic per cell than the estimate assumed. Synthesis gives 20,428
-cells and 7,012 flops, and the tree, repair and hold buffers bring that to
-29,500 (specification, "Size").
+added to reach the estimate (specification, "Size").
 
 ## Power
 
-Standard-cell power of the routed netlist of F5 at the typical corner, from
-the gate-level activity of each bench run (`make power-figures`, runs PW25 and
-PW26, with the testbench of this release). Macro power is the specification's figure for each macro (4 mW for a
+Standard-cell power of the routed netlist of F6 at the typical corner, from
+the gate-level activity of each bench run (`make power-figures`, runs PW31 and
+PW32). Macro power is the specification's figure for each macro (4 mW for a
 256x32, 6 mW for a 256x64 or 64x64 enabled in every cycle, 0.3 mW disabled),
 scaled by its enable rate in the same run, so every figure that contains it
 is an estimate.
 
 | Workload | Idle data inputs | Internal (mW) | Switching (mW) | Leakage (mW) | Standard cells (mW) | Macros (mW, estimate) | Total (mW, estimate) |
 |---|---|---|---|---|---|---|---|
-| Full load | held | 1.472 | 1.237 | 0.025 | 2.734 | 49.20 | 51.93 |
-| Half load | held | 0.853 | 0.761 | 0.026 | 1.640 | 29.00 | 30.64 |
-| Idle | held | 0.088 | 0.039 | 0.028 | 0.155 | 3.30 | 3.46 |
-| Full load | random | 1.590 | 1.368 | 0.025 | 2.983 | 49.20 | 52.18 |
-| Half load | random | 0.977 | 0.894 | 0.026 | 1.897 | 29.00 | 30.89 |
-| Idle | random | 0.212 | 0.172 | 0.028 | 0.411 | 3.30 | 3.71 |
+| Full load | held | 1.334 | 1.136 | 0.028 | 2.497 | 49.20 | 51.69 |
+| Half load | held | 0.720 | 0.631 | 0.028 | 1.379 | 29.00 | 30.37 |
+| Idle | held | 0.083 | 0.045 | 0.030 | 0.157 | 3.30 | 3.46 |
+| Full load | random | 1.365 | 1.144 | 0.028 | 2.537 | 49.20 | 51.73 |
+| Half load | random | 0.752 | 0.640 | 0.028 | 1.420 | 29.00 | 30.42 |
+| Idle | random | 0.115 | 0.053 | 0.030 | 0.198 | 3.30 | 3.50 |
 
 ## Closed and open
 
-Closed in this release: timing in every mode and corner, routing and DRC, IR
-drop, the idle power ratio, the SLVT share, the cell count and the outline
-under the locked limits, scan shift, four-state reset, BIST on the final
-netlist, coverage and mutants, and the hand-off views with their checks
-(`doc/integration.rst`, run V2). The checks of this release's testbench are
-recorded in `runs/testbench_r101.rst`.
+Closed in this release: the half-load ratio with held and random idle
+inputs, with margin, and the clock gating work rule on every gate; timing in
+every mode and corner, routing and DRC, IR drop, the idle ratio, the SLVT
+share, the cell count and the outline under the locked limits, scan shift,
+four-state reset, BIST on the final netlist, coverage and mutants (SO11:
+30 of 30 and 19 of 20; bench alone at release, SO12: 29 of 30 and 19 of 20,
+with mutant 10, a way macro gate's test enable stuck at 1, caught only by the
+clock gating runs).
 
 Open:
 
-- Half-load standard-cell power is 59.98% of full load with held idle inputs
-  (PW25), within the limit by 0.02 points, and 63.57% with random idle inputs
-  (PW26). Seven groups draw more than their half-load budget (specification,
-  "Budget").
-- The clock gating monitors' work rule fails on two gates (`make
-  bench-clock-gating`): the prefetcher's probe gate opens on every read,
-  because its held line is loaded from each read to keep the filter's compare
-  input still, and the full-target bank gate opens on every clear request at
-  full load. Design review rows AB and R. The sign-off command's extra bench
-  runs the monitors without that rule.
-- One mutant of the sign-off draw survives in control logic (97): a redirect
-  naming an entry whose corrected copy waits for a credit makes the design
-  read that copy again and send it one cycle later. The `override` run
-  reaches the case, and the interface leaves that cycle free, so a test that
-  caught it would reject a design that meets the interface.
-- Two faults of the prefetcher, found while the probe rule was written down,
-  stay in the RTL of this release (design review rows AC and AD). A redirect
-  or override accepted while the prefetcher is behind the live window passes
-  over the live entries it has not read, which the interface now states.
-  When `prefetch_enable` rises in the cycle after a rewind accepted while it
-  was low, entries written while it was low can be probed, against the
-  interface. No run reaches that case.
+- One mutant of the sign-off draw survives in control logic (96, release
+  1.0.1's 97): a redirect naming an entry whose corrected copy waits for a
+  credit makes the design read that copy again and send it a cycle later.
+  The interface leaves that cycle free, so a test that caught it would
+  reject a design that meets the interface (`signoff/pending`).
+- The free-running clock tree (0.097 mW at every load) is as in release
+  1.0.1: a chain that delays the synchronizers and the ring node to the
+  tree's insertion delay. The synchronizers' first stages capture ports and
+  must stay within the port skew limit. The lookup and queue root branches
+  run in every cycle at both loads, and every half-load lookup still loads
+  the alternative address once (`runs/power_r11.rst`).
+- The power budget holds each group to its F6 figure with held inputs. With
+  random idle inputs, `make power-ratios POWER_INPUTS=random` meets both
+  ratios but reports the logic group over that budget, which is the port
+  buffers' switching.
+- Two faults of the prefetcher stay in the RTL (design review rows AC and
+  AD). A redirect or override accepted while the prefetcher is behind the
+  live window passes over the live entries it has not read, which the
+  interface states. When `prefetch_enable` rises in the cycle after a rewind
+  accepted while it was low, entries written while it was low can be probed,
+  against the interface. No run reaches that case.
 - The probe check cannot see the prefetcher's read position and exempts the
   entries sent around a write of `prefetch_enable`. The way enable rule knows
   `predict_enable` only from the model. After an update to a branch, the
   agreeing-override check accepts the branch's old or new target for 128
-  cycles.
-- The macros are clocked 53 to 73 ps after the registers' mean, against 9 to
-  34 ps on F4, because the stage L and queue nets now hold few register
-  leaves for the macro gates to hang beside. The loop meets timing with it.
+  cycles. The stage work rule is judged on the RTL as written; the sign-off
+  command's mutant runs use a flattened copy without units, where it is not.
 - Half-load and idle figures of the hand-off depend on the bench's idle data
   inputs (held or random), and the full-load run draws the most standard-cell
   power of every bench run, but `redirect`'s busiest 1,000 cycles draw 0.5 mW
-  more macro power by the estimate (`runs/power_runs.rst`, PW10).
+  more macro power by the estimate on F4 (`runs/power_runs.rst`, PW10).
 - The scan shift simulation covers shifting only: no capture cycle, no shift
   timing and no macros.
 - The isolation rule of the clock gating runs does not catch a gated net
-  driven straight from the data input while the cell stays in place.
+  driven straight from the data input while the cell stays in place, and the
+  monitors find the isolation cells by the RTL's cell, so a run on the routed
+  netlist, whose cells are the LVT ones, would not find them.
 - The DRC deck of the sign-off command ran on a sample of 36 of the die's 160
   windows.
 - The band between the macro rows is 10.9 um, not the plan's 25 um, and the
@@ -176,16 +173,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the four-state reset check, synthesis, floorplan and placement with
-the flow's own stops, the floorplan and scan check, the equivalence proof of
-the placed netlist with the RTL, early sign-off on the placed DEF, the seed
-scan of the mixed runs in Verilator, and the bad case of each of the
-project's own checks. It passed 13 of 13 in 14 minutes on a clean clone of
-commit 898d23c with an empty HOME.
+checks, the four-state reset check, the clock gating runs with the stage work
+rule and the clock gate mutants, synthesis, floorplan and placement with the
+flow's own stops, the floorplan and scan check, the equivalence proof of the
+placed netlist with the RTL, early sign-off on the placed DEF, the seed scan
+of the mixed runs in Verilator, and the bad case of each of the project's own
+checks. It passed 16 of 16 in 17 minutes on a clean clone of
+commit 141678d with an empty HOME (run CI2).
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
 builds everything and runs the whole sign-off and the project's own layout
-checks (run SO9, 40 minutes, 23 of them in the sign-off run). Other targets:
+checks (run SO11, 46 minutes, 28 of them in the sign-off run). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -198,7 +196,7 @@ checks (run SO9, 40 minutes, 23 of them in the sign-off run). Other targets:
 | `make model` | the Murphi models of the east link (outside CI, about six minutes) |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC for each mode under `build/route/views/` |
 | `make views-check`, `make views-figures` | the views compared with the routed database; pin, strap and clock figures for integration |
-| `make eco` | the ECO stage on the routed database |
+| `make eco` | an ECO round on the routed database after the final stage (the routed hold repair runs in the detailed-route stage itself) |
 | `make power-ratios` | idle and half-load standard-cell power, by clock branch and cell kind against the budget (`POWER_INPUTS=random` for random idle inputs) |
 | `make power-figures`, `make power-runs` | power of the three workloads with the macro estimate; every bench run's power against the full-load run |
 | `make clock-report` | clock insertion and skew at the registers, port registers and macros |
