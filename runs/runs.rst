@@ -342,7 +342,11 @@ PW25, PW26, SO8 to SO10), ``flow_power_r11.rst`` (L1 to L6) and
 CG3 is ``make bench-clock-gating`` and GM3 ``make bench-gate-mutants`` on
 commit 4cea0d1 (every gate within its work, 53 cases caught, 0 missed, 0
 absent), and SF1 ``make signoff-function`` on the content of commit f7d8c07:
-mutants 30 of 30 and 19 of 20, survivor 96.
+mutants 30 of 30 and 19 of 20, survivor 96. CI1 is ``.ci/run`` on a clean clone of
+commit 706e9c1 with an empty HOME: 15 passed, 1 failed (the floorplan check
+traced at most eight repair buffers after a scan flop, and F6's chain 1 ends
+through nine), 18 minutes. CI2 repeats it on commit 141678d, after the check
+was widened: 16 passed, 0 failed, 17 minutes 26 seconds.
 ``signoff.csv`` holds the figures recorded by SO5, which replaced those of
 SO4.
 
