@@ -61,6 +61,17 @@ corner (``flow/route_eco.tcl``). Laypnr's own hold repair there added 958
 buffers for that one endpoint and was not kept (F6d). F6 takes one buffer
 and ends at +14.0 ps.
 
+Full load fell from 2.734 to 2.497 mW (held inputs). Every edge removed at
+full load did no work: the issue gate's edges there clocked only the command
+bits, which now run on the root branch, and its write operands still load on
+every table write (open 0.250, work 0.250 in the ``workload`` window, CG3);
+the probe gate opened in 0.750 of the cycles with no probe, held line or
+count to change (work 0); the full-target bank gate opened in 0.250 for
+clears that found no branch (work 0); and the stage R data and the
+alternative address still load on every lookup and every stream end. The
+rest of the drop is the layout's: hold buffers and the isolation cells'
+wires (0.097 to 0.063 mW) and repair buffers (0.271 to 0.256 mW).
+
 Runs
 ====
 
