@@ -69,8 +69,9 @@ the probe gate opened in 0.750 of the cycles with no probe, held line or
 count to change (work 0); the full-target bank gate opened in 0.250 for
 clears that found no branch (work 0); and the stage R data and the
 alternative address still load on every lookup and every stream end. The
-rest of the drop is the layout's: hold buffers and the isolation cells'
-wires (0.097 to 0.063 mW) and repair buffers (0.271 to 0.256 mW).
+rest of the drop is mostly the layout's: hold buffers (0.097 to 0.063 mW),
+logic with the isolation cells' wires (0.581 to 0.539 mW) and repair buffers
+(0.271 to 0.256 mW).
 
 Runs
 ====
