@@ -57,7 +57,7 @@ endpoint, ``u_full_target.entry_target[1249]/SI``), under the 10 ps kept for
 release 1.1. A whole-design hold margin of 20 ps (F6c) cost 14 ps of setup in
 the flow and was not kept. The detailed-route stage now repairs the routed
 block: on extracted wires it buffers each endpoint under 12 ps at the fast
-corner (``flow/route_eco.tcl``). Laypnr's own hold repair there added 958
+corner (``flow/route_eco.tcl``). The layout tool's own hold repair (``repair_timing -hold``) there added 958
 buffers for that one endpoint and was not kept (F6d). F6 takes one buffer
 and ends at +14.0 ps.
 

@@ -16,12 +16,12 @@ files, then the whole sign-off run and the project's own layout checks. It
 took 45 minutes 36 seconds and exited 0. The clone's routed DEF and netlist
 are the same files as F6's (MD5 ``eaa9d117...`` and ``20d4b281...``), so
 ``make`` repeats the layout exactly at its four threads. The lock check has
-no lock folder in a clone outside the project's workspace, as in SO9.
+no lock folder in a clone outside the project's workspace, as in SO9, and was
+not applicable (its line is left out of the excerpt below).
 
 ::
 
     signoff 1.6d: melanite_btb (block, asap7); logs in build/signoff/melanite_btb
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
