@@ -943,7 +943,9 @@ of 16 would have saved about half of the table's cells.
 The measured cells by unit come from a synthesis run that keeps the units
 apart (``make cells-by-unit``), so its total is a little above the flat
 netlist's 20,424 cells without the macros. Both are of the RTL of release
-1.1. The placed count is that of layout F6 (``make cell-figures``).
+1.1. The placed count is that of layout F6 (``make cell-figures``). The
+return stack's count rose from 4,224 in release 1.0.1 to 4,702 with its RTL
+unchanged; the cause was not followed.
 
 .. list-table::
    :header-rows: 1
