@@ -1038,31 +1038,33 @@ and the sweep on leaving it or after a reset empties the filter.
 Falling behind
 --------------
 
-If the entry at the read position leaves the live window before it is read,
-the prefetcher moves on to the oldest live entry, or to the oldest unsent one
-when none is live. The lines of the entries it passed over are not probed.
-This can happen only to an entry that leaves the window within its deadline.
+The prefetcher is behind when the entry at its read position has left the
+live window before it was read. It then moves on to the oldest live entry, or
+to the oldest unsent one when none is live. The lines of the entries it passed
+over are not probed. This can happen only to an entry that leaves the window
+within its deadline.
 
-A redirect or override accepted while the prefetcher is behind the live
-window moves it straight to the first entry written after the rewind. The
-live entries up to the named one that it has not read are then not probed
-either. The prefetcher was not behind when a line loaded before the rewind
-came from the oldest live entry or a later one.
+A redirect or override accepted while the prefetcher is behind leaves the read
+position where it is, since the prefetcher has read none of the entries that
+the request keeps. In the next cycle the prefetcher moves to the oldest live
+entry as above, so every live entry that it has not read is still considered,
+and the entries written after the rewind follow in order.
 
 Prefetch disabled
 -----------------
 
-While ``prefetch_enable`` is low no entry is read, and the read position
-follows the newest entry written. Entries waiting when the enable falls and
-entries written while it is low are never probed, but a line read just before
-the fall may still be offered. When the enable rises, the prefetcher starts
-from the newest entry written.
+While ``prefetch_enable`` is low no entry is read. At every edge at which the
+enable is low, the read position is set to the id of the first entry that the
+queue writes at or after that edge: the entry written at that edge, or else the
+next entry to be written. At an edge that accepts a rewind, that is the first
+entry written after the rewind, the corrected entry of a disagreeing override
+or the entry after the one named (`Restarts`_). When the enable rises, the
+prefetcher starts from the read position.
 
-The design departs from this rule in one case, which is open. When the enable
-rises in the cycle after a rewind accepted while it was low, the read
-position still holds the write count from before the rewind, which is then
-outside the window, so the prefetcher starts from the oldest live entry and
-may probe entries written while the enable was low.
+So an entry written while the enable is low is never probed, except one
+written at the last edge at which the enable was low. Entries waiting when the
+enable falls are never probed either, but a line read just before the fall
+may still be offered.
 
 
 Register ring
@@ -1429,10 +1431,11 @@ which also assumes rule 9.
     lines in that order. A line enters the filter when it is loaded into the
     probe register. A line that must be offered is taken within 2k + 3
     counted cycles of its entry's send, for the k entries still to be
-    considered. The prefetcher skips entries that have left the window, moves
-    past the live entries it has not read when a restart finds it behind the
-    window, and does not look back at entries written while
-    ``prefetch_enable`` was low (`Prefetch probes`_).
+    considered. The prefetcher skips entries that have left the window, goes
+    on from the oldest live entry when a restart finds it behind the window,
+    and does not look back at entries written while ``prefetch_enable`` was
+    low, but for one written at the last edge at which it was low
+    (`Prefetch probes`_).
 24. Counters: ``LOOKUP_COUNT`` counts override lookups, ``TABLE_WRITE_COUNT``
     counts invalidations but not the sweep, full-target hits are not recorded
     in the LRU ages. A write to a counter wins over an event in its cycle.
