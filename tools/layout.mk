@@ -1,6 +1,8 @@
 # Layout with laypnr under ORFS, from gatesyn's netlist
 
-SYNTH_NETLIST ?= build/synth/melanite_btb.v
+# The layout always takes the block's own netlist, whatever synthesis folder a
+# caller names, so that no other netlist can reach its stages.
+LAYOUT_NETLIST := build/synth/melanite_btb.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_WORK := build/flow
 LAYOUT_CORES ?= 4
@@ -27,9 +29,9 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A copy is made only when the content differs, and then the first database goes,
 # so that ORFS restarts exactly when the netlist or the constraints change.
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) FORCE
+$(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) FORCE
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
-	cmp -s $(SYNTH_NETLIST) $@ || (cp $(SYNTH_NETLIST) $@ && rm -f $(FLOW_RESULTS)/1_synth.odb)
+	cmp -s $(LAYOUT_NETLIST) $@ || (cp $(LAYOUT_NETLIST) $@ && rm -f $(FLOW_RESULTS)/1_synth.odb)
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
 	mkdir -p $(FLOW_RESULTS)
@@ -93,7 +95,7 @@ layout-picture: $(FLOW_WORK)/placed.def
 	  PLACED_DEF=$(CURDIR)/$(FLOW_WORK)/placed.def PICTURE=$(CURDIR)/$(FLOW_WORK)/placed.png
 
 check-floorplan: $(FLOW_WORK)/placed.def
-	python3 scripts/check_floorplan.py --def $(FLOW_WORK)/placed.def --netlist $(SYNTH_NETLIST) \
+	python3 scripts/check_floorplan.py --def $(FLOW_WORK)/placed.def --netlist $(LAYOUT_NETLIST) \
 	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
 
 # Each bad case is the placed DEF with the edits of tests/cases/floorplan_bad*.sed; the check
@@ -105,7 +107,7 @@ check-floorplan-selftest: $(FLOW_WORK)/placed.def
 	for case in $(FLOORPLAN_BAD_CASES); do \
 	  sed -f tests/cases/$$case.sed $(FLOW_WORK)/placed.def > $(FLOW_WORK)/$$case.def; \
 	  if cmp -s $(FLOW_WORK)/placed.def $(FLOW_WORK)/$$case.def; then echo "$$case changes nothing"; exit 1; fi; \
-	  python3 scripts/check_floorplan.py --def $(FLOW_WORK)/$$case.def --netlist $(SYNTH_NETLIST) \
+	  python3 scripts/check_floorplan.py --def $(FLOW_WORK)/$$case.def --netlist $(LAYOUT_NETLIST) \
 	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 > $(FLOW_WORK)/$$case.log; \
 	  status=$$?; cat $(FLOW_WORK)/$$case.log; \
 	  if [ $$status -ne 1 ]; then echo "check_floorplan passed $$case (exit $$status)"; exit 1; fi; \

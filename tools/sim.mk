@@ -147,13 +147,14 @@ xcheck-selftest: $(BENCH_WORK)/files.f
 # enable in a copy of the RTL, and must fail the monitors (an enable stuck
 # open) or the bench (a term taken out of the enable).
 GATE_CASES ?= $(sort $(wildcard tests/cases/gate_*.sed))
+GATE_RTL_DIR ?= rtl
 GATE_SIM := poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) --seed $(BENCH_SEED) \
   +seed=$(BENCH_SEED) $(BENCH_PERIOD)
 
 .PHONY: bench-gate-mutants
 
 bench-gate-mutants: $(BENCH_WORK)/files.f $(BENCH_WORK)/gating/files.f
-	SIM="$(GATE_SIM)" BENCH_FILES=$(BENCH_WORK)/files.f GATING_FILES=$(BENCH_WORK)/gating/files.f \
+	SIM="$(GATE_SIM)" BENCH_FILES=$(BENCH_WORK)/files.f GATING_FILES=$(BENCH_WORK)/gating/files.f RTL_DIR=$(GATE_RTL_DIR) \
 	  BENCH_RUNS="$(BENCH_RUNS)" GATING_RUNS="$(GATING_RUNS)" \
 	  tests/clock_gating/gate_mutants.sh $(BENCH_WORK)/gate_mutants $(GATE_CASES)
 

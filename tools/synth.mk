@@ -39,18 +39,19 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011\|PROOF-001\|clock gates on test_mode" $(SYNTH_DIR)/synth.log
 
-# prove(folder, netlist): the RTL against a netlist, with scan_out taken off both.
-# scan_in stays on both, since the stages that guide the proof have it and it is
-# unobservable while scan_en is held at 0. eqcheck refuses paths through links and
-# inputs in its own folder, so it runs in the real folder with its inputs below.
+# prove(folder, netlist[, rtl, synthesis folder]): the RTL against a netlist, with
+# scan_out taken off both. scan_in stays on both, since the stages that guide the
+# proof have it and it is unobservable while scan_en is held at 0. eqcheck refuses
+# paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs below.
 define prove
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	gatesyn ref --top melanite_btb $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(SYNTH_RTL) > $(1)/ref.log 2>&1 \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(3),$(SYNTH_RTL)) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	tclsh tools/eqcheck/strip_ports.tcl $(2) $(1)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	cp -r $(or $(4),$(SYNTH_DIR))/hints $(1)/in/hints
 	sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBERTY),'$(lib)'))|" \
 	  tools/eqcheck/job.yaml > $(1)/job.yaml
 endef

@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: gate_mutants.sh WORK CASE.sed...
 # with SIM (a command taking -f FILES and plusargs), BENCH_FILES, GATING_FILES,
-# BENCH_RUNS and GATING_RUNS from the environment
+# BENCH_RUNS and GATING_RUNS from the environment, and RTL_DIR where the RTL
+# that the cases name as rtl/ is another copy
 
 set -u
 work=$1
@@ -10,6 +11,7 @@ mkdir -p "$work"
 summary=$work/summary.txt
 : > "$summary"
 status=0
+rtl_dir=${RTL_DIR:-rtl}
 
 say() {
   echo "$*" | tee -a "$summary"
@@ -84,9 +86,10 @@ for case in "$@"; do
   when=$(sed -n 's/^# when //p' "$case")
   runs=$(sed -n 's/^# runs //p' "$case")
   [ -n "$runs" ] || runs=$GATING_RUNS
+  [ "${file#rtl/}" = "$file" ] || file=$rtl_dir/${file#rtl/}
   if { [ -z "$gate" ] && { [ -z "$fault" ] || [ -z "$when" ]; }; } || [ ! -f "$file" ] \
      || { [ "$expect" != monitors ] && [ "$expect" != bench ]; } \
-     || { [ "${file#rtl/}" = "$file" ] && { [ "$expect" != monitors ] || ! grep -qx "$file" "$GATING_FILES"; }; }; then
+     || { [ "${file#$rtl_dir/}" = "$file" ] && { [ "$expect" != monitors ] || ! grep -qx "$file" "$GATING_FILES"; }; }; then
     say "FAIL $name: no '# gate' (or '# fault' and '# when'), '# file' of the RTL or the monitors, or '# expect monitors|bench' line"
     status=1
     continue
@@ -103,12 +106,12 @@ for case in "$@"; do
   dir=$work/$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
-  if [ "${file#rtl/}" != "$file" ]; then
-    cp rtl/*.sv "$dir/rtl/"
+  if [ "${file#$rtl_dir/}" != "$file" ]; then
+    cp "$rtl_dir"/*.sv "$dir/rtl/"
     sed -i -f "$case" "$dir"/rtl/*.sv
-    diff -r rtl "$dir/rtl" > "$dir/change.diff"
-    bench_files=$(sed "s#^rtl/#$dir/rtl/#" "$BENCH_FILES")
-    gating_files=$(sed "s#^rtl/#$dir/rtl/#" "$GATING_FILES")
+    diff -r "$rtl_dir" "$dir/rtl" > "$dir/change.diff"
+    bench_files=$(sed "s#^$rtl_dir/#$dir/rtl/#" "$BENCH_FILES")
+    gating_files=$(sed "s#^$rtl_dir/#$dir/rtl/#" "$GATING_FILES")
   else
     sed -f "$case" "$file" > "$dir/$(basename "$file")"
     diff "$file" "$dir/$(basename "$file")" > "$dir/change.diff"
