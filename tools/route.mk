@@ -104,13 +104,17 @@ clock-report-selftest: $(ROUTE_RESULTS)/3_place.odb
 # hand-off views
 # Each corner's Liberty is written in a session that loads that corner alone, since with
 # several loaded the fast model takes the slow delays. It is written from the final SDC
-# without its driving cells, which would otherwise enter every arc of the model. The kit
-# has one set of extraction rules, so the SPEF of every corner holds the same parasitics.
+# without its driving cells, which would otherwise enter every arc of the model. The SPEF
+# is extracted by openroad from the final DEF with the platform's rules and via resistances,
+# as sign-off extracts it, since laypnr's own extraction reads about 11% more wire
+# capacitance. The kit has one set of extraction rules, so the SPEF of every corner holds
+# the same parasitics. The views are timed with the inputs of a gate that carry one signal
+# taken one by one, as sign-off takes them.
 # The mode SDCs name their driving cell without its library, so that they read at any corner.
 VIEWS := $(ROUTE_WORK)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func mbist shift
-VIEWS_MAKE = $(ROUTE_MAKE) run VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+VIEWS_MAKE = $(ROUTE_MAKE) run VIEWS_DIR=$(CURDIR)/$(VIEWS) PLATFORM_TCL=$(CURDIR)/tools/views_timer.tcl \
   SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
@@ -118,12 +122,14 @@ VIEWS_MAKE = $(ROUTE_MAKE) run VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 $(ROUTE_RESULTS)/6_final_views.sdc: $(ROUTE_RESULTS)/6_final.odb
 	grep -v '^set_driving_cell' $(ROUTE_RESULTS)/6_final.sdc > $@
 
-views: $(ROUTE_WORK)/final.gds $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl flow/views_sdc.tcl \
-  flow/views_abstract.tcl
+views: $(ROUTE_WORK)/final.gds $(ROUTE_WORK)/final.def $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl \
+  flow/views_sdc.tcl flow/views_abstract.tcl scripts/views_extract.tcl tools/views_timer.tcl
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	  cp $(ROUTE_RESULTS)/6_final.spef $(VIEWS)/melanite_btb_$$corner.spef || exit 1; done
+	$(VIEWS_MAKE) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/views_extract.tcl RUN_LOG_NAME_STEM=7_views_extract \
+	  CORNERS=ss VIEWS_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef
+	for corner in $(filter-out ss,$(VIEW_CORNERS)); do \
+	  cp $(VIEWS)/melanite_btb_ss.spef $(VIEWS)/melanite_btb_$$corner.spef || exit 1; done
 	for mode in $(VIEW_MODES); do \
 	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
 	    CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
