@@ -16,21 +16,22 @@ ECO_TB := $(ECO_SRC)/tb/melanite_btb_tb.sv
 eco-sources: $(ECO_WORK)/sources.sha256
 
 $(ECO_WORK)/sources.sha256: FORCE
-	rm -rf $(ECO_WORK)/patched
-	mkdir -p $(ECO_WORK)/patched $(ECO_SRC)
-	cp -r rtl tb model $(ECO_WORK)/patched/
+	set -e; patched=$(ECO_WORK)/patched.$$$$; rm -rf $$patched; mkdir -p $$patched $(ECO_SRC); \
+	cp -r rtl tb model $$patched/; \
 	for patch in $(ECO_PATCHES); do \
-	  patch --quiet --forward --no-backup-if-mismatch -d $(ECO_WORK)/patched -p1 < $$patch \
-	    || { echo "eco: $$patch does not apply"; exit 1; }; done
-	test -z "$$(find $(ECO_WORK)/patched -name '*.rej' -o -name '*.orig')"
-	cd $(ECO_WORK)/patched && find rtl tb model -type f | sort | while read -r file; do \
-	  mkdir -p ../src/$$(dirname $$file); cmp -s $$file ../src/$$file || cp $$file ../src/$$file; done
-	cd $(ECO_SRC) && find rtl tb model -type f | sort | xargs sha256sum > ../sources.sha256.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  patch --quiet --forward --no-backup-if-mismatch -d $$patched -p1 < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; done; \
+	test -z "$$(find $$patched -name '*.rej' -o -name '*.orig')"; \
+	(cd $$patched && find rtl tb model -type f | sort) | while read -r file; do \
+	  mkdir -p $(ECO_SRC)/$$(dirname $$file); \
+	  cmp -s $$patched/$$file $(ECO_SRC)/$$file || cp $$patched/$$file $(ECO_SRC)/$$file; done; \
+	rm -rf $$patched; \
+	(cd $(ECO_SRC) && find rtl tb model -type f | sort | xargs sha256sum) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # bench of the ECO configuration: the patched RTL, testbench and model, in the
 # runs of release 1.1 and the runs that reach the read position's cases
-ECO_NEW_RUNS ?=
+ECO_NEW_RUNS ?= behind resume
 ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
 eco_bench_sources = sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv \
   sim/AND2x2_ASAP7_75t_R.sv $(2)/macros/fakeram7_256x32.v $(2)/macros/fakeram_256x64.v $(1) $(ECO_MODEL) $(ECO_TB)
@@ -76,7 +77,9 @@ eco-scan-shift: eco-gds
 
 eco_power = $(MAKE) --no-print-directory POWER_NETLIST=$(ECO_ROUTE)/final.v \
   POWER_SPEF=$(ECO_ROUTE)/views/melanite_btb_tt.spef POWER_WORK=$(ECO_WORK)/power \
-  POWER_SOURCES="$(filter-out model/% tb/%,$(POWER_SOURCES)) $(ECO_MODEL) $(ECO_TB)"
+  POWER_SOURCES="$(ECO_WORK)/power/cells/cells.v sim/ICGx1_ASAP7_75t_R.sv $(ECO_WORK)/power/cells/clock_gates.sv \
+    sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv $(BENCH_WORK)/macros/fakeram7_256x32.v \
+    $(BENCH_WORK)/macros/fakeram_256x64.v $(ECO_ROUTE)/final.v $(ECO_MODEL) $(ECO_TB) tests/power/$(POWER_TOP).sv"
 
 eco-power-ratios: eco-views
 	$(eco_power) POWER_INPUTS=quiet power-ratios
