@@ -265,6 +265,10 @@ foreach name [dict keys $touched] {
     lappend through [get_full_name [get_nets $name]]
   }
 }
+# The added cells were sized for their loads when the patch was made. A touched
+# path under the hand-off margins stops the ECO, so that it is looked at before
+# anything is repaired.
+set margins [dict create setup $::env(ECO_SETUP_MARGIN) hold $::env(ROUTE_HOLD_MARGIN)]
 foreach {corner delay label} {slow max setup fast min hold} {
   set paths [find_timing_paths -through [get_nets $through] -corner $corner -path_delay $delay \
     -group_path_count 1 -sort_by_slack]
@@ -272,8 +276,13 @@ foreach {corner delay label} {slow max setup fast min hold} {
     eco_error "no $label path through the touched nets at the $corner corner"
   }
   set path [lindex $paths 0]
+  set slack [get_property $path slack]
   puts [format "eco: worst %s through the touched nets %.1f ps at the %s corner, to %s" $label \
-    [get_property $path slack] $corner [get_full_name [get_property $path endpoint]]]
+    $slack $corner [get_full_name [get_property $path endpoint]]]
+  if {$slack < [dict get $margins $label]} {
+    eco_error [format "%s through the touched nets is %.1f ps, under the margin of %s ps" $label \
+      $slack [dict get $margins $label]]
+  }
 }
 
 # fill and supplies
