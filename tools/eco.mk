@@ -8,6 +8,8 @@ ECO_ROUTE := $(ECO_WORK)/route
 ECO_ROUTE_RESULTS := $(ECO_ROUTE)/results/asap7/melanite_btb/base
 ECO_ROUTE_LOGS := $(ECO_ROUTE)/logs/asap7/melanite_btb/base
 ECO_ROUTE_REPORTS := $(ECO_ROUTE)/reports/asap7/melanite_btb/base
+# setup margin of the touched paths at the slow corner with the flow's extraction, in ps
+ECO_SETUP_MARGIN ?= 50
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: eco-synth eco-patch eco-layout eco-gds eco-equivalence
@@ -36,7 +38,7 @@ $(ECO_WORK)/patch.tcl: $(ECO_SYNTH_NETLIST) $(ROUTE_WORK)/final.v $(ROUTE_WORK)/
 eco-patch: $(ECO_WORK)/patch.tcl
 
 # The ECO is redone when the patch, its script or the start database changes.
-$(ECO_WORK)/layout.sha256: FORCE
+$(ECO_WORK)/layout.sha256: $(ECO_WORK)/patch.tcl $(ROUTE_RESULTS)/6_final.odb FORCE
 	mkdir -p $(ECO_WORK)
 	sha256sum eco/eco.tcl flow/route_global.tcl $(ECO_WORK)/patch.tcl $(ROUTE_RESULTS)/6_final.odb > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -50,16 +52,29 @@ ECO_ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_CORES)
 
-$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch.tcl $(ROUTE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory $(ECO_WORK)/layout.sha256
-	test -f $@ -a $@ -nt $(ECO_WORK)/layout.sha256 || { \
-	  rm -rf $(ECO_ROUTE)/results $(ECO_ROUTE)/logs $(ECO_ROUTE)/reports $(ECO_ROUTE)/objects && \
-	  mkdir -p $(ECO_ROUTE_RESULTS) $(ECO_ROUTE_LOGS) $(ECO_ROUTE_REPORTS) && \
-	  /usr/bin/time -f "eco %e s" -o $(ECO_ROUTE_LOGS)/eco.time \
+$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(ECO_WORK)/layout.sha256
+	rm -rf $(ECO_ROUTE)/results $(ECO_ROUTE)/logs $(ECO_ROUTE)/reports $(ECO_ROUTE)/objects
+	mkdir -p $(ECO_ROUTE_RESULTS) $(ECO_ROUTE_LOGS) $(ECO_ROUTE_REPORTS)
+	/usr/bin/time -f "eco %e s" -o $(ECO_ROUTE)/eco.time \
 	  $(ECO_ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=9_eco \
-	    ECO_PATCH=$(CURDIR)/$(ECO_WORK)/patch.tcl ECO_START_DIR=$(CURDIR)/$(ROUTE_RESULTS); }
+	    ECO_PATCH=$(CURDIR)/$(ECO_WORK)/patch.tcl ECO_START_DIR=$(CURDIR)/$(ROUTE_RESULTS) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	cat $(ECO_ROUTE)/eco.time
 
 eco-layout: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+
+# The same ECO in a folder of its own with a setup margin that its paths miss
+# must stop before it writes a database.
+.PHONY: eco-layout-selftest
+eco-layout-selftest: $(ECO_WORK)/patch.tcl $(ROUTE_RESULTS)/6_final.odb
+	rm -rf $(ECO_WORK)/route_selftest
+	mkdir -p $(ECO_WORK)/route_selftest
+	if $(MAKE) --no-print-directory ECO_ROUTE=$(ECO_WORK)/route_selftest ECO_SETUP_MARGIN=80 \
+	  $(ECO_WORK)/route_selftest/results/asap7/melanite_btb/base/6_1_fill.odb > $(ECO_WORK)/route_selftest.log 2>&1; then \
+	  echo "the ECO passed a setup margin of 80 ps"; exit 1; fi
+	grep -F "setup through the touched nets is" $(ECO_WORK)/route_selftest.log
+	test ! -f $(ECO_WORK)/route_selftest/results/asap7/melanite_btb/base/6_1_fill.odb
+	@echo "the ECO stops under the margin, as it must"
 
 # final report, GDS, DEF and netlist of the ECO
 # The flow's final SDC is the routed stage's, which the ECO wrote again.

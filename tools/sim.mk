@@ -59,7 +59,7 @@ $(BENCH_WORK)/logs/verilator-%.log: $(VERILATOR_BENCH) bench-always
 
 $(BENCH_WORK)/logs/poppy-%.log: $(BENCH_WORK)/files.f bench-always
 	mkdir -p $(@D)
-	/usr/bin/time -f 'seconds %e' -o $@.time poppy sim -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) \
+	/usr/bin/time -f 'seconds %e' -o $@.time poppy sim --threads $(BENCH_THREADS) -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) \
 	  --timescale 1ns/1ps --seed $(BENCH_SEED) +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $@ 2>&1; \
 	  echo $$? > $@.status
 	@echo "poppy $* $$(cat $@.time)"
@@ -129,7 +129,7 @@ bench-clock-gating: $(BENCH_WORK)/gating/verilator/V$(BENCH_TOP)
 # unknown once reset has acted and the sweep is over.
 xcheck: $(BENCH_WORK)/files.f
 	mkdir -p $(BENCH_WORK)/logs
-	poppy sim -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	poppy sim --threads $(BENCH_THREADS) -f $(BENCH_WORK)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
 	  +test=xcheck $(BENCH_PERIOD) > $(BENCH_WORK)/logs/poppy-xcheck.log 2>&1; \
 	  echo $$? > $(BENCH_WORK)/logs/poppy-xcheck.log.status
 	$(call bench_verdicts,poppy,xcheck)
