@@ -43,8 +43,11 @@ runs.
 
 Rows AC to AE were found while the prefetch probe rule was written down and
 checked against the RTL of layout F5, by reading and in simulation. That RTL
-is frozen for release 1.0.1, so the two design faults have no fix in it, and
-the interface document states the behaviour that integration sees.
+was frozen for release 1.0.1 and release 1.1, which left the two design
+faults in it. Release 1.2 corrects both as an ECO on the routed database of
+release 1.1 (specification, "Release 1.2 ECO"), with a testbench whose two
+new runs were written from the interface document and fail on the RTL of
+release 1.1.
 
 Rows O and Q were reworked, and row AF added, for the lookup unit's change of
 commit d06c080, from the per-instance figures of the half-load power run on
@@ -550,12 +553,14 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        entries that it has not read. Their lines are never probed. Seen in
        the ``half`` run (cycle 457) and in ``mixed +overlap`` with seed 29.
      - low
-     - None in this release. Probes are hints, and only lines of entries
-       that fetch already holds are lost. The interface states the
-       behaviour ("Falling behind"). Moving to the oldest live entry, as
-       the architecture describes, needs an RTL change.
-     - probe order and deadline check (entries excused as passed over)
-     - passes with the stated rule
+     - Release 1.2 (ECO): the rewind moves the position back only when it
+       lies inside the window, so a position that has fallen behind stays,
+       and the prefetcher goes on from the oldest live entry. The probe check
+       no longer excuses entries passed over at a restart.
+     - ``behind`` (a redirect and a disagreeing override while behind, at
+       the id wrap and at the count wrap), ``half``, ``mixed``
+     - passes on the patched RTL and the ECO's netlist; ``behind`` fails on
+       release 1.1's RTL (27 kept lines never probed)
    * - AD
      - ``prefetch_enable`` rising in the cycle after a rewind accepted while
        it was low finds the scan position at the write count from before the
@@ -563,13 +568,15 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        entry and may probe entries written while the enable was low, which
        the interface rules out.
      - low
-     - None in this release. The extra probes name lines of predicted
-       entries. The interface lists the case as open ("Prefetch
-       disabled"). A fix loads the scan position from the write count after
-       the rewind.
-     - not checked: the testbench exempts entries around a CONTROL write,
-       and no run makes the enable rise in that cycle
-     - open, seen only in a simulation with the enable forced
+     - Release 1.2 (ECO): at an edge at which the enable is low, a rewind
+       loads the rewind position, the first entry written after it. The
+       probe check replaces the exemption around a CONTROL write by the rule
+       of "Prefetch disabled", as far as the ports show it.
+     - ``resume`` (a redirect and a disagreeing override in the cycle before
+       the enable rises, with and without a probe offered)
+     - passes on the patched RTL and the ECO's netlist; ``resume`` fails on
+       release 1.1's RTL (lines of entries written while the enable was low
+       are probed)
    * - AE
      - The instruction-cache agent of the testbench set its random
        ``pf_ready`` at the rising edge, and the next falling edge overwrote

@@ -1056,10 +1056,10 @@ Prefetch disabled
 While ``prefetch_enable`` is low no entry is read. At every edge at which the
 enable is low, the read position is set to the id of the first entry that the
 queue writes at or after that edge: the entry written at that edge, or else the
-next entry to be written. At an edge that accepts a rewind, that is the first
-entry written after the rewind, the corrected entry of a disagreeing override
-or the entry after the one named (`Restarts`_). When the enable rises, the
-prefetcher starts from the read position.
+next entry to be written. At an edge that accepts a redirect or an override,
+that is the entry after the one named. At the edge at which a disagreeing
+override rewrites its entry, it is the corrected entry (`Restarts`_). When the
+enable rises, the prefetcher starts from the read position.
 
 So an entry written while the enable is low is never probed, except one
 written at the last edge at which the enable was low. Entries waiting when the

@@ -1328,3 +1328,64 @@ netlist with the isolation cells fills 54.3% of the core:
 After the changes above the half-load power ratio on layout F6 is 55.2% of
 full load with held idle inputs (run PW31) and 56.0% with random ones (run
 PW32), against at most 60% (release 1.1 power record).
+
+
+Release 1.2 ECO
+===============
+
+Release 1.2 corrects the prefetcher's read position (design review rows AC and
+AD, interface "Falling behind" and "Prefetch disabled") as an ECO on the routed
+database of release 1.1 (layout F6, commit baa0d5b). The RTL, testbench and
+model of release 1.1 stay as they are, so that ``make`` still builds F6, and the
+changes are patches in ``eco/`` that are applied to copies.
+
+Logic that changes
+------------------
+
+Only the next state of ``u_prefetch.scan_count`` changes. At an edge at which
+``prefetch_enable`` is low and a rewind is accepted, the position is loaded
+with the rewind position in place of the write count. At an edge that accepts a
+rewind while the enable is high, the position moves back only when it lies
+inside the window, so a position that has fallen behind stays and the scan goes
+on from the oldest live entry. The read enable, the read address and every
+other register are unchanged.
+
+No register is added, and the scan chains and clocks stay as they are. The
+seven bits of ``scan_count`` remain on ``u_prefetch.u_scan_gate``, whose enable
+already opens at every rewind, so the new loads need no new clock edge.
+
+Cells
+-----
+
+The patched RTL is synthesized with the block's script, and the inputs of the
+registers whose next state differs are rebuilt from that netlist's cells, down
+to nets that the routed netlist already carries (``scripts/eco_patch.py``). The
+plan is the patch that this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cells
+     - Kind
+   * - 45 added
+     - 19 inverters, 6 AO332, 6 AO32, 3 AO222, 2 AO221, 2 AO21, 4 AND, 1 OA21,
+       1 NOR2 and 1 OR2, all SLVT, with the next drive strength where a cell
+       drives four loads or more
+   * - 27 removed
+     - the old next-state logic of ``scan_count``, which drives nothing once
+       the seven D inputs are rewired
+   * - 7 rewired
+     - the D inputs of ``u_prefetch.scan_count[6:0]``
+
+Each added cell goes to the nearest run of fill cells in which it fits, near the
+mean position of the cells that it connects to. They lie beside the
+``scan_count`` registers, between 127 and 133 um in x and 46 and 57 um in y. Only
+the fill under them is removed, so no cell of release 1.1 moves, and the nets
+whose pins change are routed again. The limits of the ECO configuration are the
+block's own, with at most 90 cells added (twice the plan) and none moved.
+
+The layout has no spare cells, so the ECO changes the base layers. A metal-only
+version would have needed spare gates placed with the release at the site of the
+prefetcher: at least the 45 cells above by kind, or a smaller set of
+configurable cells that implements the same functions.
