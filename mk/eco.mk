@@ -86,5 +86,5 @@ eco-power-ratios: eco-views
 	$(eco_power) POWER_INPUTS=random power-ratios
 
 # every project check of release 1.2's database and patched RTL
-eco-layout-checks: eco-equivalence eco-clock-report eco-scan-shift eco-power-ratios eco-views-check \
+eco-layout-checks: eco-equivalence eco-layout-selftest eco-clock-report eco-scan-shift eco-power-ratios eco-views-check \
   eco-bench-clock-gating eco-bench-gate-mutants eco-xcheck eco-bench-release11

@@ -317,6 +317,25 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 3 edges
      - 0
      - 4,933
+   * - E1
+     - release 1.2: ECO of the prefetcher's read position on F6's final
+       database, 45 cells added, 27 removed, 0 moved, 111 nets routed again
+     - routed (touched paths +59.3 setup, +30.2 hold, flow extraction)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - E1, SO13
+     - ``signoff run signoff/melanite_btb_eco.toml --only logic,timing,layout,decks``
+     - routed, partial sign-off (22 PASS, antenna not applicable)
+     - +61.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - 4,933
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -347,6 +366,8 @@ commit 706e9c1 with an empty HOME: 15 passed, 1 failed (the floorplan check
 traced at most eight repair buffers after a scan flop, and F6's chain 1 ends
 through nine), 18 minutes. CI2 repeats it on commit 141678d, after the check
 was widened: 16 passed, 0 failed, 17 minutes 26 seconds.
+For release 1.2, ``eco_r12.rst`` records E1, SO13 and PW33 (``make
+eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%).
 ``signoff.csv`` holds the figures recorded by SO5, which replaced those of
 SO4.
 
