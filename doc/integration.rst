@@ -13,9 +13,12 @@ the register map and the rules of each link are defined in the Melanite-BTB
 interface document. These notes give what the chip must provide around the
 block.
 
-Figures come from layout F6, the layout of release 1.1, built by ``make`` at
-commit baa0d5b: its views run V3, its whole sign-off run SO11 and the power
-runs PW31 and PW32, as named in each table. F6 has
+Release 1.2 is layout E1, an ECO of layout F6 (release 1.1, built by
+``make`` at commit baa0d5b) that corrects the prefetcher's read position
+(`Release 1.2`_). The ECO changes 72 cells beside the prefetcher's registers
+and nothing at the block's edge, so the figures of F6 hold for E1 where a
+table names F6: its views run V3, its whole sign-off run SO11 and the power
+runs PW31 and PW32. Figures of E1 name its own runs. F6 has
 the clock gates by pipeline stage and register bank with the enables of
 release 1.1 (31 instantiated gates), the 1.6:1 die, a clock tree in which
 those gates are fixed at the clock port, the isolation cells at their pins,
@@ -624,7 +627,9 @@ Views
      - ``make views``
 
 ``make views-check`` compares each view with the routed database, and V3 in
-the run records gives the results on F6.
+the run records gives the results on F6. Release 1.2's views are written from
+E1's database into ``build/eco/route/views/`` (``make eco-views``), and V4
+gives their results.
 
 Each timing model is written in a session that loads its corner alone. It
 holds the ports' setup, hold and clock-to-output arcs on ``clk`` and
@@ -638,13 +643,48 @@ must not derate its timing checks. With that derate the models matched the
 routed block at all 374 link ports to within 0.61 ps at each corner (V3). They
 leave out the asynchronous inputs' bounds, which the chip's SDC carries.
 
-The kit has one set of extraction rules, so the three SPEF files hold the
-same parasitics. The SDC of each mode is written from the routed database,
+The SPEF is extracted from the final DEF with the platform's rules, as the
+sign-off command extracts it, and the models are timed with each gate input
+taken alone, as its timer takes them. Read back on E1 with that SPEF, the
+``func`` SDC gives +61.0 ps of setup at SS and +14.0 ps of hold at FF,
+against the sign-off command's +61.1 ps and +14.0 ps (V4). Release 1.1's
+views used the flow's own extraction, which reads about 11% more wire
+capacitance, and read back 9.7 ps less setup at SS than sign-off, so a top
+timed against them was pessimistic by that much. The kit has one set of
+extraction rules, so the three SPEF files hold the same parasitics. The SDC of each mode is written from the routed database,
 and its port budgets count from a register clock pin inside the block, so it
 serves with the netlist and SPEF, not with the models. The netlist has no
 fill, decap or tap cells and no supply connections, and it is proved
 equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V3). The scan
 path and the macros' insides are outside that proof.
+
+
+Release 1.2
+===========
+
+Probes
+------
+
+Two cases of the prefetcher's probes change, as the interface document now
+states them ("Falling behind" and "Prefetch disabled"). A redirect or
+override accepted while the prefetcher is behind the live window no longer
+makes it pass over the live entries it has not read, so their lines are
+still offered, in order, after the prefetcher moves to the oldest live entry.
+When ``prefetch_enable`` rises in the cycle after a rewind accepted while it
+was low, the prefetcher starts from the first entry written after the rewind,
+so no line of an entry written while the enable was low is offered. Every
+other port behaves as in release 1.1. The instruction cache sees at most the
+lines that release 1.1 skipped, within the same deadline.
+
+Cells
+-----
+
+The ECO adds 45 cells and removes 27, all standard cells of the prefetcher's
+read-position logic, between 127 and 133 um in x and 46 and 57 um in y. No
+other cell moves, and ports, pins, outline, power grid, scan chains and the
+clock tree are those of F6. The 111 nets whose pins changed were routed
+again. Because the layout has no spare cells, the ECO changes the base
+layers as well as metal (``runs/eco_r12.rst``).
 
 
 Not signed off

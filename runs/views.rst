@@ -577,3 +577,85 @@ sign-off SO11 checks it (DRC on its sample of windows, and LVS). The SPEF
 files were not compared with the sign-off command's own extraction, which gave
 9.7 ps more setup slack at SS. Timing through the macros rests on their
 typical-only Liberty and is an estimate in all views.
+
+
+V4: the views of ECO E1 (release 1.2)
+=====================================
+
+V4 writes the views from the final database of E1, release 1.2's ECO of F6
+(``make eco-views``, ``make eco-views-check``, into
+``build/eco/route/views/``), with two changes to the step. The SPEF is
+extracted from the final DEF with the platform's rules and via resistances,
+as the sign-off command extracts it, in place of the flow's own extraction.
+The timing sessions take each input of a gate alone, as the sign-off
+command's timer does.
+
+Cause of V3's difference
+------------------------
+
+V3's read-back gave 9.7 ps less setup at SS than SO11. Timed by one timer on
+one netlist and SDC, with only the SPEF swapped, F6's worst path
+(``u_lookup.lookup_pc[7]`` to ``lookup_pc[42]``) lost 10.2 ps in cell delay
+from loads 1 to 6% higher on every net, while its wire delay and clock
+latency moved by less than 0.5 ps. The flow's SPEF holds 38.92 pF against the
+sign-off extraction's 35.17 pF (10.6% more, a median of 14.5% per net), with
+20% more capacitance per micron on M2 and 6 to 9% more on M3 to M5, for equal
+wire resistance. The remaining 1.0 ps at SS in ``func`` (1.9 ps in
+``mbist``) came from the flow's timer taking the inputs of a gate that carry
+one signal as switching together, on one AO33x2 of the path. On F6 the SPEF
+change alone gave +60.1 ps, and both changes +61.0 ps, against SO11's
++61.1 ps. The flow's own final report still uses its own extraction and reads
++51.4 ps on F6.
+
+Results
+-------
+
+Every check of ``make eco-views-check`` passed on E1, and its bad cases
+failed as they must::
+
+    netlist: 29436 instances and 402 port bits against 29436 components and 402 signal pins in the DEF, whose 33979 fill, decap and tap cells are left out; equivalence with the RTL: EQUIVALENT
+    check_views: pass, 0 faults
+
+The netlist view is proved against the patched RTL. The models differ from
+the routed block by at most 0.66 ps at SS (``fq_id[3]`` setup), 0.50 ps at TT
+and 0.24 ps at FF. Read back on E1 with the new SPEF, the mode SDCs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS / TT / FF
+   * - func
+     - 61.0 ps
+     - 239.2 ps
+     - 322.0 ps
+     - 38.1 / 23.3 / 14.0 ps
+   * - mbist
+     - 61.0 ps
+     - 239.2 ps
+     - 322.0 ps
+     - 38.1 / 23.3 / 14.0 ps
+   * - shift
+     - 835.8 ps
+     - 960.4 ps
+     - 1028.9 ps
+     - 38.1 / 23.3 / 14.0 ps
+
+The sign-off command read +61.1 ps of setup at SS and +14.0 ps of hold at FF
+on E1 (SO13). The worst setup endpoint at SS is ``u_lookup.lookup_pc[42]``, as
+on F6, so the ECO's paths are not the block's worst. Against V3, the models'
+outputs gain a median 3.9 ps of setup at SS (up to 17.4 ps on
+``redir_ready``) and lose a median 3.6 ps of hold (up to 13.2 ps), and the
+inputs' setup moves by -6 to +21 ps. Pins, outline and supply straps are
+those of F6.
+
+Not checked in V4
+=================
+
+The GDS is the flow's merged file and is only copied. The SPEF matched the
+sign-off command's after its header on F6 and was not compared again on E1.
+Timing through the macros rests on their typical-only Liberty and is an
+estimate in all views.
