@@ -646,10 +646,10 @@ and 0.24 ps at FF. Read back on E1 with the new SPEF, the mode SDCs give:
 
 The sign-off command read +61.1 ps of setup at SS and +14.0 ps of hold at FF
 on E1 (SO13). The worst setup endpoint at SS is ``u_lookup.lookup_pc[42]``, as
-on F6, so the ECO's paths are not the block's worst. Against V3, the models'
-outputs gain a median 3.9 ps of setup at SS (up to 17.4 ps on
-``redir_ready``) and lose a median 3.6 ps of hold (up to 13.2 ps), and the
-inputs' setup moves by -6 to +21 ps. Pins, outline and supply straps are
+on F6, so the ECO's paths are not the block's worst. Written with both changes
+from F6, the models' outputs gained a median 3.9 ps of setup at SS against
+V3's (up to 17.4 ps on ``redir_ready``) and lost a median 3.6 ps of hold (up
+to 13.2 ps), and the inputs' setup moved by -6 to +21 ps. Pins, outline and supply straps are
 those of F6.
 
 Not checked in V4
