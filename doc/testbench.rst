@@ -1277,3 +1277,67 @@ no output and are caught only by the clock gating runs, in ``idle``. The
 release run SO12 counts the bench alone, so 10 survives there, and 18 was
 proved equivalent and replaced. Every
 other caught mutant fails a run of the bench itself.
+
+
+Release 1.2 test patch
+======================
+
+Release 1.2's bench is this bench with ``eco/bench.patch`` applied to copies
+of the testbench and model (``make eco-sources``), and runs on the patched RTL
+and on the ECO's netlist. It adds two runs and narrows the probe check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - What it reaches
+   * - ``behind``
+     - A chain of jumps gives every entry a line of its own, and the probe
+       link is held until the prefetcher has fallen behind the live window.
+       A redirect, and then a disagreeing override, names the entry two
+       counts past count 64 (the id wrap) and past count 128 (the count
+       wrap), and fetch then stops so that the kept entries stay live. Every
+       kept line must be probed.
+   * - ``resume``
+     - Prefetch is switched off and entries are written. A redirect, and then
+       a disagreeing override, lands in the cycle before the enable rises,
+       once with no probe offered and once with one. No line of an entry
+       written while the enable was low may be offered.
+
+Each run reads the design's state only to time its requests and to confirm
+that each of its four cases was reached, and fails otherwise: the
+prefetcher's ``running``, ``prefetch_enable``, ``rewind``, ``rewind_count``,
+``oldest_count``, ``scan_offset``, ``window`` and ``pf_valid``, the queue's
+``redirect``, ``override_accept`` and ``send_count``, and the ring node's
+request synchronizer. It reaches them through ``bind`` statements, so that
+the power harness, which compiles the testbench with the flat routed netlist,
+finds nothing to bind there. Every check uses the ports alone. Moving each
+request by one cycle in a scratch copy left all four cases unreached, as it
+must.
+
+The probe check no longer excuses the entries that a restart may pass over
+when the prefetcher is behind the live window. An entry that left the window
+within its deadline is still exempt. Around a CONTROL write that changes
+``prefetch_enable``, an entry sent while a write that clears the enable is on
+the ring may or may not be probed. Once its answer is back, every waiting
+entry and every entry sent while the enable is low must never be probed,
+except the lines read just before the fall. For a write that sets the enable,
+the entries sent from the write until 64 entries after its answer, or until a
+restart after the answer, are split at one point: those before it are never
+probed and those after it must be. The ``bench: probe check`` line also
+counts the entries not considered with the enable low.
+
+On release 1.1's RTL both runs fail (``make eco-bench-release11``, first lines
+in ``runs/eco_r12.rst``), and with the narrowed check ``half`` fails at cycle
+457 (design review row AC) and ``mixed`` fails in 102 of 300 seed and overlap
+combinations. On the patched RTL every run passes in both simulators, and the
+clock gating runs with the work rule and the 53 gate mutant cases give the
+same results as on release 1.1.
+
+Limits: the enable rising right after the edge at which a disagreeing
+override rewrites its corrected entry is not reached, and the ports could not
+tell the two releases apart there. ``resume`` catches release 1.1 only at the
+first entry that must be probed, so it depends on 64 entries flowing after
+the answer with no restart. After one miss the check reports every later
+entry up to the next restart.
