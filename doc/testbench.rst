@@ -1284,7 +1284,9 @@ Release 1.2 test patch
 
 Release 1.2's bench is this bench with ``eco/bench.patch`` applied to copies
 of the testbench and model (``make eco-sources``), and runs on the patched RTL
-and on the ECO's netlist. It adds two runs and narrows the probe check.
+and on the ECO's netlists. It adds two runs, which the ``window`` and ``ring``
+runs also make after their own phases, behind a core reset, because the
+sign-off bench has at most twelve runs. It also narrows the probe check.
 
 .. list-table::
    :header-rows: 1
@@ -1292,29 +1294,38 @@ and on the ECO's netlist. It adds two runs and narrows the probe check.
 
    * - Run
      - What it reaches
-   * - ``behind``
+   * - ``behind`` (and ``window``)
      - A chain of jumps gives every entry a line of its own, and the probe
        link is held until the prefetcher has fallen behind the live window.
        A redirect, and then a disagreeing override, names the entry two
        counts past count 64 (the id wrap) and past count 128 (the count
        wrap), and fetch then stops so that the kept entries stay live. Every
        kept line must be probed.
-   * - ``resume``
+   * - ``resume`` (and ``ring``)
      - Prefetch is switched off and entries are written. A redirect, and then
        a disagreeing override, lands in the cycle before the enable rises,
        once with no probe offered and once with one. No line of an entry
        written while the enable was low may be offered.
 
-Each run reads the design's state only to time its requests and to confirm
-that each of its four cases was reached, and fails otherwise: the
+The runs time their requests from the ports alone: the queue's count from the
+entries on the east port and the bench's own restarts, and the enable's rise
+from the core cycle at which the ring port takes the CONTROL write, plus one,
+since the ring clock is eight core clocks with a fixed phase. The sign-off
+bench reaches no design state, so the probes that confirm the cases are a
+file of their own, ``tb/read_position_probes.sv``, given to the project's RTL
+runs (``make eco-bench``) and to the sign-off configuration's extra bench.
+Bound to the prefetcher, the queue and the ring node, they read the
 prefetcher's ``running``, ``prefetch_enable``, ``rewind``, ``rewind_count``,
 ``oldest_count``, ``scan_offset``, ``window`` and ``pf_valid``, the queue's
 ``redirect``, ``override_accept`` and ``send_count``, and the ring node's
-request synchronizer. It reaches them through ``bind`` statements, so that
-the power harness, which compiles the testbench with the flat routed netlist,
-finds nothing to bind there. Every check uses the ports alone. Moving each
-request by one cycle in a scratch copy left all four cases unreached, as it
-must.
+request synchronizer. With them, a run fails when the ports' count or the
+enable's timing disagrees with the design's, and when a case was not reached.
+Without them, as in the sign-off bench and on the flat netlists of its gate
+simulation, a run prints ``bench: read position probes not bound; the cases
+follow from the stimulus, which the RTL run confirmed`` and makes the same
+requests at the same cycles. Moving each request by one cycle, or the
+enable's offset to two cycles, in a scratch copy left the cases unreached and
+failed the runs with the probes bound.
 
 The probe check no longer excuses the entries that a restart may pass over
 when the prefetcher is behind the live window. An entry that left the window
@@ -1331,9 +1342,12 @@ counts the entries not considered with the enable low.
 On release 1.1's RTL both runs fail (``make eco-bench-release11``, first lines
 in ``runs/eco_r12.rst``), and with the narrowed check ``half`` fails at cycle
 457 (design review row AC) and ``mixed`` fails in 102 of 300 seed and overlap
-combinations. On the patched RTL every run passes in both simulators, and the
-clock gating runs with the work rule and the 53 gate mutant cases give the
-same results as on release 1.1.
+combinations. On the patched RTL every run passes in both simulators, with
+the cases confirmed, and the clock gating runs with the work rule and the 53
+gate mutant cases give the same results as on release 1.1. On the
+resynthesized and routed netlists of the sign-off command's gate simulation,
+``behind`` and ``resume`` passed from every start state, with the same trial
+lines as on the RTL.
 
 Limits: the enable rising right after the edge at which a disagreeing
 override rewrites its corrected entry is not reached, and the ports could not

@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=half", "+test=redirect", "+test=override", "+test=update", "+test=reset", "+test=mbist", "+test=ring", "+test=window", "+test=mixed +seed=1", "+test=mixed +overlap +seed=2", "+test=behind", "+test=resume"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=half", "+test=redirect", "+test=override", "+test=update", "+test=reset", "+test=mbist", "+test=ring", "+test=window", "+test=mixed +seed=1", "+test=mixed +overlap +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/src/model/btb_ref_pkg.sv",

@@ -29,12 +29,15 @@ $(ECO_WORK)/sources.sha256: FORCE
 	(cd $(ECO_SRC) && find rtl tb model -type f | sort | xargs sha256sum) > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-# bench of the ECO configuration: the patched RTL, testbench and model, in the
-# runs of release 1.1 and the runs that reach the read position's cases
+# bench of the ECO configuration: the patched RTL, testbench and model, with
+# the probes that confirm the read position's cases, in the runs of release 1.1
+# and the runs that reach those cases (window and ring make them too)
 ECO_NEW_RUNS ?= behind resume
 ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
+ECO_PROBES := $(ECO_SRC)/tb/read_position_probes.sv
 eco_bench_sources = sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv \
-  sim/AND2x2_ASAP7_75t_R.sv $(2)/macros/fakeram7_256x32.v $(2)/macros/fakeram_256x64.v $(1) $(ECO_MODEL) $(ECO_TB)
+  sim/AND2x2_ASAP7_75t_R.sv $(2)/macros/fakeram7_256x32.v $(2)/macros/fakeram_256x64.v $(1) $(ECO_MODEL) $(ECO_TB) \
+  $(ECO_PROBES)
 
 # eco_bench(rtl, work folder, runs): the bench's make with the sources swapped
 eco_bench = $(MAKE) --no-print-directory BENCH_WORK=$(2) BENCH_RTL="$(1)" \
