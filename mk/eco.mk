@@ -72,7 +72,11 @@ eco-bench-release11: eco-sources
 
 # scan shift through every chain and power on the ECO's routed netlist; the
 # chains are release 1.1's, which the ECO leaves as they were
-.PHONY: eco-scan-shift eco-power-ratios eco-layout-checks
+.PHONY: eco-scan-shift eco-power-ratios eco-cell-figures eco-layout-checks
+
+# placed cells, SLVT share and outline of the ECO's layout
+eco-cell-figures: eco-gds
+	$(MAKE) --no-print-directory CELL_FIGURES_DEF=$(ECO_ROUTE)/final.def cell-figures
 
 eco-scan-shift: eco-gds
 	$(MAKE) --no-print-directory SCAN_NETLIST=$(ECO_ROUTE)/final.v SCAN_WORK=$(ECO_WORK)/scan \
@@ -89,5 +93,5 @@ eco-power-ratios: eco-views
 	$(eco_power) POWER_INPUTS=random power-ratios
 
 # every project check of release 1.2's database and patched RTL
-eco-layout-checks: eco-equivalence eco-layout-selftest eco-clock-report eco-scan-shift eco-power-ratios eco-views-check \
+eco-layout-checks: eco-equivalence eco-layout-selftest eco-clock-report eco-cell-figures eco-scan-shift eco-power-ratios eco-views-check \
   eco-bench-clock-gating eco-bench-gate-mutants eco-xcheck eco-bench-release11
