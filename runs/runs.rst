@@ -368,6 +368,15 @@ through nine), 18 minutes. CI2 repeats it on commit 141678d, after the check
 was widened: 16 passed, 0 failed, 17 minutes 26 seconds.
 For release 1.2, ``eco_r12.rst`` records E1, SO13 and PW33 (``make
 eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%).
+SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
+F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
+ECO rebuilt E1 with the same DEF and netlist as the working build. It was
+stopped in the layout checks, once the sign-off command's design check had
+shown that the ECO configuration's bench broke two rules of the bench (14 runs
+against at most 12, and binds that reach inside the design: CI4 on commit
+b36b3a6, 17 of 18 passed, ``signoff-function-eco`` failed). CI5 is ``.ci/run``
+on a clean clone of commit 767c8e5 with an empty HOME, after the bench was
+reworked: 18 passed, 0 failed, 21 minutes 39 seconds.
 ``signoff.csv`` holds the figures recorded by SO5, which replaced those of
 SO4.
 
