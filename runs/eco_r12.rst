@@ -196,15 +196,89 @@ Before and after
      - 6.29% (PW31)
      - 6.32%
      - PW33
+   * - Half load, random idle inputs
+     - 55.97% (PW32)
+     - 56.16%
+     - PW34
+   * - Idle, random idle inputs
+     - 7.80% (PW32)
+     - 7.84%
+     - PW34
 
 SO13 is ``signoff run signoff/melanite_btb_eco.toml --only
 logic,timing,layout,decks`` on E1: 22 passed, antenna not applicable. PW33 is
 ``make eco-power-ratios`` with held inputs on E1's netlist and its views' SPEF,
 whose extraction reads about 11% less wire capacitance than the flow's, which
-PW31 used. Full load came to 2.470 mW against 2.497 mW. The project's
+PW31 and PW32 used, and PW34 the same with random idle inputs (in SO15). Full
+load came to 2.470 mW against 2.497 mW with held inputs. With the same
+extraction F6 gives 2.465 mW, 55.28% half load and 6.32% idle (SO15's layout
+checks), so the ECO's own share is 5 uW at full load and 0.13 points at half
+load. The project's
 equivalence proof of E1's routed netlist against the patched RTL
 (``make eco-equivalence``) ended EQUIVALENT in 21 s, and the scan shift through
 all nine chains passed on E1's netlist (``make eco-scan-shift``).
+
+Sign-off
+========
+
+SO15 is ``make signoff`` in a new clone of commit 767c8e5 with an empty build
+folder and an empty HOME. It took 101 minutes, with CI5 and the next runs
+beside it. It rebuilt F6 with the same routed DEF and netlist as release 1.1
+(MD5 ``eaa9d117...`` and ``20d4b281...``), and E1 with the same DEF and
+netlist as the working build (``29f2c015...`` and ``00fef41c...``).
+``melanite_btb`` ended SIGNOFF PASS with 28 checks passed. ``melanite_btb_eco``
+passed 28 checks and failed one, the record, because ``runs/signoff.csv`` had
+no row for the new configuration yet::
+
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  frozen       7 of 7 items passed, 127 s
+            note: placement: frozen.except allows 27 changes
+    PASS  equiv        6 of 6 items passed, 238 s
+    PASS  slack        54 of 54 items passed, 819 s
+    PASS  bench        16 of 16 items passed, 1117 s
+    PASS  coverage     3 of 3 items passed, 1178 s
+            note: lines: 99.7% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.1% by the design's own bench alone, which is what binds at a release
+    PASS  gatesim      24 of 24 items passed, 1452 s
+    PASS  drc          3 of 3 items passed, 1487 s
+    PASS  mutants      2 of 2 items passed, 1579 s
+            note: survivor 96 (control): build/eco/src/rtl/btb_fetch_queue.sv:435: 'stage_valid | read_pending' stuck at 0, in the logic of u_fetch_queue.stage_valid
+    PASS  goals        4 of 4 items passed, 0 s
+            note: cells_removed = 27, with no bound
+            note: cells_resized = 0, with no bound
+            note: nets_rerouted = 149, with no bound
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for melanite_btb_eco: run once with --record, and commit it
+    SIGNOFF FAIL melanite_btb_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+The gate simulation ran ``window`` and ``ring``, which make ``behind`` and
+``resume``, on the resynthesized and the routed netlist from every start
+state. Of the project's checks, all passed on F6 and on E1 but one: the
+random-input power run of E1, which the ECO's checks then held. Its ratios
+met their limits (half load 56.16%, idle 7.84%, PW34), and its logic group
+exceeded the held-input budget, as on F6 with random inputs. That run is now
+``make eco-power-ratios-random``, outside the checks, as it was for release
+1.1. The held-input run passed (PW33 repeated, 55.41%), and F6's own run,
+with the views' new extraction, gave 55.28% half load and 6.32% idle. The ECO
+margin self-test stopped at 80 ps as it must, E1's netlist was proved
+equivalent to the patched RTL, every chain shifted, the views check passed,
+and on the patched RTL the clock gating runs passed and the gate mutants gave
+53 caught, 0 missed and 0 absent. ``make signoff`` therefore exited 2.
+
+SO16 is ``signoff run signoff/melanite_btb_eco.toml --release`` on the working
+build, whose E1 is the same: 29 passed, and it failed the record for the same
+reason. At the release bars the bench alone catches 29 of 30 and 19 of 20
+mutants; the survivors are 10 (a way gate's test enable stuck at 1, caught
+only by the clock gating runs) and 96, as in release 1.1. SO17 is the same
+configuration with ``--record``: SIGNOFF PASS, 29 passed, and its figures are
+the record of ``melanite_btb_eco`` in ``runs/signoff.csv``. SO18 repeats the
+release run with that row committed, in 22 minutes::
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 10 (all): ...btb_clock_gate.sv:8: g_narrow_way[0].u_way.u_clock_gate.test_enable stuck at 1 at pin SE of g_narrow_way[2].u_way.u_clock_gate.u_icg
+            note: survivor 96 (control): ...btb_fetch_queue.sv:435: 'stage_valid | read_pending' stuck at 0, in the logic of u_fetch_queue.stage_valid
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS melanite_btb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Base layers
 ===========

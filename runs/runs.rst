@@ -336,6 +336,42 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,933
+   * - F6 and E1, SO15
+     - commit 767c8e5 (release 1.2), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - routed, whole sign-off of both (F6 PASS; E1 28 passed, record failed with no row yet)
+     - +61.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - 4,933
+   * - E1, SO16
+     - working build, ``signoff run signoff/melanite_btb_eco.toml --release``
+     - routed, release run (29 passed, record failed with no row yet)
+     - +61.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - 4,933
+   * - E1, SO17
+     - working build, ``signoff run signoff/melanite_btb_eco.toml --record``
+     - routed, whole sign-off (PASS, figures recorded)
+     - +61.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - 4,933
+   * - E1, SO18
+     - working build, with the record committed, ``--release``
+     - routed, release run (PASS, 30 passed)
+     - +61.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - 4,933
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -366,8 +402,10 @@ commit 706e9c1 with an empty HOME: 15 passed, 1 failed (the floorplan check
 traced at most eight repair buffers after a scan flop, and F6's chain 1 ends
 through nine), 18 minutes. CI2 repeats it on commit 141678d, after the check
 was widened: 16 passed, 0 failed, 17 minutes 26 seconds.
-For release 1.2, ``eco_r12.rst`` records E1, SO13 and PW33 (``make
-eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%).
+For release 1.2, ``eco_r12.rst`` records E1, SO13, PW33 (``make
+eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%),
+PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18; ``views.rst``
+records V4.
 SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
 F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
 ECO rebuilt E1 with the same DEF and netlist as the working build. It was

@@ -10,82 +10,87 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![layout F6: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
 
-This is release 1.1, a power release of the design of release 1.0.1. It
-recovers half-load power at its causes in the RTL's clock gating and in the
-layout, and lays the block out again as layout F6 in the same outline. The
-ports behave exactly as before: the testbench, the reference model and the
-power harness are those of release 1.0.1. The figures come from the content
-of commit baa0d5b, whose layout `make` rebuilds bit for bit (run SO11 in a new
-clone gives the same routed DEF and netlist as F6). `make signoff` in a new
-clone with an empty build folder and an empty HOME (SO11) ended with SIGNOFF
-PASS and every project check passing, and so did the release run of the
-sign-off command on that build (SO12, `runs/signoff_so11.rst`). Release 1.0.1
-is built from its own commit, 5879578.
+This is release 1.2, a functional ECO of release 1.1. It corrects the two
+faults of the prefetcher's read position that release 1.1 left open (design
+review rows AC and AD) on release 1.1's routed database, as a block owner
+does after tape-in. A redirect or override accepted while the prefetcher is
+behind the live window no longer passes over the live entries it has not
+read, and when `prefetch_enable` rises in the cycle after a rewind accepted
+while it was low, no entry written while it was low is probed. Every other
+port behaves as in release 1.1.
 
-Changes from release 1.0.1, each with its design review row:
+The RTL, constraints and flow of release 1.1 stay as they are, so `make`
+still builds release 1.1's layout F6 with the same routed DEF and netlist.
+The fix is a patch of two lines of `btb_prefetch` in `eco/rtl.patch`, the
+test is a patch of copies of the testbench and model in `eco/bench.patch`
+with two new runs (`behind`, `resume`) that fail on release 1.1's RTL, and
+the ECO is `eco/eco.tcl` on F6's final database (layout E1). It adds 45
+cells and removes 27 in the free sites beside the prefetcher's read-position
+registers, moves no other cell and routes the 111 nets whose pins changed
+again (`runs/eco_r12.rst`). The sign-off configuration
+`signoff/melanite_btb_eco.toml` proves E1's netlist against the patched RTL
+resynthesized and keeps ports, pins, outline, clock tree and placement of F6.
 
-- The lookup unit's command, valid and count bits run on the unit clock, so
-  the issue and result stage gates open only when their data registers load
-  (issue gate 1.000 to 0 of the half-load cycles, result gate 1.000 to
-  0.500), and a resumed lookup is issued from one alternative address
-  instead of copying it three times (rows O, Q and AF).
-- The prefetch copy's read port has a gate of its own, so its read data
-  holds between reads; the probe gate opens only for a probe, and the held
-  line loads only while a probe waits. The full-target bank gate opens for a
-  clear only when the clear finds its branch (rows AB and R).
-- The prefetch root gate opens for a returned line only when it is loaded or
-  held; the queue root no longer waits open through an override's lookup
-  (rows AG to AI).
-- Every clock gate now passes the clock gating monitors' work rule, which is
-  on in the sign-off configuration's extra bench. New and changed gates have
-  stuck-open and seldom-open gate mutants, all 53 caught (run GM3).
-- The isolation cells stand at their pins with hold repair behind them, hold
-  repair first uses the hold delay cells, the macro gates have drivers of
-  their own, and the detailed-route stage repairs the routed block's hold on
-  extracted wires (`runs/flow_power_r11.rst`, `runs/power_r11.rst`).
-- A bench run now also fails on a failed assertion or a nonzero exit status
-  of the simulator.
+The hand-off views are now extracted as the sign-off command extracts its
+parasitics, so their read-back matches its setup at SS within 0.1 ps, where
+release 1.1's were 9.7 ps pessimistic (`runs/views.rst`, V4).
 
-## Targets of release 1.1
+Figures come from the content of commit 767c8e5. `make signoff` in a new
+clone of it with an empty build folder and an empty HOME (SO15) rebuilt F6
+and E1 bit for bit. `melanite_btb` (F6 as built) ended SIGNOFF PASS, and
+`melanite_btb_eco` passed every check but the record, because the record had
+no row for the new configuration. The record run (SO17) then ended SIGNOFF
+PASS and its row is committed, and the release run on the ECO configuration
+(SO18) ended SIGNOFF PASS with 30 checks passed. The commits after 767c8e5 change records and documents, add
+the row, take the random-input power run out of the checks and add a figures
+target (`runs/eco_r12.rst`).
+Release 1.1 is built from its own commit, 808d15c (layout F6, commit
+baa0d5b, whose RTL and layout are those that `make` builds here), and
+release 1.0.1 from 5879578.
 
-Runs are named in `runs/runs.rst`. PW31 and PW32 are the power-ratio runs of
-F6 with held and random idle data inputs, SO11 the whole sign-off in a new
-clone, CG3 and GM3 the clock gating runs and gate mutants.
+## Targets of release 1.2
 
-| Item | Release 1.0.1 (F5) | Target | Release 1.1 (F6) | Run |
+Runs are named in `runs/runs.rst`. E1 is the ECO, SO13 the sign-off of its
+layout and timing, PW33 and PW34 the power-ratio runs of E1 with held and
+random idle data inputs, SO15 the whole sign-off in a new clone, SO17 the record run and SO18 the release run.
+
+| Item | Release 1.1 (F6) | Target | Release 1.2 (E1) | Run |
 |---|---|---|---|---|
-| Half-load ratio, idle data inputs held | 59.98% | at most 58.0% | 55.22% (1.379 of 2.497 mW) | PW31 |
-| Half-load ratio, random idle inputs | 63.57% | at most 60.0% | 55.97% (1.420 of 2.537 mW) | PW32 |
-| Idle ratio, held and random | 5.67%, 13.77% | at most 15%, not worse by more than a point | 6.29%, 7.80% | PW31, PW32 |
-| Clock gating work rule | fails on two gates | every gate, on in the sign-off extra bench | every gate within its work | CG3, SO11 |
-| Setup at SS, func and mbist | +57.0 ps | at least +50 ps, no new exception | +61.1 ps (+836 ps in shift) | SO11 |
-| Hold at FF, every mode | +11.4 ps | at least +10 ps | +14.0 ps | SO11 |
-| Way macros' clock after the lookup loop's registers (SS) | 53 to 66 ps after all registers' mean | near F4's 9 to 34 ps | 3 to 13 ps after the loop registers' mean (52 to 62 ps after all registers' mean, because the loop sits at the end of the lookup root branch) | F6, `make clock-report` |
-| Outline, utilization, IR drop, SLVT, cells, layers, DRC | as locked | unchanged limits | met (below) | SO11 |
+| Read position after a rewind, behind the window and with the enable low | departs from the interface (rows AC, AD) | as the interface states | `behind` and `resume` pass; both fail on release 1.1's RTL | `make eco-bench`, `make eco-bench-release11` |
+| Sign-off | SIGNOFF PASS (SO11) | PASS for `melanite_btb` and `melanite_btb_eco`, release run PASS on the ECO | `melanite_btb` PASS; `melanite_btb_eco` 28 passed, record failed before its row existed, PASS with the row; release run PASS (30 passed) | SO15, SO17, SO18 |
+| Cells moved, added, removed | n/a | 0 moved, at most 90 added | 0, 45, 27 | SO13 |
+| Setup at SS (func, mbist), hold at FF | +61.1 ps, +14.0 ps | at least +50 ps and +10 ps, no new exception | +61.1 ps, +14.0 ps | SO13 |
+| Half-load ratio, held and random idle inputs | 55.22%, 55.97% | at most 58.0% and 60.0%, within 0.5 points of F6 | 55.41%, 56.16% | PW33, PW34 |
+| Idle ratio, held and random | 6.29%, 7.80% | at most 15%, within 0.5 points | 6.32%, 7.84% | PW33, PW34 |
+| Clock gating runs with the work rule, gate mutants | pass, 53 caught | pass on the patched RTL | pass, 53 caught, 0 missed | `make eco-bench-clock-gating`, `make eco-bench-gate-mutants` |
+| Scan shift, BIST on the final netlist, four-state reset | pass | pass on E1 (reset on the patched RTL) | 9 chains shift; gate simulation of every run, `mbist` too, passes on both netlists; reset passes | `make eco-scan-shift`, SO15 gatesim, `make eco-xcheck` |
+| IR, DRC, LVS, layers, outline, cells, SLVT | as locked | the locked limits | met: IR 1.59%, 0 DRC, 29,425 cells | SO13 |
+| Views' read-back against sign-off's setup at SS | 9.7 ps below | find the cause, close it or state it | 0.1 ps below (+61.0 against +61.1 ps) | V4 |
+| CI | 16 checks, 17 minutes | also lock, design and bench of the ECO configuration, about 20 minutes | 18 of 18 in 21 min 39 s | CI5 |
 
 ## Specification targets
 
-Figures that touch the SRAMs rest on their typical-only Liberty and the
-specification's macro power, so they are estimates. Bench figures come from
-SO11's testbench runs on the RTL.
+Figures of release 1.2 are those of E1. Figures that touch the SRAMs rest on
+their typical-only Liberty and the specification's macro power, so they are
+estimates. Bench figures come from SO15's testbench runs on the patched RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.1 ps (func, mbist) | SO11 |
-| Hold, fast corner | slack >= 0 | +14.0 ps in every mode | SO11 |
-| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO11 bench `workload` |
-| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO11 bench |
-| Table read to next lookup index | 1 cycle | 1 cycle | SO11 bench |
-| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 0.97% (VDD), 1.59% (VSS) | SO11 |
-| Idle standard-cell power | at most 15% of full load | 6.29% with data inputs held while invalid, 7.80% with random values there | PW31, PW32 |
-| Half-load standard-cell power | at most 60% of full load | 55.22% held, 55.97% random | PW31, PW32 |
-| SLVT cells | at most 35% | 3.5% | F6, `make cell-figures` |
-| Placed cells | at most 42,000 (locked) | 29,407 | F6, `make cell-figures` |
-| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um | F6 |
-| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO11 routing, drc |
-| Scan chains | full scan | 9 chains, all shift | F6, `make scan-shift` in SO11 |
-| MBIST | passes in simulation on the final netlist | passes | SO11 gatesim, bench `mbist` |
-| Clock at the port registers | skew within the limit | port skew 34.0 ps at SS (limit 62.5 ps) | SO11 |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.1 ps (func, mbist) | SO15 |
+| Hold, fast corner | slack >= 0 | +14.0 ps in every mode | SO15 |
+| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO15 bench `workload` |
+| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO15 bench |
+| Table read to next lookup index | 1 cycle | 1 cycle | SO15 bench |
+| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.59% on the worse rail | SO15 |
+| Idle standard-cell power | at most 15% of full load | 6.32% with data inputs held while invalid, 7.84% with random values there | PW33, PW34 |
+| Half-load standard-cell power | at most 60% of full load | 55.41% held, 56.16% random | PW33, PW34 |
+| SLVT cells | at most 35% | 3.7% | E1, `make eco-cell-figures` |
+| Placed cells | at most 42,000 (locked) | 29,425 | SO15, `make eco-cell-figures` |
+| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um | SO15 |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO15 routing, drc |
+| Scan chains | full scan | 9 chains, all shift | `make eco-scan-shift` in SO15 |
+| MBIST | passes in simulation on the final netlist | passes | SO15 gatesim, bench `mbist` |
+| Clock at the port registers | skew within the limit | port skew 34.0 ps at SS (limit 62.5 ps) | SO15 |
 
 The design places about 29,400 cells against the specification's estimate of
 about 50,000, with the sizing parameter (`FULL_TARGET_DEPTH`, the depth of
@@ -112,56 +117,59 @@ is an estimate.
 
 ## Closed and open
 
-Closed in this release: the half-load ratio with held and random idle
-inputs, with margin, and the clock gating work rule on every gate; timing in
-every mode and corner, routing and DRC, IR drop, the idle ratio, the SLVT
-share, the cell count and the outline under the locked limits, scan shift,
-four-state reset, BIST on the final netlist, coverage and mutants (SO11:
-30 of 30 and 19 of 20; bench alone at release, SO12: 29 of 30 and 19 of 20,
-with mutant 10, a way macro gate's test enable stuck at 1, caught only by the
-clock gating runs).
+Closed in this release: the prefetcher's read position after a rewind with
+the enable low and after falling behind (rows AC and AD), with the probe
+check's exemptions for them removed, and the views' read-back against the
+sign-off command's timing. Release 1.1's closures hold on E1: timing in every
+mode and corner, routing and DRC, IR drop, the half-load and idle ratios, the
+SLVT share, the cell count and the outline under the locked limits, scan
+shift, four-state reset, the clock gating work rule and the gate mutants.
 
 Open:
 
-- One mutant of the sign-off draw survives in control logic (96, release
-  1.0.1's 97): a redirect naming an entry whose corrected copy waits for a
-  credit makes the design read that copy again and send it a cycle later.
-  The interface leaves that cycle free, so a test that caught it would
-  reject a design that meets the interface (`signoff/pending`).
+- One mutant of release 1.1's sign-off draw survives in control logic (96,
+  release 1.0.1's 97): a redirect naming an entry whose corrected copy waits
+  for a credit makes the design read that copy again and send it a cycle
+  later. The interface leaves that cycle free, so a test that caught it would
+  reject a design that meets the interface (`signoff/pending`). The ECO
+  configuration's draw gives the same survivors, and at its release bars the
+  bench alone also leaves mutant 10, a way gate's test enable stuck at 1,
+  which only the clock gating runs catch (SO16).
+- The ECO changes the base layers, because release 1.1's layout has no spare
+  cells (`runs/eco_r12.rst`).
+- The bench of release 1.2 does not reach the enable rising right after the
+  edge at which a disagreeing override rewrites its corrected entry, where the
+  ports could not tell the releases apart, and `resume` catches release 1.1
+  only at the first entry that must be probed after the enable rises
+  (`doc/testbench.rst`).
 - The free-running clock tree (0.097 mW at every load) is as in release
   1.0.1: a chain that delays the synchronizers and the ring node to the
-  tree's insertion delay. The synchronizers' first stages capture ports and
-  must stay within the port skew limit. The lookup and queue root branches
-  run in every cycle at both loads, and every half-load lookup still loads
-  the alternative address once (`runs/power_r11.rst`).
+  tree's insertion delay. The lookup and queue root branches run in every
+  cycle at both loads, and every half-load lookup still loads the alternative
+  address once (`runs/power_r11.rst`).
 - The power budget holds each group to its F6 figure with held inputs. With
   random idle inputs, `make power-ratios POWER_INPUTS=random` meets both
   ratios but reports the logic group over that budget, which is the port
   buffers' switching.
-- Two faults of the prefetcher stay in the RTL (design review rows AC and
-  AD). A redirect or override accepted while the prefetcher is behind the
-  live window passes over the live entries it has not read, which the
-  interface states. When `prefetch_enable` rises in the cycle after a rewind
-  accepted while it was low, entries written while it was low can be probed,
-  against the interface. No run reaches that case.
-- The probe check cannot see the prefetcher's read position and exempts the
-  entries sent around a write of `prefetch_enable`. The way enable rule knows
-  `predict_enable` only from the model. After an update to a branch, the
-  agreeing-override check accepts the branch's old or new target for 128
-  cycles. The stage work rule is judged on the RTL as written; the sign-off
-  command's mutant runs use a flattened copy without units, where it is not.
+- The probe check takes k from the last line offered, not the read position.
+  The way enable rule knows `predict_enable` only from the model. After an
+  update to a branch, the agreeing-override check accepts the branch's old or
+  new target for 128 cycles. The stage work rule is judged on the RTL as
+  written; the sign-off command's mutant runs use a flattened copy without
+  units, where it is not.
 - Half-load and idle figures of the hand-off depend on the bench's idle data
-  inputs (held or random), and the full-load run draws the most standard-cell
-  power of every bench run, but `redirect`'s busiest 1,000 cycles draw 0.5 mW
-  more macro power by the estimate on F4 (`runs/power_runs.rst`, PW10).
+  inputs (held or random), and `redirect`'s busiest 1,000 cycles draw 0.5 mW
+  more macro power by the estimate than the full-load run on F4
+  (`runs/power_runs.rst`, PW10).
 - The scan shift simulation covers shifting only: no capture cycle, no shift
   timing and no macros.
 - The isolation rule of the clock gating runs does not catch a gated net
   driven straight from the data input while the cell stays in place, and the
-  monitors find the isolation cells by the RTL's cell, so a run on the routed
-  netlist, whose cells are the LVT ones, would not find them.
+  monitors find the isolation cells by the RTL's cell.
 - The DRC deck of the sign-off command ran on a sample of 36 of the die's 160
   windows.
+- The flow's own final report still times with the flow's extraction, 9.7 ps
+  below sign-off's setup at SS. The views no longer do.
 - The band between the macro rows is 10.9 um, not the plan's 25 um, and the
   loop's worst wire is 121 um, not 80 um (specification, "Placement of the
   units").
@@ -173,22 +181,30 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the four-state reset check, the clock gating runs with the stage work
-rule and the clock gate mutants, synthesis, floorplan and placement with the
-flow's own stops, the floorplan and scan check, the equivalence proof of the
-placed netlist with the RTL, early sign-off on the placed DEF, the seed scan
-of the mixed runs in Verilator, and the bad case of each of the project's own
-checks. It passed 16 of 16 in 17 minutes on a clean clone of
-commit 141678d with an empty HOME (run CI2).
+checks, and its lock, design and bench checks of the ECO configuration, the
+new runs on release 1.1's RTL (which must fail), the four-state reset check,
+the clock gating runs with the stage work rule and the clock gate mutants,
+synthesis, floorplan and placement with the flow's own stops, the floorplan
+and scan check, the equivalence proof of the placed netlist with the RTL,
+early sign-off on the placed DEF, the seed scan of the mixed runs in
+Verilator, and the bad case of each of the project's own checks. It passed 18 of 18 in 21 minutes 39 seconds on a clean clone of commit 767c8e5 with an empty HOME (run CI5).
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
-builds everything and runs the whole sign-off and the project's own layout
-checks (run SO11, 46 minutes, 28 of them in the sign-off run). Other targets:
+builds everything, runs the whole sign-off of release 1.1's design as built
+and of release 1.2's ECO, and the project's own checks of each.
+(Run SO15: 101 minutes, with other runs beside it.) Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | netlist, placed and routed layout, GDS, hand-off views and pictures |
-| `make signoff` | all of the above, the project's own layout checks and the whole sign-off run |
+| `make` | release 1.1's netlist, layout, GDS, views and pictures, and release 1.2's ECO with its GDS, views and pictures |
+| `make signoff` | all of the above, the whole sign-off of both configurations and the project's own checks of each |
+| `make signoff-release` | the sign-off command's release run on the ECO configuration |
+| `make eco-sources` | copies of the RTL, testbench and model with `eco/rtl.patch` and `eco/bench.patch` applied, in `build/eco/src` |
+| `make eco-bench`, `make eco-bench-release11` | the bench on the patched copies, with `behind` and `resume`; those two runs on release 1.1's RTL, which must fail |
+| `make eco-synth`, `make eco-patch` | synthesis of the patched RTL; the patch from it and F6's routed netlist (`scripts/eco_patch.py`) |
+| `make eco-gds`, `make eco-views`, `make eco-route-picture` | the ECO on F6's final database, its GDS, DEF and netlist; its views; its pictures (`build/eco/route`) |
+| `make eco-layout-checks` | equivalence with the patched RTL, the ECO's margin self-test, clock report, cell figures, scan shift, power ratios with held idle inputs, views check, clock gating runs, gate mutants, four-state reset, and the new runs on release 1.1's RTL |
+| `make eco-power-ratios-random` | release 1.2's power ratios with random idle inputs, a figure outside the checks |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make bench-clock-gating` | the idle, half, full-load and update runs with the clock gate, macro clock, way enable and isolation monitors, and each gate's open fraction |
 | `make bench-gate-mutants` | each clock gate's enable held open or cut short, and bad cases of the monitors' counts and way enable rule, which the monitors or the bench must catch |
@@ -196,7 +212,7 @@ checks (run SO11, 46 minutes, 28 of them in the sign-off run). Other targets:
 | `make model` | the Murphi models of the east link (outside CI, about six minutes) |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC for each mode under `build/route/views/` |
 | `make views-check`, `make views-figures` | the views compared with the routed database; pin, strap and clock figures for integration |
-| `make eco` | an ECO round on the routed database after the final stage (the routed hold repair runs in the detailed-route stage itself) |
+| `make eco` | a timing ECO round on release 1.1's routed database after the final stage (the routed hold repair runs in the detailed-route stage itself) |
 | `make power-ratios` | idle and half-load standard-cell power, by clock branch and cell kind against the budget (`POWER_INPUTS=random` for random idle inputs) |
 | `make power-figures`, `make power-runs` | power of the three workloads with the macro estimate; every bench run's power against the full-load run |
 | `make clock-report` | clock insertion and skew at the registers, port registers and macros |
@@ -209,7 +225,7 @@ of its inputs changes.
 
 The sign-off command `signoff` (its checks are the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3. The synthesis, layout,
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 and GNU patch. The synthesis, layout,
 simulation and equivalence tools, their versions and which step each runs are
 listed in `tools/README.rst`; every file that names them is in `tools/`. The
 Murphi models need Rumur (Debian package `rumur`), which `make model`
@@ -230,4 +246,5 @@ installs.
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs, run records, layout pictures, recorded sign-off figures |
 | `tests/` | the project's own test inputs and bad cases |
+| `eco/` | release 1.2: the RTL and test patches, the ECO script, its picture script and the ECO configuration's design file |
 | `tools/` | everything that names a particular tool |
