@@ -41,10 +41,10 @@ and E1 bit for bit. `melanite_btb` (F6 as built) ended SIGNOFF PASS, and
 `melanite_btb_eco` passed every check but the record, because the record had
 no row for the new configuration. The record run (SO17) then ended SIGNOFF
 PASS and its row is committed, and the release run on the ECO configuration
-(SO18) ended SIGNOFF PASS with 30 checks passed. The commits after 767c8e5 change records and documents, add
-the row, take the random-input power run out of the checks and add a figures
-target (`runs/eco_r12.rst`).
-Release 1.1 is built from its own commit, 808d15c (layout F6, commit
+(SO18) ended SIGNOFF PASS with 30 checks passed. The commits after 767c8e5
+change records and documents, add the row, take the random-input power run
+out of the checks and add a figures target (`runs/eco_r12.rst`). Release 1.1
+is built from its own commit, 808d15c (layout F6, commit
 baa0d5b, whose RTL and layout are those that `make` builds here), and
 release 1.0.1 from 5879578.
 
@@ -52,7 +52,8 @@ release 1.0.1 from 5879578.
 
 Runs are named in `runs/runs.rst`. E1 is the ECO, SO13 the sign-off of its
 layout and timing, PW33 and PW34 the power-ratio runs of E1 with held and
-random idle data inputs, SO15 the whole sign-off in a new clone, SO17 the record run and SO18 the release run.
+random idle data inputs, SO15 the whole sign-off in a new clone, SO17 the
+record run and SO18 the release run.
 
 | Item | Release 1.1 (F6) | Target | Release 1.2 (E1) | Run |
 |---|---|---|---|---|
