@@ -63,7 +63,6 @@ foreach entry $eco_added {
     }
   }
 }
-set pins_before [llength [$block getITerms]]
 puts "eco: [llength $eco_added] cells to add, [llength $eco_removed] to remove, [llength $eco_rewired] pins to rewire"
 
 # nets whose pins change lose their wires
