@@ -280,6 +280,15 @@ release run with that row committed, in 22 minutes::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS melanite_btb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+SO20 repeats ``make signoff`` in a new clone of commit 7b639d0, which has the
+record row and runs the random-input power run outside the checks, with an
+empty build folder and an empty HOME. It took 87 minutes and exited 0. F6 and
+E1 came out with the same DEFs and netlists as in SO15, both configurations
+ended SIGNOFF PASS, and every project check of both passed::
+
+    SIGNOFF PASS melanite_btb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS melanite_btb_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Base layers
 ===========
 

@@ -372,6 +372,15 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,933
+   * - F6 and E1, SO20
+     - commit 7b639d0 (release 1.2), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - routed, whole sign-off of both (both PASS; every project check passes, exit 0)
+     - +61.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - 4,933
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -404,8 +413,8 @@ through nine), 18 minutes. CI2 repeats it on commit 141678d, after the check
 was widened: 16 passed, 0 failed, 17 minutes 26 seconds.
 For release 1.2, ``eco_r12.rst`` records E1, SO13, PW33 (``make
 eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%),
-PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18; ``views.rst``
-records V4.
+PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18 and SO20;
+``views.rst`` records V4.
 SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
 F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
 ECO rebuilt E1 with the same DEF and netlist as the working build. It was

@@ -35,15 +35,18 @@ The hand-off views are now extracted as the sign-off command extracts its
 parasitics, so their read-back matches its setup at SS within 0.1 ps, where
 release 1.1's were 9.7 ps pessimistic (`runs/views.rst`, V4).
 
-Figures come from the content of commit 767c8e5. `make signoff` in a new
-clone of it with an empty build folder and an empty HOME (SO15) rebuilt F6
-and E1 bit for bit. `melanite_btb` (F6 as built) ended SIGNOFF PASS, and
-`melanite_btb_eco` passed every check but the record, because the record had
-no row for the new configuration. The record run (SO17) then ended SIGNOFF
-PASS and its row is committed, and the release run on the ECO configuration
-(SO18) ended SIGNOFF PASS with 30 checks passed. The commits after 767c8e5
-change records and documents, add the row, take the random-input power run
-out of the checks and add a figures target (`runs/eco_r12.rst`). Release 1.1
+Figures come from the content of commit 7b639d0, whose design, flow and
+checks are those of the later commits (they change records and documents and
+drop an unused line of the ECO script, after which it gives the same DEF and
+netlist). `make signoff` in a new clone of it with an empty build folder and
+an empty HOME (SO20, 87 minutes) rebuilt F6 and E1 bit for bit, ended SIGNOFF
+PASS for `melanite_btb` (F6 as built, 28 passed) and for `melanite_btb_eco`
+(29 passed), passed every project check of both, and exited 0. The release
+run on the ECO configuration (SO18) ended SIGNOFF PASS with 30 checks
+passed. The first such run, SO15 on commit 767c8e5, failed only the ECO
+configuration's record, which no run had written yet (SO17 wrote it), and
+the random-input power run, now outside the checks (`runs/eco_r12.rst`).
+Release 1.1
 is built from its own commit, 808d15c (layout F6, commit
 baa0d5b, whose RTL and layout are those that `make` builds here), and
 release 1.0.1 from 5879578.
@@ -52,19 +55,19 @@ release 1.0.1 from 5879578.
 
 Runs are named in `runs/runs.rst`. E1 is the ECO, SO13 the sign-off of its
 layout and timing, PW33 and PW34 the power-ratio runs of E1 with held and
-random idle data inputs, SO15 the whole sign-off in a new clone, SO17 the
+random idle data inputs, SO20 the whole sign-off in a new clone, SO17 the
 record run and SO18 the release run.
 
 | Item | Release 1.1 (F6) | Target | Release 1.2 (E1) | Run |
 |---|---|---|---|---|
 | Read position after a rewind, behind the window and with the enable low | departs from the interface (rows AC, AD) | as the interface states | `behind` and `resume` pass; both fail on release 1.1's RTL | `make eco-bench`, `make eco-bench-release11` |
-| Sign-off | SIGNOFF PASS (SO11) | PASS for `melanite_btb` and `melanite_btb_eco`, release run PASS on the ECO | `melanite_btb` PASS; `melanite_btb_eco` 28 passed, record failed before its row existed, PASS with the row; release run PASS (30 passed) | SO15, SO17, SO18 |
+| Sign-off | SIGNOFF PASS (SO11) | PASS for `melanite_btb` and `melanite_btb_eco`, release run PASS on the ECO | both PASS, every project check passes, exit 0; release run PASS (30 passed) | SO20, SO18 |
 | Cells moved, added, removed | n/a | 0 moved, at most 90 added | 0, 45, 27 | SO13 |
 | Setup at SS (func, mbist), hold at FF | +61.1 ps, +14.0 ps | at least +50 ps and +10 ps, no new exception | +61.1 ps, +14.0 ps | SO13 |
 | Half-load ratio, held and random idle inputs | 55.22%, 55.97% | at most 58.0% and 60.0%, within 0.5 points of F6 | 55.41%, 56.16% | PW33, PW34 |
 | Idle ratio, held and random | 6.29%, 7.80% | at most 15%, within 0.5 points | 6.32%, 7.84% | PW33, PW34 |
 | Clock gating runs with the work rule, gate mutants | pass, 53 caught | pass on the patched RTL | pass, 53 caught, 0 missed | `make eco-bench-clock-gating`, `make eco-bench-gate-mutants` |
-| Scan shift, BIST on the final netlist, four-state reset | pass | pass on E1 (reset on the patched RTL) | 9 chains shift; gate simulation of every run, `mbist` too, passes on both netlists; reset passes | `make eco-scan-shift`, SO15 gatesim, `make eco-xcheck` |
+| Scan shift, BIST on the final netlist, four-state reset | pass | pass on E1 (reset on the patched RTL) | 9 chains shift; gate simulation of every run, `mbist` too, passes on both netlists; reset passes | `make eco-scan-shift`, SO20 gatesim, `make eco-xcheck` |
 | IR, DRC, LVS, layers, outline, cells, SLVT | as locked | the locked limits | met: IR 1.59%, 0 DRC, 29,425 cells | SO13 |
 | Views' read-back against sign-off's setup at SS | 9.7 ps below | find the cause, close it or state it | 0.1 ps below (+61.0 against +61.1 ps) | V4 |
 | CI | 16 checks, 17 minutes | also lock, design and bench of the ECO configuration, about 20 minutes | 18 of 18 in 21 min 39 s | CI5 |
@@ -73,25 +76,25 @@ record run and SO18 the release run.
 
 Figures of release 1.2 are those of E1. Figures that touch the SRAMs rest on
 their typical-only Liberty and the specification's macro power, so they are
-estimates. Bench figures come from SO15's testbench runs on the patched RTL.
+estimates. Bench figures come from SO20's testbench runs on the patched RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.1 ps (func, mbist) | SO15 |
-| Hold, fast corner | slack >= 0 | +14.0 ps in every mode | SO15 |
-| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO15 bench `workload` |
-| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO15 bench |
-| Table read to next lookup index | 1 cycle | 1 cycle | SO15 bench |
-| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.59% on the worse rail | SO15 |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 1.25 ns, setup slack >= 0 | +61.1 ps (func, mbist) | SO20 |
+| Hold, fast corner | slack >= 0 | +14.0 ps in every mode | SO20 |
+| Predictions per cycle not taken by a table write | at least 99% | 100.00% | SO20 bench `workload` |
+| Redirect to first queue entry at the east port | at most 6 cycles | 4 cycles | SO20 bench |
+| Table read to next lookup index | 1 cycle | 1 cycle | SO20 bench |
+| Static IR drop at full-load power | at most 2.4% (3% at 1.25 times) | 1.59% on the worse rail | SO20 |
 | Idle standard-cell power | at most 15% of full load | 6.32% with data inputs held while invalid, 7.84% with random values there | PW33, PW34 |
 | Half-load standard-cell power | at most 60% of full load | 55.41% held, 56.16% random | PW33, PW34 |
 | SLVT cells | at most 35% | 3.7% | E1, `make eco-cell-figures` |
-| Placed cells | at most 42,000 (locked) | 29,425 | SO15, `make eco-cell-figures` |
-| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um | SO15 |
-| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO15 routing, drc |
-| Scan chains | full scan | 9 chains, all shift | `make eco-scan-shift` in SO15 |
-| MBIST | passes in simulation on the final netlist | passes | SO15 gatesim, bench `mbist` |
-| Clock at the port registers | skew within the limit | port skew 34.0 ps at SS (limit 62.5 ps) | SO15 |
+| Placed cells | at most 42,000 (locked) | 29,425 | SO20, `make eco-cell-figures` |
+| Outline | 1.6:1, 54% starting utilization, die at most 15,850 um2 | die 158.976 x 99.360 um (15,796 um2, 1.600), core 154.656 x 95.040 um | SO20 |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router and 0 DRC violations | SO20 routing, drc |
+| Scan chains | full scan | 9 chains, all shift | `make eco-scan-shift` in SO20 |
+| MBIST | passes in simulation on the final netlist | passes | SO20 gatesim, bench `mbist` |
+| Clock at the port registers | skew within the limit | port skew 34.0 ps at SS (limit 62.5 ps) | SO20 |
 
 The design places about 29,400 cells against the specification's estimate of
 about 50,000, with the sizing parameter (`FULL_TARGET_DEPTH`, the depth of
@@ -188,12 +191,13 @@ the clock gating runs with the stage work rule and the clock gate mutants,
 synthesis, floorplan and placement with the flow's own stops, the floorplan
 and scan check, the equivalence proof of the placed netlist with the RTL,
 early sign-off on the placed DEF, the seed scan of the mixed runs in
-Verilator, and the bad case of each of the project's own checks. It passed 18 of 18 in 21 minutes 39 seconds on a clean clone of commit 767c8e5 with an empty HOME (run CI5).
+Verilator, and the bad case of each of the project's own checks. It passed 18 of 18 in 21 minutes 39 seconds on a clean clone of commit
+767c8e5 with an empty HOME (run CI5).
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
 builds everything, runs the whole sign-off of release 1.1's design as built
 and of release 1.2's ECO, and the project's own checks of each.
-(Run SO15: 101 minutes, with other runs beside it.) Other targets:
+(Run SO20: 87 minutes.) Other targets:
 
 | Target | What it does |
 |---|---|
