@@ -553,14 +553,15 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        entries that it has not read. Their lines are never probed. Seen in
        the ``half`` run (cycle 457) and in ``mixed +overlap`` with seed 29.
      - low
-     - Release 1.2 (ECO): the rewind moves the position back only when it
+     - Release 1.2 (ECO), in the RTL from release 1.3: the rewind moves the position back only when it
        lies inside the window, so a position that has fallen behind stays,
        and the prefetcher goes on from the oldest live entry. The probe check
        no longer excuses entries passed over at a restart.
      - ``behind`` (a redirect and a disagreeing override while behind, at
        the id wrap and at the count wrap), ``half``, ``mixed``
-     - passes on the patched RTL and the ECO's netlist; ``behind`` fails on
-       release 1.1's RTL (27 kept lines never probed)
+     - passes on the patched RTL and the ECO's netlist (release 1.2) and on
+       the RTL from release 1.3 on, where ``behind`` is a run of the bench;
+       ``behind`` fails on release 1.1's RTL (27 kept lines never probed)
    * - AD
      - ``prefetch_enable`` rising in the cycle after a rewind accepted while
        it was low finds the scan position at the write count from before the
@@ -568,14 +569,15 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        entry and may probe entries written while the enable was low, which
        the interface rules out.
      - low
-     - Release 1.2 (ECO): at an edge at which the enable is low, a rewind
+     - Release 1.2 (ECO), in the RTL from release 1.3: at an edge at which the enable is low, a rewind
        loads the rewind position, the first entry written after it. The
        probe check replaces the exemption around a CONTROL write by the rule
        of "Prefetch disabled", as far as the ports show it.
      - ``resume`` (a redirect and a disagreeing override in the cycle before
        the enable rises, with and without a probe offered)
-     - passes on the patched RTL and the ECO's netlist; ``resume`` fails on
-       release 1.1's RTL (lines of entries written while the enable was low
+     - passes on the patched RTL and the ECO's netlist (release 1.2) and on
+       the RTL from release 1.3 on, where ``resume`` is a run of the bench;
+       ``resume`` fails on release 1.1's RTL (lines of entries written while the enable was low
        are probed)
    * - AE
      - The instruction-cache agent of the testbench set its random

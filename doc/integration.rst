@@ -15,7 +15,9 @@ block.
 
 Release 1.2 is layout E1, an ECO of layout F6 (release 1.1, built by
 ``make`` at commit baa0d5b) that corrects the prefetcher's read position
-(`Release 1.2`_). The ECO changes 72 cells beside the prefetcher's registers
+(`Release 1.2`_), and is built from its own commit, 63fcf31. On the main line
+that correction is now in the RTL, and a layout built from it is not yet signed
+off; the notes below are those of F6 and E1. The ECO changes 72 cells beside the prefetcher's registers
 and nothing at the block's edge, so the figures of F6 hold for E1 where a
 table names F6: its views run V3, its whole sign-off run SO11 and the power
 runs PW31 and PW32. Figures of E1 name its own runs. F6 has

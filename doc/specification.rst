@@ -1335,9 +1335,12 @@ Release 1.2 ECO
 
 Release 1.2 corrects the prefetcher's read position (design review rows AC and
 AD, interface "Falling behind" and "Prefetch disabled") as an ECO on the routed
-database of release 1.1 (layout F6, commit baa0d5b). The RTL, testbench and
-model of release 1.1 stay as they are, so that ``make`` still builds F6, and the
-changes are patches in ``eco/`` that are applied to copies.
+database of release 1.1 (layout F6, commit baa0d5b). In release 1.2 the RTL,
+testbench and model of release 1.1 stayed as they were, so that ``make`` still
+built F6, and the changes were patches applied to copies. Release 1.2 is built
+from its own commit, 63fcf31. From release 1.3 on, the correction is in the RTL,
+the read position runs are in the testbench, and the ECO configuration is
+retired; this section keeps the ECO's plan as it was carried out.
 
 Logic that changes
 ------------------
@@ -1359,7 +1362,7 @@ Cells
 
 The patched RTL is synthesized with the block's script, and the inputs of the
 registers whose next state differs are rebuilt from that netlist's cells, down
-to nets that the routed netlist already carries (``scripts/eco_patch.py``). The
+to nets that the routed netlist already carries (release 1.2's patch script). The
 plan is the patch that this gives:
 
 .. list-table::

@@ -1279,14 +1279,16 @@ proved equivalent and replaced. Every
 other caught mutant fails a run of the bench itself.
 
 
-Release 1.2 test patch
-======================
+Read position runs
+==================
 
-Release 1.2's bench is this bench with ``eco/bench.patch`` applied to copies
-of the testbench and model (``make eco-sources``), and runs on the patched RTL
-and on the ECO's netlists. It adds two runs, which the ``window`` and ``ring``
+Release 1.2 added two runs to the bench, which the ``window`` and ``ring``
 runs also make after their own phases, behind a core reset, because the
-sign-off bench has at most twelve runs. It also narrows the probe check.
+sign-off bench has at most twelve runs, and narrowed the probe check. In
+release 1.2 they were a patch of copies of the testbench and model, run on
+the patched RTL and on the ECO's netlists; from release 1.3 on they are part
+of the testbench and model themselves, and ``behind`` and ``resume`` are runs
+of ``make bench``.
 
 .. list-table::
    :header-rows: 1
@@ -1313,7 +1315,7 @@ from the core cycle at which the ring port takes the CONTROL write, plus one,
 since the ring clock is eight core clocks with a fixed phase. The sign-off
 bench reaches no design state, so the probes that confirm the cases are a
 file of their own, ``tb/read_position_probes.sv``, given to the project's RTL
-runs (``make eco-bench``) and to the sign-off configuration's extra bench.
+runs (``make bench``) and to the sign-off configuration's extra bench.
 Bound to the prefetcher, the queue and the ring node, they read the
 prefetcher's ``running``, ``prefetch_enable``, ``rewind``, ``rewind_count``,
 ``oldest_count``, ``scan_offset``, ``window`` and ``pf_valid``, the queue's
@@ -1339,10 +1341,11 @@ restart after the answer, are split at one point: those before it are never
 probed and those after it must be. The ``bench: probe check`` line also
 counts the entries not considered with the enable low.
 
-On release 1.1's RTL both runs fail (``make eco-bench-release11``, first lines
-in ``runs/eco_r12.rst``), and with the narrowed check ``half`` fails at cycle
+On release 1.1's RTL both runs failed (release 1.2's ``make
+eco-bench-release11``, first lines in the ECO record of release 1.2,
+``runs/eco_r12.rst``), and with the narrowed check ``half`` fails at cycle
 457 (design review row AC) and ``mixed`` fails in 102 of 300 seed and overlap
-combinations. On the patched RTL every run passes in both simulators, with
+combinations. On the corrected RTL every run passed in both simulators, with
 the cases confirmed, and the clock gating runs with the work rule and the 53
 gate mutant cases give the same results as on release 1.1. On the
 resynthesized and routed netlists of the sign-off command's gate simulation,

@@ -387,7 +387,8 @@ package btb_ref_pkg;
   typedef enum int {RESTART_NONE, RESTART_REDIRECT, RESTART_OVERRIDE} restart_kind_t;
   typedef enum int {DECISION_OPEN, DECISION_AGREE, DECISION_DISAGREE} decision_t;
 
-  typedef enum int {PROBE_REQUIRED, PROBE_DISCARDED, PROBE_LEFT_WINDOW, PROBE_PASSED, PROBE_PREFETCH_OFF} probe_exempt_t;
+  typedef enum int {PROBE_REQUIRED, PROBE_DISCARDED, PROBE_LEFT_WINDOW, PROBE_PREFETCH_OFF, PROBE_DISABLED,
+                    PROBE_RESUMED} probe_exempt_t;
 
   // a sent entry, or a restart at which lines of discarded entries may be skipped
   typedef struct {
@@ -402,9 +403,8 @@ package btb_ref_pkg;
     probe_exempt_t exempt;
     bit            left;
     longint        left_counted;
-    bit            after_restart;
+    int            read_before_off;
     int            skip_below;
-    int            seen_before;
     bit            skip_one_more;
     bit            offer_at_second;
     bit            settled;
@@ -508,9 +508,10 @@ package btb_ref_pkg;
     bit           probe_taken_last;
     bit           probe_off;
     bit           probe_control_open;
+    bit           probe_control_rising;
+    int           probe_off_bound;
     int           probe_enable_prefix;
     longint       probe_enable_cycle;
-    longint       probe_next_cycle;
 
     int unsigned  probe_judged;
     int unsigned  probe_in_time;
@@ -518,6 +519,7 @@ package btb_ref_pkg;
     int unsigned  probe_exempt_discarded;
     int unsigned  probe_exempt_window;
     int unsigned  probe_exempt_off;
+    int unsigned  probe_disabled;
     int unsigned  probe_skipped;
     int unsigned  probe_missed;
     int           probe_margin_min;
@@ -546,6 +548,7 @@ package btb_ref_pkg;
       probe_exempt_discarded = 0;
       probe_exempt_window = 0;
       probe_exempt_off = 0;
+      probe_disabled = 0;
       probe_skipped = 0;
       probe_missed = 0;
       probe_margin_min = 1000;
@@ -573,6 +576,8 @@ package btb_ref_pkg;
       probe_clear();
       probe_off = 0;
       probe_control_open = 0;
+      probe_control_rising = 0;
+      probe_off_bound = 0;
       probe_enable_prefix = 0;
       foreach (set_change_cycle[set])
         set_change_cycle[set] = -1000000;
@@ -1541,28 +1546,47 @@ package btb_ref_pkg;
       probe_rewind_cycle = -10;
       probe_valid_last = 0;
       probe_taken_last = 0;
+      probe_off_bound = 0;
     endfunction
 
     function void probe_exempt_pending(probe_exempt_t reason);
       for (int index = probe_next; index < probe_items.size(); index++)
-        if (!probe_items[index].restart && probe_items[index].exempt == PROBE_REQUIRED)
+        if (!probe_items[index].restart && (probe_items[index].exempt == PROBE_REQUIRED
+                                            || probe_items[index].exempt == PROBE_RESUMED))
           probe_items[index].exempt = reason;
     endfunction
 
-    // The prefetcher drops what waits when prefetch_enable falls and starts from
-    // the newest entry written when it rises. The bench sees neither moment,
-    // so the whole write and, after an enable, the entries sent before the
-    // next restart (at most a queue's worth) are exempt.
+    // The bench sees neither edge at which prefetch_enable changes, only the
+    // CONTROL write and its answer. While a write that clears the enable is
+    // open, an entry may or may not be probed. Once it has been answered, an
+    // entry still waiting or sent while the enable is low is never probed, but
+    // for a line read before the fall: one of the offers made by then, or the
+    // line held behind the last of them while it is offered or was just taken.
     function void probe_control_change(bit prefetch);
       probe_control_open = 1;
-      if (!prefetch)
+      probe_control_rising = prefetch;
+      if (!prefetch && !probe_off)
         probe_exempt_pending(PROBE_PREFETCH_OFF);
     endfunction
 
+    // When the enable rises, the prefetcher starts from the first entry written
+    // at or after the last edge at which it was low. An entry sent since the
+    // write was sent may lie on either side of that entry, and so may each of
+    // the next queue's worth of entries after the answer, up to a restart that
+    // follows the answer.
     function void probe_control_done(longint cycle, bit prefetch);
       if (!prefetch) begin
-        probe_exempt_pending(PROBE_PREFETCH_OFF);
+        probe_off_bound = probe_offers.size();
+        if (probe_valid_last || (probe_offers.size() > 0 && probe_offers[probe_offers.size() - 1].taken
+                                 && probe_offers[probe_offers.size() - 1].taken_cycle >= cycle - 1))
+          probe_off_bound++;
+        for (int index = probe_next; index < probe_items.size(); index++)
+          if (!probe_items[index].restart && probe_items[index].exempt != PROBE_DISCARDED) begin
+            probe_items[index].exempt = PROBE_DISABLED;
+            probe_items[index].read_before_off = probe_off_bound;
+          end
         probe_off = 1;
+        probe_enable_prefix = 0;
       end
       else if (probe_off || probe_control_open) begin
         probe_off = 0;
@@ -1570,6 +1594,7 @@ package btb_ref_pkg;
         probe_enable_cycle = cycle;
       end
       probe_control_open = 0;
+      probe_control_rising = 0;
     endfunction
 
     // called after entry_observed, so restart still pending means the entry
@@ -1588,26 +1613,31 @@ package btb_ref_pkg;
       item.exempt = PROBE_REQUIRED;
       item.left = 0;
       item.left_counted = 0;
-      item.after_restart = 0;
+      item.read_before_off = probe_off_bound;
       item.skip_below = 0;
-      item.seen_before = 0;
       item.skip_one_more = 0;
       item.offer_at_second = 0;
       item.settled = 0;
       early = restart != RESTART_NONE;
-      if (early && !(resend_sent && id == resend_id && start == resend_start))
-        item.exempt = PROBE_DISCARDED;
-      if (probe_off || probe_control_open || probe_enable_prefix > 0) begin
-        item.exempt = PROBE_PREFETCH_OFF;
+      if ((probe_control_open && probe_control_rising) || probe_enable_prefix > 0) begin
+        item.exempt = PROBE_RESUMED;
         if (probe_enable_prefix > 0)
           probe_enable_prefix--;
       end
+      else if (probe_off) begin
+        item.exempt = PROBE_DISABLED;
+      end
+      else if (probe_control_open) begin
+        item.exempt = PROBE_PREFETCH_OFF;
+      end
+      if (early && !(resend_sent && id == resend_id && start == resend_start) && item.exempt != PROBE_DISABLED)
+        item.exempt = PROBE_DISCARDED;
       if (early && probe_latest_restart >= probe_next) begin
         probe_items.insert(probe_latest_restart, item);
         probe_latest_restart++;
       end
       else begin
-        if (early)
+        if (early && item.exempt != PROBE_DISABLED)
           item.exempt = PROBE_DISCARDED;
         probe_items.push_back(item);
       end
@@ -1627,14 +1657,10 @@ package btb_ref_pkg;
       if (restart == RESTART_NONE || restart_cycle != cycle)
         return;
       kept = path.size() > 0 ? path[path.size() - 1].send_number : -1;
-      for (int index = probe_next; index < probe_items.size(); index++) begin
-        if (probe_items[index].restart)
-          continue;
-        if (probe_items[index].number > kept && probe_items[index].exempt == PROBE_REQUIRED)
+      for (int index = probe_next; index < probe_items.size(); index++)
+        if (!probe_items[index].restart && probe_items[index].number > kept
+            && (probe_items[index].exempt == PROBE_REQUIRED || probe_items[index].exempt == PROBE_RESUMED))
           probe_items[index].exempt = PROBE_DISCARDED;
-        else
-          probe_items[index].after_restart = 1;
-      end
       item.restart = 1;
       item.line = '0;
       item.id = '0;
@@ -1646,9 +1672,8 @@ package btb_ref_pkg;
       item.exempt = PROBE_REQUIRED;
       item.left = 0;
       item.left_counted = 0;
-      item.after_restart = 0;
+      item.read_before_off = 0;
       item.skip_below = 0;
-      item.seen_before = 0;
       item.skip_one_more = 0;
       item.offer_at_second = 0;
       item.settled = 0;
@@ -1671,10 +1696,8 @@ package btb_ref_pkg;
         if (!probe_items[index].restart || probe_items[index].settled)
           continue;
         request = probe_items[index].cycle;
-        if (cycle == request + 2) begin
+        if (cycle == request + 2)
           probe_items[index].offer_at_second = valid;
-          probe_items[index].seen_before = probe_offers.size();
-        end
         if (cycle == request + 3) begin
           probe_items[index].skip_below = probe_offers.size();
           probe_items[index].settled = !probe_items[index].offer_at_second;
@@ -1722,7 +1745,6 @@ package btb_ref_pkg;
       probe_taken_last = valid && ready;
 
       probe_settle_restarts(cycle, valid);
-      probe_next_cycle = cycle;
       while (probe_next < probe_items.size() && probe_step(cycle))
         probe_next++;
     endfunction
@@ -1754,36 +1776,28 @@ package btb_ref_pkg;
       return PROBE_CYCLES_PER_ENTRY * count + PROBE_PIPELINE_CYCLES;
     endfunction
 
-    function probe_exempt_t probe_exemption(int index, int position, int limit);
-      if (probe_items[index].exempt != PROBE_REQUIRED)
+    // exemption of an entry that the prefetcher considers
+    function probe_exempt_t probe_exemption(int index, int limit);
+      if (probe_items[index].exempt != PROBE_REQUIRED && probe_items[index].exempt != PROBE_RESUMED)
         return probe_items[index].exempt;
       if (probe_items[index].left && probe_items[index].left_counted - probe_items[index].counted <= limit)
         return PROBE_LEFT_WINDOW;
-      if (probe_items[index].after_restart && probe_behind(index, position))
-        return PROBE_PASSED;
       return PROBE_REQUIRED;
     endfunction
 
-    // A restart that finds the prefetcher behind the live window moves it to
-    // the first entry written after the rewind. It was not behind when a line
-    // loaded before the rewind came from the oldest live entry or a later one.
-    function bit probe_behind(int index, int position);
-      for (int other = index + 1; other < probe_items.size(); other++) begin
-        int seen;
-        int last;
-        if (!probe_items[other].restart || probe_next_cycle < probe_items[other].cycle + 2)
-          continue;
-        seen = probe_items[other].seen_before;
-        if (seen > position)
-          continue;
-        if (seen == 0)
-          return 1;
-        last = probe_offers[seen - 1].item;
-        if (last >= probe_items.size() || probe_items[last].restart
-            || probe_items[last].number < probe_items[other].oldest_number)
-          return 1;
-      end
-      return 0;
+    // A state is a position in probe_offers, with a flag that is set once an
+    // entry sent after an enable was sent has been considered. Entries before
+    // that point in such a run were written while the enable was low.
+    function int probe_state(int position, bit considering);
+      return position | (int'(considering) << 30);
+    endfunction
+
+    function int probe_position(int state);
+      return state & ((1 << 30) - 1);
+    endfunction
+
+    function bit probe_considering(int state);
+      return state[30];
     endfunction
 
     function void probe_skip(int from, int to, bit count);
@@ -1795,11 +1809,18 @@ package btb_ref_pkg;
       end
     endfunction
 
-    function void probe_keep(ref int states [$], input int position);
+    function void probe_keep(ref int states [$], input int state);
       foreach (states[index])
-        if (states[index] == position)
+        if (states[index] == state)
           return;
-      states.push_back(position);
+      states.push_back(state);
+    endfunction
+
+    // an entry that the prefetcher does not consider may still match a line
+    // read before the enable fell
+    function bit probe_read_before_off(int position, probe_item_t item);
+      return position < item.read_before_off && position < probe_offers.size()
+             && probe_offers[position].taken && probe_offers[position].line == item.line;
     endfunction
 
     // judge the next item in every state, or wait
@@ -1808,6 +1829,7 @@ package btb_ref_pkg;
       int            next_states [$];
       bit            probed;
       bit            filtered;
+      bit            disabled;
       probe_exempt_t exempt;
       int            margin;
       string         reason;
@@ -1820,17 +1842,19 @@ package btb_ref_pkg;
           return 0;
         foreach (probe_states[index]) begin
           int position;
-          position = probe_states[index];
+          bit considering;
+          position = probe_position(probe_states[index]);
+          considering = probe_considering(probe_states[index]);
           if (position < item.skip_below) begin
             probe_skip(position, item.skip_below, index == 0);
-            probe_keep(next_states, item.skip_below);
+            probe_keep(next_states, probe_state(item.skip_below, considering));
           end
           else begin
-            probe_keep(next_states, position);
+            probe_keep(next_states, probe_states[index]);
           end
           if (item.skip_one_more && position <= item.skip_below) begin
             probe_skip(item.skip_below, item.skip_below + 1, 0);
-            probe_keep(next_states, item.skip_below + 1);
+            probe_keep(next_states, probe_state(item.skip_below + 1, considering));
           end
         end
         probe_states = next_states;
@@ -1841,34 +1865,60 @@ package btb_ref_pkg;
       foreach (probe_states[index]) begin
         int position;
         int limit;
-        position = probe_states[index];
+        position = probe_position(probe_states[index]);
         limit = probe_limit(probe_next, position);
+        if (item.exempt == PROBE_DISABLED && position >= item.read_before_off)
+          continue;
         if (probe_filter_holds(position, item.line))
           continue;
         if (position < probe_offers.size() && (probe_offers[position].taken || probe_offers[position].line != item.line))
           continue;
         if (probe_counted - item.counted > limit)
           continue;
-        if (probe_exemption(probe_next, position, limit) != PROBE_REQUIRED && cycle > item.cycle + PROBE_EXEMPT_WAIT)
+        if (probe_exemption(probe_next, limit) != PROBE_REQUIRED && cycle > item.cycle + PROBE_EXEMPT_WAIT)
           continue;
         return 0;
       end
 
       probed = 0;
       filtered = 0;
+      disabled = 0;
       exempt = PROBE_REQUIRED;
       margin = 1 << 30;
       reason = "";
       foreach (probe_states[index]) begin
         int            position;
+        bit            considering;
         int            limit;
         probe_exempt_t state_exempt;
-        position = probe_states[index];
+        position = probe_position(probe_states[index]);
+        considering = probe_considering(probe_states[index]);
         limit = probe_limit(probe_next, position);
-        state_exempt = probe_exemption(probe_next, position, limit);
+
+        // not considered: written while the enable was low, or waiting when it fell
+        if (item.exempt == PROBE_DISABLED || (item.exempt == PROBE_RESUMED && !considering)) begin
+          disabled = 1;
+          considering = 0;
+          if (probe_read_before_off(position, item)) begin
+            probed = 1;
+            if (probe_offers[position].item > probe_next)
+              probe_offers[position].item = probe_next;
+            probe_keep(next_states, probe_state(position + 1, considering));
+          end
+          probe_keep(next_states, probe_state(position, considering));
+          if (item.exempt == PROBE_DISABLED)
+            continue;
+        end
+
+        // considered
+        if (item.exempt == PROBE_RESUMED)
+          considering = 1;
+        else if (item.exempt == PROBE_REQUIRED)
+          considering = 0;
+        state_exempt = probe_exemption(probe_next, limit);
         if (probe_filter_holds(position, item.line)) begin
           filtered = 1;
-          probe_keep(next_states, position);
+          probe_keep(next_states, probe_state(position, considering));
           continue;
         end
         if (position < probe_offers.size() && probe_offers[position].taken && probe_offers[position].line == item.line) begin
@@ -1880,7 +1930,7 @@ package btb_ref_pkg;
               margin = limit - used;
             if (probe_offers[position].item > probe_next)
               probe_offers[position].item = probe_next;
-            probe_keep(next_states, position + 1);
+            probe_keep(next_states, probe_state(position + 1, considering));
           end
           else if (reason == "") begin
             reason = $sformatf("taken at cycle %0d, %0d counted cycles after the send, limit %0d",
@@ -1896,7 +1946,7 @@ package btb_ref_pkg;
         end
         if (state_exempt != PROBE_REQUIRED) begin
           exempt = state_exempt;
-          probe_keep(next_states, position);
+          probe_keep(next_states, probe_state(position, considering));
         end
       end
 
@@ -1913,11 +1963,14 @@ package btb_ref_pkg;
       else if (exempt == PROBE_DISCARDED) begin
         probe_exempt_discarded++;
       end
-      else if (exempt == PROBE_LEFT_WINDOW || exempt == PROBE_PASSED) begin
+      else if (exempt == PROBE_LEFT_WINDOW) begin
         probe_exempt_window++;
       end
       else if (exempt == PROBE_PREFETCH_OFF) begin
         probe_exempt_off++;
+      end
+      else if (disabled) begin
+        probe_disabled++;
       end
       if (next_states.size() == 0) begin
         probe_missed++;
@@ -1929,9 +1982,9 @@ package btb_ref_pkg;
     endfunction
 
     function void probe_report();
-      $display("bench: probe check judged %0d sent entries: %0d probed in time, %0d among the last 16 probes, exempt %0d discarded, %0d past the live window, %0d around a prefetch change; %0d missed; %0d probes of discarded entries passed over; least margin %0d cycles",
+      $display("bench: probe check judged %0d sent entries: %0d probed in time, %0d among the last 16 probes, exempt %0d discarded, %0d past the live window, %0d during a write that clears prefetch_enable; %0d not considered with the enable low; %0d missed; %0d probes of discarded entries passed over; least margin %0d cycles",
                probe_judged, probe_in_time, probe_filtered, probe_exempt_discarded, probe_exempt_window, probe_exempt_off,
-               probe_missed, probe_skipped, probe_margin_min);
+               probe_disabled, probe_missed, probe_skipped, probe_margin_min);
     endfunction
   endclass
 

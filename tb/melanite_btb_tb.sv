@@ -8,6 +8,29 @@ package btb_clock_watch_pkg;
   string faults [$];
 endpackage
 
+// The runs behind and resume, which the window and ring runs also make, time
+// their requests from the ports alone. Where the probes of
+// read_position_probes.sv are bound, they read the prefetcher's rewind, read
+// offset, window and enable, the queue's request and send count, and the first
+// stage of the CONTROL write's request synchronizer; the runs then check the
+// ports' timing against them and fail when a case was not reached. Without
+// them, as in a netlist, bound stays low and the cases follow from the same
+// stimulus.
+package btb_read_position_pkg;
+  bit       bound;
+  bit       running;
+  bit       enabled;
+  bit       rewind;
+  bit       behind;
+  bit       offered;
+  bit [6:0] rewind_count;
+  bit [6:0] oldest_count;
+  bit       redirect;
+  bit       override_accept;
+  bit [6:0] send_count;
+  bit       control_due;
+endpackage
+
 module melanite_btb_tb;
 
   import btb_ref_pkg::*;
@@ -31,6 +54,13 @@ module melanite_btb_tb;
   localparam bit [11:0] TAG_FILL = 12'h300;
   localparam bit [11:0] TAG_PARK = 12'h800;
   localparam bit [11:0] TAG_FAR = 12'h0f0;
+  localparam bit [11:0] TAG_CHAIN = 12'h9c0;
+  localparam int CHAIN_BLOCKS = 128;
+
+  // The request synchronizer's first stage rises at the first core edge after
+  // the ring port takes a write for the node. The ring clock is eight core
+  // clocks with a fixed phase, so the count holds for every write.
+  localparam int CONTROL_DUE_CYCLES = 1;
 
   // clocks
 
@@ -256,6 +286,9 @@ module melanite_btb_tb;
   int unsigned  entries_in_window;
   bit           watch_progress;
 
+  // the queue's send count after the last entry sent
+  bit [6:0]     sent_count;
+
   // probe receiver
   int           probe_ready_mode;
   int unsigned  probes_seen;
@@ -275,6 +308,7 @@ module melanite_btb_tb;
   bit           xcheck_armed;
   longint       ready_rise_cycle;
   longint       core_reset_change_ring_cycle;
+  longint       node_write_cycle;
 
   // inputs change half a cycle after the edge that decided them. Flops behind
   // the design's clock gates see the gated edge a little later than clk, and
@@ -427,6 +461,7 @@ module melanite_btb_tb;
     end
     else if (fq_valid === 1'b1 && !core_in_reset) begin
       int held_view;
+      sent_count = queue_count();
       held_view = credits_held_view();
       if (trace)
         $display("trace %0d: entry id %0d start %h end %0d taken %0d, credits %0d, fetch holds %0d",
@@ -540,6 +575,8 @@ module melanite_btb_tb;
     end
 
     // fetch passes the oldest entry on to the back end and the predictor
+    if (core_in_reset || in_mbist)
+      sent_count = '0;
     if (core_in_reset) begin
       fetch_buffer.delete();
       received.delete();
@@ -705,6 +742,8 @@ module melanite_btb_tb;
       taken = ring_send_queue.pop_front();
       taken.taken_cycle = ring_cycle;
       taken.core_reset_at_take = core_in_reset;
+      if (taken.write && taken.addr[15:9] == NODE_ID)
+        node_write_cycle = cycle;
       ring_flight.push_back(taken);
     end
 
@@ -729,6 +768,63 @@ module melanite_btb_tb;
       default: ring_out_ready <= 1'($urandom);
     endcase
   end
+
+  // cases of the prefetcher's read position, with the cycle before the edge that took the rewind
+  longint behind_cases [string];
+  longint resume_cases [string];
+  bit     rewind_disabled;
+  string  rewind_case;
+
+  function string rewind_kind();
+    if (btb_read_position_pkg::redirect)
+      return "redirect";
+    if (btb_read_position_pkg::override_accept)
+      return "override";
+    return "corrected entry";
+  endfunction
+
+  always @(negedge clk) begin : read_position_cases
+    bit [6:0] last_kept;
+    string    name;
+    string    offer;
+    if (rewind_disabled && btb_read_position_pkg::enabled && !resume_cases.exists(rewind_case))
+      resume_cases[rewind_case] = cycle;
+    rewind_disabled = 0;
+    if (btb_read_position_pkg::running && btb_read_position_pkg::rewind) begin
+      if (!btb_read_position_pkg::enabled) begin
+        rewind_disabled = 1;
+        offer = "no probe";
+        if (btb_read_position_pkg::offered)
+          offer = "a probe";
+        rewind_case = {rewind_kind(), " with ", offer, " offered"};
+      end
+      else if (btb_read_position_pkg::behind) begin
+        last_kept = btb_read_position_pkg::rewind_count - 7'd1;
+        if (last_kept < btb_read_position_pkg::oldest_count)
+          name = {rewind_kind(), " across the count wrap"};
+        else if (last_kept[5:0] < btb_read_position_pkg::oldest_count[5:0])
+          name = {rewind_kind(), " across the id wrap"};
+        else
+          name = {rewind_kind(), " within the ids"};
+        if (!behind_cases.exists(name))
+          behind_cases[name] = cycle;
+      end
+    end
+  end
+
+  // each case once, with the edge that took the rewind
+  task automatic require_cases(longint reached [string], string wanted [$], string what);
+    if (!btb_read_position_pkg::bound) begin
+      $display("bench: read position probes not bound; the cases follow from the stimulus, which the RTL run confirmed");
+      return;
+    end
+    foreach (wanted[index]) begin
+      if (reached.exists(wanted[index]))
+        $display("bench: %s, %s, rewind at edge %0d", what, wanted[index], reached[wanted[index]] + 1);
+      else
+        error($sformatf("case not reached: %s, %s", what, wanted[index]));
+    end
+  endtask
 
   // sequencer helpers
 
@@ -2340,6 +2436,199 @@ module melanite_btb_tb;
     watch(0);
   endtask
 
+  // 128 blocks that each leave at slot 7 for the next, every block in a line
+  // of its own, so that the prefetcher has a line to offer for every entry
+  function address_t chain_block(int step);
+    int position;
+    position = step % CHAIN_BLOCKS;
+    return code_address(TAG_CHAIN + 12'(position / 32), 8 * (position % 32) + 1 + position / 32, 0);
+  endfunction
+
+  task automatic install_line_chain();
+    for (int step = 0; step < CHAIN_BLOCKS; step++)
+      install(chain_block(step) | 46'd7, chain_block(step + 1), KIND_JUMP);
+  endtask
+
+  // The queue's send count between two edges, from the entries on the east
+  // port. An entry shown there has advanced it already. A restart moves it at
+  // the next entry sent, whose id lies within 32 of the count.
+  function bit [6:0] queue_count();
+    bit [6:0] entry;
+    if (fq_valid !== 1'b1 || core_in_reset || in_mbist)
+      return sent_count;
+    entry = sent_count + 7'(signed'(6'(fq_id - sent_count[5:0])));
+    return entry + 7'd1;
+  endfunction
+
+  // the send count times a request to the window's position
+  task automatic wait_send_count(bit [6:0] count);
+    for (int waited = 0; queue_count() != count; waited++) begin
+      if (waited > 1000) begin
+        error($sformatf("queue count %0d not reached", count));
+        return;
+      end
+      if (btb_read_position_pkg::bound && btb_read_position_pkg::send_count == count)
+        error($sformatf("queue count %0d reached at cycle %0d, ahead of the east port's count", count, cycle));
+      @(negedge clk);
+    end
+    if (btb_read_position_pkg::bound && btb_read_position_pkg::send_count != count)
+      error($sformatf("queue count %0d at the east port, %0d in the queue", count, btb_read_position_pkg::send_count));
+  endtask
+
+  function int received_position(bit [5:0] id);
+    for (int index = received.size() - 1; index >= 0; index--)
+      if (received[index].id == id)
+        return index;
+    return -1;
+  endfunction
+
+  // A redirect or override taken while the prefetcher is behind the window.
+  // The probe link is held until the entry at the read position has left the
+  // window, and the request names the entry two counts past count 64 or 128,
+  // so that the kept entries lie on both sides of a wrap of the ids, or of the
+  // ids and the counts. Fetch then stops, so that no kept entry leaves the
+  // window before it is probed.
+  task automatic run_behind(bit fresh = 1);
+    string wanted [$];
+
+    // after another run, a core reset in place of the power-up
+    if (fresh)
+      power_up();
+    else
+      hold_reset_cycles(8);
+    first_redirect(park_address(), 6'd7);
+    fetch_mode = 1;
+    install_line_chain();
+    settle();
+
+    for (int trial = 0; trial < 4; trial++) begin
+      string       request;
+      bit          override;
+      int          wrap;
+      int          position;
+      bit [5:0]    named;
+      int unsigned errors_before;
+      override = trial % 2;
+      request = override ? "override" : "redirect";
+      wrap = trial < 2 ? 64 : 128;
+      fetch_mode = 1;
+      probe_ready_mode = 1;
+      restart_at(chain_block(32 * trial + 5));
+      errors_before = bench_errors + board.errors;
+      wait_cycles(80);
+      wait_send_count(7'(wrap - 48));
+      probe_ready_mode = 0;
+      wait_send_count(7'(wrap + 6));
+      named = 6'(wrap + 2);
+      position = received_position(named);
+      if (position < 0) begin
+        error($sformatf("behind trial %0d: id %0d not received", trial, named));
+        continue;
+      end
+      if (override)
+        override_queue.push_back('{id: named, slot: 3'd7, taken: 1'b0});
+      else
+        redirect_queue.push_back('{id: named, target: park_address() + 46'(trial * 4096)});
+      wait_redirects();
+      fetch_mode = 0;
+      wait_cycles(4);
+      probe_ready_mode = 1;
+      wait_cycles(160);
+      $display("bench: behind trial %0d, %s across count %0d: %0d errors", trial, request, wrap,
+               bench_errors + board.errors - errors_before);
+    end
+    fetch_mode = 1;
+    restart_at(chain_block(0));
+    wait_cycles(100);
+
+    wanted = '{"redirect across the id wrap", "override across the id wrap",
+               "redirect across the count wrap", "override across the count wrap"};
+    require_cases(behind_cases, wanted, "restart with the prefetcher behind the window");
+  endtask
+
+  // prefetch_enable rises in the cycle after a redirect or an override taken
+  // while it was low. The live entries were all written while it was low, each
+  // in a line of its own. The ports do not give the edge of the change, so the
+  // request is timed from the edge at which the ring port took the CONTROL
+  // write, which the request synchronizer confirms where it is bound.
+  task automatic run_resume(bit fresh = 1);
+    string wanted [$];
+
+    // after another run, a core reset in place of the power-up
+    if (fresh)
+      power_up();
+    else
+      hold_reset_cycles(8);
+    first_redirect(park_address(), 6'd9);
+    fetch_mode = 1;
+    install_line_chain();
+    settle();
+
+    for (int trial = 0; trial < 4; trial++) begin
+      string       request;
+      string       offer;
+      bit          override;
+      bit          offered;
+      int unsigned errors_before;
+      override = trial % 2;
+      offered = trial >= 2;
+      request = override ? "override" : "redirect";
+      offer = "no probe";
+      if (offered)
+        offer = "a probe";
+      fetch_mode = 1;
+      probe_ready_mode = 1;
+      restart_at(chain_block(32 * trial + 9));
+      errors_before = bench_errors + board.errors;
+      wait_cycles(60);
+
+      // an offer that waits on the probe link through the fall and the rise
+      if (offered)
+        probe_ready_mode = 0;
+      set_control(1'b1, 1'b0);
+      wait_cycles(60);
+      fetch_mode = 0;
+      wait_cycles(30);
+
+      node_write_cycle = -1;
+      fork
+        set_control(1'b1, 1'b1);
+        begin
+          bit [5:0] named;
+          for (int waited = 0; node_write_cycle < 0; waited++) begin
+            if (waited > 400) begin
+              error($sformatf("resume trial %0d: the ring port never took the CONTROL write", trial));
+              break;
+            end
+            @(negedge clk);
+          end
+          while (cycle < node_write_cycle + CONTROL_DUE_CYCLES)
+            @(negedge clk);
+          if (btb_read_position_pkg::bound && !btb_read_position_pkg::control_due)
+            error($sformatf("resume trial %0d: the CONTROL write is not due %0d cycles after the ring port took it",
+                            trial, CONTROL_DUE_CYCLES));
+          named = received[received.size() - 3].id;
+          if (override)
+            override_queue.push_back('{id: named, slot: 3'd7, taken: 1'b0});
+          else
+            redirect_queue.push_back('{id: named, target: park_address() + 46'(trial * 4096 + 2048)});
+          wait_redirects();
+        end
+      join
+      probe_ready_mode = 1;
+      fetch_mode = 1;
+
+      // a queue's worth of entries, after which every entry is required
+      wait_cycles(250);
+      $display("bench: resume trial %0d, %s with %s offered: %0d errors", trial, request, offer,
+               bench_errors + board.errors - errors_before);
+    end
+
+    wanted = '{"redirect with no probe offered", "override with no probe offered",
+               "redirect with a probe offered", "override with a probe offered"};
+    require_cases(resume_cases, wanted, "enable rising after a rewind taken while it was low");
+  endtask
+
   task automatic run_xcheck();
     power_up();
     first_redirect(park_address(), 6'd3);
@@ -2477,9 +2766,17 @@ module melanite_btb_tb;
       "update": run_update();
       "reset": run_reset();
       "mbist": run_mbist();
-      "ring": run_ring();
-      "window": run_window();
+      "ring": begin
+        run_ring();
+        run_resume(0);
+      end
+      "window": begin
+        run_window();
+        run_behind(0);
+      end
       "mixed": run_mixed();
+      "behind": run_behind();
+      "resume": run_resume();
       "xcheck": run_xcheck();
       default: error($sformatf("unknown test %s", test_name));
     endcase

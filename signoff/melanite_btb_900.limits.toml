@@ -1,5 +1,7 @@
-# Melanite-BTB block limits, from the Melanite-BTB Block Implementation Specification, for the
-# configuration of an ECO on a frozen release: the same limits as the block's own
+# Melanite-BTB block limits at the 900 MHz speed grade, from the Melanite-BTB Block Implementation Specification.
+# The core clock is one eighth of the DDR transfer rate in the chip's clock plan, here DDR5-7200. Every port
+# budget keeps its share of the core clock period, because the back end and fetch run on the same clock;
+# the ring and scan shift clocks, the uncertainties, the outline and every other limit are the specification's.
 
 kind = "block"
 kit = "asap7"
@@ -15,13 +17,13 @@ ir_drop_pct = 2.4
 
 [timing]
 # longest bound on a clock-domain crossing or an asynchronous input: one core clock period
-max_delay_ns = 1.25
+max_delay_ns = 1.111
 
-# clocks: core 800 MHz, ring 100 MHz asynchronous, scan shift 100 MHz on both clock ports
+# clocks: core 900 MHz, ring 100 MHz asynchronous, scan shift 100 MHz on both clock ports
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 1.25
+period_ns = 1.111
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -36,45 +38,45 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# west edge, from the back end
+# west edge, from the back end: 600, 500 and 550 ps of 1.25 ns scaled to 1.111 ns, rounded up
 [[timing.port]]
 name = "redir_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.534]
+output_ns = [0.0, 0.534]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "upd_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ovr_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
+input_ns = [0.0, 0.489]
+output_ns = [0.0, 0.489]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# east edge, to fetch and the instruction cache
+# east edge, to fetch and the instruction cache: 450 and 550 ps of 1.25 ns scaled to 1.111 ns, rounded up
 [[timing.port]]
 name = "fq_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.550]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.489]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "pf_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -121,10 +123,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# SRAM power for IR analysis, each macro enabled every cycle at full load
-macro_mw.fakeram7_256x32 = 4.0
-macro_mw.fakeram_256x64 = 6.0
-macro_mw.fakeregfile_64x64 = 6.0
+# SRAM power for IR analysis, each macro enabled every cycle at full load: the specification's 4 and 6 mW
+# at 800 MHz, scaled to 900 MHz
+macro_mw.fakeram7_256x32 = 4.5
+macro_mw.fakeram_256x64 = 6.75
+macro_mw.fakeregfile_64x64 = 6.75
 
 # one prediction per cycle not taken by a table write, from the full-load run's FIGURE prediction_rate_pct
 [[goal]]

@@ -10,46 +10,23 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![layout F6: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
 
-This is release 1.2, a functional ECO of release 1.1. It corrects the two
+This is the main line after release 1.2. Release 1.2 corrected the two
 faults of the prefetcher's read position that release 1.1 left open (design
-review rows AC and AD) on release 1.1's routed database, as a block owner
-does after tape-in. A redirect or override accepted while the prefetcher is
-behind the live window no longer passes over the live entries it has not
-read, and when `prefetch_enable` rises in the cycle after a rewind accepted
-while it was low, no entry written while it was low is probed. Every other
-port behaves as in release 1.1.
+review rows AC and AD) as a functional ECO on release 1.1's routed database:
+a redirect or override accepted while the prefetcher is behind the live
+window no longer passes over the live entries it has not read, and when
+`prefetch_enable` rises in the cycle after a rewind accepted while it was
+low, no entry written while it was low is probed.
 
-The RTL, constraints and flow of release 1.1 stay as they are, so `make`
-still builds release 1.1's layout F6 with the same routed DEF and netlist.
-The fix is a patch of two lines of `btb_prefetch` in `eco/rtl.patch`, the
-test is a patch of copies of the testbench and model in `eco/bench.patch`
-with two new runs (`behind`, `resume`) that fail on release 1.1's RTL, and
-the ECO is `eco/eco.tcl` on F6's final database (layout E1). It adds 45
-cells and removes 27 in the free sites beside the prefetcher's read-position
-registers, moves no other cell and routes the 111 nets whose pins changed
-again (`runs/eco_r12.rst`). The sign-off configuration
-`signoff/melanite_btb_eco.toml` proves E1's netlist against the patched RTL
-resynthesized and keeps ports, pins, outline, clock tree and placement of F6.
-
-The hand-off views are now extracted as the sign-off command extracts its
-parasitics, so their read-back matches its setup at SS within 0.1 ps, where
-release 1.1's were 9.7 ps pessimistic (`runs/views.rst`, V4).
-
-Figures come from the content of commit 7b639d0, whose design, flow and
-checks are those of the later commits (they change records and documents and
-drop an unused line of the ECO script, after which it gives the same DEF and
-netlist). `make signoff` in a new clone of it with an empty build folder and
-an empty HOME (SO20, 87 minutes) rebuilt F6 and E1 bit for bit, ended SIGNOFF
-PASS for `melanite_btb` (F6 as built, 28 passed) and for `melanite_btb_eco`
-(29 passed), passed every project check of both, and exited 0. The release
-run on the ECO configuration (SO18) ended SIGNOFF PASS with 30 checks
-passed. The first such run, SO15 on commit 767c8e5, failed only the ECO
-configuration's record, which no run had written yet (SO17 wrote it), and
-the random-input power run, now outside the checks (`runs/eco_r12.rst`).
-Release 1.1
-is built from its own commit, 808d15c (layout F6, commit
-baa0d5b, whose RTL and layout are those that `make` builds here), and
-release 1.0.1 from 5879578.
+That correction is now in the RTL (`btb_prefetch`), and its two runs,
+`behind` and `resume`, are runs of the testbench; `runs/eco_r12.rst` keeps
+the record that both failed on release 1.1's RTL. The ECO configuration is
+retired from the main line. Release 1.2 (layout E1) is built from its own
+commit, 63fcf31, whose figures come from the content of commit 7b639d0 (run
+SO20: SIGNOFF PASS for F6 and for E1 in a new clone). Release 1.1 is built
+from its own commit, 808d15c (layout F6, commit baa0d5b), and release 1.0.1
+from 5879578. The tables below are release 1.2's, on E1; a layout built by
+`make` from this commit has not been signed off.
 
 ## Targets of release 1.2
 
@@ -185,8 +162,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, and its lock, design and bench checks of the ECO configuration, the
-new runs on release 1.1's RTL (which must fail), the four-state reset check,
+checks, the four-state reset check,
 the clock gating runs with the stage work rule and the clock gate mutants,
 synthesis, floorplan and placement with the flow's own stops, the floorplan
 and scan check, the equivalence proof of the placed netlist with the RTL,
@@ -195,21 +171,14 @@ Verilator, and the bad case of each of the project's own checks. It passed 18 of
 767c8e5 with an empty HOME (run CI5).
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
-builds everything, runs the whole sign-off of release 1.1's design as built
-and of release 1.2's ECO, and the project's own checks of each.
-(Run SO20: 87 minutes.) Other targets:
+builds everything, runs the whole sign-off and the project's own checks.
+Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | release 1.1's netlist, layout, GDS, views and pictures, and release 1.2's ECO with its GDS, views and pictures |
-| `make signoff` | all of the above, the whole sign-off of both configurations and the project's own checks of each |
-| `make signoff-release` | the sign-off command's release run on the ECO configuration |
-| `make eco-sources` | copies of the RTL, testbench and model with `eco/rtl.patch` and `eco/bench.patch` applied, in `build/eco/src` |
-| `make eco-bench`, `make eco-bench-release11` | the bench on the patched copies, with `behind` and `resume`; those two runs on release 1.1's RTL, which must fail |
-| `make eco-synth`, `make eco-patch` | synthesis of the patched RTL; the patch from it and F6's routed netlist (`scripts/eco_patch.py`) |
-| `make eco-gds`, `make eco-views`, `make eco-route-picture` | the ECO on F6's final database, its GDS, DEF and netlist; its views; its pictures (`build/eco/route`) |
-| `make eco-layout-checks` | equivalence with the patched RTL, the ECO's margin self-test, clock report, cell figures, scan shift, power ratios with held idle inputs, views check, clock gating runs, gate mutants, four-state reset, and the new runs on release 1.1's RTL |
-| `make eco-power-ratios-random` | release 1.2's power ratios with random idle inputs, a figure outside the checks |
+| `make` | the netlist, layout, GDS, views and pictures |
+| `make signoff` | all of the above, the whole sign-off and the project's own checks |
+| `make signoff-release` | the sign-off command's release run |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make bench-clock-gating` | the idle, half, full-load and update runs with the clock gate, macro clock, way enable and isolation monitors, and each gate's open fraction |
 | `make bench-gate-mutants` | each clock gate's enable held open or cut short, and bad cases of the monitors' counts and way enable rule, which the monitors or the bench must catch |
@@ -217,7 +186,7 @@ and of release 1.2's ECO, and the project's own checks of each.
 | `make model` | the Murphi models of the east link (outside CI, about six minutes) |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC for each mode under `build/route/views/` |
 | `make views-check`, `make views-figures` | the views compared with the routed database; pin, strap and clock figures for integration |
-| `make eco` | a timing ECO round on release 1.1's routed database after the final stage (the routed hold repair runs in the detailed-route stage itself) |
+| `make eco` | a timing ECO round on the routed database after the final stage (the routed hold repair runs in the detailed-route stage itself) |
 | `make power-ratios` | idle and half-load standard-cell power, by clock branch and cell kind against the budget (`POWER_INPUTS=random` for random idle inputs) |
 | `make power-figures`, `make power-runs` | power of the three workloads with the macro estimate; every bench run's power against the full-load run |
 | `make clock-report` | clock insertion and skew at the registers, port registers and macros |
@@ -251,5 +220,4 @@ installs.
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs, run records, layout pictures, recorded sign-off figures |
 | `tests/` | the project's own test inputs and bad cases |
-| `eco/` | release 1.2: the RTL and test patches, the ECO script, its picture script and the ECO configuration's design file |
 | `tools/` | everything that names a particular tool |
