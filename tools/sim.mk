@@ -1,4 +1,4 @@
-BENCH_RUNS := workload idle half redirect override update reset mbist ring window mixed
+BENCH_RUNS := workload idle half redirect override update reset mbist ring window behind resume mixed
 BENCH_TOP := melanite_btb_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD := +period_ns=1.25
@@ -9,7 +9,7 @@ BENCH_THREADS ?= 2
 BENCH_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_SOURCES := sim/btb_macro_fault_pkg.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv sim/AND2x2_ASAP7_75t_R.sv \
   $(BENCH_WORK)/macros/fakeram7_256x32.v $(BENCH_WORK)/macros/fakeram_256x64.v \
-  $(BENCH_RTL) model/btb_ref_pkg.sv tb/melanite_btb_tb.sv
+  $(BENCH_RTL) model/btb_ref_pkg.sv tb/melanite_btb_tb.sv tb/read_position_probes.sv
 
 VERILATOR_BENCH := $(BENCH_WORK)/verilator/V$(BENCH_TOP)
 
