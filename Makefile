@@ -5,7 +5,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_CONFIG := signoff/melanite_btb.toml
+SIGNOFF_900_CONFIG := signoff/melanite_btb_900.toml
 SIGNOFF_JOBS ?= 4
+
+# Layout F7 is closed at the 900 MHz grade and signed off at both grades.
+export SPEED_GRADE ?= 900
 
 include tools/sim.mk
 include tools/synth.mk
@@ -17,7 +21,7 @@ include mk/figures.mk
 include mk/scan.mk
 include mk/power.mk
 
-.PHONY: all test ci signoff signoff-function signoff-early signoff-release layout-checks
+.PHONY: all test ci signoff signoff-function signoff-function-900 signoff-early signoff-release layout-checks
 
 # every result from the committed files: the netlist, layout, GDS and views
 all: gds views layout-picture route-picture
@@ -26,27 +30,39 @@ all: gds views layout-picture route-picture
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# constraints and taps of the placed design in every mode and corner
+# the 900 MHz configuration's lock and design file
+signoff-function-900:
+	signoff run $(SIGNOFF_900_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/function_900
+
+# constraints and taps of the placed design in every mode and corner, at both grades
 signoff-early: placed
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early || status=1; \
+	signoff run $(SIGNOFF_900_CONFIG) --early build/flow/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early_900 || status=1; \
+	exit $$status
 
 # the project's own checks of the routed design
 layout-checks: clock-report clock-report-selftest cell-figures cell-figures-selftest scan-shift scan-shift-selftest \
   power-ratios power-ratios-selftest power-budget-selftest views-check views-check-selftest
 
-# the whole sign-off and the project's own checks, each run whatever the others give
+# the whole sign-off at both grades and the project's own checks, each run whatever the
+# others give
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb || status=1; \
+	signoff run $(SIGNOFF_900_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb_900 || status=1; \
 	$(MAKE) -k layout-checks xcheck xcheck-selftest || status=1; \
 	exit $$status
 
-# the release bars
+# the release bars at both grades
 signoff-release: gds views
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release || status=1; \
+	signoff run $(SIGNOFF_900_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_900 || status=1; \
+	exit $$status
 
 # the test command of the README, as CI runs it
-CI_STEPS := signoff-function xcheck xcheck-selftest bench-verdict-selftest bench-clock-gating bench-gate-mutants bench-seeds bench-seeds-selftest synth placed check-constraints-selftest \
+CI_STEPS := signoff-function signoff-function-900 xcheck xcheck-selftest bench-verdict-selftest bench-clock-gating bench-gate-mutants bench-seeds bench-seeds-selftest synth placed check-constraints-selftest \
   check-floorplan check-floorplan-selftest equivalence equivalence-selftest signoff-early
 
 test ci:

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grades.sdc]
 
 # Every flop takes its scan input in this mode.
 set_case_analysis 1 [get_ports scan_en]
@@ -64,19 +65,19 @@ set_output_delay {*}$core -min 0 $core_outputs
 set_input_delay {*}$core 0 [get_ports {rst_n bist_start mbist_mode}]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # Each enters a two-stage synchronizer, so only its wire to the first stage is bounded.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n bist_start mbist_mode}]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n bist_start mbist_mode}]
 # Hold has no meaning for an input that is sampled asynchronously.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n bist_start mbist_mode}]
 
 # memory BIST status
 # bist_done and bist_fail hold still from the end of a test to the next start and are read asynchronously, so only their wire is bounded.
-set_max_delay 1250 -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
 
 # crossings between clk and ring_clk
 # Every flop loads its scan input during shift, so the crossings carry no data and keep the functional bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound holds from the ring domain into the core domain.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The crossings carry no data during shift and are asynchronous in operation, so hold across them is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same holds in the other direction.

@@ -27,5 +27,4 @@ export POST_FILLCELL_TCL = $(DESIGN_DIR)/fill.tcl
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
-export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,21 +1,34 @@
-# timing at each corner from the extracted SPEF
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-proc worst_slack {corner delay} {
-  set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+# the mode's own constraints with the built tree, on the extraction that sign-off makes
+set ::clock_tree_built 1
+read_sdc $::env(FINAL_TIMING_SDC)
+read_spef $::env(FINAL_TIMING_SPEF)
+
+set mode $::env(FINAL_TIMING_MODE)
+set corner $::env(CORNERS)
+
+proc worst_slack {delay} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
-    error "final timing: no $delay path at corner $corner"
+    return ""
   }
-  get_property [lindex $paths 0] slack
+  return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
-set report [open $::env(REPORTS_DIR)/6_timing_corners.rpt w]
-puts $report [format "%-6s %12s %12s" corner "setup (ps)" "hold (ps)"]
-foreach corner {slow fast} {
-  puts $report [format "%-6s %12.1f %12.1f" $corner [worst_slack $corner max] [worst_slack $corner min]]
+set setup [worst_slack max]
+set hold [worst_slack min]
+if {$setup eq "" || $hold eq ""} {
+  error "final timing: no path in mode $mode at corner $corner"
 }
+
+set report [open $::env(FINAL_TIMING_REPORT) a]
+puts $report [format "%-6s %-6s %-6s %10s %10s" $::env(SPEED_GRADE) $mode $corner $setup $hold]
 close $report
-report_tns -digits 1
+
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

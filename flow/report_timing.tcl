@@ -1,8 +1,9 @@
 foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+set stage $::env(TIMING_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_sdc $::env(RESULTS_DIR)/$stage.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -59,8 +60,10 @@ proc worst_paths {count args} {
   return [lrange $ends 0 [expr {$count - 1}]]
 }
 
-set report [open $::env(REPORTS_DIR)/3_place_timing.rpt w]
-puts $report "corner: $::env(CORNER), parasitics from placement, ideal clocks"
+set report [open $::env(REPORTS_DIR)/${stage}_timing.rpt w]
+set clocks [expr {[get_property [get_clocks clk] is_propagated] ? "propagated clocks" : "ideal clocks"}]
+puts $report "stage $stage, corner: $::env(CORNER), parasitics from placement, $clocks"
+puts $report "clock clk period [get_property [get_clocks clk] period] ps"
 puts $report [format "worst slack %.1f ps, total negative slack %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 puts $report "\nworst endpoints"
@@ -68,21 +71,51 @@ foreach path_end [worst_paths 10] {
   puts $report [describe $path_end]
 }
 
-puts $report "\nworst paths into register and macro data pins"
-foreach path_end [worst_paths 10 -to [all_registers -data_pins]] {
-  puts $report [describe $path_end]
+# groups of the speed record
+set macros [get_cells -filter "ref_name =~ fake*"]
+set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+set flops [get_cells -filter "is_sequential && ref_name !~ fake* && ref_name !~ ICG*"]
+set flop_data [get_pins -of_objects $flops -filter "name == D"]
+set flop_clocks [get_pins -of_objects $flops -filter "name == CLK"]
+set lookup_pc [get_cells u_lookup.lookup_pc*]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+set port_inputs [delete_from_list [all_inputs] [get_ports {clk ring_clk}]]
+set groups [list \
+  "loop, macro to macro" [list -from $macro_outputs -to $macro_inputs] \
+  "macro to register" [list -from $macro_outputs -to $flop_data] \
+  "register to macro" [list -from $flop_clocks -to $macro_inputs] \
+  "register to register" [list -from $flop_clocks -to $flop_data] \
+  "lookup PC increment" [list -from $lookup_pc -to $lookup_pc] \
+  "input ports" [list -from $port_inputs] \
+  "output ports" [list -to [all_outputs]] \
+  "clock gate enables" [list -to $gate_enables]]
+
+puts $report "\ngroup summary: worst slack and failing endpoints"
+foreach {name arguments} $groups {
+  set ends [find_timing_paths -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 {*}$arguments]
+  set worst ""
+  set failing 0
+  foreach path_end $ends {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    error "timing report: group '$name' has no path"
+  }
+  puts $report [format "%-22s %8.1f ps  %5d failing of %5d endpoints" $name $worst $failing [llength $ends]]
 }
 
-puts $report "\nworst paths to output ports"
-foreach path_end [worst_paths 5 -to [all_outputs]] {
-  puts $report [describe $path_end]
-}
-
-puts $report "\nlookup loop: way read data to way address"
-foreach path_end [worst_paths 5 -from [get_pins -hierarchical */rd_out*] \
-    -to [get_pins -hierarchical */addr_in*]] {
-  puts $report [describe $path_end]
+foreach {name arguments} $groups {
+  puts $report "\n$name"
+  foreach path_end [worst_paths 5 {*}$arguments] {
+    puts $report [describe $path_end]
+  }
 }
 close $report
-
 puts [format "timing: worst slack %.1f ps, total negative slack %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]

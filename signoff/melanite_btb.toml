@@ -1,10 +1,46 @@
 include = ["signoff/melanite_btb.limits.toml", "signoff/melanite_btb_block.toml"]
 design = "design.json"
 
+# where a trial layout is read from: -D synth=FOLDER -D route=FOLDER
+[vars]
+synth = "build/synth"
+route = "build/route"
+
 [files]
-synth = "build/synth/melanite_btb.v"
-def = "build/route/final.def"
-gds = "build/route/final.gds"
+synth = "$synth/melanite_btb.v"
+def = "$route/final.def"
+gds = "$route/final.gds"
+
+# the modes at the 800 MHz grade: the constraints take the core period and budgets of the grade
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "800" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+vars = { SPEED_GRADE = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "800" }
+
+# scan ports in the functional modes, where scan_en is 0: 40% of the core period, as in the flow
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # clock gating seen at the gate cells and macro pins, with the work rule, on the RTL only. the update
 # run makes the duplicate invalidation writes that the way macro rule judges.
