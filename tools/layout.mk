@@ -33,9 +33,14 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) FORCE
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cmp -s $(LAYOUT_NETLIST) $@ || (cp $(LAYOUT_NETLIST) $@ && rm -f $(FLOW_RESULTS)/1_synth.odb)
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
+# The flow's copy carries the grade and its budgets inline, since it is read
+# from the results folder.
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/grades.sdc FORCE
 	mkdir -p $(FLOW_RESULTS)
-	cmp -s $(FLOW_SDC) $@ || (cp $(FLOW_SDC) $@ && rm -f $(FLOW_RESULTS)/1_synth.odb)
+	{ echo "set ::env(SPEED_GRADE) $(SPEED_GRADE)"; \
+	  sed -e '/^source .*grades.sdc\]$$/{r constraints/grades.sdc' -e 'd}' $(FLOW_SDC); } > $@.new
+	grep -q "^set speed_grades" $@.new
+	cmp -s $@.new $@ && rm $@.new || (mv $@.new $@ && rm -f $(FLOW_RESULTS)/1_synth.odb)
 
 FORCE:
 
@@ -60,8 +65,8 @@ check-constraints: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	  CHECK_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(abspath $(FLOW_SDC))
 
 # The flow SDC with one query that matches nothing must stop the flow.
-check-constraints-selftest: $(FLOW_RESULTS)/1_2_yosys.v
-	cat $(FLOW_SDC) tests/cases/constraints_unmatched.sdc > $(FLOW_WORK)/constraints_bad.sdc
+check-constraints-selftest: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	cat $(FLOW_RESULTS)/1_2_yosys.sdc tests/cases/constraints_unmatched.sdc > $(FLOW_WORK)/constraints_bad.sdc
 	if $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=1_0_constraints_bad \
 	  CHECK_NETLIST=$(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(CURDIR)/$(FLOW_WORK)/constraints_bad.sdc \
 	  > $(FLOW_WORK)/constraints_bad.log 2>&1; then \
@@ -84,9 +89,10 @@ $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.v &: place
 
 placed: $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.v
 
-# worst paths and the lookup loop at the slow corner, in $(FLOW_REPORTS)/3_place_timing.rpt
+# worst paths and the path groups of the speed record at the slow corner, in
+# $(FLOW_REPORTS)/3_place_timing.rpt
 place-timing: place
-	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_11_timing
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_11_timing TIMING_STAGE=3_place
 
 # laypnr draws no pictures, so the placed DEF goes to openroad's offscreen renderer.
 layout-picture: $(FLOW_WORK)/placed.def

@@ -23,9 +23,9 @@ ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CTS_SCRIPTS := flow/config_route.mk flow/cts.tcl flow/post_cts.tcl constraints/flow.sdc
 GLOBAL_ROUTE_SCRIPTS := flow/route_global.tcl flow/route_global_report.tcl
 DETAIL_ROUTE_SCRIPTS := flow/route_detail.tcl flow/route_eco.tcl flow/fill.tcl
-FINAL_SCRIPTS := flow/final.tcl flow/final_timing.tcl flow/final_def.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/final_def.tcl
 
-.PHONY: cts global-route route final gds views views-check views-check-selftest views-figures eco route-picture clock-report clock-report-selftest \
+.PHONY: cts cts-timing final-timing global-route route final gds views views-check views-check-selftest views-figures eco route-picture clock-report clock-report-selftest \
   fill-check-selftest
 
 # Placement is asked for on every call, so that a change of the RTL, the constraints or
@@ -70,6 +70,10 @@ $(ROUTE_RESULTS)/6_final.odb: $(ROUTE_RESULTS)/5_route.odb $(ROUTE_WORK)/final.s
 	@cat $(ROUTE_LOGS)/final.time
 
 cts: $(ROUTE_RESULTS)/4_cts.odb
+
+# the same groups after the tree and its repair, in $(ROUTE_REPORTS)/4_cts_timing.rpt
+cts-timing: $(ROUTE_RESULTS)/4_cts.odb
+	$(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_3_timing TIMING_STAGE=4_cts
 global-route: $(ROUTE_RESULTS)/5_1_grt.odb
 route: $(ROUTE_RESULTS)/5_route.odb
 final: $(ROUTE_RESULTS)/6_final.odb
@@ -83,7 +87,33 @@ $(ROUTE_WORK)/final.gds: $(ROUTE_RESULTS)/6_final.odb
 	$(ROUTE_MAKE) do-gds
 	cp $(ROUTE_RESULTS)/6_final.gds $@
 
-gds: $(ROUTE_WORK)/final.gds $(ROUTE_WORK)/final.def $(ROUTE_WORK)/final.v
+gds: $(ROUTE_WORK)/final.gds $(ROUTE_WORK)/final.def $(ROUTE_WORK)/final.v $(ROUTE_REPORTS)/6_timing_modes.rpt
+
+# The flow's final timing, at both grades in every mode and at both corners, each in a
+# session of its own, on openroad's extraction of the final DEF and with the inputs of
+# a gate taken one by one, as sign-off extracts and times.
+FINAL_SPEF := $(ROUTE_RESULTS)/6_final_rcx.spef
+FINAL_GRADES := 800 900
+
+$(FINAL_SPEF): $(ROUTE_WORK)/final.def scripts/views_extract.tcl
+	$(ROUTE_MAKE) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/scripts/views_extract.tcl RUN_LOG_NAME_STEM=6_10_extract \
+	  CORNERS=slow VIEWS_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def VIEWS_SPEF=$(CURDIR)/$@
+
+$(ROUTE_REPORTS)/6_timing_modes.rpt: $(FINAL_SPEF) flow/final_timing.tcl tools/views_timer.tcl \
+  constraints/flow.sdc constraints/grades.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+	rm -f $@ $@.new
+	printf '%-6s %-6s %-6s %10s %10s\n' grade mode corner "setup ps" "hold ps" > $@.new
+	for grade in $(FINAL_GRADES); do for mode in func mbist shift; do for corner in slow fast; do \
+	  SPEED_GRADE=$$grade $(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl \
+	    RUN_LOG_NAME_STEM=6_11_timing_$${grade}_$${mode}_$$corner PLATFORM_TCL=$(CURDIR)/tools/views_timer.tcl \
+	    CORNERS=$$corner FINAL_TIMING_MODE=$$mode FINAL_TIMING_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    FINAL_TIMING_SPEF=$(CURDIR)/$(FINAL_SPEF) FINAL_TIMING_REPORT=$(CURDIR)/$@.new > /dev/null || exit 1; \
+	done; done; done
+	test $$(wc -l < $@.new) -eq $$((1 + 6 * $(words $(FINAL_GRADES))))
+	mv $@.new $@
+	cat $@
+
+final-timing: $(ROUTE_REPORTS)/6_timing_modes.rpt
 
 # clock insertion and skew at the macros and port registers, by default after the tree
 CLOCK_STAGE ?= 4_cts

@@ -30,7 +30,8 @@ $(SYNTH_UNITS_REPORT): $(SYNTH_DIR)/inputs.sha256 tools/synth_units.tcl
 # inputs, not their dates: the stamp is rewritten only when a hash changes.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	mkdir -p $(SYNTH_DIR)
-	{ sha256sum $(SYNTH_RTL) tools/synth.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl; gatesyn --version; } > $@.new
+	{ sha256sum $(SYNTH_RTL) tools/synth.tcl $(FLOW_SDC) constraints/grades.sdc /opt/signoff/sdc.tcl; gatesyn --version; \
+	  echo "speed grade $(SPEED_GRADE)"; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
