@@ -117,10 +117,19 @@ proc port {name} {
   return $bterm
 }
 
+# spares stay off the chains
+set spares [dict create]
+set spare_file [open $::env(DESIGN_DIR)/spares.tsv]
+foreach line [lrange [split [string trim [read $spare_file]] "\n"] 1 end] {
+  dict set spares [lindex [split $line "\t"] 0] 1
+}
+close $spare_file
+
 # flops by clock domain
 set domains [dict create]
 set domain_of [dict create]
 foreach inst [$block getInsts] {
+  if {[dict exists $spares [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set source [clock_source [$inst findITerm CLK]]
     if {![dict exists $clock_chains $source]} {

@@ -26,14 +26,17 @@ $(SCAN_WORK)/cells/lvt.v: $(SCAN_WORK)/cells/rvt.v
 $(SCAN_WORK)/cells/slvt.v: $(SCAN_WORK)/cells/rvt.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# chain lengths, and every scan flop of the netlist on a chain
-$(SCAN_WORK)/lengths.f: $(SCAN_CHAINS_REPORT) $(SCAN_NETLIST)
+# chain lengths, and every scan flop of the netlist on a chain but the listed spares
+SCAN_SPARES := flow/spares.tsv
+
+$(SCAN_WORK)/lengths.f: $(SCAN_CHAINS_REPORT) $(SCAN_NETLIST) $(SCAN_SPARES)
 	mkdir -p $(@D)
-	awk '/^chain / {printf "+chain%d_length=%d\n", $$2, $$4}' $(SCAN_CHAINS_REPORT) > $@
-	test $$(wc -l < $@) -eq $(SCAN_CHAIN_COUNT)
-	flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)); \
-	on_chains=$$(awk -F= '{total += $$2} END {print total}' $@); \
+	awk '/^chain / {printf "+chain%d_length=%d\n", $$2, $$4}' $(SCAN_CHAINS_REPORT) > $@.new
+	test $$(wc -l < $@.new) -eq $(SCAN_CHAIN_COUNT)
+	flops=$$(awk 'NR == FNR {spare[$$1] = 1; next} /^ *SDFH/ && !($$2 in spare)' $(SCAN_SPARES) $(SCAN_NETLIST) | wc -l); \
+	on_chains=$$(awk -F= '{total += $$2} END {print total}' $@.new); \
 	test $$flops -eq $$on_chains || { echo "scan: $$flops scan flops in the netlist, $$on_chains on chains"; exit 1; }
+	mv $@.new $@
 
 # scan_files(netlist, list): the bench, the models and one netlist
 define scan_files

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan checks of the placed design. Exits 1 on a failed check, 2 on unreadable input."""
+"""Floorplan, spare cell and scan checks of the placed design. Exits 1 on a failed check, 2 on unreadable input."""
 
 import argparse
 import re
@@ -22,6 +22,12 @@ PIN_SIDES = [
 ]
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"sync.*first_stage")
 ASYNCHRONOUS_INPUTS = {"rst_n", "ring_rst_n", "bist_start", "mbist_mode"}
+
+SPARE_SHARE_PCT = (0.8, 1.5)
+SPARE_KINDS = ("INV", "NAND2", "NOR2", "AOI21", "OAI21", "SDFH")
+SPARE_REACH = 30.0
+SPARE_NEARER = 0.75
+SPARE_UNITS = {"prefetch": "u_prefetch.", "update": "u_update.", "queue": "u_fetch_queue."}
 
 # DEF orientations: where the west edge of the master and its top end up
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
@@ -353,7 +359,145 @@ def check_layers(design, settings, failures):
                        f"layers: {layer} holds {sorted(nets) or 'nothing'}, not the VDD and VSS mesh")
 
 
-def check_scan(design, masters, failures):
+def read_spares(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["name", "cell", "region", "group"]:
+        raise ValueError(f"{path} does not begin with the columns name, cell, region and group")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[3].isdigit() or fields[0] in spares:
+            raise ValueError(f"{path} line {number} is not a new name with a cell, a region and a group")
+        spares[fields[0]] = {"cell": fields[1], "region": fields[2], "group": (fields[2], int(fields[3]))}
+    return spares
+
+
+def spare_kind(master):
+    return next((kind for kind in ("TIE",) + SPARE_KINDS if master.startswith(kind)), None)
+
+
+def check_spares(design, masters, spares, failures):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    for net_name, net in nets.items():
+        for component, pin in net["connections"]:
+            pin_net[(component, pin)] = net_name
+
+    # list against layout
+    missing = [name for name in spares if name not in components]
+    failures.check(not missing, f"spares: {len(missing)} listed spares are not in the layout, such as "
+                                f"{missing[0]}" if missing else "")
+    unlisted = sorted(name for name in components if name.startswith("spare_") and name not in spares)
+    for name in unlisted[:10]:
+        failures.check(False, f"spares: {name} is in the layout but not in the spare list")
+    present = {name: spare for name, spare in spares.items() if name in components}
+    for name, spare in present.items():
+        component = components[name]
+        failures.check(component["master"] == spare["cell"],
+                       f"spares: {name} is a {component['master']}, listed as {spare['cell']}")
+        failures.check(component["status"] == "FIXED", f"spares: {name} is {component['status']}, not FIXED")
+
+    # groups, ties and free outputs
+    kinds = defaultdict(list)
+    ties = {}
+    for name, spare in present.items():
+        kind = spare_kind(spare["cell"])
+        kinds[spare["group"]].append(kind)
+        if kind == "TIE":
+            ties[spare["group"]] = name
+    for group, found in sorted(kinds.items()):
+        lacking = [kind for kind in ("TIE",) + SPARE_KINDS if kind not in found]
+        failures.check(found.count("TIE") <= 1 and not lacking,
+                       f"spares: group {group[0]} {group[1]} has {found.count('TIE')} tie cells"
+                       + (f" and no {', '.join(lacking)}" if lacking else ""))
+    badly_tied = []
+    for name, spare in present.items():
+        master = masters.get(components[name]["master"])
+        if master is None:
+            badly_tied.append(f"{name} (no LEF)")
+            continue
+        tie = ties.get(spare["group"])
+        for pin, data in master["pins"].items():
+            if data["use"] not in ("SIGNAL", "CLOCK"):
+                continue
+            net_name = pin_net.get((name, pin))
+            others = [connection for connection in nets[net_name]["connections"] if connection != (name, pin)] \
+                if net_name else []
+            if data["direction"] == "INPUT":
+                if not any(component == tie for component, _ in others):
+                    badly_tied.append(f"{name}/{pin} not on its group's tie cell")
+            elif name == tie:
+                strangers = [component for component, _ in others
+                             if component not in present or present[component]["group"] != spare["group"]]
+                if strangers:
+                    badly_tied.append(f"{name}/{pin} also drives {strangers[0]}")
+            elif others:
+                badly_tied.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+    failures.check(not badly_tied, f"spares: {len(badly_tied)} pins not in the spare form, such as "
+                                   f"{badly_tied[0]}" if badly_tied else "")
+
+    # share of the placed cells
+    physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+    placed = [name for name, component in components.items() if name not in spares
+              and masters.get(component["master"], {}).get("class") != "BLOCK" and not physical.match(component["master"])]
+    usable = [name for name, spare in present.items() if spare_kind(spare["cell"]) != "TIE"]
+    share = 100.0 * len(usable) / max(1, len(placed))
+    print(f"spares: {len(usable)} spare cells in {len(kinds)} groups with {len(ties)} tie cells, "
+          f"{share:.2f}% of {len(placed)} placed cells")
+    failures.check(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1],
+                   f"spares: {len(usable)} spare cells are {share:.2f}% of the placed cells, not "
+                   f"{SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]}%")
+
+    # spread over the rows
+    # Every fourth row line is sampled each 2 um, and each sample must lie within reach of a
+    # spare of every kind.
+    rows = design["rows"]
+    heights = sorted({row[1] for row in rows})
+    row_height = heights[1] - heights[0] if len(heights) > 1 else 0.0
+    samples = [(x + step, y) for x, y, width in rows if row_height and round((y - heights[0]) / row_height) % 4 == 0
+               for step in range(0, int(width), 2)]
+    for kind in SPARE_KINDS:
+        places = [(components[name]["x"], components[name]["y"]) for name, spare in present.items()
+                  if spare_kind(spare["cell"]) == kind]
+        if not failures.check(places and samples, f"spares: no {kind} spares or no rows to judge their spread"):
+            continue
+        farthest, where = max((min(abs(x - px) + abs(y - py) for px, py in places), (x, y)) for x, y in samples)
+        print(f"spares: every row site within {farthest:.1f} um of a {kind} spare (farthest at "
+              f"{where[0]:.1f}, {where[1]:.1f})")
+        failures.check(farthest <= SPARE_REACH, f"spares: a row site at ({where[0]:.1f}, {where[1]:.1f}) is "
+                                                f"{farthest:.1f} um from the nearest {kind} spare, over {SPARE_REACH} um")
+
+    # denser near the named units
+    # The median distance from a unit's cells to the nearest group must be at most SPARE_NEARER
+    # times that of the rest of the logic. Counts in boxes swung with placement, medians do not.
+    groups = [(components[name]["x"], components[name]["y"]) for name in ties.values()]
+
+    def median_distance(names):
+        distances = sorted(min(abs(components[name]["x"] - x) + abs(components[name]["y"] - y) for x, y in groups)
+                           for name in names)
+        return distances[len(distances) // 2] if distances else None
+
+    regions = sorted({spare["region"] for spare in present.values()} - {"core"})
+    for region in regions:
+        failures.check(region in SPARE_UNITS, f"spares: region {region} names no unit")
+    units = {region: [name for name in placed if name.startswith(SPARE_UNITS[region])]
+             for region in regions if region in SPARE_UNITS}
+    rest = median_distance([name for name in placed if not any(name.startswith(SPARE_UNITS[region])
+                                                               for region in units)])
+    for region, names in units.items():
+        near = median_distance(names)
+        if not failures.check(near is not None and rest and groups,
+                              f"spares: no placed cells of {SPARE_UNITS[region]}* or no spare groups"):
+            continue
+        print(f"spares: half the cells of {SPARE_UNITS[region]}* lie within {near:.1f} um of a spare group, "
+              f"the rest of the logic within {rest:.1f} um")
+        failures.check(near <= SPARE_NEARER * rest,
+                       f"spares: the cells of {SPARE_UNITS[region]}* lie {near:.1f} um from a spare group at the "
+                       f"median, not {SPARE_NEARER} times the {rest:.1f} um of the rest")
+
+
+def check_scan(design, masters, spares, failures):
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -391,7 +535,8 @@ def check_scan(design, masters, failures):
                 return ("cell", driver[0])
         return None
 
-    flops = [name for name, component in components.items() if component["master"].startswith("SDF")]
+    flops = [name for name, component in components.items()
+             if component["master"].startswith("SDF") and name not in spares]
     domain = {}
     for flop in flops:
         source = source_of(flop, "CLK")
@@ -448,6 +593,7 @@ def check_scan(design, masters, failures):
             if kind == "port":
                 end = name
                 break
+            failures.check(name not in spares, f"scan: spare {name} is on chain {index}")
             chain.append(name)
             net_name = pin_net.get((name, "QN"))
         if not failures.check(end == f"scan_out[{index}]",
@@ -506,6 +652,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist from synthesis, for the starting utilization")
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--spares", required=True, help="spare cell list: name, cell, region, group")
     arguments = parser.parse_args()
 
     platform = Path(arguments.platform)
@@ -516,6 +663,7 @@ def main():
         design = read_def(arguments.def_file)
         settings = read_settings(arguments.config)
         area = netlist_cell_area(arguments.netlist, masters)
+        spares = read_spares(arguments.spares)
     except (OSError, ValueError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
@@ -526,7 +674,8 @@ def main():
         check_macros(design, masters, settings, core, failures)
     check_pins(design, failures)
     check_layers(design, settings, failures)
-    check_scan(design, masters, failures)
+    check_spares(design, masters, spares, failures)
+    check_scan(design, masters, spares, failures)
 
     for item in failures.items:
         print(f"FAIL {item}")

@@ -1,0 +1,1 @@
+/^spare_queue_sdfh_1\t/d
