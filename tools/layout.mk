@@ -56,7 +56,7 @@ $(eval $(call stage_scripts,floorplan,flow/config.mk flow/checks.tcl flow/floorp
 $(eval $(call stage_scripts,macros,flow/macro_place.tcl flow/pins.tcl,2_2_floorplan_macro))
 $(eval $(call stage_scripts,taps,flow/tapcell.tcl,2_3_floorplan_tapcell))
 $(eval $(call stage_scripts,grid,flow/pdn.tcl flow/grid_check.tcl,2_4_floorplan_pdn))
-$(eval $(call stage_scripts,place,flow/scan_stitch.tcl flow/place_check.tcl,3_1_place_gp_skip_io))
+$(eval $(call stage_scripts,place,flow/spares.tcl flow/spares.tsv flow/scan_stitch.tcl flow/place_check.tcl,3_1_place_gp_skip_io))
 STAGE_HASHES := $(addprefix $(FLOW_WORK)/,$(addsuffix .sha256,floorplan macros taps grid))
 
 # Unmatched SDC patterns and unconstrained endpoints stop the flow before the floorplan.
@@ -100,21 +100,29 @@ layout-picture: $(FLOW_WORK)/placed.def
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_10_picture \
 	  PLACED_DEF=$(CURDIR)/$(FLOW_WORK)/placed.def PICTURE=$(CURDIR)/$(FLOW_WORK)/placed.png
 
+SPARE_LIST := flow/spares.tsv
+
 check-floorplan: $(FLOW_WORK)/placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_WORK)/placed.def --netlist $(LAYOUT_NETLIST) \
-	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --spares $(SPARE_LIST)
 
-# Each bad case is the placed DEF with the edits of tests/cases/floorplan_bad*.sed; the check
-# must fail on it, and on each fault listed in the case's .expect file.
-FLOORPLAN_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_bad*.sed)))
+# Each bad case, named by its tests/cases/floorplan_bad*.expect file, is the placed DEF with the
+# edits of the case's .sed file and the spare list with those of its .tsv.sed file, where these
+# exist; the check must fail on it, and on each fault listed in the .expect file.
+FLOORPLAN_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_bad*.expect)))
 
 check-floorplan-selftest: $(FLOW_WORK)/placed.def
 	test -n "$(FLOORPLAN_BAD_CASES)"
 	for case in $(FLOORPLAN_BAD_CASES); do \
-	  sed -f tests/cases/$$case.sed $(FLOW_WORK)/placed.def > $(FLOW_WORK)/$$case.def; \
-	  if cmp -s $(FLOW_WORK)/placed.def $(FLOW_WORK)/$$case.def; then echo "$$case changes nothing"; exit 1; fi; \
+	  if [ -f tests/cases/$$case.sed ]; then sed -f tests/cases/$$case.sed $(FLOW_WORK)/placed.def; \
+	  else cat $(FLOW_WORK)/placed.def; fi > $(FLOW_WORK)/$$case.def || exit 1; \
+	  if [ -f tests/cases/$$case.tsv.sed ]; then sed -f tests/cases/$$case.tsv.sed $(SPARE_LIST); \
+	  else cat $(SPARE_LIST); fi > $(FLOW_WORK)/$$case.tsv || exit 1; \
+	  if cmp -s $(FLOW_WORK)/placed.def $(FLOW_WORK)/$$case.def && cmp -s $(SPARE_LIST) $(FLOW_WORK)/$$case.tsv; then \
+	    echo "$$case changes nothing"; exit 1; fi; \
 	  python3 scripts/check_floorplan.py --def $(FLOW_WORK)/$$case.def --netlist $(LAYOUT_NETLIST) \
-	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 > $(FLOW_WORK)/$$case.log; \
+	    --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --spares $(FLOW_WORK)/$$case.tsv \
+	    > $(FLOW_WORK)/$$case.log; \
 	  status=$$?; cat $(FLOW_WORK)/$$case.log; \
 	  if [ $$status -ne 1 ]; then echo "check_floorplan passed $$case (exit $$status)"; exit 1; fi; \
 	  missing=$$(while read -r fault; do grep -qF -- "$$fault" $(FLOW_WORK)/$$case.log || echo "$$fault"; \
