@@ -68,6 +68,11 @@ states outside the repository). Cases that take one term out of a changed
 enable were run with the gate mutant script and are not yet in the case list.
 Slacks are those at the gate's enable pin after placement with ideal clocks.
 
+Rows 12 to 16 were found in the plan of the 900 MHz grade and its spare
+cells (specification, "Speed grades"), before layout F7 was built. Their
+results name runs of the speed record (``runs/speed_r13.rst``) and the whole
+sign-off runs of F7 at both grades, SO21 (800 MHz) and SO22 (900 MHz).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -660,3 +665,62 @@ Slacks are those at the gate's enable pin after placement with ideal clocks.
        link's timing.
      - count of open edges without a change, per run
      - 0 of 2,400 in the half window and 0 of 3,000 in ``workload``
+   * - 12
+     - The plan listed moving the macro clocks among the setup fixes. Release
+       1.2's worst path at 900 MHz (``lookup_pc[7]`` to ``lookup_pc[42]``,
+       -77.9 ps) runs from register to register. On paths between macros,
+       launch and capture move together, and on paths between registers and
+       macros a move only trades slack between the two directions and cuts
+       the 50 ps of hold that the macro inputs need.
+     - medium
+     - The gain needed is stated: at least 80 ps plus margin on every path
+       with less than about 160 ps of setup at 800 MHz. Macro clock moves are
+       dropped as a setup fix.
+     - path groups before and after, ST0 to ST2
+     - every group closed by synthesis for the grade's clock and the flow's
+       sizing and threshold-voltage repair, no clock moved; +61.1 ps at SS,
+       SO22
+   * - 13
+     - The plan listed more room for the select logic in the band between
+       the macro rows. The two macro rows and the 10.9 um band fill 94.9 um
+       of the 95.04 um core, and one more site row gives a die of 15,882 um2,
+       over the locked 15,850 um2.
+     - medium
+     - The band step is dropped. After one trial with threshold voltage and
+       sizing, an RTL change with its path report and its own review is the
+       next step.
+     - outline goal of both configurations; the speed record's decision
+     - outline unchanged (die 15,796 um2); the trial met every group, so no
+       RTL change was made, SO21, SO22
+   * - 14
+     - The loop budget of 813 ps left out the macros' 10% derate. A loop
+       judged at 790 ps without derates fails sign-off by about 38 ps.
+     - low
+     - Derated budgets are stated: 791 ps at 900 MHz (753 ps before the 5%
+       derate) and 930 ps at 800 MHz (specification, "Speed grades").
+     - sign-off slack at 900 MHz
+     - the loop's worst endpoint keeps +190.9 ps at SS on ST2
+   * - 15
+     - Only the period was set per grade. The flow and shift constraints
+       bounded crossings by a fixed 1,250 ps, which fails the 900 MHz bound
+       of 1.111 ns in every mode, and port delays computed as exact shares of
+       1.111 ns fall under the rounded-up locked budgets (533.28 against
+       534 ps).
+     - low
+     - The period, the crossing bounds and every west and east port budget
+       are set per grade in one table, in whole picoseconds rounded up
+       (``constraints/grades.sdc``).
+     - ``sdc`` and ``constrained`` checks of both configurations
+     - pass at both grades, SO21, SO22
+   * - 16
+     - Spare scan flops outside the chains leave an unscanned functional flop
+       once a metal fix uses one, and the scan check would flag the spares.
+     - low
+     - Spares are listed by name (``flow/spares.tsv``), and the scan check
+       exempts the listed ones. A fix that uses a spare flop documents it as
+       unscanned (integration notes, "Spare cells").
+     - ``make check-floorplan-selftest``, with a case that drops a spare flop
+       from the list
+     - the check passes on F7 and fails on the case (``spare_queue_sdfh_1``
+       on no chain and not listed)
+

@@ -13,148 +13,200 @@ the register map and the rules of each link are defined in the Melanite-BTB
 interface document. These notes give what the chip must provide around the
 block.
 
-Release 1.2 is layout E1, an ECO of layout F6 (release 1.1, built by
-``make`` at commit baa0d5b) that corrects the prefetcher's read position
-(`Release 1.2`_), and is built from its own commit, 63fcf31. On the main line
-that correction is now in the RTL, and a layout built from it is not yet signed
-off; the notes below are those of F6 and E1. The ECO changes 72 cells beside the prefetcher's registers
-and nothing at the block's edge, so the figures of F6 hold for E1 where a
-table names F6: its views run V3, its whole sign-off run SO11 and the power
-runs PW31 and PW32. Figures of E1 name its own runs. F6 has
-the clock gates by pipeline stage and register bank with the enables of
-release 1.1 (31 instantiated gates), the 1.6:1 die, a clock tree in which
-those gates are fixed at the clock port, the isolation cells at their pins,
-drivers of their own for the macro gates, and hold repair on the routed block.
-The bump pads come from the grid run G1, whose grid F6 keeps. ``make
-views-figures`` regenerates the pin, strap and clock figures, and ``make
-views-check`` the view comparisons, on whatever layout ``make`` builds.
+Release 1.3 is layout F7, built by ``make`` from this commit's RTL, which
+holds release 1.2's correction of the prefetcher's read position. F7 is closed
+at the 900 MHz grade and signed off at both grades (`Speed grades`_), and it
+carries spare cells for later metal-only fixes (`Spare cells`_). Release 1.2
+(layout E1, an ECO of release 1.1's layout F6) is built from its own commit,
+63fcf31. F7 keeps F6's floorplan, outline, pins, power grid, clock gates,
+clock tree scripts, bump pads (grid run G1) and hold repair on the routed
+block. Figures below name the run that gave them; those that name a run of F6
+(V3, SO11, PW31, PW32) were not measured again on F7. ``make views-figures``
+regenerates the pin, strap and clock figures, and ``make views-check`` the
+view comparisons, on whatever layout ``make`` builds.
 
 
-Outline and pins
-================
+Speed grades
+============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Quantity
-     - Value
-     - Run
-   * - Die (the LEF's size), west to east by south to north
-     - 158.976 by 99.360 um (15,796 um2)
-     - F6, V3
-   * - Core
-     - 154.656 by 95.040 um, 2.16 um inside the die
-     - F6
-   * - Signal pins, supply pins
-     - 402 on M4 and M5, VDD and VSS on M9
-     - F6, V3
-
-Each signal pin is a 0.024 by 0.084 um shape that touches the die edge, on M4
-on the west and east edges and on M5 on the north edge. Inside the die all
-layers are blocked, so the chip's wires reach a pin from outside the edge.
+The block runs at either grade of the chip's clock plan: 800 MHz (1.25 ns) or
+900 MHz (1.111 ns), the DDR5-6400 and DDR5-7200 parts' core clocks. Function,
+latency in cycles, ports and modes are the same. Each port budget keeps its
+share of the period, rounded up to a whole picosecond:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 7 8 6 13 10 10
+   :widths: 40 20 20
 
-   * - Interface
-     - Ports
-     - Pins
-     - Side
-     - Layer
-     - Span (um)
-     - In (ns)
-     - Out (ns)
-   * - Redirect
-     - ``redir_*``
-     - 54
-     - west
-     - M4
-     - y 34.0 to 65.4
-     - 0.60
-     - 0.60
-   * - Retire update
-     - ``upd_*``
-     - 97
-     - west
-     - M4
-     - y 6.1 to 33.7
-     - 0.50
-     - 0.50
-   * - Direction override
-     - ``ovr_*``
+   * - Budget (ps)
+     - 800 MHz
+     - 900 MHz
+   * - ``clk`` period
+     - 1,250
+     - 1,111
+   * - ``redir_*`` in and out
+     - 600
+     - 534
+   * - ``upd_*`` in and out
+     - 500
+     - 445
+   * - ``ovr_*`` in and out
+     - 550
+     - 489
+   * - ``fq_*`` out
+     - 550
+     - 489
+   * - ``fq_credit``, ``pf_ready`` in
+     - 450
+     - 400
+   * - ``pf_*`` out
+     - 450
+     - 400
+   * - Crossings and asynchronous inputs, maximum delay
+     - 1,250
+     - 1,111
+
+The ring clock (10 ns), the scan shift clock (10 ns) and the ring and shift
+budgets are the same at both grades. The block's constraints take the grade
+from ``SPEED_GRADE`` (800 or 900), and the views give the SDC and the timing
+models of each grade (`Views`_).
+
+
+Spare cells
+===========
+
+
+The base layout carries spare cells, so that a later functional fix can be
+made in the metal and via layers alone. They are placed in groups of nine
+cells that abut in one row, 3.672 um wide: one tie-low cell, two inverters,
+two NAND2, one NOR2, one AOI21, one OAI21 and one scan flop of the type that
+the chains use (``SDFHx1_ASAP7_75t_R``). Every cell is RVT. The tie cell holds
+every input of its group low, including the flop's clock, data, scan input and
+scan enable, and every output is left unconnected. A spare therefore has no
+function, its flop is never clocked, and no spare is on a scan chain.
+
+The groups are placed and fixed before global placement, so placement, repair,
+the clock tree, routing and fill leave them where they are. They are present
+in the final DEF, netlist and GDS. Eighteen groups are spread over the whole
+standard-cell area. Six more go to each of three regions, found from the
+macros: west of the LRU macro below the top macro row for the update path,
+and within 30 um of the pin edge of each queue copy for the queue control
+(fetch copy) and the prefetcher (prefetch copy). The cells are named
+``spare_<region>_<kind>_<n>``, and the spare list ``flow/spares.tsv`` gives
+each name with its cell, region and group.
+
+The figures below are those of F7 (``make cell-figures``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Kind
+     - Spread
+     - Prefetcher
+     - Update path
+     - Queue control
+     - Total
+     - Area (um2)
+   * - Inverter ``INVx1``
+     - 36
      - 12
-     - west
-     - M4
-     - y 65.7 to 68.8
-     - 0.55
-     - 0.55
-   * - Queue entry and credit
-     - ``fq_*``
-     - 58
-     - east
-     - M4
-     - y 80.4 to 96.8
-     - 0.45 (``fq_credit``)
-     - 0.55
-   * - Prefetch probe
-     - ``pf_*``
-     - 42
-     - east
-     - M4
-     - y 6.9 to 18.7
-     - 0.45 (``pf_ready``)
-     - 0.45
-   * - Register ring
-     - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
-     - 111
-     - north
-     - M5
-     - x 88.7 to 120.7
-     - 4.0
-     - 4.0
-   * - Scan
-     - ``scan_*``, ``test_mode``
-     - 20
-     - north
-     - M5
-     - x 7.2 to 25.9
-     - 4.0 in ``shift``
-     - 4.0 in ``shift``
-   * - BIST
-     - ``mbist_mode``, ``bist_*``
-     - 4
-     - north
-     - M5
-     - x 26.2 to 75.5
-     - asynchronous
-     - asynchronous
-   * - Clocks and resets
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
-     - 4
-     - north
-     - M5
-     - x 83.0 to 121.0
-     - asynchronous
-     -
+     - 12
+     - 12
+     - 72
+     - 3.1
+   * - ``NAND2x1``
+     - 36
+     - 12
+     - 12
+     - 12
+     - 72
+     - 6.3
+   * - ``NOR2x1``
+     - 18
+     - 6
+     - 6
+     - 6
+     - 36
+     - 3.1
+   * - ``AOI21x1``
+     - 18
+     - 6
+     - 6
+     - 6
+     - 36
+     - 4.2
+   * - ``OAI21x1``
+     - 18
+     - 6
+     - 6
+     - 6
+     - 36
+     - 4.2
+   * - Scan flop ``SDFHx1``
+     - 18
+     - 6
+     - 6
+     - 6
+     - 36
+     - 13.1
+   * - Tie-low ``TIELOx1``
+     - 18
+     - 6
+     - 6
+     - 6
+     - 36
+     - 1.6
+   * - All
+     - 162
+     - 54
+     - 54
+     - 54
+     - 324
+     - 35.7
 
-Pin positions are from F6 (V3, ``make views-figures``). A budget is the
-external delay that the chip may use, counted from the mean clock arrival at
-the block's port registers, with a ``BUFx4_ASAP7_75t_R`` driving each input and
-10 fF on each output. The least external delay is 0 in both directions. The
-outputs come straight from registers, the link inputs are registered before
-use, and each ready output takes its link's budget. The register ring's
-budgets count on ``ring_clk``, all others on ``clk``. In ``func`` and ``mbist``
-modes the scan ports on ``clk`` carry 0.5 ns each way and ``scan_in[8]`` and
-``scan_out[8]`` 4.0 ns.
+The 288 spares other than the tie cells are 1.01% of the 28,498 placed
+cells that serve the function, and all 324 take 35.7 um2, 0.73% of those
+cells' area. The cell
+figures (``make cell-figures``) count them apart from the cells that serve
+the function. Every row site lies within 27.3 um (Manhattan) of a spare of
+each kind. On the placed database, half the cells of the prefetcher, the update
+path and the queue control lie within 5.9, 6.4 and 6.3 um of a group, against
+9.4 um for the rest of the logic (``make check-floorplan``). The floorplan and
+scan check holds the list, the count, the form and this spread, and it exempts
+the listed spare flops from the scan chains.
 
-``rst_n``, ``ring_rst_n``, ``bist_start`` and ``mbist_mode`` each enter a
-two-flop synchronizer. Only their wire to the first stage is bounded, to
-1.25 ns, and they have no hold check. ``bist_done`` and ``bist_fail`` are held
-from the end of a run to the next start and are read asynchronously, with
-their wire bounded to 1.25 ns. The chip's SDC must carry these bounds itself,
-because the Liberty models leave them out.
+What a metal fix can do
+-----------------------
+
+A fix takes a spare off its tie by cutting the wire to the tie cell, and
+connects its inputs and output to the nets that the fix needs. The spare gates
+are enough for small functions: any logic of a few terms from the NAND2 and
+NOR2 (each is functionally complete), an inverted AND-OR or OR-AND term from
+the AOI21 and OAI21, and an inversion or a pair of inverters as a buffer. A
+spare inverter whose input stays on the tie gives a constant high.
+
+A spare flop can add one register bit. Its clock pin must be wired to a leaf
+net of the ``clk`` tree near it, which adds one clock pin of load to that
+leaf, and its scan input and scan enable stay on the tie. The flop is then an
+unscanned functional register: the fix must document it as such, together
+with the loss of scan coverage of the logic that it captures. The fix also
+records every spare that it uses, because the floorplan and scan check holds
+each listed spare to the unused form. The flop has no reset, so a register
+that needs one takes it through a spare gate in front of its data input.
+
+What a metal fix cannot do
+--------------------------
+
+A metal fix cannot add, remove, move or resize a cell, or change a cell's
+threshold voltage, since those change the base layers. It can only use the
+spares at their places, at their drive strength (x1), and no more of them
+than the groups near the fault hold. It cannot put a spare flop on a scan
+chain, because that would change the chain lengths and the scan patterns, so
+every used spare flop stays off the chains. No spare clock gate or buffer is
+provided. A fix whose wires or loads break timing on a path near its limit at
+900 MHz cannot be repaired by resizing, so its timing must be checked on the
+fixed layout before the fix is accepted.
 
 
 Clocks and latency

@@ -53,7 +53,8 @@ Targets
    * - Target
      - Value
    * - Core clock
-     - 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, hold also at FF
+     - 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, hold also at FF; a 900 MHz
+       grade (1.111 ns) on the same layout from release 1.3 (`Speed grades`_)
    * - Throughput
      - One prediction per cycle not taken by a table write, at least 99%
    * - Table read to next lookup index
@@ -1392,3 +1393,97 @@ The layout has no spare cells, so the ECO changes the base layers. A metal-only
 version would have needed spare gates placed with the release at the site of the
 prefetcher: at least the 45 cells above by kind, or a smaller set of
 configurable cells that implements the same functions.
+
+
+Speed grades
+============
+
+The chip's clock plan sets the core clock at one eighth of the DDR transfer
+rate, so a DDR5-7200 part runs the core at 900 MHz. From release 1.3 one layout
+is closed at 900 MHz and signed off at both grades, with the same function,
+macros, outline, modes, clocks and port names. Everything that the specification
+counts in cycles (redirect latency, the one-cycle loop) is the same at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget (ps)
+     - 800 MHz
+     - 900 MHz
+     - Ports
+   * - Core clock period
+     - 1,250
+     - 1,111
+     - ``clk``
+   * - Crossings and asynchronous inputs, maximum delay
+     - 1,250
+     - 1,111
+     - ``rst_n``, ``ring_rst_n``, ``bist_*``, ``mbist_mode``, ring node
+   * - Redirect, input and output
+     - 600
+     - 534
+     - ``redir_*``
+   * - Update, input and output
+     - 500
+     - 445
+     - ``upd_*``
+   * - Override, input and output
+     - 550
+     - 489
+     - ``ovr_*``
+   * - Queue entry, output
+     - 550
+     - 489
+     - ``fq_*`` outputs
+   * - Credit and probe ready, input
+     - 450
+     - 400
+     - ``fq_credit``, ``pf_ready``
+   * - Probe, output
+     - 450
+     - 400
+     - ``pf_valid``, ``pf_line``
+   * - Scan ports in the functional modes
+     - 500
+     - 445
+     - ``scan_*``, ``test_mode``
+
+The back end and fetch run on the core clock, so each port budget keeps its
+share of the period, rounded up to a whole picosecond. The ring clock, the scan
+shift clock, the uncertainties, the derates and every other limit are the same
+at both grades. The constraints keep one file per mode and take the grade's
+figures from one table (``constraints/grades.sdc``), chosen by
+``SPEED_GRADE``. The layout is built at 900 MHz, and each sign-off
+configuration sets the grade in its modes.
+
+At 900 MHz the loop keeps 1,111 - 30 - 240 - 50 = 791 ps for derated logic
+and wire between the way macros (753 ps before the 5% derate), 139 ps less than
+at 800 MHz. Moving the macro clocks does not help the loop, since launch and
+capture move together, and on register paths it trades slack between
+directions and takes from the 50 ps of hold that the macro inputs need. The
+band between the macro rows cannot grow, because the two macro rows and the
+10.9 um band fill 94.9 um of the 95.04 um core height. Paths are therefore
+closed with threshold voltage and cell size first. Only where a path report
+shows logic depth that sizing does not cover is the RTL changed. Only the set
+index (``A[10:3]``) and the slot must close in one cycle; the upper address
+bits are first used by the next lookup's tag compare.
+
+Release 1.3 needed no RTL change for the grade. Release 1.2's layout missed
+900 MHz by 77.9 ps on the lookup unit's program counter increment, but the
+netlist synthesized for the 1.111 ns clock and repaired by the flow met it at
+every stage (speed record, ``runs/speed_r13.rst``).
+
+Spare cells
+-----------
+
+A base layout from release 1.3 on carries spare cells, so that a later
+functional fix can be made in the metal layers alone. They are small groups of
+inverters, NAND2, NOR2, AOI21, OAI21 and scan flops with their inputs tied and
+their outputs free, about 1% of the placed cells, placed before global
+placement and spread over the standard-cell area, denser near the prefetcher,
+the update path and the queue control. They stay outside the scan chains and
+are listed by name in ``flow/spares.tsv``. A later fix that uses a spare flop
+documents that flop as unscanned. The integration notes give their regions and
+what a metal-only fix can do with them.
+

@@ -90,4 +90,35 @@ if {$::env(PICTURE_KIND) eq "overview"} {
   return
 }
 
+# spare cells over the macros and cell rows, each group marked by its region
+if {$::env(PICTURE_KIND) eq "spares"} {
+  set block [ord::get_db_block]
+  gui::set_display_controls "Shape Types/Routing/Segments" visible false
+  gui::set_display_controls "Shape Types/Routing/Vias" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Layers/*" visible false
+
+  set colors {core 0 prefetch 2 update 3 queue 7}
+  set spare_file [open $::env(DESIGN_DIR)/spares.tsv]
+  foreach line [lrange [split [string trim [read $spare_file]] "\n"] 1 end] {
+    lassign [split $line "\t"] name cell region group
+    if {[$block findInst $name] eq "NULL"} {
+      error "route_picture: spare $name is not in the layout"
+    }
+    gui::highlight_inst $name [dict get $colors $region]
+  }
+  close $spare_file
+
+  set die_x [ord::dbu_to_microns [$die xMax]]
+  set die_y [ord::dbu_to_microns [$die yMax]]
+  set x 0
+  foreach {label color} {"spread" green "prefetcher" cyan "update path" magenta "queue control" blue} {
+    add_label -position [list $x [expr {$die_y + 3}]] -anchor "bottom left" -color $color -size 14 $label
+    set x [expr {$x + 40}]
+  }
+  set area [list -3 -3 [expr {$die_x + 3}] [expr {$die_y + 9}]]
+  save_image -area $area -width 1100 $::env(PICTURE)
+  return
+}
+
 save_image -area $area -width 640 $::env(PICTURE)

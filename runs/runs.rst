@@ -381,6 +381,51 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,933
+   * - ST0
+     - release 1.3: F6 timed at 900 MHz (``signoff run signoff/melanite_btb_900.toml --only slack``)
+     - routed, slack check only (FAIL, 201 endpoints)
+     - -77.9
+     - n/a
+     - +14.0
+     - n/a
+     - n/a
+     - 4,933
+   * - ST1
+     - F6's netlist (synthesized for 1.25 ns) placed and repaired under the 900 MHz constraints
+     - clock tree (placement -4.4 with ideal clocks)
+     - -48.8
+     - -71.9
+     - +17.0
+     - n/a
+     - n/a
+     - n/a
+   * - ST2
+     - RTL of release 1.3 synthesized for 1.111 ns, same flow, no spares; ``--only timing`` at 900 MHz
+     - routed, timing checks (8 PASS)
+     - +60.4
+     - 0
+     - +13.7
+     - n/a
+     - 0
+     - n/a
+   * - F7, SO21
+     - release 1.3: ST2 with 36 spare groups, ``signoff run signoff/melanite_btb.toml --record`` (800 MHz)
+     - routed, whole sign-off (PASS, 28 passed)
+     - +146.8
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
+   * - F7, SO22
+     - ``signoff run signoff/melanite_btb_900.toml --record`` (900 MHz)
+     - routed, whole sign-off (PASS, 28 passed)
+     - +63.3
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -415,6 +460,10 @@ For release 1.2, ``eco_r12.rst`` records E1, SO13, PW33 (``make
 eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%),
 PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18 and SO20;
 ``views.rst`` records V4.
+For release 1.3, ``speed_r13.rst`` records ST0 to ST2, F7, SO21 and SO22. CI6
+is ``.ci/run`` on a clean clone of commit d125aec (the read position fix in
+the RTL, the ECO configuration retired) with an empty HOME: 16 passed, 0
+failed, 19 minutes 5 seconds.
 SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
 F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
 ECO rebuilt E1 with the same DEF and netlist as the working build. It was

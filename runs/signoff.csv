@@ -4,34 +4,34 @@ melanite_btb,bench_hit_record_share_pct,61.1
 melanite_btb,bench_loop_latency_cycles,1
 melanite_btb,bench_prediction_rate_pct,100
 melanite_btb,bench_redirect_latency_cycles,4
-melanite_btb,cell_area_um2,5023.79
+melanite_btb,cell_area_um2,4897.41
 melanite_btb,core_area_um2,14698.5
 melanite_btb,die_area_um2,15795.9
 melanite_btb,excepted_endpoints,498
 melanite_btb,exceptions,23
-melanite_btb,hold_slack_ns,0.011438
+melanite_btb,hold_slack_ns,0.014246
 melanite_btb,max_delays_ns,1.25
 melanite_btb,period_ns,1.25
-melanite_btb,power_mw,81.8834
-melanite_btb,setup_slack_ns,0.056998
-melanite_btb,synth_cells,20416
-melanite_btb,timed_endpoints,45090
-melanite_btb,wire_length_um,226356
-melanite_btb_eco,bench_cycles,7061
-melanite_btb_eco,bench_hit_record_share_pct,61.1
-melanite_btb_eco,bench_loop_latency_cycles,1
-melanite_btb_eco,bench_prediction_rate_pct,100
-melanite_btb_eco,bench_redirect_latency_cycles,4
-melanite_btb_eco,cell_area_um2,4933.41
-melanite_btb_eco,core_area_um2,14698.5
-melanite_btb_eco,die_area_um2,15795.9
-melanite_btb_eco,excepted_endpoints,498
-melanite_btb_eco,exceptions,23
-melanite_btb_eco,hold_slack_ns,0.014016
-melanite_btb_eco,max_delays_ns,1.25
-melanite_btb_eco,period_ns,1.25
-melanite_btb_eco,power_mw,80.5411
-melanite_btb_eco,setup_slack_ns,0.061114
-melanite_btb_eco,synth_cells,20408
-melanite_btb_eco,timed_endpoints,44817
-melanite_btb_eco,wire_length_um,224370
+melanite_btb,power_mw,80.5995
+melanite_btb,setup_slack_ns,0.146829
+melanite_btb,synth_cells,20172
+melanite_btb,timed_endpoints,44817
+melanite_btb,wire_length_um,227191
+melanite_btb_900,bench_cycles,7115
+melanite_btb_900,bench_hit_record_share_pct,61
+melanite_btb_900,bench_loop_latency_cycles,1
+melanite_btb_900,bench_prediction_rate_pct,99.97
+melanite_btb_900,bench_redirect_latency_cycles,4
+melanite_btb_900,cell_area_um2,4897.41
+melanite_btb_900,core_area_um2,14698.5
+melanite_btb_900,die_area_um2,15795.9
+melanite_btb_900,excepted_endpoints,498
+melanite_btb_900,exceptions,23
+melanite_btb_900,hold_slack_ns,0.014246
+melanite_btb_900,max_delays_ns,1.111
+melanite_btb_900,period_ns,1.111
+melanite_btb_900,power_mw,90.4482
+melanite_btb_900,setup_slack_ns,0.063255
+melanite_btb_900,synth_cells,20172
+melanite_btb_900,timed_endpoints,44817
+melanite_btb_900,wire_length_um,227191
