@@ -43,22 +43,31 @@ signoff-early: placed
 
 # the project's own checks of the routed design
 layout-checks: clock-report clock-report-selftest cell-figures cell-figures-selftest scan-shift scan-shift-selftest \
-  power-ratios power-ratios-selftest power-budget-selftest views-check views-check-selftest
+  power-ratios-grades power-ratios-selftest power-budget-selftest views-check views-check-selftest
 
 # the whole sign-off at both grades and the project's own checks, each run whatever the
-# others give
+# others give. The two sign-off runs go side by side, each with its own log, printed
+# when both have ended.
 signoff: gds views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb || status=1; \
-	signoff run $(SIGNOFF_900_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb_900 || status=1; \
-	$(MAKE) -k layout-checks xcheck xcheck-selftest || status=1; \
+	status=0; mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb \
+	  > build/signoff/melanite_btb.log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_900_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb_900 \
+	  > build/signoff/melanite_btb_900.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/melanite_btb.log build/signoff/melanite_btb_900.log; \
+	$(MAKE) -k layout-checks xcheck xcheck-selftest bench-clock-gating bench-gate-mutants || status=1; \
 	exit $$status
 
-# the release bars at both grades
+# the release bars at both grades, side by side as above
 signoff-release: gds views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release || status=1; \
-	signoff run $(SIGNOFF_900_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_900 || status=1; \
+	status=0; mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release \
+	  > build/signoff/release.log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_900_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_900 \
+	  > build/signoff/release_900.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff/release.log build/signoff/release_900.log; \
 	exit $$status
 
 # the test command of the README, as CI runs it

@@ -4,9 +4,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # the mode's own constraints with the built tree, on the extraction that sign-off makes
+# The port budgets count from the registers' mean clock arrival, which the constraints
+# compute as they are read, so the parasitics come first.
+read_spef $::env(FINAL_TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FINAL_TIMING_SDC)
-read_spef $::env(FINAL_TIMING_SPEF)
 
 set mode $::env(FINAL_TIMING_MODE)
 set corner $::env(CORNERS)

@@ -5,6 +5,5 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(VIEWS_TIMING_SDC)
 read_spef $::env(VIEWS_SPEF)
 
-set corner $::env(VIEW_CORNER)
-set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS_DIR)/${name}_$corner.lib
+set library $::env(DESIGN_NAME)_$::env(VIEW_GRADE)_$::env(VIEW_CORNER)
+write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $::env(VIEWS_DIR)/$library.lib

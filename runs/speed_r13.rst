@@ -225,9 +225,13 @@ and +13.7 ps in the flow's final timing, and with them +61.1 ps and +14.2 ps.
 The flow's final timing now extracts the final DEF with openroad's extractor
 and the platform's rules, as the sign-off command does, and times each grade,
 mode and corner in a session of its own with each gate input taken alone
-(``make final-timing``). On F7 it reads +61.1 ps of setup at SS at 900 MHz
-and +14.2 ps of hold at FF, against the sign-off command's +63.3 ps and
-+14.2 ps (SO22). Release 1.2's final report read 9.7 ps below sign-off.
+(``make final-timing``). The parasitics are read ahead of the constraints,
+because the port budgets count from the registers' mean clock arrival, which
+the constraints compute as they are read; read the other way round, the
+800 MHz setup came out 12.7 ps low (+134.1 ps). On F7 it reads +63.2 ps of
+setup at SS at 900 MHz and +14.2 ps of hold at FF, against the sign-off
+command's +63.3 ps and +14.2 ps (SO22). Release 1.2's final report read
+9.7 ps below sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +242,15 @@ and +14.2 ps of hold at FF, against the sign-off command's +63.3 ps and
      - Hold at FF
      - Sign-off
    * - 800 MHz, ``func`` and ``mbist``
-     - +134.1
+     - +147.2
      - +14.2
      - +146.8, +14.2 (SO21)
    * - 900 MHz, ``func`` and ``mbist``
-     - +61.1
+     - +63.2
      - +14.2
      - +63.3, +14.2 (SO22)
    * - ``shift`` at both grades
-     - +832.8, +693.8
+     - +845.8, +706.8
      - +14.2
      - +845.5, +706.5 (SO21, SO22)
 

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
+import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -314,6 +317,192 @@ def check_timing(corner, routed, model, tolerance):
     return "\n".join(lines), faults
 
 
+# speed grades
+
+SHIFT_PERIOD_PS = 10000.0
+RING_PERIOD_PS = 10000.0
+GRADE_BUDGETS = (
+    ("redirect", ("input", "output"), ("redir_*",)),
+    ("update", ("input", "output"), ("upd_*",)),
+    ("override", ("input", "output"), ("ovr_*",)),
+    ("queue_entry", ("output",), ("fq_*",)),
+    ("credit", ("input",), ("fq_credit", "pf_ready")),
+    ("probe", ("output",), ("pf_*",)),
+    ("scan", ("input", "output"), ("scan_en", "test_mode", "scan_in[[][0-7][]]", "scan_out[[][0-7][]]")),
+)
+
+
+def read_grades(path, grades):
+    """Each grade's period, crossing bound and port budgets in ps, from the constraints' own table."""
+    script = f"source {{{Path(path).resolve()}}}\nforeach {{grade values}} $speed_grades {{ puts [list $grade {{*}}$values] }}\n"
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60,
+                                env={**os.environ, "SPEED_GRADE": grades[0]})
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"cannot read {path} in tclsh: {error}")
+    if result.returncode != 0:
+        raise CheckError(f"cannot read {path} in tclsh: {result.stderr.strip() or result.stdout.strip()}")
+    table = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) % 2 != 1:
+            raise CheckError(f"{path}: cannot read the grade '{line}'")
+        try:
+            table[words[0]] = {key: float(value) for key, value in zip(words[1::2], words[2::2])}
+        except ValueError:
+            raise CheckError(f"{path}: cannot read the grade '{line}'")
+    for grade in grades:
+        if grade not in table:
+            raise CheckError(f"{path} has no grade {grade}")
+        missing = [key for key in ["period", "crossing"] + [key for key, _, _ in GRADE_BUDGETS]
+                   if key not in table[grade]]
+        if missing:
+            raise CheckError(f"{path}: grade {grade} has no {', '.join(missing)}")
+    return table
+
+
+def read_sdc(text, source):
+    """Clock periods, port delays and max delays of a written SDC, in ps."""
+    clocks, delays, bounds = {}, [], []
+    statements = text.replace("\\\n", " ").splitlines()
+    for number, line in enumerate(statements, 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "create_clock":
+            found = re.match(r"^create_clock -name (\S+) -period ([0-9.]+) ", line)
+            if not found:
+                raise CheckError(f"{source}:{number}: cannot read '{line[:120]}'")
+            clocks[found.group(1)] = float(found.group(2))
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            found = re.match(r"^set_(input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\S+)\}\](.*) "
+                             r"\[get_ports \{([^}]+)\}\]$", line)
+            if not found:
+                raise CheckError(f"{source}:{number}: cannot read '{line[:120]}'")
+            direction, value, clock, options, port = found.groups()
+            sides = [side for side in ("min", "max") if f"-{side}" in options.split()] or ["min", "max"]
+            delays.extend((direction, port, side, float(value)) for side in sides)
+        elif words[0] == "set_max_delay":
+            try:
+                bounds.append(float(words[-1]))
+            except ValueError:
+                raise CheckError(f"{source}:{number}: cannot read '{line[:120]}'")
+    return clocks, delays, bounds
+
+
+def budget_of(direction, port):
+    for key, directions, patterns in GRADE_BUDGETS:
+        if direction in directions and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            return key
+    return None
+
+
+def check_grade_sdc(grade, values, mode, path):
+    faults = []
+    name = Path(path).name
+    clocks, delays, bounds = read_sdc(read(path), path)
+    period = SHIFT_PERIOD_PS if mode == "shift" else values["period"]
+    for clock, expected in (("clk", period), ("ring_clk", RING_PERIOD_PS)):
+        if clock not in clocks:
+            faults.append(f"{name}: no clock {clock}")
+        elif abs(clocks[clock] - expected) > 0.5:
+            faults.append(f"{name}: {clock} period {clocks[clock]:g} ps, grade {grade} has {expected:g} ps in {mode}")
+    if not bounds:
+        faults.append(f"{name}: no set_max_delay on the crossings and asynchronous ports")
+    wrong = sorted({bound for bound in bounds if abs(bound - values["crossing"]) > 0.5})
+    if wrong:
+        faults.append(f"{name}: set_max_delay of {', '.join(f'{bound:g}' for bound in wrong)} ps, "
+                      f"grade {grade} bounds crossings to {values['crossing']:g} ps")
+    checked = {}
+    if mode != "shift":
+        for direction, port, side, value in delays:
+            key = budget_of(direction, port)
+            if key is None or side != "max":
+                continue
+            checked.setdefault(key, [0, []])
+            checked[key][0] += 1
+            if abs(value - values[key]) > 0.5:
+                checked[key][1].append((port, value))
+        for key, _, _ in GRADE_BUDGETS:
+            if key not in checked:
+                faults.append(f"{name}: no port delay of the {key} budget")
+                continue
+            count, off = checked[key]
+            if off:
+                faults.append(f"{name}: {len(off)} of {count} {key} port delays differ from grade {grade}'s "
+                              f"{values[key]:g} ps, {off[0][0]} at {off[0][1]:g} ps")
+    summary = (f"  {name}: clk {clocks.get('clk', 0):g} ps, {len(bounds)} max delays at "
+               f"{', '.join(sorted({f'{bound:g}' for bound in bounds})) or 'none'} ps, "
+               f"{sum(count for count, _ in checked.values())} budgeted port delays")
+    return summary, faults
+
+
+def liberty_numbers(text):
+    body = re.sub(r"^library \(\S+\) \{$", "library", text, count=1, flags=re.M)
+    number = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+    return number.sub("#", body), [float(value) for value in number.findall(body)]
+
+
+def check_grade_liberty(grade, values, corner, path):
+    faults = []
+    name = Path(path).name
+    text = read(path)
+    library = re.search(r"^library \((\S+)\) \{$", text, re.M)
+    expected = f"melanite_btb_{grade}_{corner}"
+    if not library:
+        raise CheckError(f"{path}: no library line")
+    if library.group(1) != expected:
+        faults.append(f"{name}: library {library.group(1)}, expected {expected}")
+    periods = dict(re.findall(r'related_pin : "(\w+)";\s*timing_type : minimum_period;\s*'
+                              r'rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"\);', text))
+    for clock, limit in (("clk", values["period"]), ("ring_clk", RING_PERIOD_PS)):
+        if clock not in periods:
+            faults.append(f"{name}: no minimum period on {clock}")
+        elif float(periods[clock]) > limit:
+            faults.append(f"{name}: {clock} minimum period {float(periods[clock]):.1f} ps, "
+                          f"above grade {grade}'s {limit:g} ps")
+    return periods.get("clk"), faults
+
+
+def check_grades(grades, table, views, modes, corners, timing, tolerance):
+    faults, lines = [], []
+    models = {}
+    for grade in grades:
+        values = table[grade]
+        lines.append(f"grade {grade}: period {values['period']:g} ps, crossings {values['crossing']:g} ps, "
+                     + ", ".join(f"{key} {values[key]:g}" for key, _, _ in GRADE_BUDGETS) + " ps")
+        sdcs = [("timing", timing[grade])] + [(mode, Path(views) / f"melanite_btb_{grade}_{mode}.sdc")
+                                              for mode in modes]
+        for mode, path in sdcs:
+            summary, found = check_grade_sdc(grade, values, mode, path)
+            lines.append(summary)
+            faults.extend(found)
+        periods = []
+        for corner in corners:
+            path = Path(views) / f"melanite_btb_{grade}_{corner}.lib"
+            period, found = check_grade_liberty(grade, values, corner, path)
+            faults.extend(found)
+            periods.append(f"{corner} {float(period):.1f}" if period else f"{corner} none")
+            models.setdefault(corner, []).append((grade, path))
+        lines.append(f"  models, clk minimum period (ps): {', '.join(periods)}")
+
+    # The models hold the block's own arcs, which no period or port budget enters, so the
+    # grades' models of a corner must agree in all but their name.
+    for corner, paths in models.items():
+        (first, first_path), others = paths[0], paths[1:]
+        shape, numbers = liberty_numbers(read(first_path))
+        for grade, path in others:
+            other_shape, other_numbers = liberty_numbers(read(path))
+            if other_shape != shape or len(other_numbers) != len(numbers):
+                faults.append(f"{corner}: the models of grades {first} and {grade} differ in their arcs or pins")
+                continue
+            largest = max((abs(a - b) for a, b in zip(numbers, other_numbers)), default=0.0)
+            if largest > tolerance:
+                faults.append(f"{corner}: the models of grades {first} and {grade} differ by up to {largest:g}")
+            lines.append(f"{corner}: models of grades {first} and {grade} agree to {largest:g}")
+    return "\n".join(lines), faults
+
+
 # figures for the integration notes
 
 INTERFACES = (
@@ -406,6 +595,14 @@ def main():
     check.add_argument("--proof-report", required=True)
     check.add_argument("--timing", nargs=3, action="append", metavar=("CORNER", "ROUTED", "MODEL"), required=True)
     check.add_argument("--tolerance", type=float, default=3.0, help="ps")
+    grades = commands.add_parser("grades", help="each grade's SDC and Liberty against the grade's own figures")
+    grades.add_argument("--grades-sdc", required=True, help="the constraints' table of grades")
+    grades.add_argument("--views", required=True)
+    grades.add_argument("--grade", nargs=2, action="append", metavar=("GRADE", "TIMING_SDC"), required=True,
+                        help="a grade and the SDC that its models were written from")
+    grades.add_argument("--modes", nargs="+", required=True)
+    grades.add_argument("--corners", nargs="+", required=True)
+    grades.add_argument("--tolerance", type=float, default=0.01)
     arguments = parser.parse_args()
 
     try:
@@ -415,6 +612,16 @@ def main():
         if arguments.command == "figures":
             figures(read(arguments.lef))
             return 0
+        if arguments.command == "grades":
+            names = [grade for grade, _ in arguments.grade]
+            table = read_grades(arguments.grades_sdc, names)
+            summary, faults = check_grades(names, table, arguments.views, arguments.modes, arguments.corners,
+                                           dict(arguments.grade), arguments.tolerance)
+            print(summary)
+            for fault in faults:
+                print(f"FAIL {fault}")
+            print(f"check_views grades: {'fail' if faults else 'pass'}, {len(faults)} faults")
+            return 1 if faults else 0
         def_text = read(arguments.def_file)
         results = [
             check_abstract(read(arguments.lef), def_text),

@@ -5,9 +5,11 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
-# macro power from the specification, enabled in every cycle and disabled
-MACRO_FULL_MW = {"fakeram7_256x32": 4.0, "fakeram_256x64": 6.0, "fakeregfile_64x64": 6.0}
+# Macro power enabled in every cycle comes from the grade's limits, since it scales with
+# the clock; disabled, a macro draws the specification's figure at either clock.
+MACRO_FULL_MW = {}
 MACRO_DISABLED_MW = 0.3
 ENABLE_PINS = {"fakeram7_256x32": ("ce_in",), "fakeram_256x64": ("ce_in",),
                "fakeregfile_64x64": ("ren_in", "wen_in")}
@@ -29,6 +31,20 @@ def read_text(path):
             return handle.read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+
+
+def read_macro_power(path):
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    figures = limits.get("power", {}).get("macro_mw", {})
+    wanted = ("fakeram7_256x32", "fakeram_256x64", "fakeregfile_64x64")
+    missing = [master for master in wanted if not isinstance(figures.get(master), (int, float))]
+    if missing:
+        fail(f"{path} gives no power for the macro {missing[0]}")
+    return {master: float(figures[master]) for master in wanted}
 
 
 def read_macros(netlist):
@@ -82,7 +98,10 @@ def read_window(vcd, run):
         fail(f"{log} holds the window of run {window.group(1)}, not {run}")
     busiest = re.search(r"^busiest (\d+) cycles of (\d+),", text, re.M)
     kind = f"busiest {busiest.group(1)} cycles" if busiest else "bench window"
-    return int(window.group(4)), int(window.group(5)), kind
+    start, end = int(window.group(4)), int(window.group(5))
+    if end <= start:
+        fail(f"{log} has an empty power window")
+    return start, end, kind, (float(window.group(3)) - float(window.group(2))) / (end - start)
 
 
 def enable_rates(vcd, macros):
@@ -157,7 +176,7 @@ def macro_mw(master, rate):
     return MACRO_DISABLED_MW + (MACRO_FULL_MW[master] - MACRO_DISABLED_MW) * rate
 
 
-def measure(logs, macros):
+def measure(logs, macros, period_ns):
     header, rows = None, []
     for label, path in logs:
         this_header, runs = read_power_log(path)
@@ -165,8 +184,11 @@ def measure(logs, macros):
             fail(f"{path} read another netlist, parasitics or corner than the first report")
         header = this_header
         for run, figures in runs.items():
-            start, end, kind = read_window(figures["vcd"], run)
+            start, end, kind, bench_ns = read_window(figures["vcd"], run)
             cycles = end - start
+            # a run measured whole may start and end between clock edges
+            if abs(bench_ns - period_ns) > 0.0005 + 2.0 * period_ns / cycles:
+                fail(f"{figures['vcd']} is clocked at {bench_ns:.4f} ns, not {period_ns:g} ns")
             edges, rates = enable_rates(figures["vcd"], macros)
             if abs(edges - cycles) > 1:
                 fail(f"{figures['vcd']}: {edges} clock edges in a window of {cycles} cycles")
@@ -186,10 +208,14 @@ def table(columns, rows, widths):
     return lines + [""]
 
 
-def source_lines(header):
+def source_lines(header, period_ns):
     return [f"Netlist ``{header['netlist']}``, parasitics ``{header['parasitics']}``, "
-            f"corner {header['corner']}. Standard-cell "
-            f"power is that of the power report over each run's window of gate-level activity.", ""]
+            f"corner {header['corner']}, core clock {period_ns:g} ns ({megahertz(period_ns)} MHz). Standard-cell "
+            f"power is that of the power report over each run's window of gate-level activity at that clock.", ""]
+
+
+def megahertz(period_ns):
+    return round(1000.0 / period_ns)
 
 
 def macro_note(macros):
@@ -199,18 +225,20 @@ def macro_note(macros):
     kinds = ", ".join(f"{count} ``{master}`` ({MACRO_FULL_MW[master]:g} mW)" for master, count in counts.items())
     return [f"Macro figures are estimates. Each of the {len(macros)} macros ({kinds}) draws "
             f"{MACRO_DISABLED_MW:g} mW + (P - {MACRO_DISABLED_MW:g} mW) x r, a straight line between its "
-            f"disabled figure and its figure P when enabled in every cycle. The rate r is the share of "
+            f"disabled figure and its figure P when enabled in every cycle at this clock, from the grade's "
+            f"limits. The rate r is the share of "
             f"the window's rising edges of ``clk`` at which the macro's enable was high (``ce_in``, or "
             f"either of ``ren_in`` and ``wen_in`` of a register file), counted in the same gate-level "
             f"activity file.", ""]
 
 
-def write_figures(path, header, rows, macros):
+def write_figures(path, header, rows, macros, period_ns):
     for label in sorted({row["label"] for row in rows}):
         runs = sorted(row["run"] for row in rows if row["label"] == label)
         if runs != sorted(WORKLOADS):
             fail(f"the {label} report holds the runs {' '.join(runs)}, not {' '.join(sorted(WORKLOADS))}")
-    lines = ["Power figures", "=============", ""] + source_lines(header) + macro_note(macros)
+    title = f"Power figures at {megahertz(period_ns)} MHz"
+    lines = [title, "=" * len(title), ""] + source_lines(header, period_ns) + macro_note(macros)
     body = []
     for row in rows:
         body.append([WORKLOADS.get(row["run"], row["run"]), f"``{row['run']}``", INPUT_NOTES[row["label"]],
@@ -223,7 +251,7 @@ def write_figures(path, header, rows, macros):
     lines += rate_table(rows, macros)
     write(path, lines)
     for row in rows:
-        name = f"power_{FIGURE_NAMES.get(row['run'], row['run'])}_{row['label']}"
+        name = f"power_{megahertz(period_ns)}_{FIGURE_NAMES.get(row['run'], row['run'])}_{row['label']}"
         for key in ("internal", "switching", "leakage", "cells"):
             print(f"FIGURE {name}_{key}_mw {row[key]:.4f}")
         print(f"FIGURE {name}_macros_estimate_mw {row['macros']:.3f}")
@@ -238,8 +266,9 @@ def rate_table(rows, macros):
         table(columns, body, [22, 14] + [8] * len(rows))
 
 
-def write_runs(path, header, rows, macros, reference):
-    lines = ["Power of every bench run", "========================", ""] + source_lines(header) + macro_note(macros)
+def write_runs(path, header, rows, macros, reference, period_ns):
+    title = f"Power of every bench run at {megahertz(period_ns)} MHz"
+    lines = [title, "=" * len(title), ""] + source_lines(header, period_ns) + macro_note(macros)
     lines += ["The ``workload``, ``half`` and ``idle`` runs are measured over their steady windows and every "
               "other run whole, from the release of the first core reset to the bench's end. The busiest "
               "cycles of a run are those with the most net changes in the same activity file, cut out of it.", ""]
@@ -275,8 +304,8 @@ def write_runs(path, header, rows, macros, reference):
         lines += rate_table(group, macros)
         suffix = "" if kinds[0] == "bench window" else "_busiest"
         for row in group:
-            print(f"FIGURE power_run_{row['run']}{suffix}_cells_mw {row['cells']:.4f}")
-            print(f"FIGURE power_run_{row['run']}{suffix}_macros_estimate_mw {row['macros']:.3f}")
+            print(f"FIGURE power_{megahertz(period_ns)}_run_{row['run']}{suffix}_cells_mw {row['cells']:.4f}")
+            print(f"FIGURE power_{megahertz(period_ns)}_run_{row['run']}{suffix}_macros_estimate_mw {row['macros']:.3f}")
     write(path, lines)
     for line in above:
         print(f"FAIL {line}")
@@ -296,6 +325,8 @@ def write(path, lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--limits", required=True, help="the grade's limits, for the macros' power")
+    parser.add_argument("--period-ns", type=float, required=True, help="the grade's core clock period")
     parser.add_argument("--out", required=True)
     parser.add_argument("--compare-with", help="check that no run draws more than this one")
     parser.add_argument("logs", nargs="+", help="LABEL=POWER_LOG, the label naming the input stimulus")
@@ -307,13 +338,14 @@ def main():
         if label not in INPUT_NOTES or not path:
             fail(f"expected quiet=LOG or random=LOG, not {item}")
         logs.append((label, path))
+    MACRO_FULL_MW.update(read_macro_power(args.limits))
     macros = read_macros(args.netlist)
-    header, rows = measure(logs, macros)
+    header, rows = measure(logs, macros, args.period_ns)
     if os.path.abspath(header["netlist"]) != os.path.abspath(args.netlist):
         fail(f"the power report read {header['netlist']}, not {args.netlist}")
     if args.compare_with:
-        return write_runs(args.out, header, rows, macros, args.compare_with)
-    write_figures(args.out, header, rows, macros)
+        return write_runs(args.out, header, rows, macros, args.compare_with, args.period_ns)
+    write_figures(args.out, header, rows, macros, args.period_ns)
     return 0
 
 

@@ -49,6 +49,7 @@ def read_netlist(path):
 
 
 def read_power(path):
+    """Each instance's dynamic (internal and switching) and leakage power in W."""
     rows = {}
     number = re.compile(r"^-?[0-9.]+e[-+][0-9]+$")
     try:
@@ -58,7 +59,8 @@ def read_power(path):
     for line in lines:
         fields = line.split()
         if len(fields) == 5 and all(number.match(field) for field in fields[:4]):
-            rows[plain(fields[4])] = float(fields[3])
+            internal, switching, leakage, total = (float(field) for field in fields[:4])
+            rows[plain(fields[4])] = (internal + switching, leakage, total)
     if not rows:
         fail(f"no instance rows in {path}")
     return rows
@@ -87,16 +89,27 @@ def branch(cells, driven, loads, source):
 
 
 def read_budget(path):
-    """Group budgets in mW at full and half load, from lines of GROUP | FULL | HALF."""
+    """Group budgets in mW at full and half load, from lines of GROUP | FULL | HALF, and the
+    core clock period in ns at which they hold, from the line clock | PERIOD ns."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     budget = {}
+    period = None
     row = re.compile(r"^([^|#]*[^|#\s])\s*\|\s*([0-9]+(?:\.[0-9]+)?)\s*\|\s*([0-9]+(?:\.[0-9]+)?)\s*$")
+    clock = re.compile(r"^clock\s*\|\s*([0-9]+(?:\.[0-9]+)?)\s*ns$")
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if not text or text.startswith("#"):
+            continue
+        match = clock.match(text)
+        if match:
+            if period is not None:
+                fail(f"{path} gives the clock twice")
+            period = float(match.group(1))
+            if period <= 0.0:
+                fail(f"{path} gives a clock period of {period} ns")
             continue
         match = row.match(text)
         if not match:
@@ -107,13 +120,26 @@ def read_budget(path):
         budget[group] = (float(match.group(2)), float(match.group(3)))
     if not budget:
         fail(f"no budget rows in {path}")
-    return budget
+    if period is None:
+        fail(f"{path} names no clock period (clock | PERIOD ns)")
+    return budget, period
 
 
-def compare_budget(path, totals):
-    budget = read_budget(path)
-    measured = {label: (row[1], row[2]) for label, row in totals.items()}
-    measured["standard cells"] = tuple(sum(row[index] for row in totals.values()) for index in (1, 2))
+def at_clock(split, scale):
+    """Full-load and half-load mW of each group with the dynamic power on the core clock
+    scaled by scale."""
+    return {label: tuple(row[run][0] * scale + row[run][1] + row[run][2] for run in ("workload", "half"))
+            for label, row in split.items()}
+
+
+def compare_budget(path, split, period_ns):
+    budget, budget_period = read_budget(path)
+    # Internal and switching power on the core clock follow that clock for the same activity
+    # per cycle. The ring clock and leakage do not change, so only the former is taken to the
+    # budget's clock before comparison.
+    scale = period_ns / budget_period
+    measured = at_clock(split, scale)
+    measured["standard cells"] = tuple(sum(row[index] for row in measured.values()) for index in (0, 1))
     unbudgeted = [label for label in measured if label not in budget and label != "standard cells"]
     if unbudgeted:
         more = f" and {len(unbudgeted) - 1} more" if len(unbudgeted) > 1 else ""
@@ -123,7 +149,10 @@ def compare_budget(path, totals):
         fail(f"the group {unmeasured[0]} of {path} is not in the netlist's groups")
 
     over = 0
-    print(f"budget of standard-cell power from {path}, mW")
+    print(f"budget of standard-cell power from {path}, mW at {budget_period:g} ns")
+    if abs(scale - 1.0) > 1e-9:
+        print(f"measured at {period_ns:g} ns: internal and switching power on the core clock scaled by "
+              f"{scale:.4f} to the budget's clock, the ring clock's tree and registers and leakage as measured")
     print(f"{'group':40} {'full':>8} {'budget':>8} {'margin':>8}   {'half':>8} {'budget':>8} {'margin':>8}")
     for label in sorted(budget, key=lambda name: (name == "standard cells", -budget[name][0])):
         full, half = measured[label]
@@ -142,12 +171,13 @@ def compare_budget(path, totals):
     return 0
 
 
-def write_budget(path, totals):
+def write_budget(path, split, period_ns):
+    measured = at_clock(split, 1.0)
     lines = ["# measured full-load and half-load group figures, written by power_groups.py --write-budget",
-             "#", "# group | full mW | half mW"]
-    for label, row in sorted(totals.items(), key=lambda item: -item[1][1]):
-        lines.append(f"{label} | {row[1]:.4f} | {row[2]:.4f}")
-    sums = [sum(row[index] for row in totals.values()) for index in (1, 2)]
+             "#", "# group | full mW | half mW", f"clock | {period_ns:g} ns"]
+    for label, row in sorted(measured.items(), key=lambda item: -item[1][0]):
+        lines.append(f"{label} | {row[0]:.4f} | {row[1]:.4f}")
+    sums = [sum(row[index] for row in measured.values()) for index in (0, 1)]
     lines.append(f"standard cells | {sums[0]:.4f} | {sums[1]:.4f}")
     try:
         with open(path, "w") as output:
@@ -160,16 +190,27 @@ def main():
     arguments = sys.argv[1:]
     budget = None
     measured_budget = None
-    while arguments[:1] in (["--budget"], ["--write-budget"]):
+    period_ns = None
+    while arguments[:1] in (["--budget"], ["--write-budget"], ["--period-ns"]):
         if len(arguments) < 2:
-            fail(f"{arguments[0]} names no file")
+            fail(f"{arguments[0]} names no value")
         if arguments[0] == "--budget":
             budget = arguments[1]
-        else:
+        elif arguments[0] == "--write-budget":
             measured_budget = arguments[1]
+        else:
+            try:
+                period_ns = float(arguments[1])
+            except ValueError:
+                fail(f"--period-ns takes a period in ns, not {arguments[1]}")
+            if period_ns <= 0.0:
+                fail(f"--period-ns takes a period in ns, not {arguments[1]}")
         arguments = arguments[2:]
     if len(arguments) != 1 + len(RUNS):
-        fail("usage: power_groups.py [--budget FILE] [--write-budget FILE] NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
+        fail("usage: power_groups.py [--budget FILE] [--write-budget FILE] [--period-ns PERIOD] "
+             "NETLIST WORKLOAD.txt HALF.txt IDLE.txt")
+    if (budget or measured_budget) and period_ns is None:
+        fail("a budget needs the core clock period of the activity (--period-ns)")
     cells, driven, loads = read_netlist(arguments[0])
     power = {run: read_power(path) for run, path in zip(RUNS, arguments[1:])}
     for run in RUNS:
@@ -228,7 +269,9 @@ def main():
     for name, master in cells.items():
         if name in group or ".u_macro" in name:
             continue
-        if REGISTER.match(master):
+        if name.startswith("spare_"):
+            group[name] = "spare cells"
+        elif REGISTER.match(master):
             group[name] = "registers, " + (name.split(".")[0] if "." in name else "top")
         elif name.startswith("hold"):
             group[name] = "hold buffers"
@@ -241,11 +284,22 @@ def main():
         else:
             group[name] = "logic"
 
+    # The ring clock's tree and registers run at 100 MHz in every grade.
+    driven["ring_clk port"] = ["ring_clk"]
+    ring_buffers, ring_gates, ring_sinks = branch(cells, driven, loads, "ring_clk port")
+    if not ring_sinks:
+        fail("the ring clock reaches no register")
+    ring = set(ring_buffers + ring_gates + ring_sinks)
+
     totals = collections.defaultdict(lambda: [0] + [0.0] * len(RUNS))
+    split = collections.defaultdict(lambda: {run: [0.0, 0.0, 0.0] for run in RUNS})
     for name, label in group.items():
         totals[label][0] += 1
         for index, run in enumerate(RUNS):
-            totals[label][index + 1] += power[run][name] * 1e3
+            dynamic, leakage, total = power[run][name]
+            totals[label][index + 1] += total * 1e3
+            split[label][run][1 if name in ring else 0] += dynamic * 1e3
+            split[label][run][2] += leakage * 1e3
 
     print(f"{'group':40} {'cells':>6} " + " ".join(f"{run:>9}" for run in RUNS) + "   half/full")
     for label, row in sorted(totals.items(), key=lambda item: -item[1][1]):
@@ -254,9 +308,9 @@ def main():
     sums = [sum(row[index] for row in totals.values()) for index in range(1, len(RUNS) + 1)]
     print(f"{'standard cells':40} {len(group):6d} " + " ".join(f"{value:9.4f}" for value in sums))
     if measured_budget:
-        write_budget(measured_budget, totals)
+        write_budget(measured_budget, split, period_ns)
     if budget:
-        return compare_budget(budget, totals)
+        return compare_budget(budget, split, period_ns)
     return 0
 
 

@@ -27,7 +27,10 @@ set sdc [readable [setting POWER_SDC $root/constraints/func.sdc]]
 set scope [setting POWER_VCD_SCOPE melanite_btb_power/bench/dut]
 set min_annotated_pct [setting POWER_MIN_ANNOTATED_PCT 99.9]
 set idle_limit_pct 15.0
-set half_limit_pct 60.0
+set half_limit_pct [setting POWER_HALF_LIMIT_PCT 60.0]
+if {![string is double -strict $half_limit_pct] || $half_limit_pct > 60.0} {
+    fail "the half-load limit must be a number of at most the specification's 60%, not $half_limit_pct"
+}
 
 # Other runs can be measured alone, without the ratios, which need all three.
 set runs [setting POWER_RUN_LIST {workload idle half}]
@@ -81,6 +84,30 @@ foreach clock {clk ring_clk} {
         fail "the constraints define no clock $clock"
     }
     puts "clock $clock period [get_property $defined period]"
+}
+
+# Each run's activity must come from a bench clocked at the constraints' period,
+# and at the period asked for, since the SDC takes its grade from the environment.
+set period_ns [expr {[get_property [get_clocks clk] period] / 1000.0}]
+if {[info exists ::env(POWER_PERIOD_NS)] && abs($::env(POWER_PERIOD_NS) - $period_ns) > 0.0005} {
+    fail "the constraints give clk a period of $period_ns ns, not the $::env(POWER_PERIOD_NS) ns asked for"
+}
+foreach run $runs {
+    set log [file rootname [dict get $activity $run]].log
+    set handle [open [readable $log]]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^POWER WINDOW \S+ ([0-9.]+) ([0-9.]+) ns cycles (\d+) to (\d+)$} $text -> start end first last]
+        || $last <= $first} {
+        fail "$log has no power window"
+    }
+    # A run measured whole may start and end between clock edges.
+    set cycles [expr {$last - $first}]
+    set bench_ns [expr {($end - $start) / $cycles}]
+    if {abs($bench_ns - $period_ns) > 0.0005 + 2.0 * $period_ns / $cycles} {
+        fail [format "%s activity is clocked at %.4f ns, the constraints at %.4f ns" $run $bench_ns $period_ns]
+    }
+    puts [format "activity %s clocked at %.4f ns over %d cycles" $run $bench_ns $cycles]
 }
 
 # Annotations stay in place from one read to the next, so each read must
@@ -194,9 +221,9 @@ if {[dict get $macro_power idle] == 0.0} {
 }
 foreach {name value limit} [list idle $idle_pct $idle_limit_pct half $half_pct $half_limit_pct] {
     if {$value <= $limit} {
-        puts [format "PASS %s power %.2f%% of full load, limit %.0f%%" $name $value $limit]
+        puts [format "PASS %s power %.2f%% of full load, limit %.1f%%" $name $value $limit]
     } else {
-        puts [format "FAIL %s power %.2f%% of full load, limit %.0f%%" $name $value $limit]
+        puts [format "FAIL %s power %.2f%% of full load, limit %.1f%%" $name $value $limit]
         set status 1
     }
 }

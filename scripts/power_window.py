@@ -7,6 +7,7 @@ import re
 import sys
 
 DUT_SCOPE = ("melanite_btb_power", "bench", "dut")
+STEPS_PS = {"1ps": 1.0, "100fs": 0.1, "10fs": 0.01, "1fs": 0.001}
 
 
 def fail(message):
@@ -17,13 +18,17 @@ def fail(message):
 def read_header(handle, path):
     header, clock, inside = [], None, set()
     scope = []
+    step = None
     for line in handle:
         header.append(line)
         words = line.split()
         if not words:
             continue
-        if words[0] == "$timescale" and words[1:2] != ["1ps"]:
-            fail(f"{path} is not in steps of 1 ps")
+        if words[0] == "$timescale":
+            if words[1:2] == [] or words[1] not in STEPS_PS:
+                fail(f"{path} has a time step of {' '.join(words[1:2]) or 'no value on its line'}, "
+                     f"not one of {', '.join(STEPS_PS)}")
+            step = STEPS_PS[words[1]]
         if words[0] == "$scope":
             scope.append(words[2])
         elif words[0] == "$upscope":
@@ -37,13 +42,15 @@ def read_header(handle, path):
             break
     if clock is None:
         fail(f"{path} has no clock clk in the scope {'.'.join(DUT_SCOPE)}")
-    return header, clock, inside
+    if step is None:
+        fail(f"{path} has no time step")
+    return header, clock, inside, step
 
 
 def count_changes(path):
     """Times of the rising clock edges and the net changes in each cycle after them."""
     with open(path) as handle:
-        header, clock, inside = read_header(handle, path)
+        header, clock, inside, step = read_header(handle, path)
         edges, changes = [], []
         clock_value = None
         for line in handle:
@@ -59,7 +66,7 @@ def count_changes(path):
                     clock_value = head
                 elif edges and code in inside:
                     changes[-1] += 1
-    return edges, changes
+    return edges, changes, step
 
 
 def busiest(edges, changes, cycles):
@@ -79,7 +86,7 @@ def cut(path, out, start_time, end_time):
     """The activity from start_time to end_time, opening with every value held then."""
     values = {}
     with open(path) as handle, open(out, "w") as target:
-        header, _, _ = read_header(handle, path)
+        header, _, _, _ = read_header(handle, path)
         target.writelines(header)
         time = None
         stream = iter(handle)
@@ -121,7 +128,7 @@ def main():
     if not window or not re.search(r"^POWER RUN DONE$", text, re.M):
         fail(f"{log} has no complete power window")
 
-    edges, changes = count_changes(args.vcd)
+    edges, changes, step = count_changes(args.vcd)
     first, count = busiest(edges, changes, args.cycles)
     start_time, end_time = edges[first], edges[first + args.cycles]
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
@@ -130,7 +137,7 @@ def main():
     # bench cycles counted from the first edge of the whole window
     start_cycle = int(window.group(2)) + first + 1
     with open(os.path.splitext(args.out)[0] + ".log", "w") as handle:
-        handle.write(f"POWER WINDOW {window.group(1)} {start_time / 1000:.3f} {end_time / 1000:.3f} ns "
+        handle.write(f"POWER WINDOW {window.group(1)} {start_time * step / 1000:.3f} {end_time * step / 1000:.3f} ns "
                      f"cycles {start_cycle} to {start_cycle + args.cycles}\n")
         handle.write(f"busiest {args.cycles} cycles of {len(edges) - 1}, {count} net changes "
                      f"against {sum(changes[:-1]) * args.cycles // (len(edges) - 1)} on average\n")

@@ -6,7 +6,7 @@ read_sdc $::env(VIEWS_MODE_SDC)
 read_spef $::env(VIEWS_SPEF)
 
 # worst setup and hold slack in ps, with their endpoints
-set line "$::env(VIEW_MODE) $::env(CORNERS)"
+set line "$::env(VIEW_GRADE) $::env(VIEW_MODE) $::env(CORNERS)"
 foreach delay {max min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
