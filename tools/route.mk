@@ -132,9 +132,13 @@ clock-report-selftest: $(ROUTE_RESULTS)/3_place.odb
 	@echo "clock_report stops on the placed database, as it must"
 
 # hand-off views
+# The layout's views (GDS, LEF, netlist, SPEF) serve both speed grades. The Liberty of each
+# corner and the SDC of each mode are written for each grade, from the constraints read at
+# that grade on the final database behind the built tree, as the flow reads them. No period
+# or port budget enters a model's arcs, so the two grades' models differ in their name alone.
 # Each corner's Liberty is written in a session that loads that corner alone, since with
-# several loaded the fast model takes the slow delays. It is written from the final SDC
-# without its driving cells, which would otherwise enter every arc of the model. The SPEF
+# several loaded the fast model takes the slow delays. It is written from the grade's flow
+# SDC without its driving cells, which would otherwise enter every arc of the model. The SPEF
 # is extracted by openroad from the final DEF with the platform's rules and via resistances,
 # as sign-off extracts it, since laypnr's own extraction reads about 11% more wire
 # capacitance. The kit has one set of extraction rules, so the SPEF of every corner holds
@@ -144,89 +148,116 @@ clock-report-selftest: $(ROUTE_RESULTS)/3_place.odb
 VIEWS := $(ROUTE_WORK)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func mbist shift
+VIEW_GRADES := 800 900
 VIEWS_MAKE = $(ROUTE_MAKE) run VIEWS_DIR=$(CURDIR)/$(VIEWS) PLATFORM_TCL=$(CURDIR)/tools/views_timer.tcl \
   SS_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FF_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-$(ROUTE_RESULTS)/6_final_views.sdc: $(ROUTE_RESULTS)/6_final.odb
-	grep -v '^set_driving_cell' $(ROUTE_RESULTS)/6_final.sdc > $@
+# the flow's constraints of each grade, without driving cells, for the models
+VIEWS_TIMING = $(ROUTE_RESULTS)/6_final_views_$(1).sdc
 
-views: $(ROUTE_WORK)/final.gds $(ROUTE_WORK)/final.def $(ROUTE_RESULTS)/6_final_views.sdc flow/views.tcl \
-  flow/views_sdc.tcl flow/views_abstract.tcl scripts/views_extract.tcl tools/views_timer.tcl
-	rm -rf $(VIEWS)
+views: $(ROUTE_WORK)/final.gds $(ROUTE_WORK)/final.def $(ROUTE_RESULTS)/6_final.odb constraints/flow.sdc \
+  constraints/grades.sdc flow/views.tcl flow/views_sdc.tcl flow/views_abstract.tcl scripts/views_extract.tcl \
+  tools/views_timer.tcl
+	rm -rf $(VIEWS) $(call VIEWS_TIMING,*)
 	mkdir -p $(VIEWS)
 	$(VIEWS_MAKE) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/views_extract.tcl RUN_LOG_NAME_STEM=7_views_extract \
 	  CORNERS=ss VIEWS_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef
 	for corner in $(filter-out ss,$(VIEW_CORNERS)); do \
 	  cp $(VIEWS)/melanite_btb_ss.spef $(VIEWS)/melanite_btb_$$corner.spef || exit 1; done
-	for mode in $(VIEW_MODES); do \
-	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
-	    CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef || exit 1; \
-	  sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS)/melanite_btb_$$mode.sdc || exit 1; \
-	done
-	for corner in $(VIEW_CORNERS); do \
-	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_TIMING_SDC=$(CURDIR)/$(ROUTE_RESULTS)/6_final_views.sdc \
-	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef || exit 1; \
+	for grade in $(VIEW_GRADES); do \
+	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$${grade}_timing \
+	    CORNERS="$(VIEW_CORNERS)" SPEED_GRADE=$$grade VIEW_SOURCE_SDC=$(CURDIR)/constraints/flow.sdc \
+	    VIEW_SDC=$(CURDIR)/$(call VIEWS_TIMING,$$grade).new VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef || exit 1; \
+	  grep -v '^set_driving_cell' $(call VIEWS_TIMING,$$grade).new > $(call VIEWS_TIMING,$$grade) || exit 1; \
+	  rm $(call VIEWS_TIMING,$$grade).new; \
+	  for mode in $(VIEW_MODES); do \
+	    $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$${grade}_$$mode \
+	      CORNERS="$(VIEW_CORNERS)" SPEED_GRADE=$$grade VIEW_SOURCE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	      VIEW_SDC=$(CURDIR)/$(VIEWS)/melanite_btb_$${grade}_$$mode.sdc \
+	      VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ss.spef || exit 1; \
+	    sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS)/melanite_btb_$${grade}_$$mode.sdc || exit 1; \
+	  done; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${grade}_$$corner \
+	      CORNERS=$$corner VIEW_CORNER=$$corner VIEW_GRADE=$$grade \
+	      VIEWS_TIMING_SDC=$(CURDIR)/$(call VIEWS_TIMING,$$grade) \
+	      VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef || exit 1; \
+	  done; \
 	done
 	$(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=7_views_abstract \
 	  VIEWS_DIR=$(CURDIR)/$(VIEWS)
 	cp $(ROUTE_WORK)/final.gds $(VIEWS)/melanite_btb.gds
 	ls -l $(VIEWS)
 
-# Views against the routed database: each mode's SDC read at every corner with its slack
-# recorded, the LEF's size, pins and layers against the DEF, the netlist's instances against
-# the DEF and its equivalence with the RTL, and each corner's
-# Liberty against the routed block's own timing with SPEF at the link ports. The model is
-# timed by OpenSTA as one cell in a top that only wires it to its ports. Its setup and hold
-# arcs carry the block's derates and its clock-to-output arcs do not, so that top derates
-# the model's cell delays as it would every other cell's.
+# Views against the routed database: each grade's mode SDCs read at every corner with their
+# slack recorded, the LEF's size, pins and layers against the DEF, the netlist's instances
+# against the DEF and its equivalence with the RTL, and each grade's Liberty of each corner
+# against the routed block's own timing at that grade with SPEF at the link ports. The model
+# is timed by OpenSTA as one cell in a top that only wires it to its ports. Its setup and
+# hold arcs carry the block's derates and its clock-to-output arcs do not, so that top
+# derates the model's cell delays as it would every other cell's. Each SDC that names a
+# grade is then held to that grade's period, crossing bound and port budgets in the
+# constraints' table of grades, each model to its grade's name and period, and the two
+# grades' models of a corner to each other.
 VIEWS_CHECK := $(ROUTE_WORK)/views_check
 VIEWS_TOLERANCE_PS ?= 3
+VIEWS_GRADES_CHECK = python3 scripts/check_views.py grades --grades-sdc constraints/grades.sdc \
+  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+  $(foreach grade,$(VIEW_GRADES),--grade $(grade) $(call VIEWS_TIMING,$(grade)))
 
 views-check: views
 	rm -rf $(VIEWS_CHECK)
 	mkdir -p $(VIEWS_CHECK)
-	grep -v -E '^set_(input|output)_delay' $(ROUTE_RESULTS)/6_final_views.sdc > $(VIEWS_CHECK)/routed.sdc
-	grep -E '^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load) |^set_timing_derate -(early|late) [0-9.]+$$' \
-	  $(ROUTE_RESULTS)/6_final_views.sdc > $(VIEWS_CHECK)/model.sdc
 	python3 scripts/check_views.py wrapper --netlist $(VIEWS)/melanite_btb.v --output $(VIEWS_CHECK)/wrapper.v
-	for corner in $(VIEW_CORNERS); do \
-	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl RUN_LOG_NAME_STEM=7_views_check_$$corner \
-	    CORNERS=$$corner VIEWS_CHECK_SIDE=routed VIEWS_CHECK_SDC=$(CURDIR)/$(VIEWS_CHECK)/routed.sdc \
-	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef \
-	    VIEWS_CHECK_REPORT=$(CURDIR)/$(VIEWS_CHECK)/routed_$$corner.txt || exit 1; \
-	  VIEWS_CHECK_SIDE=model VIEWS_MODEL=$(VIEWS)/melanite_btb_$$corner.lib VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper.v \
-	    VIEWS_CHECK_SDC=$(VIEWS_CHECK)/model.sdc VIEWS_CHECK_REPORT=$(VIEWS_CHECK)/model_$$corner.txt \
-	    sta -no_init -exit scripts/views_ports.tcl > $(VIEWS_CHECK)/model_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_CHECK)/model_$$corner.log; exit 1; }; \
+	for grade in $(VIEW_GRADES); do \
+	  grep -v -E '^set_(input|output)_delay' $(call VIEWS_TIMING,$$grade) > $(VIEWS_CHECK)/routed_$$grade.sdc || exit 1; \
+	  grep -E '^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load) |^set_timing_derate -(early|late) [0-9.]+$$' \
+	    $(call VIEWS_TIMING,$$grade) > $(VIEWS_CHECK)/model_$$grade.sdc || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl RUN_LOG_NAME_STEM=7_views_check_$${grade}_$$corner \
+	      CORNERS=$$corner VIEWS_CHECK_SIDE=routed VIEWS_CHECK_SDC=$(CURDIR)/$(VIEWS_CHECK)/routed_$$grade.sdc \
+	      VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef \
+	      VIEWS_CHECK_REPORT=$(CURDIR)/$(VIEWS_CHECK)/routed_$${grade}_$$corner.txt || exit 1; \
+	    VIEWS_CHECK_SIDE=model VIEWS_MODEL=$(VIEWS)/melanite_btb_$${grade}_$$corner.lib VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper.v \
+	      VIEWS_CHECK_SDC=$(VIEWS_CHECK)/model_$$grade.sdc VIEWS_CHECK_REPORT=$(VIEWS_CHECK)/model_$${grade}_$$corner.txt \
+	      sta -no_init -exit scripts/views_ports.tcl > $(VIEWS_CHECK)/model_$${grade}_$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS_CHECK)/model_$${grade}_$$corner.log; exit 1; }; \
+	  done; \
+	  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_modes.tcl RUN_LOG_NAME_STEM=7_views_check_$${grade}_$${mode}_$$corner \
+	      CORNERS=$$corner VIEW_GRADE=$$grade VIEW_MODE=$$mode \
+	      VIEWS_MODE_SDC=$(CURDIR)/$(VIEWS)/melanite_btb_$${grade}_$$mode.sdc \
+	      VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef \
+	      VIEWS_MODES_REPORT=$(CURDIR)/$(VIEWS_CHECK)/modes.txt || exit 1; \
+	  done; done; \
 	done
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_modes.tcl RUN_LOG_NAME_STEM=7_views_check_$${mode}_$$corner \
-	    CORNERS=$$corner VIEW_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/$(VIEWS)/melanite_btb_$$mode.sdc \
-	    VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_$$corner.spef \
-	    VIEWS_MODES_REPORT=$(CURDIR)/$(VIEWS_CHECK)/modes.txt || exit 1; \
-	done; done
 	cat $(VIEWS_CHECK)/modes.txt
 	$(call prove,$(EQCHECK_DIR)/views,$(VIEWS)/melanite_btb.v)
 	-$(call run_eqcheck,$(EQCHECK_DIR)/views)
+	status=0; \
 	python3 scripts/check_views.py check --def $(ROUTE_WORK)/final.def --lef $(VIEWS)/melanite_btb.lef \
 	  --netlist $(VIEWS)/melanite_btb.v --proof-netlist $(EQCHECK_DIR)/views/in/net.v \
 	  --proof-report $(EQCHECK_DIR)/views/report.json --tolerance $(VIEWS_TOLERANCE_PS) \
-	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEWS_CHECK)/routed_$(corner).txt $(VIEWS_CHECK)/model_$(corner).txt) \
-	  | tee $(VIEWS_CHECK)/check.txt; exit $${PIPESTATUS[0]}
+	  $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),--timing $(grade)_$(corner) \
+	    $(VIEWS_CHECK)/routed_$(grade)_$(corner).txt $(VIEWS_CHECK)/model_$(grade)_$(corner).txt)) \
+	  > $(VIEWS_CHECK)/check.txt || status=1; \
+	$(VIEWS_GRADES_CHECK) --views $(VIEWS) >> $(VIEWS_CHECK)/check.txt || status=1; \
+	cat $(VIEWS_CHECK)/check.txt; exit $$status
 
 # The bad case takes a LEF with another size and one pin on another layer, a netlist with one
 # cell swapped, and the fast corner's model in place of the slow one; the check must fail on
 # each fault listed in views_bad.expect. A mode SDC that names the slow library must not read
-# at the fast corner.
+# at the fast corner. The grade check takes views in which the 800 MHz func SDC and slow
+# model stand under the 900 MHz names, and must fail on each fault in views_grades_bad.expect.
+VIEWS_BAD := $(VIEWS_CHECK)/bad_views
+
 views-check-selftest: views-check
-	sed 's/^set_driving_cell /&-library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 /' $(VIEWS)/melanite_btb_func.sdc \
+	sed 's/^set_driving_cell /&-library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 /' $(VIEWS)/melanite_btb_900_func.sdc \
 	  > $(VIEWS_CHECK)/bad_func.sdc
 	if $(VIEWS_MAKE) RUN_SCRIPT=$(CURDIR)/scripts/views_modes.tcl RUN_LOG_NAME_STEM=7_views_check_bad \
-	  CORNERS=ff VIEW_MODE=func VIEWS_MODE_SDC=$(CURDIR)/$(VIEWS_CHECK)/bad_func.sdc \
+	  CORNERS=ff VIEW_GRADE=900 VIEW_MODE=func VIEWS_MODE_SDC=$(CURDIR)/$(VIEWS_CHECK)/bad_func.sdc \
 	  VIEWS_SPEF=$(CURDIR)/$(VIEWS)/melanite_btb_ff.spef VIEWS_MODES_REPORT=$(CURDIR)/$(VIEWS_CHECK)/bad_modes.txt \
 	  > $(VIEWS_CHECK)/bad_modes.log 2>&1; then echo "a mode SDC naming the slow library read at FF"; exit 1; fi
 	grep -F "no library is named asap7sc7p5t_INVBUF_RVT_SS_nldm_211120" $(VIEWS_CHECK)/bad_modes.log
@@ -237,13 +268,26 @@ views-check-selftest: views-check
 	python3 scripts/check_views.py check --def $(ROUTE_WORK)/final.def --lef $(VIEWS_CHECK)/bad.lef \
 	  --netlist $(VIEWS_CHECK)/bad.v --proof-netlist $(EQCHECK_DIR)/views/in/net.v \
 	  --proof-report $(EQCHECK_DIR)/views/report.json --tolerance $(VIEWS_TOLERANCE_PS) \
-	  --timing ss $(VIEWS_CHECK)/routed_ss.txt $(VIEWS_CHECK)/model_ff.txt > $(VIEWS_CHECK)/bad.log; \
+	  --timing 900_ss $(VIEWS_CHECK)/routed_900_ss.txt $(VIEWS_CHECK)/model_900_ff.txt > $(VIEWS_CHECK)/bad.log; \
 	  status=$$?; grep -v "^FAIL" $(VIEWS_CHECK)/bad.log; \
 	  if [ $$status -ne 1 ]; then echo "check_views passed the bad case (exit $$status)"; exit 1; fi
 	missing=$$(while read -r fault; do grep -qF -- "$$fault" $(VIEWS_CHECK)/bad.log || echo "$$fault"; \
 	    done < tests/cases/views_bad.expect); \
 	  if [ -n "$$missing" ]; then echo "check_views missed: $$missing"; exit 1; fi
-	@echo "check_views fails on the bad case, as it must"
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	for grade in $(VIEW_GRADES); do \
+	  for view in $(addsuffix .sdc,$(VIEW_MODES)) $(addsuffix .lib,$(VIEW_CORNERS)); do \
+	    ln -s $(CURDIR)/$(VIEWS)/melanite_btb_$${grade}_$$view $(VIEWS_BAD)/ || exit 1; done; done
+	cp --remove-destination $(VIEWS)/melanite_btb_800_func.sdc $(VIEWS_BAD)/melanite_btb_900_func.sdc
+	cp --remove-destination $(VIEWS)/melanite_btb_800_ss.lib $(VIEWS_BAD)/melanite_btb_900_ss.lib
+	$(VIEWS_GRADES_CHECK) --views $(VIEWS_BAD) > $(VIEWS_CHECK)/bad_grades.log; \
+	  status=$$?; grep -v "^FAIL" $(VIEWS_CHECK)/bad_grades.log; \
+	  if [ $$status -ne 1 ]; then echo "the grade check passed the bad case (exit $$status)"; exit 1; fi
+	missing=$$(while read -r fault; do grep -qF -- "$$fault" $(VIEWS_CHECK)/bad_grades.log || echo "$$fault"; \
+	    done < tests/cases/views_grades_bad.expect); \
+	  if [ -n "$$missing" ]; then echo "the grade check missed: $$missing"; exit 1; fi
+	@echo "check_views fails on the bad cases, as it must"
 
 # pins by interface, supply straps, and clock latency at every corner with the view's SPEF
 views-figures: views
@@ -258,7 +302,7 @@ $(ROUTE_WORK)/grt.def: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_write_def.tcl RUN_LOG_NAME_STEM=5_9_grt_def \
 	  STAGE_DB=5_1_grt.odb STAGE_DEF=$(CURDIR)/$@
 
-route-picture: $(ROUTE_WORK)/final.def $(ROUTE_WORK)/grt.def flow/route_picture.tcl
+route-picture: $(ROUTE_WORK)/final.def $(ROUTE_WORK)/grt.def flow/route_picture.tcl flow/spares.tsv
 	QT_QPA_PLATFORM=offscreen $(ROUTE_MAKE) run OPENROAD_EXE="$(OPENROAD) -gui" \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_picture_routed PICTURE_KIND=routed \
 	  PICTURE_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def PICTURE=$(CURDIR)/$(ROUTE_WORK)/routed.png
@@ -268,9 +312,12 @@ route-picture: $(ROUTE_WORK)/final.def $(ROUTE_WORK)/grt.def flow/route_picture.
 	QT_QPA_PLATFORM=offscreen $(ROUTE_MAKE) run OPENROAD_EXE="$(OPENROAD) -gui" \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_picture_overview PICTURE_KIND=overview \
 	  PICTURE_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def PICTURE=$(CURDIR)/$(ROUTE_WORK)/overview.png
-	for picture in routed congestion overview; do \
+	QT_QPA_PLATFORM=offscreen $(ROUTE_MAKE) run OPENROAD_EXE="$(OPENROAD) -gui" \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=6_9_picture_spares PICTURE_KIND=spares \
+	  PICTURE_DEF=$(CURDIR)/$(ROUTE_WORK)/final.def PICTURE=$(CURDIR)/$(ROUTE_WORK)/spares.png
+	for picture in routed congestion overview spares; do \
 	  convert $(ROUTE_WORK)/$$picture.png -colors 64 $(ROUTE_WORK)/$$picture.png || exit 1; done
-	ls -l $(ROUTE_WORK)/routed.png $(ROUTE_WORK)/congestion.png $(ROUTE_WORK)/overview.png
+	ls -l $(ROUTE_WORK)/routed.png $(ROUTE_WORK)/congestion.png $(ROUTE_WORK)/overview.png $(ROUTE_WORK)/spares.png
 
 # ECO round on the routed database; it writes a database only while violations remain,
 # and the final report and GDS of variant eco are then made from it.
