@@ -648,69 +648,83 @@ Views
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 36 20 22
+   :widths: 18 42 12 28
 
    * - View
      - File (``build/route/views/``)
+     - Grade
      - Corner or mode
-     - Target
    * - Layout
      - ``melanite_btb.gds``
+     - both
      - none
-     - ``make views``
    * - Abstract
      - ``melanite_btb.lef``
+     - both
      - none
-     - ``make views``
-   * - Timing model
-     - ``melanite_btb_ss.lib``, ``melanite_btb_tt.lib``, ``melanite_btb_ff.lib``
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - ``make views``
    * - Netlist
      - ``melanite_btb.v``
+     - both
      - none
-     - ``make views``
    * - Parasitics
      - ``melanite_btb_ss.spef``, ``melanite_btb_tt.spef``, ``melanite_btb_ff.spef``
+     - both
      - SS, TT, FF
-     - ``make views``
+   * - Timing model
+     - ``melanite_btb_800_ss.lib``, ``melanite_btb_800_tt.lib``, ``melanite_btb_800_ff.lib``
+     - 800 MHz
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - Timing model
+     - ``melanite_btb_900_ss.lib``, ``melanite_btb_900_tt.lib``, ``melanite_btb_900_ff.lib``
+     - 900 MHz
+     - SS, TT, FF
    * - Constraints
-     - ``melanite_btb_func.sdc``, ``melanite_btb_mbist.sdc``,
-       ``melanite_btb_shift.sdc``
+     - ``melanite_btb_800_func.sdc``, ``melanite_btb_800_mbist.sdc``, ``melanite_btb_800_shift.sdc``
+     - 800 MHz
      - ``func``, ``mbist``, ``shift``
-     - ``make views``
+   * - Constraints
+     - ``melanite_btb_900_func.sdc``, ``melanite_btb_900_mbist.sdc``, ``melanite_btb_900_shift.sdc``
+     - 900 MHz
+     - ``func``, ``mbist``, ``shift``
 
-``make views-check`` compares each view with the routed database, and V3 in
-the run records gives the results on F6. Release 1.2's views are written from
-E1's database into ``build/eco/route/views/`` (``make eco-views``), and V4
-gives their results.
+``make views`` writes every file of the table, and ``make views-check``
+compares them with the routed database. On F7 the LEF, the netlist (28,833
+instances, proved equivalent to the RTL) and the models of both grades at
+every corner matched, the models to within 0.66 ps of the routed block's slack
+at all 374 link ports, and every SDC carries its grade's period, crossing bound
+and 281 port budgets (V5).
 
-Each timing model is written in a session that loads its corner alone. It
-holds the ports' setup, hold and clock-to-output arcs on ``clk`` and
-``ring_clk``, and the clock tree's least and greatest delay. The models are
+For each grade the flow's SDC is read on the final database at that grade
+with the clock tree built and the SPEF loaded, and written without its driving
+cells. Each corner's model of the grade is written from it in a session that
+loads that corner alone, since with several corners loaded the fast model
+takes the slow delays. No clock period or port budget enters a model's arcs,
+so the two grades' models of a corner are the same model under two library
+names (``melanite_btb_800_ss`` and ``melanite_btb_900_ss``). A model gives
+the minimum period of ``clk``: 1,047.8 ps at SS, 839.8 ps at TT and 732.4 ps
+at FF on F7, inside both grades' periods. Each mode's SDC is the mode's own
+constraint file read the same way, with its driving cell named without a
+library.
+
+The models hold the ports' setup, hold and clock-to-output arcs on ``clk``
+and ``ring_clk``, and the clock tree's least and greatest delay. They are
 written with ``scan_en``, ``test_mode`` and ``mbist_mode`` free, so each arc
 is the worst over the three modes, and without a driving cell on any port.
 Their setup and hold arcs include the block's 5% on-chip variation, and their
-clock-to-output arcs do not. The chip must therefore derate the
-model's cell delays by 5% early and late, as it derates its own cells, and
-must not derate its timing checks. With that derate the models matched the
-routed block at all 374 link ports to within 0.61 ps at each corner (V3). They
-leave out the asynchronous inputs' bounds, which the chip's SDC carries.
+clock-to-output arcs do not. The chip must therefore derate the model's cell
+delays by 5% early and late, as it derates its own cells, and must not derate
+its timing checks. They leave out the asynchronous inputs' bounds, which the
+chip's SDC carries.
 
 The SPEF is extracted from the final DEF with the platform's rules, as the
 sign-off command extracts it, and the models are timed with each gate input
-taken alone, as its timer takes them. Read back on E1 with that SPEF, the
-``func`` SDC gives +61.0 ps of setup at SS and +14.0 ps of hold at FF,
-against the sign-off command's +61.1 ps and +14.0 ps (V4). Release 1.1's
-views used the flow's own extraction, which reads about 11% more wire
-capacitance, and read back 9.7 ps less setup at SS than sign-off, so a top
-timed against them was pessimistic by that much. The kit has one set of
-extraction rules, so the three SPEF files hold the same parasitics. The SDC of each mode is written from the routed database,
-and its port budgets count from a register clock pin inside the block, so it
-serves with the netlist and SPEF, not with the models. The netlist has no
-fill, decap or tap cells and no supply connections, and it is proved
-equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0 (V3). The scan
-path and the macros' insides are outside that proof.
+taken alone, as its timer takes them. The kit has one set of extraction
+rules, so the three SPEF files hold the same parasitics. The port budgets of
+each mode's SDC count from a register clock pin inside the block, so it serves
+with the netlist and SPEF, not with the models. The netlist has no fill,
+decap or tap cells and no supply connections, and it is proved equivalent to
+the RTL with ``scan_en`` and ``test_mode`` at 0. The scan path and the
+macros' insides are outside that proof.
 
 
 Release 1.2
