@@ -426,6 +426,24 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - F7, SO23
+     - ``signoff run signoff/melanite_btb.toml --release`` (800 MHz)
+     - routed, release run (PASS, 29 passed)
+     - +146.8
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
+   * - F7, SO24
+     - ``signoff run signoff/melanite_btb_900.toml --release`` (900 MHz)
+     - routed, release run (PASS, 29 passed)
+     - +63.3
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -460,7 +478,10 @@ For release 1.2, ``eco_r12.rst`` records E1, SO13, PW33 (``make
 eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%),
 PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18 and SO20;
 ``views.rst`` records V4.
-For release 1.3, ``speed_r13.rst`` records ST0 to ST2, F7, SO21 and SO22. CI6
+For release 1.3, ``speed_r13.rst`` records ST0 to ST2, F7, SO21 and SO22,
+``power_r13.rst`` PW35 to PW38 (power at both grades on F7) and ``views.rst``
+V5 (the views of both grades on F7). SO23 and SO24 are the release runs on
+the working build of F7, with the rows of SO21 and SO22 recorded. CI6
 is ``.ci/run`` on a clean clone of commit d125aec (the read position fix in
 the RTL, the ECO configuration retired) with an empty HOME: 16 passed, 0
 failed, 19 minutes 5 seconds.

@@ -659,3 +659,33 @@ The GDS is the flow's merged file and is only copied. The SPEF matched the
 sign-off command's after its header on F6 and was not compared again on E1.
 Timing through the macros rests on their typical-only Liberty and is an
 estimate in all views.
+
+
+V5: the views of F7 at both grades (release 1.3)
+=================================================
+
+V5 writes the views from F7's final database (``make views``) and compares
+them with it (``make views-check``), in the working build of commit 95c54ca's
+layout. The layout, abstract, netlist and parasitics are shared by both
+grades; each grade has its own SDC per mode and its own timing model per
+corner, each model written in a session that loads its corner alone.
+
+* LEF: 158.976 by 99.36 um, 402 signal and 2 supply pins, all equal to the
+  DEF, obstructions on 15 layers.
+* Netlist: 28,833 instances and 402 port bits, equal to the DEF's
+  components less its 33,034 fill, decap and tap cells, and proved equivalent
+  to the RTL.
+* Models: at all 374 link ports, at both grades and every corner, the model's
+  setup and hold slack is within 0.66 ps of the routed block's.
+* SDC of each grade: all eight (three modes and the flow's SDC, at each
+  grade) carry the grade's period (10 ns in ``shift``), its crossing bound on
+  each of their four maximum delays and its budgets on the 281 budgeted ports.
+* The two grades' models of a corner agree to 0 ps, since no period or
+  budget enters a model's arcs. Each gives the minimum period of ``clk``:
+  1,047.8 ps at SS, 839.8 ps at TT and 732.4 ps at FF.
+
+The views' bad cases, among them the 800 MHz ``func`` SDC and SS model under
+the 900 MHz names, must fail (``make views-check-selftest``). On a trial
+layout of the same netlist before F7 (not kept), the model of ``ovr_valid``
+read 3.04 ps of setup more than the routed block at FF, over the check's
+3 ps; on F7 that port is within the 0.66 ps above.
