@@ -212,7 +212,7 @@ fixed layout before the fix is accepted.
 Clocks and latency
 ==================
 
-``clk`` runs at 1.25 ns and ``ring_clk`` at 10 ns, asynchronous to each other.
+``clk`` runs at 1.25 ns or 1.111 ns, by speed grade, and ``ring_clk`` at 10 ns, asynchronous to each other.
 In ``shift`` mode both clock ports carry the 10 ns scan clock. All crossings
 between the two clocks are inside the block, so the chip needs no constraint
 between them.
@@ -246,7 +246,9 @@ These figures are from V3 on F6, with the routed parasitics and a
 ``BUFx4_ASAP7_75t_R`` driving the clock port. The skew is the spread from the
 earliest to the latest port register. SO11 measured a mean of 307.8 ps at SS
 and a worst port skew, from the mean to the latest register, of 34.0 ps
-against a limit of 62.5 ps.
+against a limit of 62.5 ps. On F7, SO21 and SO22 measured a mean of
+302.0 ps at SS and a worst port skew of 31.5 ps, against limits of 62.5 ps at
+800 MHz and 55.6 ps at 900 MHz.
 
 The lookup loop's 55 registers sit at the end of the lookup root branch, and
 the way macros are clocked just after them. At the slow corner after the tree
@@ -358,12 +360,12 @@ Scan
      - 0
      - 0
      - 0
-     - ``clk`` 1.25 ns, ``ring_clk`` 10 ns
+     - ``clk`` 1.25 or 1.111 ns, ``ring_clk`` 10 ns
    * - ``mbist``
      - 0
      - 0
      - 1
-     - ``clk`` 1.25 ns, ``ring_clk`` 10 ns
+     - ``clk`` 1.25 or 1.111 ns, ``ring_clk`` 10 ns
    * - ``shift``
      - 1
      - 1

@@ -53,14 +53,28 @@ foreach clock_name $clock_names {
   }
 }
 
+# spare flops, whose clock pins are tied low until a metal fix uses them
+set spares [dict create]
+set spare_file [open $::env(DESIGN_DIR)/spares.tsv]
+foreach line [lrange [split [string trim [read $spare_file]] "\n"] 1 end] {
+  dict set spares [lindex [split $line "\t"] 0] 1
+}
+close $spare_file
+
 # registers and macro clock pins
 set register_pins {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
-  set master [[$block findInst [get_full_name [$pin instance]]] getMaster]
-  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+  set inst_name [get_full_name [$pin instance]]
+  set master [[$block findInst $inst_name] getMaster]
+  if {[dict exists $spares $inst_name]} {
+    incr spare_pins
+  } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
     lappend register_pins $pin
   }
 }
+puts "clock_report: [llength $register_pins] register clock pins, $spare_pins listed spare flops left out"
+
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
