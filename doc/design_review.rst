@@ -699,7 +699,7 @@ sign-off runs of F7 at both grades, SO21 (800 MHz) and SO22 (900 MHz).
      - Derated budgets are stated: 791 ps at 900 MHz (753 ps before the 5%
        derate) and 930 ps at 800 MHz (specification, "Speed grades").
      - sign-off slack at 900 MHz
-     - the loop's worst endpoint keeps +190.9 ps at SS on ST2
+     - the loop's worst endpoint keeps +72.3 ps at SS at 900 MHz, SO22
    * - 15
      - Only the period was set per grade. The flow and shift constraints
        bounded crossings by a fixed 1,250 ps, which fails the 900 MHz bound

@@ -444,6 +444,24 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - F7, SO25
+     - commit 95c54ca (release 1.3), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - routed, whole sign-off of both grades (both PASS, 28 passed each); every project check passed but the clock report, which stopped at a spare flop; exit 2, 65 minutes
+     - +146.8, +63.3
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
+   * - F7, SO26
+     - commit 828dd9b (release 1.3), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - @SO26ROW@
+     - @SO26SETUP@
+     - 0
+     - @SO26HOLD@
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -481,7 +499,11 @@ PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18 and SO20;
 For release 1.3, ``speed_r13.rst`` records ST0 to ST2, F7, SO21 and SO22,
 ``power_r13.rst`` PW35 to PW38 (power at both grades on F7) and ``views.rst``
 V5 (the views of both grades on F7). SO23 and SO24 are the release runs on
-the working build of F7, with the rows of SO21 and SO22 recorded. CI6
+the working build of F7, with the rows of SO21 and SO22 recorded. In the new
+clones of SO25 and SO26 the lock check had nothing to compare (no locked
+copies beside the clone), so it was not applicable there; it passed in SO21
+to SO24. CI7 is ``.ci/run`` on a clean clone of commit 95c54ca with an empty
+HOME, run beside SO25: 17 passed, 0 failed, 23 minutes 45 seconds. CI6
 is ``.ci/run`` on a clean clone of commit d125aec (the read position fix in
 the RTL, the ECO configuration retired) with an empty HOME: 16 passed, 0
 failed, 19 minutes 5 seconds.
