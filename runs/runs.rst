@@ -497,6 +497,7 @@ eco-power-ratios`` with held inputs on E1: half load 55.41%, idle 6.32%),
 PW34 (random inputs, in SO15: 56.16%, 7.84%) and SO15 to SO18 and SO20;
 ``views.rst`` records V4.
 For release 1.3, ``speed_r13.rst`` records ST0 to ST2, F7, SO21 and SO22,
+``signoff_r13.rst`` excerpts of SO21 to SO24,
 ``power_r13.rst`` PW35 to PW38 (power at both grades on F7) and ``views.rst``
 V5 (the views of both grades on F7). SO23 and SO24 are the release runs on
 the working build of F7, with the rows of SO21 and SO22 recorded. In the new
