@@ -455,10 +455,10 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - 4,897
    * - F7, SO26
      - commit 828dd9b (release 1.3), ``make signoff`` in a new clone with an empty build folder and an empty HOME
-     - @SO26ROW@
-     - @SO26SETUP@
+     - routed, whole sign-off of both grades (both PASS, 28 passed each), every project check passed, exit 0, 61 minutes; F7 rebuilt bit for bit
+     - +146.8, +63.3
      - 0
-     - @SO26HOLD@
+     - +14.2
      - n/a
      - 0
      - 4,897
