@@ -6,6 +6,8 @@ export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_CONFIG := signoff/melanite_btb.toml
 SIGNOFF_900_CONFIG := signoff/melanite_btb_900.toml
+SIGNOFF_ECO_CONFIG := signoff/melanite_btb_eco.toml
+SIGNOFF_ECO_900_CONFIG := signoff/melanite_btb_eco_900.toml
 SIGNOFF_JOBS ?= 4
 
 # Layout F7 is closed at the 900 MHz grade and signed off at both grades.
@@ -20,8 +22,9 @@ include tools/scan.mk
 include mk/figures.mk
 include mk/scan.mk
 include mk/power.mk
+include mk/eco.mk
 
-.PHONY: all test ci signoff signoff-function signoff-function-900 signoff-early signoff-release layout-checks
+.PHONY: all test ci signoff signoff-function signoff-function-900 signoff-function-eco signoff-early signoff-release layout-checks
 
 # every result from the committed files: the netlist, layout, GDS and views
 all: gds views layout-picture route-picture
@@ -33,6 +36,13 @@ signoff-function:
 # the 900 MHz configuration's lock and design file
 signoff-function-900:
 	signoff run $(SIGNOFF_900_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/function_900
+
+# lock and design files of the way disable ECO at both grades, on the patched sources
+signoff-function-eco: eco-sources
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/function_eco || status=1; \
+	signoff run $(SIGNOFF_ECO_900_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/function_eco_900 || status=1; \
+	exit $$status
 
 # constraints and taps of the placed design in every mode and corner, at both grades
 signoff-early: placed
@@ -71,7 +81,7 @@ signoff-release: gds views
 	exit $$status
 
 # the test command of the README, as CI runs it
-CI_STEPS := signoff-function signoff-function-900 xcheck xcheck-selftest bench-verdict-selftest bench-clock-gating bench-gate-mutants bench-seeds bench-seeds-selftest synth placed check-constraints-selftest \
+CI_STEPS := signoff-function signoff-function-900 signoff-function-eco xcheck xcheck-selftest bench-verdict-selftest bench-clock-gating bench-gate-mutants bench-seeds bench-seeds-selftest synth placed check-constraints-selftest \
   check-floorplan check-floorplan-selftest equivalence equivalence-selftest signoff-early
 
 test ci:

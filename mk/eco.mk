@@ -1,0 +1,63 @@
+# Release 1.4: the way disable as a metal-only ECO on release 1.3's layout F7.
+# The frozen RTL, testbench, model and simulation models are copied and patched
+# here, so that every target of release 1.3 still builds F7 unchanged.
+ECO_WORK := build/eco
+ECO_SRC := $(ECO_WORK)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(ECO_RTL))
+ECO_MODEL := $(ECO_SRC)/model/btb_ref_pkg.sv
+ECO_TB := $(ECO_SRC)/tb/melanite_btb_tb.sv
+ECO_PROBES := $(ECO_SRC)/tb/read_position_probes.sv
+
+.PHONY: eco-sources
+
+# A file is rewritten only when its patched content changes, so that a new
+# checkout does not rebuild what depends on it.
+eco-sources: $(ECO_WORK)/sources.sha256
+
+$(ECO_WORK)/sources.sha256: FORCE
+	set -e; patched=$(ECO_WORK)/patched.$$$$; rm -rf $$patched; mkdir -p $$patched $(ECO_SRC); \
+	cp -r rtl tb model sim $$patched/; \
+	for patch in $(ECO_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch -d $$patched -p1 < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; done; \
+	test -z "$$(find $$patched -name '*.rej' -o -name '*.orig')"; \
+	(cd $$patched && find rtl tb model sim -type f | sort) | while read -r file; do \
+	  mkdir -p $(ECO_SRC)/$$(dirname $$file); \
+	  cmp -s $$patched/$$file $(ECO_SRC)/$$file || cp $$patched/$$file $(ECO_SRC)/$$file; done; \
+	rm -rf $$patched; \
+	(cd $(ECO_SRC) && find rtl tb model sim -type f | sort | xargs sha256sum) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+# The patched sources are remade by the rule above, which rewrites a file only
+# when its content changes.
+$(ECO_RTL) $(ECO_MODEL) $(ECO_TB) $(ECO_PROBES): $(ECO_WORK)/sources.sha256 ;
+
+# bench of the ECO configurations: the patched RTL, testbench, model and
+# simulation models, in the runs of release 1.3 and the way disable runs
+ECO_NEW_RUNS ?=
+ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
+eco_bench_sources = $(ECO_SRC)/sim/btb_macro_fault_pkg.sv $(ECO_SRC)/sim/fakeregfile_64x64.sv \
+  $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/sim/AND2x2_ASAP7_75t_R.sv \
+  $(2)/macros/fakeram7_256x32.v $(2)/macros/fakeram_256x64.v $(1) $(ECO_MODEL) $(ECO_TB) $(ECO_PROBES)
+
+# eco_bench(rtl, work folder, runs): the bench's make with the sources swapped
+eco_bench = $(MAKE) --no-print-directory BENCH_WORK=$(2) BENCH_RTL="$(1)" \
+  BENCH_SOURCES="$(call eco_bench_sources,$(1),$(2))" BENCH_RUNS="$(3)" GATE_RTL_DIR=$(ECO_SRC)/rtl
+
+.PHONY: eco-bench eco-bench-clock-gating eco-bench-gate-mutants eco-xcheck
+
+eco-bench: eco-sources
+	$(call eco_bench,$(ECO_RTL),$(ECO_WORK)/tb,$(ECO_BENCH_RUNS)) bench
+
+# clock gating runs with the work rule, gate mutants and the four-state reset run
+# on the patched RTL
+eco-bench-clock-gating: eco-sources
+	$(call eco_bench,$(ECO_RTL),$(ECO_WORK)/tb,$(ECO_BENCH_RUNS)) bench-clock-gating
+
+eco-bench-gate-mutants: eco-sources
+	$(call eco_bench,$(ECO_RTL),$(ECO_WORK)/tb,$(BENCH_RUNS)) bench-gate-mutants
+
+eco-xcheck: eco-sources
+	$(call eco_bench,$(ECO_RTL),$(ECO_WORK)/tb,$(ECO_BENCH_RUNS)) xcheck xcheck-selftest
