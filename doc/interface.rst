@@ -930,7 +930,8 @@ Way updates
 
 1. The LRU word of the set is read. This costs no lookup cycle.
 2. The victim is chosen among the eligible ways (all eight for a return,
-   otherwise the ways 1 to 7 with ``b_k >= n``). The lowest-numbered eligible
+   otherwise the ways 1 to 7 with ``b_k >= n``, in either case less the ways
+   that ``way_disable`` takes out of service). The lowest-numbered eligible
    way whose valid bit is clear is taken. If every eligible way is valid, the
    eligible way with the highest age is taken.
 3. In one table write cycle, the victim is written and the other seven ways
@@ -1107,7 +1108,9 @@ reset only. Addresses not listed read 0 and ignore writes.
      - CONTROL
      - R/W
      - 0x00000003
-     - Bit 0 ``predict_enable``, bit 1 ``prefetch_enable``. Other bits read 0.
+     - Bit 0 ``predict_enable``, bit 1 ``prefetch_enable``, bits 9:2
+       ``way_disable[7:0]`` from release 1.4 (`Way disable`_). Other bits
+       read 0.
    * - 0x001
      - BIST_STATUS
      - R
@@ -1146,6 +1149,85 @@ The counters wrap at 2\ :sup:`32`. A write to a counter loads the written
 value, and an event in the cycle in which the write takes effect is not
 counted. A write to CONTROL acts on lookups and probes from a few cycles later
 and does not change entries already written.
+
+Way disable
+-----------
+
+From release 1.4, CONTROL bits 9:2 are ``way_disable[7:0]``, bit ``2+k`` for
+way ``k`` (R/W, reset 0 by the core reset). They lie where BIST_STATUS holds the
+fail bits of ways 0 to 7, so a BIST_STATUS value masked with ``0x3FC`` and
+OR-ed with the two enable bits can be written to CONTROL as it stands. With
+``way_disable`` at 0 the block behaves as release 1.3 at every port, cycle for
+cycle; only a read of CONTROL returns the mask in bits 9:2.
+
+A disabled way never hits and is never chosen as a victim. Its macro is still
+read and written as before: lookups enable it, the initialization sweep writes
+it, and the duplicate check of a way update reads it and invalidates a copy in
+it. A way update chooses its victim among the eligible ways that are enabled
+(`Way updates`_). A branch with no enabled eligible way is written to the
+full-target table (`Full-target updates`_), as a branch with ``n > 25`` is, and
+a return too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - The first lookup that sees a new mask
+     - The mask acts at the tag compare, the cycle after the ways are read.
+       The core domain performs the write at one ``clk`` edge between the
+       packet being taken on ``ring_in_*`` and its leaving on ``ring_out_*``.
+       A lookup compared after that edge uses the new mask, one compared
+       before it the old. Which lookups of that window see which mask is not
+       visible at the ports and is free; from the cycle after the packet
+       leaves, every lookup uses the new mask.
+   * - An update classified before the write takes effect and written after
+       it
+     - An update's head is classified a cycle after it reaches the head of
+       the update queue, and the enabled eligible ways are registered with
+       the class. A head classified before the write keeps the ways it was
+       classified with, so its victim can be a way that the write disables.
+       The entry is then written into that way, with the duplicate check and
+       LRU write-back as usual, and it does not hit while the way stays
+       disabled. Which updates in flight at the write use which mask is free.
+       A head classified after the write uses the new mask.
+   * - Way 7 disabled
+     - Way 7 alone takes branches with ``20 <= n <= 25``, so they are all
+       written to the full-target table, as are branches with ``12 <= n <= 25``
+       when ways 6 and 7 are both disabled. Its entries stay in the macro and
+       do not hit.
+   * - Way 0 disabled
+     - Way 0 takes returns only, so returns are allocated in ways 1 to 7
+       among their enabled ways. Other branches are not affected.
+   * - Every way disabled
+     - No lookup hits in a way. Every update, returns included, is written to
+       the full-target table, and a way update never starts. A return that
+       hits in the full-target table is predicted taken to the target stored
+       with it, which is the return address of the instance that was updated
+       last, and the return stack is not popped for it. Calls still push, so
+       the stack wraps as in `Return stack`_.
+   * - Re-enabling a way
+     - The entries kept in the way hit again from the first lookup that sees
+       the mask. While the way was disabled, a branch that had an entry in it
+       mispredicted and was updated into another way, and that update's
+       duplicate check invalidated the copy in the disabled way, so no branch
+       hits in two ways. Software that wants the way empty runs the
+       initialization sweep by entering and leaving ``mbist`` mode.
+   * - Core reset alone, with a mask set
+     - ``way_disable`` is cleared with the rest of CONTROL and with
+       BIST_STATUS, so the disabled ways are back in service after the
+       reset, and a read of BIST_STATUS gives nothing to restore the mask
+       from. Software keeps its own copy of the mask and writes it again
+       after every core reset. Until then a way that failed BIST can be
+       allocated and can hit, which costs mispredictions that the back end
+       redirects, never a wrong result. An access in the first ring cycle
+       after the reset ends follows `Reset of one domain alone`_: it is
+       answered with data 0 and status set, or performed, and either is
+       correct within 3 ring clock cycles of the change of ``rst_n``.
+   * - Ring reset alone, with a mask set
+     - The mask is kept, as every register is. An access offered when
+       ``ring_in_ready`` rises again after the reset is performed.
 
 
 Memory BIST

@@ -1484,6 +1484,88 @@ their outputs free, about 1% of the placed cells, placed before global
 placement and spread over the standard-cell area, denser near the prefetcher,
 the update path and the queue control. They stay outside the scan chains and
 are listed by name in ``flow/spares.tsv``. A later fix that uses a spare flop
-documents that flop as unscanned. The integration notes give their regions and
-what a metal-only fix can do with them.
+stitches it into a scan chain by metal (release 1.4 does), or documents it as
+unscanned. The integration notes give their regions and what a metal-only fix
+can do with them.
+
+
+Release 1.4 ECO: way disable
+============================
+
+A way macro that fails BIST made the whole block unusable in release 1.3:
+BIST_STATUS reports a fail bit for each macro, but nothing could take a way out
+of service. Release 1.4 adds ``way_disable[7:0]`` to CONTROL (bits 9:2, R/W,
+reset 0 by the core reset). A disabled way never hits and is never chosen as a
+victim, and a branch whose every wide-enough way is disabled goes to the
+full-target table. The interface's section "Way disable" gives the outcome of
+each case: the first lookup that sees a new mask, an update classified before
+the write, way 7, way 0 and every way disabled, re-enabling a way, and each
+reset alone with a mask set. A core reset clears the mask together with the fail
+bits, so software keeps its own copy of the mask and writes it again after
+every core reset.
+
+The change is made on release 1.3's layout F7 in the metal layers alone, with
+F7's spare cells: no cell is added, removed, moved or resized, and no fill
+changes. The RTL, constraints, flow and testbench of release 1.3 stay as they
+are, so ``make`` still builds F7 bit for bit; the RTL change is a patch that make
+applies to a copy, and the testbench and model changes are patches to copies.
+
+Logic that changes
+------------------
+
+* The register. Eight flops hold the mask and load CONTROL bits 9:2 from the
+  held ring write data at the edge that loads the two enable bits; the core
+  reset clears them. Like the other CONTROL flops they hold by their load
+  multiplexer, so any clock branch that runs whenever CONTROL can be written
+  serves them.
+* The read-back. CONTROL's read value takes the mask in bits 9:2, an OR into
+  the read multiplexer's bits 9:2 with the CONTROL address decode.
+* The hit mask. Each way's hit term is an AND with the registered
+  ``lookup_read``, which arrives from a flop early in the lookup cycle. The mask
+  goes on that input, ``lookup_read & ~way_disable[k]`` for each way, so no gate
+  is added between the way macros' read data and the first-taken select. Where
+  synthesis applied ``lookup_read`` once for all ways, the mask goes on each
+  way's valid bit instead, inside the loop, and the loop must keep 20 ps at
+  900 MHz with the spare gate and its wires.
+* The victim mask. The update's eligible vector is masked ahead of its class
+  registers: ``class_eligible`` takes the masked vector and ``class_full`` a
+  zero detect of it. For every branch but a return ``class_full`` already
+  equals "no eligible way", and for a return both are 0, so the zero detect of
+  the masked vector serves every branch, returns included.
+
+Each point is confirmed from F7's netlist and path reports before a spare is
+wired, and the ECO record lists them with their path reports.
+
+Spares, clocks and scan
+-----------------------
+
+The change is mapped onto the spare cells of ``flow/spares.tsv`` only: the scan
+flops for the register, and inverters, NAND2, NOR2, AOI21 and OAI21 for the
+logic. A used spare's inputs move off its tie net. A pair of spare inverters
+serves where a long net needs a buffer or a scan connection needs hold delay.
+The spares used are listed by name in ``eco/spares_used.tsv``, beside the frozen
+list, and the floorplan and scan check reads both.
+
+The spare flops' clock pins are tied low on F7. Each new flop takes its clock by
+a short stub from its nearest leaf of the core clock's ungated tree, which runs
+whenever CONTROL can be written, rather than all from the CONTROL flops' own
+leaf, whose driver cannot be resized. Each new flop is stitched by metal into
+one of the eight ``clk`` chains at its nearest link, with that chain's scan
+enable and scan input, so the block stays fully scanned and the chains stay
+within one flop of each other.
+
+Base check and sign-off
+-----------------------
+
+The ECO's metal is valid only on release 1.3's base layers, so the digests of
+F7's routed DEF and netlist from release 1.3 are committed in ``eco/``, and the
+ECO stage stops on a base that differs from them. Two configurations sign the
+ECO off, ``melanite_btb_eco`` at 800 MHz and ``melanite_btb_eco_900`` at
+900 MHz, with the block's limits of each grade unchanged and a frozen table
+that starts from F7's routed database and keeps the ports, base layers,
+placement, pins, pin order and outline; their goals hold cells added, removed,
+resized and moved at 0. Equivalence proves the ECO's routed netlist equal to
+synthesis of the patched RTL. The hand-off adds a mask change list: the GDS
+layers whose shapes differ between F7's GDS and the ECO's, with the changed area
+of each.
 
