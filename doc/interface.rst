@@ -1175,13 +1175,15 @@ a return too.
    * - Case
      - Outcome
    * - The first lookup that sees a new mask
-     - The mask acts at the tag compare, the cycle after the ways are read.
-       The core domain performs the write at one ``clk`` edge between the
-       packet being taken on ``ring_in_*`` and its leaving on ``ring_out_*``.
-       A lookup compared after that edge uses the new mask, one compared
-       before it the old. Which lookups of that window see which mask is not
-       visible at the ports and is free; from the cycle after the packet
-       leaves, every lookup uses the new mask.
+     - The mask acts at the tag compare, the cycle after the ways are read,
+       from a copy of CONTROL bits 9:2 that follows the register one cycle
+       later. The core domain performs the write at one ``clk`` edge between
+       the packet being taken on ``ring_in_*`` and its leaving on
+       ``ring_out_*``. A lookup compared in the second cycle after that edge
+       or later uses the new mask, one compared earlier the old. Which lookups
+       of that window see which mask is not visible at the ports and is free;
+       from the cycle after the packet leaves, every lookup uses the new
+       mask.
    * - An update classified before the write takes effect and written after
        it
      - An update's head is classified a cycle after it reaches the head of
@@ -1191,7 +1193,8 @@ a return too.
        The entry is then written into that way, with the duplicate check and
        LRU write-back as usual, and it does not hit while the way stays
        disabled. Which updates in flight at the write use which mask is free.
-       A head classified after the write uses the new mask.
+       A head classified from the second cycle after the write uses the new
+       mask, which the copy holds then.
    * - Way 7 disabled
      - Way 7 alone takes branches with ``20 <= n <= 25``, so they are all
        written to the full-target table, as are branches with ``12 <= n <= 25``

@@ -31,15 +31,16 @@ diff -ru a/rtl/btb_lookup.sv b/rtl/btb_lookup.sv
 diff -ru a/rtl/btb_ring_node.sv b/rtl/btb_ring_node.sv
 --- a/rtl/btb_ring_node.sv
 +++ b/rtl/btb_ring_node.sv
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,8 @@
  
    output logic        predict_enable,
    output logic        prefetch_enable,
 +  output logic [7:0]  way_disable,
++  output logic [7:0]  way_disable_copy,
    input  logic        count_lookup,
    input  logic        count_hit,
    input  logic        count_table_write,
-@@ -201,9 +202,11 @@
+@@ -201,12 +203,21 @@
      if (core_reset) begin
        predict_enable <= 1'b1;
        prefetch_enable <= 1'b1;
@@ -51,7 +52,17 @@ diff -ru a/rtl/btb_ring_node.sv b/rtl/btb_ring_node.sv
      end
    end
  
-@@ -225,7 +228,7 @@
++  // The lookup and update units take the mask from a copy one cycle behind,
++  // placed beside them, because CONTROL lies too far from the hit terms for
++  // the lookup loop.
++  always_ff @(posedge clk) begin
++    way_disable_copy <= way_disable;
++  end
++
+   assign event_pulse = {count_hit_recorded, count_probe, count_table_write, count_hit, count_lookup};
+ 
+   always_ff @(posedge clk) begin
+@@ -225,7 +236,7 @@
    always_comb begin
      read_value = 32'd0;
      case (access_address)
@@ -93,35 +104,37 @@ diff -ru a/rtl/btb_update.sv b/rtl/btb_update.sv
 diff -ru a/rtl/melanite_btb.sv b/rtl/melanite_btb.sv
 --- a/rtl/melanite_btb.sv
 +++ b/rtl/melanite_btb.sv
-@@ -110,6 +110,7 @@
+@@ -110,6 +110,8 @@
    logic             running;
    logic             flush;
    logic             predict_enable;
 +  logic [7:0]       way_disable;
++  logic [7:0]       way_disable_copy;
    logic             prefetch_enable;
  
    logic             way_clk;
-@@ -528,6 +529,7 @@
+@@ -528,6 +530,7 @@
      .flush             (flush),
      .bist_mode         (bist_mode),
      .predict_enable    (predict_enable),
-+    .way_disable       (way_disable),
++    .way_disable       (way_disable_copy),
      .way_clk           (way_clk),
      .way_enable        (way_enable),
      .way_write         (way_write),
-@@ -623,6 +625,7 @@
+@@ -623,6 +626,7 @@
      .test_enable         (test_mode),
      .core_reset          (core_reset),
      .bist_mode           (bist_mode),
-+    .way_disable         (way_disable),
++    .way_disable         (way_disable_copy),
      .running             (running),
      .upd_valid           (upd_valid),
      .upd_ready           (upd_ready),
-@@ -760,6 +763,7 @@
+@@ -760,6 +764,8 @@
      .ring_node_id       (ring_node_id),
      .predict_enable     (predict_enable),
      .prefetch_enable    (prefetch_enable),
 +    .way_disable        (way_disable),
++    .way_disable_copy   (way_disable_copy),
      .count_lookup       (count_lookup),
      .count_hit          (count_hit),
      .count_table_write  (count_table_write),
