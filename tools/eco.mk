@@ -1,0 +1,136 @@
+# Release 1.4: synthesis of the patched RTL with gatesyn, and the way disable on F7's
+# final database with laypnr under ORFS. F7 stays in its own results folder, and the
+# ECO's database goes to a work folder of its own.
+
+ECO_SYNTH_DIR := $(ECO_WORK)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/melanite_btb.v
+ECO_ROUTE := $(ECO_WORK)/route
+ECO_ROUTE_RESULTS := $(ECO_ROUTE)/results/asap7/melanite_btb/base
+ECO_ROUTE_LOGS := $(ECO_ROUTE)/logs/asap7/melanite_btb/base
+ECO_ROUTE_REPORTS := $(ECO_ROUTE)/reports/asap7/melanite_btb/base
+ECO_F7_CHAINS := build/flow/reports/asap7/melanite_btb/base/scan_chains.rpt
+# hold at the fast corner that a new scan connection must keep in the ECO's own timing, in ps
+ECO_HOLD_MARGIN ?= 15
+ECO_PLAN_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)
+
+.PHONY: eco-synth eco-plan eco-points eco-layout eco-gds eco-equivalence eco-base-selftest
+
+# The synthesis and proof targets of synth.mk, on the patched RTL.
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" synth
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_NETLIST): eco-synth ;
+endif
+
+# the plan: points, spares and connections, from F7's routed netlist and DEF,
+# which must be release 1.3's
+ECO_PLAN_INPUTS := $(ROUTE_WORK)/final.v $(ROUTE_WORK)/final.def eco/base.sha256 flow/spares.tsv \
+  $(ECO_F7_CHAINS) scripts/eco_plan.py
+eco_plan = python3 scripts/eco_plan.py --netlist $(1) --def $(2) --base-digests eco/base.sha256 \
+  --liberty $(ECO_PLAN_LIBERTY) --spares flow/spares.tsv --chains $(ECO_F7_CHAINS) \
+  --plan $(3)/plan.tcl --used $(3)/spares_used.tsv --chains-out $(3)/scan_chains.rpt --points $(3)/points.tcl
+
+$(ECO_WORK)/plan.tcl $(ECO_WORK)/spares_used.tsv $(ECO_WORK)/scan_chains.rpt $(ECO_WORK)/points.tcl &: $(ECO_PLAN_INPUTS)
+	mkdir -p $(ECO_WORK)
+	$(call eco_plan,$(ROUTE_WORK)/final.v,$(ROUTE_WORK)/final.def,$(ECO_WORK)) > $(ECO_WORK)/plan.log 2>&1 \
+	  || { cat $(ECO_WORK)/plan.log; exit 1; }
+	grep -v '^  ' $(ECO_WORK)/plan.log
+
+eco-plan: $(ECO_WORK)/plan.tcl
+
+# An altered base, F7's DEF with one cell moved by a site, must stop the ECO.
+eco-base-selftest: $(ECO_PLAN_INPUTS)
+	mkdir -p $(ECO_WORK)/base_selftest
+	sed -f tests/cases/eco_base_moved.sed $(ROUTE_WORK)/final.def > $(ECO_WORK)/base_selftest/final.def
+	! cmp -s $(ROUTE_WORK)/final.def $(ECO_WORK)/base_selftest/final.def
+	if $(call eco_plan,$(ROUTE_WORK)/final.v,$(ECO_WORK)/base_selftest/final.def,$(ECO_WORK)/base_selftest) \
+	  > $(ECO_WORK)/base_selftest/plan.log 2>&1; then \
+	  echo "the ECO plan took an altered base"; exit 1; fi
+	grep -F "differs from release 1.3's layout F7" $(ECO_WORK)/base_selftest/plan.log
+	test ! -f $(ECO_WORK)/base_selftest/plan.tcl
+	@echo "the ECO stops on an altered base, as it must"
+
+# The ECO's own work folder holds its database in place of the flow's stages,
+# so that the targets of route.mk serve it too.
+ECO_ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) \
+  DESIGN_DIR=$(CURDIR)/flow \
+  WORK_HOME=$(CURDIR)/$(ECO_ROUTE) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(LAYOUT_CORES)
+
+# path reports through the mask points on F7, at both grades and corners
+ECO_POINTS_F7 := $(ECO_WORK)/points_f7.rpt
+eco_points = rm -f $(2).new; \
+  for grade in 900 800; do for corner in slow fast; do \
+    SPEED_GRADE=$$grade $(ECO_ROUTE_MAKE) WORK_HOME=$(CURDIR)/$(3) run RUN_SCRIPT=$(CURDIR)/eco/points_timing.tcl \
+      RUN_LOG_NAME_STEM=eco_points_$${grade}_$$corner PLATFORM_TCL=$(CURDIR)/tools/views_timer.tcl CORNERS=$$corner \
+      POINTS_DB=$(CURDIR)/$(1)/6_final.odb POINTS_SPEF=$(CURDIR)/$(4) POINTS_SDC=$(CURDIR)/constraints/func.sdc \
+      POINTS_LIST=$(CURDIR)/$(ECO_WORK)/points.tcl POINTS_REPORT=$(CURDIR)/$(2).new > $(3)/points_$${grade}_$$corner.log \
+      || { tail -20 $(3)/points_$${grade}_$$corner.log; exit 1; }; \
+  done; done; mv $(2).new $(2); cat $(2)
+
+$(ECO_POINTS_F7): $(ECO_WORK)/points.tcl eco/points_timing.tcl $(FINAL_SPEF)
+	mkdir -p $(ECO_WORK)/points_f7
+	$(call eco_points,$(ROUTE_RESULTS),$@,$(ECO_WORK)/points_f7,$(FINAL_SPEF))
+
+eco-points: $(ECO_POINTS_F7)
+
+# The ECO is redone when its plan, its script or the start database changes.
+$(ECO_WORK)/layout.sha256: $(ECO_WORK)/plan.tcl $(ROUTE_RESULTS)/6_final.odb FORCE
+	sha256sum eco/way_disable.tcl flow/route_global.tcl $(ECO_WORK)/plan.tcl $(ROUTE_RESULTS)/6_final.odb > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(ECO_WORK)/layout.sha256
+	rm -rf $(ECO_ROUTE)/results $(ECO_ROUTE)/logs $(ECO_ROUTE)/reports $(ECO_ROUTE)/objects
+	mkdir -p $(ECO_ROUTE_RESULTS) $(ECO_ROUTE_LOGS) $(ECO_ROUTE_REPORTS)
+	/usr/bin/time -f "eco %e s" -o $(ECO_ROUTE)/eco.time \
+	  $(ECO_ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/way_disable.tcl RUN_LOG_NAME_STEM=9_eco \
+	    ECO_PLAN=$(CURDIR)/$(ECO_WORK)/plan.tcl ECO_START_DIR=$(CURDIR)/$(ROUTE_RESULTS) \
+	    ECO_TOUCHED=$(CURDIR)/$(ECO_ROUTE)/touched_nets.txt ECO_DELAYS=$(CURDIR)/$(ECO_ROUTE)/spares_delay.tsv \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cat $(ECO_ROUTE)/eco.time
+
+eco-layout: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+
+# final report, GDS, DEF and netlist of the ECO
+$(ECO_ROUTE_RESULTS)/6_final.odb: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+	$(ECO_ROUTE_MAKE) do-6_report
+	cp $(ECO_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_ROUTE_RESULTS)/6_final.sdc
+
+$(ECO_ROUTE)/final.gds: $(ECO_ROUTE_RESULTS)/6_final.odb
+	$(ECO_ROUTE_MAKE) do-gds
+	cp $(ECO_ROUTE_RESULTS)/6_final.gds $@
+
+$(ECO_ROUTE)/final.def $(ECO_ROUTE)/final.v &: $(ECO_ROUTE_RESULTS)/6_final.odb
+	$(ECO_ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_def.tcl RUN_LOG_NAME_STEM=9_eco_def \
+	  FINAL_DEF=$(CURDIR)/$(ECO_ROUTE)/final.def FINAL_VERILOG=$(CURDIR)/$(ECO_ROUTE)/final.v
+
+eco-gds: $(ECO_ROUTE)/final.gds $(ECO_ROUTE)/final.def $(ECO_ROUTE)/final.v
+
+# the ECO's routed netlist against the patched RTL
+eco-equivalence: $(ECO_ROUTE)/final.v $(ECO_SYNTH_NETLIST)
+	$(call prove,$(ECO_WORK)/eqcheck/routed,$(ECO_ROUTE)/final.v,$(ECO_RTL),$(ECO_SYNTH_DIR))
+	$(call run_eqcheck,$(ECO_WORK)/eqcheck/routed)
+
+# eco_route_make(targets): targets of route.mk on the ECO's database, which make
+# must take as made, with the proofs against the patched RTL
+eco_route_make = $(MAKE) --no-print-directory ROUTE_WORK=$(ECO_ROUTE) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" EQCHECK_DIR=$(ECO_WORK)/eqcheck \
+  -o $(ECO_ROUTE_RESULTS)/6_1_fill.odb -o $(ECO_ROUTE_RESULTS)/6_final.odb -o $(ECO_ROUTE)/final.gds \
+  -o $(ECO_ROUTE)/final.def -o $(ECO_ROUTE)/final.v $(1)
+
+.PHONY: eco-final-timing eco-points-final
+
+# the flow's final timing of the ECO, at both grades in every mode and at both corners
+eco-final-timing: eco-gds
+	$(call eco_route_make,final-timing)
+
+# path reports through the mask points on the ECO
+ECO_POINTS_FINAL := $(ECO_WORK)/points_eco.rpt
+$(ECO_POINTS_FINAL): $(ECO_WORK)/points.tcl eco/points_timing.tcl eco-final-timing
+	mkdir -p $(ECO_WORK)/points_eco
+	$(call eco_points,$(ECO_ROUTE_RESULTS),$@,$(ECO_WORK)/points_eco,$(ECO_ROUTE_RESULTS)/6_final_rcx.spef)
+
+eco-points-final: $(ECO_POINTS_FINAL)
