@@ -23,6 +23,7 @@ include mk/figures.mk
 include mk/scan.mk
 include mk/power.mk
 include mk/eco.mk
+include tools/eco.mk
 
 .PHONY: all test ci signoff signoff-function signoff-function-900 signoff-function-eco signoff-early signoff-release layout-checks
 
