@@ -185,14 +185,29 @@ foreach pin $eco_scan_pins {
   }
 }
 
+# a scan connection of F7 that the new wires brought under the margin is
+# delayed the same way; any other endpoint under it stops the stage
+foreach path [find_timing_paths -corner fast -path_delay min -slack_max $margin -group_path_count 200 \
+                -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[lsearch -exact $short $pin] >= 0} continue
+  if {![string match */SI $pin]} {
+    eco_error [format "hold %.1f ps at the fast corner into %s, which is not a scan input" \
+      [get_property $path slack] $pin]
+  }
+  puts [format "eco: hold %6.1f ps at the fast corner into %s, a scan connection of F7" \
+    [get_property $path slack] $pin]
+  lappend short $pin
+}
+
 set delay_list [open $::env(ECO_DELAYS) w]
 puts $delay_list "name\tcell\tuse"
-if {[llength $short]} {
+set free $eco_free_inverters
+set index 0
+for {set round 1} {$round <= 3 && [llength $short]} {incr round} {
   set dbu [$block getDbUnitsPerMicron]
-  set free $eco_free_inverters
   global_route -start_incremental
   set touched {}
-  set index 0
   foreach pin $short {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -250,9 +265,18 @@ if {[llength $short]} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_hold_drc.rpt -verbose 1 {*}$route_args
   extract
-  foreach pin $eco_scan_pins {
-    puts [format "eco: hold %6.1f ps at the fast corner into %s after the delay" [hold_slack $pin] $pin]
+  set delayed $short
+  set short {}
+  foreach pin $delayed {
+    set slack [hold_slack $pin]
+    puts [format "eco: hold %6.1f ps at the fast corner into %s after round %d" $slack $pin $round]
+    if {$slack < $margin} {
+      lappend short $pin
+    }
   }
+}
+foreach pin $short {
+  puts [format "eco: hold %.1f ps at the fast corner into %s is still under the margin" [hold_slack $pin] $pin]
 }
 close $delay_list
 

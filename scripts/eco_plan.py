@@ -23,10 +23,11 @@ WAY_MACROS = [f"g_narrow_way[{way}].u_way.u_macro" for way in range(6)] + \
              [f"g_wide_way[{way}].u_way.u_macro" for way in (6, 7)]
 
 # spare kinds and the pins that each function uses: an inverter can also be
-# made from a NAND2 with both inputs on one net, and a NAND or NOR from an
-# OAI21 or AOI21 with A1 and A2 on one net
+# made from any other gate with every input on one net, and a NAND or NOR
+# from an OAI21 or AOI21 with A1 and A2 on one net
 FORMS = {
-    "INV": [("INV", {"A": 0}), ("NAND2", {"A": 0, "B": 0})],
+    "INV": [("INV", {"A": 0}), ("NAND2", {"A": 0, "B": 0}), ("NOR2", {"A": 0, "B": 0}),
+            ("OAI21", {"A1": 0, "A2": 0, "B": 0}), ("AOI21", {"A1": 0, "A2": 0, "B": 0})],
     "NAND": [("NAND2", {"A": 0, "B": 1}), ("OAI21", {"A1": 0, "A2": 0, "B": 1})],
     "NOR": [("NOR2", {"A": 0, "B": 1}), ("AOI21", {"A1": 0, "A2": 0, "B": 1})],
     "AOI21": [("AOI21", {"A1": 0, "A2": 1, "B": 2})],
@@ -35,6 +36,7 @@ FORMS = {
 }
 OUTPUT_OF = {"INV": "Y", "NAND2": "Y", "NOR2": "Y", "AOI21": "Y", "OAI21": "Y", "SDFH": "QN"}
 SUBSTITUTE_PENALTY = 15.0
+INVERTER_PENALTY = {"INV": 0.0, "NAND2": 5.0, "NOR2": 10.0, "OAI21": 15.0, "AOI21": 15.0}
 
 
 def fail(message):
@@ -95,6 +97,10 @@ def read_functions(paths):
                 if words and cell and pin:
                     functions.setdefault(cell, {})[pin] = words.group(1)
     return functions
+
+
+def inverter_form(kind):
+    return [form for form in FORMS["INV"] if form[0] == kind][0]
 
 
 def base_master(master):
@@ -576,7 +582,9 @@ def main():
             free.discard(name)
 
     # the copies: for each bit the free flop nearest a leaf of the ungated tree,
-    # its way's hit term and its class register
+    # its way's hit term, its class register and the driver of lookup_read's
+    # complement
+    lookup_source = design.place(design.driver[points["lookup_read_n"]][0])
     for bit in range(WAYS):
         gate = design.place(points["hits"][bit][0])
         register = design.place(points["eligible"][bit][0])
@@ -587,7 +595,8 @@ def main():
                 continue
             place = spares[name]["place"]
             stub = min(min(manhattan(place, sink) for sink in sinks) for sinks in leaves_by_net().values())
-            choices.append((3.0 * stub + 2.0 * manhattan(place, gate) + manhattan(place, register), name))
+            choices.append((3.0 * stub + 2.0 * manhattan(place, gate) + manhattan(place, register)
+                            + manhattan(place, lookup_source), name))
         entry["spare"], entry["form"], entry["fixed"] = min(choices)[1], FORMS["FLOP"][0], True
         free.discard(entry["spare"])
 
@@ -650,10 +659,10 @@ def main():
                 first = role(f"scan_{direction}_n_{tag}", "INV", [source], f"scan_{direction}_n_{tag}")
                 second = role(f"scan_{direction}_{tag}", "INV", [f"scan_{direction}_n_{tag}"], f"scan_{direction}_{tag}")
                 for stage, point in ((first, origin), (second, target)):
-                    name = min((manhattan(spares[other]["place"], point) + (5.0 if spares[other]["kind"] == "NAND2" else 0.0),
-                                other) for other in free if spares[other]["kind"] in ("INV", "NAND2"))[1]
+                    name = min((manhattan(spares[other]["place"], point) + INVERTER_PENALTY[spares[other]["kind"]],
+                                other) for other in free if spares[other]["kind"] in INVERTER_PENALTY)[1]
                     stage["spare"], stage["fixed"] = name, True
-                    stage["form"] = FORMS["INV"][0] if spares[name]["kind"] == "INV" else FORMS["INV"][1]
+                    stage["form"] = inverter_form(spares[name]["kind"])
                     free.discard(name)
             entry["inputs"][2] = f"scan_in_{tag}"
             takeover[entry["output"]].remove((cell, "SI"))
@@ -667,8 +676,8 @@ def main():
     reserved_roots = {}
     for net in (points["load"], points["address_zero"]):
         origin = design.place(design.driver[net][0])
-        name = min((manhattan(spares[other]["place"], origin) + (5.0 if spares[other]["kind"] == "NAND2" else 0.0), other)
-                   for other in free if spares[other]["kind"] in ("INV", "NAND2"))[1]
+        name = min((manhattan(spares[other]["place"], origin) + INVERTER_PENALTY[spares[other]["kind"]], other)
+                   for other in free if spares[other]["kind"] in INVERTER_PENALTY)[1]
         reserved_roots[net] = name
         free.discard(name)
 
@@ -698,19 +707,22 @@ def main():
     role("none", "INV", ["eligible_some"], "eligible_none")
 
     # the loop's side inputs and the late eligible vector take the spares
-    # nearest their pins first: the hit masks halfway between their copies
-    # and hit terms, so that neither the copy nor the mask drives the whole
-    # distance, the victim
+    # nearest their pins first: the hit masks, nearest copies first, beside
+    # the hit terms for a copy more than 45 um away, since the copy is early
+    # and lookup_read's complement late, else halfway between, the victim
     # masks' first gates and the zero detect beside class_full, and the
     # second gates beside the class registers
     by_name = {entry["name"]: entry for entry in roles}
     full_place = design.place(points["full"][0])
     anchors_first = []
+    by_distance = []
     for bit in range(WAYS):
         copy = spares[by_name[f"copy_{bit}"]["spare"]]["place"]
         gate = design.place(points["hits"][bit][0])
-        middle = (0.5 * (copy[0] + gate[0]), 0.5 * (copy[1] + gate[1]))
-        anchors_first += [(f"hit_{bit}", middle), (f"hit_n_{bit}", middle)]
+        point = gate if manhattan(copy, gate) > 45.0 else (0.5 * (copy[0] + gate[0]), 0.5 * (copy[1] + gate[1]))
+        by_distance.append((manhattan(copy, gate), bit, point))
+    for distance, bit, point in sorted(by_distance):
+        anchors_first += [(f"hit_{bit}", point), (f"hit_n_{bit}", point)]
     cluster = [(f"eligible_n_{bit}", full_place) for bit in range(WAYS)]
     cluster += [(f"pair_{index}", full_place) for index in range(4)]
     cluster += [("none_0", full_place), ("none_1", full_place), ("some", full_place), ("none", full_place)]
@@ -731,27 +743,64 @@ def main():
         entry["spare"], entry["form"], entry["fixed"] = best[1], best[2], True
         free.discard(best[1])
 
-    # each bit reaches its copy through an odd number of inverters, one for
-    # every 50 um or so, along the line from the home to the copy, so the copy
-    # holds the complement and its output is the true value
+    # each bit reaches its copy through an odd number of inverters, so the copy
+    # holds the complement and its output is the true value. The inverters are
+    # the free spares on the cheapest path from the home to the copy, where a
+    # hop costs a stage's delay, its length and more for its square, so that
+    # the hops come out short and even.
+    import heapq
+
+    def hop_cost(first, second):
+        distance = manhattan(first, second)
+        return 30.0 + distance + 0.02 * distance * distance
+
     by_name = {entry["name"]: entry for entry in roles}
     for bit in range(WAYS):
         start = spares[by_name[f"true_{bit}"]["spare"]]["place"]
         copy = by_name[f"copy_{bit}"]
         end = spares[copy["spare"]]["place"]
-        stages = 1 + 2 * int(manhattan(start, end) / 100.0 + 0.5)
+        nodes = [name for name in free if spares[name]["kind"] in INVERTER_PENALTY
+                 and manhattan(spares[name]["place"], start) + manhattan(spares[name]["place"], end)
+                 <= manhattan(start, end) + 60.0]
+        best = {(None, 0): 0.0}
+        previous_of = {}
+        queue = [(0.0, 0, None)]
+        found = None
+        while queue:
+            so_far, parity, node = heapq.heappop(queue)
+            if so_far > best.get((node, parity), float("inf")):
+                continue
+            here = start if node is None else spares[node]["place"]
+            if parity == 1 and node is not None:
+                total = so_far + hop_cost(here, end) - 30.0
+                if found is None or total < found[0]:
+                    found = (total, node)
+            for other in nodes:
+                if other == node:
+                    continue
+                value = so_far + hop_cost(here, spares[other]["place"]) + INVERTER_PENALTY[spares[other]["kind"]]
+                key = (other, 1 - parity)
+                if value < best.get(key, float("inf")):
+                    best[key] = value
+                    previous_of[key] = (node, parity)
+                    heapq.heappush(queue, (value, 1 - parity, other))
+        if found is None:
+            fail(f"no path of free inverters from way_disable[{bit}] to its copy")
+        path = []
+        key = (found[1], 1)
+        while key[0] is not None:
+            path.append(key[0])
+            key = previous_of[key]
+        path.reverse()
+        if len(set(path)) != len(path):
+            fail(f"the path to way_disable_copy[{bit}] passes a spare twice")
         previous = f"way_disable_{bit}"
-        for stage in range(1, stages + 1):
-            fraction = stage / (stages + 1.0)
-            point = (start[0] + fraction * (end[0] - start[0]), start[1] + fraction * (end[1] - start[1]))
-            name = f"way_disable_haul{stage}_{bit}" if stage < stages else f"way_disable_haul_end_{bit}"
-            entry = role(f"haul{stage}_{bit}", "INV", [previous], name)
-            place_name = min((manhattan(spares[other]["place"], point) + (5.0 if spares[other]["kind"] == "NAND2" else 0.0),
-                              other) for other in free if spares[other]["kind"] in ("INV", "NAND2"))[1]
-            entry["spare"], entry["fixed"] = place_name, True
-            entry["form"] = FORMS["INV"][0] if spares[place_name]["kind"] == "INV" else FORMS["INV"][1]
-            free.discard(place_name)
-            previous = name
+        for stage, name in enumerate(path, start=1):
+            output = f"way_disable_haul{stage}_{bit}" if stage < len(path) else f"way_disable_haul_end_{bit}"
+            entry = role(f"haul{stage}_{bit}", "INV", [previous], output)
+            entry["spare"], entry["fixed"], entry["form"] = name, True, inverter_form(spares[name]["kind"])
+            free.discard(name)
+            previous = output
         copy["inputs"][0] = previous
 
     order = [entry for entry in roles if not entry.get("fixed")]
@@ -934,8 +983,8 @@ def main():
     # an inverter for a repeater: the nearest free INV, or a NAND2 with its
     # inputs joined where that is more than 5 um nearer
     def nearest_free(kind, place):
-        choices = sorted((manhattan(spares[name]["place"], place) + (5.0 if spares[name]["kind"] == "NAND2" else 0.0),
-                          name) for name in free if spares[name]["kind"] in ("INV", "NAND2"))
+        choices = sorted((manhattan(spares[name]["place"], place) + INVERTER_PENALTY[spares[name]["kind"]],
+                          name) for name in free if spares[name]["kind"] in INVERTER_PENALTY)
         if not choices:
             fail("no inverter or NAND2 spare left for a repeater")
         return choices[0][1]
@@ -946,15 +995,15 @@ def main():
     print(f"eco plan: over the limit before repeaters: {', '.join(before)}")
 
     # repeaters. An existing net with a weak driver hands every new load to a
-    # tree: one inverter beside the driver and one more for each group of
-    # loads 40 um across, beside the group. Any other net over its limit moves
+    # tree: an inverter beside the driver for every four groups of loads 30 um
+    # across, and one more for each group, halfway to it. Any other net over its limit moves
     # its loads more than 20 um from the driver, in groups of 30 um across, to
     # a pair of inverters that splits the wire in three.
     repeated = []
 
     def place_inverter(entry, point):
         entry["spare"] = nearest_free("INV", point)
-        entry["form"] = FORMS["INV"][0] if spares[entry["spare"]]["kind"] == "INV" else FORMS["INV"][1]
+        entry["form"] = inverter_form(spares[entry["spare"]]["kind"])
         entry["fixed"] = True
         free.discard(entry["spare"])
 
@@ -979,7 +1028,7 @@ def main():
         return (sum(item[0][0] for item in group) / len(group), sum(item[0][1] for item in group) / len(group))
 
     def inverters_left():
-        return sum(1 for name in free if spares[name]["kind"] in ("INV", "NAND2")) - 12
+        return sum(1 for name in free if spares[name]["kind"] in INVERTER_PENALTY) - 12
 
     for round_number in range(1):
         added = 0
@@ -1003,15 +1052,18 @@ def main():
                 groups = []
                 for group in groups_of(loads, origin, 30.0):
                     groups += [group[index:index + 4] for index in range(0, len(group), 4)]
-                if inverters_left() < 1 + len(groups):
+                if inverters_left() < (len(groups) + 3) // 4 + len(groups):
                     continue
-                root = role(f"{net}_tree_n", "INV", [net], f"{net}_tree_n")
                 if net in reserved_roots:
                     free.add(reserved_roots.pop(net))
-                place_inverter(root, origin)
+                roots = []
+                for half in range((len(groups) + 3) // 4):
+                    root = role(f"{net}_tree_n{half}", "INV", [net], f"{net}_tree_n{half}")
+                    place_inverter(root, origin)
+                    roots.append(root["output"])
                 for index, group in enumerate(groups):
                     tag = f"{net}_tree{index}"
-                    leaf = role(tag, "INV", [f"{net}_tree_n"], tag)
+                    leaf = role(tag, "INV", [roots[index * len(roots) // len(groups)]], tag)
                     centre = centre_of(group)
                     place_inverter(leaf, (0.5 * (origin[0] + centre[0]), 0.5 * (origin[1] + centre[1])))
                     move_loads(group, net, tag)
@@ -1079,7 +1131,7 @@ def main():
         stream.write("}\n")
         stream.write("set eco_free_inverters {\n")
         for name in sorted(free):
-            if spares[name]["kind"] in ("INV", "NAND2"):
+            if spares[name]["kind"] in INVERTER_PENALTY:
                 place = spares[name]["place"]
                 stream.write(f"  {{{name} {spares[name]['kind']} {place[0]:.3f} {place[1]:.3f}}}\n")
         stream.write("}\n")
