@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan, spare cell and scan checks of the placed design. Exits 1 on a failed check, 2 on unreadable input."""
+"""Floorplan, spare cell and scan checks of the placed or routed design. Exits 1 on a failed check, 2 on unreadable input."""
 
 import argparse
 import re
@@ -137,6 +137,10 @@ def read_def(path):
         layers = {words[position + 1] for position, word in enumerate(words)
                   if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words)}
         design["nets"][words[1]] = {"connections": connections, "layers": layers}
+        strangers = [component for component, _ in connections
+                     if component != "PIN" and component not in design["components"]]
+        if strangers:
+            raise ValueError(f"net {words[1]} connects {strangers[0]}, which is not a component")
 
     design["special_layers"] = defaultdict(set)
     for words in def_statements(text, "SPECIALNETS") or []:
@@ -372,11 +376,43 @@ def read_spares(path):
     return spares
 
 
+def read_spares_used(path):
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["name", "cell", "use"]:
+        raise ValueError(f"{path} does not begin with the columns name, cell and use")
+    used = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not fields[2].strip() or fields[0] in used:
+            raise ValueError(f"{path} line {number} is not a new name with a cell and a use")
+        used[fields[0]] = {"cell": fields[1], "use": fields[2]}
+    return used
+
+
+def read_netlist_instances(path, names):
+    # only the named instances, with each pin's net as the DEF spells it
+    instances = {}
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+    for master, name, body in pattern.findall(Path(path).read_text()):
+        name = name.lstrip("\\")
+        if name not in names:
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", body):
+            pins[pin] = net.strip().lstrip("\\") or None
+        instances[name] = {"master": master, "pins": pins}
+    return instances
+
+
+def signal_pins(master):
+    return [(pin, data) for pin, data in master["pins"].items() if data["use"] in ("SIGNAL", "CLOCK")]
+
+
 def spare_kind(master):
     return next((kind for kind in ("TIE",) + SPARE_KINDS if master.startswith(kind)), None)
 
 
-def check_spares(design, masters, spares, failures):
+def check_spares(design, masters, spares, used, failures):
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -411,16 +447,15 @@ def check_spares(design, masters, spares, failures):
         failures.check(found.count("TIE") <= 1 and not lacking,
                        f"spares: group {group[0]} {group[1]} has {found.count('TIE')} tie cells"
                        + (f" and no {', '.join(lacking)}" if lacking else ""))
+    unused = {name: spare for name, spare in present.items() if name not in used}
     badly_tied = []
-    for name, spare in present.items():
+    for name, spare in unused.items():
         master = masters.get(components[name]["master"])
         if master is None:
             badly_tied.append(f"{name} (no LEF)")
             continue
         tie = ties.get(spare["group"])
-        for pin, data in master["pins"].items():
-            if data["use"] not in ("SIGNAL", "CLOCK"):
-                continue
+        for pin, data in signal_pins(master):
             net_name = pin_net.get((name, pin))
             others = [connection for connection in nets[net_name]["connections"] if connection != (name, pin)] \
                 if net_name else []
@@ -429,13 +464,48 @@ def check_spares(design, masters, spares, failures):
                     badly_tied.append(f"{name}/{pin} not on its group's tie cell")
             elif name == tie:
                 strangers = [component for component, _ in others
-                             if component not in present or present[component]["group"] != spare["group"]]
+                             if component not in unused or unused[component]["group"] != spare["group"]]
                 if strangers:
                     badly_tied.append(f"{name}/{pin} also drives {strangers[0]}")
             elif others:
                 badly_tied.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
     failures.check(not badly_tied, f"spares: {len(badly_tied)} pins not in the spare form, such as "
                                    f"{badly_tied[0]}" if badly_tied else "")
+
+    # used spares: listed, wired and off the tie nets
+    tie_nets = {}
+    for tie in ties.values():
+        for pin, data in signal_pins(masters.get(components[tie]["master"], {"pins": {}})):
+            if data["direction"] == "OUTPUT" and (tie, pin) in pin_net:
+                tie_nets[pin_net[(tie, pin)]] = tie
+    for name, entry in used.items():
+        if not failures.check(name in spares, f"spares: used spare {name} is not in the spare list"):
+            continue
+        failures.check(entry["cell"] == spares[name]["cell"],
+                       f"spares: used spare {name} is listed as {entry['cell']}, but the spare list has "
+                       f"{spares[name]['cell']}")
+        if name not in present or components[name]["master"] not in masters:
+            continue
+        loads = []
+        for pin, data in signal_pins(masters[components[name]["master"]]):
+            net_name = pin_net.get((name, pin))
+            if data["direction"] == "INPUT":
+                if not failures.check(net_name is not None, f"spares: used spare {name} has input {pin} unconnected"):
+                    continue
+                failures.check(net_name not in tie_nets,
+                               f"spares: used spare {name} has input {pin} still on the tie net of "
+                               f"{tie_nets.get(net_name)}")
+            elif net_name is not None:
+                loads += [connection for connection in nets[net_name]["connections"]
+                          if connection[0] != name and connection[0] not in unused]
+        failures.check(loads, f"spares: used spare {name} drives nothing")
+    if used:
+        kinds_used = defaultdict(int)
+        for name in used:
+            if name in present:
+                kinds_used[spare_kind(present[name]["cell"])] += 1
+        print(f"spares: {len(used)} used, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds_used.items()))
+              + f"; {sum(1 for name in unused if name not in ties.values())} logic spares left")
 
     # share of the placed cells
     physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -497,8 +567,45 @@ def check_spares(design, masters, spares, failures):
                        f"median, not {SPARE_NEARER} times the {rest:.1f} um of the rest")
 
 
-def check_scan(design, masters, spares, failures):
+def check_netlist_spares(design, masters, spares, instances, failures):
     components = design["components"]
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for component, pin in net["connections"]:
+            pin_net[(component, pin)] = net_name.replace("\\", "")
+    differences = []
+    differing = set()
+    for name in spares:
+        if name not in components:
+            continue
+        instance = instances.get(name)
+        if instance is None:
+            differences.append(f"{name} is not in the netlist")
+            differing.add(name)
+            continue
+        master = components[name]["master"]
+        if instance["master"] != master:
+            differences.append(f"{name} is a {instance['master']} in the netlist and a {master} in the DEF")
+            differing.add(name)
+            continue
+        for pin, _ in signal_pins(masters.get(master, {"pins": {}})):
+            in_def = pin_net.get((name, pin))
+            in_netlist = instance["pins"].get(pin)
+            if in_def != in_netlist:
+                differences.append(f"{name}/{pin} is on {in_netlist or 'no net'} in the netlist and on "
+                                   f"{in_def or 'no net'} in the DEF")
+                differing.add(name)
+    compared = [name for name in spares if name in components]
+    print(f"netlist: {len(compared) - len(differing)} of {len(compared)} spares in the DEF wired alike in the netlist")
+    for item in differences[:10]:
+        failures.check(False, f"netlist: {item}")
+    if len(differences) > 10:
+        failures.check(False, f"netlist: {len(differences) - 10} more spare pins differ from the DEF")
+
+
+def check_scan(design, masters, spares, used, failures):
+    components = design["components"]
+    exempt = {name for name in spares if name not in used}
     nets = design["nets"]
     pin_net = {}
     drivers = {}
@@ -536,9 +643,10 @@ def check_scan(design, masters, spares, failures):
         return None
 
     flops = [name for name, component in components.items()
-             if component["master"].startswith("SDF") and name not in spares]
+             if component["master"].startswith("SDF") and name not in exempt]
     domain = {}
-    for flop in flops:
+    spare_flops = [name for name in exempt if components.get(name, {}).get("master", "").startswith("SDF")]
+    for flop in flops + spare_flops:
         source = source_of(flop, "CLK")
         domain[flop] = source[1] if source and source[0] == "port" else None
     unclocked = [flop for flop in flops if domain[flop] not in CLOCK_CHAINS]
@@ -576,7 +684,7 @@ def check_scan(design, masters, spares, failures):
                     hops.extend(next_hops(pin_net[(component, output[0])], seen_buffers + 1))
         return hops
 
-    chained = set()
+    chained = {}
     counts = defaultdict(list)
     total = sum(CLOCK_CHAINS.values())
     for index in range(total):
@@ -593,7 +701,7 @@ def check_scan(design, masters, spares, failures):
             if kind == "port":
                 end = name
                 break
-            failures.check(name not in spares, f"scan: spare {name} is on chain {index}")
+            failures.check(name not in exempt, f"scan: spare {name} is on chain {index}")
             chain.append(name)
             net_name = pin_net.get((name, "QN"))
         if not failures.check(end == f"scan_out[{index}]",
@@ -604,7 +712,7 @@ def check_scan(design, masters, spares, failures):
         failures.check(len(clocks) == 1, f"scan: chain {index} mixes clocks {sorted(map(str, clocks))}")
         clock = next(iter(clocks)) if clocks else None
         counts[clock].append(len(chain))
-        chained.update(chain)
+        chained.update((flop, clock) for flop in chain)
         failures.check(not captures_crossing(chain[-1]),
                        f"scan: chain {index} ends on {chain[-1]}, which captures an asynchronous input "
                        "or the other clock domain")
@@ -620,8 +728,12 @@ def check_scan(design, masters, spares, failures):
     missing = [flop for flop in flops if flop not in chained]
     failures.check(not missing, f"scan: {len(missing)} scan flops on no chain, such as "
                                 f"{missing[0]}" if missing else "")
+    for name in sorted(used):
+        if name in components and components[name]["master"].startswith("SDF"):
+            failures.check(chained.get(name) == "clk", f"scan: used spare flop {name} is on no clk chain")
 
-    enable_loads = [component for component, pin in pin_net if pin == "SE" and component in domain]
+    functional = set(flops)
+    enable_loads = [component for component, pin in pin_net if pin == "SE" and component in functional]
     reached = set()
     frontier = [pin_net.get(("PIN", "scan_en"))]
     visited = set()
@@ -649,10 +761,14 @@ def check_scan(design, masters, spares, failures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True, help="netlist from synthesis, for the starting utilization")
+    parser.add_argument("--netlist", required=True,
+                        help="netlist of the layout: from synthesis for a placed DEF, the final one for a routed DEF")
+    parser.add_argument("--synthesis-netlist", help="netlist from synthesis for the starting utilization, where "
+                                                    "--netlist is a later one")
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--spares", required=True, help="spare cell list: name, cell, region, group")
+    parser.add_argument("--spares-used", help="spares that a metal-only change wired: name, cell, use")
     arguments = parser.parse_args()
 
     platform = Path(arguments.platform)
@@ -662,8 +778,10 @@ def main():
         masters = read_lef_masters(lefs)
         design = read_def(arguments.def_file)
         settings = read_settings(arguments.config)
-        area = netlist_cell_area(arguments.netlist, masters)
+        area = netlist_cell_area(arguments.synthesis_netlist or arguments.netlist, masters)
         spares = read_spares(arguments.spares)
+        used = read_spares_used(arguments.spares_used) if arguments.spares_used else {}
+        instances = read_netlist_instances(arguments.netlist, set(spares)) if arguments.spares_used else None
     except (OSError, ValueError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
@@ -674,8 +792,10 @@ def main():
         check_macros(design, masters, settings, core, failures)
     check_pins(design, failures)
     check_layers(design, settings, failures)
-    check_spares(design, masters, spares, failures)
-    check_scan(design, masters, spares, failures)
+    check_spares(design, masters, spares, used, failures)
+    if instances is not None:
+        check_netlist_spares(design, masters, spares, instances, failures)
+    check_scan(design, masters, spares, used, failures)
 
     for item in failures.items:
         print(f"FAIL {item}")

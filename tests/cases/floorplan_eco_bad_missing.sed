@@ -1,0 +1,2 @@
+/^ *- @UNUSED@ /d
+s/ ( @UNUSED@ [A-Z0-9]* )//g

@@ -1,0 +1,2 @@
+s/ ( @USED@ @PIN@ )//
+s/ ( @TIE@ L )/& ( @USED@ @PIN@ )/
