@@ -24,6 +24,8 @@ include mk/scan.mk
 include mk/power.mk
 include mk/eco.mk
 include tools/eco.mk
+include mk/eco_checks.mk
+include mk/eco_layout.mk
 
 .PHONY: all test ci signoff signoff-function signoff-function-900 signoff-function-eco signoff-early signoff-release layout-checks
 
