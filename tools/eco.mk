@@ -134,3 +134,32 @@ $(ECO_POINTS_FINAL): $(ECO_WORK)/points.tcl eco/points_timing.tcl eco-final-timi
 	$(call eco_points,$(ECO_ROUTE_RESULTS),$@,$(ECO_WORK)/points_eco,$(ECO_ROUTE_RESULTS)/6_final_rcx.spef)
 
 eco-points-final: $(ECO_POINTS_FINAL)
+
+.PHONY: eco-clock-leaves eco-clock-report eco-views eco-views-check
+
+# the new flops' clock leaves, at both grades and corners in func and shift
+ECO_LEAVES := $(ECO_WORK)/clock_leaves.rpt
+$(ECO_LEAVES): eco-final-timing eco/clock_leaves.tcl
+	rm -f $@.new
+	for grade in 900 800; do for mode in func shift; do for corner in slow fast; do \
+	  SPEED_GRADE=$$grade $(ECO_ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/clock_leaves.tcl \
+	    RUN_LOG_NAME_STEM=eco_leaves_$${grade}_$${mode}_$$corner PLATFORM_TCL=$(CURDIR)/tools/views_timer.tcl \
+	    CORNERS=$$corner LEAVES_DB=$(CURDIR)/$(ECO_ROUTE_RESULTS)/6_final.odb \
+	    LEAVES_SPEF=$(CURDIR)/$(ECO_ROUTE_RESULTS)/6_final_rcx.spef LEAVES_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    LEAVES_MODE=$$mode ECO_PLAN=$(CURDIR)/$(ECO_WORK)/plan.tcl LEAVES_REPORT=$(CURDIR)/$@.new \
+	    > $(ECO_WORK)/leaves_$${grade}_$${mode}_$$corner.log || { tail -20 $(ECO_WORK)/leaves_$${grade}_$${mode}_$$corner.log; exit 1; }; \
+	done; done; done
+	mv $@.new $@
+	cat $@
+
+eco-clock-leaves: $(ECO_LEAVES)
+
+# clock insertion and skew at the macros and port registers of the ECO
+eco-clock-report: eco-gds
+	$(call eco_route_make,CLOCK_STAGE=6_final clock-report)
+
+eco-views: eco-gds
+	$(call eco_route_make,views views-figures)
+
+eco-views-check: eco-gds $(ECO_SYNTH_NETLIST)
+	$(call eco_route_make,views-check views-check-selftest)
