@@ -30,7 +30,7 @@ include mk/eco_layout.mk
 .PHONY: all test ci signoff signoff-function signoff-function-900 signoff-function-eco signoff-early signoff-release layout-checks
 
 # every result from the committed files: the netlist, layout, GDS and views
-all: gds views layout-picture route-picture
+all: gds views layout-picture route-picture eco-gds eco-views
 
 # sign-off checks that need only the sources
 signoff-function:
@@ -58,19 +58,41 @@ signoff-early: placed
 layout-checks: clock-report clock-report-selftest cell-figures cell-figures-selftest scan-shift scan-shift-selftest \
   power-ratios-grades power-ratios-selftest power-budget-selftest views-check views-check-selftest
 
-# the whole sign-off at both grades and the project's own checks, each run whatever the
-# others give. The two sign-off runs go side by side, each with its own log, printed
-# when both have ended.
-signoff: gds views
-	status=0; mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb \
-	  > build/signoff/melanite_btb.log 2>&1 & first=$$!; \
-	signoff run $(SIGNOFF_900_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/melanite_btb_900 \
-	  > build/signoff/melanite_btb_900.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat build/signoff/melanite_btb.log build/signoff/melanite_btb_900.log; \
-	$(MAKE) -k layout-checks xcheck xcheck-selftest bench-clock-gating bench-gate-mutants || status=1; \
+# signoff_pair(first, second, options): two sign-off runs side by side, each with its
+# own log, printed when both have ended; fails if either fails
+define signoff_pair
+	status=0; mkdir -p build/signoff; pids=""; \
+	for config in $(1) $(2); do name=$$(basename $$config .toml); \
+	  signoff run $$config $(3) -j $(SIGNOFF_JOBS) --out build/signoff/$$name$(4) > build/signoff/$$name$(4).log 2>&1 & \
+	  pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1) $(2); do cat build/signoff/$$(basename $$config .toml)$(4).log; done; \
 	exit $$status
+endef
+
+.PHONY: signoff-f7 signoff-eco signoff-eco-release
+
+signoff-f7: gds views
+	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_900_CONFIG))
+
+signoff-eco: eco-gds eco-views
+	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG))
+
+# the whole sign-off of F7 and of the way disable ECO at both grades, and the project's
+# own checks, each run whatever the others give. F7's checks run beside the ECO's
+# sign-off runs.
+signoff: gds views eco-gds eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-f7 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco > build/signoff/eco_runs.log 2>&1 & eco=$$!; \
+	$(MAKE) -k layout-checks xcheck xcheck-selftest bench-clock-gating bench-gate-mutants || status=1; \
+	wait $$eco || status=1; cat build/signoff/eco_runs.log; \
+	$(MAKE) -k eco-layout-checks || status=1; \
+	exit $$status
+
+# the release bars of the ECO at both grades, with the figures recorded
+signoff-eco-release: eco-gds eco-views
+	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG),--release --record,_release)
 
 # the release bars at both grades, side by side as above
 signoff-release: gds views
