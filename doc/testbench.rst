@@ -1358,3 +1358,294 @@ tell the two releases apart there. ``resume`` catches release 1.1 only at the
 first entry that must be probed, so it depends on 64 entries flowing after
 the answer with no restart. After one miss the check reports every later
 entry up to the next restart.
+
+
+Way disable runs
+================
+
+Release 1.4 adds ``way_disable[7:0]`` to CONTROL bits 9:2 (the interface
+document, section "Way disable"). The testbench, the model and the simulation
+models of release 1.3 stay as they are, and ``eco/bench.patch`` makes the
+copies that ``make eco-bench`` runs on the patched RTL in both simulators,
+with five more runs. In those copies a CONTROL write keeps the mask as the
+model holds it, and the ``ring`` run expects bits 9:2 to read back (``0x3fc``
+after a write of ``0xfffffffc``) before it clears them.
+
+Model
+-----
+
+The model keeps every mask written since the core reset, with the cycle at
+which the bench sent the packet and the cycle at which its answer came back.
+
+* A disabled way never hits and is never a victim. An update with no enabled
+  eligible way, a return included, goes to the full-target table. A return
+  found there is predicted to its stored target without a pop, as a jump.
+* A lookup may have used either mask when the span from its lower bound (see
+  `Reference model`_) to its send overlaps a write's span from send to
+  answer. The entry must then match one of the two. Once an entry has shown
+  the new mask, no later lookup may show the old one.
+* An update taken between a write's send and its answer can be classified
+  under either mask. Where the two give it different places, the
+  model keeps one table history for each. The update queue classifies in
+  order, so a history that has taken the new mask keeps it for every later
+  update. Every checked entry drops the histories that cannot give it.
+* An update taken before a write was sent, whose place the new mask could
+  change, makes its set unknown, and so do more than 64 histories at once.
+  The runs avoid both, and ``way_inflight`` fails on either.
+
+Way runs
+--------
+
+Each run confirms its cases from the ports and the model and fails when one
+was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it drives and checks
+   * - ``way_each``
+     - For each way in turn, behind a core reset, the loop program runs with a
+       call at set 25 into a chain of seven jumps, each exactly as wide as one
+       of the ways 1 to 7, closed by a return in way 0, so that every way holds
+       a branch on the loop. The way is disabled in mid-traffic, and at least
+       one checked entry must show a branch of that way no longer hitting. The
+       branches that it held are updated again, as the back end would after
+       their mispredictions, and go to other ways, the 25-bit jump of way 7 to
+       the full-target table. A new branch of the way's width in an empty set,
+       whose victim the way would be, must hit from another place. A probe
+       branch that the way held is updated with a new target while it is
+       disabled and must hit with that target, also after the way is enabled
+       again, which fails if its update left the old copy valid. A window of
+       1,000 cycles at full load (an update every fourth cycle, into sets whose
+       full-target indices the program does not use) prints ``FIGURE
+       way_disable_K_prediction_rate_pct`` and ``FIGURE
+       way_disable_K_hit_rate_pct`` (``HIT_COUNT`` over ``LOOKUP_COUNT``).
+   * - ``way_all``
+     - Every way is disabled in mid-traffic: no way hits. The loop's branches
+       are updated again and all go to the full-target table, the return with
+       its target, and the function is also called from set 15. The return
+       after that call must go to the stored target (after set 9), not to the
+       stack's top, at least 10 times, and the calls must push more than 32
+       times, so that the stack wraps. ``TABLE_WRITE_COUNT`` and
+       ``HIT_RECORD_COUNT`` must not move while ``HIT_COUNT`` does.
+   * - ``way_inflight``
+     - Two blocks alternate at one entry a cycle. The first ends at slot 3
+       with way 2 enabled and at slot 5 with it disabled, which shows when the
+       mask reaches the lookups, and every table write shows as a cycle with
+       no entry. Twelve 22-bit branches are queued right behind a write that
+       disables ways 2 and 7: under the old mask each is written into way 7,
+       under the new one into the full-target table. Twelve more, in other
+       sets, follow a write that clears the mask. Each set is then looked up
+       from slots 0 and 5, which leaves one table history. The run fails
+       unless the first entry with the new mask lies between the write's send
+       and answer, no later entry shows the old mask, each burst has updates
+       under both masks, the table writes equal the updates written into way
+       7, and in the first burst one such write comes after the first entry
+       with the new mask, so that its victim was picked before the write took
+       effect. Branches kept in way 7 while it was disabled must hit again.
+   * - ``way_bist``
+     - The valid bit of one way macro is held at 1 through the fault hook,
+       so that every word of it reads as a branch at slot 0 of tag 0, and a
+       BIST run must report that macro alone (``BIST_STATUS`` ``0x23`` for
+       way 3). ``BIST_STATUS`` masked with ``0x3fc`` and OR-ed with ``0x3``
+       is written to CONTROL and read back. After the sweep the loop runs at
+       full load with a detour through a block of tag 0 entered at slot 0.
+       Every entry is checked against the model, at least 10 of them in that
+       block, where the faulty way would hit. Made once for way 3
+       (``fakeram7_256x32``) and once for way 6 (``fakeram_256x64``), each
+       printing ``FIGURE way_bist_K_prediction_rate_pct`` and ``FIGURE
+       way_bist_K_hit_rate_pct``.
+   * - ``way_reset``
+     - Way 2, which holds the loop's conditional branch, is disabled with
+       updates running. A ring reset alone keeps the mask: a CONTROL read
+       offered during it is taken when ``ring_in_ready`` rises and returns
+       it, and entries go on without the way. A core reset alone in
+       mid-traffic, with a ring read answered with status during it, is
+       followed by a CONTROL write of the mask in the first ring cycle after
+       it. Either answer is accepted, a write answered with status is made
+       again, and the loop's branches then avoid way 2 and hit in way 3. A
+       second core reset is followed by a CONTROL read in the first ring
+       cycle. CONTROL and ``BIST_STATUS`` read their reset values, the
+       conditional branch goes back to way 2 and must hit from it until the
+       mask is written again, and not after.
+
+Stuck-at fault in a way macro
+-----------------------------
+
+The way macros run on copies of the kit's models, so their fault hook is a
+module bound to them: ``btb_narrow_way_fault`` for ``fakeram7_256x32`` and
+``btb_wide_way_fault`` for ``fakeram_256x64``, in the patched copy of
+``sim/fakeregfile_64x64.sv``, with their settings in ``btb_macro_fault_pkg``.
+A hook finds its way from the generate block in its instance path
+(``g_narrow_way[3]``), which the RTL and the flattened netlists both keep,
+and writes the held bit into every word of its macro at each falling clock
+edge, as a stuck column would read. The LRU macro's hook finds no way and
+never acts. ``way_bist`` fails unless all eight hooks are bound. With the
+hooks off, the runs of release 1.3 on the patched RTL print the same lines as
+release 1.3's bench on its own RTL, but for ``ring``, whose two more packets
+(the mask cleared and read back) move its later events by 112 cycles.
+
+``make eco-bench-netlist`` runs the five runs in Verilator on a routed
+netlist (``ECO_NETLIST``, the ECO's ``build/eco/route/final.v`` unless told
+otherwise), with the kit's cells as the power runs read them, and the hooks
+bind there as on the RTL. On the ECO's routed netlist all five pass and print
+the same lines as on the RTL, the cycles of the ``way_inflight`` bursts
+included. On release 1.3's F7 every run fails, as on its RTL, and
+``way_bist`` shows the planted fault found (``BIST_STATUS`` ``0x23``) before
+the mask is ignored.
+
+Sign-off bench
+--------------
+
+The sign-off bench has at most twelve runs, and the ECO's design files list
+twelve. Four of them therefore make a way disable run after their own
+phases, behind a core reset, named by ``+also``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Entry of the ECO design files
+     - Run made after it
+   * - ``+test=redirect +also=way_all``
+     - ``way_all``
+   * - ``+test=override +also=way_each``
+     - ``way_each``
+   * - ``+test=reset +also=way_reset``
+     - ``way_reset``
+   * - ``+test=mixed +seed=1 +also=way_inflight``
+     - ``way_inflight``
+
+``way_bist`` cannot run there. The sign-off command simulates the way macros
+with its own copies of the kit's models and takes only the bench's own files,
+and the bench may not reach inside the design, so no hook is bound and the run
+would fail at its first check. It runs in ``make eco-bench`` and ``make
+eco-bench-netlist``.
+
+Release 1.3
+-----------
+
+``make eco-bench-release13`` runs the five runs on release 1.3's RTL with the
+patched bench in both simulators, and passes only when each of them fails
+with an entry that differs from the model's. Every one fails at a hit from a
+disabled way, the same in both simulators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - First entry that differs
+   * - ``way_each``
+     - cycle 754, start ``2d3328``: end slot 2 taken, model not taken (the
+       loop's return in disabled way 0)
+   * - ``way_all``
+     - cycle 728, start ``2d3048``: end slot 5 taken, model not taken (the
+       loop's call at set 9)
+   * - ``way_inflight``
+     - cycle 749, start ``2d3240``: end slot 3 taken, model slot 5 (way 3),
+       the branch in disabled way 2 still hitting
+   * - ``way_bist``
+     - cycle 3799, start ``3c0``: end slot 0 taken, model slot 4 (way 7),
+       the faulty way 3 hitting in the block of tag 0
+   * - ``way_reset``
+     - cycle 777, start ``2d30a0``: end slot 3 taken, model not taken (the
+       conditional branch in disabled way 2)
+
+Three copies of the patched RTL, each with one part of the change undone,
+were run through the five runs in Verilator. With the victim mask taken out
+(``class_eligible`` unmasked) ``way_each``, ``way_bist`` and ``way_reset``
+fail, at a new branch written into the disabled way. With the zero detect
+taken out (``class_full`` as in release 1.3) ``way_each``, ``way_all`` and
+``way_inflight`` fail, at a branch with no enabled eligible way, which then
+does not reach the full-target table. With the core reset leaving the mask
+``way_reset`` fails at CONTROL after the reset.
+
+Mutant check
+------------
+
+The sign-off mutant check on the ECO configuration at 800 MHz, with the four
+``+also`` runs, caught 30 of 30 mutants over all modules (28 by the bench
+alone) and 19 of 20 in control logic (19 by the bench alone). Mutants 10 and
+18 change only a clock gate's enable and are caught by the clock gating runs,
+and mutant 96, ``stage_valid | read_pending`` stuck at 0 in
+``btb_fetch_queue``, survives as in release 1.1 (`Mutants`_), because the
+interface leaves its effect free. The draw holds no mutant in the lines of the
+way disable, which the three copies above cover.
+
+Figures
+-------
+
+From the Verilator runs, the same in the four-state simulator. The prediction
+rate is lookups over the window's cycles less its table writes, as in
+``workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Way out of service
+     - ``prediction_rate_pct``
+     - ``hit_rate_pct``
+   * - 0 to 6 (``way_each``)
+     - 100.00
+     - 28.2 to 28.4
+   * - 7 (``way_each``)
+     - 100.00
+     - 28.6
+   * - 3 after BIST (``way_bist``)
+     - 100.00
+     - 18.2
+   * - 6 after BIST (``way_bist``)
+     - 100.00
+     - 18.3
+
+With way 7 out, every update of the window goes to the full-target table, so
+no table write takes a lookup cycle (1,160 lookups in 1,160 cycles, against
+870 lookups and 290 table writes with another way out). The loop meets every
+branch again once it has moved, so the hit rate hardly changes.
+
+Design review rows 17 to 20
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Finding
+     - Case
+     - Run
+   * - 17
+     - Way 7 disabled and every way disabled against the model, the prediction
+       rate with way 7 out
+     - ``way_each``, ``way_all``
+   * - 18
+     - Clock stubs and hold of the new flops: not a testbench case (sign-off
+       timing in both ECO configurations, scan shift simulation)
+     -
+   * - 19
+     - Base of the ECO: not a testbench case (the ECO stage's base check)
+     -
+   * - 20
+     - Core reset alone in mid-traffic with a mask set, the mask written again
+       in the first ring cycle, predictions against the model, the way in
+       service until the mask is written again
+     - ``way_reset``
+
+Limits
+------
+
+The model cannot see which update of a burst was the last under the old
+mask, only the split that the later lookups leave. An update taken before a
+write was sent is placed under the old mask and its set made unknown where
+the new one could move it, so the runs send a write only with no such update
+queued, except ``way_reset``, whose queued updates can go to way 7 alone. A write answered with status after a core reset was
+seen, and a write performed in that first cycle was not. For ways 0 and 7
+``way_each`` checks the disabled way's own branch only once or twice, because
+the loop then leaves the program until the branch is updated again. The
+prediction rate is 100% with any way out, since the runs' programs fit the
+remaining ways and the full-target table, so it shows no cost of a lost way.
+In the sign-off bench the ``+also`` runs check the ports only, like the
+others, and ``way_bist`` is left out.

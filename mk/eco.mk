@@ -36,7 +36,7 @@ $(ECO_RTL) $(ECO_MODEL) $(ECO_TB) $(ECO_PROBES): $(ECO_WORK)/sources.sha256 ;
 
 # bench of the ECO configurations: the patched RTL, testbench, model and
 # simulation models, in the runs of release 1.3 and the way disable runs
-ECO_NEW_RUNS ?=
+ECO_NEW_RUNS ?= way_each way_all way_inflight way_bist way_reset
 ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
 eco_bench_sources = $(ECO_SRC)/sim/btb_macro_fault_pkg.sv $(ECO_SRC)/sim/fakeregfile_64x64.sv \
   $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/sim/AND2x2_ASAP7_75t_R.sv \
@@ -61,3 +61,48 @@ eco-bench-gate-mutants: eco-sources
 
 eco-xcheck: eco-sources
 	$(call eco_bench,$(ECO_RTL),$(ECO_WORK)/tb,$(ECO_BENCH_RUNS)) xcheck xcheck-selftest
+
+# the way disable runs on release 1.3's RTL with the patched bench, in both
+# simulators: each must fail, with an entry that differs from the model's.
+# The logs and the file list are made afresh, so that no earlier run is judged.
+ECO_RELEASE13_WORK := $(ECO_WORK)/tb_release13
+ECO_MISMATCH := ^BENCH ERROR .*: end slot [0-7] taken [01], model [0-7] taken
+
+.PHONY: eco-bench-release13
+
+eco-bench-release13: eco-sources
+	rm -rf $(ECO_RELEASE13_WORK)/logs $(ECO_RELEASE13_WORK)/files.f
+	-$(call eco_bench,$(BENCH_RTL),$(ECO_RELEASE13_WORK),$(ECO_NEW_RUNS)) -k bench > $(ECO_RELEASE13_WORK).log 2>&1
+	@status=0; for simulator in verilator poppy; do for run in $(ECO_NEW_RUNS); do \
+	  log=$(ECO_RELEASE13_WORK)/logs/$$simulator-$$run.log; \
+	  if grep -q 'BENCH FAIL' $$log && grep -q '$(ECO_MISMATCH)' $$log; then \
+	    echo "fails on release 1.3: $$simulator $$run: $$(grep -m 1 '$(ECO_MISMATCH)' $$log | tr -s ' ')"; \
+	  else \
+	    echo "FAIL $$simulator $$run: no entry differs from the model on release 1.3's RTL"; status=1; \
+	  fi; done; done; exit $$status
+
+# the way disable runs in Verilator on a routed netlist, the ECO's unless told
+# otherwise, with the kit's cells as the power runs read them and the stuck-at
+# hooks bound to the way macros as on the RTL
+ECO_NETLIST ?= build/eco/route/final.v
+ECO_NETLIST_WORK := $(ECO_WORK)/tb_netlist
+ECO_NETLIST_SOURCES = $(POWER_WORK)/cells/cells.v $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv $(ECO_NETLIST_WORK)/clock_gates.sv \
+  $(ECO_SRC)/sim/btb_macro_fault_pkg.sv $(ECO_SRC)/sim/fakeregfile_64x64.sv \
+  $(ECO_NETLIST_WORK)/macros/fakeram7_256x32.v $(ECO_NETLIST_WORK)/macros/fakeram_256x64.v \
+  $(ECO_NETLIST) $(ECO_MODEL) $(ECO_TB)
+
+.PHONY: eco-bench-netlist
+
+# the clock gate model under the name of every clock gate cell in the netlist
+$(ECO_NETLIST_WORK)/clock_gates.sv: $(ECO_NETLIST) $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	rm -f $@
+	for master in $$(grep -oE '^ *ICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $(ECO_NETLIST) | sort -u); do \
+	  test $$master = ICGx1_ASAP7_75t_R || sed "s/^module ICGx1_ASAP7_75t_R /module $$master /" $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv >> $@; \
+	done
+	touch $@
+
+eco-bench-netlist: eco-sources $(POWER_WORK)/cells/cells.v $(ECO_NETLIST_WORK)/clock_gates.sv
+	rm -f $(ECO_NETLIST_WORK)/files.f
+	$(MAKE) --no-print-directory BENCH_WORK=$(ECO_NETLIST_WORK) BENCH_SOURCES="$(ECO_NETLIST_SOURCES)" \
+	  BENCH_RUNS="$(ECO_NEW_RUNS)" bench-verilator
