@@ -163,3 +163,14 @@ eco-views: eco-gds
 
 eco-views-check: eco-gds $(ECO_SYNTH_NETLIST)
 	$(call eco_route_make,views-check views-check-selftest)
+
+# the ECO's layout with the spares used and the rewired nets, from openroad's
+# offscreen renderer
+.PHONY: eco-picture
+eco-picture: $(ECO_ROUTE)/final.def $(ECO_ROUTE)/spares_used.tsv eco/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO_ROUTE_MAKE) run OPENROAD_EXE="$(OPENROAD) -gui" \
+	  RUN_SCRIPT=$(CURDIR)/eco/eco_picture.tcl RUN_LOG_NAME_STEM=9_picture_eco \
+	  PICTURE_DEF=$(CURDIR)/$(ECO_ROUTE)/final.def PICTURE=$(CURDIR)/$(ECO_ROUTE)/eco.png \
+	  PICTURE_SPARES=$(CURDIR)/$(ECO_ROUTE)/spares_used.tsv PICTURE_NETS=$(CURDIR)/$(ECO_ROUTE)/touched_nets.txt
+	convert $(ECO_ROUTE)/eco.png -colors 64 $(ECO_ROUTE)/eco.png
+	ls -l $(ECO_ROUTE)/eco.png
