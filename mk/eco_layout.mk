@@ -36,6 +36,6 @@ eco-power-ratios-grades: eco-views
 
 # every project check of the ECO's layout and patched sources
 eco-layout-checks: eco-spares-list eco-base-selftest check-floorplan-eco check-floorplan-eco-selftest mask-changes \
-  mask-changes-selftest eco-equivalence eco-clock-leaves eco-clock-report eco-cell-figures eco-scan-shift \
+  mask-changes-selftest eco-equivalence eco-equivalence-selftest eco-clock-leaves eco-clock-report eco-cell-figures eco-scan-shift \
   eco-power-ratios-grades eco-views-check eco-points-final eco-xcheck eco-bench-clock-gating eco-bench-gate-mutants \
-  eco-bench-release13
+  eco-bench-release13 eco-bench eco-bench-netlist

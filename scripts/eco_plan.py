@@ -562,9 +562,55 @@ def main():
     home_roles = {"flop": ("SDFH", FORMS["FLOP"][0]), "clear_n": ("OAI21", FORMS["OAI21"][0]),
                   "clear": ("INV", FORMS["INV"][0]), "hold_n": ("NOR2", FORMS["NOR"][0]),
                   "next": ("AOI21", FORMS["NOR"][1]), "true": ("INV", FORMS["INV"][0])}
+    # clock: the nearest leaf of the core clock's ungated tree; its stub is
+    # counted three times in the flop's cost, to keep it short
+    leaves = defaultdict(list)
+    for net in design.loads:
+        if re.fullmatch(r"clknet_leaf_\d+_clk", net):
+            for cell, pin in design.loads[net]:
+                if pin == "CLK" and cell in design.places:
+                    leaves[net].append(design.place(cell))
+    if not leaves:
+        fail("no leaf of the core clock's ungated tree")
+
+    def nearest_leaf(place):
+        return min((min(manhattan(place, sink) for sink in sinks), net) for net, sinks in leaves.items())
+
+    CLOCK_WEIGHT = 3.0
+
+    # the copies, chosen before the homes: for each bit the free flop nearest a
+    # leaf of the ungated tree, its way's hit term and its class register. A
+    # copy takes a stub of at most 40 um to the nearest leaf that has room, and
+    # a leaf at most five copies, to keep the leaf's slew.
+    lookup_source = design.place(design.driver[points["lookup_read_n"]][0])
+    by_name = {entry["name"]: entry for entry in roles}
+    copies_on = defaultdict(int)
+    for bit in range(WAYS):
+        gate = design.place(points["hits"][bit][0])
+        register = design.place(points["eligible"][bit][0])
+        entry = by_name[f"copy_{bit}"]
+        choices = []
+        for name in free:
+            if spares[name]["kind"] != "SDFH":
+                continue
+            place = spares[name]["place"]
+            options = sorted((min(manhattan(place, sink) for sink in sinks), net) for net, sinks in leaves.items()
+                             if copies_on[net] < 5)
+            if not options or options[0][0] > 40.0:
+                continue
+            stub, leaf = options[0]
+            choices.append((3.0 * stub + 3.0 * manhattan(place, gate) + manhattan(place, register), name, leaf, stub))
+        if not choices:
+            fail(f"no spare flop within 40 um of a leaf with room for way_disable_copy[{bit}]")
+        score, name, leaf, stub = min(choices)
+        entry["spare"], entry["form"], entry["fixed"] = name, FORMS["FLOP"][0], True
+        entry["leaf"] = (leaf, stub)
+        copies_on[leaf] += 1
+        free.discard(name)
+
     scores = []
     for key, members in groups.items():
-        flop = [name for name in members if spares[name]["kind"] == "SDFH"]
+        flop = [name for name in members if spares[name]["kind"] == "SDFH" and name in free]
         if not flop:
             continue
         place = spares[flop[0]]["place"]
@@ -580,25 +626,6 @@ def main():
             entry = by_name[f"{prefix}_{bit}"]
             entry["spare"], entry["form"], entry["fixed"] = name, form, True
             free.discard(name)
-
-    # the copies: for each bit the free flop nearest a leaf of the ungated tree,
-    # its way's hit term, its class register and the driver of lookup_read's
-    # complement
-    lookup_source = design.place(design.driver[points["lookup_read_n"]][0])
-    for bit in range(WAYS):
-        gate = design.place(points["hits"][bit][0])
-        register = design.place(points["eligible"][bit][0])
-        entry = by_name[f"copy_{bit}"]
-        choices = []
-        for name in free:
-            if spares[name]["kind"] != "SDFH":
-                continue
-            place = spares[name]["place"]
-            stub = min(min(manhattan(place, sink) for sink in sinks) for sinks in leaves_by_net().values())
-            choices.append((3.0 * stub + 2.0 * manhattan(place, gate) + manhattan(place, register)
-                            + manhattan(place, lookup_source), name))
-        entry["spare"], entry["form"], entry["fixed"] = min(choices)[1], FORMS["FLOP"][0], True
-        free.discard(entry["spare"])
 
     # scan: two new flops go into each clk chain, each at its nearest link
     # that the other does not take, with that chain's scan enable
@@ -710,8 +737,10 @@ def main():
     # nearest their pins first: the hit masks, nearest copies first, beside
     # the hit terms for a copy more than 45 um away, since the copy is early
     # and lookup_read's complement late, else halfway between, the victim
-    # masks' first gates and the zero detect beside class_full, and the
-    # second gates beside the class registers
+    # masks' first gates and the zero detect beside class_full, the second
+    # gates beside the class registers, and the copies' complements halfway
+    # between the copies and the class registers, or beside a copy far from
+    # its hit term, whose own output drives the long wire to the hit mask
     by_name = {entry["name"]: entry for entry in roles}
     full_place = design.place(points["full"][0])
     anchors_first = []
@@ -723,11 +752,39 @@ def main():
         by_distance.append((manhattan(copy, gate), bit, point))
     for distance, bit, point in sorted(by_distance):
         anchors_first += [(f"hit_{bit}", point), (f"hit_n_{bit}", point)]
+
+    # a copy more than 60 um from its hit term reaches the hit mask through a
+    # pair of inverters at a third and two thirds of the way
+    for distance, bit, point in by_distance:
+        if distance <= 60.0:
+            continue
+        copy_net = f"way_disable_copy_{bit}"
+        start = spares[by_name[f"copy_{bit}"]["spare"]]["place"]
+        first = role(f"copy_repeat_n_{bit}", "INV", [copy_net], f"{copy_net}_repeat_n")
+        second = role(f"copy_repeat_{bit}", "INV", [f"{copy_net}_repeat_n"], f"{copy_net}_repeat")
+        for entry, fraction in ((first, 1.0 / 3.0), (second, 2.0 / 3.0)):
+            target = (start[0] + fraction * (point[0] - start[0]), start[1] + fraction * (point[1] - start[1]))
+            name = min((manhattan(spares[other]["place"], target) + INVERTER_PENALTY[spares[other]["kind"]], other)
+                       for other in free if spares[other]["kind"] in INVERTER_PENALTY)[1]
+            entry["spare"], entry["fixed"], entry["form"] = name, True, inverter_form(spares[name]["kind"])
+            free.discard(name)
+        for name in (f"hit_{bit}", f"hit_n_{bit}"):
+            if name in by_name:
+                entry = by_name[name]
+                entry["inputs"] = [f"{copy_net}_repeat" if value == copy_net else value for value in entry["inputs"]]
     cluster = [(f"eligible_n_{bit}", full_place) for bit in range(WAYS)]
     cluster += [(f"pair_{index}", full_place) for index in range(4)]
     cluster += [("none_0", full_place), ("none_1", full_place), ("some", full_place), ("none", full_place)]
     registers = [(f"eligible_{bit}", design.place(points["eligible"][bit][0])) for bit in range(WAYS)]
-    copies = [(f"copy_n_{bit}", spares[by_name[f"copy_{bit}"]["spare"]]["place"]) for bit in range(WAYS)]
+    copies = []
+    for bit in range(WAYS):
+        copy = spares[by_name[f"copy_{bit}"]["spare"]]["place"]
+        register = design.place(points["eligible"][bit][0])
+        gate = design.place(points["hits"][bit][0])
+        if manhattan(copy, gate) > 45.0:
+            copies.append((f"copy_n_{bit}", copy))
+        else:
+            copies.append((f"copy_n_{bit}", (0.5 * (copy[0] + register[0]), 0.5 * (copy[1] + register[1]))))
     by_name = {entry["name"]: entry for entry in roles}
     for name, point in anchors_first + cluster + registers + copies:
         if name not in by_name:
@@ -819,21 +876,6 @@ def main():
         entry["form"] = best[2]
         free.discard(best[1])
 
-    # clock: the nearest leaf of the core clock's ungated tree; its stub is
-    # counted three times in the flop's cost, to keep it short
-    leaves = defaultdict(list)
-    for net in design.loads:
-        if re.fullmatch(r"clknet_leaf_\d+_clk", net):
-            for cell, pin in design.loads[net]:
-                if pin == "CLK" and cell in design.places:
-                    leaves[net].append(design.place(cell))
-    if not leaves:
-        fail("no leaf of the core clock's ungated tree")
-
-    def nearest_leaf(place):
-        return min((min(manhattan(place, sink) for sink in sinks), net) for net, sinks in leaves.items())
-
-    CLOCK_WEIGHT = 3.0
 
     # improvement: the wire that every touched net gains falls with each move of
     # a role to a free spare of an allowed form, or swap of two roles of one
@@ -1100,9 +1142,10 @@ def main():
     print(f"eco plan: {total:.0f} um of added wire over the touched nets; over the limit: {', '.join(over) or 'none'}")
 
     for entry in flops:
-        distance, leaf = nearest_leaf(spares[entry["spare"]]["place"])
-        entry["inputs"][3] = leaf
-        entry["leaf"] = (leaf, distance)
+        if "leaf" not in entry:
+            distance, leaf = nearest_leaf(spares[entry["spare"]]["place"])
+            entry["leaf"] = (leaf, distance)
+        entry["inputs"][3] = entry["leaf"][0]
 
     # connections of the plan
     connections = []

@@ -109,10 +109,27 @@ $(ECO_ROUTE)/final.def $(ECO_ROUTE)/final.v &: $(ECO_ROUTE_RESULTS)/6_final.odb
 
 eco-gds: $(ECO_ROUTE)/final.gds $(ECO_ROUTE)/final.def $(ECO_ROUTE)/final.v
 
-# the ECO's routed netlist against the patched RTL
+# the ECO's routed netlist against the patched RTL. The synthesis hints name the
+# patched RTL's registers, which the spare flops do not carry, so the proof runs
+# without them, and with the resets named, since the spare flops have none.
+eco_job = sed -i '/^hints:/d' $(1)/job.yaml && printf 'reset: {rst_n: 0, ring_rst_n: 0}\nreset_cycles: 4\n' >> $(1)/job.yaml
+
 eco-equivalence: $(ECO_ROUTE)/final.v $(ECO_SYNTH_NETLIST)
 	$(call prove,$(ECO_WORK)/eqcheck/routed,$(ECO_ROUTE)/final.v,$(ECO_RTL),$(ECO_SYNTH_DIR))
+	$(call eco_job,$(ECO_WORK)/eqcheck/routed)
 	$(call run_eqcheck,$(ECO_WORK)/eqcheck/routed)
+
+# The same proof must fail on the ECO's netlist with one inverter turned into a buffer.
+.PHONY: eco-equivalence-selftest
+eco-equivalence-selftest: $(ECO_ROUTE)/final.v $(ECO_SYNTH_NETLIST)
+	$(call prove,$(ECO_WORK)/eqcheck/selftest,$(ECO_ROUTE)/final.v,$(ECO_RTL),$(ECO_SYNTH_DIR))
+	$(call eco_job,$(ECO_WORK)/eqcheck/selftest)
+	sed -f tests/cases/netlist_inverter_as_buffer.sed $(ECO_WORK)/eqcheck/selftest/in/net.v > $(ECO_WORK)/eqcheck/selftest/changed.v
+	! cmp -s $(ECO_WORK)/eqcheck/selftest/in/net.v $(ECO_WORK)/eqcheck/selftest/changed.v
+	mv $(ECO_WORK)/eqcheck/selftest/changed.v $(ECO_WORK)/eqcheck/selftest/in/net.v
+	( $(call run_eqcheck,$(ECO_WORK)/eqcheck/selftest) ); \
+	  if [ $$? -eq 1 ]; then echo "eqcheck finds the changed ECO netlist different, as it must"; \
+	  else echo "eqcheck did not find the changed ECO netlist different"; exit 1; fi
 
 # eco_route_make(targets): targets of route.mk on the ECO's database, which make
 # must take as made, with the proofs against the patched RTL
