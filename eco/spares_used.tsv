@@ -15,7 +15,7 @@ spare_core_aoi21_9	AOI21x1_ASAP7_75t_R	none 0, drives eligible_none_0
 spare_core_inv_0	INVx1_ASAP7_75t_R	read 6, drives read_value_8
 spare_core_inv_10	INVx1_ASAP7_75t_R	scan out copy 1, drives scan_out_copy_1
 spare_core_inv_11	INVx1_ASAP7_75t_R	scan in n copy 1, drives scan_in_n_copy_1
-spare_core_inv_15	INVx1_ASAP7_75t_R	read 4, drives read_value_6
+spare_core_inv_14	INVx1_ASAP7_75t_R	read 4, drives read_value_6
 spare_core_inv_16	INVx1_ASAP7_75t_R	haul1 0, drives way_disable_haul_end_0
 spare_core_inv_17	INVx1_ASAP7_75t_R	copy n 7, drives way_disable_copy_n_7
 spare_core_inv_18	INVx1_ASAP7_75t_R	scan out n copy 1, drives scan_out_n_copy_1
@@ -150,7 +150,7 @@ spare_queue_nand2_2	NAND2x1_ASAP7_75t_R	hold delay on u_mbist.bist_macro_fail[6]
 spare_queue_nand2_3	NAND2x1_ASAP7_75t_R	hold delay on u_fetch_queue.checkpoint_depth[375]$_DFFE_PP_/SI, drives scan_hold_2_n
 spare_queue_nor2_1	NOR2x1_ASAP7_75t_R	hold delay on u_fetch_queue.checkpoint_depth[375]$_DFFE_PP_/SI, drives scan_hold_2
 spare_queue_oai21_1	OAI21x1_ASAP7_75t_R	hold delay on u_fetch_queue.checkpoint_pointer[92]$_DFFE_PP_/SI, drives scan_hold_3_n
-spare_core_inv_14	INVx1_ASAP7_75t_R	hold delay on u_fetch_queue.checkpoint_pointer[92]$_DFFE_PP_/SI, drives scan_hold_3
+spare_core_inv_15	INVx1_ASAP7_75t_R	hold delay on u_fetch_queue.checkpoint_pointer[92]$_DFFE_PP_/SI, drives scan_hold_3
 spare_queue_inv_11	INVx1_ASAP7_75t_R	hold delay on u_fetch_queue.fq_start[31]$_DFF_P_/SI, drives scan_hold_4_n
 spare_queue_nand2_10	NAND2x1_ASAP7_75t_R	hold delay on u_fetch_queue.fq_start[31]$_DFF_P_/SI, drives scan_hold_4
 spare_queue_nand2_0	NAND2x1_ASAP7_75t_R	hold delay on u_lookup.pred_start[39]$_DFFE_PP_/SI, drives scan_hold_5_n

@@ -451,7 +451,7 @@ def main():
         kind = re.match(r"(INV|NAND2|NOR2|AOI21|OAI21|SDFH|TIELO)", cell).group(1)
         spares[name] = {"cell": cell, "kind": kind, "place": design.place(name), "region": region, "group": group}
     free = {name for name, spare in spares.items() if spare["kind"] != "TIELO"}
-    for name in free:
+    for name in sorted(free):
         for pin, net in design.cells[name][1].items():
             if not design.is_output(design.cells[name][0], pin):
                 source = design.driver.get(net)
@@ -590,7 +590,7 @@ def main():
         register = design.place(points["eligible"][bit][0])
         entry = by_name[f"copy_{bit}"]
         choices = []
-        for name in free:
+        for name in sorted(free):
             if spares[name]["kind"] != "SDFH":
                 continue
             place = spares[name]["place"]
@@ -687,7 +687,7 @@ def main():
                 second = role(f"scan_{direction}_{tag}", "INV", [f"scan_{direction}_n_{tag}"], f"scan_{direction}_{tag}")
                 for stage, point in ((first, origin), (second, target)):
                     name = min((manhattan(spares[other]["place"], point) + INVERTER_PENALTY[spares[other]["kind"]],
-                                other) for other in free if spares[other]["kind"] in INVERTER_PENALTY)[1]
+                                other) for other in sorted(free) if spares[other]["kind"] in INVERTER_PENALTY)[1]
                     stage["spare"], stage["fixed"] = name, True
                     stage["form"] = inverter_form(spares[name]["kind"])
                     free.discard(name)
@@ -704,7 +704,7 @@ def main():
     for net in (points["load"], points["address_zero"]):
         origin = design.place(design.driver[net][0])
         name = min((manhattan(spares[other]["place"], origin) + INVERTER_PENALTY[spares[other]["kind"]], other)
-                   for other in free if spares[other]["kind"] in INVERTER_PENALTY)[1]
+                   for other in sorted(free) if spares[other]["kind"] in INVERTER_PENALTY)[1]
         reserved_roots[net] = name
         free.discard(name)
 
@@ -765,7 +765,7 @@ def main():
         for entry, fraction in ((first, 1.0 / 3.0), (second, 2.0 / 3.0)):
             target = (start[0] + fraction * (point[0] - start[0]), start[1] + fraction * (point[1] - start[1]))
             name = min((manhattan(spares[other]["place"], target) + INVERTER_PENALTY[spares[other]["kind"]], other)
-                       for other in free if spares[other]["kind"] in INVERTER_PENALTY)[1]
+                       for other in sorted(free) if spares[other]["kind"] in INVERTER_PENALTY)[1]
             entry["spare"], entry["fixed"], entry["form"] = name, True, inverter_form(spares[name]["kind"])
             free.discard(name)
         for name in (f"hit_{bit}", f"hit_n_{bit}"):
@@ -792,7 +792,7 @@ def main():
         entry = by_name[name]
         best = None
         for index, (kind, pins) in enumerate(FORMS[entry["function"]]):
-            for other in free:
+            for other in sorted(free):
                 if spares[other]["kind"] == kind:
                     distance = manhattan(spares[other]["place"], point) + (20.0 if index else 0.0)
                     if best is None or distance < best[0]:
@@ -816,7 +816,7 @@ def main():
         start = spares[by_name[f"true_{bit}"]["spare"]]["place"]
         copy = by_name[f"copy_{bit}"]
         end = spares[copy["spare"]]["place"]
-        nodes = [name for name in free if spares[name]["kind"] in INVERTER_PENALTY
+        nodes = [name for name in sorted(free) if spares[name]["kind"] in INVERTER_PENALTY
                  and manhattan(spares[name]["place"], start) + manhattan(spares[name]["place"], end)
                  <= manhattan(start, end) + 60.0]
         best = {(None, 0): 0.0}
@@ -864,7 +864,7 @@ def main():
     for entry in order:
         best = None
         for index, (kind, pins) in enumerate(FORMS[entry["function"]]):
-            for name in free:
+            for name in sorted(free):
                 if spares[name]["kind"] != kind:
                     continue
                 value = cost(entry, name, index > 0)
@@ -1026,7 +1026,7 @@ def main():
     # inputs joined where that is more than 5 um nearer
     def nearest_free(kind, place):
         choices = sorted((manhattan(spares[name]["place"], place) + INVERTER_PENALTY[spares[name]["kind"]],
-                          name) for name in free if spares[name]["kind"] in INVERTER_PENALTY)
+                          name) for name in sorted(free) if spares[name]["kind"] in INVERTER_PENALTY)
         if not choices:
             fail("no inverter or NAND2 spare left for a repeater")
         return choices[0][1]
@@ -1070,7 +1070,7 @@ def main():
         return (sum(item[0][0] for item in group) / len(group), sum(item[0][1] for item in group) / len(group))
 
     def inverters_left():
-        return sum(1 for name in free if spares[name]["kind"] in INVERTER_PENALTY) - 12
+        return sum(1 for name in sorted(free) if spares[name]["kind"] in INVERTER_PENALTY) - 12
 
     for round_number in range(1):
         added = 0
