@@ -13,8 +13,10 @@ the register map and the rules of each link are defined in the Melanite-BTB
 interface document. These notes give what the chip must provide around the
 block.
 
-Release 1.3 is layout F7, built by ``make`` from this commit's RTL, which
-holds release 1.2's correction of the prefetcher's read position. F7 is closed
+Release 1.4 is layout E2, a metal-only ECO of layout F7 that adds a way
+disable to CONTROL (`Release 1.4: way disable`_). Release 1.3 is layout F7,
+built by ``make`` from this commit's RTL, which holds release 1.2's correction
+of the prefetcher's read position; ``make`` builds E2 from F7. F7 is closed
 at the 900 MHz grade and signed off at both grades (`Speed grades`_), and it
 carries spare cells for later metal-only fixes (`Spare cells`_). Release 1.2
 (layout E1, an ECO of release 1.1's layout F6) is built from its own commit,
@@ -188,12 +190,15 @@ spare inverter whose input stays on the tie gives a constant high.
 
 A spare flop can add one register bit. Its clock pin must be wired to a leaf
 net of the ``clk`` tree near it, which adds one clock pin of load to that
-leaf, and its scan input and scan enable stay on the tie. The flop is then an
-unscanned functional register: the fix must document it as such, together
-with the loss of scan coverage of the logic that it captures. The fix also
-records every spare that it uses, because the floorplan and scan check holds
-each listed spare to the unused form. The flop has no reset, so a register
-that needs one takes it through a spare gate in front of its data input.
+leaf. Its scan input and scan enable can stay on the tie, and the flop is then
+an unscanned functional register that the fix must document together with the
+loss of scan coverage of the logic that it captures; or the flop can be
+stitched by metal into a chain at a link, as release 1.4 does, which changes
+that chain's length and so the scan patterns. The fix records every spare that
+it uses, because the floorplan and scan check holds each listed spare that is
+not on the fix's own list to the unused form. The flop has no reset, so a
+register that needs one takes it through a spare gate in front of its data
+input.
 
 What a metal fix cannot do
 --------------------------
@@ -201,10 +206,9 @@ What a metal fix cannot do
 A metal fix cannot add, remove, move or resize a cell, or change a cell's
 threshold voltage, since those change the base layers. It can only use the
 spares at their places, at their drive strength (x1), and no more of them
-than the groups near the fault hold. It cannot put a spare flop on a scan
-chain, because that would change the chain lengths and the scan patterns, so
-every used spare flop stays off the chains. No spare clock gate or buffer is
-provided. A fix whose wires or loads break timing on a path near its limit at
+than the groups near the fault hold. A spare flop stitched into a chain
+changes the chain's length and the scan patterns. No spare clock gate or
+buffer is provided, so a long wire takes spare inverters on the way. A fix whose wires or loads break timing on a path near its limit at
 900 MHz cannot be repaired by resizing, so its timing must be checked on the
 fixed layout before the fix is accepted.
 
@@ -755,6 +759,116 @@ other cell moves, and ports, pins, outline, power grid, scan chains and the
 clock tree are those of F6. The 111 nets whose pins changed were routed
 again. Because the layout has no spare cells, the ECO changes the base
 layers as well as metal (``runs/eco_r12.rst``).
+
+
+Release 1.4: way disable
+========================
+
+Field
+-----
+
+CONTROL (ring address 0x000) bits 9:2 are ``way_disable[7:0]``, bit ``2+k``
+for way ``k``, read and write, 0 after the core reset. A disabled way never
+hits and is never a victim. A branch with no enabled way wide enough for its
+target, and every branch when all ways are disabled, goes to the 32-entry
+full-target table, so the block keeps predicting with fewer entries. The way's
+macro is still read and written as before, so its power and the supply
+analysis do not change. A write acts on lookups from the second cycle after
+the core domain performs it, which is before the ring packet leaves the node.
+The interface document (section "Way disable") gives each case.
+
+After a BIST fail
+-----------------
+
+1. Run BIST as in `Memory BIST`_ and read BIST_STATUS.
+2. If bit 1 is set and only bits 9:2 among the fail bits are set, the failed
+   ways can be taken out of service. A fail in bits 12:10 (LRU macro or a
+   queue copy) cannot be, and the block must not be used.
+3. Write CONTROL with BIST_STATUS masked with ``0x3FC``, OR-ed with the wanted
+   ``predict_enable`` and ``prefetch_enable`` (``0x3`` for both). The field
+   lies where BIST_STATUS holds the way fail bits, so no shifting is needed.
+4. Keep that value in software. A core reset clears CONTROL and BIST_STATUS
+   together, so after every core reset the mask must be written again before
+   the failed way can mislead predictions; until then the failed way can hit
+   and cost mispredictions that the back end redirects, never a wrong result.
+   A ring reset keeps the mask.
+5. To empty a re-enabled way, enter and leave ``mbist`` mode, which runs the
+   initialization sweep.
+
+Layout E2
+---------
+
+E2 is F7 with 181 of its 288 spare logic cells and flops wired in the metal
+and via layers (M2 to M7, V1 to V6); no cell is added, removed, moved or
+resized, and no fill changes. The mask change list (``make mask-changes``)
+names the GDS layers that differ from F7's and their changed areas. Ports,
+pins, outline, power grid and the clock tree's cells are F7's. Sixteen spare
+flops hold the mask and its copy beside the lookup and update units; each is
+clocked from a leaf of the ungated ``clk`` tree and stitched into a ``clk``
+chain, two per chain, so the chains now hold 865 or 866 flops and the scan
+patterns of release 1.3 do not apply. The spares used are listed in
+``eco/spares_used.tsv``.
+
+Spares left
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10
+
+   * - Region
+     - INV
+     - NAND2
+     - NOR2
+     - AOI21
+     - OAI21
+     - flop
+     - logic and flops
+   * - Spread
+     - 8
+     - 12
+     - 5
+     - 3
+     - 4
+     - 7
+     - 39
+   * - Prefetcher
+     - 10
+     - 12
+     - 6
+     - 5
+     - 6
+     - 6
+     - 45
+   * - Update path
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 3
+     - 17
+   * - Queue control
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 4
+     - 6
+   * - All
+     - 22
+     - 28
+     - 14
+     - 10
+     - 13
+     - 20
+     - 107
+
+The prefetcher's groups are untouched; the groups near the ring node, the
+update path and the queue control are nearly used up, so a later fix there
+must reach farther, at x1 drive. The tie cells of two groups whose inputs are
+all used drive nothing.
 
 
 Not signed off

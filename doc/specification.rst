@@ -1518,41 +1518,66 @@ Logic that changes
   reset clears them. Like the other CONTROL flops they hold by their load
   multiplexer, so any clock branch that runs whenever CONTROL can be written
   serves them.
+* The copy. The lookup and update units take the mask from a second register,
+  ``way_disable_copy``, that loads the first at every edge of the ungated core
+  clock. The spare flops near the ring node lie 80 to 130 um from the hit
+  terms and the class registers, farther than a path of x1 spare gates can
+  reach in one 900 MHz cycle beside the lookup loop, so the copy sits beside
+  those units and the distance is covered by the register-to-register path
+  into it, which has the whole cycle. A mask therefore acts one cycle later
+  than in the plan, which the interface leaves free ("Way disable").
 * The read-back. CONTROL's read value takes the mask in bits 9:2, an OR into
   the read multiplexer's bits 9:2 with the CONTROL address decode.
 * The hit mask. Each way's hit term is an AND with the registered
   ``lookup_read``, which arrives from a flop early in the lookup cycle. The mask
-  goes on that input, ``lookup_read & ~way_disable[k]`` for each way, so no gate
-  is added between the way macros' read data and the first-taken select. Where
-  synthesis applied ``lookup_read`` once for all ways, the mask goes on each
-  way's valid bit instead, inside the loop, and the loop must keep 20 ps at
-  900 MHz with the spare gate and its wires.
+  goes on that input, ``lookup_read & ~way_disable_copy[k]`` for each way, one
+  NOR2 of the complement of ``lookup_read`` and the copy, so no gate is added
+  between the way macros' read data and the first-taken select. Synthesis
+  applied ``lookup_read`` to each way's hit term on its own (eight inputs, one
+  of them through an OR4 as the complement), so the fallback onto the valid
+  bits was not needed.
 * The victim mask. The update's eligible vector is masked ahead of its class
   registers: ``class_eligible`` takes the masked vector and ``class_full`` a
   zero detect of it. For every branch but a return ``class_full`` already
   equals "no eligible way", and for a return both are 0, so the zero detect of
-  the masked vector serves every branch, returns included.
+  the masked vector serves every branch, returns included. The eligible bits
+  arrive late in their cycle, so the first gate of each bit and the zero detect
+  (five levels of two-input gates) sit together beside ``class_full``.
 
-Each point is confirmed from F7's netlist and path reports before a spare is
-wired, and the ECO record lists them with their path reports.
+Each point is confirmed from F7's netlist, by simulating the logic cones on
+random patterns against the function that the point must have, and from F7's
+path reports, before a spare is wired. The ECO record lists them with their
+path reports.
 
 Spares, clocks and scan
 -----------------------
 
 The change is mapped onto the spare cells of ``flow/spares.tsv`` only: the scan
-flops for the register, and inverters, NAND2, NOR2, AOI21 and OAI21 for the
-logic. A used spare's inputs move off its tie net. A pair of spare inverters
-serves where a long net needs a buffer or a scan connection needs hold delay.
-The spares used are listed by name in ``eco/spares_used.tsv``, beside the frozen
-list, and the floorplan and scan check reads both.
+flops for the two registers, and inverters, NAND2, NOR2, AOI21 and OAI21 for
+the logic. A used spare's inputs move off its tie net. Any two-input gate or
+AOI21 or OAI21 with its inputs joined serves as an inverter, and a NAND2 or NOR2
+may be made from an OAI21 or AOI21 with A1 and A2 joined. Every spare is x1, so
+a wire that one of them cannot drive takes inverters on the way: the shared
+load term and address decode each feed their loads through a small tree of
+inverters rooted beside their drivers, each bit reaches its copy through an
+odd number of inverters on the cheapest path of free spares, and a scan
+connection longer than 60 um goes through a pair. The spares used are listed
+by name in ``eco/spares_used.tsv``, beside the frozen list, and the floorplan
+and scan check reads both.
 
-The spare flops' clock pins are tied low on F7. Each new flop takes its clock by
-a short stub from its nearest leaf of the core clock's ungated tree, which runs
-whenever CONTROL can be written, rather than all from the CONTROL flops' own
-leaf, whose driver cannot be resized. Each new flop is stitched by metal into
-one of the eight ``clk`` chains at its nearest link, with that chain's scan
-enable and scan input, so the block stays fully scanned and the chains stay
-within one flop of each other.
+Each bit's register and its load, hold and reset logic sit in one spare group
+near the ring node, its home (the flop, the OAI21, two inverters, the NOR2 and
+the AOI21), so that the weak outputs of the complex gates stay inside the
+group. The spare flops' clock pins are tied low on F7. Each new flop takes its
+clock by a short stub from its nearest leaf of the core clock's ungated tree,
+which runs whenever CONTROL can be written; a copy takes a stub of at most 40 um
+and a leaf at most five copies, so that the leaf's slew stays within the
+block's limit. The two new flops of each bit, sixteen in all, are stitched by
+metal into the eight ``clk`` chains, two into each at its nearest links, with
+that chain's scan enable, so the block stays fully scanned and the chains stay
+within one flop of each other (865 or 866 flops). A scan connection, new or of
+F7, that the fast corner finds under 15 ps of hold after the routing gets a
+pair of spare inverters beside its capture pin as delay, in up to three rounds.
 
 Base check and sign-off
 -----------------------

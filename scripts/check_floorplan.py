@@ -670,6 +670,12 @@ def check_scan(design, masters, spares, used, failures):
 
     # Repair may put buffers or pairs of inverters between a flop and the next scan input,
     # up to nine of them where a chain ends on a register with a wide functional fanout.
+    # A metal fix may make an inverter of any spare gate by joining its inputs.
+    def joined_inputs(component, net_name):
+        inputs = [p for p, data in masters[components[component]["master"]]["pins"].items()
+                  if data["direction"] == "INPUT"]
+        return bool(inputs) and all(pin_net.get((component, p)) == net_name for p in inputs)
+
     def next_hops(net_name, seen_buffers=0):
         hops = []
         for component, pin in loads[net_name]:
@@ -677,7 +683,8 @@ def check_scan(design, masters, spares, used, failures):
                 hops.append(("port", pin))
             elif pin == "SI":
                 hops.append(("flop", component))
-            elif seen_buffers < 16 and components[component]["master"].startswith(("BUF", "HB", "INV")):
+            elif seen_buffers < 16 and (components[component]["master"].startswith(("BUF", "HB", "INV"))
+                                        or joined_inputs(component, net_name)):
                 output = [p for p, data in masters[components[component]["master"]]["pins"].items()
                           if data["direction"] == "OUTPUT"]
                 if output and (component, output[0]) in pin_net:
@@ -694,7 +701,7 @@ def check_scan(design, masters, spares, used, failures):
         end = None
         while net_name is not None and len(chain) <= len(flops):
             hops = [hop for hop in next_hops(net_name) if hop != ("port", port)]
-            scan_hops = [hop for hop in hops if hop[0] == "flop" or hop[1].startswith("scan_out")]
+            scan_hops = list(dict.fromkeys(hop for hop in hops if hop[0] == "flop" or hop[1].startswith("scan_out")))
             if len(scan_hops) != 1:
                 break
             kind, name = scan_hops[0]
