@@ -73,6 +73,13 @@ cells (specification, "Speed grades"), before layout F7 was built. Their
 results name runs of the speed record (``runs/speed_r13.rst``) and the whole
 sign-off runs of F7 at both grades, SO21 (800 MHz) and SO22 (900 MHz).
 
+Rows 17 to 20 were found in one independent pass by reading over the plan of
+the way disable as a metal-only ECO on F7 (specification, "Release 1.4 ECO:
+way disable"), across ordinary operation, mode changes and budgets. Rows 21 to
+26 were found while the ECO was built and signed off, from its path reports,
+its sign-off runs and its checks (ECO record E2). Their results name the ECO
+layout run E2 and its sign-off runs SO27 and SO28.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -723,4 +730,115 @@ sign-off runs of F7 at both grades, SO21 (800 MHz) and SO22 (900 MHz).
        from the list
      - the check passes on F7 and fails on the case (``spare_queue_sdfh_1``
        on no chain and not listed)
-
+   * - 17
+     - With way 7 disabled, a jump whose target needs 22 bits has no eligible
+       way: the masked eligible vector is 0, which release 1.3's victim logic
+       never saw, so it may write no way, pick way 0 or take a lookup cycle for
+       nothing.
+     - high
+     - Such a branch goes to the full-target table, as one of more than 25 bits
+       does: ``class_full`` takes a zero detect of the masked vector, which
+       equals release 1.3's input for every branch when the mask is 0. The
+       interface states how a return is predicted when every way is out.
+     - bench runs ``way_each`` (way 7 among the ways) and ``way_all`` against
+       the model; both fail on release 1.3's RTL (``make
+       eco-bench-release13``)
+     - pass on the patched RTL and on E2's routed netlist; with way 7 out no
+       way is written in ``way_each``
+   * - 18
+     - All eight new flops on the CONTROL flops' clock leaf: the nearest spare
+       flops span over 2,000 um2, so about 100 um of stubs on a leaf whose
+       driver cannot be resized delays the far flops, and hold in ``shift`` on
+       their bare scan inputs fails at the fast corner.
+     - high
+     - Each flop is clocked by a short stub from its nearest leaf of the
+       ungated tree; the flops are stitched into the ``clk`` chains at their
+       nearest links; spare inverter pairs delay every scan connection that
+       the fast corner finds under 15 ps.
+     - hold at FF in every mode in both ECO configurations; the clock leaf
+       report; scan shift of every chain on E2's netlist
+     - hold +13.8 ps at FF in E2's own timing, SO27, SO28; 19 inverter pairs
+       of hold delay
+   * - 19
+     - The frozen comparison and the GDS XOR both start from the F7 that make
+       rebuilt. If a tool change moves one cell in the rebuild, both report a
+       metal-only change, and the ECO's masks then fit base layers that
+       release 1.3's wafers do not have.
+     - medium
+     - The digests of release 1.3's routed DEF and netlist are committed
+       (``eco/base.sha256``), and the ECO plan stops on a base that differs
+       from them.
+     - ``make eco-base-selftest``, on F7's DEF with one spare moved by a site
+     - the plan stops with "differs from release 1.3's layout F7"
+   * - 20
+     - A core reset alone clears CONTROL and BIST_STATUS together, so after it
+       the failed way is allocated and hits again, and a read of BIST_STATUS
+       gives nothing to restore the mask from.
+     - medium
+     - The interface and the integration notes state that a core reset clears
+       the mask and that software keeps its own copy and writes it again after
+       every core reset; a failed way in service costs only mispredictions.
+     - bench run ``way_reset``: core reset alone with a mask set, the mask
+       written again, predictions against the model
+     - pass; the failed way gave checked hits between the reset and the
+       rewrite
+   * - 21
+     - The spare flops that a clock leaf serves near the ring node lie 80 to
+       130 um from the hit terms. A hit mask driven from the CONTROL flops
+       over x1 spares arrived too late for the lookup loop at 900 MHz (about
+       -550 ps in the first layout of the plan).
+     - high
+     - A copy of the mask, one cycle behind, on spare flops beside the lookup
+       and update units takes the hit and victim masks; the mask acts one
+       cycle later, which the interface leaves free.
+     - setup at SS at 900 MHz; the way disable runs on the patched RTL
+     - setup +8.5 ps at 900 MHz in E2's own timing, under the +20 ps target
+       (``signoff/pending``), SO28
+   * - 22
+     - Every spare is x1. The shared load term (an AO21x1) and the CONTROL
+       address decode (an AND4x1) cannot reach sixteen and eight spare inputs
+       over 100 um, and the netlist's complement of the load term is an
+       INVxp33, whose slew reached 2 ns in the first layout.
+     - high
+     - The load term feeds a NOR2 in each bit's home group, so its
+       complement is not needed; the load term and the decode feed their
+       loads through inverter trees rooted beside their drivers; each bit
+       reaches its copy through inverters on the cheapest path of free
+       spares.
+     - slew and capacitance checks in both ECO configurations
+     - pass, SO27, SO28
+   * - 23
+     - Seven copies on one leaf of the ungated tree raised its clock pin slew
+       at TT to 65.8 ps, over the block's 60 ps.
+     - medium
+     - A copy takes a stub of at most 40 um, and a leaf at most five copies.
+     - the ``clocks`` check of both ECO configurations
+     - pass, SO27, SO28 (the failing layout is E2's first trial, run S1)
+   * - 24
+     - The project's own proof of E2's netlist against the patched RTL ended
+       with no answer: the synthesis hints name the patched RTL's registers,
+       which the spare flops do not carry.
+     - low
+     - The ECO's proof runs without the hints and with the resets named.
+     - ``make eco-equivalence`` and ``eco-equivalence-selftest``; the
+       sign-off command's ``equiv`` check
+     - equivalent, E2; ``equiv`` passes, SO27, SO28
+   * - 25
+     - The floorplan and scan check followed a chain through buffers and
+       inverters only, so a spare gate made an inverter by joining its inputs
+       broke every chain that a hold delay passed.
+     - low
+     - The check follows any gate whose inputs are all on the chain's net,
+       and counts each next flop once.
+     - ``make check-floorplan-eco`` and its bad cases
+     - the chains trace at 865 and 866 flops
+   * - 26
+     - The sign-off command takes at most twelve bench runs, and the block's
+       design file already lists twelve, so the five way disable runs could
+       not be added as runs of their own.
+     - low
+     - Four of them run after an existing run, behind a core reset
+       (``+also=``); ``way_bist`` needs the fault hook, which the command's
+       own macro models lack, and runs in the project's bench only.
+     - the ``bench`` check of both ECO configurations; ``make eco-bench``
+     - pass, SO27, SO28

@@ -1186,11 +1186,13 @@ def main():
                          f"drives {entry['output']}\n")
 
     with open(arguments.chains_out, "w") as stream:
-        chain_of = {item["chain"]: item for item in scan}
+        added = defaultdict(int)
+        for item in scan:
+            added[item["chain"]] += 1
         for line in Path(arguments.chains).read_text().splitlines():
             words = line.split()
-            if words and words[0] == "chain" and int(words[1]) in chain_of:
-                length = int(words[3]) + 1
+            if words and words[0] == "chain" and int(words[1]) in added:
+                length = int(words[3]) + added[int(words[1])]
                 line = re.sub(r"^(chain\s+\d+\s+clk\s+)\d+", lambda match: f"{match.group(1)}{length}", line)
             stream.write(line + "\n")
 
