@@ -29,9 +29,11 @@ eco-scan-shift: eco-gds $(ECO_WORK)/spares_unused.tsv
 eco-cell-figures: eco-gds
 	$(MAKE) --no-print-directory CELL_FIGURES_DEF=$(ECO_ROUTE)/final.def cell-figures cell-figures-selftest
 
-# power at both grades on the ECO's routed netlist, with the mask at 0
+# power at both grades on the ECO's routed netlist, with the mask at 0, against the
+# ECO's budget
 eco-power-ratios-grades: eco-views
 	$(MAKE) --no-print-directory POWER_NETLIST=$(ECO_ROUTE)/final.v POWER_SPEF=$(ECO_ROUTE)/views/melanite_btb_tt.spef \
+	  POWER_BUDGET=signoff/power_budget_eco.txt \
 	  POWER_WORK=$(ECO_WORK)/power power-ratios-grades
 
 # every project check of the ECO's layout and patched sources

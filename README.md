@@ -10,78 +10,66 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![layout F7: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
 
-This is release 1.3: a 900 MHz speed grade on a new layout, F7, which holds
-release 1.2's correction of the prefetcher's read position in its RTL and
-carries spare cells for later metal-only fixes. The chip's clock plan sets
-the core clock at one eighth of the DDR transfer rate, so a DDR5-7200 part
-runs the core at 900 MHz (1.111 ns). F7 is closed at 900 MHz and signed off
-under two configurations: `melanite_btb` at the specification's 800 MHz
-limits and `melanite_btb_900` at the locked 900 MHz limits, with the same
-function, macros, outline, modes and ports. Each port budget keeps its share
-of the period, rounded up to a whole picosecond, and the constraints take the
-grade's figures from one table (specification, "Speed grades").
+This is release 1.4: a way disable, made as a metal-only ECO on release
+1.3's layout F7. CONTROL bits 9:2 are now `way_disable[7:0]`; a disabled way
+never hits and is never a victim, and a branch with no enabled way wide
+enough for its target goes to the full-target table, so a way macro that fails
+BIST can be taken out of service (integration notes, "Release 1.4: way
+disable"). The change, layout E2, wires 181 of F7's spare cells in the metal
+and via layers alone: no cell is added, removed, moved or resized, and the
+GDS differs from F7's on M2 to M7 and V1 to V6 only. Because the spare flops
+near the ring node lie 80 to 130 um from the hit terms, the lookup and update
+units take the mask from a copy one cycle behind, on spare flops beside them
+(specification, "Release 1.4 ECO: way disable"; ECO record `runs/eco_r14.rst`).
+E2 is signed off at both grades under `melanite_btb_eco` and
+`melanite_btb_eco_900`, with the block's limits of each grade and a frozen
+table that holds ports, base layers, placement, pins, pin order and outline
+to F7's.
 
-Release 1.2's layout missed 900 MHz by 77.9 ps on the lookup unit's program
-counter increment. Synthesis for the 1.111 ns clock and the flow's sizing
-and threshold-voltage repair closed every path group with no RTL change
-(`runs/speed_r13.rst`). F7 has 36 groups of spare cells (inverters, NAND2,
-NOR2, AOI21, OAI21, a scan flop and a tie cell each), 1.01% of the placed
-cells, fixed before global placement and kept off the scan chains
-(integration notes, "Spare cells").
+![layout E2: the routes of the rewired nets in yellow, over the macros; the spares used are marked by role (register, copy, logic, repeater, hold delay)](runs/melanite_btb_eco.png)
 
-![layout F7: standard cells in grey, spare groups coloured by region: spread over the core (green), beside the prefetcher (cyan), the update path (magenta) and the queue control (blue)](runs/melanite_btb_spares.png)
+Release 1.3 is layout F7, which `make` builds from this commit's RTL, flow
+and constraints bit for bit (routed DEF `7418766f…`, netlist `a9a2870c…`,
+the digests that the ECO checks before it starts), closed at 900 MHz and
+signed off at 800 and 900 MHz (`runs/speed_r13.rst`, SO21 to SO26). F7 has 36
+groups of spare cells (inverters, NAND2, NOR2, AOI21, OAI21, a scan flop and a
+tie cell each), 1.01% of the placed cells. Release 1.2 (layout E1) is built
+from its own commit, 63fcf31; release 1.1 from 808d15c (layout F6, commit
+baa0d5b), and release 1.0.1 from 5879578.
 
-Figures come from the content of commit 828dd9b, whose design, flow and
-checks are those of the later commits (they change records and documents).
-`make signoff` in a new clone of it with an empty build folder and an empty
-HOME (SO26, 61 minutes) rebuilt F7 bit for bit (routed DEF `7418766f…`,
-netlist `a9a2870c…`), ended SIGNOFF PASS for `melanite_btb` and for
-`melanite_btb_900` (28 passed each), passed every project check of both
-grades and exited 0. SO25, the same command on commit 95c54ca, rebuilt
-F7 with the same results, passed both whole sign-offs (SIGNOFF PASS, 28
-passed each) and every project check but the clock report, which stopped at
-the first spare flop, whose clock pin is tied low; 828dd9b leaves the listed
-spares out of that report. The release runs at both grades (SO23, SO24) ended
-SIGNOFF PASS with 29 checks passed each.
+![layout F7: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
 
-Release 1.2 (layout E1, an ECO of release 1.1's layout) is built from its own
-commit, 63fcf31 (figures of commit 7b639d0, run SO20); `runs/eco_r12.rst`
-keeps the record that the read position runs `behind` and `resume` failed on
-release 1.1's RTL. Release 1.1 is built from its own commit, 808d15c (layout
-F6, commit baa0d5b), and release 1.0.1 from 5879578.
+## Targets of release 1.4
 
-## Targets of release 1.3
+Runs are named in `runs/runs.rst`. SO27 and SO28 are the whole sign-off of E2
+at 800 and 900 MHz with their figures recorded, and SO29 and SO30 its release
+runs. E2 is the ECO stage's own run (`runs/eco_r14.rst`).
 
-Runs are named in `runs/runs.rst`. SO21 and SO22 are the whole sign-off of F7
-at 800 and 900 MHz with their figures recorded, SO23 and SO24 the release
-runs, SO26 the whole sign-off in a new clone, and ST0 to ST2 the
-trials of the speed record.
-
-| Item | Target | 800 MHz (`melanite_btb`) | 900 MHz (`melanite_btb_900`) | Run |
+| Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, every project check, exit 0 | PASS, 28 passed | PASS, 28 passed | SO21, SO22, SO26 |
-| Release run, with the recorded rows | PASS at both grades | PASS, 29 passed | PASS, 29 passed | SO23, SO24 |
-| Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +146.8 ps | +63.3 ps | SO21, SO22 |
-| Hold at FF, every mode | at least +10 ps | +14.2 ps | +14.2 ps | SO21, SO22 |
-| Timing exceptions | none new, each with its reason | 23, as in release 1.2 | 23, the same | SO21, SO22 |
-| Flow's own final setup against sign-off's | within a few ps (release 1.2: 9.7 ps below) | +147.2 against +146.8 ps | +63.2 against +63.3 ps | `make final-timing`, SO21, SO22 |
-| Half-load ratio, held and random idle inputs | at most 58.0% and 60% | 55.62%, 56.35% | 55.52%, 56.25% | PW35 to PW38 |
-| Idle ratio, held and random | at most 15% | 7.40%, 8.86% | 7.21%, 8.68% | PW35 to PW38 |
-| Full-load power (standard cells, with SRAMs estimated) | reported | 2.537 mW (51.73 mW) | 2.850 mW (58.17 mW) | PW35 to PW38 |
-| Static IR drop at full-load power | at most 2.4% | 1.59% | 1.78% | SO21, SO22 |
-| SLVT share | at most 35% | 4.79% | 4.79% | `make cell-figures` |
-| Placed cells | at most 42,000 | 28,498 and 324 spares (28,822 counted by sign-off) | the same | `make cell-figures`, SO21 |
-| Outline, layers | die at most 15,850 um2, 1.6:1; M1 to M7 | 15,796 um2, 1.600; 0 DRC | the same | SO21, SO22 |
-| Port skew | within the limit | 31.5 ps | 31.5 ps | SO21, SO22 |
-| Scan shift, BIST on the final netlist, four-state reset | pass | 9 chains shift; gate simulation of every run, `mbist` too, passes on both netlists; reset passes | the same, at 1.111 ns | SO26 (`make scan-shift`, `make xcheck`), SO21 and SO22 gatesim |
-| Clock gating runs with the work rule, gate mutants | pass | pass, 53 caught, 0 missed | RTL checks, grade-free | SO26 (`make bench-clock-gating`, `make bench-gate-mutants`) |
-| Spare cells | about 1%, spread, denser near the prefetcher, update path and queue control; held by the floorplan and scan check, which fails on a spare dropped from the list | 288 spares and 36 tie cells, 1.01%; every row site within 27.3 um of each kind | the same layout | `make check-floorplan`, `make check-floorplan-selftest` |
-| Hand-off views | Liberty and SDC for each grade and mode | GDS, LEF, netlist and SPEF shared; Liberty at SS, TT, FF and SDC for `func`, `mbist`, `shift` per grade; models within 0.66 ps of the routed block | GDS, LEF, netlist and SPEF shared; Liberty at SS, TT, FF and SDC for `func`, `mbist`, `shift` per grade; models within 0.66 ps of the routed block | V5 |
-| CI | also lock and design at 900 MHz, `--early` on both, about 20 minutes | 17 of 17 in 23 min 45 s, with a whole sign-off running beside it | | CI7 |
+| Sign-off of E2 | SIGNOFF PASS, every project check, exit 0 | PASS, 29 passed | PASS, 29 passed | SO27, SO28 |
+| Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (407 nets routed again) | the same | SO27, SO28 |
+| Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.7 ps | +9.0 ps, **missed** (`signoff/pending`) | SO27, SO28 |
+| Hold at FF, every mode | at least +10 ps | +13.8 ps | +13.8 ps | SO27, SO28 |
+| F7 at both grades | still SIGNOFF PASS, rebuilt bit for bit | see SO31 | see SO31 | SO31 |
+| Release runs of E2, with the recorded rows | PASS | SO29 | SO30 | SO29, SO30 |
+| Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO27, SO28 |
+| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.08%, 56.79% | PW41, PW42 | PW39 to PW42 |
+| Idle ratio, held and random | at most 15% | 8.72%, 10.13% | PW41, PW42 | PW39 to PW42 |
+| Static IR drop | at most 2.4% | 1.59% | 1.78% | SO27, SO28 |
+| SLVT share, outline, layers | as F7 | 4.79%; die 15,796 um2, 1.600; M1 to M7, 0 DRC | the same | `make eco-cell-figures`, SO27 |
+| Port skew | within the limit | 47.2 ps (F7: 31.5 ps) | the same | SO27, SO28 |
+| Scan shift, BIST on the final netlist, four-state reset | pass | 9 chains at their new lengths (865, 866, 59); gate simulation with `mbist`; reset | the same | `make eco-scan-shift`, SO27 and SO28 gatesim, `make eco-xcheck` |
+| Clock gating runs with the work rule, gate mutants | pass | pass on the patched RTL | RTL checks | `make eco-bench-clock-gating`, `make eco-bench-gate-mutants` |
+| Way disable runs | each case of the interface, against the model; each fails on release 1.3's RTL | 5 runs pass on the RTL and E2's netlist; way 7 out: no way written; hit rate with one way out 28.2 to 28.6% (`way_each`), 18.2% after a planted fault (`way_bist`) | the same | `make eco-bench`, `make eco-bench-release13`, SO27, SO28 |
+| Mutants of the patched RTL | survivors get better tests | 30 of 30; 19 of 20 in control (96, as in release 1.3) | | SO27 |
+| Hand-off | views of E2 for both grades, mask change list, integration notes | `make eco-views`; 12 metal and via layers differ, no base layer | the same | `make mask-changes` |
+| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 24 min 24 s beside other runs | | CI8 |
 
 ## Specification targets
 
-Figures are those of F7. Figures that touch the SRAMs rest on their
+Figures are those of F7, and of E2 where the ECO changes them (above).
+Figures that touch the SRAMs rest on their
 typical-only Liberty and the specification's macro power, so they are
 estimates. Bench figures come from SO21's testbench runs (800 MHz) and SO22's
 (900 MHz).
@@ -139,30 +127,38 @@ estimated.
 
 ## Closed and open
 
-Closed in this release: the read position fix of release 1.2 is in the RTL
-and its runs in the testbench; the 900 MHz grade on F7, with no RTL change,
-signed off with the 800 MHz grade on the same layout; constraints set per
-grade from one table; spare cells for metal-only fixes, held by the
-floorplan and scan check; the flow's own final timing now agrees with
-sign-off's (0.4 ps at 800 MHz, 0.1 ps at 900 MHz), where release 1.2's read
-9.7 ps low; views and power at both grades.
+Closed in this release: the way disable, specified with the outcome of every
+mask case and tested from the specification (five runs, each failing on
+release 1.3's RTL); made on F7 in the metal layers alone with its spare
+cells, the spare flops clocked from leaves of the ungated tree and stitched
+into the chains; the base check against release 1.3's digests; the mask
+change list; both ECO configurations signed off.
 
 Open:
 
+- Setup at 900 MHz on E2 is +9.0 ps (SO28), under the +20 ps target. The hit
+  masks sit on the lookup loop's side inputs, and the only spare group within
+  12 um of the hit terms has two NOR-type gates for eight ways, so most masks
+  lie 30 um away and share one complement of `lookup_read` over 143 um. A
+  spare group at the hit terms would give the margin; it needs a base-layer
+  change (`runs/eco_r14.rst`, `signoff/pending`).
+- The copy moves the mask one cycle later than the plan, within the window
+  that the interface leaves free. E2 uses 181 spares against the plan's 100,
+  mostly as inverters on long wires and as hold delay, and leaves few near the
+  ring node, the update path and the queue control (integration notes).
+- The bench's prediction rate counts entries against cycles and reads 100%
+  with a way out, and 100.11% at 900 MHz; the hit rate is the measure of what
+  a lost way costs. `way_bist` needs the fault hook, which the sign-off
+  command's macro models lack, so it runs in the project's bench only.
+- The clock report leaves out every listed spare flop, the sixteen used ones
+  too; `make eco-clock-leaves` reports their clocks. Two new flops take clock
+  stubs over 40 um.
 - One mutant of the sign-off draw survives in control logic (96, release
-  1.0.1's 97), in both configurations: a redirect naming an entry whose
+  1.0.1's 97), in every configuration: a redirect naming an entry whose
   corrected copy waits for a credit makes the design read that copy again and
   send it a cycle later. The interface leaves that cycle free, so a test that
   caught it would reject a design that meets the interface
-  (`signoff/pending`). At the release bars the bench alone also leaves mutant
-  10, a way gate's test enable stuck at 1, which only the clock gating runs
-  catch (SO23, SO24).
-- The spare flops have their clock tied low, so a fix that uses one must wire
-  its clock pin to a leaf of the `clk` tree, which adds load and skew and has
-  not been tried. The spare list has no column for used spares, so the first
-  metal fix must extend the list and the floorplan check. One spread group
-  lies in the band between the macro rows. The check finds the prefetcher,
-  update and queue cells by their instance names.
+  (`signoff/pending`).
 - The two grades' timing models of a corner are the same model under two
   library names, since no period or budget enters a model's arcs.
 - The bench of release 1.2 does not reach the enable rising right after the
@@ -202,17 +198,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at 800 MHz and its lock and design checks at 900 MHz, the four-state
+checks at 800 MHz and its lock and design checks at 900 MHz and for both
+ECO configurations on the patched sources, the four-state
 reset check, the clock gating runs with the stage work rule and the clock
 gate mutants, synthesis, floorplan and placement with the flow's own stops,
 the floorplan and scan check with the spare cells, the equivalence proof of
 the placed netlist with the RTL, early sign-off of the placed DEF at both
 grades, the seed scan of the mixed runs in Verilator, and the bad case of
-each of the project's own checks. It passed 17 of 17 in 23 minutes 45 seconds on a clean clone of commit 95c54ca with an empty HOME, while the whole sign-off SO25 ran beside it (run CI7); its steps are those of the final commit.
+each of the project's own checks. It passed 18 of 18 in 24 minutes 24 seconds on a clean clone of commit b97d1ce with an empty HOME, while the ECO's layout work and two test helpers ran beside it (run CI8); its steps are those of the final commit.
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
-builds everything, runs the whole sign-off at both grades side by side, and
-then the project's own checks. Other targets:
+builds everything, F7 and the ECO E2 on it, runs the whole sign-off of F7 at
+both grades side by side, then that of E2 beside F7's own checks, and then
+E2's own checks. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -232,6 +230,9 @@ then the project's own checks. Other targets:
 | `make clock-report` | clock insertion and skew at the registers, port registers and macros |
 | `make place-timing`, `make cts-timing`, `make final-timing` | path groups after placement and after the tree; the flow's final timing of both grades in every mode and corner |
 | `make scan-shift`, `make cell-figures`, `make cells-by-unit` | the scan shift simulation through every chain; placed cells, SLVT share and outline; synthesized cells by unit |
+| `make eco-gds`, `make eco-views` | the way disable ECO E2 on F7's routed database (the plan, the stage, final report, GDS, DEF and netlist), and its views |
+| `make signoff-eco`, `make signoff-eco-release` | the whole sign-off of E2 at both grades; its release runs, with the figures recorded |
+| `make eco-layout-checks` | every project check of E2: the spares used, the base check's bad case, the floorplan and scan check with its bad cases, the mask change list and its self-test, the proof against the patched RTL, the clock leaves, clock report, cell figures, scan shift, power, views, path reports at the mask points, and the bench runs on the patched RTL, on release 1.3's RTL and on E2's netlist |
 
 `build/` may be a link to a cache folder. Each stage reruns when the content
 of its inputs changes.
@@ -256,8 +257,9 @@ installs.
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC by mode, and the speed grades' period and budgets |
 | `flow/` | flow configuration and the floorplan, spare cell, power grid, scan, clock tree, routing and ECO scripts |
+| `eco/` | the way disable ECO: the RTL and bench patches, the stage and its reports, release 1.3's digests, the spares used, and the ECO configurations' design files |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations of both grades (their design files are `design.json` and `design_900.json`), locked limits, power budget and open items |
+| `signoff/` | sign-off configurations of both grades for F7 (their design files are `design.json` and `design_900.json`) and for E2, locked limits, power budgets and open items |
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs, run records, layout pictures, recorded sign-off figures |
 | `tests/` | the project's own test inputs and bad cases |
