@@ -36,14 +36,6 @@ FORMS = {
 }
 OUTPUT_OF = {"INV": "Y", "NAND2": "Y", "NOR2": "Y", "AOI21": "Y", "OAI21": "Y", "SDFH": "QN"}
 SUBSTITUTE_PENALTY = 15.0
-# F7's setup slack at SS and 900 MHz of the worst path through each way's hit
-# term, in ps (the flow's timing of F7 through each point, "make eco-points";
-# ECO record, "Mask points"). F7 is fixed by its digests, so these stand for
-# it: the ways with the least take the spares beside the hit terms first.
-HIT_SLACK_F7 = [223.4, 187.8, 239.0, 235.4, 209.1, 200.6, 188.4, 218.1]
-# spares within this distance of the hit terms' centre, in um, count as
-# beside them
-NEAR_HITS = 15.0
 INVERTER_PENALTY = {"INV": 0.0, "NAND2": 5.0, "NOR2": 10.0, "OAI21": 15.0, "AOI21": 15.0}
 
 
@@ -635,66 +627,6 @@ def main():
             entry["spare"], entry["form"], entry["fixed"] = name, form, True
             free.discard(name)
 
-    # hit masks beside the hit terms: the spares there are few, so the ways
-    # with the least slack on F7 take them first. A true hit term takes a NOR of
-    # lookup_read's complement and the copy, or, with no NOR left, a NAND of
-    # lookup_read and the copy's complement and an inverter; a complement hit
-    # term takes that NAND alone. lookup_read and its complement both reach the
-    # hit terms on F7. These spares are kept from the scan stitches and the
-    # trees that come next; the other ways' masks are placed with the rest.
-    centre = (sum(design.place(points["hits"][bit][0])[0] for bit in range(WAYS)) / WAYS,
-              sum(design.place(points["hits"][bit][0])[1] for bit in range(WAYS)) / WAYS)
-    near = sorted((manhattan(spares[name]["place"], centre), name) for name in free
-                  if spares[name]["kind"] not in ("SDFH", "TIELO") and manhattan(spares[name]["place"], centre) <= NEAR_HITS)
-    near = [name for distance, name in near]
-
-    def take_near(kinds):
-        for name in near:
-            if spares[name]["kind"] in kinds:
-                near.remove(name)
-                return name
-        return None
-
-    def take_inverter():
-        return take_near(("INV",)) or take_near(("NAND2", "NOR2", "OAI21", "AOI21"))
-
-    # a NAND takes the copy's complement from an inverter beside the copy, so a
-    # copy that is itself beside the hit terms feeds a NOR
-    near_forms = {}
-    copy_spare = {entry["name"]: entry["spare"] for entry in roles if entry["function"] == "FLOP"}
-    for bit in sorted(range(WAYS), key=lambda bit: (HIT_SLACK_F7[bit], bit)):
-        polarity = points["hits"][bit][3]
-        copy_near = manhattan(spares[copy_spare[f"copy_{bit}"]]["place"], centre) <= NEAR_HITS
-        if polarity:
-            nor = take_near(("NOR2",)) or take_near(("AOI21",))
-            if nor:
-                near_forms[bit] = [("NOR", nor)]
-                continue
-            if copy_near:
-                continue
-            nand = take_near(("NAND2",)) or take_near(("OAI21",))
-            if nand:
-                inverter = take_inverter()
-                if inverter:
-                    near_forms[bit] = [("NAND", nand), ("INV", inverter)]
-                    continue
-                near.insert(0, nand)
-        elif copy_near:
-            nor = take_near(("NOR2",)) or take_near(("AOI21",))
-            if nor:
-                inverter = take_inverter()
-                if inverter:
-                    near_forms[bit] = [("NOR", nor), ("INV", inverter)]
-                    continue
-                near.insert(0, nor)
-        else:
-            nand = take_near(("NAND2",)) or take_near(("OAI21",))
-            if nand:
-                near_forms[bit] = [("NAND", nand)]
-    for forms in near_forms.values():
-        for function, name in forms:
-            free.discard(name)
-
     # scan: two new flops go into each clk chain, each at its nearest link
     # that the other does not take, with that chain's scan enable
     links = read_chains(design, arguments.chains)
@@ -776,39 +708,15 @@ def main():
         reserved_roots[net] = name
         free.discard(name)
 
-    def fix_near(entry, name):
-        kind = spares[name]["kind"]
-        entry["spare"], entry["fixed"] = name, True
-        entry["form"] = [form for form in FORMS[entry["function"]] if form[0] == kind][0]
-        free.discard(name)
-
     # hit and victim masks from the copy
     for bit in range(WAYS):
         copy = f"way_disable_copy_{bit}"
         cell, pin, net, polarity = points["hits"][bit]
-        forms = near_forms.get(bit)
-        if forms and polarity and forms[0][0] == "NOR":
-            fix_near(role(f"hit_{bit}", "NOR", [points["lookup_read_n"], copy], f"way_read_{bit}"), forms[0][1])
-        elif forms and polarity:
-            role(f"hit_copy_n_{bit}", "INV", [copy], f"way_disable_copy_hn_{bit}")
-            fix_near(role(f"hit_n_{bit}", "NAND", [points["lookup_read"], f"way_disable_copy_hn_{bit}"],
-                          f"way_read_n_{bit}"), forms[0][1])
-            fix_near(role(f"hit_{bit}", "INV", [f"way_read_n_{bit}"], f"way_read_{bit}"), forms[1][1])
-        elif forms and forms[0][0] == "NOR":
-            fix_near(role(f"hit_n_{bit}", "NOR", [points["lookup_read_n"], copy], f"way_read_{bit}"), forms[0][1])
-            fix_near(role(f"hit_{bit}", "INV", [f"way_read_{bit}"], f"way_read_n_{bit}"), forms[1][1])
-        elif forms:
-            role(f"hit_copy_n_{bit}", "INV", [copy], f"way_disable_copy_hn_{bit}")
-            fix_near(role(f"hit_{bit}", "NAND", [points["lookup_read"], f"way_disable_copy_hn_{bit}"],
-                          f"way_read_n_{bit}"), forms[0][1])
-        elif polarity:
+        if polarity:
             role(f"hit_{bit}", "NOR", [points["lookup_read_n"], copy], f"way_read_{bit}")
         else:
             role(f"hit_n_{bit}", "NOR", [points["lookup_read_n"], copy], f"way_read_{bit}")
             role(f"hit_{bit}", "INV", [f"way_read_{bit}"], f"way_read_n_{bit}")
-        if forms:
-            print(f"eco plan: way {bit} hit mask beside the hit terms: "
-                  + ", ".join(f"{function} {name}" for function, name in forms))
         register, net = points["eligible"][bit]
         role(f"copy_n_{bit}", "INV", [copy], f"way_disable_copy_n_{bit}")
         role(f"eligible_n_{bit}", "NAND", [net, f"way_disable_copy_n_{bit}"], f"eligible_enabled_n_{bit}")
@@ -826,10 +734,9 @@ def main():
     role("none", "INV", ["eligible_some"], "eligible_none")
 
     # the loop's side inputs and the late eligible vector take the spares
-    # nearest their pins first: the hit masks, nearest copies first, beside a
-    # copy within 20 um of lookup_read's complement driver, where both inputs
-    # are, else beside the hit terms for a copy more than 45 um away, since the
-    # copy is early and lookup_read's complement late, else halfway between, the victim
+    # nearest their pins first: the hit masks, nearest copies first, beside
+    # the hit terms for a copy more than 45 um away, since the copy is early
+    # and lookup_read's complement late, else halfway between, the victim
     # masks' first gates and the zero detect beside class_full, the second
     # gates beside the class registers, and the copies' complements halfway
     # between the copies and the class registers, or beside a copy far from
@@ -841,28 +748,17 @@ def main():
     for bit in range(WAYS):
         copy = spares[by_name[f"copy_{bit}"]["spare"]]["place"]
         gate = design.place(points["hits"][bit][0])
-        if manhattan(copy, lookup_source) <= 20.0:
-            point = copy
-        elif manhattan(copy, gate) > 45.0:
-            point = gate
-        else:
-            point = (0.5 * (copy[0] + gate[0]), 0.5 * (copy[1] + gate[1]))
+        point = gate if manhattan(copy, gate) > 45.0 else (0.5 * (copy[0] + gate[0]), 0.5 * (copy[1] + gate[1]))
         by_distance.append((manhattan(copy, gate), bit, point))
     for distance, bit, point in sorted(by_distance):
         anchors_first += [(f"hit_{bit}", point), (f"hit_n_{bit}", point)]
-    # a hit mask beside the hit terms that takes the copy's complement has an
-    # inverter of its own beside the copy
-    for bit in range(WAYS):
-        anchors_first.append((f"hit_copy_n_{bit}", spares[by_name[f"copy_{bit}"]["spare"]]["place"]))
 
     # a copy more than 60 um from its hit term reaches the hit mask through a
-    # pair of inverters at a third and two thirds of the way; a hit mask that
-    # takes the copy's complement has no such pair
+    # pair of inverters at a third and two thirds of the way
     for distance, bit, point in by_distance:
-        copy_net = f"way_disable_copy_{bit}"
-        readers = [name for name in (f"hit_{bit}", f"hit_n_{bit}") if name in by_name and copy_net in by_name[name]["inputs"]]
-        if distance <= 60.0 or not readers:
+        if distance <= 60.0:
             continue
+        copy_net = f"way_disable_copy_{bit}"
         start = spares[by_name[f"copy_{bit}"]["spare"]]["place"]
         first = role(f"copy_repeat_n_{bit}", "INV", [copy_net], f"{copy_net}_repeat_n")
         second = role(f"copy_repeat_{bit}", "INV", [f"{copy_net}_repeat_n"], f"{copy_net}_repeat")
@@ -890,13 +786,8 @@ def main():
         else:
             copies.append((f"copy_n_{bit}", (0.5 * (copy[0] + register[0]), 0.5 * (copy[1] + register[1]))))
     by_name = {entry["name"]: entry for entry in roles}
-    # the zero detect's last gates go first, then its pairs: the hit masks away
-    # from the hit terms would otherwise take the spares beside class_full,
-    # whose path through the detect is the longer
-    detect_tail = [item for item in cluster if item[0] in ("none_0", "none_1", "some", "none")]
-    detect_pairs = [item for item in cluster if item[0].startswith("pair_")]
-    for name, point in detect_tail + detect_pairs + anchors_first + cluster + registers + copies:
-        if name not in by_name or by_name[name].get("fixed"):
+    for name, point in anchors_first + cluster + registers + copies:
+        if name not in by_name:
             continue
         entry = by_name[name]
         best = None
