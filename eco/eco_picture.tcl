@@ -56,7 +56,7 @@ foreach {label color} {"register" red "copy" magenta "logic" green "repeater" bl
 set area [list -3 -3 [expr {$die_x + 3}] [expr {$die_y + 9}]]
 save_image -area $area -width 1100 $::env(PICTURE)
 
-# the north-east quarter, where the register, the victim mask and most spares
-# used lie, at four times the scale
+# the north-east quarter, where the register homes near the ring node and the
+# hauls toward the copies lie, at four times the scale
 set zoom [list [expr {0.55 * $die_x}] [expr {0.45 * $die_y}] [expr {$die_x + 1}] [expr {$die_y + 1}]]
 save_image -area $zoom -width 1100 [file rootname $::env(PICTURE)]_ne.png
