@@ -132,9 +132,10 @@ eco-equivalence-selftest: $(ECO_ROUTE)/final.v $(ECO_SYNTH_NETLIST)
 	  else echo "eqcheck did not find the changed ECO netlist different"; exit 1; fi
 
 # eco_route_make(targets): targets of route.mk on the ECO's database, which make
-# must take as made, with the proofs against the patched RTL
+# must take as made, with the proofs against the patched RTL, the views' proof
+# with the ECO's own settings
 eco_route_make = $(MAKE) --no-print-directory ROUTE_WORK=$(ECO_ROUTE) \
-  SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" EQCHECK_DIR=$(ECO_WORK)/eqcheck \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" EQCHECK_DIR=$(ECO_WORK)/eqcheck VIEWS_PROOF_EDIT=eco_job \
   -o $(ECO_ROUTE_RESULTS)/6_1_fill.odb -o $(ECO_ROUTE_RESULTS)/6_final.odb -o $(ECO_ROUTE)/final.gds \
   -o $(ECO_ROUTE)/final.def -o $(ECO_ROUTE)/final.v $(1)
 

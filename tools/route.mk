@@ -203,6 +203,9 @@ views: $(ROUTE_WORK)/final.gds $(ROUTE_WORK)/final.def $(ROUTE_RESULTS)/6_final.
 # grades' models of a corner to each other.
 VIEWS_CHECK := $(ROUTE_WORK)/views_check
 VIEWS_TOLERANCE_PS ?= 3
+# the name of a function that edits the views' proof job in its folder: none for F7; the
+# ECO's views take the ECO's own proof settings
+VIEWS_PROOF_EDIT ?=
 VIEWS_GRADES_CHECK = python3 scripts/check_views.py grades --grades-sdc constraints/grades.sdc \
   --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
   $(foreach grade,$(VIEW_GRADES),--grade $(grade) $(call VIEWS_TIMING,$(grade)))
@@ -235,6 +238,7 @@ views-check: views
 	done
 	cat $(VIEWS_CHECK)/modes.txt
 	$(call prove,$(EQCHECK_DIR)/views,$(VIEWS)/melanite_btb.v)
+	$(if $(VIEWS_PROOF_EDIT),$(call $(VIEWS_PROOF_EDIT),$(EQCHECK_DIR)/views))
 	-$(call run_eqcheck,$(EQCHECK_DIR)/views)
 	status=0; \
 	python3 scripts/check_views.py check --def $(ROUTE_WORK)/final.def --lef $(VIEWS)/melanite_btb.lef \
