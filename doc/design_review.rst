@@ -76,9 +76,10 @@ sign-off runs of F7 at both grades, SO21 (800 MHz) and SO22 (900 MHz).
 Rows 17 to 20 were found in one independent pass by reading over the plan of
 the way disable as a metal-only ECO on F7 (specification, "Release 1.4 ECO:
 way disable"), across ordinary operation, mode changes and budgets. Rows 21 to
-26 were found while the ECO was built and signed off, from its path reports,
+27 were found while the ECO was built and signed off, from its path reports,
 its sign-off runs and its checks (ECO record E2). Their results name the ECO
-layout run E2 and its sign-off runs SO27 and SO28.
+layout run E2 and its sign-off runs SO27 and SO28, and trial E3 with its
+sign-off runs SO32 and SO33.
 
 .. list-table::
    :header-rows: 1
@@ -842,3 +843,18 @@ layout run E2 and its sign-off runs SO27 and SO28.
        own macro models lack, and runs in the project's bench only.
      - the ``bench`` check of both ECO configurations; ``make eco-bench``
      - pass, SO27, SO28
+   * - 27
+     - With the copies, the hit masks still lay 21 to 52 um west of the hit
+       terms (setup +9.0 ps at 900 MHz, SO28). Putting five of them in the
+       one spare group between the macro rows (trial E3) gave +43.5 ps, but
+       the nets that cross the 73 um between the spare groups on either side
+       of the rows lost their stepping stones, and x1 drivers over 78 to
+       93 um broke max slew at SS.
+     - high
+     - Layout E2 stays the release; the 900 MHz target stays open in
+       ``signoff/pending``, and a spare group at the hit terms is the
+       base-layer change that would serve. The plan has no slew model, so
+       slew is read in the flow's timing and in sign-off.
+     - setup and max slew at SS in both ECO configurations
+     - E3 failed ``electrical`` (up to 338 ps against 320 ps), SO32, SO33;
+       E2 passes at 318 ps, SO27

@@ -867,8 +867,8 @@ Spares left
 
 The prefetcher's groups are untouched; the groups near the ring node, the
 update path and the queue control are nearly used up, so a later fix there
-must reach farther, at x1 drive. The tie cells of two groups whose inputs are
-all used drive nothing.
+must reach farther, at x1 drive. The tie cells of the sixteen groups whose
+other cells are all used drive nothing.
 
 
 Not signed off

@@ -188,8 +188,8 @@ lengths (``make eco-scan-shift``).
 Trials
 ======
 
-Three layouts of the plan were diagnosed before E2 (the stage's own timing,
-setup at SS in ``func``, hold at FF):
+Four layouts of the plan were diagnosed (the stage's own timing, setup at SS
+in ``func``, and sign-off where it ran):
 
 .. list-table::
    :header-rows: 1
@@ -211,20 +211,57 @@ setup at SS in ``func``, hold at FF):
      - +20.5 ps
      - the ``clocks`` check failed: 65.8 ps slew at TT on seven clock pins of
        ``clknet_leaf_9_clk``, over 60 ps
-   * - Copies with at most five on a leaf and stubs of at most 40 um (E2)
-     - +144.3 ps
-     - +8.5 ps
-     - the eighth copy lies 50 um from its hit term, and the complement of
-       ``lookup_read`` drives twelve loads over 143 um (slew 288 ps)
+   * - Copies with at most five on a leaf and stubs of at most 40 um (E2,
+       the release; SO27 to SO30 pass)
+     - +144.3 ps (sign-off +142.7)
+     - +8.5 ps (sign-off +9.0)
+     - six hit masks sit in the update unit's spare groups, 21 to 52 um west
+       of the hit terms, beside or halfway to their copies, so the complement
+       of ``lookup_read`` runs from its driver at x 88 um past the hit terms
+       to x 8 um (twelve loads, 39.8 fF, 219 ps slew) and way 1's NOR2 takes
+       204 ps
+   * - The five ways with the least slack on F7 masked beside the hit terms
+       (E3, the plan of commit 27af7d8; SO32 and SO33)
+     - +143.8 ps (sign-off +146.1)
+     - +43.2 ps (sign-off +43.5)
+     - ``electrical`` failed at both grades: max slew at SS over 320 ps on
+       nine pins of four nets, up to 338 ps, because the only spare group
+       between the macro rows went to hit masks (see below)
 
-The 900 MHz target of +20 ps is missed (``signoff/pending``). The path runs
-from ``lookup_read`` through its complement's INVx3 to a hit mask NOR2 30 um
-west of its hit term, because the only spare group within 12 um of the hit
-terms (x 40 to 48 um, y 47 to 52 um) holds two NOR-type gates for eight ways.
-No metal-only route was found that keeps the hit masks beside the hit terms.
-The smallest base-layer change that would serve is one more spare group of
-the same nine cells, or four NOR2x1, at the hit terms, which would put every
-hit mask within 10 um of its term.
+E3 put the hit masks of ways 1 and 6 (a NOR2 and an AOI21 as a NOR) and of
+ways 4 and 5 (a NAND2 of ``lookup_read`` and the copy's complement, and an
+inverter) in the spare group at x 54 to 56 um, 9 um from the hit terms, and
+way 7's beside its copy and the complement's driver. The worst hit path at
+900 MHz rose from +9.0 to +43.5 ps in sign-off (SO33), and hold stayed at
++13.9 ps. Its slew misses were the output of way 0's copy (its hit mask
+20 um away, its complement an AOI21 with its three inputs joined, and a
+scan link), two
+register-to-copy hauls that crossed 78 and 93 um with one x1 driver each, and
+a scan net of F7 loaded with a hold delay. The project checks that ran on E3
+before it was set aside passed: equivalence with the patched RTL (63.5 s),
+the floorplan and scan check with its bad cases, the mask change list (12
+metal and via layers), scan shift, and power at both grades within the
+targets (half load 56.13% held, 56.84% random at 800 MHz). The views check
+was not reached.
+
+Five variants of E3 were then run through the stage and the flow's timing:
+the hit masks placed in order of F7 slack, an AOI21 taken as a NOR at half
+the penalty, the copies' complements beside the copies, a haul cost weighted
+by each driver's strength, and the spares between the rows kept for ways
+under 205 ps. Each moved the slew misses to other nets (up to 501 ps), and
+three also lost the setup gain; none was clean, and the work was stopped
+there. The cause is the supply: the seven logic spares of that one group are
+needed both as hit masks and as stepping stones for the nets that cross the
+73 um between the spare groups on either side of the macro rows, every spare
+is x1, and the plan has no model of slew at SS. E2 keeps its slew within
+the limit by 2 ps (318 ps at ``spare_update_sdfh_2/D``, SO27).
+
+The 900 MHz target of +20 ps is missed on E2 (``signoff/pending``). The path
+runs from ``lookup_read`` through its complement's INVx3 to a hit mask NOR2
+30 um west of its hit term. The smallest base-layer change that would serve
+is one more spare group of the same nine cells, or four NOR2x1 and four
+INVx1, at the hit terms: E3 shows that masks there give +43 ps, and the
+group between the rows would then stay free for the crossing nets.
 
 Before and after
 ================
@@ -255,6 +292,19 @@ Before and after
      - 
      - 12, all metal and via (M2 to M7, V1 to V6), no base layer
 
+Picture
+=======
+
+``make eco-picture`` draws E2 from its routed DEF: the rewired nets in yellow
+and the spares used by role, over the macros.
+
+.. image:: melanite_btb_eco.png
+
+The north-east quarter at four times the scale, with the register homes near
+the ring node and the start of the hauls toward the copies:
+
+.. image:: melanite_btb_eco_ne.png
+
 Checks
 ======
 
@@ -276,7 +326,12 @@ Checks
 Failed or unchecked
 ===================
 
-* Setup at 900 MHz is +8.5 ps in the flow's timing, under the +20 ps target.
+* Setup at 900 MHz is +8.5 ps in the flow's timing and +9.0 ps in sign-off
+  (SO28), under the +20 ps target. The trial that met it, E3, failed max slew
+  (above).
+* Slew at SS stays within its limit by 2 ps on ``spare_update_sdfh_2/D``
+  (318 ps against 320 ps, SO27), the input of a copy fed over 92 um by one x1
+  gate. The plan has no model of slew; the flow's timing reports it.
 * The clock report leaves out every spare flop of the frozen list, the sixteen
   used ones too, since it reads that list; the new flops' clocks are reported
   by ``make eco-clock-leaves`` instead.

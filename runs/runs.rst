@@ -462,6 +462,78 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - S1
+     - release 1.4: the way disable ECO on F7, copies beside the lookup and update units, seven on one clock leaf; whole sign-off of both ECO configurations
+     - routed, whole sign-off (FAIL: ``clocks``, 65.8 ps slew at TT on a leaf, over 60 ps)
+     - +145.4, +20.5 (flow's timing)
+     - 0
+     - not recorded
+     - n/a
+     - not recorded
+     - 4,897
+   * - E2, SO27
+     - copies at most five on a leaf; ``signoff run signoff/melanite_btb_eco.toml --record`` (800 MHz)
+     - routed, whole sign-off (PASS, 29 passed)
+     - +142.7
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 4,897
+   * - E2, SO28
+     - ``signoff run signoff/melanite_btb_eco_900.toml --record`` (900 MHz)
+     - routed, whole sign-off (PASS, 29 passed; setup under the release's +20 ps)
+     - +9.0
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 4,897
+   * - E2, SO29 and SO30
+     - the same two configurations with ``--release``, after SO27's and SO28's rows were recorded
+     - routed, release runs (both PASS, 30 passed each)
+     - +142.7, +9.0
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 4,897
+   * - SO31
+     - commit 7740a1a (E2), ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - stopped in the sign-off runs, after F7 was rebuilt bit for bit (DEF ``7418766f…``, netlist ``a9a2870c…``) and E2 built, to try E3; no sign-off result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - E3, SO32
+     - trial: the hit masks of five ways in the spare group between the macro rows (plan of commit 27af7d8); ``signoff run signoff/melanite_btb_eco.toml --record``
+     - routed, whole sign-off (FAIL: ``electrical``, max slew at SS on nine pins, up to 338 ps against 320 ps; 28 passed); rows not kept
+     - +146.1
+     - 0
+     - +13.9
+     - n/a
+     - 0
+     - 4,897
+   * - E3, SO33
+     - the same at 900 MHz
+     - routed, whole sign-off (FAIL: ``electrical``, as SO32; 28 passed); rows not kept
+     - +43.5
+     - 0
+     - +13.9
+     - n/a
+     - 0
+     - 4,897
+   * - F7 and E2, SO34
+     - commit e58e3b8, ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - F7 rebuilt bit for bit and both grades SIGNOFF PASS (28 passed each); stopped in E2's sign-off once the ECO's views check was found to give no answer (the proof of the views took the synthesis hints), fixed in commit e6afcaa
+     - +146.8, +63.3
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -508,6 +580,15 @@ HOME, run beside SO25: 17 passed, 0 failed, 23 minutes 45 seconds. CI6
 is ``.ci/run`` on a clean clone of commit d125aec (the read position fix in
 the RTL, the ECO configuration retired) with an empty HOME: 16 passed, 0
 failed, 19 minutes 5 seconds.
+For release 1.4, ``eco_r14.rst`` records the way disable ECO: layout E2, its
+trials (run S1 and trial E3) and their causes; ``signoff_r14.rst`` excerpts
+of SO27 to SO30 (E2) and SO32 and SO33 (E3), and of SO35. PW39 to PW42 are
+``make eco-power-ratios-grades`` on E2's routed netlist with the mask at 0,
+at 800 MHz with held and random idle inputs (idle 8.72% and 10.13%, half
+load 56.08% and 56.79%) and at 900 MHz (8.54% and 9.96%, 55.99% and 56.70%),
+against the ECO's power budget. CI8 is ``.ci/run`` on a clean clone of commit
+b97d1ce with an empty HOME, beside the ECO's layout work: 18 passed, 0
+failed, 24 minutes 24 seconds.
 SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
 F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
 ECO rebuilt E1 with the same DEF and netlist as the working build. It was

@@ -28,6 +28,8 @@ to F7's.
 
 ![layout E2: the routes of the rewired nets in yellow, over the macros; the spares used are marked by role (register, copy, logic, repeater, hold delay)](runs/melanite_btb_eco.png)
 
+The north-east quarter of E2 at four times the scale is `runs/melanite_btb_eco_ne.png`.
+
 Release 1.3 is layout F7, which `make` builds from this commit's RTL, flow
 and constraints bit for bit (routed DEF `7418766f…`, netlist `a9a2870c…`,
 the digests that the ECO checks before it starts), closed at 900 MHz and
@@ -43,7 +45,13 @@ baa0d5b), and release 1.0.1 from 5879578.
 
 Runs are named in `runs/runs.rst`. SO27 and SO28 are the whole sign-off of E2
 at 800 and 900 MHz with their figures recorded, and SO29 and SO30 its release
-runs. E2 is the ECO stage's own run (`runs/eco_r14.rst`).
+runs. E2 is the ECO stage's own run (`runs/eco_r14.rst`). SO34 is `make
+signoff` in a new clone of commit e58e3b8 with an empty build folder and an
+empty HOME; it rebuilt F7 bit for bit and signed it off at both grades, and
+was stopped in E2's sign-off when the ECO's views check was found to give no
+answer (fixed in e6afcaa). SO35 repeats it on commit e6afcaa, whose content
+gives the figures; later commits change only records and documents. E2 as built there has the routed DEF and
+netlist of SO27 to SO30 (`fe53ccb8…`, `5a975001…`).
 
 | Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
 |---|---|---|---|---|
@@ -51,11 +59,11 @@ runs. E2 is the ECO stage's own run (`runs/eco_r14.rst`).
 | Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (407 nets routed again) | the same | SO27, SO28 |
 | Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.7 ps | +9.0 ps, **missed** (`signoff/pending`) | SO27, SO28 |
 | Hold at FF, every mode | at least +10 ps | +13.8 ps | +13.8 ps | SO27, SO28 |
-| F7 at both grades | still SIGNOFF PASS, rebuilt bit for bit | see SO31 | see SO31 | SO31 |
-| Release runs of E2, with the recorded rows | PASS | SO29 | SO30 | SO29, SO30 |
+| F7 at both grades | still SIGNOFF PASS, rebuilt bit for bit | PASS, 28 passed; rebuilt bit for bit | PASS, 28 passed | SO34 |
+| Release runs of E2, with the recorded rows | PASS | PASS, 30 passed | PASS, 30 passed | SO29, SO30 |
 | Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO27, SO28 |
-| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.08%, 56.79% | PW41, PW42 | PW39 to PW42 |
-| Idle ratio, held and random | at most 15% | 8.72%, 10.13% | PW41, PW42 | PW39 to PW42 |
+| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.08%, 56.79% | 55.99%, 56.70% | PW39 to PW42 |
+| Idle ratio, held and random | at most 15% | 8.72%, 10.13% | 8.54%, 9.96% | PW39 to PW42 |
 | Static IR drop | at most 2.4% | 1.59% | 1.78% | SO27, SO28 |
 | SLVT share, outline, layers | as F7 | 4.79%; die 15,796 um2, 1.600; M1 to M7, 0 DRC | the same | `make eco-cell-figures`, SO27 |
 | Port skew | within the limit | 47.2 ps (F7: 31.5 ps) | the same | SO27, SO28 |
@@ -138,10 +146,16 @@ Open:
 
 - Setup at 900 MHz on E2 is +9.0 ps (SO28), under the +20 ps target. The hit
   masks sit on the lookup loop's side inputs, and the only spare group within
-  12 um of the hit terms has two NOR-type gates for eight ways, so most masks
-  lie 30 um away and share one complement of `lookup_read` over 143 um. A
-  spare group at the hit terms would give the margin; it needs a base-layer
-  change (`runs/eco_r14.rst`, `signoff/pending`).
+  12 um of the hit terms has seven logic cells for eight ways, so most masks
+  lie 21 to 52 um away and share one complement of `lookup_read` over 143 um.
+  Trial E3 put five masks in that group and reached +43.5 ps (SO33), but the
+  nets that cross the macro rows then lost their stepping stones and max slew
+  at SS failed on nine pins, up to 338 ps against 320 ps (SO32, SO33); five
+  variants moved the misses without clearing them. A spare group at the hit
+  terms would give the margin; it needs a base-layer change
+  (`runs/eco_r14.rst`, `signoff/pending`).
+- Slew at SS on E2 is within its limit by 2 ps (318 ps at a copy's input, fed
+  over 92 um by one x1 gate, SO27); the ECO plan has no model of slew.
 - The copy moves the mask one cycle later than the plan, within the window
   that the interface leaves free. E2 uses 181 spares against the plan's 100,
   mostly as inverters on long wires and as hold delay, and leaves few near the
