@@ -80,11 +80,12 @@ signoff-eco: eco-gds eco-views
 
 # the whole sign-off of F7 and of the way disable ECO at both grades, and the project's
 # own checks, each run whatever the others give. F7's checks run beside the ECO's
-# sign-off runs.
+# sign-off runs, which are started without a make of their own: two makes side by side
+# would both refresh the stages' input digests in the same folders.
 signoff: gds views eco-gds eco-views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-f7 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco > build/signoff/eco_runs.log 2>&1 & eco=$$!; \
+	( $(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG)) ) > build/signoff/eco_runs.log 2>&1 & eco=$$!; \
 	$(MAKE) -k layout-checks xcheck xcheck-selftest bench-clock-gating bench-gate-mutants || status=1; \
 	wait $$eco || status=1; cat build/signoff/eco_runs.log; \
 	$(MAKE) -k eco-layout-checks || status=1; \
