@@ -1,6 +1,6 @@
-================================================
+=================================================
 Release 1.4: ECO E2, the way disable on layout F7
-================================================
+=================================================
 
 E2 is the metal-only ECO of release 1.4 on the final database of layout F7,
 release 1.3's layout, which ``make`` rebuilds bit for bit (routed DEF

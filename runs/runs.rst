@@ -534,6 +534,15 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - F7 and E2, SO35
+     - commit e6afcaa, ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - F7 rebuilt bit for bit and both grades SIGNOFF PASS (28 passed each); E2's two sign-off runs stopped before they began, because the make that started them and the make of F7's checks refreshed the synthesis digest in one folder at once (fixed in commit 6fe21d1); stopped then
+     - +146.8, +63.3
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -582,13 +591,15 @@ the RTL, the ECO configuration retired) with an empty HOME: 16 passed, 0
 failed, 19 minutes 5 seconds.
 For release 1.4, ``eco_r14.rst`` records the way disable ECO: layout E2, its
 trials (run S1 and trial E3) and their causes; ``signoff_r14.rst`` excerpts
-of SO27 to SO30 (E2) and SO32 and SO33 (E3), and of SO35. PW39 to PW42 are
+of SO27 to SO30 (E2) and SO32 and SO33 (E3), and of SO36. PW39 to PW42 are
 ``make eco-power-ratios-grades`` on E2's routed netlist with the mask at 0,
 at 800 MHz with held and random idle inputs (idle 8.72% and 10.13%, half
 load 56.08% and 56.79%) and at 900 MHz (8.54% and 9.96%, 55.99% and 56.70%),
 against the ECO's power budget. CI8 is ``.ci/run`` on a clean clone of commit
 b97d1ce with an empty HOME, beside the ECO's layout work: 18 passed, 0
-failed, 24 minutes 24 seconds.
+failed, 24 minutes 24 seconds. CI9 is ``.ci/run`` on a clean clone of commit
+e6afcaa with an empty HOME and only the search path in its environment,
+beside SO35: 18 passed, 0 failed, 15 minutes 37 seconds.
 SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
 F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
 ECO rebuilt E1 with the same DEF and netlist as the working build. It was

@@ -49,8 +49,11 @@ runs. E2 is the ECO stage's own run (`runs/eco_r14.rst`). SO34 is `make
 signoff` in a new clone of commit e58e3b8 with an empty build folder and an
 empty HOME; it rebuilt F7 bit for bit and signed it off at both grades, and
 was stopped in E2's sign-off when the ECO's views check was found to give no
-answer (fixed in e6afcaa). SO35 repeats it on commit e6afcaa, whose content
-gives the figures; later commits change only records and documents. E2 as built there has the routed DEF and
+answer (fixed in e6afcaa). SO35, on commit e6afcaa, signed F7 off again at
+both grades, but its ECO sign-off runs stopped before they began, because two
+makes side by side refreshed one input digest (fixed in 6fe21d1). SO36
+repeats it on commit 6fe21d1, whose content gives the figures; later commits
+change only records and documents. E2 as built there has the routed DEF and
 netlist of SO27 to SO30 (`fe53ccb8…`, `5a975001…`).
 
 | Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
@@ -72,7 +75,7 @@ netlist of SO27 to SO30 (`fe53ccb8…`, `5a975001…`).
 | Way disable runs | each case of the interface, against the model; each fails on release 1.3's RTL | 5 runs pass on the RTL and E2's netlist; way 7 out: no way written; hit rate with one way out 28.2 to 28.6% (`way_each`), 18.2% after a planted fault (`way_bist`) | the same | `make eco-bench`, `make eco-bench-release13`, SO27, SO28 |
 | Mutants of the patched RTL | survivors get better tests | 30 of 30; 19 of 20 in control (96, as in release 1.3) | | SO27 |
 | Hand-off | views of E2 for both grades, mask change list, integration notes | `make eco-views`; 12 metal and via layers differ, no base layer | the same | `make mask-changes` |
-| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 24 min 24 s beside other runs | | CI8 |
+| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 15 min 37 s, beside SO35 | | CI9 |
 
 ## Specification targets
 
@@ -219,7 +222,7 @@ gate mutants, synthesis, floorplan and placement with the flow's own stops,
 the floorplan and scan check with the spare cells, the equivalence proof of
 the placed netlist with the RTL, early sign-off of the placed DEF at both
 grades, the seed scan of the mixed runs in Verilator, and the bad case of
-each of the project's own checks. It passed 18 of 18 in 24 minutes 24 seconds on a clean clone of commit b97d1ce with an empty HOME, while the ECO's layout work and two test helpers ran beside it (run CI8); its steps are those of the final commit.
+each of the project's own checks. It passed 18 of 18 in 15 minutes 37 seconds on a clean clone of commit e6afcaa with an empty HOME and no other environment than the search path, while the whole sign-off SO35 ran beside it (run CI9); its steps are those of the final commit.
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
 builds everything, F7 and the ECO E2 on it, runs the whole sign-off of F7 at
