@@ -75,14 +75,15 @@ endef
 signoff-f7: gds views
 	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_900_CONFIG))
 
-signoff-eco: eco-gds eco-views
+signoff-eco: eco-gds eco-views eco-sources eco-synth
 	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG))
 
 # the whole sign-off of F7 and of the way disable ECO at both grades, and the project's
-# own checks, each run whatever the others give. F7's checks run beside the ECO's
+# own checks, each run whatever the others give. The ECO's configurations read the
+# patched sources and their synthesis, which the layout does not need. F7's checks run beside the ECO's
 # sign-off runs, which are started without a make of their own: two makes side by side
 # would both refresh the stages' input digests in the same folders.
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views eco-sources eco-synth
 	status=0; \
 	$(MAKE) --no-print-directory signoff-f7 || status=1; \
 	( $(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG)) ) > build/signoff/eco_runs.log 2>&1 & eco=$$!; \
@@ -92,7 +93,7 @@ signoff: gds views eco-gds eco-views
 	exit $$status
 
 # the release bars of the ECO at both grades, with the figures recorded
-signoff-eco-release: eco-gds eco-views
+signoff-eco-release: eco-gds eco-views eco-sources eco-synth
 	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG),--release --record,_release)
 
 # the release bars at both grades, side by side as above
