@@ -543,6 +543,15 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - F7 and E2, SO36
+     - commit 6fe21d1, ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - F7 rebuilt bit for bit and both grades SIGNOFF PASS (28 passed each); E2 rebuilt with the DEF and netlist of SO27; its two sign-off runs ended SIGNOFF FAIL, 16 passed, since no patched RTL had been built in the new clone (fixed in commit a28bc08); stopped then
+     - +146.8, +63.3
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -591,7 +600,7 @@ the RTL, the ECO configuration retired) with an empty HOME: 16 passed, 0
 failed, 19 minutes 5 seconds.
 For release 1.4, ``eco_r14.rst`` records the way disable ECO: layout E2, its
 trials (run S1 and trial E3) and their causes; ``signoff_r14.rst`` excerpts
-of SO27 to SO30 (E2) and SO32 and SO33 (E3), and of SO36. PW39 to PW42 are
+of SO27 to SO30 (E2) and SO32 and SO33 (E3), and of SO37. PW39 to PW42 are
 ``make eco-power-ratios-grades`` on E2's routed netlist with the mask at 0,
 at 800 MHz with held and random idle inputs (idle 8.72% and 10.13%, half
 load 56.08% and 56.79%) and at 900 MHz (8.54% and 9.96%, 55.99% and 56.70%),

@@ -1,5 +1,5 @@
 =====================================================
-Sign-off runs SO27 to SO36 on E2 and E3 (release 1.4)
+Sign-off runs SO27 to SO37 on E2 and E3 (release 1.4)
 =====================================================
 
 SO27 and SO28 are ``signoff run signoff/melanite_btb_eco.toml --record`` and

@@ -51,9 +51,12 @@ empty HOME; it rebuilt F7 bit for bit and signed it off at both grades, and
 was stopped in E2's sign-off when the ECO's views check was found to give no
 answer (fixed in e6afcaa). SO35, on commit e6afcaa, signed F7 off again at
 both grades, but its ECO sign-off runs stopped before they began, because two
-makes side by side refreshed one input digest (fixed in 6fe21d1). SO36
-repeats it on commit 6fe21d1, whose content gives the figures; later commits
-change only records and documents. E2 as built there has the routed DEF and
+makes side by side refreshed one input digest (fixed in 6fe21d1). In SO36,
+on 6fe21d1, the ECO's sign-off runs found no patched RTL, which nothing before
+them had built in a new clone (fixed in a28bc08). SO37 repeats it on commit
+a28bc08, whose content gives the figures; later commits change only records
+and documents. Each of SO34 to SO36 rebuilt F7 and E2 with the digests above
+and signed F7 off at both grades. E2 as built there has the routed DEF and
 netlist of SO27 to SO30 (`fe53ccb8…`, `5a975001…`).
 
 | Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
