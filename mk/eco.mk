@@ -102,7 +102,7 @@ $(ECO_NETLIST_WORK)/clock_gates.sv: $(ECO_NETLIST) $(ECO_SRC)/sim/ICGx1_ASAP7_75
 	done
 	touch $@
 
-eco-bench-netlist: eco-sources $(POWER_WORK)/cells/cells.v $(ECO_NETLIST_WORK)/clock_gates.sv
+eco-bench-netlist: eco-sources $(ECO_NETLIST) $(POWER_WORK)/cells/cells.v $(ECO_NETLIST_WORK)/clock_gates.sv
 	rm -f $(ECO_NETLIST_WORK)/files.f
 	$(MAKE) --no-print-directory BENCH_WORK=$(ECO_NETLIST_WORK) BENCH_SOURCES="$(ECO_NETLIST_SOURCES)" \
 	  BENCH_RUNS="$(ECO_NEW_RUNS)" bench-verilator

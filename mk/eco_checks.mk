@@ -17,13 +17,13 @@ FLOORPLAN_ECO_CHECK = python3 scripts/check_floorplan.py --netlist $(ECO_NETLIST
 .PHONY: mask-changes mask-changes-selftest check-floorplan-eco check-floorplan-eco-selftest
 
 # GDS layers that differ between F7 and the ECO, for the hand-off
-mask-changes:
+mask-changes: eco-gds
 	mkdir -p $(dir $(MASK_CHANGE_LIST))
 	$(MASK_CHANGES) --metal-only --out $(MASK_CHANGE_LIST) $(F7_ROUTE)/final.gds $(ECO_ROUTE)/final.gds
 
 # F7 with one spare cell moved by a site must fail on its base layers, F7 with one
 # M3 wire removed must pass with M3 alone listed, and a GDS cut short must not read.
-mask-changes-selftest:
+mask-changes-selftest: eco-gds
 	mkdir -p $(MASK_SELFTEST)
 	$(KLAYOUT_PYTHON) tests/cases/mask_changes_copy.py $(F7_ROUTE)/final.gds $(MASK_SELFTEST)/moved.gds \
 	  --move spare_core_nand2_0 --def $(F7_ROUTE)/final.def --dx 0.054
@@ -49,7 +49,7 @@ mask-changes-selftest:
 
 # The starting utilization is counted on F7's synthesis netlist, which the ECO keeps,
 # because the routed netlist also holds the flow's buffers and clock tree.
-check-floorplan-eco:
+check-floorplan-eco: eco-gds
 	$(FLOORPLAN_ECO_CHECK) --def $(ECO_DEF)
 
 # Each bad case, named by its tests/cases/floorplan_eco_bad*.expect file, is the ECO's DEF
@@ -58,7 +58,7 @@ check-floorplan-eco:
 # input, @TIE@ its group's tie cell and @UNUSED@ the first unused spare that is not a tie cell.
 FLOORPLAN_ECO_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_eco_bad*.expect)))
 
-check-floorplan-eco-selftest:
+check-floorplan-eco-selftest: eco-gds
 	test -n "$(FLOORPLAN_ECO_BAD_CASES)"
 	mkdir -p $(FLOORPLAN_ECO_SELFTEST)
 	used=$$(awk -F'\t' '!/^#/ && $$1 != "name" && $$2 !~ /^TIE/ { print $$1; exit }' $(ECO_SPARES_USED)); \
