@@ -552,6 +552,24 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - F7 and E2, SO37
+     - commit a28bc08, ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - F7 and E2 rebuilt bit for bit; all four configurations SIGNOFF PASS (F7 28 passed, E2 29 passed at each grade); F7's own checks pass; E2's own checks failed on a full disk (other runs' clones), run again as SO37b
+     - +146.8, +63.3; +142.7, +9.0
+     - 0
+     - +14.2; +13.8
+     - n/a
+     - 0
+     - 4,897
+   * - E2, SO37b
+     - ``make -k eco-layout-checks`` in SO37's clone with an empty HOME, after the disk was cleared and the clone's ECO folder removed
+     - every check of E2 passed but three that ran before the layout was written in the emptied folder (the floorplan and scan check, its bad cases, the mask change list; fixed in commit 456786f); those three then passed in the same clone (SO37c, exit 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures

@@ -182,3 +182,44 @@ routed DEF ``680167ea…``, netlist ``5b04b189…``). Both ended SIGNOFF FAIL on
 Setup at SS was +146.1 ps (800 MHz) and +43.5 ps (900 MHz, from
 ``u_update.queue_head[1]`` to ``class_full`` through the zero detect), hold at
 FF +13.9 ps. The ECO record gives the cause of the slew misses.
+
+SO37 (make signoff, commit a28bc08)
+===================================
+
+``make signoff`` in a new clone of commit a28bc08 with an empty build folder
+and an empty HOME, four threads a sign-off run. It rebuilt F7 (routed DEF
+``7418766f…``, netlist ``a9a2870c…``) and E2 (``fe53ccb8…``, ``5a975001…``),
+ran F7's two grades side by side, then E2's two beside F7's own checks. The
+last lines of the four runs:
+
+::
+
+    SIGNOFF PASS melanite_btb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS melanite_btb_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS melanite_btb_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS melanite_btb_eco_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup at SS and hold at FF were those of SO21, SO22, SO27 and SO28 to the
+last digit (+146.8, +63.3, +142.7 and +9.0 ps; hold +14.2 and +13.8 ps), and
+E2's frozen goals 0, 0, 0, 0 with 407 nets routed again. The lock check has
+no locked copies beside a new clone and is not applicable there. F7's own
+checks passed beside E2's runs (views check, scan shift, power at both grades
+within the budget, clock gating runs and gate mutants: 53 caught, 0 missed).
+E2's own checks, the last step, then failed on a full disk: the clones of
+earlier runs had filled it, and the equivalence proof, the views and the
+bench could not write. The disk was cleared and the step was run again in
+the same clone with an empty HOME (SO37b, ``make -k eco-layout-checks``).
+
+In SO37b (36 minutes) every check of E2 passed: the spares used (181, as
+listed), the base check's bad case, equivalence with the patched RTL (55 s)
+and its bad case, the clock leaves and clock report, cell figures, scan shift
+of every chain, power at both grades within the ECO's budget, the views check
+(equivalent in 46 s, ``check_views: pass``) and its bad cases, the mask
+points, the four-state reset, the clock gating runs and gate mutants (53
+caught, 0 missed), the way disable runs on release 1.3's RTL (each fails)
+and on the patched RTL and E2's netlist (each passes). Three checks, the
+floorplan and scan check, its bad cases and the mask change list, had no
+prerequisite on the layout and ran before it was written in the emptied
+folder; commit 456786f adds it. Run again in the same clone (SO37c), they
+passed: ``check_floorplan: all checks pass``, both bad cases fail as they
+must, and 12 layers differ, all metal.

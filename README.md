@@ -55,17 +55,21 @@ makes side by side refreshed one input digest (fixed in 6fe21d1). In SO36,
 on 6fe21d1, the ECO's sign-off runs found no patched RTL, which nothing before
 them had built in a new clone (fixed in a28bc08). SO37 repeats it on commit
 a28bc08, whose content gives the figures; later commits change only records
-and documents. Each of SO34 to SO36 rebuilt F7 and E2 with the digests above
-and signed F7 off at both grades. E2 as built there has the routed DEF and
+and documents. Each of SO34 to SO37 rebuilt F7 and E2 with the digests above
+and signed F7 off at both grades. In SO37 all four configurations ended
+SIGNOFF PASS and F7's own checks passed; E2's own checks, its last step, then
+failed on a full disk that other runs' clones had filled, and were run again
+in the same clone after the disk was cleared: all passed (SO37b, and SO37c for
+three checks that lacked the layout as a prerequisite, `runs/signoff_r14.rst`). E2 as built there has the routed DEF and
 netlist of SO27 to SO30 (`fe53ccb8…`, `5a975001…`).
 
 | Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
 |---|---|---|---|---|
-| Sign-off of E2 | SIGNOFF PASS, every project check, exit 0 | PASS, 29 passed | PASS, 29 passed | SO27, SO28 |
+| Sign-off of E2 | SIGNOFF PASS, every project check, exit 0 | PASS, 29 passed | PASS, 29 passed | SO27, SO28, SO37; E2's checks SO37b, SO37c |
 | Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (407 nets routed again) | the same | SO27, SO28 |
 | Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.7 ps | +9.0 ps, **missed** (`signoff/pending`) | SO27, SO28 |
 | Hold at FF, every mode | at least +10 ps | +13.8 ps | +13.8 ps | SO27, SO28 |
-| F7 at both grades | still SIGNOFF PASS, rebuilt bit for bit | PASS, 28 passed; rebuilt bit for bit | PASS, 28 passed | SO34 |
+| F7 at both grades | still SIGNOFF PASS, rebuilt bit for bit | PASS, 28 passed; rebuilt bit for bit; its checks pass | PASS, 28 passed | SO34 to SO37 |
 | Release runs of E2, with the recorded rows | PASS | PASS, 30 passed | PASS, 30 passed | SO29, SO30 |
 | Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO27, SO28 |
 | Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.08%, 56.79% | 55.99%, 56.70% | PW39 to PW42 |
