@@ -3,7 +3,7 @@
 # here, so that every target of release 1.3 still builds F7 unchanged.
 ECO_WORK := build/eco
 ECO_SRC := $(ECO_WORK)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch eco/rtl_reset.patch eco/bench_reset.patch)
 ECO_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(ECO_RTL))
 ECO_MODEL := $(ECO_SRC)/model/btb_ref_pkg.sv
