@@ -266,8 +266,8 @@ sign-off runs SO32 and SO33.
        nothing, so the back end keeps no pending redirect to send again and
        the misprediction is never corrected.
      - high
-     - Every accepted override discards the entries younger than its id,
-       whether it agrees or not. The dropped redirect then names a discarded
+     - Every accepted override discards the entries written after the one it
+       names, whether it agrees or not. The dropped redirect then names a discarded
        entry, and the back end redirects again when the block arrives anew.
        The first fix held the redirect behind the override with
        ``redir_ready`` low. It is withdrawn, because a request that waits can
@@ -339,8 +339,8 @@ sign-off runs SO32 and SO33.
        The rewind cancelled the read, which left a gap in the stream before
        the target's entry.
      - high
-     - A rewind cancels the queue read in flight only when that entry is
-       younger than the named id.
+     - A rewind cancels the queue read in flight only when that entry was
+       written after the named one.
      - ``override``, protocol model
      - passes, SO4 and make model
    * - N

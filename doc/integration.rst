@@ -455,7 +455,7 @@ capture cycle and no test pattern has been run.
 Memory BIST
 ===========
 
-1. Raise ``mbist_mode``. The block drops its queue and holds the ready
+1. Raise ``mbist_mode``. The block drops its queue and holds the west ready
    outputs, ``fq_valid`` and ``pf_valid`` low. Fetch, the back end and the
    direction predictor drop their entries and requests.
 2. After at least 4 ``clk`` cycles, raise ``bist_start`` for at least 3

@@ -430,9 +430,10 @@ Reset values of the outputs
      - Tied low in the RTL. After the chains are stitched it is the last flop
        of each chain and is meaningful in ``shift`` mode only.
 
-The core-domain outputs take these values while ``rst_n`` is low, after two
-``clk`` edges for the synchronizer. The ring-domain outputs do the same for
-``ring_rst_n`` and ``ring_clk``.
+The core-domain outputs show these values from the third ``clk`` edge at which
+``rst_n`` is low (two edges for the synchronizer, one for the output
+registers). The ring-domain outputs show theirs from the third ``ring_clk``
+edge at which ``ring_rst_n`` is low.
 
 
 Transfer rules
@@ -453,15 +454,18 @@ The east queue link has no ready signal. Each cycle with ``fq_valid`` high
 transfers one entry, and fetch must take it. Flow control is by credits, as
 described in `Credits`_.
 
-A ready output is low while the logic behind it is in reset, during the
-initialization sweep and in ``mbist`` mode. Apart from those times:
+``redir_ready``, ``upd_ready`` and ``ovr_ready`` are low while the core domain
+is in reset, during the initialization sweep and in ``mbist`` mode, and
+``ring_in_ready`` follows the rules below. Apart from those times:
 
 * ``redir_ready`` and ``ovr_ready`` are always high, so a redirect or an
   override is taken in the cycle in which it is presented.
 * ``upd_ready`` is low only while the 8-entry update queue is full.
-* ``ring_in_ready`` is low while an access to this node is in its handshake
-  with the core domain, and while the output register holds a packet that
-  ``ring_out_ready`` has not taken.
+* ``ring_in_ready`` is low while the ring domain is in reset, while an access
+  to this node is in its handshake with the core domain, and while the
+  output register holds a packet that ``ring_out_ready`` has not taken. The
+  handshake ends, and ``ring_in_ready`` rises again, at most 6 ring clock
+  cycles after the packet is taken, while ``ring_out_ready`` is high.
 
 
 Addresses and tables
@@ -699,6 +703,11 @@ once. An entry that has never been sent is not live. An entry rewritten by a
 disagreeing override stays live while it waits to be sent again, and once sent
 it is the newest entry of the window.
 
+An entry that fetch samples at the edge after the transfer of a redirect or an
+override was sent before that request. It enters the live window, pushing the
+oldest entry out of a full window, and it is then discarded when it is
+younger than the named id.
+
 A new entry is written only while fewer than 64 entries are live or unsent, so
 no id that can still be named is reused. The queue is full when 64 entries are
 live or unsent.
@@ -801,7 +810,7 @@ Redirects
 A redirect ``(redir_target, redir_id)`` that is accepted and names a live id
 takes effect as follows.
 
-* Every entry younger than ``redir_id``, sent or unsent, is discarded.
+* Every entry written after entry ``redir_id``, sent or unsent, is discarded.
 * The return stack pointer and depth are restored from entry ``redir_id``.
 * Lookup restarts at ``redir_target``, and the next entry written gets id
   ``redir_id + 1``.
@@ -827,12 +836,12 @@ Overrides
 =========
 
 An override ``(ovr_id, ovr_slot, ovr_taken)`` that is accepted and names a live
-id discards every entry younger than ``ovr_id``, sent or unsent. The block
-then reads the entry's start from the prefetch copy of the queue and looks the
-block up again from that start, with the return-stack state recorded for the
-entry. In this lookup, the hits at slots below ``ovr_slot`` are ignored when
-``ovr_taken`` is high, and the hits at slots up to and including ``ovr_slot``
-are ignored when ``ovr_taken`` is low. The ordinary rule that slots before
+id discards every entry written after entry ``ovr_id``, sent or unsent. The
+block then reads the entry's start from the prefetch copy of the queue and
+looks the block up again from that start, with the return-stack state recorded
+for the entry. In this lookup, the hits at slots below ``ovr_slot`` are
+ignored when ``ovr_taken`` is high, and the hits at slots up to and including
+``ovr_slot`` are ignored when ``ovr_taken`` is low. The ordinary rule that slots before
 ``start[2:0]`` do not hit still applies. An override cannot make taken a slot
 at which the table holds no branch. The lookup then gives the first hit after
 that slot, or no hit.
@@ -844,7 +853,7 @@ stack operation of that lookup, and the entries from ``ovr_id + 1`` are
 predicted and sent again. The next address and the stack operation are the
 entry's own unless a table write to its branch landed between the entry's
 lookup and the override's lookup. The branch's new target and type are then
-used, and the younger entries can differ from their first copies.
+used, and the entries after it can differ from their first copies.
 
 The override's lookup reads the ways at the third edge after the edge that
 transfers the override, and compares them with the full-target table in the
@@ -881,8 +890,8 @@ it applies to it whichever copy the requester holds, and also while the
 corrected copy waits to be sent. After such a redirect the corrected copy is
 still sent, and the entries from ``redir_target`` follow it. An override
 naming it is judged against the corrected contents. A redirect or an override
-cancels the queue read in flight only when the entry being read is younger
-than the named id, so a corrected entry whose read has begun is always sent.
+cancels the queue read in flight only when the entry being read was written
+after the named one, so a corrected entry whose read has begun is always sent.
 
 While fetch returns its credits as `Obligations of fetch`_ requires, the
 block holds at least one credit when an override's lookup disagrees, and the
@@ -910,10 +919,15 @@ lookup is in progress, so requests can overlap.
 * In one cycle, the request naming the older id takes effect and the other is
   dropped. A redirect wins a tie. The dropped request names an entry that the
   winner discards, or in a tie the same entry, so no request is held.
-* A redirect or override accepted while an override's lookup is in progress
-  takes effect when it names ``ovr_id`` or an older id, and the override in
-  progress is then abandoned. One naming a younger id names a discarded entry
-  and is dropped.
+* A redirect or override transferred at the first to fourth edge after an
+  override's own transfer meets that override's lookup in progress. It takes
+  effect when it names ``ovr_id`` or an older id, and the override is then
+  abandoned. One naming a younger id names a discarded entry and is dropped.
+  From the fifth edge on, the override's result stands. After a disagreeing
+  override, a request naming ``ovr_id`` keeps the corrected entry, which is
+  sent ahead of the request's own entries (`Entry sent again`_), and one
+  naming an older id discards it with the other entries written after the
+  named one.
 
 
 Updates
@@ -1042,8 +1056,9 @@ Falling behind
 The prefetcher is behind when the entry at its read position has left the
 live window before it was read. It then moves on to the oldest live entry, or
 to the oldest unsent one when none is live. The lines of the entries it passed
-over are not probed. This can happen only to an entry that leaves the window
-within its deadline.
+over are not probed. A line already read when its entry leaves the live window
+is still offered, in order, unless the filter drops it. This can happen only
+to an entry that leaves the window within its deadline.
 
 A redirect or override accepted while the prefetcher is behind leaves the read
 position where it is, since the prefetcher has read none of the entries that
@@ -1147,8 +1162,13 @@ reset only. Addresses not listed read 0 and ignore writes.
 
 The counters wrap at 2\ :sup:`32`. A write to a counter loads the written
 value, and an event in the cycle in which the write takes effect is not
-counted. A write to CONTROL acts on lookups and probes from a few cycles later
-and does not change entries already written.
+counted.
+
+A write is performed at one ``clk`` edge between the packet being taken on
+``ring_in_*`` and its leaving on ``ring_out_*``. ``predict_enable`` and
+``prefetch_enable`` act on the lookups and prefetch reads made after that
+edge, and ``way_disable`` acts as `Way disable`_ states. A write to CONTROL
+does not change entries already written.
 
 Way disable
 -----------
@@ -1177,13 +1197,11 @@ a return too.
    * - The first lookup that sees a new mask
      - The mask acts at the tag compare, the cycle after the ways are read,
        from a copy of CONTROL bits 9:2 that follows the register one cycle
-       later. The core domain performs the write at one ``clk`` edge between
-       the packet being taken on ``ring_in_*`` and its leaving on
-       ``ring_out_*``. A lookup compared in the second cycle after that edge
-       or later uses the new mask, one compared earlier the old. Which lookups
-       of that window see which mask is not visible at the ports and is free;
-       from the cycle after the packet leaves, every lookup uses the new
-       mask.
+       later. A lookup compared in the second cycle after the edge at which
+       the write is performed (`Register map`_) or later uses the new mask,
+       one compared earlier the old. Which lookups of that window see which
+       mask is not visible at the ports and is free; from the cycle after the
+       packet leaves, every lookup uses the new mask.
    * - An update classified before the write takes effect and written after
        it
      - An update's head is classified a cycle after it reaches the head of
@@ -1335,10 +1353,13 @@ Modes
 
 On entering ``mbist`` mode the block discards every queue entry, sent and
 unsent, every pending update and any lookup or override in progress, and it
-withdraws an offered probe. The ready outputs, ``fq_valid`` and ``pf_valid``
-stay low. The credit count is kept and ``fq_credit`` is still counted. The
-ring node works in every mode except ``shift``. On leaving ``mbist`` mode the
-block runs the sweep and then waits for a first redirect as after a reset.
+withdraws an offered probe. The three west ready outputs, ``fq_valid`` and
+``pf_valid`` go low at the fourth ``clk`` edge after ``mbist_mode`` rises and
+stay low. A transfer at that edge is still made: its request or entry is then
+discarded with the rest, and a probe taken there counts in PROBE_COUNT. The
+credit count is kept and ``fq_credit`` is still counted. The ring node works
+in every mode except ``shift``. On leaving ``mbist`` mode the block runs the
+sweep and then waits for a first redirect as after a reset.
 
 
 Collisions
@@ -1369,12 +1390,14 @@ Collisions
        wins a tie.
    * - Redirect or override during an override's lookup
      - Takes effect when it names ``ovr_id`` or an older id, and the override
-       is abandoned. Dropped when it names a younger id.
+       is abandoned. Dropped when it names a younger id. The edges at which
+       the lookup is in progress are given in `Redirect and override
+       together`_.
    * - Redirect or override naming a non-live id
      - Accepted and dropped.
    * - Override that agrees
-     - The younger entries are discarded and predicted again. The entry is
-       not sent again.
+     - The entries written after it are discarded and predicted again. The
+       entry is not sent again.
    * - Override repeated for one block
      - Judged against the corrected entry. A repeat agrees.
    * - Redirect naming an entry waiting to be sent again
@@ -1423,6 +1446,14 @@ transferred to the edge at which fetch samples the resulting entry with
        waiting to be sent again, that entry counts as the first, and where
        fetch has kept credits that it owes, its count starts as
        `Entry sent again`_ states.
+   * - Disagreeing override accepted to its corrected entry
+     - 6
+     - 6
+     - Fetch returning credits as `Obligations of fetch`_ requires.
+   * - Agreeing override accepted to its next entry
+     - 9
+     - 9
+     - Fetch returning credits as `Obligations of fetch`_ requires.
    * - Lookups per cycle
      - 1
      - 1
@@ -1484,8 +1515,8 @@ which also assumes rule 9.
    (`Ids and the live window`_).
 10. Fetch, the back end and the direction predictor flush younger entries at
     the edge that transfers a redirect or an override (`Flush on accept`_).
-11. Every accepted override discards the younger entries. Only a disagreeing
-    override sends its entry again (`Overrides`_).
+11. Every accepted override discards the entries written after the one it
+    names. Only a disagreeing override sends its entry again (`Overrides`_).
 12. Of a redirect and an override in one cycle, the older id wins, the
     redirect wins a tie and the other is dropped. No request is held
     (`Redirect and override together`_).
@@ -1500,8 +1531,8 @@ which also assumes rule 9.
     (`Obligations of the back end and the direction predictor`_).
 17. An entry sent again after an override is the same fetch block as its
     first copy (`Entry sent again`_).
-18. A rewind cancels the queue read in flight only for an entry younger than
-    the named id (`Entry sent again`_).
+18. A rewind cancels the queue read in flight only for an entry written after
+    the named one (`Entry sent again`_).
 19. The redirect's index and the start of an override's lookup take the ways
     ahead of a table write, and the first entry after a redirect meets the
     latency whatever the credit count (`Way updates`_, `Redirects`_).

@@ -173,30 +173,40 @@ flush every entry younger than the named id:
      - Transferred into the west input register.
      - Transferred into the west input register.
    * - 1
-     - Younger entries discarded. The next-index multiplexer selects the
-       target and the macros latch its set.
-     - Younger entries discarded. The prefetch copy reads the entry's start.
+     - Entries written after the named one discarded. The next-index
+       multiplexer selects the target and the macros latch its set.
+     - Entries written after the named one discarded. The prefetch copy
+       reads the entry's start.
    * - 2
      - Compare and select. Stage R registers the first prediction.
      - The start is latched as the lookup index.
    * - 3
      - Queue write, bypassed into the east output register.
-     - Compare and select with the override's direction forced.
+     - The ways read the start's set.
    * - 4
      - Fetch samples ``fq_valid``.
-     - Stage R. A disagreeing result rewrites the entry for sending again.
+     - Compare and select with the override's direction forced. Stage R
+       registers the result.
+   * - 5
+     -
+     - A disagreeing result rewrites the entry and loads it into the east
+       output register.
+   * - 6
+     -
+     - Fetch samples it.
 
 For the four cycles that follow an accepted redirect or override, the lookup
 keeps the ways and table writes wait. The target index and the start of the
 override's lookup take the ways in their own cycle, so a pending write cannot
 push the first entry past this schedule. The limit is 6 cycles.
 
-Every accepted override discards the entries younger than the one it names,
+Every accepted override discards every entry written after the one it names,
 whether it agrees or not. When the lookup agrees, the entry stands and the
 lookup continues from the next address that the override's lookup gives, so
-the younger blocks are predicted again, with a target that a table write has
-changed since the entry's own lookup. When it disagrees, the entry is rewritten and sent again under its id,
-and the lookup continues from the new result.
+the blocks after it are predicted again, with a target that a table write has
+changed since the entry's own lookup. When it disagrees, the entry is
+rewritten and sent again under its id, and the lookup continues from the new
+result.
 
 Update path
 -----------
@@ -232,10 +242,11 @@ These follow from the RTL and are consistent with the interface document.
 * The redirect drives the way addresses from the west input register through
   the last multiplexer level before the macros. A table write due in that
   cycle is cancelled and requested again by the update unit.
-* An override discards the younger entries in the cycle after acceptance. Its
-  lookup is issued 3 cycles after acceptance and the verdict follows a cycle
-  later, so a corrected entry reaches fetch 6 edges after acceptance. After an
-  agreeing override the next entry arrives 9 edges after acceptance.
+* An override discards the entries written after the one it names in the
+  cycle after acceptance. Its lookup reads the ways 3 cycles after acceptance
+  and the verdict follows a cycle later, as in the table above. The latencies
+  to the corrected entry and to the next entry after an agreeing override are
+  given in the interface document's section "Latencies and measured figures".
 * The queue reads one entry ahead of the credits into a stage register. An
   entry is committed only when it is sent, which keeps the link at one entry
   per cycle after a stall.
@@ -1154,8 +1165,9 @@ not replayed.
        the back end redirects on 1. The older override wins and agrees, and
        under the earlier rule it discarded nothing, so a correct redirect was
        lost.
-     - Every accepted override discards the younger entries, so the losing
-       request names a discarded entry (rules 11 and 12).
+     - Every accepted override discards the entries written after the one
+       it names, so the losing request names a discarded entry (rules 11
+       and 12).
      - G
    * - 3
      - Fetch holds 0 and 1 and passes 0 on, and the back end redirects on 0.
@@ -1190,8 +1202,8 @@ not replayed.
    * - 7
      - The corrected entry 3 is being read from the queue when a redirect on
        3 arrives. Cancelling the read leaves a gap before the target's entry.
-     - A rewind cancels the read in flight only for an entry younger than the
-       named id (rule 18).
+     - A rewind cancels the read in flight only for an entry written after
+       the named one (rule 18).
      - M
 
 

@@ -437,8 +437,8 @@ Runs
        come back to the block after the call. Then a block with branches at
        the even slots, overridden at each of the eight slots both taken and
        not taken, every outcome checked against the model. Then a block with
-       branches at slots 2 and 5: an agreeing override (its
-       younger entries come again), two not-taken overrides in turn and a
+       branches at slots 2 and 5: an agreeing override (the
+       entries after it come again), two not-taken overrides in turn and a
        repeat that agrees, a taken override at a slot with no branch, a
        not-taken override past the entry's end, a not-taken override past a
        return, an override naming an id that a redirect has just discarded, a
