@@ -170,10 +170,12 @@ Open:
   that the interface leaves free. E2 uses 181 spares against the plan's 100,
   mostly as inverters on long wires and as hold delay, and leaves few near the
   ring node, the update path and the queue control (integration notes).
-- The bench's prediction rate counts entries against cycles and reads 100%
-  with a way out, and 100.11% at 900 MHz; the hit rate is the measure of what
-  a lost way costs. `way_bist` needs the fault hook, which the sign-off
-  command's macro models lack, so it runs in the project's bench only.
+- The bench's prediction rate counts lookups (`LOOKUP_COUNT`) against the
+  cycles of its window less the table write cycles (`TABLE_WRITE_COUNT`) and
+  reads 100% with a way out, and 100.11% at 900 MHz; the hit rate is the
+  measure of what a lost way costs. `way_bist` needs the fault hook, which the
+  sign-off command's macro models lack, so it runs in the project's bench
+  only.
 - The clock report leaves out every listed spare flop, the sixteen used ones
   too; `make eco-clock-leaves` reports their clocks. Two new flops take clock
   stubs over 40 um.
