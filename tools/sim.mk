@@ -15,7 +15,10 @@ VERILATOR_BENCH := $(BENCH_WORK)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-verilator bench-poppy bench-always bench-clock-gating xcheck xcheck-selftest $(addprefix bench-,$(BENCH_RUNS))
 
-bench: bench-verilator bench-poppy
+# the simulators of the bench, in the names of its logs
+BENCH_SIMULATORS := verilator poppy
+
+bench: $(addprefix bench-,$(BENCH_SIMULATORS))
 
 # The kit's fakeram models OR each write into the old word. The run-time copies
 # write the word instead, as the sign-off command does.
