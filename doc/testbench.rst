@@ -1487,12 +1487,12 @@ hooks off, the runs of release 1.3 on the patched RTL print the same lines as
 release 1.3's bench on its own RTL, but for ``ring``, whose two more packets
 (the mask cleared and read back) move its later events by 112 cycles.
 
-``make eco-bench-netlist`` runs the five runs in Verilator on a routed
-netlist (``ECO_NETLIST``, the ECO's ``build/eco/route/final.v`` unless told
-otherwise), with the kit's cells as the power runs read them, and the hooks
-bind there as on the RTL. On the ECO's routed netlist all five pass and print
-the same lines as on the RTL, the cycles of the ``way_inflight`` bursts
-included. On release 1.3's F7 every run fails, as on its RTL, and
+``make eco-bench-netlist`` runs the five runs, and the two of `Reset edge
+runs`_, in Verilator on a routed netlist (``ECO_NETLIST``, the ECO's
+``build/eco/route/final.v`` unless told otherwise), with the kit's cells as
+the power runs read them, and the hooks bind there as on the RTL. On the
+ECO's routed netlist all five pass and print the same lines as on the RTL,
+the cycles of the ``way_inflight`` bursts included. On release 1.3's F7 every run fails, as on its RTL, and
 ``way_bist`` shows the planted fault found (``BIST_STATUS`` ``0x23``) before
 the mask is ignored.
 
@@ -1500,21 +1500,24 @@ Sign-off bench
 --------------
 
 The sign-off bench has at most twelve runs, and the ECO's design files list
-twelve. Four of them therefore make a way disable run after their own
-phases, behind a core reset, named by ``+also``:
+twelve. Five of them therefore make runs of release 1.4 after their own
+phases, each behind a core reset, named by ``+also`` in a list separated by
+commas:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Entry of the ECO design files
-     - Run made after it
+     - Runs made after it
    * - ``+test=redirect +also=way_all``
      - ``way_all``
    * - ``+test=override +also=way_each``
      - ``way_each``
-   * - ``+test=reset +also=way_reset``
-     - ``way_reset``
+   * - ``+test=reset +also=way_reset,reset_edge``
+     - ``way_reset``, then ``reset_edge`` (`Reset edge runs`_)
+   * - ``+test=mbist +also=mbist_probe``
+     - ``mbist_probe`` (`Reset edge runs`_)
    * - ``+test=mixed +seed=1 +also=way_inflight``
      - ``way_inflight``
 
@@ -1649,3 +1652,128 @@ prediction rate is 100% with any way out, since the runs' programs fit the
 remaining ways and the full-target table, so it shows no cost of a lost way.
 In the sign-off bench the ``+also`` runs check the ports only, like the
 others, and ``way_bist`` is left out.
+
+
+Reset edge runs
+===============
+
+From the third ``clk`` edge at which ``rst_n`` is low, every core-domain
+output shows its reset value, so no transfer is made at the fourth (the
+interface document, sections "Reset values of the outputs" and "Transfer
+rules"). ``PROBE_COUNT`` counts every probe transferred on ``pf_*``, also the
+one taken at the fourth edge after ``mbist_mode`` rises, where the offer is
+withdrawn (section "Register map"). Release 1.4's RTL misses both, and
+``eco/rtl_reset.patch`` repairs it. ``eco/bench_reset.patch`` adds two runs to
+the patched bench, which ``make eco-bench`` runs with the others in both
+simulators.
+
+Edge 0 is the last rising edge of ``clk`` before ``rst_n`` falls or
+``mbist_mode`` rises. The bench samples the ports at every edge, so the sample
+at edge 4 shows what the output registers took at edge 3, and a transfer at
+edge 4 is a sample with valid and ready both high. The bench counts the probe
+transfers at the ports in every mode and reads no state of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it drives and checks
+   * - ``reset_edge``
+     - A BIST run with a stuck bit in both queue register files sets
+       ``bist_done`` and ``bist_fail``. Then two core resets with ``rst_n``
+       low at exactly edges 1 to 4, in mid-traffic, with updates every fourth
+       cycle. Fetch stalls until the block holds the reserve credit alone, and
+       a redirect to a chain of 128 taken jumps, each block on a line of its
+       own, is taken at edge -3. Fetch's flush returns four credits, so the
+       chain's entries reach ``fq_*`` from edge 1 with no further credit. A
+       redirect, an override and an update are offered at edge 4, with
+       ``pf_ready`` high. In the first reset the instruction cache takes
+       probes as they are offered. In the second it holds ``pf_ready`` low
+       until a probe is offered and raises it for edge 4 alone. At edge 4 the
+       three ready outputs, ``fq_valid``, ``fq_end_slot``, ``fq_taken``,
+       ``fq_id``, ``pf_valid``, ``bist_done`` and ``bist_fail`` must show
+       their reset values, and no update, redirect, override, entry or probe
+       may be transferred. The ready outputs keep their values until they
+       rise after the sweep, and the others also at that edge. After each
+       reset an update and the first redirect, offered during the sweep, must
+       be taken in the first ready cycle, and the loop program then runs with
+       at least 100 entries checked against the model. After the first reset
+       ``BIST_STATUS`` and ``CONTROL`` must read their reset values.
+   * - ``mbist_probe``
+     - Made twice. The parked stream runs with updates every fourth cycle and
+       probes taken as offered. ``pf_ready`` is held low while ``PROBE_COUNT``
+       is written (``0x7ffffff0``, then ``0x00012340``), so that no probe
+       meets the write, and the bench counts every probe transferred after the
+       answer. After 150 cycles ``pf_ready`` falls until a probe is offered,
+       and ``mbist_mode`` rises with ``pf_ready`` low at edges 1 to 3. The
+       first time ``pf_ready`` is high at edge 4, and the probe must be
+       offered at edges 3 and 4, so that it is transferred at edge 4. The
+       second time ``pf_ready`` stays low and the probe is withdrawn.
+       ``PROBE_COUNT``, read over the ring in ``mbist`` mode, must equal the
+       written value plus the transfers counted, at least 8 of them. The block
+       then leaves ``mbist`` mode, and predictions go on after the sweep.
+
+Each run fails when its case was not reached: ``rst_n`` low at other edges
+than 1 to 4, ``fq_valid``, ``upd_ready`` or ``redir_ready`` low at edge 3,
+the probe not held at edge 3, or a request not offered at edge 4 in
+``reset_edge``, and in ``mbist_probe`` the probe not offered at edges 3 and
+4 or ``pf_ready`` other than planned. Both runs are also in the list of ``make
+eco-bench-netlist``. Layout E2 carries release 1.4's function without the
+repair, so they are expected to fail there. They have not been run on a
+netlist.
+
+In ``make eco-bench`` both simulators print the same lines. On the repaired
+RTL both runs pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Ports seen
+   * - ``reset_edge``, probes taken as offered
+     - At edge 3 ``fq_valid``, ``upd_ready``, ``pf_valid`` and ``pf_ready``
+       high. At edge 4 every output at its reset value. Ready rose at edge
+       265.
+   * - ``reset_edge``, a probe held until edge 4
+     - At edge 3 ``pf_valid`` high and ``pf_ready`` low. At edge 4 every
+       output at its reset value.
+   * - ``mbist_probe``, probe taken at edge 4
+     - ``PROBE_COUNT`` ``0x80000000`` after 16 probes from ``0x7ffffff0``.
+   * - ``mbist_probe``, probe withdrawn at edge 4
+     - ``PROBE_COUNT`` ``0x0001234f`` after 15 probes from ``0x00012340``.
+
+``make eco-bench-release14`` runs the two runs on release 1.4's RTL (``rtl/``
+with ``eco/rtl.patch`` alone) with the patched bench in both simulators, and
+passes only when each fails with its own error: an update transferred at the
+fourth edge with ``rst_n`` low in ``reset_edge``, and ``PROBE_COUNT`` short
+of the probes transferred in ``mbist_probe``. There both fail as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Errors
+   * - ``reset_edge``, probes taken as offered
+     - At edge 4 ``upd_ready``, ``fq_valid`` and ``fq_taken`` 1,
+       ``fq_end_slot`` 7 and ``fq_id`` 40. The update and entry 40 are
+       transferred at edge 4.
+   * - ``reset_edge``, a probe held until edge 4
+     - At edge 4 ``upd_ready``, ``fq_valid``, ``fq_taken`` and ``pf_valid``
+       1, ``fq_end_slot`` 7 and ``fq_id`` 59. The update, entry 59 and the
+       probe are transferred at edge 4.
+   * - ``mbist_probe``, probe taken at edge 4
+     - ``PROBE_COUNT`` reads ``0x7fffffff``, expected ``0x80000000``. With
+       the probe withdrawn, the second time, the count is right.
+
+``redir_ready``, ``ovr_ready``, ``bist_done`` and ``bist_fail`` are at their
+reset values at edge 4 on both RTLs.
+
+Limits: the first reset's ``pf_valid`` at edge 4 depends on the probe
+traffic, so the held probe of the second reset is what shows a late
+``pf_valid``. The entries at edges 3 and 4 rely on the redirect's first entry
+coming within the interface's limit of 6 cycles, which the case check
+confirms. Only the ports are judged, so a register behind them that clears at
+edge 4 is seen only through the outputs it drives.

@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=half", "+test=redirect +also=way_all", "+test=override +also=way_each", "+test=update", "+test=reset +also=way_reset", "+test=mbist", "+test=ring", "+test=window", "+test=mixed +seed=1 +also=way_inflight", "+test=mixed +overlap +seed=2"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=half", "+test=redirect +also=way_all", "+test=override +also=way_each", "+test=update", "+test=reset +also=way_reset,reset_edge", "+test=mbist +also=mbist_probe", "+test=ring", "+test=window", "+test=mixed +seed=1 +also=way_inflight", "+test=mixed +overlap +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/src/model/btb_ref_pkg.sv",

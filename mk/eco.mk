@@ -10,34 +10,49 @@ ECO_MODEL := $(ECO_SRC)/model/btb_ref_pkg.sv
 ECO_TB := $(ECO_SRC)/tb/melanite_btb_tb.sv
 ECO_PROBES := $(ECO_SRC)/tb/read_position_probes.sv
 
+# release 1.4's RTL, without the reset repair, for the runs that must fail on it
+ECO_RELEASE14_SRC := $(ECO_WORK)/release14
+ECO_RELEASE14_RTL := $(patsubst $(ECO_SRC)/%,$(ECO_RELEASE14_SRC)/%,$(ECO_RTL))
+
 .PHONY: eco-sources
+
+# eco_patch(folder, patches, source folders): the source folders patched in a
+# scratch copy, then copied into the folder file by file where they differ
+define eco_patch
+patched=$(ECO_WORK)/patched.$$$$; rm -rf $$patched; mkdir -p $$patched $(1); \
+	cp -r $(3) $$patched/; \
+	for patch in $(2); do \
+	  patch --quiet --forward --no-backup-if-mismatch -d $$patched -p1 < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; done; \
+	test -z "$$(find $$patched -name '*.rej' -o -name '*.orig')"; \
+	(cd $$patched && find $(3) -type f | sort) | while read -r file; do \
+	  mkdir -p $(1)/$$(dirname $$file); \
+	  cmp -s $$patched/$$file $(1)/$$file || cp $$patched/$$file $(1)/$$file; done; \
+	rm -rf $$patched
+endef
 
 # A file is rewritten only when its patched content changes, so that a new
 # checkout does not rebuild what depends on it.
 eco-sources: $(ECO_WORK)/sources.sha256
 
 $(ECO_WORK)/sources.sha256: FORCE
-	set -e; patched=$(ECO_WORK)/patched.$$$$; rm -rf $$patched; mkdir -p $$patched $(ECO_SRC); \
-	cp -r rtl tb model sim $$patched/; \
-	for patch in $(ECO_PATCHES); do \
-	  patch --quiet --forward --no-backup-if-mismatch -d $$patched -p1 < $$patch \
-	    || { echo "eco: $$patch does not apply"; exit 1; }; done; \
-	test -z "$$(find $$patched -name '*.rej' -o -name '*.orig')"; \
-	(cd $$patched && find rtl tb model sim -type f | sort) | while read -r file; do \
-	  mkdir -p $(ECO_SRC)/$$(dirname $$file); \
-	  cmp -s $$patched/$$file $(ECO_SRC)/$$file || cp $$patched/$$file $(ECO_SRC)/$$file; done; \
-	rm -rf $$patched; \
-	(cd $(ECO_SRC) && find rtl tb model sim -type f | sort | xargs sha256sum) > $@.$$$$; \
+	set -e; \
+	$(call eco_patch,$(ECO_SRC),$(ECO_PATCHES),rtl tb model sim); \
+	$(call eco_patch,$(ECO_RELEASE14_SRC),eco/rtl.patch,rtl); \
+	{ (cd $(ECO_SRC) && find rtl tb model sim -type f | sort | xargs sha256sum); \
+	  (cd $(ECO_WORK) && find $(notdir $(ECO_RELEASE14_SRC)) -type f | sort | xargs sha256sum); } > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # The patched sources are remade by the rule above, which rewrites a file only
 # when its content changes.
-$(ECO_RTL) $(ECO_MODEL) $(ECO_TB) $(ECO_PROBES): $(ECO_WORK)/sources.sha256 ;
+$(ECO_RTL) $(ECO_MODEL) $(ECO_TB) $(ECO_PROBES) $(ECO_RELEASE14_RTL): $(ECO_WORK)/sources.sha256 ;
 
 # bench of the ECO configurations: the patched RTL, testbench, model and
-# simulation models, in the runs of release 1.3 and the way disable runs
+# simulation models, in the runs of release 1.3, the way disable runs and the
+# reset edge runs
 ECO_NEW_RUNS ?= way_each way_all way_inflight way_bist way_reset
-ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
+ECO_RESET_RUNS ?= reset_edge mbist_probe
+ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS) $(ECO_RESET_RUNS)
 eco_bench_sources = $(ECO_SRC)/sim/btb_macro_fault_pkg.sv $(ECO_SRC)/sim/fakeregfile_64x64.sv \
   $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/sim/AND2x2_ASAP7_75t_R.sv \
   $(2)/macros/fakeram7_256x32.v $(2)/macros/fakeram_256x64.v $(1) $(ECO_MODEL) $(ECO_TB) $(ECO_PROBES)
@@ -73,7 +88,7 @@ ECO_MISMATCH := ^BENCH ERROR .*: end slot [0-7] taken [01], model [0-7] taken
 eco-bench-release13: eco-sources
 	rm -rf $(ECO_RELEASE13_WORK)/logs $(ECO_RELEASE13_WORK)/files.f
 	-$(call eco_bench,$(BENCH_RTL),$(ECO_RELEASE13_WORK),$(ECO_NEW_RUNS)) -k bench > $(ECO_RELEASE13_WORK).log 2>&1
-	@status=0; for simulator in verilator poppy; do for run in $(ECO_NEW_RUNS); do \
+	@status=0; for simulator in $(BENCH_SIMULATORS); do for run in $(ECO_NEW_RUNS); do \
 	  log=$(ECO_RELEASE13_WORK)/logs/$$simulator-$$run.log; \
 	  if grep -q 'BENCH FAIL' $$log && grep -q '$(ECO_MISMATCH)' $$log; then \
 	    echo "fails on release 1.3: $$simulator $$run: $$(grep -m 1 '$(ECO_MISMATCH)' $$log | tr -s ' ')"; \
@@ -81,9 +96,30 @@ eco-bench-release13: eco-sources
 	    echo "FAIL $$simulator $$run: no entry differs from the model on release 1.3's RTL"; status=1; \
 	  fi; done; done; exit $$status
 
-# the way disable runs in Verilator on a routed netlist, the ECO's unless told
-# otherwise, with the kit's cells as the power runs read them and the stuck-at
-# hooks bound to the way macros as on the RTL
+# the reset edge runs on release 1.4's RTL with the patched bench, in both
+# simulators: each must fail, with a transfer at the fourth edge of a core reset
+# or a PROBE_COUNT short of the probes transferred. Logs and the file list are
+# made afresh.
+ECO_RELEASE14_WORK := $(ECO_WORK)/tb_release14
+ECO_RESET_DEFECT.reset_edge := ^BENCH ERROR .*: update transferred at the fourth edge with rst_n low
+ECO_RESET_DEFECT.mbist_probe := ^BENCH ERROR .*: PROBE_COUNT reads [0-9a-f]* in mbist mode, expected
+
+.PHONY: eco-bench-release14
+
+eco-bench-release14: eco-sources
+	rm -rf $(ECO_RELEASE14_WORK)/logs $(ECO_RELEASE14_WORK)/files.f
+	-$(call eco_bench,$(ECO_RELEASE14_RTL),$(ECO_RELEASE14_WORK),$(ECO_RESET_RUNS)) -k bench > $(ECO_RELEASE14_WORK).log 2>&1
+	@status=0; for simulator in $(BENCH_SIMULATORS); do \
+	  $(foreach run,$(ECO_RESET_RUNS),log=$(ECO_RELEASE14_WORK)/logs/$$simulator-$(run).log; \
+	  if test -n '$(ECO_RESET_DEFECT.$(run))' && grep -q 'BENCH FAIL' $$log && grep -q '$(ECO_RESET_DEFECT.$(run))' $$log; then \
+	    echo "fails on release 1.4: $$simulator $(run): $$(grep -m 1 '$(ECO_RESET_DEFECT.$(run))' $$log | tr -s ' ')"; \
+	  else \
+	    echo "FAIL $$simulator $(run): no such error on release 1.4's RTL"; status=1; \
+	  fi;) done; exit $$status
+
+# the way disable and reset edge runs in Verilator on a routed netlist, the
+# ECO's unless told otherwise, with the kit's cells as the power runs read them
+# and the stuck-at hooks bound to the way macros as on the RTL
 ECO_NETLIST ?= build/eco/route/final.v
 ECO_NETLIST_WORK := $(ECO_WORK)/tb_netlist
 ECO_NETLIST_SOURCES = $(POWER_WORK)/cells/cells.v $(ECO_SRC)/sim/ICGx1_ASAP7_75t_R.sv $(ECO_NETLIST_WORK)/clock_gates.sv \
@@ -105,4 +141,4 @@ $(ECO_NETLIST_WORK)/clock_gates.sv: $(ECO_NETLIST) $(ECO_SRC)/sim/ICGx1_ASAP7_75
 eco-bench-netlist: eco-sources $(ECO_NETLIST) $(POWER_WORK)/cells/cells.v $(ECO_NETLIST_WORK)/clock_gates.sv
 	rm -f $(ECO_NETLIST_WORK)/files.f
 	$(MAKE) --no-print-directory BENCH_WORK=$(ECO_NETLIST_WORK) BENCH_SOURCES="$(ECO_NETLIST_SOURCES)" \
-	  BENCH_RUNS="$(ECO_NEW_RUNS)" bench-verilator
+	  BENCH_RUNS="$(ECO_NEW_RUNS) $(ECO_RESET_RUNS)" bench-verilator
