@@ -1,4 +1,4 @@
-# path reports through the way disable's mask points
+# path reports through the points of the ECOs
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -6,7 +6,9 @@ read_db $::env(POINTS_DB)
 read_spef $::env(POINTS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(POINTS_SDC)
-source $::env(POINTS_LIST)
+foreach points_list $::env(POINTS_LIST) {
+  source $points_list
+}
 
 set summary [open $::env(POINTS_REPORT) a]
 foreach point $eco_points {

@@ -1,4 +1,4 @@
-# written by make from the lists of scripts/eco_plan.py and eco/way_disable.tcl
+# written by make from the lists of scripts/eco_plan.py, scripts/eco_plan_reset.py and eco/apply_plan.tcl
 name	cell	use
 spare_core_aoi21_0	AOI21x1_ASAP7_75t_R	read n 6, drives read_value_n_8
 spare_core_aoi21_10	AOI21x1_ASAP7_75t_R	next 2, drives way_disable_next_2
@@ -181,3 +181,6 @@ spare_core_nor2_2	NOR2x1_ASAP7_75t_R	hold delay on spare_update_sdfh_0/SI, drive
 spare_core_nand2_5	NAND2x1_ASAP7_75t_R	hold delay on spare_update_sdfh_0/SI, drives scan_hold_17
 spare_core_nand2_4	NAND2x1_ASAP7_75t_R	hold delay on spare_core_sdfh_1/SI, drives scan_hold_18_n
 spare_core_inv_5	INVx1_ASAP7_75t_R	hold delay on spare_core_sdfh_1/SI, drives scan_hold_18
+spare_prefetch_nor2_0	NOR2x1_ASAP7_75t_R	running state and not the core reset, drives running_and_not_reset
+spare_queue_nor2_0	NOR2x1_ASAP7_75t_R	hold delay on u_ring_node.event_count[135]$_DFFE_PP_/SI, drives scan_hold_19_n
+spare_queue_oai21_0	OAI21x1_ASAP7_75t_R	hold delay on u_ring_node.event_count[135]$_DFFE_PP_/SI, drives scan_hold_19

@@ -6,6 +6,7 @@ ECO_NETLIST ?= $(ECO_ROUTE)/final.v
 ECO_SPARES_USED ?= eco/spares_used.tsv
 F7_ROUTE := build/route
 MASK_CHANGE_LIST ?= build/eco/mask_changes.txt
+MASK_CHANGE_LIST_E2 ?= build/eco/mask_changes_e2.txt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_CHANGES = $(KLAYOUT_PYTHON) scripts/mask_changes.py --platform $(FLOW_HOME)/platforms/asap7
 MASK_SELFTEST := build/eco/mask_selftest
@@ -16,10 +17,12 @@ FLOORPLAN_ECO_CHECK = python3 scripts/check_floorplan.py --netlist $(ECO_NETLIST
 
 .PHONY: mask-changes mask-changes-selftest check-floorplan-eco check-floorplan-eco-selftest
 
-# GDS layers that differ between F7 and the ECO, for the hand-off
-mask-changes: eco-gds
+# GDS layers that differ between F7 and the ECO, and between release 1.4's E2
+# and the ECO, for the hand-off
+mask-changes: eco-gds $(ECO_E2_ROUTE)/final.gds
 	mkdir -p $(dir $(MASK_CHANGE_LIST))
 	$(MASK_CHANGES) --metal-only --out $(MASK_CHANGE_LIST) $(F7_ROUTE)/final.gds $(ECO_ROUTE)/final.gds
+	$(MASK_CHANGES) --metal-only --out $(MASK_CHANGE_LIST_E2) $(ECO_E2_ROUTE)/final.gds $(ECO_ROUTE)/final.gds
 
 # F7 with one spare cell moved by a site must fail on its base layers, F7 with one
 # M3 wire removed must pass with M3 alone listed, and a GDS cut short must not read.

@@ -4,11 +4,19 @@
 
 .PHONY: eco-spares-list eco-scan-shift eco-cell-figures eco-power-ratios-grades eco-layout-checks
 
-# The spares used are the plan's and the stage's hold delays. The committed
-# list in eco/ must be the one that the stage gives.
-$(ECO_ROUTE)/spares_used.tsv: $(ECO_WORK)/spares_used.tsv $(ECO_ROUTE_RESULTS)/6_1_fill.odb
-	{ echo "# written by make from the lists of scripts/eco_plan.py and eco/way_disable.tcl"; \
-	  cat $(ECO_WORK)/spares_used.tsv; tail -n +2 $(ECO_ROUTE)/spares_delay.tsv; } > $@.new
+# The spares used are the plans' and the stages' hold delays: E2's, and the
+# core reset ECO's on E2. The committed list in eco/ must be the one that the
+# stages give.
+$(ECO_E2_ROUTE)/spares_used.tsv: $(ECO_WORK)/spares_used.tsv $(ECO_E2_RESULTS)/6_1_fill.odb
+	{ echo "# written by make from the lists of scripts/eco_plan.py and eco/apply_plan.tcl"; \
+	  cat $(ECO_WORK)/spares_used.tsv; tail -n +2 $(ECO_E2_ROUTE)/spares_delay.tsv; } > $@.new
+	test $$(grep -v '^#' $@.new | cut -f1 | sort | uniq -d | wc -l) -eq 0
+	mv $@.new $@
+
+$(ECO_ROUTE)/spares_used.tsv: $(ECO_E2_ROUTE)/spares_used.tsv $(ECO_RESET_WORK)/spares_used.tsv $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+	{ echo "# written by make from the lists of scripts/eco_plan.py, scripts/eco_plan_reset.py and eco/apply_plan.tcl"; \
+	  grep -v '^#' $(ECO_E2_ROUTE)/spares_used.tsv; cat $(ECO_RESET_WORK)/spares_used.tsv; \
+	  tail -n +2 $(ECO_ROUTE)/spares_delay.tsv; } > $@.new
 	test $$(grep -v '^#' $@.new | cut -f1 | sort | uniq -d | wc -l) -eq 0
 	mv $@.new $@
 
@@ -37,7 +45,7 @@ eco-power-ratios-grades: eco-views
 	  POWER_WORK=$(ECO_WORK)/power power-ratios-grades
 
 # every project check of the ECO's layout and patched sources
-eco-layout-checks: eco-spares-list eco-base-selftest check-floorplan-eco check-floorplan-eco-selftest mask-changes \
+eco-layout-checks: eco-spares-list eco-base-selftest eco-reset-base-selftest check-floorplan-eco check-floorplan-eco-selftest mask-changes \
   mask-changes-selftest eco-equivalence eco-equivalence-selftest eco-clock-leaves eco-clock-report eco-cell-figures eco-scan-shift \
   eco-power-ratios-grades eco-views-check eco-points-final eco-xcheck eco-bench-clock-gating eco-bench-gate-mutants \
   eco-bench-release13 eco-bench eco-bench-netlist

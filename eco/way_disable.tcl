@@ -1,287 +1,0 @@
-# way disable on F7's final database, in the metal layers alone
-# The plan names every connection: the spares' pins move off their tie nets onto
-# the new nets, and the pins that the new logic takes over move onto its outputs.
-# No cell is added, removed, moved or resized, and the nets whose pins change
-# are routed again.
-source $::env(SCRIPTS_DIR)/load.tcl
-
-set eco_results $::env(RESULTS_DIR)
-set ::env(RESULTS_DIR) $::env(ECO_START_DIR)
-load_design 6_final.odb 6_final.sdc
-set ::env(RESULTS_DIR) $eco_results
-set_propagated_clock [all_clocks]
-source $::env(ECO_PLAN)
-
-set block [ord::get_db_block]
-
-proc eco_error {message} {
-  utl::error ECO 1 $message
-}
-
-# cells as they were
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
-
-# every pin of the plan exists, and every spare is still tied
-foreach connection $eco_connections {
-  lassign $connection name pin net
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    eco_error "cell $name of the plan is not in the database"
-  }
-  if {[$inst findITerm $pin] eq "NULL"} {
-    eco_error "$name has no pin $pin"
-  }
-  if {[lsearch -exact $eco_new_nets $net] < 0 && [$block findNet $net] eq "NULL"} {
-    eco_error "net $net of the plan is not in the database"
-  }
-}
-proc driver_master {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  return ""
-}
-foreach name $eco_spares {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] || ($net ne "NULL" && [$net isSpecial])} continue
-    if {![string match "TIELO*" [driver_master $net]]} {
-      eco_error "spare $name pin [[$iterm getMTerm] getName] is not on a tie net"
-    }
-  }
-}
-puts "eco: [llength $eco_spares] spares, [llength $eco_connections] connections, [llength $eco_new_nets] new nets"
-
-# the spares were placed dont_touch, so that no step of the flow would use or
-# remove them; the used ones give that up here, and the rest keep it
-foreach name $eco_spares {
-  set inst [$block findInst $name]
-  $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $net setDoNotTouch 0
-    }
-  }
-}
-
-global_route -start_incremental
-
-foreach net $eco_new_nets {
-  if {[$block findNet $net] ne "NULL"} {
-    eco_error "net $net is already in the database"
-  }
-  odb::dbNet_create $block $net
-}
-
-# connections, with every net whose pins change
-set touched {}
-foreach connection $eco_connections {
-  lassign $connection name pin net_name
-  set iterm [[$block findInst $name] findITerm $pin]
-  set net [$block findNet $net_name]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    if {[$old getName] eq $net_name} continue
-    dict set touched [$old getName] 1
-    $iterm disconnect
-  }
-  $iterm connect $net
-  dict set touched $net_name 1
-}
-
-# a net left with no pin goes; one left with a driver alone keeps it, since
-# no cell may be removed
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    dict unset touched $name
-  }
-}
-set loadless {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    lappend loadless "$name ([[[lindex [$net getITerms] 0] getInst] getName])"
-  }
-}
-if {[llength $loadless]} {
-  puts "eco: nets left with a driver and no load: [join $loadless {, }]"
-}
-
-# cells are where they were, with their masters and orientations
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    eco_error "cell $name was added"
-  }
-  if {[dict get $before $name] ne [cell_state $inst]} {
-    eco_error "cell $name changed: [dict get $before $name] to [cell_state $inst]"
-  }
-  dict unset before $name
-}
-if {[dict size $before]} {
-  eco_error "[dict size $before] cells were removed"
-}
-
-# routing of the touched nets
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-set touched_file [open $::env(ECO_TOUCHED) w]
-puts $touched_file [join [lsort [dict keys $touched]] "\n"]
-close $touched_file
-source $::env(DESIGN_DIR)/route_global.tcl
-global_route -end_incremental
-set route_args {}
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_route_drc.rpt -verbose 1 {*}$route_args
-
-# hold on the new scan connections
-# They join flops on different clock leaves with short wires, so hold at the
-# fast corner is read on extracted wires, and a connection under the margin
-# gets a pair of free spare inverters beside its capture pin as delay.
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/9_eco.spef
-  read_spef $::env(OBJECTS_DIR)/9_eco.spef
-}
-
-proc hold_slack {pin} {
-  set paths [find_timing_paths -to [get_pins $pin] -corner fast -path_delay min -group_path_count 1]
-  if {![llength $paths]} {
-    eco_error "no hold path to $pin"
-  }
-  get_property [lindex $paths 0] slack
-}
-
-file mkdir $::env(OBJECTS_DIR)
-extract
-set margin $::env(ECO_HOLD_MARGIN)
-set short {}
-foreach pin $eco_scan_pins {
-  set slack [hold_slack $pin]
-  puts [format "eco: hold %6.1f ps at the fast corner into %s" $slack $pin]
-  if {$slack < $margin} {
-    lappend short $pin
-  }
-}
-
-# a scan connection of F7 that the new wires brought under the margin is
-# delayed the same way; any other endpoint under it stops the stage
-foreach path [find_timing_paths -corner fast -path_delay min -slack_max $margin -group_path_count 200 \
-                -endpoint_path_count 1] {
-  set pin [get_full_name [get_property $path endpoint]]
-  if {[lsearch -exact $short $pin] >= 0} continue
-  if {![string match */SI $pin]} {
-    eco_error [format "hold %.1f ps at the fast corner into %s, which is not a scan input" \
-      [get_property $path slack] $pin]
-  }
-  puts [format "eco: hold %6.1f ps at the fast corner into %s, a scan connection of F7" \
-    [get_property $path slack] $pin]
-  lappend short $pin
-}
-
-set delay_list [open $::env(ECO_DELAYS) w]
-puts $delay_list "name\tcell\tuse"
-set free $eco_free_inverters
-set index 0
-for {set round 1} {$round <= 3 && [llength $short]} {incr round} {
-  set dbu [$block getDbUnitsPerMicron]
-  global_route -start_incremental
-  set touched {}
-  foreach pin $short {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set capture [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    lassign [$inst getLocation] x y
-    set net [$capture getNet]
-    set previous $net
-    foreach stage {n {}} {
-      set best ""
-      foreach candidate $free {
-        lassign $candidate name kind spare_x spare_y
-        set distance [expr {abs($spare_x * $dbu - $x) + abs($spare_y * $dbu - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $candidate]
-        }
-      }
-      if {$best eq ""} {
-        eco_error "no free spare inverter left for hold delay on $pin"
-      }
-      set candidate [lindex $best 1]
-      set free [lsearch -all -inline -not -exact $free $candidate]
-      lassign $candidate name kind
-      set spare [$block findInst $name]
-      $spare setDoNotTouch 0
-      set output [odb::dbNet_create $block "scan_hold_${index}[expr {$stage eq {n} ? {_n} : {}}]"]
-      foreach iterm [$spare getITerms] {
-        set old [$iterm getNet]
-        if {$old eq "NULL" || [$old isSpecial]} {
-          if {[$iterm isOutputSignal]} {
-            $iterm connect $output
-          }
-          continue
-        }
-        $old setDoNotTouch 0
-        dict set touched [$old getName] 1
-        $iterm disconnect
-        $iterm connect $previous
-      }
-      dict set touched [$previous getName] 1
-      dict set touched [$output getName] 1
-      puts $delay_list "$name\t[[$spare getMaster] getName]\thold delay on $pin, drives [$output getName]"
-      set previous $output
-    }
-    $capture disconnect
-    $capture connect $previous
-    incr index
-  }
-  foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: hold delay on [llength $short] scan connections, [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/9_eco_hold_drc.rpt -verbose 1 {*}$route_args
-  extract
-  set delayed $short
-  set short {}
-  foreach pin $delayed {
-    set slack [hold_slack $pin]
-    puts [format "eco: hold %6.1f ps at the fast corner into %s after round %d" $slack $pin $round]
-    if {$slack < $margin} {
-      lappend short $pin
-    }
-  }
-}
-foreach pin $short {
-  puts [format "eco: hold %.1f ps at the fast corner into %s is still under the margin" [hold_slack $pin] $pin]
-}
-close $delay_list
-
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+"""Plan of the core reset ECO on layout E2: the gate that takes the running state down with the core reset, and the
+probe count term that no longer takes the running state. Exits 1 when the base is not E2, or a point or spare is not
+found or is not the expected function."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_plan import BUFFERS, MASK, Design, digest, fail, manhattan, read_def_places, read_functions, read_netlist  # noqa: E402
+
+RUNNING = "u_update.running$_DFF_P_"
+CORE_RESET = "u_core_reset_sync.second_stage$_DFF_P_"
+COUNT_PROBE = "u_prefetch.count_probe$_DFF_P_"
+PF_VALID = "u_prefetch.pf_valid$_DFFE_PP_"
+PF_READY = "pf_ready"
+NEW_NET = "running_and_not_reset"
+# a NOR can also be made from an AOI21 with A1 and A2 on one net
+NOR_FORMS = {"NOR2": {"A": "running", "B": "reset"}, "AOI21": {"A1": "running", "A2": "running", "B": "reset"}}
+NOR_PENALTY = {"NOR2": 0.0, "AOI21": 10.0}
+
+
+def check_base(arguments):
+    expected = {}
+    for line in Path(arguments.base_digests).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            value, name = line.split()
+            expected[name] = value
+    for kind, path in (("def", arguments.def_file), ("netlist", arguments.netlist)):
+        if kind not in expected:
+            fail(f"{arguments.base_digests} has no {kind} digest")
+        found = digest(path)
+        if found != expected[kind]:
+            fail(f"the base {kind} {path} differs from release 1.4's layout E2 "
+                 f"(sha256 {found[:16]}, release 1.4 {expected[kind][:16]}); this ECO's metal fits E2 alone")
+        print(f"eco plan: base {kind} is release 1.4's E2 (sha256 {found[:16]})")
+
+
+def single_load_chain(design, net):
+    """Nets from net through buffers and inverters while each net has one load, with their polarity to net;
+    the last net is the first with more than one load or a load that is not a buffer."""
+    chain = [(net, 0)]
+    while True:
+        current, polarity = chain[-1]
+        loads = design.loads.get(current, [])
+        if len(loads) != 1 or not BUFFERS.match(design.master(loads[0][0])):
+            return chain
+        cell = loads[0][0]
+        chain.append((design.net_of(cell, "Y"), polarity ^ design.master(cell).startswith(("INV", "CKINV"))))
+
+
+def buffered_nets(design, net, polarity=0):
+    found = [(net, polarity)]
+    for cell, _ in design.loads.get(net, []):
+        master = design.master(cell)
+        if BUFFERS.match(master):
+            found += buffered_nets(design, design.net_of(cell, "Y"), polarity ^ master.startswith(("INV", "CKINV")))
+    return found
+
+
+def pin_places(design, net):
+    cells = [cell for cell, _ in design.loads.get(net, [])]
+    if net in design.driver:
+        cells.append(design.driver[net][0])
+    return [design.place(cell) for cell in cells if cell in design.places]
+
+
+def nearest(design, net, place):
+    places = pin_places(design, net)
+    if not places:
+        fail(f"net {net} has no placed pin")
+    return min(manhattan(place, other) for other in places)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--base-digests", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spares", required=True)
+    parser.add_argument("--used", required=True, help="spares used by the way disable ECO")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--used-out", required=True)
+    parser.add_argument("--points", required=True)
+    arguments = parser.parse_args()
+
+    check_base(arguments)
+    design = Design(read_netlist(arguments.netlist), read_def_places(arguments.def_file),
+                    read_functions(arguments.liberty))
+    for register in (RUNNING, CORE_RESET, COUNT_PROBE, PF_VALID):
+        if register not in design.cells:
+            fail(f"register {register} is not in the netlist")
+
+    # the running state: its output reaches every unit through one chain of
+    # buffers and inverters before the tree branches. The gate takes the last
+    # net of the chain in the flop's output polarity (the complement of the
+    # state) and drives the loads of the net after it, which carry the state.
+    running_qn = design.net_of(RUNNING, "QN")
+    chain = single_load_chain(design, running_qn)
+    cut = None
+    for index in range(1, len(chain)):
+        if chain[index][1] == 1 and chain[index - 1][1] == 0:
+            cut = index
+    if cut is None:
+        fail(f"no net of the running state's chain from {running_qn} carries the state itself")
+    running_in, _ = chain[cut - 1]
+    running_out, _ = chain[cut]
+    moved = list(design.loads[running_out])
+    left = design.driver[running_out][0]
+    state = ~design.value(running_qn) & MASK
+    if design.value(running_out) != state or design.value(running_in) != ~state & MASK:
+        fail("the running state's chain is not the state and its complement")
+    print(f"eco plan: running state {RUNNING}: chain {' '.join(net for net, _ in chain)}; "
+          f"the gate takes {running_in} and drives {', '.join(f'{cell}/{pin}' for cell, pin in moved)}, "
+          f"in place of {left} ({design.master(left)})")
+
+    # the core reset: the synchronizer's output is the reset itself
+    reset_nets = [net for net, polarity in buffered_nets(design, design.net_of(CORE_RESET, "QN")) if polarity == 0]
+
+    # the probe count term: the AND of pf_valid, pf_ready and the running state,
+    # behind the hold buffers of the count register's input
+    net = design.net_of(COUNT_PROBE, "D")
+    while True:
+        cell, pin = design.driver[net]
+        master = design.master(cell)
+        if not (master.startswith(("BUF", "HB"))):
+            break
+        net = design.net_of(cell, "A")
+    term, term_pin = design.driver[net]
+    running_nets = {net for net, polarity in buffered_nets(design, running_qn) if polarity == 1}
+    valid = ~design.value(design.net_of(PF_VALID, "QN")) & MASK
+    ready = design.value(PF_READY)
+    if design.value(net) != state & valid & ready:
+        fail(f"the probe count's input {net} ({term}, {design.master(term)}) is not pf_valid & pf_ready & running")
+    term_pins = {pin: value for pin, value in design.cells[term][1].items() if pin != term_pin}
+    running_pins = [pin for pin, value in term_pins.items() if value in running_nets]
+    other_pins = [pin for pin, value in term_pins.items() if value not in running_nets]
+    if len(running_pins) != 1 or not design.master(term).startswith("AND"):
+        fail(f"the probe count term {term} ({design.master(term)}) is not an AND with one input on the running state")
+    term_place = design.place(term)
+    substitute = min(other_pins, key=lambda pin: nearest(design, term_pins[pin], term_place))
+    substitute_net = term_pins[substitute]
+    print(f"eco plan: probe count term {term} ({design.master(term)}) takes the running state on "
+          f"{running_pins[0]} from {term_pins[running_pins[0]]}; that pin moves to {substitute_net}, "
+          f"the net of its pin {substitute}, which makes the term pf_valid & pf_ready")
+
+    # spares left after the way disable ECO
+    used = {line.split("\t")[0] for line in Path(arguments.used).read_text().splitlines()
+            if line.strip() and not line.startswith(("#", "name\t"))}
+    spares = {}
+    for line in Path(arguments.spares).read_text().splitlines()[1:]:
+        if not line.strip():
+            continue
+        name, cell, region, group = line.split("\t")
+        if name in used:
+            continue
+        if name not in design.cells:
+            fail(f"listed spare {name} is not in the netlist")
+        kind = re.match(r"(INV|NAND2|NOR2|AOI21|OAI21|SDFH|TIELO)", cell).group(1)
+        for pin, value in design.cells[name][1].items():
+            if not design.is_output(design.cells[name][0], pin):
+                source = design.driver.get(value)
+                if source is None or not design.master(source[0]).startswith("TIELO"):
+                    fail(f"spare {name}/{pin} is not tied")
+        spares[name] = {"cell": cell, "kind": kind, "place": design.place(name)}
+
+    def cost(name):
+        spare = spares[name]
+        place = spare["place"]
+        reset = min(nearest(design, value, place) for value in reset_nets)
+        loads = sum(manhattan(place, design.place(cell)) for cell, _ in moved)
+        return nearest(design, running_in, place) + reset + loads + NOR_PENALTY[spare["kind"]]
+
+    candidates = [name for name, spare in spares.items() if spare["kind"] in NOR_FORMS]
+    if not candidates:
+        fail("no free NOR2 or AOI21 spare is left")
+    gate = min(candidates, key=lambda name: (cost(name), name))
+    kind = spares[gate]["kind"]
+    place = spares[gate]["place"]
+    reset_net = min(reset_nets, key=lambda value: (nearest(design, value, place), value))
+    print(f"eco plan: gate {gate} ({kind}) at ({place[0]:.1f}, {place[1]:.1f}), core reset from {reset_net}, "
+          f"{cost(gate):.0f} um of pin distances")
+
+    connections = []
+    for pin, role in NOR_FORMS[kind].items():
+        connections.append((gate, pin, running_in if role == "running" else reset_net))
+    connections.append((gate, "Y", NEW_NET))
+    for cell, pin in moved:
+        connections.append((cell, pin, NEW_NET))
+    connections.append((term, running_pins[0], substitute_net))
+
+    free_inverters = sorted(name for name, spare in spares.items()
+                            if name != gate and spare["kind"] not in ("SDFH", "TIELO"))
+    with open(arguments.plan, "w") as stream:
+        stream.write("# written by scripts/eco_plan_reset.py: the core reset ECO on E2\n")
+        stream.write(f"set eco_new_nets {{\n  {NEW_NET}\n}}\n")
+        stream.write(f"set eco_spares {{\n  {gate}\n}}\n")
+        stream.write("set eco_connections {\n")
+        for cell, pin, value in connections:
+            stream.write(f"  {{{cell} {pin} {value}}}\n")
+        stream.write("}\n")
+        stream.write("set eco_scan_pins {\n}\n")
+        stream.write("set eco_free_inverters {\n")
+        for name in free_inverters:
+            spare = spares[name]
+            stream.write(f"  {{{name} {spare['kind']} {spare['place'][0]:.3f} {spare['place'][1]:.3f}}}\n")
+        stream.write("}\n")
+    with open(arguments.used_out, "w") as stream:
+        stream.write(f"{gate}\t{spares[gate]['cell']}\trunning state and not the core reset, "
+                     f"drives {NEW_NET}\n")
+    with open(arguments.points, "w") as stream:
+        stream.write("# written by scripts/eco_plan_reset.py: the points of the core reset ECO on E2\n")
+        stream.write("lappend eco_points \\\n")
+        stream.write(f"  {{{{running state and not the core reset}} {{{gate}/Y}}}} \\\n")
+        for cell, pin in moved:
+            stream.write(f"  {{{{running state, first load}} {{{cell}/{pin}}}}} \\\n")
+        stream.write(f"  {{{{probe count term}} {{{term}/{running_pins[0]}}}}}\n")
+    print(f"eco plan: 1 spare used, {len(connections)} connections, 1 new net; "
+          f"{left} keeps its input and drives no load")
+
+
+if __name__ == "__main__":
+    main()
