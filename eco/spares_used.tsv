@@ -181,6 +181,7 @@ spare_core_nor2_2	NOR2x1_ASAP7_75t_R	hold delay on spare_update_sdfh_0/SI, drive
 spare_core_nand2_5	NAND2x1_ASAP7_75t_R	hold delay on spare_update_sdfh_0/SI, drives scan_hold_17
 spare_core_nand2_4	NAND2x1_ASAP7_75t_R	hold delay on spare_core_sdfh_1/SI, drives scan_hold_18_n
 spare_core_inv_5	INVx1_ASAP7_75t_R	hold delay on spare_core_sdfh_1/SI, drives scan_hold_18
-spare_prefetch_nor2_0	NOR2x1_ASAP7_75t_R	running state and not the core reset, drives running_and_not_reset
-spare_queue_nor2_0	NOR2x1_ASAP7_75t_R	hold delay on u_ring_node.event_count[135]$_DFFE_PP_/SI, drives scan_hold_19_n
-spare_queue_oai21_0	OAI21x1_ASAP7_75t_R	hold delay on u_ring_node.event_count[135]$_DFFE_PP_/SI, drives scan_hold_19
+spare_queue_nor2_0	NOR2x1_ASAP7_75t_R	complement of the core reset, drives core_reset_n
+spare_queue_oai21_0	OAI21x1_ASAP7_75t_R	complement of the running state and not the core reset, drives running_and_not_reset_n
+spare_core_nand2_14	NAND2x1_ASAP7_75t_R	hold delay on u_ring_node.event_count[135]$_DFFE_PP_/SI, drives scan_hold_19_n
+spare_core_nand2_15	NAND2x1_ASAP7_75t_R	hold delay on u_ring_node.event_count[135]$_DFFE_PP_/SI, drives scan_hold_19

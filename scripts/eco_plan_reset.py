@@ -16,10 +16,16 @@ CORE_RESET = "u_core_reset_sync.second_stage$_DFF_P_"
 COUNT_PROBE = "u_prefetch.count_probe$_DFF_P_"
 PF_VALID = "u_prefetch.pf_valid$_DFFE_PP_"
 PF_READY = "pf_ready"
-NEW_NET = "running_and_not_reset"
-# a NOR can also be made from an AOI21 with A1 and A2 on one net
-NOR_FORMS = {"NOR2": {"A": "running", "B": "reset"}, "AOI21": {"A1": "running", "A2": "running", "B": "reset"}}
-NOR_PENALTY = {"NOR2": 0.0, "AOI21": 10.0}
+GATE_NET = "running_and_not_reset_n"
+RESET_NET = "core_reset_n"
+# the gate is a NAND of the state and the complement of the core reset; a NAND
+# can also be made from an OAI21 with A1 and A2 on one net, and an inverter
+# from any spare gate with its inputs on one net
+NAND_FORMS = {"NAND2": {"A": "running", "B": "reset_n"}, "OAI21": {"A1": "running", "A2": "running", "B": "reset_n"}}
+NAND_PENALTY = {"NAND2": 0.0, "OAI21": 20.0}
+INVERTER_INPUTS = {"INV": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"], "AOI21": ["A1", "A2", "B"],
+                   "OAI21": ["A1", "A2", "B"]}
+INVERTER_PENALTY = {"INV": 0.0, "NAND2": 5.0, "NOR2": 10.0, "OAI21": 5.0, "AOI21": 15.0}
 
 
 def check_base(arguments):
@@ -95,30 +101,34 @@ def main():
             fail(f"register {register} is not in the netlist")
 
     # the running state: its output reaches every unit through one chain of
-    # buffers and inverters before the tree branches. The gate takes the last
-    # net of the chain in the flop's output polarity (the complement of the
-    # state) and drives the loads of the net after it, which carry the state.
+    # buffers and inverters before the tree branches. The gate takes the
+    # place of the chain's last inverter: it takes that inverter's input,
+    # which carries the state, and the complement of the core reset, and
+    # drives the inverter's loads, the tree's first branches, with the
+    # complement of the gated state. The inverter keeps its input and drives
+    # nothing.
     running_qn = design.net_of(RUNNING, "QN")
     chain = single_load_chain(design, running_qn)
-    cut = None
-    for index in range(1, len(chain)):
-        if chain[index][1] == 1 and chain[index - 1][1] == 0:
-            cut = index
-    if cut is None:
-        fail(f"no net of the running state's chain from {running_qn} carries the state itself")
-    running_in, _ = chain[cut - 1]
-    running_out, _ = chain[cut]
+    if len(chain) < 2 or chain[-1][1] != 0 or chain[-2][1] != 1:
+        fail(f"the running state's chain from {running_qn} does not end in an inverter of the state")
+    running_in = chain[-2][0]
+    running_out = chain[-1][0]
+    left = design.loads[running_in][0][0]
+    if not design.master(left).startswith("INV"):
+        fail(f"the running state's chain from {running_qn} does not end in an inverter of the state")
     moved = list(design.loads[running_out])
-    left = design.driver[running_out][0]
     state = ~design.value(running_qn) & MASK
-    if design.value(running_out) != state or design.value(running_in) != ~state & MASK:
+    if design.value(running_in) != state or design.value(running_out) != ~state & MASK:
         fail("the running state's chain is not the state and its complement")
     print(f"eco plan: running state {RUNNING}: chain {' '.join(net for net, _ in chain)}; "
           f"the gate takes {running_in} and drives {', '.join(f'{cell}/{pin}' for cell, pin in moved)}, "
           f"in place of {left} ({design.master(left)})")
 
-    # the core reset: the synchronizer's output is the reset itself
-    reset_nets = [net for net, polarity in buffered_nets(design, design.net_of(CORE_RESET, "QN")) if polarity == 0]
+    # the core reset: the synchronizer's output is the reset itself. A spare
+    # inverter takes it from the register's own output, ahead of the buffer
+    # that drives the reset's many loads, whose slew would slow the gate on
+    # paths that end at clock gates near the root of the clock tree
+    reset_qn = design.net_of(CORE_RESET, "QN")
 
     # the probe count term: the AND of pf_valid, pf_ready and the running state,
     # behind the hold buffers of the count register's input
@@ -167,37 +177,49 @@ def main():
                     fail(f"spare {name}/{pin} is not tied")
         spares[name] = {"cell": cell, "kind": kind, "place": design.place(name)}
 
-    def cost(name):
+    def gate_cost(name):
         spare = spares[name]
         place = spare["place"]
-        reset = min(nearest(design, value, place) for value in reset_nets)
-        loads = sum(manhattan(place, design.place(cell)) for cell, _ in moved)
-        return nearest(design, running_in, place) + reset + loads + NOR_PENALTY[spare["kind"]]
+        return 2 * sum(manhattan(place, design.place(cell)) for cell, _ in moved) \
+            + nearest(design, running_in, place) + NAND_PENALTY[spare["kind"]]
 
-    candidates = [name for name, spare in spares.items() if spare["kind"] in NOR_FORMS]
-    if not candidates:
-        fail("no free NOR2 or AOI21 spare is left")
-    gate = min(candidates, key=lambda name: (cost(name), name))
+    def inverter_cost(name, gate_place):
+        spare = spares[name]
+        place = spare["place"]
+        return nearest(design, reset_qn, place) + 2 * manhattan(place, gate_place) + INVERTER_PENALTY[spare["kind"]]
+
+    gates = [name for name, spare in spares.items() if spare["kind"] in NAND_FORMS]
+    inverters = [name for name, spare in spares.items() if spare["kind"] in INVERTER_INPUTS]
+    pairs = [(gate_cost(gate) + inverter_cost(inverter, spares[gate]["place"]), gate, inverter)
+             for gate in gates for inverter in inverters if gate != inverter]
+    if not pairs:
+        fail("no free NAND2 or OAI21 spare and inverter are left")
+    total, gate, inverter = min(pairs)
     kind = spares[gate]["kind"]
     place = spares[gate]["place"]
-    reset_net = min(reset_nets, key=lambda value: (nearest(design, value, place), value))
-    print(f"eco plan: gate {gate} ({kind}) at ({place[0]:.1f}, {place[1]:.1f}), core reset from {reset_net}, "
-          f"{cost(gate):.0f} um of pin distances")
+    inverter_kind = spares[inverter]["kind"]
+    inverter_place = spares[inverter]["place"]
+    print(f"eco plan: gate {gate} ({kind}) at ({place[0]:.1f}, {place[1]:.1f}); the core reset from {reset_qn} "
+          f"through {inverter} ({inverter_kind}) at ({inverter_place[0]:.1f}, {inverter_place[1]:.1f}); "
+          f"{total:.0f} um of weighted pin distances")
 
     connections = []
-    for pin, role in NOR_FORMS[kind].items():
-        connections.append((gate, pin, running_in if role == "running" else reset_net))
-    connections.append((gate, "Y", NEW_NET))
+    for pin in INVERTER_INPUTS[inverter_kind]:
+        connections.append((inverter, pin, reset_qn))
+    connections.append((inverter, "Y", RESET_NET))
+    for pin, role in NAND_FORMS[kind].items():
+        connections.append((gate, pin, running_in if role == "running" else RESET_NET))
+    connections.append((gate, "Y", GATE_NET))
     for cell, pin in moved:
-        connections.append((cell, pin, NEW_NET))
+        connections.append((cell, pin, GATE_NET))
     connections.append((term, running_pins[0], substitute_net))
 
     free_inverters = sorted(name for name, spare in spares.items()
-                            if name != gate and spare["kind"] not in ("SDFH", "TIELO"))
+                            if name not in (gate, inverter) and spare["kind"] not in ("SDFH", "TIELO"))
     with open(arguments.plan, "w") as stream:
         stream.write("# written by scripts/eco_plan_reset.py: the core reset ECO on E2\n")
-        stream.write(f"set eco_new_nets {{\n  {NEW_NET}\n}}\n")
-        stream.write(f"set eco_spares {{\n  {gate}\n}}\n")
+        stream.write(f"set eco_new_nets {{\n  {RESET_NET}\n  {GATE_NET}\n}}\n")
+        stream.write(f"set eco_spares {{\n  {gate}\n  {inverter}\n}}\n")
         stream.write("set eco_connections {\n")
         for cell, pin, value in connections:
             stream.write(f"  {{{cell} {pin} {value}}}\n")
@@ -209,16 +231,18 @@ def main():
             stream.write(f"  {{{name} {spare['kind']} {spare['place'][0]:.3f} {spare['place'][1]:.3f}}}\n")
         stream.write("}\n")
     with open(arguments.used_out, "w") as stream:
-        stream.write(f"{gate}\t{spares[gate]['cell']}\trunning state and not the core reset, "
-                     f"drives {NEW_NET}\n")
+        stream.write(f"{inverter}\t{spares[inverter]['cell']}\tcomplement of the core reset, drives {RESET_NET}\n")
+        stream.write(f"{gate}\t{spares[gate]['cell']}\tcomplement of the running state and not the core reset, "
+                     f"drives {GATE_NET}\n")
     with open(arguments.points, "w") as stream:
         stream.write("# written by scripts/eco_plan_reset.py: the points of the core reset ECO on E2\n")
         stream.write("lappend eco_points \\\n")
-        stream.write(f"  {{{{running state and not the core reset}} {{{gate}/Y}}}} \\\n")
+        stream.write(f"  {{{{complement of the core reset}} {{{inverter}/Y}}}} \\\n")
+        stream.write(f"  {{{{running state and not the core reset, complement}} {{{gate}/Y}}}} \\\n")
         for cell, pin in moved:
             stream.write(f"  {{{{running state, first load}} {{{cell}/{pin}}}}} \\\n")
         stream.write(f"  {{{{probe count term}} {{{term}/{running_pins[0]}}}}}\n")
-    print(f"eco plan: 1 spare used, {len(connections)} connections, 1 new net; "
+    print(f"eco plan: 2 spares used, {len(connections)} connections, 2 new nets; "
           f"{left} keeps its input and drives no load")
 
 
