@@ -81,6 +81,11 @@ its sign-off runs and its checks (ECO record E2). Their results name the ECO
 layout run E2 and its sign-off runs SO27 and SO28, and trial E3 with its
 sign-off runs SO32 and SO33.
 
+Rows 28 to 30 were found while the core reset ECO on E2 (specification,
+"Release 1.4.1 ECO: core reset edge") was built and signed off, from the
+flow's path reports of its trials, its proofs and a probe simulation (ECO
+record E4). Their results name layout E4 and its sign-off runs SO40 and SO41.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 13 11
@@ -858,3 +863,40 @@ sign-off runs SO32 and SO33.
      - setup and max slew at SS in both ECO configurations
      - E3 failed ``electrical`` (up to 338 ps against 320 ps), SO32, SO33;
        E2 passes at 318 ps, SO27
+   * - 28
+     - A gate of the running state and the core reset at the root of the
+       running state's tree puts the reset's buffered net, 25 loads with
+       204 ps of slew at SS, and an x1 output on every path of the tree,
+       the paths into the clock gates near the clock's root among them:
+       setup at 900 MHz fell to -54.8 ps in the flow's timing (trial E4a).
+     - high
+     - The gate is a NAND beside the tree's first branches, in place of the
+       chain's last inverter, and takes the reset's complement from the
+       synchronizer's own output through a spare inverter beside it.
+     - setup at SS in both ECO configurations
+     - +75.0 ps on the running state's worst path at 900 MHz (flow); the
+       block's worst path stays the lookup loop's, +9.0 ps, SO41
+   * - 29
+     - The equivalence tool gives no answer for the running state's gate
+       against the RTL: it finds no relation between the registers, in
+       every form of the gate tried, while it proves the probe count's
+       change and release 1.4's E2 in under a minute.
+     - medium
+     - None within this ECO. The sign-off command's ``equiv`` and ``rtl``
+       checks prove E4 against synthesis and the RTL; a random simulation
+       of the gate against the RTL change found no difference at the ports.
+     - ``make eco-equivalence``; the sign-off command's ``equiv`` and ``rtl``
+     - no answer (runs Q1, Q2, Q5 to Q8); ``equiv`` and ``rtl`` pass, SO40,
+       SO41
+   * - 30
+     - In ``mbist`` entry the macros take the BIST controller's inputs at the
+       second edge after ``mbist_mode`` rises, one edge before the units
+       stop, so a lookup issued at the third edge reads no way and is still
+       counted in LOOKUP_COUNT; a table write or a hit record there would be
+       counted in TABLE_WRITE_COUNT or HIT_RECORD_COUNT in the same way.
+     - low
+     - None within this ECO: the ports do not show the cycle of a lookup,
+       and the repair would gate three count pulses with the synchronized
+       mode. Left open.
+     - probe P1 (a simulation outside the repository)
+     - one lookup counted at the third edge in P1

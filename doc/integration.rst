@@ -13,12 +13,16 @@ the register map and the rules of each link are defined in the Melanite-BTB
 interface document. These notes give what the chip must provide around the
 block.
 
-Release 1.4 is layout E2, a metal-only ECO of layout F7 that adds a way
-disable to CONTROL (`Release 1.4: way disable`_). Release 1.3 is layout F7,
-built by ``make`` from this commit's RTL, which holds release 1.2's correction
-of the prefetcher's read position; ``make`` builds E2 from F7. F7 is closed
-at the 900 MHz grade and signed off at both grades (`Speed grades`_), and it
-carries spare cells for later metal-only fixes (`Spare cells`_). Release 1.2
+Release 1.4.1 is layout E4, a second metal-only ECO, made on release 1.4's
+layout E2, that clears every core-domain output and the registers behind it
+at the same edge of a core reset and counts every probe transfer in
+PROBE_COUNT (`Release 1.4.1: core reset edge`_). Release 1.4 is layout E2, a
+metal-only ECO of layout F7 that adds a way disable to CONTROL (`Release 1.4:
+way disable`_). Release 1.3 is layout F7, built by ``make`` from this
+commit's RTL, which holds release 1.2's correction of the prefetcher's read
+position; ``make`` builds E2 from F7 and E4 from E2. F7 is closed at the
+900 MHz grade and signed off at both grades (`Speed grades`_), and it carries
+spare cells for later metal-only fixes (`Spare cells`_). Release 1.2
 (layout E1, an ECO of release 1.1's layout F6) is built from its own commit,
 63fcf31. F7 keeps F6's floorplan, outline, pins, power grid, clock gates,
 clock tree scripts, bump pads (grid run G1) and hold repair on the routed
@@ -812,6 +816,8 @@ patterns of release 1.3 do not apply. The spares used are listed in
 Spares left
 -----------
 
+After E4 (`Release 1.4.1: core reset edge`_), from ``eco/spares_used.tsv``:
+
 .. list-table::
    :header-rows: 1
    :widths: 20 10 10 10 10 10 10 10
@@ -826,12 +832,12 @@ Spares left
      - logic and flops
    * - Spread
      - 8
-     - 12
+     - 10
      - 5
      - 3
      - 4
      - 7
-     - 39
+     - 37
    * - Prefetcher
      - 10
      - 12
@@ -851,24 +857,62 @@ Spares left
    * - Queue control
      - 0
      - 0
-     - 1
      - 0
-     - 1
+     - 0
+     - 0
      - 4
-     - 6
+     - 4
    * - All
      - 22
-     - 28
-     - 14
-     - 10
+     - 26
      - 13
+     - 10
+     - 12
      - 20
-     - 107
+     - 103
 
 The prefetcher's groups are untouched; the groups near the ring node, the
-update path and the queue control are nearly used up, so a later fix there
-must reach farther, at x1 drive. The tie cells of the sixteen groups whose
-other cells are all used drive nothing.
+update path and the queue control are nearly used up, and the queue control
+has no logic spare left, so a later fix there must reach farther, at x1
+drive. The tie cells of the sixteen groups whose other cells are all used
+drive nothing.
+
+
+Release 1.4.1: core reset edge
+==============================
+
+What changes at the ports
+-------------------------
+
+* In a core reset, every core-domain output shows its reset value from the
+  third ``clk`` edge at which ``rst_n`` is low: ``upd_ready``, ``fq_*`` and
+  ``pf_valid`` now clear at the same edge as ``redir_ready`` and
+  ``ovr_ready``, so with a reset of the minimum 4 cycles no update, entry or
+  probe is transferred at the fourth edge. The chip's reset sequence does not
+  change.
+* In ``mbist`` entry, the ready outputs, ``fq_valid`` and ``pf_valid`` go low
+  at the fourth ``clk`` edge after ``mbist_mode`` rises, as before, and a
+  probe transferred at that edge is now counted in PROBE_COUNT.
+
+Nothing else changes at the ports, in the register map or in the timing
+views' port budgets. The interface document gives both edges ("Reset values
+of the outputs", "Modes").
+
+Layout E4
+---------
+
+E4 is E2 with four more spare cells wired in the metal and via layers. The
+queue control's last logic spares make the gate: its NOR2, with its inputs
+joined, inverts the core reset taken from the synchronizer's output, and its
+OAI21, with A1 and A2 joined, is the NAND of the running state and that
+complement, which drives the running state's tree in place of the inverter
+that drove it; that INVx4 keeps its input and drives nothing. Two NAND2 of a
+spread group are a hold delay pair on one scan connection of E2. The probe
+count's AND3 has one pin moved and needs no spare. No cell is added,
+removed, moved or resized, and no fill changes; ports, pins, outline, power
+grid, clock tree and scan chains are E2's. ``make mask-changes`` lists the
+GDS layers that differ from F7's and from E2's. The
+spares used by both ECOs are listed in ``eco/spares_used.tsv``.
 
 
 Not signed off

@@ -1606,3 +1606,61 @@ synthesis of the patched RTL. The hand-off adds a mask change list: the GDS
 layers whose shapes differ between F7's GDS and the ECO's, with the changed area
 of each.
 
+
+
+Release 1.4.1 ECO: core reset edge
+==================================
+
+The units run while ``running`` is high. ``running`` is a register, loaded at
+every edge with "not in core reset, not in ``mbist`` mode and not sweeping",
+AND-ed with the complement of the core reset itself. In a core reset,
+``running`` therefore falls in the same cycle as the core reset rises, and
+every register that clears while the units are not running (``upd_ready``
+and the update queue, the east output registers, the probe register and the
+other units' state) clears at the same edge as ``redir_ready`` and
+``ovr_ready``: the third ``clk`` edge at which ``rst_n`` is low. In ``mbist``
+entry the register alone falls, and the ready outputs, ``fq_valid`` and
+``pf_valid`` go low at the fourth edge after ``mbist_mode`` rises. The probe
+count's event register takes every transfer on ``pf_*``, the one at the edge
+at which ``mbist`` entry withdraws the offer included, so PROBE_COUNT counts
+every probe transferred (interface, "Reset values of the outputs", "Modes"
+and "Register map").
+
+The change is made on release 1.4's layout E2 in the metal layers alone, with
+its remaining spare cells, as a second stage after the way disable. The RTL
+change is a second patch that make applies after the way disable's, and the
+testbench's new runs a second bench patch.
+
+Logic that changes
+------------------
+
+* The running state's gate. The register's output reaches every unit through
+  one chain of a buffer and two inverters before its tree branches. The last
+  inverter is replaced by a NAND of its input, which carries the state, and
+  the complement of the core reset: the NAND, placed beside the tree's first
+  branches 24 um east of that inverter, drives the inverter's loads, and the
+  inverter keeps its input and drives nothing. The complement of the core reset comes from the
+  synchronizer's own output through a spare inverter beside the NAND, not
+  from the buffered reset net, whose 25 loads give it a slew that the paths
+  into the clock gates near the root of the clock tree cannot carry at
+  900 MHz. Every load of the tree then sees ``running`` as above.
+* The probe count term. The count register's input is an AND3 of ``pf_valid``,
+  ``pf_ready`` and the running state. Its running-state pin moves to the
+  ``pf_valid`` net, which makes the term ``pf_valid & pf_ready``; no spare is
+  needed.
+* Hold. A scan connection, of E2 or new, that the fast corner finds under
+  15 ps of hold after the routing gets a pair of spare inverters beside its
+  capture pin as delay, as in the way disable.
+
+Each point is found in E2's netlist from the register or port it starts at,
+and confirmed by simulating its cone on random patterns against its function
+(the chain's nets as the state and its complement, the AND3 as
+``pf_valid & pf_ready & running``) before a spare is wired. No free spare lies
+near the chain itself, whose inverters sit 46 um and 76 um east of the
+register; the gate's two spares, the queue control's last logic spares, lie
+within 8 um of the tree's first branches. The stage and its
+base check are those of the way disable, with the digests of E2's routed DEF
+and netlist from release 1.4 committed in ``eco/``. Both ECO configurations
+sign the result off with their limits, frozen table and goals unchanged, so
+every cell is still F7's, in F7's place. The hand-off's mask change lists
+compare the result with F7's GDS and with E2's.

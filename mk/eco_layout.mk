@@ -48,4 +48,4 @@ eco-power-ratios-grades: eco-views
 eco-layout-checks: eco-spares-list eco-base-selftest eco-reset-base-selftest check-floorplan-eco check-floorplan-eco-selftest mask-changes \
   mask-changes-selftest eco-equivalence eco-equivalence-selftest eco-clock-leaves eco-clock-report eco-cell-figures eco-scan-shift \
   eco-power-ratios-grades eco-views-check eco-points-final eco-xcheck eco-bench-clock-gating eco-bench-gate-mutants \
-  eco-bench-release13 eco-bench eco-bench-netlist
+  eco-bench-release13 eco-bench-release14 eco-bench eco-bench-netlist

@@ -61,14 +61,14 @@ melanite_btb_eco,core_area_um2,14698.5
 melanite_btb_eco,die_area_um2,15795.9
 melanite_btb_eco,excepted_endpoints,498
 melanite_btb_eco,exceptions,23
-melanite_btb_eco,hold_slack_ns,0.013805
+melanite_btb_eco,hold_slack_ns,0.014463
 melanite_btb_eco,max_delays_ns,1.25
 melanite_btb_eco,period_ns,1.25
-melanite_btb_eco,power_mw,80.6486
-melanite_btb_eco,setup_slack_ns,0.142702
-melanite_btb_eco,synth_cells,20329
+melanite_btb_eco,power_mw,80.6522
+melanite_btb_eco,setup_slack_ns,0.142376
+melanite_btb_eco,synth_cells,20394
 melanite_btb_eco,timed_endpoints,44913
-melanite_btb_eco,wire_length_um,233932
+melanite_btb_eco,wire_length_um,234141
 melanite_btb_eco_900,bench_cycles,7115
 melanite_btb_eco_900,bench_hit_record_share_pct,61
 melanite_btb_eco_900,bench_loop_latency_cycles,1
@@ -95,11 +95,11 @@ melanite_btb_eco_900,core_area_um2,14698.5
 melanite_btb_eco_900,die_area_um2,15795.9
 melanite_btb_eco_900,excepted_endpoints,498
 melanite_btb_eco_900,exceptions,23
-melanite_btb_eco_900,hold_slack_ns,0.013805
+melanite_btb_eco_900,hold_slack_ns,0.014463
 melanite_btb_eco_900,max_delays_ns,1.111
 melanite_btb_eco_900,period_ns,1.111
-melanite_btb_eco_900,power_mw,90.5034
-melanite_btb_eco_900,setup_slack_ns,0.008971
-melanite_btb_eco_900,synth_cells,20329
+melanite_btb_eco_900,power_mw,90.5073
+melanite_btb_eco_900,setup_slack_ns,0.008968
+melanite_btb_eco_900,synth_cells,20394
 melanite_btb_eco_900,timed_endpoints,44913
-melanite_btb_eco_900,wire_length_um,233932
+melanite_btb_eco_900,wire_length_um,234141
