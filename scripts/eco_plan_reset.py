@@ -124,6 +124,23 @@ def main():
           f"the gate takes {running_in} and drives {', '.join(f'{cell}/{pin}' for cell, pin in moved)}, "
           f"in place of {left} ({design.master(left)})")
 
+    # a scan input fed from the tree would see the gate, and the core reset
+    # takes shifted data in shift mode, so it moves to the chain's ungated net
+    # of the same polarity nearest to it, behind the register's own output
+    ungated = chain[1:-1]
+    scan_moves = []
+    for net, polarity in buffered_nets(design, running_out, chain[-1][1]):
+        for cell, pin in design.loads.get(net, []):
+            if pin != "SI":
+                continue
+            options = [value for value, level in ungated if level == polarity]
+            if not options:
+                fail(f"no ungated net of the running state's chain for {cell}/SI")
+            cell_place = design.place(cell)
+            source = min(options, key=lambda value: (nearest(design, value, cell_place), value))
+            scan_moves.append((cell, source))
+            print(f"eco plan: scan input {cell}/SI moves from {net} to {source}, the ungated running state")
+
     # the core reset: the synchronizer's output is the reset itself. A spare
     # inverter takes it from the register's own output, ahead of the buffer
     # that drives the reset's many loads, whose slew would slow the gate on
@@ -213,6 +230,8 @@ def main():
     for cell, pin in moved:
         connections.append((cell, pin, GATE_NET))
     connections.append((term, running_pins[0], substitute_net))
+    for cell, source in scan_moves:
+        connections.append((cell, "SI", source))
 
     free_inverters = sorted(name for name, spare in spares.items()
                             if name not in (gate, inverter) and spare["kind"] not in ("SDFH", "TIELO"))
@@ -222,9 +241,12 @@ def main():
         stream.write(f"set eco_spares {{\n  {gate}\n  {inverter}\n}}\n")
         stream.write("set eco_connections {\n")
         for cell, pin, value in connections:
-            stream.write(f"  {{{cell} {pin} {value}}}\n")
+            stream.write(f"  {{{{{cell}}} {pin} {{{value}}}}}\n")
         stream.write("}\n")
-        stream.write("set eco_scan_pins {\n}\n")
+        stream.write("set eco_scan_pins {\n")
+        for cell, _ in scan_moves:
+            stream.write(f"  {{{cell}/SI}}\n")
+        stream.write("}\n")
         stream.write("set eco_free_inverters {\n")
         for name in free_inverters:
             spare = spares[name]
