@@ -70,7 +70,7 @@ define signoff_pair
 	exit $$status
 endef
 
-.PHONY: signoff-f7 signoff-eco signoff-eco-release
+.PHONY: signoff-f7 signoff-eco signoff-eco-record signoff-eco-release
 
 signoff-f7: gds views
 	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_900_CONFIG))
@@ -92,9 +92,14 @@ signoff: gds views eco-gds eco-views eco-sources eco-synth
 	$(MAKE) -k eco-layout-checks || status=1; \
 	exit $$status
 
-# the release bars of the ECO at both grades, with the figures recorded
+# the figures of the ECO at both grades, recorded in runs/signoff.csv, and then the
+# release bars, which compare with the record; the sign-off command takes the two
+# in runs of their own
+signoff-eco-record: eco-gds eco-views eco-sources eco-synth
+	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG),--record)
+
 signoff-eco-release: eco-gds eco-views eco-sources eco-synth
-	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG),--release --record,_release)
+	$(call signoff_pair,$(SIGNOFF_ECO_CONFIG),$(SIGNOFF_ECO_900_CONFIG),--release,_release)
 
 # the release bars at both grades, side by side as above
 signoff-release: gds views
