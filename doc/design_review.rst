@@ -84,7 +84,7 @@ sign-off runs SO32 and SO33.
 Rows 28 to 30 were found while the core reset ECO on E2 (specification,
 "Release 1.4.1 ECO: core reset edge") was built and signed off, from the
 flow's path reports of its trials, its proofs and a probe simulation (ECO
-record E4). Their results name layout E4 and its sign-off runs SO40 and SO41.
+record E4). Their results name layout E4 and its sign-off runs SO44 and SO45.
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +874,8 @@ record E4). Their results name layout E4 and its sign-off runs SO40 and SO41.
        chain's last inverter, and takes the reset's complement from the
        synchronizer's own output through a spare inverter beside it.
      - setup at SS in both ECO configurations
-     - +75.0 ps on the running state's worst path at 900 MHz (flow); the
-       block's worst path stays the lookup loop's, +9.0 ps, SO41
+     - +59.9 ps on the running state's worst path at 900 MHz (flow); the
+       block's worst path stays the lookup loop's, +8.9 ps, SO45
    * - 29
      - The equivalence tool gives no answer for the running state's gate
        against the RTL: it finds no relation between the registers, in
@@ -886,8 +886,8 @@ record E4). Their results name layout E4 and its sign-off runs SO40 and SO41.
        checks prove E4 against synthesis and the RTL; a random simulation
        of the gate against the RTL change found no difference at the ports.
      - ``make eco-equivalence``; the sign-off command's ``equiv`` and ``rtl``
-     - no answer (runs Q1, Q2, Q5 to Q8); ``equiv`` and ``rtl`` pass, SO40,
-       SO41
+     - no answer (runs Q1, Q2, Q5 to Q9); ``equiv`` and ``rtl`` pass, SO44,
+       SO45
    * - 30
      - In ``mbist`` entry the macros take the BIST controller's inputs at the
        second edge after ``mbist_mode`` rises, one edge before the units

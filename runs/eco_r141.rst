@@ -195,8 +195,12 @@ gives no answer on this change:
      - Q1 with a budget of 7,200 s
      - no answer, stopped at 1,620 s when E4a was replaced
    * - Q8
-     - ``make eco-equivalence``: E4 against the patched RTL
-     - no answer (exit 2) at 1,249 s, on trial E4e, whose gate is E4's
+     - ``make eco-equivalence``: trial E4e, whose gate is E4's, against the
+       patched RTL
+     - no answer (exit 2) at 1,249 s
+   * - Q9
+     - ``make eco-equivalence`` on E4 in SO48
+     - no answer (exit 2) at 1,252 s
 
 So the tool proves the probe count's change and not the running state's
 gate, whatever the gate's form. In C1, a simulation outside the repository
@@ -270,7 +274,8 @@ Checks
 Failed or unchecked
 ===================
 
-* The project's equivalence proof gives no answer on E4 (Q8); the sign-off
+* The project's equivalence proof gives no answer on E4 (Q9), nor does the
+  proof of E4's views (SO48); the sign-off
   command's proofs stand for it.
 * Setup at 900 MHz is +8.9 ps in sign-off (SO45), as on E2 (+9.0 ps), under
   release 1.4's +20 ps target.

@@ -570,6 +570,60 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - n/a
      - 4,897
+   * - E4a, SO38 and SO39
+     - release 1.4.1: the core reset ECO on E2, a NOR2 of the running state's complement and the buffered core reset at the root of its tree; ``--record`` at both grades
+     - routed, stopped after FAIL: ``electrical`` at both grades (max slew at SS 323.5 ps on ``spare_update_sdfh_2/D``) and ``slack`` at 900 MHz (71 endpoints)
+     - (800 passed), -54.6
+     - n/a
+     - not recorded
+     - n/a
+     - not recorded
+     - 4,897
+   * - E4b to E4d
+     - the gate's other forms: a NAND with the buffered reset's complement; the NOR2 with the reset from the register's output; that NOR2 with a spare inverter driving the branches (flow's timing only)
+     - routed
+     - -67.1, -2.3, +5.0 (900 MHz, flow)
+     - n/a
+     - not recorded
+     - n/a
+     - not recorded
+     - 4,897
+   * - E4e, SO40 to SO43
+     - the NAND of the state and the reset's complement from the synchronizer's output, in place of the chain's last inverter; ``--record`` then ``--release`` at both grades
+     - routed, SIGNOFF PASS at both grades (29, then 30 passed); the project's scan checks found chain 1 broken through the gate
+     - +142.4, +9.0
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 4,897
+   * - E4, SO44 and SO45
+     - E4e with the scan input that the tree fed on the ungated net (commit 1c7be26, DEF ``af5ab498…``, netlist ``db77e994…``); ``--record`` at both grades
+     - routed, whole sign-off (both PASS, 29 passed each)
+     - +142.7, +8.9
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 4,897
+   * - E4, SO46 and SO47
+     - the same two configurations with ``--release``, after SO44's and SO45's rows were recorded
+     - routed, release runs (both PASS, 30 passed each)
+     - +142.7, +8.9
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 4,897
+   * - F7, E2 and E4, SO48
+     - commit e73d502, ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - F7, E2 and E4 rebuilt bit for bit; all four configurations SIGNOFF PASS (F7 28, E4 29 passed at each grade); F7's checks pass; E4's checks pass but the two proofs (no answer) and the power budget read before its re-base; exit 2, 136 minutes
+     - +146.8, +63.3; +142.7, +8.9
+     - 0
+     - +14.2; +14.5
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -627,6 +681,16 @@ b97d1ce with an empty HOME, beside the ECO's layout work: 18 passed, 0
 failed, 24 minutes 24 seconds. CI9 is ``.ci/run`` on a clean clone of commit
 e6afcaa with an empty HOME and only the search path in its environment,
 beside SO35: 18 passed, 0 failed, 15 minutes 37 seconds.
+For release 1.4.1, ``eco_r141.rst`` records the core reset ECO on E2: layout
+E4, its trials E4a to E4e, the equivalence runs Q1 to Q9, the comparison C1
+and the probe P1; ``signoff_r141.rst`` excerpts of SO38 to SO48. PW43 to PW46
+are ``make eco-power-ratios-grades`` on E4's routed netlist with the mask at
+0, at 800 MHz with held and random idle inputs (idle 8.71% and 10.12%, half
+load 56.10% and 56.80%) and at 900 MHz (8.52% and 9.94%, 56.00% and
+56.71%), against the ECO's power budget. CI10 is ``.ci/run`` on a clean clone
+of commit 1c7be26 with an empty HOME and only the search path in its
+environment, beside the ECO's sign-off work: 18 passed, 0 failed, 16 minutes
+26 seconds.
 SO14 was ``make signoff`` in a new clone of commit 3c475c0 with an empty HOME:
 F6 rebuilt bit for bit, its sign-off ended SIGNOFF PASS (28 passed) and the
 ECO rebuilt E1 with the same DEF and netlist as the working build. It was

@@ -10,83 +10,98 @@ the project's own floorplan, power grid, clock tree and repair scripts.
 
 ![layout F7: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
 
-This is release 1.4: a way disable, made as a metal-only ECO on release
-1.3's layout F7. CONTROL bits 9:2 are now `way_disable[7:0]`; a disabled way
+This is release 1.4.1: release 1.4 with a repair of the core reset edge and
+of PROBE_COUNT, made as a second metal-only ECO on release 1.4's layout E2.
+In a core reset every core-domain output now shows its reset value from the
+third `clk` edge at which `rst_n` is low, `upd_ready`, `fq_*` and `pf_valid`
+at the same edge as `redir_ready` and `ovr_ready`, so no transfer is taken at
+the fourth edge of a minimum reset; and PROBE_COUNT counts the probe
+transferred at the edge at which `mbist` entry withdraws the offer (interface,
+"Reset values of the outputs", "Modes"). The change, layout E4, wires four
+more of F7's spare cells in the metal and via layers: a NAND of the units'
+running state and the complement of the core reset takes the place of the
+inverter at the root of the running state's tree, a spare inverter gives that
+complement from the synchronizer's own output, two NAND2 delay one scan
+connection for hold, and the probe count's AND3 has one pin moved
+(specification, "Release 1.4.1 ECO: core reset edge"; ECO record
+`runs/eco_r141.rst`).
+
+Release 1.4, layout E2, added the way disable as a metal-only ECO on release
+1.3's layout F7. CONTROL bits 9:2 are `way_disable[7:0]`; a disabled way
 never hits and is never a victim, and a branch with no enabled way wide
 enough for its target goes to the full-target table, so a way macro that fails
 BIST can be taken out of service (integration notes, "Release 1.4: way
-disable"). The change, layout E2, wires 181 of F7's spare cells in the metal
-and via layers alone: no cell is added, removed, moved or resized, and the
-GDS differs from F7's on M2 to M7 and V1 to V6 only. Because the spare flops
-near the ring node lie 80 to 130 um from the hit terms, the lookup and update
-units take the mask from a copy one cycle behind, on spare flops beside them
-(specification, "Release 1.4 ECO: way disable"; ECO record `runs/eco_r14.rst`).
-E2 is signed off at both grades under `melanite_btb_eco` and
+disable"). E2 wires 181 of F7's spare cells; because the spare flops near the
+ring node lie 80 to 130 um from the hit terms, the lookup and update units
+take the mask from a copy one cycle behind, on spare flops beside them
+(specification, "Release 1.4 ECO: way disable"; ECO record
+`runs/eco_r14.rst`). In E4, as in E2, no cell of F7 is added, removed, moved
+or resized. E4 is signed off at both grades under `melanite_btb_eco` and
 `melanite_btb_eco_900`, with the block's limits of each grade and a frozen
 table that holds ports, base layers, placement, pins, pin order and outline
 to F7's.
 
-![layout E2: the routes of the rewired nets in yellow, over the macros; the spares used are marked by role (register, copy, logic, repeater, hold delay)](runs/melanite_btb_eco.png)
+![layout E4: the routes of the nets rewired by both ECOs in yellow, over the macros; the spares used are marked by role (register, copy, logic, repeater, hold delay)](runs/melanite_btb_eco.png)
 
-The north-east quarter of E2 at four times the scale is `runs/melanite_btb_eco_ne.png`.
+The north-east quarter of E2 at four times the scale, with the way disable's register homes, is `runs/melanite_btb_eco_ne.png`.
 
 Release 1.3 is layout F7, which `make` builds from this commit's RTL, flow
 and constraints bit for bit (routed DEF `7418766f…`, netlist `a9a2870c…`,
-the digests that the ECO checks before it starts), closed at 900 MHz and
+the digests that the way disable ECO checks before it starts), closed at 900 MHz and
 signed off at 800 and 900 MHz (`runs/speed_r13.rst`, SO21 to SO26). F7 has 36
 groups of spare cells (inverters, NAND2, NOR2, AOI21, OAI21, a scan flop and a
-tie cell each), 1.01% of the placed cells. Release 1.2 (layout E1) is built
-from its own commit, 63fcf31; release 1.1 from 808d15c (layout F6, commit
-baa0d5b), and release 1.0.1 from 5879578.
+tie cell each), 1.01% of the placed cells. `make` builds release 1.4's E2 on
+the way to E4, bit for bit (routed DEF `fe53ccb8…`, netlist `5a975001…`, the
+digests that the core reset ECO checks before it starts). Release 1.2 (layout
+E1) is built from its own commit, 63fcf31; release 1.1 from 808d15c (layout
+F6, commit baa0d5b), and release 1.0.1 from 5879578.
 
-![layout F7: way macros W0 to W7, the LRU macro and the two queue copies (FQ, PF) labelled, standard cells in grey, port groups in yellow with the cells at the ports highlighted](runs/melanite_btb_overview.png)
+## Targets of release 1.4.1
 
-## Targets of release 1.4
-
-Runs are named in `runs/runs.rst`. SO27 and SO28 are the whole sign-off of E2
-at 800 and 900 MHz with their figures recorded, and SO29 and SO30 its release
-runs. E2 is the ECO stage's own run (`runs/eco_r14.rst`). SO34 is `make
-signoff` in a new clone of commit e58e3b8 with an empty build folder and an
-empty HOME; it rebuilt F7 bit for bit and signed it off at both grades, and
-was stopped in E2's sign-off when the ECO's views check was found to give no
-answer (fixed in e6afcaa). SO35, on commit e6afcaa, signed F7 off again at
-both grades, but its ECO sign-off runs stopped before they began, because two
-makes side by side refreshed one input digest (fixed in 6fe21d1). In SO36,
-on 6fe21d1, the ECO's sign-off runs found no patched RTL, which nothing before
-them had built in a new clone (fixed in a28bc08). SO37 repeats it on commit
-a28bc08, whose content gives the figures; later commits change only records
-and documents. Each of SO34 to SO37 rebuilt F7 and E2 with the digests above
-and signed F7 off at both grades. In SO37 all four configurations ended
-SIGNOFF PASS and F7's own checks passed; E2's own checks, its last step, then
-failed on a full disk that other runs' clones had filled, and were run again
-in the same clone after the disk was cleared: all passed (SO37b, and SO37c for
-three checks that lacked the layout as a prerequisite, `runs/signoff_r14.rst`). E2 as built there has the routed DEF and
-netlist of SO27 to SO30 (`fe53ccb8…`, `5a975001…`).
+Runs are named in `runs/runs.rst`. E4 is the core reset ECO's own run and E4a
+to E4e its trials (`runs/eco_r141.rst`). SO44 and SO45 are the whole sign-off
+of E4 at 800 and 900 MHz with their figures recorded, on layout E4 as `make`
+builds it from commit 1c7be26 (routed DEF `af5ab498…`, netlist `db77e994…`),
+and SO46 and SO47 its release runs (`runs/signoff_r141.rst`). SO38 and SO39
+failed on trial E4a (setup at 900 MHz and max slew at SS); SO40 to SO43
+passed on trial E4e, whose scan chain 1 the project's scan checks found broken.
+SO48 is `make signoff` in a new clone of commit e73d502 with an empty build
+folder and an empty HOME: it rebuilt F7, E2 and E4 bit for bit (the digests
+above), all four configurations ended SIGNOFF PASS (F7 28, E4 29 passed at
+each grade), and F7's own checks passed. Of E4's own checks, three failed:
+the equivalence proof and the views' proof, which give no answer (exit 2
+after 21 minutes each), and the power budget, which the clone read before its
+total was re-based on E4 (commit bf53f05; PW43 to PW46 pass against it); every other check of E4 passed, the reset edge runs' release 1.4 check and
+the bench on E4's netlist among them. It ended with exit 2 after 2 hours 16
+minutes (`runs/signoff_r141.rst`).
 
 | Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
 |---|---|---|---|---|
-| Sign-off of E2 | SIGNOFF PASS, every project check, exit 0 | PASS, 29 passed | PASS, 29 passed | SO27, SO28, SO37; E2's checks SO37b, SO37c |
-| Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (407 nets routed again) | the same | SO27, SO28 |
-| Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.7 ps | +9.0 ps, **missed** (`signoff/pending`) | SO27, SO28 |
-| Hold at FF, every mode | at least +10 ps | +13.8 ps | +13.8 ps | SO27, SO28 |
-| F7 at both grades | still SIGNOFF PASS, rebuilt bit for bit | PASS, 28 passed; rebuilt bit for bit; its checks pass | PASS, 28 passed | SO34 to SO37 |
-| Release runs of E2, with the recorded rows | PASS | PASS, 30 passed | PASS, 30 passed | SO29, SO30 |
-| Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO27, SO28 |
-| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.08%, 56.79% | 55.99%, 56.70% | PW39 to PW42 |
-| Idle ratio, held and random | at most 15% | 8.72%, 10.13% | 8.54%, 9.96% | PW39 to PW42 |
-| Static IR drop | at most 2.4% | 1.59% | 1.78% | SO27, SO28 |
-| SLVT share, outline, layers | as F7 | 4.79%; die 15,796 um2, 1.600; M1 to M7, 0 DRC | the same | `make eco-cell-figures`, SO27 |
-| Port skew | within the limit | 47.2 ps (F7: 31.5 ps) | the same | SO27, SO28 |
-| Scan shift, BIST on the final netlist, four-state reset | pass | 9 chains at their new lengths (865, 866, 59); gate simulation with `mbist`; reset | the same | `make eco-scan-shift`, SO27 and SO28 gatesim, `make eco-xcheck` |
-| Clock gating runs with the work rule, gate mutants | pass | pass on the patched RTL | RTL checks | `make eco-bench-clock-gating`, `make eco-bench-gate-mutants` |
-| Way disable runs | each case of the interface, against the model; each fails on release 1.3's RTL | 5 runs pass on the RTL and E2's netlist; way 7 out: no way written; hit rate with one way out 28.2 to 28.6% (`way_each`), 18.2% after a planted fault (`way_bist`) | the same | `make eco-bench`, `make eco-bench-release13`, SO27, SO28 |
-| Mutants of the patched RTL | survivors get better tests | 30 of 30; 19 of 20 in control (96, as in release 1.3) | | SO27 |
-| Hand-off | views of E2 for both grades, mask change list, integration notes | `make eco-views`; 12 metal and via layers differ, no base layer | the same | `make mask-changes` |
-| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 15 min 37 s, beside SO35 | | CI9 |
+| Sign-off of E4 | SIGNOFF PASS, every project check, exit 0 | PASS, 29 passed; project checks all pass but the two proofs (no answer) | PASS, 29 passed | SO44, SO45, SO48 |
+| Release runs of E4, with the recorded rows | PASS | PASS, 30 passed | PASS, 30 passed | SO46, SO47 |
+| Core reset edge and PROBE_COUNT | every core-domain output at its reset value from the third edge of a 4-cycle reset, no transfer at the fourth; a probe taken at the fourth edge of `mbist` entry counted | `reset_edge` and `mbist_probe` pass on the patched RTL in both simulators, on E4's routed netlist and in sign-off's bench and gate simulation; both fail on release 1.4's RTL | the same | `make eco-bench`, `make eco-bench-release14`, `make eco-bench-netlist`, SO44, SO45 |
+| Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (428 nets routed again against F7) | the same | SO44, SO45 |
+| Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.7 ps | +8.9 ps, **missed**, as on E2 (+9.0 ps) (`signoff/pending`) | SO44, SO45 |
+| Hold at FF, every mode | at least +10 ps | +14.5 ps | +14.5 ps | SO44, SO45 |
+| Equivalence with the patched RTL | proved | proved by the sign-off command's `equiv` and `rtl` checks; the project's own proof gives **no answer** | the same | SO44, SO45; Q8 on trial E4e |
+| Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO44, SO45 |
+| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.10%, 56.80% | 56.00%, 56.71% | PW43 to PW46 |
+| Idle ratio, held and random | at most 15% | 8.71%, 10.12% | 8.52%, 9.94% | PW43 to PW46 |
+| Static IR drop | at most 2.4% | 1.59% | 1.78% | SO44, SO45 |
+| Max slew at SS | at most 320 ps | 318.2 ps at `spare_update_sdfh_2/D`, as on E2 | the same | SO44, SO45 |
+| Port skew | within the limit | 47.2 ps (F7: 31.5 ps) | the same | SO44, SO45 |
+| Scan shift, BIST on the final netlist, four-state reset | pass | 9 chains at E2's lengths (865, 866, 59), all 9 shift; gate simulation with `mbist` and the new runs; reset | the same | `make eco-scan-shift`, SO44 and SO45 gatesim, `make eco-xcheck` |
+| Mutants of the patched RTL | survivors get better tests | 30 of 30; 19 of 20 in control (96, as in release 1.3) | | SO44 |
+| Hand-off | views of E4 for both grades, mask change lists against F7 and E2, integration notes | `make eco-views`; against F7 and against E2, 12 metal and via layers differ (M2 to M7, V1 to V6), no base layer | the same | `make eco-views`, `make mask-changes` |
+| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 16 min 26 s | | CI10 |
+
+Release 1.4's figures on E2 (SO27 to SO37, PW39 to PW42) are in
+`runs/eco_r14.rst` and `runs/signoff_r14.rst`; E4 keeps them where this table
+does not give its own.
 
 ## Specification targets
 
-Figures are those of F7, and of E2 where the ECO changes them (above).
+Figures are those of F7, and of E4 where the ECOs change them (above).
 Figures that touch the SRAMs rest on their
 typical-only Liberty and the specification's macro power, so they are
 estimates. Bench figures come from SO21's testbench runs (800 MHz) and SO22's
@@ -145,16 +160,18 @@ estimated.
 
 ## Closed and open
 
-Closed in this release: the way disable, specified with the outcome of every
-mask case and tested from the specification (five runs, each failing on
-release 1.3's RTL); made on F7 in the metal layers alone with its spare
-cells, the spare flops clocked from leaves of the ungated tree and stitched
-into the chains; the base check against release 1.3's digests; the mask
-change list; both ECO configurations signed off.
+Closed in this release: the core reset edge (every core-domain output and the
+registers behind it cleared at the edge of `redir_ready`) and PROBE_COUNT at
+`mbist` entry, tested from the interface document (two runs, each failing on
+release 1.4's RTL), made on E2 in the metal layers alone with four spares;
+the base check against release 1.4's digests; mask change lists against F7
+and E2; both ECO configurations signed off. Release 1.4 closed the way
+disable on F7 (`runs/eco_r14.rst`).
 
 Open:
 
-- Setup at 900 MHz on E2 is +9.0 ps (SO28), under the +20 ps target. The hit
+- Setup at 900 MHz on E4 is +8.9 ps (SO45), as on E2 (+9.0 ps, SO28), under the
+  +20 ps target. The worst path is the way disable's: the hit
   masks sit on the lookup loop's side inputs, and the only spare group within
   12 um of the hit terms has seven logic cells for eight ways, so most masks
   lie 21 to 52 um away and share one complement of `lookup_read` over 143 um.
@@ -164,8 +181,27 @@ Open:
   variants moved the misses without clearing them. A spare group at the hit
   terms would give the margin; it needs a base-layer change
   (`runs/eco_r14.rst`, `signoff/pending`).
-- Slew at SS on E2 is within its limit by 2 ps (318 ps at a copy's input, fed
-  over 92 um by one x1 gate, SO27); the ECO plan has no model of slew.
+- The project's own equivalence proof of E4 with the patched RTL (`make
+  eco-equivalence`) gives no answer within its 30 minutes: the equivalence
+  tool finds no relation between the registers for the running state's gate,
+  in every form tried, while it proves the probe count's change and E2 in
+  under a minute (runs Q1 to Q9, `runs/eco_r141.rst`). The sign-off command's
+  `equiv` and `rtl` checks prove E4 (SO44, SO45). The proof's bad case and the views' proof give no answer for the same reason (SO48).
+- In `mbist` entry the macros take the BIST controller's inputs one edge
+  before the units stop, so a lookup issued at the third edge after
+  `mbist_mode` rises reads no way and is still counted in LOOKUP_COUNT (probe
+  P1); table writes and hit records in that cycle would be counted in the
+  same way. The ports do not show the cycle of a lookup; the repair would
+  gate three count pulses with the synchronized mode (design review row 30).
+- The running state's worst path keeps +59.9 ps at 900 MHz in the flow's
+  timing, against +110.5 ps on E2; the queue control has no logic spare left.
+- The sign-off command has no scan check: trial E4e passed it at both grades
+  (SO40 to SO43) with scan chain 1 broken through the gate, which the
+  project's scan shift simulation and floorplan and scan check found.
+- Slew at SS on E4 is within its limit by 1.8 ps (318.2 ps at a copy's
+  input, fed over 92 um by one x1 gate, SO44, as on E2); the ECO plans have
+  no model of slew, and a routing change near that net gave 323.5 ps in trial
+  E4a (SO38, SO39).
 - The copy moves the mask one cycle later than the plan, within the window
   that the interface leaves free. E2 uses 181 spares against the plan's 100,
   mostly as inverters on long wires and as hold delay, and leaves few near the
@@ -231,12 +267,12 @@ gate mutants, synthesis, floorplan and placement with the flow's own stops,
 the floorplan and scan check with the spare cells, the equivalence proof of
 the placed netlist with the RTL, early sign-off of the placed DEF at both
 grades, the seed scan of the mixed runs in Verilator, and the bad case of
-each of the project's own checks. It passed 18 of 18 in 15 minutes 37 seconds on a clean clone of commit e6afcaa with an empty HOME and no other environment than the search path, while the whole sign-off SO35 ran beside it (run CI9); its steps are those of the final commit.
+each of the project's own checks. It passed 18 of 18 in 16 minutes 26 seconds on a clean clone of commit 1c7be26 with an empty HOME and no other environment than the search path, beside the sign-off work of E4 (run CI10); its steps are those of the final commit.
 
 `make signoff` in a new clone with an empty build folder and an empty HOME
-builds everything, F7 and the ECO E2 on it, runs the whole sign-off of F7 at
-both grades side by side, then that of E2 beside F7's own checks, and then
-E2's own checks. Other targets:
+builds everything, F7, the ECO E2 on it and the ECO E4 on E2, runs the whole
+sign-off of F7 at both grades side by side, then that of E4 beside F7's own
+checks, and then E4's own checks. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -256,9 +292,9 @@ E2's own checks. Other targets:
 | `make clock-report` | clock insertion and skew at the registers, port registers and macros |
 | `make place-timing`, `make cts-timing`, `make final-timing` | path groups after placement and after the tree; the flow's final timing of both grades in every mode and corner |
 | `make scan-shift`, `make cell-figures`, `make cells-by-unit` | the scan shift simulation through every chain; placed cells, SLVT share and outline; synthesized cells by unit |
-| `make eco-gds`, `make eco-views` | the way disable ECO E2 on F7's routed database (the plan, the stage, final report, GDS, DEF and netlist), and its views |
-| `make signoff-eco`, `make signoff-eco-release` | the whole sign-off of E2 at both grades; its release runs, with the figures recorded |
-| `make eco-layout-checks` | every project check of E2: the spares used, the base check's bad case, the floorplan and scan check with its bad cases, the mask change list and its self-test, the proof against the patched RTL, the clock leaves, clock report, cell figures, scan shift, power, views, path reports at the mask points, and the bench runs on the patched RTL, on release 1.3's RTL and on E2's netlist |
+| `make eco-gds`, `make eco-views` | the way disable ECO E2 on F7's routed database and the core reset ECO E4 on E2's (each stage's plan, the stage, final report, GDS, DEF and netlist), and E4's views |
+| `make signoff-eco`, `make signoff-eco-record`, `make signoff-eco-release` | the whole sign-off of E4 at both grades; the same with the figures recorded; its release runs, which compare with the record |
+| `make eco-layout-checks` | every project check of E4: the spares used, both base checks' bad cases, the floorplan and scan check with its bad cases, the mask change lists and their self-test, the proof against the patched RTL, the clock leaves, clock report, cell figures, scan shift, power, views, path reports at the points of both ECOs, and the bench runs on the patched RTL, on release 1.3's and 1.4's RTL and on E4's netlist |
 
 `build/` may be a link to a cache folder. Each stage reruns when the content
 of its inputs changes.
@@ -283,9 +319,9 @@ installs.
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC by mode, and the speed grades' period and budgets |
 | `flow/` | flow configuration and the floorplan, spare cell, power grid, scan, clock tree, routing and ECO scripts |
-| `eco/` | the way disable ECO: the RTL and bench patches, the stage and its reports, release 1.3's digests, the spares used, and the ECO configurations' design files |
+| `eco/` | the way disable and core reset ECOs: the RTL and bench patches, the stage and its reports, release 1.3's and 1.4's digests, the spares used, and the ECO configurations' design files |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations of both grades for F7 (their design files are `design.json` and `design_900.json`) and for E2, locked limits, power budgets and open items |
+| `signoff/` | sign-off configurations of both grades for F7 (their design files are `design.json` and `design_900.json`) and for E4, locked limits, power budgets and open items |
 | `doc/` | specification, interface, integration notes, design review, testbench |
 | `runs/` | table of runs, run records, layout pictures, recorded sign-off figures |
 | `tests/` | the project's own test inputs and bad cases |
