@@ -890,9 +890,8 @@ What changes at the ports
   ``ovr_ready``, so with a reset of the minimum 4 cycles no update, entry or
   probe is transferred at the fourth edge. The chip's reset sequence does not
   change.
-* In ``mbist`` entry, the ready outputs, ``fq_valid`` and ``pf_valid`` go low
-  at the fourth ``clk`` edge after ``mbist_mode`` rises, as before, and a
-  probe transferred at that edge is now counted in PROBE_COUNT.
+* In ``mbist`` entry, the outputs stop at the edge that the interface gives
+  ("Modes"), and a probe transferred at that edge is counted in PROBE_COUNT.
 
 Nothing else changes at the ports, in the register map or in the timing
 views' port budgets. The interface document gives both edges ("Reset values

@@ -1619,9 +1619,8 @@ every register that clears while the units are not running (``upd_ready``
 and the update queue, the east output registers, the probe register and the
 other units' state) clears at the same edge as ``redir_ready`` and
 ``ovr_ready``: the third ``clk`` edge at which ``rst_n`` is low. In ``mbist``
-entry the register alone falls, and the ready outputs, ``fq_valid`` and
-``pf_valid`` go low at the fourth edge after ``mbist_mode`` rises. The probe
-count's event register takes every transfer on ``pf_*``, the one at the edge
+entry the register alone falls, and the outputs stop at the edge that the
+interface gives ("Modes"). The probe count's event register takes every transfer on ``pf_*``, the one at the edge
 at which ``mbist`` entry withdraws the offer included, so PROBE_COUNT counts
 every probe transferred (interface, "Reset values of the outputs", "Modes"
 and "Register map").
