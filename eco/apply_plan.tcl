@@ -86,8 +86,11 @@ foreach net $eco_new_nets {
   odb::dbNet_create $block $net
 }
 
-# connections, with every net whose pins change
+# connections, with every net whose pins change; the pins that each net
+# gains and the boxes of those that it loses are kept for the trimming below
 set touched {}
+set gained {}
+set lost {}
 foreach connection $eco_connections {
   lassign $connection name pin net_name
   set iterm [[$block findInst $name] findITerm $pin]
@@ -96,10 +99,13 @@ foreach connection $eco_connections {
   if {$old ne "NULL"} {
     if {[$old getName] eq $net_name} continue
     dict set touched [$old getName] 1
+    set box [$iterm getBBox]
+    dict lappend lost [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     $iterm disconnect
   }
   $iterm connect $net
   dict set touched $net_name 1
+  dict set gained $net_name 1
 }
 
 # a net left with no pin goes; one left with a driver alone keeps it, since
@@ -137,14 +143,272 @@ if {[dict size $before]} {
   eco_error "[dict size $before] cells were removed"
 }
 
+# A plan may keep the routes of the nets that only lose pins (eco_trim_routes):
+# such a net keeps its wire, less each branch that served a lost pin alone, so
+# that no wire of it moves beside the nets around it. A wire is read as items,
+# one for each path of the database: a segment {x1 y1 x2 y2}, a via {x y name
+# top layer} or a patch {x y dx1 dy1 dx2 dy2}, each with its layer.
+proc wire_items {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  set layer ""
+  set last ""
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      if {$last ne ""} {
+        lappend items [list $layer seg [concat $last $point]]
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set top [[$via getTopLayer] getName]
+      lappend items [list $layer via [concat $last [$via getName] $top]]
+      set layer $top
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend items [list $layer rect [concat $last [$decoder getRect]]]
+    } else {
+      return -code error "wire element $op is not read"
+    }
+  }
+  return $items
+}
+
+proc write_wire_items {net items} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach item $items {
+    lassign $item layer kind data
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    switch $kind {
+      seg {
+        lassign $data x1 y1 x2 y2
+        $encoder addPoint $x1 $y1
+        $encoder addPoint $x2 $y2
+      }
+      via {
+        lassign $data x y name
+        $encoder addPoint $x $y
+        $encoder addTechVia [$tech findVia $name]
+      }
+      rect {
+        lassign $data x y dx1 dy1 dx2 dy2
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+      }
+    }
+  }
+  $encoder end
+}
+
+# the ends of an item, as layer, x and y; a patch has none
+proc item_nodes {item} {
+  lassign $item layer kind data
+  switch $kind {
+    seg {
+      lassign $data x1 y1 x2 y2
+      return [list [list $layer $x1 $y1] [list $layer $x2 $y2]]
+    }
+    via {
+      lassign $data x y name top
+      return [list [list $layer $x $y] [list $top $x $y]]
+    }
+  }
+  return {}
+}
+
+# an item touches a node at one of its ends, or a segment along its length
+proc item_touches {item node} {
+  lassign $node layer x y
+  lassign $item item_layer kind data
+  if {$kind eq "seg"} {
+    if {$item_layer ne $layer} {
+      return 0
+    }
+    lassign $data x1 y1 x2 y2
+    return [expr {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)}]
+  }
+  return [expr {[lsearch -exact [item_nodes $item] $node] >= 0}]
+}
+
+proc node_in_boxes {node boxes} {
+  lassign $node layer x y
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the pins that the items reach: a node or a segment on the first two layers
+# within the pin's box
+proc pins_reached {items pins} {
+  set tech [ord::get_db_tech]
+  set layers [list [[$tech findRoutingLayer 1] getName] [[$tech findRoutingLayer 2] getName]]
+  set reached {}
+  for {set p 0} {$p < [llength $pins]} {incr p} {
+    lassign [lindex $pins $p] bx1 by1 bx2 by2
+    foreach item $items {
+      lassign $item layer kind data
+      if {$kind eq "rect"} continue
+      set hit 0
+      foreach node [item_nodes $item] {
+        if {[lsearch -exact $layers [lindex $node 0]] >= 0 && [node_in_boxes $node [list [lindex $pins $p]]]} {
+          set hit 1
+        }
+      }
+      if {$kind eq "seg" && [lsearch -exact $layers $layer] >= 0} {
+        lassign $data x1 y1 x2 y2
+        if {max($x1, $x2) >= $bx1 && min($x1, $x2) <= $bx2 && max($y1, $y2) >= $by1 && min($y1, $y2) <= $by2} {
+          set hit 1
+        }
+      }
+      if {$hit} {
+        lappend reached $p
+        break
+      }
+    }
+  }
+  return $reached
+}
+
+# Once the lost pins are off the net, every item with an end that nothing else
+# touches and that lies on no pin of the net goes, until none is left: so the
+# branches to the lost pins go up to their junctions. A patch goes with the
+# ends that it lies on.
+proc trim_wire {net} {
+  set items [wire_items [$net getWire]]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set tech [ord::get_db_tech]
+  set pin_layers [list [[$tech findRoutingLayer 1] getName] [[$tech findRoutingLayer 2] getName]]
+  set live {}
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    if {[lindex $items $i 1] ne "rect"} {
+      dict set live $i 1
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach i [dict keys $live] {
+      foreach node [item_nodes [lindex $items $i]] {
+        if {[lsearch -exact $pin_layers [lindex $node 0]] >= 0 && [node_in_boxes $node $pins]} continue
+        set touched_by 0
+        foreach j [dict keys $live] {
+          if {$j != $i && [item_touches [lindex $items $j] $node]} {
+            set touched_by 1
+            break
+          }
+        }
+        if {!$touched_by} {
+          dict unset live $i
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  set removed [expr {[llength $items] - [dict size $live]}]
+  set kept {}
+  set kept_nodes {}
+  foreach i [dict keys $live] {
+    lappend kept [lindex $items $i]
+    lappend kept_nodes {*}[item_nodes [lindex $items $i]]
+  }
+  set patches 0
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    set item [lindex $items $i]
+    if {[lindex $item 1] ne "rect"} continue
+    incr removed -1
+    lassign [lindex $item 2] x y
+    if {[lsearch -exact $kept_nodes [list [lindex $item 0] $x $y]] >= 0} {
+      lappend kept $item
+    } else {
+      incr patches
+    }
+  }
+  if {!$removed} {
+    return -code error "no wire of [$net getName] ends at the pins that it loses"
+  }
+  # the wire that stays joins every pin that stays, as one piece
+  set groups {}
+  foreach item $kept {
+    if {[lindex $item 1] eq "rect"} continue
+    set members [list $item]
+    set rest {}
+    foreach group $groups {
+      set joined 0
+      foreach member $group {
+        foreach node [concat [item_nodes $item] [item_nodes $member]] {
+          if {[item_touches $item $node] && [item_touches $member $node]} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} break
+      }
+      if {$joined} {
+        lappend members {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list $members]]
+  }
+  if {[llength $groups] != 1} {
+    return -code error "the trimmed wire of [$net getName] falls into [llength $groups] pieces"
+  }
+  set before [pins_reached $items $pins]
+  set after [pins_reached $kept $pins]
+  if {$after ne $before} {
+    return -code error "the trimmed wire of [$net getName] reaches [llength $after] of its pins, the wire before [llength $before]"
+  }
+  write_wire_items $net $kept
+  return [list $removed $patches]
+}
+
+set trimmed {}
+if {[info exists eco_trim_routes] && $eco_trim_routes} {
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[dict exists $gained $name] || ![dict exists $lost $name] || [$net getWire] eq "NULL"
+        || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
+    if {[catch {trim_wire $net} counts]} {
+      eco_error $counts
+    }
+    lassign $counts wires patches
+    puts "eco: $name keeps its route less $wires wires and vias and $patches patches"
+    dict set trimmed $name 1
+  }
+}
+
 # routing of the touched nets
 foreach name [dict keys $touched] {
+  if {[dict exists $trimmed $name]} continue
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [expr {[dict size $touched] - [dict size $trimmed]}] nets routed again, [dict size $trimmed] trimmed"
 set touched_file [open $::env(ECO_TOUCHED) w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file

@@ -127,7 +127,7 @@ def main():
     # a scan input fed from the tree would see the gate, and the core reset
     # takes shifted data in shift mode, so it moves to the chain's ungated net
     # of the same polarity nearest to it, behind the register's own output
-    ungated = chain[1:-1]
+    ungated = chain[:-1]
     scan_moves = []
     for net, polarity in buffered_nets(design, running_out, chain[-1][1]):
         for cell, pin in design.loads.get(net, []):
@@ -239,6 +239,10 @@ def main():
         stream.write("# written by scripts/eco_plan_reset.py: the core reset ECO on E2\n")
         stream.write(f"set eco_new_nets {{\n  {RESET_NET}\n  {GATE_NET}\n}}\n")
         stream.write(f"set eco_spares {{\n  {gate}\n  {inverter}\n}}\n")
+        # the nets that only lose pins keep their routes of E2, less the branches
+        # to those pins, so that the running tree's nets keep their tracks beside
+        # the way disable's hit mask nets
+        stream.write("set eco_trim_routes 1\n")
         stream.write("set eco_connections {\n")
         for cell, pin, value in connections:
             stream.write(f"  {{{{{cell}}} {pin} {{{value}}}}}\n")
