@@ -45,7 +45,7 @@ eco-power-ratios-grades: eco-views
 	  POWER_WORK=$(ECO_WORK)/power power-ratios-grades
 
 # every project check of the ECO's layout and patched sources
-eco-layout-checks: eco-spares-list eco-base-selftest eco-reset-base-selftest check-floorplan-eco check-floorplan-eco-selftest mask-changes \
+eco-layout-checks: eco-setup-margin eco-setup-margin-selftest eco-spares-list eco-base-selftest eco-reset-base-selftest check-floorplan-eco check-floorplan-eco-selftest mask-changes \
   mask-changes-selftest eco-equivalence eco-equivalence-selftest eco-clock-leaves eco-clock-report eco-cell-figures eco-scan-shift \
   eco-power-ratios-grades eco-views-check eco-points-final eco-xcheck eco-bench-clock-gating eco-bench-gate-mutants \
   eco-bench-release13 eco-bench-release14 eco-bench eco-bench-netlist

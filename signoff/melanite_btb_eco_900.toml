@@ -68,6 +68,13 @@ start = "build/route/final.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO: every cell of F7 keeps its master, place and orientation, and the ports, pins and outline stay"
 
+# release 1.4's 900 MHz setup target, +20 ps at SS, is missed and listed with layout E2's
+# figure from release 1.4's sign-off (SO28: 0.008971 ns in func and mbist); an ECO on E2
+# keeps at least that figure
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.008971
+
 # no cell added, removed, resized or moved: only spares are wired, by metal
 [[goal]]
 figure = "cells_added"
