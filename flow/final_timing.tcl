@@ -18,7 +18,7 @@ proc worst_slack {delay} {
   if {![llength $paths]} {
     return ""
   }
-  return [format %.2f [get_property [lindex $paths 0] slack]]
+  return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
 set setup [worst_slack max]

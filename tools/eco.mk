@@ -199,6 +199,31 @@ $(ECO_POINTS_FINAL): $(ECO_WORK)/points.tcl $(ECO_RESET_WORK)/points.tcl eco/poi
 
 eco-points-final: $(ECO_POINTS_FINAL)
 
+# setup timing at 900 MHz, slow corner, func and mbist, of E2 and E4, each on
+# the extraction of its final timing, for the setup margin check.
+# eco_setup_timing(results folder, SPEF, table, work folder)
+ECO_E2_SETUP := $(ECO_WORK)/setup_e2.rpt
+ECO_SETUP := $(ECO_WORK)/setup_e4.rpt
+eco_e2_route_make = $(MAKE) --no-print-directory ROUTE_WORK=$(ECO_E2_ROUTE) \
+  -o $(ECO_E2_RESULTS)/6_1_fill.odb -o $(ECO_E2_RESULTS)/6_final.odb -o $(ECO_E2_ROUTE)/final.gds \
+  -o $(ECO_E2_ROUTE)/final.def -o $(ECO_E2_ROUTE)/final.v $(1)
+eco_setup_timing = mkdir -p $(4); rm -f $(3).new; \
+  printf '%-6s %-6s %-6s %12s  %s\n' grade mode corner "setup ps" path > $(3).new; \
+  for mode in func mbist; do \
+    SPEED_GRADE=900 $(ECO_ROUTE_MAKE) WORK_HOME=$(CURDIR)/$(4) run RUN_SCRIPT=$(CURDIR)/eco/setup_timing.tcl \
+      RUN_LOG_NAME_STEM=setup_timing_900_$$mode PLATFORM_TCL=$(CURDIR)/tools/views_timer.tcl CORNERS=slow \
+      SETUP_DB=$(CURDIR)/$(1)/6_final.odb SETUP_SPEF=$(CURDIR)/$(2) SETUP_SDC=$(CURDIR)/constraints/$$mode.sdc \
+      SETUP_MODE=$$mode SETUP_REPORT=$(CURDIR)/$(3).new > $(4)/setup_$$mode.log \
+      || { tail -20 $(4)/setup_$$mode.log; exit 1; }; \
+  done; mv $(3).new $(3); cat $(3)
+
+.PHONY: eco-setup-timing
+eco-setup-timing: eco-gds
+	$(call eco_e2_route_make,$(ECO_E2_RESULTS)/6_final_rcx.spef)
+	$(call eco_route_make,$(ECO_ROUTE_RESULTS)/6_final_rcx.spef)
+	$(call eco_setup_timing,$(ECO_E2_RESULTS),$(ECO_E2_RESULTS)/6_final_rcx.spef,$(ECO_E2_SETUP),$(ECO_WORK)/setup_e2)
+	$(call eco_setup_timing,$(ECO_ROUTE_RESULTS),$(ECO_ROUTE_RESULTS)/6_final_rcx.spef,$(ECO_SETUP),$(ECO_WORK)/setup_e4)
+
 .PHONY: eco-clock-leaves eco-clock-report eco-views eco-views-check
 
 # the new flops' clock leaves, at both grades and corners in func and shift
