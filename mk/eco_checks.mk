@@ -89,35 +89,27 @@ check-floorplan-eco-selftest: eco-gds
 	done
 
 # Setup at 900 MHz, where release 1.4's target is missed: E4 keeps at least E2's
-# slack. Both layouts' final timing comes from the same timer on the same
-# extraction; E2's is read from its routed DEF, which make rebuilds on the way to E4.
-ECO_E2_TIMING := $(ECO_E2_ROUTE)/reports/asap7/melanite_btb/base/6_timing_modes.rpt
-ECO_TIMING := $(ECO_ROUTE_REPORTS)/6_timing_modes.rpt
+# slack at the slow corner in func and mbist, both read by the same timer on the
+# extraction of the final timing (make eco-setup-timing).
 ECO_SETUP_MARGIN = python3 scripts/setup_margin.py --grade 900 --modes func mbist --names E2 E4
 ECO_SETUP_SELFTEST := build/eco/setup_selftest
-eco_e2_route_make = $(MAKE) --no-print-directory ROUTE_WORK=$(ECO_E2_ROUTE) \
-  -o $(ECO_E2_RESULTS)/6_1_fill.odb -o $(ECO_E2_RESULTS)/6_final.odb -o $(ECO_E2_ROUTE)/final.gds \
-  -o $(ECO_E2_ROUTE)/final.def -o $(ECO_E2_ROUTE)/final.v $(1)
 
-.PHONY: eco-e2-final-timing eco-setup-margin eco-setup-margin-selftest
+.PHONY: eco-setup-margin eco-setup-margin-selftest
 
-eco-e2-final-timing: eco-gds
-	$(call eco_e2_route_make,final-timing)
+eco-setup-margin: eco-setup-timing
+	$(ECO_SETUP_MARGIN) --base $(ECO_E2_SETUP) --layout $(ECO_SETUP)
 
-eco-setup-margin: eco-final-timing eco-e2-final-timing
-	$(ECO_SETUP_MARGIN) --base $(ECO_E2_TIMING) --layout $(ECO_TIMING)
-
-# E4's table with its 900 MHz func row 0.01 ps under E2's slack must fail, and one
-# with a line cut short must not read.
-eco-setup-margin-selftest: eco-final-timing eco-e2-final-timing
+# E4's table with its func row 0.001 ps under E2's slack must fail, and one with a
+# line cut short must not read.
+eco-setup-margin-selftest: eco-setup-timing
 	mkdir -p $(ECO_SETUP_SELFTEST)
-	base=$$(awk '$$1 == 900 && $$2 == "func" && $$3 == "slow" { print $$4 }' $(ECO_E2_TIMING)); \
-	  test -n "$$base" || { echo "no 900 MHz func row in $(ECO_E2_TIMING)"; exit 1; }; \
-	  awk -v base=$$base '$$1 == 900 && $$2 == "func" && $$3 == "slow" { $$4 = sprintf("%.2f", base - 0.01) } \
-	    { print }' $(ECO_TIMING) > $(ECO_SETUP_SELFTEST)/lower.rpt
-	awk 'NR == 3 { $$5 = "" } { print }' $(ECO_TIMING) > $(ECO_SETUP_SELFTEST)/cut.rpt
-	$(ECO_SETUP_MARGIN) --base $(ECO_E2_TIMING) --layout $(ECO_SETUP_SELFTEST)/lower.rpt; status=$$?; \
+	base=$$(awk '$$1 == 900 && $$2 == "func" && $$3 == "slow" { print $$4 }' $(ECO_E2_SETUP)); \
+	  test -n "$$base" || { echo "no 900 MHz func row in $(ECO_E2_SETUP)"; exit 1; }; \
+	  awk -v base=$$base '$$1 == 900 && $$2 == "func" && $$3 == "slow" { $$4 = sprintf("%.3f", base - 0.001) } \
+	    { print }' $(ECO_SETUP) > $(ECO_SETUP_SELFTEST)/lower.rpt
+	awk 'NR == 2 { $$7 = "" } { print }' $(ECO_SETUP) > $(ECO_SETUP_SELFTEST)/cut.rpt
+	$(ECO_SETUP_MARGIN) --base $(ECO_E2_SETUP) --layout $(ECO_SETUP_SELFTEST)/lower.rpt; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "setup_margin gave $$status on a slack under E2's, not 1"; exit 1; fi
-	$(ECO_SETUP_MARGIN) --base $(ECO_E2_TIMING) --layout $(ECO_SETUP_SELFTEST)/cut.rpt; status=$$?; \
+	$(ECO_SETUP_MARGIN) --base $(ECO_E2_SETUP) --layout $(ECO_SETUP_SELFTEST)/cut.rpt; status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "setup_margin gave $$status on a line cut short, not 2"; exit 1; fi
 	@echo "setup_margin fails a slack under E2's and stops on a table that does not read, as it must"
