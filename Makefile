@@ -58,12 +58,13 @@ signoff-early: placed
 layout-checks: clock-report clock-report-selftest cell-figures cell-figures-selftest scan-shift scan-shift-selftest \
   power-ratios-grades power-ratios-selftest power-budget-selftest views-check views-check-selftest
 
-# signoff_pair(first, second, options): two sign-off runs side by side, each with its
-# own log, printed when both have ended; fails if either fails
+# signoff_pair(first, second, options, suffix): two sign-off runs side by side, each with its
+# own output folder and log named by its configuration and the suffix, printed when both
+# have ended; fails if either fails
 define signoff_pair
 	status=0; mkdir -p build/signoff; pids=""; \
 	for config in $(1) $(2); do name=$$(basename $$config .toml); \
-	  signoff run $$config $(3) -j $(SIGNOFF_JOBS) --out build/signoff/$$name$(4) > build/signoff/$$name$(4).log 2>&1 & \
+	  signoff run $$config $(3) -j $(SIGNOFF_JOBS) --out build/signoff/$${name}$(4) > build/signoff/$${name}$(4).log 2>&1 & \
 	  pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(1) $(2); do cat build/signoff/$$(basename $$config .toml)$(4).log; done; \
