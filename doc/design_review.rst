@@ -874,20 +874,24 @@ record E4). Their results name layout E4 and its sign-off runs SO44 and SO45.
        chain's last inverter, and takes the reset's complement from the
        synchronizer's own output through a spare inverter beside it.
      - setup at SS in both ECO configurations
-     - +59.9 ps on the running state's worst path at 900 MHz (flow); the
-       block's worst path stays the lookup loop's, +8.9 ps, SO45
+     - +55.0 ps on the running state's worst path at 900 MHz (flow); the
+       block's worst path stays the lookup loop's, +9.0 ps, E2's figure, SO50
    * - 29
      - The equivalence tool gives no answer for the running state's gate
        against the RTL: it finds no relation between the registers, in
        every form of the gate tried, while it proves the probe count's
        change and release 1.4's E2 in under a minute.
      - medium
-     - None within this ECO. The sign-off command's ``equiv`` and ``rtl``
-       checks prove E4 against synthesis and the RTL; a random simulation
-       of the gate against the RTL change found no difference at the ports.
-     - ``make eco-equivalence``; the sign-off command's ``equiv`` and ``rtl``
-     - no answer (runs Q1, Q2, Q5 to Q9); ``equiv`` and ``rtl`` pass, SO44,
-       SO45
+     - None found: a larger budget, the register's name, the tool's reset
+       mode and a proof against the patched RTL's synthesis give no answer
+       either. The sign-off command's ``equiv`` and ``rtl`` checks prove E4
+       against synthesis and the RTL; a random simulation of the gate against
+       the RTL change found no difference at the ports. The project's proofs
+       stand in ``signoff/pending``, and release 1.4.1 is not signed off.
+     - ``make eco-equivalence``, ``make eco-views-check``; the sign-off
+       command's ``equiv`` and ``rtl``
+     - no answer (runs Q1, Q2, Q5 to Q14); ``equiv`` and ``rtl`` pass, SO49,
+       SO50
    * - 30
      - In ``mbist`` entry the macros take the BIST controller's inputs at the
        second edge after ``mbist_mode`` rises, one edge before the units

@@ -924,6 +924,13 @@ F6, at 55.2% of full load with held idle inputs (PW31) and 56.0% with random
 ones (PW32). The project's own check measures it, and the sign-off command
 does not judge it. In addition:
 
+* Release 1.4.1, layout E4, is not signed off. It passes the sign-off command
+  at both grades (SO49, SO50, and the release runs SO51, SO52), but the
+  project's own equivalence proof of E4 against the patched RTL, and the
+  proof in E4's views check, give no answer (ECO record of release 1.4.1),
+  so ``make signoff`` does not pass. Setup at 900 MHz is +9.0 ps, E2's
+  figure, under release 1.4's +20 ps target.
+
 * Timing and power through the macros rest on their typical-only Liberty and
   on estimated macro power, in all views and figures.
 * The DRC deck ran on the sign-off command's sample of 36 of the die's 160

@@ -29,7 +29,12 @@ acts at the same edge as ``redir_ready``, and counts every transfer on
 
 ``make eco-gds`` builds E2 from F7 (``build/eco/route_e2``), then runs the plan
 (``scripts/eco_plan_reset.py``) and the stage (``eco/apply_plan.tcl``, the
-script of E2's stage) on E2; the stage takes 6 seconds.
+script of E2's stage) on E2; the stage takes 6 seconds. E4 as ``make`` builds
+it from commit 941f3ad has the routed DEF ``95f22118…`` and the netlist
+``7f2657a5…`` (SHA-256); E2 is rebuilt on the way with its digests of
+``eco/base_e2.sha256``. The first layout of E4, from commit 1c7be26 (DEF
+``af5ab498…``, netlist ``db77e994…``), kept 64 fs less setup slack than E2 at
+900 MHz and is replaced (`Trials`_).
 
 The change
 ==========
@@ -56,14 +61,21 @@ at and confirms it by simulating its cone on random patterns.
 * The tree also fed one scan input, ``u_update.sweep_set[7]$_DFFE_PP_/SI``,
   from ``net261``. Through the gate the chain would see the core reset, whose
   synchronizer takes shifted data in shift mode, so that scan input moves to
-  ``net2326``, the chain's ungated net of the same polarity behind the
-  register's buffer, 5 um away (37.6 ps of hold at the fast corner).
+  the nearest ungated net of the same polarity: ``_04950_``, the register's
+  own output, 7 um away (27.4 ps of hold at the fast corner). The chain's
+  order is E2's, since ``net261`` carried the same register's output.
 * After the routing, one scan connection of E2,
   ``u_ring_node.event_count[135]$_DFFE_PP_/SI``, had 14.9 ps of hold at the
   fast corner, under the stage's 15 ps; a pair of NAND2 of a spread group
   (``spare_core_nand2_14``, ``spare_core_nand2_15``) delays it to 94.9 ps.
 
-Ten nets were routed again in the stage and four more in its hold round.
+The nets that only lose pins, ``net260``, ``net261`` and the queue
+control's tie net, keep E2's routes less the branches to the pins that they
+lose (1, 4 and 9 wires and vias); the stage stops unless the wire that stays
+is one piece and reaches every pin that the wire before reached. Seven nets
+were routed again in the stage and four in its hold round; 14 nets differ
+from E2 in all, and none lies within 1.5 um of a net of the worst path at
+900 MHz.
 The spares used by both ECOs, 185 in all, are listed in
 ``eco/spares_used.tsv``.
 
@@ -82,29 +94,32 @@ eco-points-final``, ``build/eco/points_eco.rpt``), setup at the slow corner:
      - 800 MHz (ps)
      - Endpoint
    * - Gate output (running state's paths)
-     - +59.9
-     - +198.9
+     - +55.0
+     - +194.0
      - ``u_lookup_gate.u_icg/ENA``
    * - Complement of the core reset
-     - +87.3
-     - +226.3
+     - +88.3
+     - +227.3
      - ``u_lookup_gate.u_icg/ENA``
    * - Probe count term
-     - +776.7
-     - +915.7
+     - +775.8
+     - +914.8
      - ``u_prefetch.count_probe``
 
-Hold through the points at the fast corner is at least +78.9 ps. The running
-state's worst path had +110.5 ps at 900 MHz on E2; it ends at the root clock
-gate of the lookup unit, whose enable is checked at a clock 22.6 ps from the
-clock port.
+Hold through the points at the fast corner is at least +78.7 ps. The running
+state's worst path had +110.5 ps at 900 MHz on E2 and +59.9 ps on the first
+E4; it ends at the root clock gate of the lookup unit, whose enable is
+checked at a clock 22.6 ps from the clock port. On E4 the register's own
+output also drives the moved scan input, 7 um of wire and a pin more, which
+costs that path 4.9 ps.
 
 Trials
 ======
 
-Five earlier plans of this stage were built and timed in the flow, and the
-last of them signed off; the path reports and the project's checks gave the
-cause of each miss, and each next plan answered it.
+Earlier plans of this stage were built and timed in the flow, and some of
+them in sign-off; the path reports, the project's checks and the routes that
+changed against E2 gave the cause of each miss, and each next plan answered
+it.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +161,33 @@ cause of each miss, and each next plan answered it.
        simulation passed 8 of 9 chains and the floorplan and scan check
        traced chain 1 to 520 flops: a scan input fed from the tree saw the
        gate
+   * - first E4 (commit 1c7be26)
+     - E4e with that scan input on ``net2326``, every touched net routed
+       again whole
+     - +8.4 ps (the lookup loop's path; sign-off +8.907 ps, SO45, against
+       E2's +8.971 ps)
+     - signed off (SO44 to SO47), but 64 fs under E2 at 900 MHz: ``net261``,
+       routed again whole after losing its scan input, ran on the M4 track
+       96 nm beside the hit mask net ``way_read_1``, and the scan input's new
+       branch rerouted all of ``net2326`` (45 um) and five nets along it, two
+       of them 192 and 384 nm from the macro address net ``net7940``
+   * - E4f
+     - the nets that only lose pins keep E2's routes less the branches to the
+       lost pins; scan input on ``net2326``
+     - sign-off +8.970 ps (TM2)
+     - ``way_read_1``'s load back to E2's 7.3567 fF; ``net2326`` and its
+       neighbours beside ``net7940`` and the capture clock as before
+   * - E4g
+     - E4f with the wires of ``net2326`` and ``_07855_``, which gain pins,
+       kept for the router
+     - the same routes as E4f (flow)
+     - the router routes a net that gains pins again whole; not adopted
    * - E4
-     - E4e with that scan input on the ungated net
-     - +8.4 ps (the lookup loop's path); the running state's worst path
-       +59.9 ps
-     - met
+     - E4f with the scan input on the register's own output ``_04950_``
+     - +8.479 ps, E2 +8.478 ps (``make eco-setup-margin``); sign-off
+       +8.971 ps (TM3, SO50)
+     - met: 14 nets differ from E2, none within 1.5 um of the worst path's
+       nets
 
 Equivalence
 ===========
@@ -199,11 +236,37 @@ gives no answer on this change:
        patched RTL
      - no answer (exit 2) at 1,249 s
    * - Q9
-     - ``make eco-equivalence`` on E4 in SO48
+     - ``make eco-equivalence`` on the first E4 in SO48
      - no answer (exit 2) at 1,252 s
+   * - Q10
+     - Q9's job on the first E4 with 8 threads and a budget of 7,200 s
+     - no answer (exit 2) at 1,569 s, within the budget: no relation between
+       the registers; golden registers of the way disable without a partner
+   * - Q11
+     - Q9's job against the patched RTL with the running state register
+       named ``running``, as in the netlist, and the gated state under
+       another name
+     - no answer (exit 2) at 2,060 s: every register paired by name, 7,538
+       points differ under that pairing (the LRU macro's clock among them)
+   * - Q12
+     - Q9's job in the tool's ``reset`` mode (both designs compared after the
+       reset)
+     - no answer (exit 2) at 2,262 s: the running state register without a
+       partner, as in Q9
+   * - Q13
+     - the first E4 against the synthesized netlist of the patched RTL,
+       netlist against netlist
+     - no answer (exit 2) at 528 s: 217 points differ under the pairing, the
+       way disable's hit masks and macro addresses
+   * - Q14
+     - ``make eco-equivalence`` on E4 in SO53
+     - no answer (exit 2) at 1,245 s; the bad case of
+       ``make eco-equivalence-selftest`` found different in 45 s
 
 So the tool proves the probe count's change and not the running state's
-gate, whatever the gate's form. In C1, a simulation outside the repository
+gate, whatever the gate's form, the job's mode, its budget or the names. Q10
+to Q13 ran on the first E4, whose logic is E4's (the two netlists differ in
+one scan input's source, which the proof holds at ``scan_en`` = 0). In C1, a simulation outside the repository
 drove E2's netlist with E4a's NOR2 and release 1.4's RTL with the running
 state change from the same random inputs (Verilator, 200,000 cycles each from
 three seeds, with core resets of 1 to 6 cycles about every 600 cycles, random
@@ -228,11 +291,15 @@ Before and after
    * - Setup at SS, 800 MHz, flow's timing
      - +147.2 ps
      - +144.3 ps
-     - +146.0 ps
-   * - Setup at SS, 900 MHz, flow's timing
+     - +144.5 ps
+   * - Setup at SS, 900 MHz, flow's timing (``make eco-setup-margin``)
      - +63.2 ps
-     - +8.5 ps
-     - +8.4 ps
+     - +8.478 ps
+     - +8.479 ps
+   * - Setup at SS, 800 and 900 MHz, sign-off
+     - +146.8, +63.3 ps (SO21, SO22)
+     - +142.7, +9.0 ps (0.008971 ns, SO28)
+     - +142.4, +9.0 ps (0.008971 ns, SO49, SO50)
    * - Hold at FF, every mode, flow's timing
      - +14.2 ps
      - +13.8 ps
@@ -248,39 +315,74 @@ Before and after
    * - GDS layers that differ from E2
      -
      -
-     - 12, metal and via only; 7.5 um2 on M6 the largest
+     - 12, metal and via only; 5.6 um2 on M6 the largest
+
+Setup margin
+============
+
+``make eco-setup-margin`` reads E2's and E4's worst setup path at 900 MHz,
+slow corner, in ``func`` and ``mbist``, each on its layout's final
+extraction with the flow's timer, to 0.001 ps (``make eco-setup-timing``,
+``build/eco/setup_e2.rpt`` and ``setup_e4.rpt``), and fails when E4's slack
+is under E2's. In B1, the first E4 was rebuilt in the working build from
+commit 7409bf3's plan script and stage script (routed DEF ``af5ab498…``, as
+in SO44): the check failed on it, +8.413 ps against E2's +8.478 ps. On E4 it
+passes with +8.479 ps, and its self-test fails a table 0.001 ps under E2 and
+stops on a line cut short. The sign-off configuration at 900 MHz holds
+sign-off's own figure to at least E2's 0.008971 ns from release 1.4's
+sign-off (SO28) as a goal; E4 meets it with 0.008971 ns (SO50).
+
+Sign-off's timing alone (``signoff run signoff/melanite_btb_eco_900.toml
+--only timing``) read each layout at 900 MHz: TM1 on E2 (``-D
+route=build/eco/route_e2``), 0.008971 ns; TM2 on trial E4f, 0.008970 ns; TM3
+on E4, 0.008971 ns.
+
+At 800 MHz sign-off reads +142.4 ps on E4 (SO49), against +142.7 ps on E2
+and the first E4. The worst path there is from ``redir_valid`` to the queue
+unit's root clock gate, whose cells and loads are E2's; its input budget
+counts from the register whose clock arrival lies nearest the mean of all
+registers', which on E4 is ``u_full_target.entry_type[34]`` (SO49, and TM2
+on trial E4f), 0.5 ps later than E2's ``u_full_target.entry_target[837]``
+(TM1). TQ1, a report of that path on E2 and E4 with the flow's timer on
+their final extractions, run by hand outside ``make``, gave +144.28 ps on E2
+and +144.45 ps on E4, and +146.02 ps on the first E4 (B1), whose reference
+register lay 1.6 ps earlier.
 
 Checks
 ======
 
-* The bench on E4e's routed netlist (``make eco-bench-netlist``, Verilator):
-  the five way disable runs, ``reset_edge`` and ``mbist_probe`` pass; SO48
-  repeats it on E4.
+* The bench on E4's routed netlist (``make eco-bench-netlist``, Verilator):
+  the five way disable runs, ``reset_edge`` and ``mbist_probe`` pass.
 * The core reset ECO's plan stops on E2's DEF with one spare moved by a site
-  (``make eco-reset-base-selftest``).
+  (``make eco-reset-base-selftest``), as the way disable's does on F7's.
 * On E4 in the working build: the mask change lists against F7 and E2 (12
   metal and via layers each, no base layer) and their self-test, the
   floorplan and scan check and its bad cases, the scan shift simulation (9 of
-  9 chains, and the swapped netlist fails with 7), and the spares list (185).
-* Power at both grades with held and random idle inputs, mask at 0 (PW43 to
-  PW46): idle 8.71% and 10.12%, half load 56.10% and 56.80% at 800 MHz;
-  8.52% and 9.94%, 56.00% and 56.71% at 900 MHz. The total standard-cell
-  power at full load, 2.591 mW, was 1 uW over E2's budget; the total is
-  re-based in ``signoff/power_budget_eco.txt``, and every group is within its
-  row.
-* SO44 and SO45: SIGNOFF PASS, 29 passed each; SO46 and SO47 (release): PASS,
-  30 passed each (``runs/signoff_r141.rst``).
+  9 chains, at E2's lengths of 865, 866 and 59, and the swapped netlist fails
+  with 7), the spares list (185), the clock leaves report of the spare flops, the
+  cell figures and their bad cases, and the setup margin check with its
+  self-test; in the same ``make -k`` run the four-state reset check, the
+  clock gating and gate mutant benches, the bench of the patched RTL and its
+  release 1.3 and 1.4 checks, all passed. The two proofs were left to SO53.
+* Power at both grades with held and random idle inputs, mask at 0 (PW47 to
+  PW50): idle 8.71% and 10.12%, half load 56.10% and 56.81% at 800 MHz;
+  8.52% and 9.94%, 56.00% and 56.71% at 900 MHz; the total standard-cell
+  power at full load is 2.590 mW, and every group is within its row of the
+  ECO's budget.
+* SO49 and SO50: SIGNOFF PASS, 29 passed each, figures recorded; SO51 and
+  SO52 (release): PASS, 30 passed each (``runs/signoff_r141.rst``).
 
 Failed or unchecked
 ===================
 
-* The project's equivalence proof gives no answer on E4 (Q9), nor does the
-  proof of E4's views (SO48); the sign-off
-  command's proofs stand for it.
-* Setup at 900 MHz is +8.9 ps in sign-off (SO45), as on E2 (+9.0 ps), under
-  release 1.4's +20 ps target.
+* The project's equivalence proof gives no answer on E4 (Q9 to Q14), nor
+  does the proof of E4's views (SO53); the sign-off command's ``equiv`` and
+  ``rtl`` checks prove E4. Both proofs stand in ``signoff/pending``, and
+  release 1.4.1 is not signed off while they do.
+* Setup at 900 MHz is +9.0 ps in sign-off (0.008971 ns, SO50), E2's figure,
+  under release 1.4's +20 ps target.
 * Slew at SS stays within its limit by 1.8 ps on ``spare_update_sdfh_2/D``
-  (318.2 ps, SO44 and SO45), as on E2; a routing change near that net moved
+  (318.2 ps, SO49 and SO50), as on E2; a routing change near that net moved
   it to 323.5 ps in trial E4a.
 * The sign-off command has no scan check; it passed E4e, whose chain 1 the
   gate had broken.

@@ -624,6 +624,60 @@ propagated clocks. Area is the standard-cell area without taps and fill.
      - n/a
      - 0
      - 4,897
+   * - E2, E4f and E4, TM1 to TM3
+     - sign-off's timing alone at 900 MHz (``--only timing``) on E2, on trial E4f (the nets that only lose pins keep E2's routes, scan input on ``net2326``) and on E4
+     - routed, SIGNOFF PARTIAL, 8 checks passed each
+     - +8.971, +8.970, +8.971 (900)
+     - 0
+     - +13.8, +14.5, +14.5
+     - n/a
+     - not run
+     - 4,897
+   * - E4g
+     - E4f with the wires of the two nets that gain pins kept for the router (flow's timing only)
+     - routed; the router routed both nets again as in E4f
+     - as E4f
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 4,897
+   * - first E4, B1
+     - the first E4 rebuilt in the working build from commit 7409bf3's plan and stage scripts, for the setup margin check
+     - routed, DEF ``af5ab498…`` as in SO44; the check fails (+8.413 against E2's +8.478 ps)
+     - +8.413 (900, flow)
+     - 0
+     - n/a
+     - n/a
+     - not run
+     - 4,897
+   * - E4, SO49 and SO50
+     - the nets that only lose pins keep E2's routes less their branches, and the scan input on the register's own output (commit 941f3ad, DEF ``95f22118…``, netlist ``7f2657a5…``); ``--record`` at both grades
+     - routed, whole sign-off (both PASS, 29 passed each)
+     - +142.4, +9.0
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 4,897
+   * - E4, SO51 and SO52
+     - the same two configurations with ``--release``, after SO49's and SO50's rows were recorded
+     - routed, release runs (both PASS, 30 passed each)
+     - +142.4, +9.0
+     - 0
+     - +14.5
+     - n/a
+     - 0
+     - 4,897
+   * - F7, E2 and E4, SO53
+     - commit 28e3539, ``make signoff`` in a new clone with an empty build folder and an empty HOME
+     - F7, E2 and E4 rebuilt bit for bit; all four configurations SIGNOFF PASS (F7 28, E4 29 passed at each grade); F7's checks pass; E4's checks pass but the two proofs (no answer, ``signoff/pending``); exit 2, 137 minutes
+     - +146.8, +63.3; +142.4, +9.0
+     - 0
+     - +14.2; +14.5
+     - n/a
+     - 0
+     - 4,897
 
 PW1 to PW8 are power-ratio runs (``make power-ratios``) on the routed
 netlists of F1 to F4, with the idle data inputs held or random. Their figures
@@ -682,12 +736,17 @@ failed, 24 minutes 24 seconds. CI9 is ``.ci/run`` on a clean clone of commit
 e6afcaa with an empty HOME and only the search path in its environment,
 beside SO35: 18 passed, 0 failed, 15 minutes 37 seconds.
 For release 1.4.1, ``eco_r141.rst`` records the core reset ECO on E2: layout
-E4, its trials E4a to E4e, the equivalence runs Q1 to Q9, the comparison C1
-and the probe P1; ``signoff_r141.rst`` excerpts of SO38 to SO48. PW43 to PW46
-are ``make eco-power-ratios-grades`` on E4's routed netlist with the mask at
-0, at 800 MHz with held and random idle inputs (idle 8.71% and 10.12%, half
-load 56.10% and 56.80%) and at 900 MHz (8.52% and 9.94%, 56.00% and
-56.71%), against the ECO's power budget. CI10 is ``.ci/run`` on a clean clone
+E4, its trials E4a to E4g and the first E4, the equivalence runs Q1 to Q14,
+the comparison C1, the probe P1, the setup margin check on the first E4 (B1)
+and the path report TQ1; ``signoff_r141.rst`` excerpts of SO38 to SO53 and of
+TM1 to TM3. PW43 to PW46 are ``make eco-power-ratios-grades`` on the first
+E4's routed netlist with the mask at 0, at 800 MHz with held and random idle
+inputs (idle 8.71% and 10.12%, half load 56.10% and 56.80%) and at 900 MHz
+(8.52% and 9.94%, 56.00% and 56.71%), against the ECO's power budget; PW47
+to PW50 are the same on E4 (8.71% and 10.12%, 56.10% and 56.81%; 8.52% and
+9.94%, 56.00% and 56.71%). CI11 is ``.ci/run`` on a clean clone of commit
+6be2187 with an empty HOME and only the search path in its environment,
+beside SO53: 18 passed, 0 failed, 16 minutes 11 seconds. CI10 is ``.ci/run`` on a clean clone
 of commit 1c7be26 with an empty HOME and only the search path in its
 environment, beside the ECO's sign-off work: 18 passed, 0 failed, 16 minutes
 26 seconds.

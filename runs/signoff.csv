@@ -64,11 +64,11 @@ melanite_btb_eco,exceptions,23
 melanite_btb_eco,hold_slack_ns,0.014463
 melanite_btb_eco,max_delays_ns,1.25
 melanite_btb_eco,period_ns,1.25
-melanite_btb_eco,power_mw,80.6523
-melanite_btb_eco,setup_slack_ns,0.142651
+melanite_btb_eco,power_mw,80.6522
+melanite_btb_eco,setup_slack_ns,0.142376
 melanite_btb_eco,synth_cells,20394
 melanite_btb_eco,timed_endpoints,44913
-melanite_btb_eco,wire_length_um,234144
+melanite_btb_eco,wire_length_um,234150
 melanite_btb_eco_900,bench_cycles,7115
 melanite_btb_eco_900,bench_hit_record_share_pct,61
 melanite_btb_eco_900,bench_loop_latency_cycles,1
@@ -99,7 +99,7 @@ melanite_btb_eco_900,hold_slack_ns,0.014463
 melanite_btb_eco_900,max_delays_ns,1.111
 melanite_btb_eco_900,period_ns,1.111
 melanite_btb_eco_900,power_mw,90.5074
-melanite_btb_eco_900,setup_slack_ns,0.008907
+melanite_btb_eco_900,setup_slack_ns,0.008971
 melanite_btb_eco_900,synth_cells,20394
 melanite_btb_eco_900,timed_endpoints,44913
-melanite_btb_eco_900,wire_length_um,234144
+melanite_btb_eco_900,wire_length_um,234150

@@ -36,10 +36,18 @@ ring node lie 80 to 130 um from the hit terms, the lookup and update units
 take the mask from a copy one cycle behind, on spare flops beside them
 (specification, "Release 1.4 ECO: way disable"; ECO record
 `runs/eco_r14.rst`). In E4, as in E2, no cell of F7 is added, removed, moved
-or resized. E4 is signed off at both grades under `melanite_btb_eco` and
-`melanite_btb_eco_900`, with the block's limits of each grade and a frozen
-table that holds ports, base layers, placement, pins, pin order and outline
-to F7's.
+or resized. E4 passes the sign-off command at both grades under
+`melanite_btb_eco` and `melanite_btb_eco_900`, with the block's limits of
+each grade and a frozen table that holds ports, base layers, placement, pins,
+pin order and outline to F7's.
+
+**Release 1.4.1 is not signed off.** The project's own proof of E4 against
+the patched RTL (`make eco-equivalence`) and the proof in E4's views check
+(`make eco-views-check`) give no answer, so no run of `make signoff` can end
+with exit 0; both stand in `signoff/pending` with their figures and cause.
+The sign-off command's `equiv` and `rtl` checks prove E4 (SO49, SO50). Setup
+at 900 MHz stays under release 1.4's +20 ps target at E2's figure, +9.0 ps
+(`signoff/pending`).
 
 ![layout E4: the routes of the nets rewired by both ECOs in yellow, over the macros; the spares used are marked by role (register, copy, logic, repeater, hold delay)](runs/melanite_btb_eco.png)
 
@@ -58,42 +66,44 @@ F6, commit baa0d5b), and release 1.0.1 from 5879578.
 
 ## Targets of release 1.4.1
 
-Runs are named in `runs/runs.rst`. E4 is the core reset ECO's own run and E4a
-to E4e its trials (`runs/eco_r141.rst`). SO44 and SO45 are the whole sign-off
-of E4 at 800 and 900 MHz with their figures recorded, on layout E4 as `make`
-builds it from commit 1c7be26 (routed DEF `af5ab498…`, netlist `db77e994…`),
-and SO46 and SO47 its release runs (`runs/signoff_r141.rst`). SO38 and SO39
-failed on trial E4a (setup at 900 MHz and max slew at SS); SO40 to SO43
-passed on trial E4e, whose scan chain 1 the project's scan checks found broken.
-SO48 is `make signoff` in a new clone of commit e73d502 with an empty build
+Runs are named in `runs/runs.rst`. E4 is the core reset ECO's own run, E4a
+to E4g its trials, and the first E4 the layout of commit 1c7be26 (routed DEF
+`af5ab498…`, SIGNOFF PASS in SO44 to SO47) that kept 64 fs less setup slack
+than E2 at 900 MHz (`runs/eco_r141.rst`). SO49 and SO50 are the whole
+sign-off of E4 at 800 and 900 MHz with their figures recorded, on layout E4
+as `make` builds it from commit 941f3ad (routed DEF `95f22118…`, netlist
+`7f2657a5…`), and SO51 and SO52 its release runs (`runs/signoff_r141.rst`).
+SO53 is `make signoff` in a new clone of commit 28e3539 with an empty build
 folder and an empty HOME: it rebuilt F7, E2 and E4 bit for bit (the digests
 above), all four configurations ended SIGNOFF PASS (F7 28, E4 29 passed at
-each grade), and F7's own checks passed. Of E4's own checks, three failed:
-the equivalence proof and the views' proof, which give no answer (exit 2
-after 21 minutes each), and the power budget, which the clone read before its
-total was re-based on E4 (commit bf53f05; PW43 to PW46 pass against it); every other check of E4 passed, the reset edge runs' release 1.4 check and
-the bench on E4's netlist among them. It ended with exit 2 after 2 hours 16
-minutes (`runs/signoff_r141.rst`).
+each grade), and F7's own checks passed. Of E4's own checks, two failed, as
+listed in `signoff/pending`: the equivalence proof (no answer, exit 2 after
+1,245 s, run Q14) and the views check, whose proof gave no answer (exit 2
+after 1,241 s), so its self-test was not run. Every other check of E4 passed,
+the setup margin check, the proof's bad case, the reset edge runs' release
+1.4 check and the bench on E4's netlist among them. It ended with exit 2
+after 2 hours 17 minutes (`runs/signoff_r141.rst`).
 
 | Item | Target | 800 MHz (`melanite_btb_eco`) | 900 MHz (`melanite_btb_eco_900`) | Run |
 |---|---|---|---|---|
-| Sign-off of E4 | SIGNOFF PASS, every project check, exit 0 | PASS, 29 passed; project checks all pass but the two proofs (no answer) | PASS, 29 passed | SO44, SO45, SO48 |
-| Release runs of E4, with the recorded rows | PASS | PASS, 30 passed | PASS, 30 passed | SO46, SO47 |
-| Core reset edge and PROBE_COUNT | every core-domain output at its reset value from the third edge of a 4-cycle reset, no transfer at the fourth; a probe taken at the fourth edge of `mbist` entry counted | `reset_edge` and `mbist_probe` pass on the patched RTL in both simulators, on E4's routed netlist and in sign-off's bench and gate simulation; both fail on release 1.4's RTL | the same | `make eco-bench`, `make eco-bench-release14`, `make eco-bench-netlist`, SO44, SO45 |
-| Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (428 nets routed again against F7) | the same | SO44, SO45 |
-| Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.7 ps | +8.9 ps, **missed**, as on E2 (+9.0 ps) (`signoff/pending`) | SO44, SO45 |
-| Hold at FF, every mode | at least +10 ps | +14.5 ps | +14.5 ps | SO44, SO45 |
-| Equivalence with the patched RTL | proved | proved by the sign-off command's `equiv` and `rtl` checks; the project's own proof gives **no answer** | the same | SO44, SO45; Q8 on trial E4e |
-| Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO44, SO45 |
-| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.10%, 56.80% | 56.00%, 56.71% | PW43 to PW46 |
-| Idle ratio, held and random | at most 15% | 8.71%, 10.12% | 8.52%, 9.94% | PW43 to PW46 |
-| Static IR drop | at most 2.4% | 1.59% | 1.78% | SO44, SO45 |
-| Max slew at SS | at most 320 ps | 318.2 ps at `spare_update_sdfh_2/D`, as on E2 | the same | SO44, SO45 |
-| Port skew | within the limit | 47.2 ps (F7: 31.5 ps) | the same | SO44, SO45 |
-| Scan shift, BIST on the final netlist, four-state reset | pass | 9 chains at E2's lengths (865, 866, 59), all 9 shift; gate simulation with `mbist` and the new runs; reset | the same | `make eco-scan-shift`, SO44 and SO45 gatesim, `make eco-xcheck` |
-| Mutants of the patched RTL | survivors get better tests | 30 of 30; 19 of 20 in control (96, as in release 1.3) | | SO44 |
+| Sign-off of release 1.4.1 | one `make signoff` with SIGNOFF PASS at every level and every project check passing, exit 0 | **not met**: the sign-off command passes (29 passed); the project's own proofs of E4 give no answer (`signoff/pending`) | the same | SO49, SO50, SO53 |
+| Release runs of E4, with the recorded rows | PASS | PASS, 30 passed | PASS, 30 passed | SO51, SO52 |
+| Core reset edge and PROBE_COUNT | every core-domain output at its reset value from the third edge of a 4-cycle reset, no transfer at the fourth; a probe taken at the fourth edge of `mbist` entry counted | `reset_edge` and `mbist_probe` pass on the patched RTL in both simulators, on E4's routed netlist and in sign-off's bench and gate simulation; both fail on release 1.4's RTL | the same | `make eco-bench`, `make eco-bench-release14`, `make eco-bench-netlist`, SO49, SO50 |
+| Frozen goals | cells added, removed, resized and moved all 0 | 0, 0, 0, 0 (419 nets routed again against F7) | the same | SO49, SO50 |
+| Setup at SS, `func` and `mbist` | at least +50 ps (800), +20 ps (900) | +142.4 ps | +9.0 ps (0.008971 ns), **missed**, E2's figure (`signoff/pending`) | SO49, SO50 |
+| Setup at 900 MHz against E2 | at least E2's slack | flow's timing +8.479 ps against E2's +8.478 ps; sign-off's goal at E2's 0.008971 ns passes | | `make eco-setup-margin`, SO50 |
+| Hold at FF, every mode | at least +10 ps | +14.5 ps | +14.5 ps | SO49, SO50 |
+| Equivalence with the patched RTL | proved by the project's proof and the sign-off command | the sign-off command's `equiv` and `rtl` checks prove E4; the project's own proof and the views' proof give **no answer** (`signoff/pending`) | the same | SO49, SO50; Q9 to Q14, SO53 |
+| Timing exceptions | no new one | 23, as in release 1.3 | 23 | SO49, SO50 |
+| Half-load ratio, held and random idle inputs, mask at 0 | at most 58.0% and 60% | 56.10%, 56.81% | 56.00%, 56.71% | PW47 to PW50 |
+| Idle ratio, held and random | at most 15% | 8.71%, 10.12% | 8.52%, 9.94% | PW47 to PW50 |
+| Static IR drop | at most 2.4% | 1.59% | 1.78% | SO49, SO50 |
+| Max slew at SS | at most 320 ps | 318.2 ps at `spare_update_sdfh_2/D`, as on E2 | the same | SO49, SO50 |
+| Port skew | within the limit | 47.2 ps (F7: 31.5 ps) | the same | SO49, SO50 |
+| Scan shift, BIST on the final netlist, four-state reset | pass | 9 chains at E2's lengths (865, 866, 59), all 9 shift; gate simulation with `mbist` and the new runs; reset | the same | `make eco-scan-shift`, SO49 and SO50 gatesim, `make eco-xcheck` |
+| Mutants of the patched RTL | survivors get better tests | 30 of 30; 19 of 20 in control (96, as in release 1.3) | | SO49 |
 | Hand-off | views of E4 for both grades, mask change lists against F7 and E2, integration notes | `make eco-views`; against F7 and against E2, 12 metal and via layers differ (M2 to M7, V1 to V6), no base layer | the same | `make eco-views`, `make mask-changes` |
-| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 16 min 26 s | | CI10 |
+| CI | also lock and design of both ECO configurations, about 20 minutes | 18 of 18 in 16 min 11 s | | CI11 |
 
 Release 1.4's figures on E2 (SO27 to SO37, PW39 to PW42) are in
 `runs/eco_r14.rst` and `runs/signoff_r14.rst`; E4 keeps them where this table
@@ -165,13 +175,16 @@ registers behind it cleared at the edge of `redir_ready`) and PROBE_COUNT at
 `mbist` entry, tested from the interface document (two runs, each failing on
 release 1.4's RTL), made on E2 in the metal layers alone with four spares;
 the base check against release 1.4's digests; mask change lists against F7
-and E2; both ECO configurations signed off. Release 1.4 closed the way
-disable on F7 (`runs/eco_r14.rst`).
+and E2; E4's setup at 900 MHz back to E2's figure, with a check of its own
+(`make eco-setup-margin`); both ECO configurations passed by the sign-off
+command. Release 1.4.1 is not signed off while the project's proofs of E4
+stay open (below). Release 1.4 closed the way disable on F7
+(`runs/eco_r14.rst`).
 
 Open:
 
-- Setup at 900 MHz on E4 is +8.9 ps (SO45), as on E2 (+9.0 ps, SO28), under the
-  +20 ps target. The worst path is the way disable's: the hit
+- Setup at 900 MHz on E4 is +9.0 ps (0.008971 ns, SO50), E2's figure (SO28),
+  under the +20 ps target. The worst path is the way disable's: the hit
   masks sit on the lookup loop's side inputs, and the only spare group within
   12 um of the hit terms has seven logic cells for eight ways, so most masks
   lie 21 to 52 um away and share one complement of `lookup_read` over 143 um.
@@ -182,24 +195,29 @@ Open:
   terms would give the margin; it needs a base-layer change
   (`runs/eco_r14.rst`, `signoff/pending`).
 - The project's own equivalence proof of E4 with the patched RTL (`make
-  eco-equivalence`) gives no answer within its 30 minutes: the equivalence
-  tool finds no relation between the registers for the running state's gate,
-  in every form tried, while it proves the probe count's change and E2 in
-  under a minute (runs Q1 to Q9, `runs/eco_r141.rst`). The sign-off command's
-  `equiv` and `rtl` checks prove E4 (SO44, SO45). The proof's bad case and the views' proof give no answer for the same reason (SO48).
+  eco-equivalence`) gives no answer: the equivalence tool finds no relation
+  between the registers for the running state's gate, in every form of the
+  gate, with a budget of 7,200 s, with the register named as in the netlist,
+  in its reset mode and against the patched RTL's synthesis, while it proves
+  the probe count's change and E2 in under a minute (runs Q1 to Q14,
+  `runs/eco_r141.rst`). The proof in E4's views check gives no answer for the
+  same reason, so `make eco-views-check` fails (SO53). Both stand in
+  `signoff/pending`, and no run of `make signoff` can end with exit 0 while
+  they do. The sign-off command's `equiv` and `rtl` checks prove E4 (SO49,
+  SO50), and the proof's bad case is found different (SO53).
 - In `mbist` entry the macros take the BIST controller's inputs one edge
   before the units stop, so a lookup issued at the third edge after
   `mbist_mode` rises reads no way and is still counted in LOOKUP_COUNT (probe
   P1); table writes and hit records in that cycle would be counted in the
   same way. The ports do not show the cycle of a lookup; the repair would
   gate three count pulses with the synchronized mode (design review row 30).
-- The running state's worst path keeps +59.9 ps at 900 MHz in the flow's
+- The running state's worst path keeps +55.0 ps at 900 MHz in the flow's
   timing, against +110.5 ps on E2; the queue control has no logic spare left.
 - The sign-off command has no scan check: trial E4e passed it at both grades
   (SO40 to SO43) with scan chain 1 broken through the gate, which the
   project's scan shift simulation and floorplan and scan check found.
 - Slew at SS on E4 is within its limit by 1.8 ps (318.2 ps at a copy's
-  input, fed over 92 um by one x1 gate, SO44, as on E2); the ECO plans have
+  input, fed over 92 um by one x1 gate, SO49, as on E2); the ECO plans have
   no model of slew, and a routing change near that net gave 323.5 ps in trial
   E4a (SO38, SO39).
 - The copy moves the mask one cycle later than the plan, within the window
